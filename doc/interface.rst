@@ -1,0 +1,490 @@
+Smolyan-VSMA interface
+======================
+
+This document specifies what you see at the ports and in the control
+registers of one ``vsma`` macro. It is written so that you can verify the
+macro from it alone. The arithmetic is specified bit for bit, and wherever two
+requests can meet on one address or resource the outcome is given, or the
+order is stated to be free.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 889 ps (1.125 GHz)
+     - Every datapath register, the load bus, the result stream.
+   * - ``axi_clk``
+     - 1,778 ps (562.5 MHz)
+     - The control registers. From the same source as ``core_clk``, with
+       each rising edge aligned to every second ``core_clk`` rising edge.
+
+The two clocks are synchronous. Every signal between them is a timed
+single-cycle path, so there are no synchronizers on data. Events between the
+domains are passed as levels or toggles, never as one-cycle pulses.
+
+In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register, the
+``axi_clk`` registers included, is clocked by ``core_clk`` at up to 250 MHz,
+and ``axi_clk`` may be stopped at either level.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``, ``axi_clk``
+     - in
+     - 1
+     -
+     - south
+     - Clocks.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async assert
+     - south
+     - Core domain reset, active low.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async assert
+     - south
+     - Control domain reset, active low.
+   * - ``macro_id``
+     - in
+     - 4
+     - static
+     - south
+     - This copy's identity on the load bus, tied by the chip. Must not be
+       15.
+   * - ``ld_in_valid``
+     - in
+     - 1
+     - core
+     - west
+     - Load beat present.
+   * - ``ld_in_id``
+     - in
+     - 4
+     - core
+     - west
+     - Destination copy; 15 addresses every copy.
+   * - ``ld_in_addr``
+     - in
+     - 12
+     - core
+     - west
+     - ``{target[3:0], entry[7:0]}``.
+   * - ``ld_in_data``
+     - in
+     - 256
+     - core
+     - west
+     - Beat data.
+   * - ``ld_out_valid``, ``ld_out_id``, ``ld_out_addr``, ``ld_out_data``
+     - out
+     - 1, 4, 12, 256
+     - core
+     - east
+     - The ``ld_in_*`` beat, exactly two ``core_clk`` cycles later.
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - north
+     - Result beat present.
+   * - ``res_last``
+     - out
+     - 1
+     - core
+     - north
+     - Last beat of a pass.
+   * - ``res_data``
+     - out
+     - 64
+     - core
+     - north
+     - One INT8 result from each tile.
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - north
+     - Sink accepts the beat.
+   * - ``s_axi_*``
+     - both
+     -
+     - axi
+     - south
+     - AXI4-Lite slave, 12-bit address, 32-bit data (see below).
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - south
+     - Scan shift enable. 0 in functional mode.
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Test mode. Selects ``core_clk`` for the ``axi_clk`` registers. 0 in
+       functional mode, 1 through shift and capture.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - core
+     - south
+     - Scan chains 0 to 15.
+
+The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are
+no protection signals.
+
+Load bus
+--------
+
+Each ``core_clk`` cycle in which ``ld_in_valid`` is 1 carries one beat. There
+is no back-pressure. Every beat, local or not, leaves on ``ld_out_*`` exactly
+two cycles later, including while this copy's core domain is in reset, so
+that copies placed in a row chain their buses from west to east.
+``ld_out_valid`` is known two cycles after ``core_clk`` starts, whatever the
+reset state.
+
+A beat is local when ``ld_in_id`` equals ``macro_id`` or is 15. A local beat
+acts on the target that ``ld_in_addr[11:8]`` names, at the entry that
+``ld_in_addr[7:0]`` names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+     - Data used
+   * - 0
+     - write activation macros 0 and 1
+     - ``data[127:0]`` to macro 0, ``data[255:128]`` to macro 1
+   * - 1
+     - write activation macros 2 and 3
+     - ``data[127:0]`` to macro 2, ``data[255:128]`` to macro 3
+   * - 2
+     - write weight macros 0 and 1
+     - ``data[127:0]`` to macro 0, ``data[255:128]`` to macro 1
+   * - 3
+     - write weight macro 2
+     - ``data[127:0]``
+   * - 4
+     - write the activation scale macro
+     - ``data[31:0]``
+   * - 5
+     - write the weight scale macro
+     - ``data[31:0]``
+   * - 6
+     - push one channel-scale set
+     - ``data[16*LANES-1:0]``; the entry is ignored
+   * - 7 to 15
+     - none
+     -
+
+A write to targets 0 to 5 takes one read cycle from the array: the pass in
+progress loses one cycle and continues. A channel-scale push takes no cycle.
+Unused data bits are ignored.
+
+Buffer layout
+~~~~~~~~~~~~~
+
+An activation entry holds one 16-element vector for each of the eight tiles.
+Activation macro ``c`` (0 to 3) holds tile ``c``'s vector in bits 63:0 and
+tile ``c+4``'s in bits 127:64. Element ``j`` of a vector is in bits
+``4j+3:4j``, as an unsigned 4-bit value. The activation scale macro holds tile
+``t``'s unsigned 4-bit scale in bits ``4t+3:4t``.
+
+A weight entry holds one vector for each of the LANES lanes. Weight macro
+``m`` holds lane ``2m``'s vector in bits 63:0 and lane ``2m+1``'s in bits
+127:64. Weight elements are signed 4-bit values. The weight scale macro holds
+lane ``l``'s unsigned 4-bit scale in bits ``4l+3:4l``; the upper bits are
+ignored.
+
+For a target 0 beat, for example, ``data[63:0]`` is tile 0's vector,
+``data[127:64]`` tile 4's, ``data[191:128]`` tile 1's and ``data[255:192]``
+tile 5's.
+
+Writes against reads
+~~~~~~~~~~~~~~~~~~~~
+
+A write and the reads of a running pass share each macro's single port. The
+write always wins its cycle. A pass that reads an entry while the loader
+rewrites it may see the old or the new data, entry by entry: the order
+between a write and the reads near it is free, and the loader must not
+rewrite entries that a queued or running pass reads. A read issued in any
+cycle after the write has reached the macro returns the new data.
+
+Computation
+-----------
+
+A run is N passes. Pass ``p`` (0 to N-1) reads P consecutive entries,
+activation entries ``(act_base + p*act_step + e) mod 256`` and weight entries
+``(wgt_base + p*wgt_step + e) mod 256`` for ``e`` = 0 to P-1. For tile ``t``
+and lane ``l``, with activation vector ``x``, weight vector ``w`` and scales
+``as`` and ``ws`` of entry ``e``:
+
+* ``dot = sum over j of w[j] * x[j]``, with signed ``w`` and unsigned ``x``
+  (range -1,920 to 1,680, 12 bits);
+* ``scaled = dot * (ws * as)`` (20 bits, signed);
+* ``acc = sum over e of scaled``, in 32-bit two's complement. It cannot
+  overflow, since 256 x 1,920 x 225 is below 2^31.
+
+At the end of the pass the result for tile ``t`` and channel ``l`` is
+``saturate(round(acc * s[l]))``, where ``s[l]`` is lane ``l``'s BF16 channel
+scale for the pass. ``round`` goes to the nearest integer with ties to even,
+and ``saturate`` limits to -128 to 127. BF16 values are treated exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel scale
+     - Result
+   * - zero or subnormal (exponent 0)
+     - 0
+   * - NaN (exponent 255, mantissa not 0)
+     - 0
+   * - infinity (exponent 255, mantissa 0)
+     - 0 if ``acc`` = 0, else 127 if the signs of ``acc`` and the scale
+       agree, else -128
+   * - normal, either sign
+     - ``acc * (-1)^sign * (128 + mantissa) * 2^(exponent - 134)``, rounded
+       and saturated
+
+Result stream
+-------------
+
+Each pass gives LANES beats on the north port, in channel order 0 to
+LANES-1. Beat ``c`` carries tile ``t``'s INT8 result for channel ``c`` in
+``res_data[8t+7:8t]``, and ``res_last`` is 1 on beat LANES-1. Passes leave in
+the order they were issued, runs in the order they were started. A beat is
+transferred in each cycle in which ``res_valid`` and ``res_ready`` are both 1.
+``res_valid`` and the beat stay unchanged until transferred.
+
+The sink may hold ``res_ready`` low for any time, mid-pass too. No beat is
+lost. The result buffer holds RESULT_DEPTH beats (see the specification).
+The last entry of a pass issues only when LANES beats are free for it, so a
+sink that stays not ready stalls the array after the passes already in flight
+have filled the buffer.
+
+Channel scales
+--------------
+
+Each local target 6 beat pushes one set of LANES BF16 scales into a
+two-entry queue. Lane ``l``'s scale is in ``data[16l+15:16l]``. A push into
+a full queue is dropped and counted in ``STATUS.DROPS``.
+
+Within a run a set serves G consecutive passes. The pass that uses a set for
+the G-th time, or the last pass of a run, pops the set when its last entry
+issues, so each run starts with a fresh set and uses ``ceil(N/G)`` sets. The
+last entry of a pass waits while the queue holds no set for it; the array
+stalls until the push. The set travels with the pass's last entry, so a set
+pushed after a pop cannot reach a pass already issued.
+
+With a ready sink and pushes that arrive in time, the array never stalls for
+passes of LANES entries or more, apart from write cycles.
+
+Issue rules
+-----------
+
+Entries issue one per cycle in order. A cycle is lost only for:
+
+* a local write to targets 0 to 5;
+* the last entry of a pass, while fewer than LANES cycles have passed since
+  the previous pass's last entry issued (passes shorter than LANES therefore
+  run at one pass per LANES cycles);
+* the last entry of a pass, while fewer than LANES result beats are free;
+* the last entry of a pass, while its channel-scale set has not arrived.
+
+Control registers
+-----------------
+
+The registers are on ``axi_clk``. Offsets are bytes. Every access is one
+32-bit word. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
+access to an offset not listed gets SLVERR, and a read of one returns 0.
+Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - W
+     - 0: START
+     - 0
+     - Writing 1 to START queues a run with the current configuration.
+       Reads return 0.
+   * - 0x004
+     - STATUS
+     - R
+     - 0: BUSY, 1: QUEUED, 2: CORE_RESET, 5:4: CHS_FILL, 15:8: DROPS,
+       23:16: RUNS
+     - 0
+     - See below.
+   * - 0x008
+     - PASSES
+     - RW
+     - 15:0: N
+     - 0
+     - Passes in a run.
+   * - 0x00C
+     - ENTRIES
+     - RW
+     - 8:0: P
+     - 0
+     - Entries in a pass, 1 to 256.
+   * - 0x010
+     - GROUP
+     - RW
+     - 15:0: G
+     - 0
+     - Passes that share one channel-scale set.
+   * - 0x014
+     - ACT_BASE
+     - RW
+     - 7:0
+     - 0
+     - First activation entry of pass 0.
+   * - 0x018
+     - ACT_STEP
+     - RW
+     - 7:0
+     - 0
+     - Activation entry step between passes.
+   * - 0x01C
+     - WGT_BASE
+     - RW
+     - 7:0
+     - 0
+     - First weight entry of pass 0.
+   * - 0x020
+     - WGT_STEP
+     - RW
+     - 7:0
+     - 0
+     - Weight entry step between passes.
+   * - 0x024
+     - INFO
+     - R
+     - 3:0: macro_id, 11:8: LANES
+     -
+     - Identity.
+
+STATUS fields:
+
+* BUSY is 1 while a run is issuing entries or its results are still inside
+  the macro.
+* QUEUED is 1 while a started run waits for the one ahead of it.
+* CORE_RESET is 1 while the core domain is in reset.
+* CHS_FILL is the number of sets in the channel-scale queue (0 to 2).
+* DROPS counts channel-scale pushes dropped on a full queue, and stops
+  at 255.
+* RUNS counts runs whose last entry has issued, modulo 256.
+
+BUSY, QUEUED, CORE_RESET, CHS_FILL, DROPS and RUNS are core-domain state seen
+from ``axi_clk``, so they lag the core by up to two ``core_clk`` cycles.
+
+Starting a run
+~~~~~~~~~~~~~~
+
+A write of CTRL with START = 1 copies PASSES, ENTRIES, GROUP and the four
+base and step registers into a start request. Later writes to those
+registers do not change a run already started. The write gets SLVERR, and
+nothing is started, when:
+
+* the core domain is in reset (CORE_RESET = 1);
+* a run is already queued (QUEUED = 1);
+* N = 0, P = 0, P > 256 or G = 0.
+
+Otherwise it gets OKAY. One run can be queued behind the running one, and it
+starts with no lost cycle after the last entry of the running run. G larger
+than N is allowed and means one set for the whole run.
+
+Simultaneous accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+The read and write channels are independent. When a read and a write to the
+same register are accepted in the same cycle, the read returns the value
+before the write. A write is accepted when ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both 1 and no write response is waiting; a read when
+``s_axi_arvalid`` is 1 and no read response is waiting.
+
+Resets
+------
+
+Both resets may assert at any time, independently, with both clocks running.
+Each must stay low for its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Sequencer, run in progress and queued run, channel-scale queue,
+       compute pipeline, result buffer, DROPS and RUNS. Buffer contents are
+       kept.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - Configuration registers, the pending start request, and any AXI
+       transfer in progress.
+
+A core reset alone:
+
+* stops the run at once; beats not yet transferred are lost, and
+  ``res_valid`` is 0 from the fourth ``core_clk`` edge after
+  ``core_rst_n`` falls until the reset ends;
+* keeps forwarding load beats to ``ld_out_*`` but writes nothing;
+* withdraws a queued run, and a START gets SLVERR while CORE_RESET is 1.
+
+An AXI reset alone:
+
+* holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 and
+  drops any response in progress;
+* clears the configuration and withdraws a queued run that the core has not
+  yet taken; a run already running continues to its end.
+
+After the reset, counting from the first ``core_clk`` edge that samples
+``core_rst_n`` high as edge 0, a load beat sampled at edge 4 or later is
+written, and one sampled at edge 1 or earlier is not. The first
+``axi_clk`` edge that samples ``axi_rst_n`` high is edge 0 of the control
+domain; an AXI request held from then on is accepted by edge 4.
+
+A sink sees ``res_last`` on the last beat of every pass, so after a core
+reset it can realign on the next ``res_last``.
+
+Scan
+----
+
+There are sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``, of equal
+length within 10%. In shift mode ``scan_mode`` and ``scan_en`` are 1 and
+``core_clk`` shifts every chain. ``scan_out`` is 0 in functional mode before
+the chains are stitched.
