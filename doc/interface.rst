@@ -1,11 +1,11 @@
 Smolyan-VSMA interface
 ======================
 
-This document specifies what you see at the ports and in the control
-registers of one ``vsma`` macro. It is written so that you can verify the
-macro from it alone. The arithmetic is specified bit for bit, and wherever two
-requests can meet on one address or resource the outcome is given, or the
-order is stated to be free.
+One ``vsma`` macro is seen through its load bus, its result stream and its
+control registers. What you see at each is given here fully enough to verify
+the macro from, with the arithmetic bit for bit. Wherever two requests can
+meet on one address or resource, the outcome is given, or the order is
+stated to be free.
 
 Clocks
 ------
@@ -26,11 +26,14 @@ Clocks
 
 The two clocks are synchronous. Every signal between them is a timed
 single-cycle path, so there are no synchronizers on data. Events between the
-domains are passed as levels or toggles, never as one-cycle pulses.
+domains are passed as levels, or as toggles that each side clears when it
+sees the other side's reset, never as one-cycle pulses.
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register, the
 ``axi_clk`` registers included, is clocked by ``core_clk`` at up to 250 MHz,
-and ``axi_clk`` may be stopped at either level.
+and ``axi_clk`` may be stopped at either level. ``scan_mode`` may change only
+while ``core_clk`` and ``axi_clk`` are both low, because it selects between
+the two clocks in a plain multiplexer.
 
 Ports
 -----
@@ -187,8 +190,8 @@ acts on the target that ``ld_in_addr[11:8]`` names, at the entry that
      - write weight macros 0 and 1
      - ``data[127:0]`` to macro 0, ``data[255:128]`` to macro 1
    * - 3
-     - write weight macro 2
-     - ``data[127:0]``
+     - write weight macro 2, and macro 3 when LANES is 7
+     - ``data[127:0]`` to macro 2, ``data[255:128]`` to macro 3
    * - 4
      - write the activation scale macro
      - ``data[31:0]``
@@ -232,8 +235,9 @@ A write and the reads of a running pass share each macro's single port. The
 write always wins its cycle. A pass that reads an entry while the loader
 rewrites it may see the old or the new data, entry by entry: the order
 between a write and the reads near it is free, and the loader must not
-rewrite entries that a queued or running pass reads. A read issued in any
-cycle after the write has reached the macro returns the new data.
+rewrite entries that a queued or running pass reads. A write is complete in
+the cycle in which its beat leaves on ``ld_out_*``, so a run started after
+that cycle reads the new data.
 
 Computation
 -----------
@@ -320,7 +324,7 @@ Control registers
 -----------------
 
 The registers are on ``axi_clk``. Offsets are bytes. Every access is one
-32-bit word. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
+32-bit word, and address bits 1:0 are ignored. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
 access to an offset not listed gets SLVERR, and a read of one returns 0.
 Reserved bits read 0 and ignore writes.
 
@@ -486,5 +490,5 @@ Scan
 
 There are sixteen chains, from ``scan_in[k]`` to ``scan_out[k]``, of equal
 length within 10%. In shift mode ``scan_mode`` and ``scan_en`` are 1 and
-``core_clk`` shifts every chain. ``scan_out`` is 0 in functional mode before
-the chains are stitched.
+``core_clk`` shifts every chain. In functional mode ``scan_out`` carries no
+defined value.

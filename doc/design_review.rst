@@ -1,0 +1,162 @@
+Smolyan-VSMA design review
+==========================
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across levels and corners, the clock and power
+plans, and the design's hazards. Each finding below was fixed in the plan
+unless its row says otherwise. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One channel-scale set a run. At K = 256 with 96 channels (P = 16,
+       N = 16), passes 1 to 15 use the scales of channels 0 to 5, and 720
+       of 768 results are wrong.
+     - high
+     - A two-entry queue of sets pushed over the load bus. A set serves G
+       passes, and a pass's last entry waits for its set. A push into a
+       full queue is dropped and counted.
+     - ``+test=chscale`` (a new set each pass at P = 6 and P = 16, G = 1
+       and G = N, a push into a full queue)
+   * - 2
+     - ``u_act_mem_0`` held vectors 0 and 1 but fed tiles 0 and 4. Either
+       the result byte order breaks, or six of the eight vectors cross the
+       band centre (about 150 um and 256 more nets through the busiest cut).
+     - high
+     - ``u_act_mem_c`` holds the vectors of tiles ``c`` and ``c+4``, and
+       the activation scales follow tile order.
+     - ``+test=workload`` and ``+test=passes`` with a distinct vector in
+       each tile, and the floorplan check of macro positions against tile
+       columns
+   * - 3
+     - With 53 um tile columns, A1 and A2 were at most 77.6 um apart,
+       against 58.5 um of centre macros, two logic columns and the top
+       logic. The tile rows left about 4,950 um2 of each copy unplanned.
+     - high
+     - SRAMs in facing pairs sharing one logic column (A0 and A1, W0 and
+       W1, W2 with WS over AS, A2 and A3). The macro width follows from the
+       band, the tile width from the macro width, and the tile rows span
+       the full width.
+     - The top's trial floorplan, placement and global route, with the
+       band's congestion map
+   * - 4
+     - At FF a column register to tile input path tolerates about 28 ps of
+       late tile clock. With 100 ps of skew, about 4,600 nets need about six
+       hold buffers each (about 23,000 cells).
+     - high
+     - Tile registers clocked within 25 ps of the band registers that
+       launch into them, at both corners, and a 25 ps hold margin on the
+       tile's inputs.
+     - The flat timing script (hold at FF across both levels) and the skew
+       script
+   * - 5
+     - Copy 1 held in core reset for 3 or more cycles clears its load-bus
+       stages, so copies 2 and 3 lose 5 or more beats with no error and
+       compute with stale data.
+     - high
+     - The forwarding stages have no reset, and only the local ID match
+       and write are held in reset. The core reset length counts two
+       cycles for each copy in the row.
+     - ``+test=loadbus`` and ``+test=resets`` (``ld_out`` against ``ld_in``
+       two cycles earlier through a core reset, with no local write)
+   * - 6
+     - A one-cycle START on ``axi_clk`` is seen at two ``core_clk`` edges
+       and runs twice (12N beats). A one-cycle done pulse on ``core_clk``
+       can fall between ``axi_clk`` edges, so BUSY never clears. A toggle
+       is corrupted by a reset of one side.
+     - medium
+     - START is a request held until the core acknowledges it, and
+       completion crosses as a count or a level. Each domain sees the
+       other's reset, a pending request is withdrawn when its receiver is
+       reset, and START during a core reset gets SLVERR.
+     - ``+test=phases`` (START at both ``core_clk`` phases, a reset on each
+       cycle of the handshake) and ``+test=resets`` (each reset alone with
+       START pending, an access in the first cycle after each reset)
+   * - 7
+     - Credits are reserved LANES at a time and return one at a time. With
+       a result FIFO depth equal to R (24) and P = 6, only 5 credits are
+       free after 7 cycles, so passes are spaced 7 to 8 cycles, about 80%
+       of full rate.
+     - medium
+     - RESULT_DEPTH at least R + LANES - 1, derived from the final stage
+       count.
+     - ``+test=workload`` at P = LANES with a ready sink, which must print
+       ``macs_per_cycle`` 768
+   * - 8
+     - A core reset clears the result FIFO after three beats of a pass have
+       left. The next run's channel 0 becomes the sink's fourth beat, and
+       every later pass arrives rotated.
+     - medium
+     - ``res_last`` on the last beat of each pass.
+     - ``+test=resets`` (a core reset while ``res_ready`` is low mid-pass)
+       and ``+test=sink``
+   * - 9
+     - Shift runs at 250 MHz on ``core_clk``, but the ``axi_clk`` registers
+       were clocked by ``axi_clk``, which the chip may stop or divide in
+       test. Every chain through them fails.
+     - medium
+     - ``vsma_clock_mux`` clocks them from ``core_clk`` in test mode (see
+       14).
+     - The scan shift simulation through all 16 chains with ``axi_clk``
+       held still
+   * - 10
+     - About 1,050 SRAM inputs need 55 ps of hold plus 8 ps of uncertainty.
+       At about five buffers an input that is 5,250 cells, and the top
+       lands near 18,000 cells against 15,000.
+     - medium
+     - SRAM clock pins tapped about 60 ps ahead of the register tree. The
+       short paths from the registers beside each SRAM give up that setup.
+     - The top's cell count after hold repair, and the SRAM paths in the
+       top's timing at SS
+   * - 11
+     - Each load-bus port register may sit 44 ps from its copy's mean clock
+       arrival. An east register at -44 ps and the next copy's west
+       register at +44 ps fail hold by 48 ps, while each copy passes alone
+       when its minimum delay equals its maximum.
+     - medium
+     - The budgets hold ``ld_in_*`` and ``ld_out_*`` to a minimum delay of
+       zero from the mean arrival, and the port registers sit within 10 ps
+       of the mean.
+     - Sign-off's port budget and clock checks, and the pin report
+   * - 12
+     - The channel-scale queue has no flow control toward the loader. At
+       G = 1 and P = 6 the loader can pace pushes only by predicted timing
+       or by polling STATUS. When the sink drops ``res_ready``, pops stop,
+       the next push is dropped, and later passes use the wrong sets.
+     - high
+     - Still open. The drop is counted in ``STATUS.DROPS`` and the fill
+       level is given in ``STATUS.CHS_FILL``. A credit output toward the
+       loader is not built.
+     - ``+test=chscale`` (a push into a full queue, DROPS and CHS_FILL)
+   * - 13
+     - With the column registers refreshed only on valid entries, the last
+       pass of a run could be requantized with the previous pass's set.
+     - high
+     - The set is chosen when the pass's last entry issues and travels with
+       that entry to the tiles.
+     - ``+test=chscale`` (a new set each pass, a set that arrives late,
+       back-to-back runs)
+   * - 14
+     - With ``scan_en`` as the clock-mux select, ``scan_en`` falling for
+       capture while ``axi_clk`` rests high gives the ``axi_clk`` registers
+       a false edge.
+     - medium
+     - A separate ``scan_mode`` pin selects the test clock and is held at 1
+       through shift and capture.
+     - The scan shift simulation, with a capture while ``axi_clk`` is held
+       high
+   * - 15
+     - When N is not a multiple of G, the set used by the next run's first
+       pass was undefined.
+     - medium
+     - The last pass of a run always pops its set, and the G count
+       restarts with each run.
+     - ``+test=chscale`` (back-to-back runs with N not a multiple of G)

@@ -1,0 +1,609 @@
+Smolyan-VSMA specification
+==========================
+
+Smolyan-VSMA is a 4-bit inference MAC array built as one ASAP7 hard macro
+running at 1.125 GHz. Each ``core_clk`` cycle it reads one entry of its
+activation buffer and one entry of its weight buffer. The weight entry holds
+six signed INT4 vectors, which are broadcast to all eight tiles, and the
+activation entry holds one unsigned INT4 vector for each tile. Each of the 48
+lanes forms a 16-element dot product, scales it by the product of the weight
+and activation vector scales, and adds it into a 32-bit accumulator. At the
+end of a pass each tile requantizes its six sums to INT8 with the pass's BF16
+channel scales, and the 48 results leave on the north result stream as six
+64-bit beats.
+
+The chip places four copies in a row. Their load buses chain from west to
+east by abutment, and each copy has its own result stream, control port,
+clocks, resets and scan chains.
+
+The ports, the load-bus targets, the buffer layout, the arithmetic, the
+result order and the control registers are specified in the *Smolyan-VSMA
+interface* document, which is the contract you verify against. Figures marked
+*planned* come from estimates made before the trial synthesis and will be
+replaced by the synthesized and placed figures.
+
+Operation
+---------
+
+You load the buffers over the load bus, write a run's configuration over
+AXI4-Lite and then write START. A run is N passes of P entries. Each pass
+reads P consecutive entries of each buffer, from a base address that moves by
+a fixed step from one pass to the next. The sequencer issues one entry a
+cycle. A lane clears its accumulator on the first entry of a pass, and on the
+last entry the sum moves into the lane's hold register, so the next pass
+starts in the following cycle. The tile's requantizer drains the six hold
+registers, one a cycle, while the lanes accumulate the next pass.
+
+One further run can be queued behind the running one, and it follows with no
+lost cycle. You can load new data while a run is in progress, as long as you
+do not rewrite entries that a queued or running pass reads. A write to a
+buffer takes that cycle's read, so the pass in progress loses one cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Level
+     - Contents
+   * - ``vsma``
+     - top
+     - The macro. Eight tiles (``u_tile_0`` to ``u_tile_7``), nine SRAMs and
+       the top logic below.
+   * - ``vsma_tile``
+     - tile
+     - Input registers, LANES lanes, drain-scale register, requantizer,
+       drain counter and output register. Hardened once and placed eight
+       times.
+   * - ``vsma_lane``
+     - tile
+     - Dot product, scale product, scale multiply, accumulator and hold
+       register.
+   * - ``vsma_requant``
+     - tile
+     - Hold select, 32-bit by BF16 multiply, rounding half to even and
+       saturation to INT8, in 2 or 3 stages.
+   * - ``vsma_load_port``
+     - top
+     - Two forwarding stages of the load bus, ID match and write decode.
+   * - ``vsma_sequencer``
+     - top
+     - Run control, pass loop, read addresses, first and last flags, issue
+       rules, result credits, the G count and the RUNS count.
+   * - ``vsma_act_buffer``
+     - top
+     - Activation SRAM wrappers, read registers and column registers.
+   * - ``vsma_wgt_buffer``
+     - top
+     - Weight SRAM wrappers, read registers and column registers.
+   * - ``vsma_channel_scales``
+     - top
+     - Two-entry queue of channel-scale sets, its fill level and the DROPS
+       count.
+   * - ``vsma_axi_regs``
+     - top
+     - AXI4-Lite slave, configuration registers, start request and STATUS,
+       on ``axi_clk``.
+   * - ``vsma_collector``
+     - top
+     - Assembly of one INT8 from each tile into a beat, result FIFO, output
+       register and ``res_last``.
+   * - ``vsma_sram_256x128``, ``vsma_sram_256x32``
+     - top
+     - SRAM wrappers.
+   * - ``vsma_clock_gate``
+     - both
+     - Integrated clock gate wrapper.
+   * - ``vsma_clock_mux``
+     - top
+     - Test clock select for the ``axi_clk`` registers.
+   * - ``vsma_reset_sync``
+     - top
+     - Two-register reset synchronizer.
+   * - ``vsma_pkg``
+     - both
+     - LANES and the widths derived from it, load-bus targets and register
+       offsets.
+
+The wrappers are the only modules that name cells or macros of the kit.
+
+LANES is set in ``vsma_pkg``, because a hardened block is instantiated
+without parameter overrides. It is 6, and it may be set from 4 to 7 once
+the trial synthesis gives the tile area. The weight buffer needs
+``ceil(64*LANES/128)`` data macros, so LANES = 7 adds a fourth weight macro
+beside W2, and the load-bus target map must then be extended for it.
+
+Pipeline
+--------
+
+Edges are numbered from E0, the edge at which the SRAMs sample the read
+address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Edge
+     - Where
+     - Registered at this edge
+   * - E-1
+     - sequencer, beside each SRAM
+     - Read address, valid, first and last. On a last entry the result
+       credits are reserved and the pass's channel-scale set is taken from
+       the queue.
+   * - E0
+     - SRAM
+     - Address sampled. Clock to data is 218 ps (typical only, an estimate).
+   * - E1
+     - beside each SRAM
+     - Read data.
+   * - E2
+     - band column registers
+     - One register set per tile column: weights (384 bits), weight scales
+       (24 bits), valid, first, last and the channel-scale set (96 bits),
+       with the column's activation vectors and scales.
+   * - E3
+     - tile input registers
+     - 408 weight bits, 68 activation bits, 96 channel-scale bits, valid,
+       first and last.
+   * - E4
+     - lane
+     - 16 signed by unsigned 4-bit products and the first adder levels.
+   * - E5
+     - lane
+     - 12-bit dot product and the 8-bit scale product.
+   * - E6
+     - lane
+     - 12 by 8 scale multiply, 20 bits signed.
+   * - E7
+     - lane
+     - Accumulator, ``acc = (first ? 0 : acc) + scaled``. On last the sum
+       goes to the hold register and the tile captures the pass's
+       channel-scale set into its drain-scale register.
+   * - E8 to E13
+     - requantizer
+     - Hold register ``l`` selected at E8 + ``l``, lane 0 first.
+
+Each result then takes 2 or 3 requantizer stages and the tile's output
+register, and the collector registers the eight tile outputs as one beat.
+The tile's latency from E3 to its first ``out_valid`` is fixed by the RTL.
+
+Buffer read to accumulator update is E0 to E7, which is 7 of the 9 cycles
+that the requirements allow, so two edges are spare for timing. The
+accumulate with its clear and the swap into the hold register must close in
+one cycle, so E7 contains only the 32-bit adder and its multiplexers.
+
+Last entries issue at least LANES cycles apart. The next pass's swap can
+therefore happen at E13 at the earliest, which overwrites hold register
+LANES-1 at the same edge at which it is selected. The select samples the old
+value, because both are registers on the same edge.
+
+The compute pipeline never stalls backwards. Each stage carries a valid
+bit, and a lost cycle is a bubble inserted at E-1. The causes are listed in
+the interface document (Issue rules).
+
+Throughput
+----------
+
+Each cycle the array performs 8 tiles x LANES lanes x 16 elements = 768 MACs
+at LANES = 6, and a row of four copies performs 3,072. A pass of P entries
+covers K = 16 x P and gives 48 results in LANES beats.
+
+The result stream carries one beat a cycle and each tile's requantizer gives
+one result a cycle, so a pass must last at least LANES cycles. Passes of
+P >= LANES therefore run with no stall, and shorter passes run at one pass per
+LANES cycles, giving 768 x P / LANES MACs per cycle. The requirement of no
+stall for K of 16 per lane or more is read as K >= 16 x LANES (96 at six
+lanes). This is the tightest reading that the output bandwidth allows, and
+it covers the looser reading K >= 256.
+
+Full rate also needs a ready sink, result credits (see Sizes and margins)
+and channel-scale sets pushed in time. Each write to this copy's buffers
+costs one cycle, which is not counted as a stall. The workload run of the
+testbench prints the figure as ``FIGURE macs_per_cycle``, the MACs performed
+divided by the cycles of its steady-state window less this copy's write
+cycles, and it must print 768.
+
+Channel scales
+--------------
+
+The channel-scale queue holds two sets, the current and the next. The set
+for a pass is chosen when the pass's last entry issues. It is copied out of
+the queue at that point and travels with the entry through the read and
+column registers to the tiles. Nothing reads the queue for that pass
+afterwards, so the freed entry can take a push in the next cycle, and the
+column registers can be clock-gated on valid entries without ever holding a
+stale set.
+
+The G count restarts with each run, and the last pass of a run always pops
+its set. The first pass of a run therefore takes a new set whatever N and G
+the previous run had.
+
+The queue has no flow control toward the loader. With G = 1 and P = 6 the
+loader must push one set per pass and can pace its pushes only by predicted
+timing or by polling ``STATUS.CHS_FILL``. When the sink holds ``res_ready``
+low the array stalls, pops stop, and the next push finds a full queue. That
+push is dropped and counted in ``STATUS.DROPS``, and from then on each pass
+uses a set meant for a later pass until a core reset clears the queue. You
+should therefore treat a DROPS count that has changed as an error in the runs
+in flight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 18 32
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Each entry holds
+   * - ``u_act_mem_0`` to ``u_act_mem_3``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - Activation vectors of tiles ``c`` and ``c+4`` (macro ``c`` feeds
+       tile column ``c``)
+   * - ``u_act_scale_mem``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - Eight activation scales
+   * - ``u_wgt_mem_0`` to ``u_wgt_mem_2``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - Weight vectors of lanes ``2m`` and ``2m+1``
+   * - ``u_wgt_scale_mem``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - Six weight scales in 24 of 32 bits
+
+The bit positions are given in the interface document (Buffer layout).
+
+Both macros are single-ported and are read each cycle, so a write takes a
+read cycle. Their pins are on the west edge only, on M4, and they block M1
+to M4. Their input hold time is 50 ps. The kit gives them a typical Liberty
+view only and no layout, so they are signed off with a 10% derate, and the
+timing figures that involve them are estimates. For the IR analysis they
+dissipate 3.0 mW (256x128) and 0.8 mW (256x32), 22.6 mW for the nine.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Clocks
+   * - ``core_clk``
+     - 889 ps
+     - south
+     - Datapath, load bus, result stream
+   * - ``axi_clk``
+     - 1,778 ps
+     - south
+     - Control registers
+
+Both clocks come from one source and are phase-aligned at the pins. All
+paths between them are timed as single-cycle paths, so there are no
+synchronizers on data and no asynchronous clock groups. An event crosses as
+a level that is held until the other side acknowledges it, because an
+``axi_clk`` pulse is seen at two ``core_clk`` edges and a ``core_clk`` pulse
+can fall between ``axi_clk`` edges. Uncertainty is 27 ps for setup and 8 ps
+for hold, with 5% OCV. The period is met at SS 0.63 V 100 C, and setup and
+hold are signed off at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - ``axi_clk`` registers clocked by
+   * - func
+     - 0
+     - 0
+     - 889 ps
+     - ``axi_clk``
+   * - shift
+     - 1
+     - 1
+     - 4 ns
+     - ``core_clk``
+   * - capture
+     - 1
+     - 0
+     - test clock
+     - ``core_clk``
+
+The constraints time two modes, func and shift, with both pins set by case
+analysis in each.
+
+The ``axi_clk`` registers are clocked through ``vsma_clock_mux``, which
+selects ``core_clk`` while ``scan_mode`` is 1, so all chains shift on one
+clock and ``axi_clk`` may be stopped in test. The select is a separate pin and
+not ``scan_en``, because ``scan_en`` falls for each capture. If ``core_clk``
+is low and ``axi_clk`` rests high at that moment, the mux output rises and
+gives the ``axi_clk`` registers a false edge. The mux is a plain multiplexer,
+so ``scan_mode`` must change only while both clocks are low.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and may assert asynchronously
+at the pins. Each passes through a ``vsma_reset_sync`` in its own domain and
+reaches the logic as a registered synchronous reset, because the ASAP7 scan
+flops have no asynchronous reset. The ``axi_rst_n`` synchronizer is clocked
+by the output of ``vsma_clock_mux``. Each domain sees the other's reset state,
+so a pending start request is withdrawn when either side is reset. The
+load-bus forwarding stages and the SRAM contents have no reset. What each
+reset does alone, and when the first access after it is accepted, are given
+in the interface document (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Made up of
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - 2 synchronizer, 2 distribution (a top register and a register in
+       each tile), 2 x 4 for the load-bus stages of a row of four copies,
+       4 margin
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - 2 synchronizer, 1 distribution, 2 for the start request to reach the
+       core and its acknowledge to return, 3 margin
+
+The load-bus stages count because they have no reset. After the clocks
+start, a copy sees known beats only once all copies west of it have filled
+their two stages, which takes 8 cycles for the fourth copy in the row. A core
+reset of that length keeps the local decode of each copy in reset until its
+``ld_in_valid`` is known.
+
+Floorplan
+---------
+
+The macro has two levels. ``vsma_tile`` is hardened once and placed eight
+times, four in each of two rows. The upper row (``u_tile_0`` to
+``u_tile_3``) is placed R0 with its pins facing south, and the lower row
+(``u_tile_4`` to ``u_tile_7``) is mirrored MX with its pins facing north.
+Tiles ``c`` and ``c+4`` form tile column ``c``. The rows span the full macro
+width, and the plain channels between tiles in a row are 5 um (at most
+10 um).
+
+The band between the rows contains the SRAMs and the top logic. The SRAMs
+are placed in facing pairs, the left one MY with its pins east and the right
+one R0 with its pins west, so that each pair shares one logic column of
+about 20 um between its pin edges. From west to east the pairs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Macros
+     - Width (um)
+   * - A0 and A1
+     - ``u_act_mem_0``, ``u_act_mem_1``
+     - 16.72 + 20 + 16.72 = 53.4
+   * - W0 and W1
+     - ``u_wgt_mem_0``, ``u_wgt_mem_1``
+     - 53.4
+   * - W2, and WS over AS
+     - ``u_wgt_mem_2``, with ``u_wgt_scale_mem`` stacked on
+       ``u_act_scale_mem``
+     - 16.72 + 20 + 8.36 = 45.1
+   * - A2 and A3
+     - ``u_act_mem_2``, ``u_act_mem_3``
+     - 53.4
+
+The pairs take 205.4 um. With the load-port stages at the band's west and
+east ends and the space between pairs, the band needs about 230 um of width.
+Activation macro ``c`` lies within about 30 um of tile column ``c``. The
+weight macros are at the centre, so that the weight broadcast reaches the
+farthest column (about 150 um) from E1 to E2 and enters the tiles from E2 to
+E3. The sequencer, control registers, collector and channel-scale queue lie
+in the logic columns and in the strips above and below the SRAMs. The
+band's height is the 84 um of the SRAMs plus about 10.5 um above and below
+for the column registers and the top logic, about 105 um.
+
+Outline
+~~~~~~~
+
+The macro is a rectangle of width W and height 1.2 x W. With tile area
+A (the tile's cell area divided by 0.62) and band height B:
+
+* tile width ``w = (W - 3 x 5) / 4``
+* tile height ``h = A / w``
+* macro height ``1.2 x W = 2 x h + B``
+
+Substituting gives ``1.2 x W^2 - (18 + B) x W + 15 x B - 8 x A = 0``. With the
+planned A = 5,000 um2 (26,000 cells) and B = 105 um:
+
+``1.2 x W^2 - 123 x W - 38,425 = 0``, so W = 237.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Macro (planned)
+     - 237.4
+     - 284.9
+   * - Tile (planned)
+     - 55.6
+     - 89.9
+   * - Band (planned)
+     - 237.4
+     - 105
+
+The width leaves about 7 um of spare band width. If the synthesized tile is
+smaller, so that W falls below the band's needs, the band sets W instead, the
+tiles become wider and shorter, and the band grows taller. The floorplan
+script derives the outlines from the synthesized areas, and they are frozen
+at RTL freeze.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``ld_in_*``
+     - 273
+     - Within the band's height
+   * - east
+     - ``ld_out_*``
+     - 273
+     - Same offsets and layers as the west pins
+   * - north
+     - ``res_*``
+     - 67
+     - On M7, crossing the upper row
+   * - south
+     - ``s_axi_*``, ``core_clk``, ``axi_clk``, ``core_rst_n``,
+       ``axi_rst_n``, ``scan_*``, ``macro_id``
+     - 148
+     - On M7, crossing the lower row, ``core_clk`` at the centre
+
+Each tile has about 590 pins, all on its band-facing edge on M3 and M5, with
+its clock pin at the centre of that edge. On a 55.6 um edge they use about one
+track in five of the two layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - Tile
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - Top
+     - M1 to M7
+     - M8 and M9 straps, pins on M9
+
+M7 is vertical, so the top crosses a tile only vertically, and all
+horizontal top wires run in the band.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the south centre and rises on M7 to the band centre.
+From there a balanced tree feeds the band registers and the eight tile clock
+pins, and each tile's tree starts at its pin. The top tree matches the
+tile's insertion, taken from its Liberty view. ``axi_clk`` has a small separate
+tree, balanced to the insertion of ``core_clk``, because the paths between
+the clocks are single-cycle paths. Insertion is at most 595 ps from each
+clock pin, and skew at most 100 ps in each domain.
+
+The 100 ps skew limit is not a budget between the levels. At FF a column
+register to tile input path tolerates the tile's registers clocking late by
+its clock to output (28 ps) plus a buffer (12 ps), less the tile register's
+hold (4 ps) and the hold uncertainty (8 ps), which is 28 ps. There are about
+4,600 such nets. The tile's registers are therefore clocked within 25 ps of
+the band registers that launch into them, at both corners, and the tile's
+constraints give its inputs a hold margin of 25 ps, so that any hold padding
+sits inside the tile.
+
+The SRAM clock pins are tapped about 60 ps ahead of the register tree. This
+covers the SRAM input hold (50 ps, 55 ps with the derate) and the 8 ps hold
+uncertainty without hold buffers on about 1,050 SRAM inputs. The SRAM inputs
+are driven from registers placed beside each macro (E-1), so those paths are
+short and can give up the 60 ps of setup.
+
+The load-bus port registers at the band's west and east ends are clocked
+within 10 ps of the tree's mean arrival. The port budgets hold ``ld_in_*``
+and ``ld_out_*`` to a minimum delay of zero, so each copy pads its own side
+of an abutment.
+
+Power grid
+----------
+
+The top grid has M8 and M9 straps over the whole macro, with its pins on M9.
+The M8 straps sit at the same offsets in each copy, so that they line up
+across abutted copies. The tile grid joins the top grid through M7. The
+SRAMs' M4 rails are crossed by M5 straps.
+
+Static IR drop is limited to 3% per rail, divided between the levels because
+their drops add. The tile is allowed 1% from its pins to its cells, and the
+top 2% from the macro pins to the tile pins and the band's cells.
+
+Test
+----
+
+Scan is full, with 16 chains. Each tile has two chains, and the top's flops
+form 16 segments. Chain ``k`` runs from ``scan_in[k]`` through top segment
+``k`` and then one tile chain (chain ``k mod 2`` of tile ``floor(k/2)``) to
+``scan_out[k]``. The tile chains are identical and the top segments are
+equal within a few flops, so the 16 chains are equal within 10%. A lockup
+latch is placed wherever a chain enters or leaves a tile.
+
+Clock gating covers every register group with an enable: lane stages,
+accumulators, hold registers, drain-scale registers, requantizer stages,
+read and column registers, FIFO words, load-port write registers,
+channel-scale queue entries and configuration registers. Each group has one
+``vsma_clock_gate`` with its test enable tied to ``scan_en``, and its
+registers have no further enable. Valid bits and counters run on the
+free clock.
+
+Cells
+-----
+
+The cells are LVT, with SLVT on at most 25% of the cells. The planned
+estimates are 26,000 cells per tile and 15,000 for the top logic,
+about 223,000 for the macro.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Scaled product
+     - 20 bits signed
+     - 1,920 x 225 = 432,000, below 2^19
+   * - Accumulator
+     - 32 bits
+     - 256 x 1,920 x 225 = 110,592,000, below 2^31
+   * - Weight data macros
+     - 3
+     - ``ceil(64 x LANES / 128)`` at LANES = 6
+   * - Channel-scale queue
+     - 2 sets
+     - A set is freed when its last pass's last entry issues, and the next
+       pass needs its set one pass later. Two entries let the loader push
+       each set up to a pass ahead, so passes of LANES cycles do not wait.
+   * - Credit window R
+     - 24 cycles (planned)
+     - Set by the RTL's stage count, from the edge at which a pass reserves
+       its beats (E-1) to the edge from which its first beat's credit can be
+       reserved again, with a ready sink
+   * - Result FIFO depth RESULT_DEPTH
+     - 29 beats (planned)
+     - R + LANES - 1, set by the RTL's stage count
+
+Credits are reserved LANES at a time, when a pass's last entry issues, and
+return one a cycle as beats are transferred. With passes every LANES cycles
+and a ready sink, one credit comes back each cycle, so when a pass reserves,
+the beats whose credits return in the next R - 1 cycles are still out. The
+reservation needs LANES more, so the depth must be at least R - 1 + LANES.
+With a depth of R alone, passes at P = 6 would be spaced 7 to 8 cycles apart,
+about 80% of full rate.
