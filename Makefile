@@ -1,0 +1,88 @@
+# Smolyan-VSMA build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -euo pipefail -c
+
+TILE = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma_tile/config.mk
+TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma/config.mk
+SIGNOFF = signoff run
+TILE_SIGNOFF = signoff/vsma_tile.toml
+TOP_SIGNOFF = signoff/vsma.toml
+
+.PHONY: all synth tile ci ci-sources ci-tile ci-top ci-cases clean
+
+all: tile
+
+include tools/tools.mk
+
+# Synthesis of both levels
+synth:
+	$(TILE) synth
+	$(TOP) synth
+
+# Tile layout through placement, with its abstract for the top
+tile:
+	$(TILE) place abstract
+
+# One stage or check of a level, such as tile-floorplan or top-synth
+tile-%:
+	$(TILE) $*
+top-%:
+	$(TOP) $*
+
+# Continuous integration
+ci: tools-present ci-sources ci-tile ci-top ci-cases
+	@echo "ci: passed"
+
+# Sign-off of the sources alone. Add mutants to CI_SIGNOFF_CHECKS from the
+# first landing whose testbench passes, and coverage from RTL freeze on.
+CI_SIGNOFF_CHECKS = lock,design,bench
+ci-sources:
+	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
+	$(SIGNOFF) $(TOP_SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+
+# The tile through placement, its layout checks, its equivalence with the
+# RTL, its constraints against the limits, and its floorplan targets
+ci-tile:
+	@echo "ci: tile layout through placement"
+	$(TILE) place checks equiv
+	@echo "ci: early sign-off of the placed tile"
+	$(SIGNOFF) $(TILE_SIGNOFF) --early build/vsma_tile/4_place.def
+	@echo "ci: floorplan and scan targets of the tile"
+	$(TILE) floorplan-check
+
+# The top's synthesized netlist against its limits, with the placed tile's
+# views for the paths into the tiles
+ci-top:
+	@echo "ci: synthesis of the top, and the placed tile's views"
+	$(TOP) synth
+	$(TILE) abstract
+	@echo "ci: early sign-off of the top's netlist"
+	$(SIGNOFF) $(TOP_SIGNOFF) --early build/vsma/synth.v
+
+# Bad inputs that the own checks must refuse
+CASES = build/tests
+ci-cases:
+	@echo "ci: checks on bad inputs"
+	$(TILE) place
+	scripts/expect_failure.sh floorplan_bad "17 checks failed" \
+	  $(TILE) floorplan-check FLOORPLAN_CHECK_DEF=tests/cases/floorplan_bad.def \
+	    FLOORPLAN_CHECK_NETLIST=tests/cases/floorplan_bad.v FLOORPLAN_CHECK_SETTINGS=tests/cases/floorplan_bad.env \
+	    FLOORPLAN_CHECK_LEFS='$$(SRAM_LEFS)'
+	scripts/expect_failure.sh flow_unmatched "match nothing" \
+	  $(TILE) check-input CHECK_INPUT=build/vsma_tile/4_place.def CHECK_SDC=tests/cases/flow_unmatched.sdc \
+	    CHECK_BUILD=$(CASES)/flow_unmatched
+	scripts/expect_failure.sh flow_unconstrained "constraints leave gaps" \
+	  $(TILE) check-input CHECK_INPUT=build/vsma_tile/4_place.def CHECK_SDC=tests/cases/flow_unconstrained.sdc \
+	    CHECK_BUILD=$(CASES)/flow_unconstrained
+	$(TILE) case-input CASE_SCRIPT=tests/cases/flow_overlap.tcl CASE_OUTPUT=$(CASES)/flow_overlap/placed.def
+	scripts/expect_failure.sh flow_overlap "placement:" \
+	  $(TILE) check-input CHECK_INPUT=$(CASES)/flow_overlap/placed.def CHECK_SDC=constraints/vsma_tile_func.sdc \
+	    CHECK_BUILD=$(CASES)/flow_overlap
+	$(TILE) case-input CASE_SCRIPT=tests/cases/flow_unpowered.tcl CASE_OUTPUT=$(CASES)/flow_unpowered/placed.def
+	scripts/expect_failure.sh flow_unpowered "supply pins on no supply net" \
+	  $(TILE) check-input CHECK_INPUT=$(CASES)/flow_unpowered/placed.def CHECK_SDC=constraints/vsma_tile_func.sdc \
+	    CHECK_BUILD=$(CASES)/flow_unpowered
+
+clean:
+	rm -rf build/vsma_tile build/vsma build/tests

@@ -1,0 +1,19 @@
+# vsma, functional mode
+
+create_clock -name core_clk -period 889 [get_ports core_clk]
+
+# axi_clk comes from the same source as core_clk with its rising edges on
+# every second core_clk edge, so both are created from time zero and every
+# path between them is timed as a single-cycle path.
+create_clock -name axi_clk -period 1778 [get_ports axi_clk]
+
+# Test mode is off in functional mode: the scan flops and clock gates take
+# their functional inputs, and the clock mux passes axi_clk to the control
+# registers.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/environment.sdc
+source constraints/vsma_srams.sdc
+set control_clock axi_clk
+source constraints/vsma_ports.sdc

@@ -1,0 +1,46 @@
+# ASAP7 kit settings
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(PLATFORM_DIR)/lef
+
+# Cell views, LVT first since it gives the flops and clock buffers
+VT_FLAVOURS = LVT SLVT
+VT_TAGS = L SL
+kit_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+export SS_LIBS = $(call kit_libs,SS)
+export TT_LIBS = $(call kit_libs,TT)
+export FF_LIBS = $(call kit_libs,FF)
+export TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach tag,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Buffer macros, typical view only
+SRAMS = fakeram_256x128 fakeram7_256x32
+export SRAM_LEFS = $(foreach sram,$(SRAMS),$(KIT_LEF)/$(sram).lef)
+export SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib)
+
+# Rows, taps and port buffers
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Cells kept out of synthesis and repair
+# Every flop must have a scan twin (SDFH), so DFFHQx4 and the other flops
+# without one are barred, as are latches. Synthesis maps to DFFHQN and the
+# scan swap turns each into an SDFH, after which no plain flop may come back.
+# The fractional sizes are barred as in the kit's own flow.
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DHL* DLL* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1*
+export SYNTH_DONT_USE = $(DONT_USE) SDF*
+export LAYOUT_DONT_USE = $(DONT_USE) DFFHQN* SDFL*
+
+# Synthesis margin on setup, in ps, for the clock tree's skew and the wires
+# that placement adds
+export SYNTH_SETUP_MARGIN ?= 90

@@ -1,0 +1,66 @@
+# Macro floorplan
+
+source flow/common/load.tcl
+set block [ord::get_db_block]
+
+# Derive the band width from the SRAM pairs
+source flow/vsma/outline.tcl
+
+# Fit four tiles and three channels to the band. A channel is a whole number
+# of tile steps and at least the planned width, so the macro may come out a
+# little wider than the band needs.
+set tile [[ord::get_db] findMaster vsma_tile]
+set tile_width [expr {[$tile getWidth] / $dbu}]
+set tile_height [expr {[$tile getHeight] / $dbu}]
+set step $::env(TILE_STEP)
+if {abs($tile_width / $step - round($tile_width / $step)) > 1e-6} {
+  error "the tile is $tile_width um wide, not a multiple of $step um, so its pins would miss the top's tracks"
+}
+set channel [expr {max($::env(TILE_CHANNEL), ($band_width - 4 * $tile_width) / 3)}]
+set channel [expr {$step * ceil($channel / $step - 1e-6)}]
+if {$channel > $::env(TILE_CHANNEL_MAX)} {
+  set needed [expr {$step * ceil(($band_width - 3 * $::env(TILE_CHANNEL)) / 4 / $step - 1e-6)}]
+  error [format "tiles of %.3f um need %.3f um channels to span the band, more than %g; the tile must be %.3f um wide" \
+    $tile_width $channel $::env(TILE_CHANNEL_MAX) $needed]
+}
+set macro_width [expr {4 * $tile_width + 3 * $channel}]
+
+# Make the height 1.2 times the width, rounded to an even number of rows
+set row_pair 0.54
+set macro_height [expr {$row_pair * round($::env(MACRO_ASPECT) * $macro_width / $row_pair)}]
+set band_bottom $tile_height
+set band_top [expr {$macro_height - $tile_height}]
+set band_height [expr {$band_top - $band_bottom}]
+if {$band_height < $large_height + 2 * $::env(SRAM_HALO)} {
+  error [format "the band is %.2f um high, too little for the %.0f um SRAMs" $band_height $large_height]
+}
+puts [format "Outline: macro %.3f x %.3f um, tiles %.3f x %.3f um with %.3f um channels, band %.3f um high" \
+  $macro_width $macro_height $tile_width $tile_height $channel $band_height]
+
+# Make the rows and tracks
+initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $macro_width $macro_height] \
+  -core_area [list 0 0 $macro_width $macro_height]
+source $::env(TRACKS_TCL)
+set_layer_range
+
+# Keep the rows of the band alone, so that the top's cells stay between the tile rows
+set band_bottom_dbu [expr {round($band_bottom * $dbu)}]
+set band_top_dbu [expr {round($band_top * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_bottom_dbu || [$box yMax] > $band_top_dbu} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Place the tiles and the SRAMs
+source flow/vsma/macros.tcl
+
+# Cut the rows around the macros and place taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
+
+# Place the pins
+source flow/vsma/pins.tcl
+
+save_stage 1_floorplan

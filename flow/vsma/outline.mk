@@ -1,0 +1,18 @@
+# vsma outline
+
+# The macro is 1.2 times as tall as it is wide, with four tiles a row.
+export MACRO_ASPECT = 1.2
+export TILE_CHANNEL = 5
+export TILE_CHANNEL_MAX = 10
+
+# Tiles and channels are whole multiples of 1.728 um, the least common
+# multiple of the site (0.054) and of the M3, M5 and M7 pitches, so that a
+# tile's pins fall on the top's tracks.
+export TILE_STEP = 1.728
+
+# Band columns from west to east: a load-port column, four SRAM pairs that
+# face each other across a logic column, with a space between pairs, and the
+# east load-port column
+export PORT_COLUMN = 10
+export LOGIC_COLUMN = 20
+export PAIR_SPACE = 2

@@ -1,0 +1,36 @@
+# Macro power grid
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails along the band rows, M5 straps across the band and the SRAMs, and
+# M8 and M9 over the whole macro, with the macro's pins on M9
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BAND_STRAP_PITCH) -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
+  -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
+  -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# Space the V6 cuts of the M5 to M8 stacks by 78 nm, and the V8 cuts by
+# 114 nm, since pdngen's own arrays break the cut spacing rules there
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the SRAMs' M4 rails to the M5 straps that cross them
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Join each tile's M6 pins through M7 straps to M8
+define_pdn_grid -name tiles -macro -cells vsma_tile -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width $::env(TILE_STRAP_WIDTH) -spacing $::env(TILE_STRAP_SPACING) \
+  -pitch $::env(TILE_STRAP_PITCH) -offset $::env(TILE_STRAP_OFFSET)
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}

@@ -1,0 +1,55 @@
+# Tile floorplan
+
+source flow/common/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the netlist, with every DFFHQN counted as the SDFH that replaces it
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN} [$master getName] SDFH twin]} {
+    set master [[ord::get_db] findMaster $twin]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set tile_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+puts [format "Floorplan: %d cells, %d flops, %.1f um2 after the scan swap, tile %.1f um2" \
+  [llength [$block getInsts]] $flops $cell_area $tile_area]
+
+# Solve for the macro width W. Four tiles and three channels c span W, and
+# the macro is k W tall with a band of height b between the two tile rows:
+#   A = (W - 3c) / 4 * (k W - b) / 2
+#   k W^2 - (b + 3 c k) W + 3 c b - 8 A = 0
+set c $::env(TILE_CHANNEL)
+set k $::env(MACRO_ASPECT)
+set b $::env(BAND_HEIGHT)
+set linear [expr {$b + 3 * $c * $k}]
+set constant [expr {3 * $c * $b - 8 * $tile_area}]
+set macro_width [expr {($linear + sqrt($linear * $linear - 4 * $k * $constant)) / (2 * $k)}]
+
+# Snap the tile width to 1.728 um, a common multiple of the site (0.054) and
+# of the M3, M5 and M7 pitches (0.036, 0.048, 0.064), so that tiles placed on
+# that step keep their pins on the top's tracks. Round the height to an even
+# number of rows, so that a mirrored copy has the same rails at its edges.
+set step 1.728
+set row_pair 0.54
+set width [expr {$step * round(($macro_width - 3 * $c) / 4 / $step)}]
+set height [expr {$row_pair * round($tile_area / $width / $row_pair)}]
+puts [format "Floorplan: macro width %.1f um, tile %.3f x %.3f um, %.1f%% utilization" \
+  $macro_width $width $height [expr {100 * $cell_area / $width / $height}]]
+
+# Make the rows and tracks
+initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $::env(TRACKS_TCL)
+set_layer_range
+
+# Place taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
+
+# Place the pins
+source flow/vsma_tile/pins.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,47 @@
+# Tile pins
+
+# Group the pins from west to east. All signal pins sit on the south edge,
+# which faces the band in R0 (the lower tile row is mirrored MX). Each lane
+# reads its own weights and every activation, so the activations sit at the
+# centre with the weights of half the lanes on either side. Scales, controls
+# and outputs follow to the east.
+set lanes [expr {[llength [get_ports in_wgt_scale]] / 4}]
+set west_bits [expr {$lanes / 2 * [llength [get_ports in_act]]}]
+set west_weights {}
+set east_weights {}
+foreach port [get_ports in_wgt] {
+  regexp {\[([0-9]+)\]$} [get_name $port] -> bit
+  if {$bit < $west_bits} {
+    lappend west_weights $port
+  } else {
+    lappend east_weights $port
+  }
+}
+set groups [list \
+  $west_weights \
+  [get_ports {in_act in_act_scale}] \
+  $east_weights \
+  [get_ports {in_wgt_scale in_chs}] \
+  [get_ports {in_valid in_first in_last rst_n scan_en scan_in}] \
+  [get_ports {out_valid out_data scan_out}]]
+
+# Share the edge out by pin count
+set die [ord::get_die_area]
+set edge_start [expr {[lindex $die 0] + $::env(PIN_CORNER_KEEPOUT)}]
+set edge_end [expr {[lindex $die 2] - $::env(PIN_CORNER_KEEPOUT)}]
+set pin_count [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+set start $edge_start
+foreach group $groups {
+  set end [expr {$start + ($edge_end - $edge_start) * [llength $group] / $pin_count}]
+  set names [lmap port $group { get_name $port }]
+  set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end]
+  set start $end
+}
+
+# Put the clock at the centre of the edge
+set clock_x [expr {([lindex $die 0] + [lindex $die 2]) / 2}]
+place_pin -pin_name core_clk -layer $::env(CLOCK_PIN_LAYER) -location [list $clock_x [lindex $die 1]] \
+  -pin_size $::env(CLOCK_PIN_SIZE) -force_to_die_boundary
+
+# Place the rest in their groups
+place_pins -ver_layers $::env(PIN_LAYERS) -corner_avoidance $::env(PIN_CORNER_KEEPOUT)
