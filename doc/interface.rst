@@ -296,7 +296,10 @@ Channel scales
 
 Each local target 6 beat pushes one set of LANES BF16 scales into a
 two-entry queue. Lane ``l``'s scale is in ``data[16l+15:16l]``. A push into
-a full queue is dropped and counted in ``STATUS.DROPS``.
+a full queue is dropped and counted in ``STATUS.DROPS``. A push that meets
+the pop of a full queue in the same cycle is kept. The pop is not visible at
+the ports, so a loader that pushes into a full queue cannot tell which of the
+two happens; the order between them is free.
 
 Within a run a set serves G consecutive passes. The pass that uses a set for
 the G-th time, or the last pass of a run, pops the set when its last entry
@@ -324,9 +327,10 @@ Control registers
 -----------------
 
 The registers are on ``axi_clk``. Offsets are bytes. Every access is one
-32-bit word, and address bits 1:0 are ignored. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
+32-bit word. An access whose address bits 1:0 are not 0 gets SLVERR. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
 access to an offset not listed gets SLVERR, and a read of one returns 0.
-Reserved bits read 0 and ignore writes.
+Reserved bits read 0 and ignore writes. A write to STATUS or INFO gets OKAY
+and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +468,7 @@ Each must stay low for its minimum length:
 A core reset alone:
 
 * stops the run at once; beats not yet transferred are lost, and
-  ``res_valid`` is 0 from the fourth ``core_clk`` edge after
+  ``res_valid`` is 0 from the fifth ``core_clk`` edge after
   ``core_rst_n`` falls until the reset ends;
 * keeps forwarding load beats to ``ld_out_*`` but writes nothing;
 * withdraws a queued run, and a START gets SLVERR while CORE_RESET is 1.

@@ -6,7 +6,21 @@ module vsma_clock_mux (
   output logic clk_out
 );
 
-  // select the test clock while test_mode is high
-  assign clk_out = test_mode ? test_clk : func_clk;
+  logic func_select;
+
+  // Build the mux from kit cells, so that synthesis keeps one AND-OR stage
+  // with a clean select and no path from the test clock in functional mode
+  INVx1_ASAP7_75t_L u_select (
+    .A(test_mode),
+    .Y(func_select)
+  );
+
+  AO22x1_ASAP7_75t_L u_mux (
+    .A1(test_clk),
+    .A2(test_mode),
+    .B1(func_clk),
+    .B2(func_select),
+    .Y(clk_out)
+  );
 
 endmodule
