@@ -30,6 +30,12 @@ tile-%:
 top-%:
 	$(TOP) $*
 
+# Load-bus pin report of the top's layout
+PIN_REPORT_DEF ?= build/vsma/4_place.def
+.PHONY: pin-report
+pin-report:
+	python3 scripts/pin_report.py $(PIN_REPORT_DEF)
+
 # Continuous integration
 ci: tools-present ci-sources ci-tile ci-top ci-cases
 	@echo "ci: passed"
@@ -83,6 +89,8 @@ ci-cases:
 	scripts/expect_failure.sh flow_unpowered "supply pins on no supply net" \
 	  $(TILE) check-input CHECK_INPUT=$(CASES)/flow_unpowered/placed.def CHECK_SDC=constraints/vsma_tile_func.sdc \
 	    CHECK_BUILD=$(CASES)/flow_unpowered
+	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
+	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests

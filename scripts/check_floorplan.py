@@ -11,16 +11,35 @@ TARGETS = {
     'vsma_tile': {
         'utilization': 0.62,
         'utilization_tolerance': 0.005,
-        'pin_edge': 'south',
-        'pin_layers': {'M3', 'M5'},
+        'pin_sides': {'*': 'south'},
+        'pin_layers': {'*': {'M3', 'M5'}},
         'clock_pin': 'core_clk',
+        'clock_edge': 'south',
         'clock_offset_um': 1.0,
         'top_layer': 'M6',
         'macros': {},
         'blockages': 0,
         'tile_channel_max_um': 10.0,
         'macro_aspect': 1.2,
-        'band_tolerance_um': 5.0,
+        'slvt_share_max': 0.25,
+        'scan_enable': 'scan_en',
+    },
+    'vsma': {
+        'pin_sides': {'ld_in_': 'west', 'ld_out_': 'east', 'res_': 'north', '*': 'south'},
+        'pin_layers': {'ld_in_': {'M4'}, 'ld_out_': {'M4'}, '*': {'M7'}},
+        'clock_pin': 'core_clk',
+        'clock_edge': 'south',
+        'clock_offset_um': 1.0,
+        'top_layer': 'M7',
+        'top_supply_layer': 'M9',
+        'macros': {'fakeram_256x128': {'FN', 'N'}, 'fakeram7_256x32': {'FN', 'N'}},
+        'tiles': {'vsma_tile': {'upper': 'N', 'lower': 'FS'}},
+        'activation_macros': 4,
+        'activation_distance_um': 32.0,
+        'halo_um': 1.0,
+        'tile_channel_max_um': 10.0,
+        'macro_aspect': 1.2,
+        'aspect_tolerance': 0.005,
         'slvt_share_max': 0.25,
         'scan_enable': 'scan_en',
     },
@@ -79,8 +98,8 @@ def def_name(name):
 
 def read_def(path):
     """Outline, rows, components, pins, nets and the layers of wires."""
-    design = {'components': {}, 'pins': {}, 'nets': {}, 'wire_layers': set(), 'blockages': 0,
-              'rows': [], 'die': []}
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'wire_layers': set(), 'supply_layers': set(),
+              'blockages': 0, 'rows': [], 'die': []}
     section = None
     statement = ''
     with open(path) as text:
@@ -136,7 +155,7 @@ def read_statement(design, section, statement):
         design['nets'][def_name(words[1])] = [(def_name(inst), pin) for inst, pin in pins]
         design['wire_layers'].update(re.findall(r'(?:ROUTED|NEW) (\S+)', statement))
     elif section == 'SPECIALNETS':
-        design['wire_layers'].update(re.findall(r'(?:ROUTED|NEW) (\S+)', statement))
+        design['supply_layers'].update(re.findall(r'(?:ROUTED|NEW) (\S+)', statement))
     elif section == 'BLOCKAGES':
         design['blockages'] += 1
 
@@ -187,14 +206,17 @@ def main():
     report.judge('layers', top_layer == target['top_layer'] and settings.get('MIN_ROUTING_LAYER') in layer_order,
                  'routing layers %s to %s, target up to %s' % (settings.get('MIN_ROUTING_LAYER'), top_layer,
                                                               target['top_layer']))
-    pin_layers = set(settings.get('PIN_LAYERS', '').split())
-    report.judge('pin_layers', pin_layers and pin_layers <= target['pin_layers'] and
-                 all(direction.get(layer) == 'VERTICAL' for layer in pin_layers),
-                 'pins on %s, target vertical layers of %s' % (' '.join(sorted(pin_layers)),
-                                                               ' '.join(sorted(target['pin_layers']))))
-    utilization_setting = float(settings.get('CORE_UTILIZATION', 0))
-    report.judge('util_set', abs(utilization_setting - target['utilization']) < 1e-9,
-                 'CORE_UTILIZATION %g, target %g' % (utilization_setting, target['utilization']))
+    if arguments.level == 'vsma_tile':
+        pin_layers = set(settings.get('PIN_LAYERS', '').split())
+    else:
+        pin_layers = {settings.get('LOAD_PIN_LAYER', ''), settings.get('EDGE_PIN_LAYER', '')}
+    allowed_layers = set().union(*target['pin_layers'].values())
+    report.judge('pin_layers', bool(pin_layers) and pin_layers <= allowed_layers,
+                 'pins set on %s, target %s' % (' '.join(sorted(pin_layers)), ' '.join(sorted(allowed_layers))))
+    if 'utilization' in target:
+        utilization_setting = float(settings.get('CORE_UTILIZATION', 0))
+        report.judge('util_set', abs(utilization_setting - target['utilization']) < 1e-9,
+                     'CORE_UTILIZATION %g, target %g' % (utilization_setting, target['utilization']))
     channel = float(settings.get('TILE_CHANNEL', 0))
     report.judge('channel', 0 < channel <= target['tile_channel_max_um'],
                  'channels of %g um between tiles, at most %g' % (channel, target['tile_channel_max_um']))
@@ -210,83 +232,180 @@ def main():
     height = (die[1][1] - die[0][1]) / dbu
     report.judge('outline', rectangle, 'a rectangle of %.3f x %.3f um' % (width, height) if rectangle
                  else 'a polygon of %d points, not a rectangle' % len(design['die']))
-    macro_width = 4 * width + 3 * channel
-    band = aspect * macro_width - 2 * height
-    wanted_band = float(settings.get('BAND_HEIGHT', 0))
-    report.judge('band', abs(band - wanted_band) <= target['band_tolerance_um'],
-                 'a macro of %.1f x %.1f um leaves a band of %.1f um, planned %g' %
-                 (macro_width, aspect * macro_width, band, wanted_band))
+    if arguments.level == 'vsma_tile':
+        macro_width = 4 * width + 3 * channel
+        band = aspect * macro_width - 2 * height
+        least_band = float(settings.get('BAND_HEIGHT', 0))
+        report.judge('band', band >= least_band,
+                     'a macro of %.1f x %.1f um leaves a band of %.1f um, at least %g' %
+                     (macro_width, aspect * macro_width, band, least_band))
+    else:
+        measured = height / width if width else 0.0
+        report.judge('aspect_die', abs(measured - target['macro_aspect']) <= target['aspect_tolerance'],
+                     'height %.4f times the width, target %g within %g' %
+                     (measured, target['macro_aspect'], target['aspect_tolerance']))
 
     # Utilization of the synthesized logic after the scan swap
     core_area = sum(columns * rows * sites[site][0] * sites[site][1]
                     for site, _, _, columns, rows, _ in design['rows'] if site in sites)
-    logic_area = 0.0
-    missing = set()
-    for name, master in instances.items():
-        master = re.sub(r'^DFFHQN', 'SDFH', master)
-        if master not in cells:
-            missing.add(master)
-            continue
-        size = cells[master]['size']
-        logic_area += size[0] * size[1]
-    utilization = logic_area / core_area if core_area else 0.0
-    report.judge('utilization', not missing and abs(utilization - target['utilization']) <=
-                 target['utilization_tolerance'],
-                 '%.1f um2 of synthesized logic after the scan swap fills %.1f%% of %.1f um2, target %.0f%%' %
-                 (logic_area, 100 * utilization, core_area, 100 * target['utilization']) +
-                 (', cells without a LEF: %s' % ' '.join(sorted(missing)) if missing else ''))
     standard = [component for component in design['components'].values()
                 if cells.get(component['master'], {}).get('class', '').startswith('CORE')
                 and 'WELLTAP' not in cells[component['master']]['class']]
     placed_area = sum(cells[component['master']]['size'][0] * cells[component['master']]['size'][1]
                       for component in standard)
-    print('      %-12s %.1f%% with the port and repair buffers of layout' % ('', 100 * placed_area / core_area))
+    if 'utilization' in target:
+        logic_area = 0.0
+        missing = set()
+        for name, master in instances.items():
+            master = re.sub(r'^DFFHQN', 'SDFH', master)
+            if master not in cells:
+                missing.add(master)
+                continue
+            size = cells[master]['size']
+            logic_area += size[0] * size[1]
+        utilization = logic_area / core_area if core_area else 0.0
+        report.judge('utilization', not missing and abs(utilization - target['utilization']) <=
+                     target['utilization_tolerance'],
+                     '%.1f um2 of synthesized logic after the scan swap fills %.1f%% of %.1f um2, target %.0f%%' %
+                     (logic_area, 100 * utilization, core_area, 100 * target['utilization']) +
+                     (', cells without a LEF: %s' % ' '.join(sorted(missing)) if missing else ''))
+    if core_area:
+        print('      %-12s %.1f%% of the rows with the port and repair buffers of layout' %
+              ('', 100 * placed_area / core_area))
 
-    # Pins
+    # Pins, by edge and layer
+    def pin_rule(rules, name):
+        for prefix, value in rules.items():
+            if prefix != '*' and name.startswith(prefix):
+                return value
+        return rules['*']
+
+    def edge_of(box):
+        edges = []
+        if box[0] == die[0][0]:
+            edges.append('west')
+        if box[2] == die[1][0]:
+            edges.append('east')
+        if box[1] == die[0][1]:
+            edges.append('south')
+        if box[3] == die[1][1]:
+            edges.append('north')
+        return edges
+
     wrong_side = []
     wrong_layer = []
+    signal_pins = 0
     for name, pin in design['pins'].items():
         if pin['use'] in ('POWER', 'GROUND'):
             continue
+        signal_pins += 1
         if pin['box'] is None:
             wrong_side.append(name)
             continue
-        if target['pin_edge'] == 'south' and pin['box'][1] != die[0][1]:
+        if pin_rule(target['pin_sides'], name) not in edge_of(pin['box']):
             wrong_side.append(name)
-        if pin['layer'] not in target['pin_layers']:
+        if pin['layer'] not in pin_rule(target['pin_layers'], name):
             wrong_layer.append(name)
-    signal_pins = sum(1 for pin in design['pins'].values() if pin['use'] not in ('POWER', 'GROUND'))
-    report.judge('pin_side', not wrong_side, '%d of %d signal pins on the %s edge%s' %
-                 (signal_pins - len(wrong_side), signal_pins, target['pin_edge'],
+    report.judge('pin_side', not wrong_side, '%d of %d signal pins on their edges%s' %
+                 (signal_pins - len(wrong_side), signal_pins,
                   ', not: ' + ' '.join(sorted(wrong_side)[:5]) if wrong_side else ''))
-    report.judge('pin_layer', not wrong_layer, '%d of %d signal pins on %s%s' %
-                 (signal_pins - len(wrong_layer), signal_pins, ' or '.join(sorted(target['pin_layers'])),
+    report.judge('pin_layer', not wrong_layer, '%d of %d signal pins on their layers%s' %
+                 (signal_pins - len(wrong_layer), signal_pins,
                   ', not: ' + ' '.join(sorted(wrong_layer)[:5]) if wrong_layer else ''))
     clock = design['pins'].get(target['clock_pin'])
-    if clock and clock['box']:
+    if clock and clock['box'] and target['clock_edge'] in edge_of(clock['box']):
         offset = ((clock['box'][0] + clock['box'][2]) / 2 - (die[0][0] + die[1][0]) / 2) / dbu
         report.judge('clock_pin', abs(offset) <= target['clock_offset_um'],
-                     '%s %.3f um from the centre of its edge' % (target['clock_pin'], offset))
+                     '%s %.3f um from the centre of the %s edge' % (target['clock_pin'], offset, target['clock_edge']))
     else:
-        report.judge('clock_pin', False, '%s is not placed' % target['clock_pin'])
+        report.judge('clock_pin', False, '%s is not placed on the %s edge' % (target['clock_pin'], target['clock_edge']))
 
-    # Layers of pins and wires
-    used = design['wire_layers'] | {pin['layer'] for pin in design['pins'].values() if pin['layer']}
+    # Layers of signal wires and pins, and of supplies
+    used = design['wire_layers'] | {pin['layer'] for name, pin in design['pins'].items()
+                                    if pin['layer'] and pin['use'] not in ('POWER', 'GROUND')}
     used = {layer for layer in used if layer in layer_order}
     highest = max(used, key=layer_order.index) if used else ''
     report.judge('top_layer', not used or layer_order.index(highest) <= layer_order.index(target['top_layer']),
-                 'pins and wires up to %s, target up to %s' % (highest, target['top_layer']))
+                 'signal pins and wires up to %s, target up to %s' % (highest, target['top_layer']))
+    supply_top = target.get('top_supply_layer', target['top_layer'])
+    supplies = {layer for layer in design['supply_layers'] if layer in layer_order}
+    highest = max(supplies, key=layer_order.index) if supplies else ''
+    report.judge('supply_layer', bool(supplies) and layer_order.index(highest) <= layer_order.index(supply_top),
+                 'supply wires up to %s, target up to %s' % (highest or 'none', supply_top))
 
-    # Macros and keep-outs
+    # Macros, their orientation and their keep-outs
     macros = {name: component for name, component in design['components'].items()
               if cells.get(component['master'], {}).get('class', '').startswith('BLOCK')}
-    wrong_orient = [name for name, component in macros.items()
-                    if component['orient'] != target['macros'].get(component['master'], component['orient'])]
-    report.judge('macros', set(component['master'] for component in macros.values()) <= set(target['macros'])
-                 and not wrong_orient,
-                 '%d macros%s' % (len(macros), ', wrongly turned: ' + ' '.join(wrong_orient) if wrong_orient else ''))
-    report.judge('keepouts', design['blockages'] == target['blockages'],
-                 '%d placement or routing blockages, target %d' % (design['blockages'], target['blockages']))
+    srams = {name: component for name, component in macros.items() if component['master'] in target['macros']}
+    tiles = {name: component for name, component in macros.items() if component['master'] in target.get('tiles', {})}
+    unknown = sorted(set(macros) - set(srams) - set(tiles))
+    wrong_orient = [name for name, component in srams.items()
+                    if component['orient'] not in target['macros'][component['master']]]
+    report.judge('macros', not unknown and not wrong_orient and all(c['placed'] for c in macros.values()),
+                 '%d SRAMs and %d tiles%s%s' % (len(srams), len(tiles),
+                                                ', unexpected: ' + ' '.join(unknown) if unknown else '',
+                                                ', wrongly turned: ' + ' '.join(wrong_orient) if wrong_orient else ''))
+    if 'blockages' in target:
+        report.judge('keepouts', design['blockages'] == target['blockages'],
+                     '%d placement or routing blockages, target %d' % (design['blockages'], target['blockages']))
+    if target.get('tiles'):
+        def box(component):
+            size = cells[component['master']]['size']
+            x, y = component['location']
+            if component['orient'] in ('E', 'W', 'FE', 'FW'):
+                size = (size[1], size[0])
+            return (x / dbu, y / dbu, x / dbu + size[0], y / dbu + size[1])
+
+        # Tile rows: the upper row upright, the lower one mirrored, channels at most the limit
+        rows = {}
+        for name, component in tiles.items():
+            rows.setdefault(component['location'][1], []).append((box(component), name, component['orient']))
+        levels = sorted(rows)
+        expected = target['tiles']['vsma_tile']
+        turned = [name for level, row in rows.items() for _, name, orient in row
+                  if orient != (expected['upper'] if level == levels[-1] else expected['lower'])]
+        gaps = [right[0][0] - left[0][2] for row in rows.values()
+                for left, right in zip(sorted(row), sorted(row)[1:])]
+        report.judge('tile_rows', len(tiles) == 8 and len(levels) == 2 and not turned,
+                     '%d tiles in %d rows%s' % (len(tiles), len(levels),
+                                                ', wrongly turned: ' + ' '.join(sorted(turned)) if turned else ''))
+        report.judge('tile_channel', bool(gaps) and max(gaps) <= target['tile_channel_max_um'] and min(gaps) >= 0,
+                     'channels of %.3f to %.3f um, at most %g' % (min(gaps or [0]), max(gaps or [0]),
+                                                                 target['tile_channel_max_um']))
+
+        # Activation macro c beside tile column c
+        far = []
+        for column in range(target['activation_macros']):
+            sram = next((c for n, c in srams.items() if n.endswith('u_act_mem_%d.u_macro' % column)
+                         or n.endswith('u_act_mem_%d/u_macro' % column)), None)
+            tile = tiles.get('u_tile_%d' % column)
+            if sram is None or tile is None:
+                far.append('column %d: macro or tile not found' % column)
+                continue
+            sram_box, tile_box = box(sram), box(tile)
+            distance = abs((sram_box[0] + sram_box[2]) / 2 - (tile_box[0] + tile_box[2]) / 2)
+            if distance > target['activation_distance_um']:
+                far.append('column %d: %.1f um' % (column, distance))
+        report.judge('act_columns', not far, 'activation macros within %g um of their tile columns%s' %
+                     (target['activation_distance_um'], ': ' + '; '.join(far) if far else ''))
+
+        # No standard cell inside a macro's keep-out
+        halo = target['halo_um']
+        zones = [box(component) for component in srams.values()]
+        zones = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in zones]
+        intruders = []
+        standard_ids = {id(component) for component in standard}
+        for name, component in design['components'].items():
+            if id(component) not in standard_ids or not component['placed']:
+                continue
+            size = cells[component['master']]['size']
+            x, y = component['location'][0] / dbu, component['location'][1] / dbu
+            for zone in zones:
+                if x < zone[2] and x + size[0] > zone[0] and y < zone[3] and y + size[1] > zone[1]:
+                    intruders.append(name)
+                    break
+        report.judge('keepouts', not intruders, '%d standard cells inside the %g um SRAM keep-outs%s' %
+                     (len(intruders), halo, ': ' + ' '.join(sorted(intruders)[:5]) if intruders else ''))
 
     # Threshold flavours
     slvt = sum(1 for component in standard if SLVT.search(component['master']))

@@ -14,10 +14,11 @@ TOP_SOURCES = $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SYNTH_SOURCES ?= rtl/vsma_pkg.sv $(TOP_SOURCES)
 export SYNTH_BLACKBOXES = vsma_tile
 
-# Hardened tile, by the abstract of its placed layout
+# Hardened tile, by the abstract of its placed layout. The paths are
+# absolute because the equivalence check runs in a folder of its own.
 TILE_ABSTRACT ?= build/vsma_tile/abstract
-export TILE_LEF = $(TILE_ABSTRACT)/vsma_tile.lef
-TILE_LIB = $(TILE_ABSTRACT)/vsma_tile_SS.lib
+TILE_LEF = $(abspath $(TILE_ABSTRACT))/vsma_tile.lef
+TILE_LIB = $(abspath $(TILE_ABSTRACT))/vsma_tile_SS.lib
 
 # The layout reads the tile as a macro beside the SRAMs. Synthesis and its
 # stamp keep the SRAMs alone, because the tile stays a black box there.
@@ -25,6 +26,10 @@ export MACRO_LEFS = $(SRAM_LEFS) $(TILE_LEF)
 export MACRO_LIBS = $(SRAM_LIBS) $(TILE_LIB)
 $(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stamps/synth: MACRO_LEFS = $(SRAM_LEFS)
 $(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stamps/synth: MACRO_LIBS = $(SRAM_LIBS)
+
+# The tile's views at the other corners, beside the SRAMs' typical views
+export TT_MACRO_LIBS = $(SRAM_LIBS) $(abspath $(TILE_ABSTRACT))/vsma_tile_TT.lib
+export FF_MACRO_LIBS = $(SRAM_LIBS) $(abspath $(TILE_ABSTRACT))/vsma_tile_FF.lib
 
 # Constraints, one file for each mode; the flow times the first
 export SDC = constraints/vsma_func.sdc
@@ -40,6 +45,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TAP_DISTANCE = 25
 export SRAM_HALO = 1.0
+export ROW_MIN_WIDTH = 5.0
 export LOAD_PIN_LAYER = M4
 export LOAD_PIN_MARGIN = 4.0
 export EDGE_PIN_LAYER = M7

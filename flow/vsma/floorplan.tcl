@@ -56,9 +56,10 @@ foreach row [$block getRows] {
 # Place the tiles and the SRAMs
 source flow/vsma/macros.tcl
 
-# Cut the rows around the macros and place taps
+# Cut the rows around the macros, drop the short pieces left in the channels,
+# and place taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
+  -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO) -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Place the pins
 source flow/vsma/pins.tcl

@@ -1,5 +1,56 @@
 # Macro power grid
 
+# Fence the two load-port stages into the band's west and east columns, the
+# first beside the ld_in_* pins and the second beside the ld_out_* pins. The
+# second stage also feeds the SRAM write registers across the band, and the
+# placer would otherwise draw it towards them, away from its output budget.
+# The fences are made here because the scan swap replaces every flop and so
+# would drop the flops from a group made with the floorplan.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set sram_west {}
+set sram_east {}
+set band_bottom {}
+set band_top {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 -
+    fakeram7_256x32 {
+      lappend sram_west [$box xMin]
+      lappend sram_east [$box xMax]
+    }
+    vsma_tile {
+      if {[$inst getOrient] eq "MX"} {
+        lappend band_bottom [$box yMax]
+      } else {
+        lappend band_top [$box yMin]
+      }
+    }
+  }
+}
+set band_bottom [expr {[tcl::mathfunc::max {*}$band_bottom] + $halo}]
+set band_top [expr {[tcl::mathfunc::min {*}$band_top] - $halo}]
+set die [$block getDieArea]
+set fences [list \
+  west_port u_load_port.west_* [$die xMin] [expr {[tcl::mathfunc::min {*}$sram_west] - $halo}] \
+  east_port u_load_port.ld_out_* [expr {[tcl::mathfunc::max {*}$sram_east] + $halo}] [$die xMax]]
+foreach {name pattern west east} $fences {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $west $band_bottom $east $band_top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "Fences: %d cells of %s in %s, x %.3f to %.3f um" $members $pattern $name \
+    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}]]
+}
+
 # Connect the supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -26,19 +26,23 @@ puts [format "Pins: %d load-bus bits a side on %s, %.3f um apart from y = %.3f t
   [llength $load_inputs] $::env(LOAD_PIN_LAYER) $spacing $first [expr {$y - $spacing}]]
 
 # Find the tile straps on the edge layer, which the north and south pins
-# must stay clear of, since they cross the tile rows on that layer
+# must stay clear of by two tracks, since they cross the tile rows on that
+# layer and a wide strap needs more than the usual spacing. The power grid
+# puts the first VDD strap's centre at the offset.
 set edge_layer [[ord::get_db_tech] findLayer $::env(EDGE_PIN_LAYER)]
 lassign [[$block findTrackGrid $edge_layer] getGridPatternX 0] edge_track - edge_pitch
 set edge_track [expr {$edge_track / $dbu}]
 set edge_pitch [expr {$edge_pitch / $dbu}]
-set clearance [expr {([$edge_layer getSpacing] + [$edge_layer getWidth]) / $dbu}]
-set strap_span [expr {2 * $::env(TILE_STRAP_WIDTH) + $::env(TILE_STRAP_SPACING)}]
+set clearance [expr {2 * $edge_pitch}]
+set strap_width $::env(TILE_STRAP_WIDTH)
+set strap_span [expr {2 * $strap_width + $::env(TILE_STRAP_SPACING)}]
 set straps {}
 for {set column 0} {$column < 4} {incr column} {
   set tile_x [expr {$column * ($tile_width + $channel)}]
   for {set x [expr {$tile_x + $::env(TILE_STRAP_OFFSET)}]} {$x < $tile_x + $tile_width} \
     {set x [expr {$x + $::env(TILE_STRAP_PITCH)}]} {
-    lappend straps [list [expr {$x - $clearance}] [expr {$x + $strap_span + $clearance}]]
+    set west [expr {$x - $strap_width / 2}]
+    lappend straps [list [expr {$west - $clearance}] [expr {$west + $strap_span + $clearance}]]
   }
 }
 
@@ -91,8 +95,8 @@ place_side $north_east 1 $::env(EDGE_PIN_TRACKS) $macro_height
 # Place core_clk at the centre of the south edge, and the clock and reset of
 # the control interface with its AXI ports to the west of it, the scan and
 # strap ports to the east
-place_pin -pin_name core_clk -layer $::env(EDGE_PIN_LAYER) -location [list [lindex [side_tracks 1 1 0] 0] 0] \
-  -force_to_die_boundary
+set clock_x [lindex [side_tracks 1 1 0] 0]
+place_pin -pin_name core_clk -layer $::env(EDGE_PIN_LAYER) -location [list $clock_x 0] -force_to_die_boundary
 set south_west [port_names {axi_clk axi_rst_n core_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
 set south_east [port_names {scan_en scan_mode macro_id* scan_in* scan_out*}]
 set clock_space [expr {2 * $::env(EDGE_PIN_TRACKS)}]
@@ -111,4 +115,4 @@ if {[llength $unplaced]} {
 }
 puts [format "Pins: %d north and %d south on %s, %d tracks apart, core_clk at x = %.3f" \
   [expr {[llength $north_west] + [llength $north_east]}] [expr {[llength $south_west] + [llength $south_east] + 1}] \
-  $::env(EDGE_PIN_LAYER) $::env(EDGE_PIN_TRACKS) [lindex [side_tracks 1 1 0] 0]]
+  $::env(EDGE_PIN_LAYER) $::env(EDGE_PIN_TRACKS) $clock_x]

@@ -1,0 +1,24 @@
+# Placed macro picture
+
+# Read the kit, the macros and the layout as DEF, since the router's own
+# database does not open in this tool
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Draw the cells, macros and pins without the power grid
+file mkdir [file dirname $::env(IMAGE_FILE)]
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_FILE)
+puts "Image: $::env(IMAGE_FILE) from $::env(IMAGE_DEF)"
+
+# Route globally and draw the congestion map beside it
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion
+set congestion [file rootname $::env(IMAGE_FILE)]_congestion.png
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list "Heat Maps/Routing Congestion" true] $congestion
+puts "Image: $congestion"
