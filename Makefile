@@ -14,6 +14,7 @@ TOP_SIGNOFF = signoff/vsma.toml
 all: tile
 
 include tools/tools.mk
+include flow/signoff.mk
 
 # Synthesis of both levels
 synth:
@@ -93,4 +94,4 @@ ci-cases:
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
 
 clean:
-	rm -rf build/vsma_tile build/vsma build/tests
+	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

@@ -1,0 +1,197 @@
+# Sign-off of both levels and the project's own checks
+
+include flow/common/asap7.mk
+include tools/own_checks.mk
+
+.PHONY: signoff signoff-build signoff-runs own-checks own-checks-cases
+
+OWN = build/own_checks
+OWN_RESULTS = $(OWN)/results
+OWN_THREADS = 4
+
+# End any check that runs over an hour
+OWN_LIMIT = timeout 3600
+
+# Rebuild both levels to GDS, the tile first with the views that the top
+# reads, then sign off each level and run the own checks. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = build/signoff
+TILE_BUILD_TARGETS = finish gds abstract
+TOP_BUILD_TARGETS = finish gds
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-build:
+	$(TILE) $(TILE_BUILD_TARGETS)
+	$(TOP) $(TOP_BUILD_TARGETS)
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) $(TILE_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma_tile || status=1; \
+	$(SIGNOFF) $(TOP_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
+	exit $$status
+
+# Final views of each level, as its sign-off run leaves them
+TILE_FINAL = $(SIGNOFF_OUT)/vsma_tile
+TOP_FINAL = $(SIGNOFF_OUT)/vsma
+TILE_NETLIST = $(TILE_FINAL)/layout/final.v
+TOP_NETLIST = $(TOP_FINAL)/layout/final.v
+TILE_DEF = $(TILE_FINAL)/layout/final.def
+TOP_DEF = $(TOP_FINAL)/layout/final.def
+TILE_PARASITICS = $(TILE_FINAL)/parasitics
+TOP_PARASITICS = $(TOP_FINAL)/parasitics
+TILE_COPIES = $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
+
+# Run one check with its log, and keep its exit status for the target table
+define own_check
+@mkdir -p $(OWN_RESULTS)
+@rm -f $(OWN_RESULTS)/$(1).status
+@echo "own check $(1)"
+@set +e; ( $(2) ) 2>&1 | tee $(OWN_RESULTS)/$(1).log; \
+status=$${PIPESTATUS[0]}; \
+echo $$status > $(OWN_RESULTS)/$(1).status; \
+exit $$status
+endef
+
+# Every check, each mode at the slow and fast corners for timing and at
+# every corner for the clocks
+MODES = func shift
+TIMING_CORNERS = SS FF
+CLOCK_CORNERS = SS TT FF
+OWN_CHECKS = \
+  $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),own-flat_timing_$(mode)_$(corner))) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock_tree_$(mode)_$(corner))) \
+  own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
+  own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
+  own-ir_share own-slvt_share own-tile_utilization own-pin_report
+
+# Run them all, then gather the targets. The table fails for any check that
+# failed or did not run.
+own-checks:
+	rm -rf $(OWN_RESULTS)
+	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	python3 scripts/targets.py --results $(OWN_RESULTS)
+
+# Flat timing and clocks, one session for each mode and corner
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+flat_settings = FLAT_THREADS=$(OWN_THREADS) FLAT_MODE=$(call mode_of,$(1)) FLAT_CORNER=$(call corner_of,$(1)) \
+  FLAT_TOP=vsma FLAT_LIBS="$($(call corner_of,$(1))_LIBS) $(SRAM_LIBS)" \
+  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_PARASITICS)/$(call corner_of,$(1)).spef \
+  FLAT_BLOCK_NETLIST=$(TILE_NETLIST) FLAT_BLOCK_SPEF=$(TILE_PARASITICS)/$(call corner_of,$(1)).spef \
+  FLAT_BLOCK_INSTANCES="$(TILE_COPIES)" FLAT_SDC=constraints/vsma_$(call mode_of,$(1)).sdc \
+  FLAT_REPORTS=$(OWN)/flat
+FLAT_OFFSET_LIMIT = 25
+CLOCK_INSERTION_LIMIT = 595
+CLOCK_SKEW_LIMIT = 100
+own-flat_timing_%:
+	$(call own_check,flat_timing_$*,$(call flat_settings,$*) FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
+	  $(OWN_LIMIT) $(call run_timing,scripts/flat_timing.tcl))
+own-clock_tree_%:
+	$(call own_check,clock_tree_$*,$(call flat_settings,$*) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OWN_LIMIT) $(call run_timing,scripts/clock_tree.tcl))
+
+# Kit cell models under the netlists' flavours, for the simulator
+OWN_SIM = $(OWN)/sim
+CELL_MODELS = $(OWN_SIM)/cells.v
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(OWN_SIM)
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --flavours $(VT_TAGS) --output $@
+
+# Control outputs after reset, on the RTL and on the final netlists
+RTL_FILES = rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+own-reset_x_vsma_tile_rtl: $(CELL_MODELS)
+	$(call own_check,reset_x_vsma_tile_rtl,$(OWN_LIMIT) $(call simulate, \
+	  +define+BLOCK_LEVEL $(CELL_MODELS) $(RTL_FILES) $(SRAM_MODELS) tests/reset_x_tb.sv,reset_x_tb))
+own-reset_x_vsma_tile_netlist: $(CELL_MODELS)
+	$(call own_check,reset_x_vsma_tile_netlist,$(OWN_LIMIT) $(call simulate_netlist, \
+	  +define+BLOCK_LEVEL $(CELL_MODELS) $(TILE_NETLIST) tests/reset_x_tb.sv,reset_x_tb))
+own-reset_x_vsma_rtl: $(CELL_MODELS)
+	$(call own_check,reset_x_vsma_rtl,$(OWN_LIMIT) $(call simulate, \
+	  $(CELL_MODELS) $(RTL_FILES) $(SRAM_MODELS) tests/reset_x_tb.sv,reset_x_tb))
+own-reset_x_vsma_netlist: $(CELL_MODELS)
+	$(call own_check,reset_x_vsma_netlist,$(OWN_LIMIT) $(call simulate_netlist, \
+	  $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/reset_x_tb.sv,reset_x_tb))
+
+# Scan shift through every chain of the final netlists: the trace gives each
+# chain's length, and the simulation shifts a pattern through all of them.
+# The macro's chains must be equal within 10%.
+SCAN_BALANCE = 0.10
+own-scan_shift_vsma_tile: $(CELL_MODELS)
+	$(call own_check,scan_shift_vsma_tile,mkdir -p $(OWN_SIM)/vsma_tile && \
+	  python3 scripts/scan_chains.py --top vsma_tile --netlist $(TILE_NETLIST) --liberty $(SS_LIBS) \
+	    --header $(OWN_SIM)/vsma_tile/chains.svh && \
+	  $(OWN_LIMIT) $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_SIM)/vsma_tile \
+	    $(CELL_MODELS) $(TILE_NETLIST) tests/scan_shift_tb.sv,scan_shift_tb))
+own-scan_shift_vsma_axi%: $(CELL_MODELS)
+	$(call own_check,scan_shift_vsma_axi$*,mkdir -p $(OWN_SIM)/vsma_axi$* && \
+	  python3 scripts/scan_chains.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --balance $(SCAN_BALANCE) --header $(OWN_SIM)/vsma_axi$*/chains.svh && \
+	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/vsma_axi$* +axi_level=$* \
+	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_shift_tb.sv,scan_shift_tb))
+
+# IR drop of both levels together, from their sign-off reports
+IR_DROP_LIMIT = 3
+own-ir_share:
+	$(call own_check,ir_share,python3 scripts/ir_share.py \
+	  --level vsma_tile $(TILE_FINAL)/report.json signoff/vsma_tile.limits.toml \
+	  --level vsma $(TOP_FINAL)/report.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT))
+
+# SLVT share of each level and of the macro
+SLVT_LIMIT = 25
+own-slvt_share:
+	$(call own_check,slvt_share,python3 scripts/slvt_share.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+	  --limit $(SLVT_LIMIT))
+
+# Tile utilization. The outline is sized for 62% at synthesis, and the band
+# allows for what the tree and repair add.
+TILE_UTILIZATION_BAND = --low 61 --high 64
+own-tile_utilization:
+	$(call own_check,tile_utilization,python3 scripts/tile_utilization.py --def $(TILE_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_UTILIZATION_BAND))
+
+# East and west load-bus pins
+own-pin_report:
+	$(call own_check,pin_report,python3 scripts/pin_report.py $(TOP_DEF))
+
+# Bad inputs that each own check must refuse, with the reason it must give
+OWN_CASES = build/tests
+FLAT_CASE = $(OWN_CASES)/flat_skewed
+flat_case_settings = FLAT_THREADS=$(OWN_THREADS) FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP=skew_top \
+  FLAT_LIBS="$(SS_LIBS)" FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef \
+  FLAT_BLOCK_NETLIST=$(FLAT_CASE)/block.v FLAT_BLOCK_SPEF=$(FLAT_CASE)/block.spef FLAT_BLOCK_INSTANCES=u_block_0 \
+  FLAT_REPORTS=$(FLAT_CASE)/reports FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+own-checks-cases: $(CELL_MODELS)
+	python3 tests/cases/flat_skewed.py $(FLAT_CASE)
+	scripts/expect_failure.sh flat_skewed "register pairs clocked over" \
+	  env $(flat_case_settings) FLAT_SDC=$(FLAT_CASE)/case.sdc $(call run_timing,scripts/flat_timing.tcl)
+	scripts/expect_failure.sh clock_insertion "clk insertion" \
+	  env $(flat_case_settings) FLAT_SDC=$(FLAT_CASE)/case.sdc $(call run_timing,scripts/clock_tree.tcl)
+	scripts/expect_failure.sh clock_slew "over their slew limit" \
+	  env $(flat_case_settings) FLAT_SDC=$(FLAT_CASE)/slew.sdc $(call run_timing,scripts/clock_tree.tcl)
+	scripts/expect_failure.sh reset_x_unreset "out_valid unknown" \
+	  $(call simulate,+define+BLOCK_LEVEL $(CELL_MODELS) rtl/vsma_pkg.sv tests/cases/reset_x_unreset.sv \
+	    tests/reset_x_tb.sv,reset_x_tb)
+	mkdir -p $(OWN_CASES)/scan_stuck_flop
+	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/scan_stuck_flop.v --liberty $(SS_LIBS) \
+	  --header $(OWN_CASES)/scan_stuck_flop/chains.svh
+	scripts/expect_failure.sh scan_stuck_flop "do not shift their length" \
+	  $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/scan_stuck_flop $(CELL_MODELS) \
+	    tests/cases/scan_stuck_flop.v tests/scan_shift_tb.sv,scan_shift_tb)
+	scripts/expect_failure.sh ir_over "in all levels together" \
+	  python3 scripts/ir_share.py --level vsma_tile tests/cases/ir_over_tile.json signoff/vsma_tile.limits.toml \
+	    --level vsma tests/cases/ir_over_top.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT)
+	scripts/expect_failure.sh slvt_heavy "SLVT: slvt_heavy_block" \
+	  python3 scripts/slvt_share.py --top slvt_heavy_top --netlist tests/cases/slvt_heavy.v --limit $(SLVT_LIMIT)
+	scripts/expect_failure.sh utilization_dense "utilization, target" \
+	  python3 scripts/tile_utilization.py --def tests/cases/utilization_dense.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	    $(TILE_UTILIZATION_BAND)
+	scripts/expect_failure.sh targets_failed "failed or did not run" \
+	  python3 scripts/targets.py --results tests/cases/targets_failed
+	@echo "own checks: every case failed as expected"

@@ -1,0 +1,205 @@
+# Gate-level netlist and Liberty readers
+
+import gzip
+import re
+
+TOKEN = re.compile(r'\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+\'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S', re.S)
+
+
+class NetlistError(Exception):
+    pass
+
+
+def tokens(text):
+    for token in TOKEN.findall(text):
+        if token.startswith('//') or token.startswith('/*'):
+            continue
+        yield token[1:] if token.startswith('\\') else token
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}        # name: direction
+        self.ranges = {}       # name: (msb, lsb) of ports and wires
+        self.order = []        # port names in declaration order
+        self.instances = []    # (cell, name, {pin: [bit, ...]}), bits from the most significant
+        self.assigns = []      # (target bit, source bit)
+
+    def bits(self, name):
+        """Bits of a port or wire, the most significant first."""
+        if name not in self.ranges:
+            return [name]
+        msb, lsb = self.ranges[name]
+        step = -1 if msb >= lsb else 1
+        return ['%s[%d]' % (name, index) for index in range(msb, lsb + step, step)]
+
+
+def read_netlists(paths):
+    """Every module of the given structural Verilog files."""
+    modules = {}
+    for path in paths:
+        with open(path) as source:
+            stream = list(tokens(source.read()))
+        position = 0
+        while position < len(stream):
+            if stream[position] != 'module':
+                position += 1
+                continue
+            module, position = read_module(stream, position + 1, path)
+            modules[module.name] = module
+    return modules
+
+
+def read_module(stream, position, path):
+    module = Module(stream[position])
+    position = skip_to(stream, position, ';') + 1
+    while stream[position] != 'endmodule':
+        word = stream[position]
+        if word in ('input', 'output', 'inout', 'wire'):
+            end = skip_to(stream, position, ';')
+            declare(module, word, stream[position + 1:end])
+            position = end + 1
+        elif word == 'assign':
+            end = skip_to(stream, position, ';')
+            equal = stream.index('=', position)
+            targets = expression(module, stream[position + 1:equal])
+            sources = expression(module, stream[equal + 1:end])
+            if len(targets) != len(sources):
+                raise NetlistError('%s: assign of %d bits from %d in %s' % (path, len(targets), len(sources),
+                                                                           module.name))
+            module.assigns.extend(zip(targets, sources))
+            position = end + 1
+        else:
+            position = read_instance(module, stream, position, path)
+    return module, position + 1
+
+
+def skip_to(stream, position, word):
+    while stream[position] != word:
+        position += 1
+    return position
+
+
+def declare(module, kind, words):
+    span = None
+    if words and words[0] == '[':
+        span = (int(words[1]), int(words[3]))
+        words = words[5:]
+    for name in words:
+        if name == ',':
+            continue
+        if span:
+            module.ranges[name] = span
+        if kind != 'wire':
+            module.ports[name] = kind
+            module.order.append(name)
+
+
+def expression(module, words):
+    """The bits that a connection or assignment names, the most significant first."""
+    if not words:
+        return []
+    if words[0] == '{':
+        bits = []
+        part = []
+        depth = 0
+        for word in words[1:-1]:
+            if word == ',' and depth == 0:
+                bits.extend(expression(module, part))
+                part = []
+                continue
+            depth += (word == '{') - (word == '}')
+            part.append(word)
+        bits.extend(expression(module, part))
+        return bits
+    if "'" in words[0]:
+        size = int(words[0].split("'")[0])
+        return ['<constant>'] * size
+    name = words[0]
+    if len(words) == 1:
+        return module.bits(name)
+    if len(words) == 4 and words[1] == '[' and words[3] == ']':
+        return ['%s[%s]' % (name, words[2])]
+    if len(words) == 6 and words[1] == '[' and words[3] == ':':
+        msb, lsb = int(words[2]), int(words[4])
+        step = -1 if msb >= lsb else 1
+        return ['%s[%d]' % (name, index) for index in range(msb, lsb + step, step)]
+    raise NetlistError('cannot read the connection %s in %s' % (' '.join(words), module.name))
+
+
+def read_instance(module, stream, position, path):
+    cell = stream[position]
+    position += 1
+    if stream[position] == '#':
+        depth = 0
+        while True:
+            depth += (stream[position] == '(') - (stream[position] == ')')
+            position += 1
+            if depth == 0 and stream[position - 1] == ')':
+                break
+    name = stream[position]
+    if stream[position + 1] != '(':
+        raise NetlistError('%s: cannot read the statement at %s %s in %s' % (path, cell, name, module.name))
+    position += 2
+    pins = {}
+    while stream[position] != ')':
+        if stream[position] == ',':
+            position += 1
+            continue
+        if stream[position] != '.':
+            raise NetlistError('%s: %s %s connects by order, which is not read' % (path, cell, name))
+        pin = stream[position + 1]
+        depth = 0
+        start = position + 3
+        position = start
+        while depth or stream[position] != ')':
+            depth += (stream[position] == '(') - (stream[position] == ')')
+            position += 1
+        pins[pin] = expression(module, stream[start:position])
+        position += 1
+    module.instances.append((cell, name, pins))
+    return skip_to(stream, position, ';') + 1
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}         # name: direction
+        self.functions = {}    # output name: function
+        self.state = None      # 'ff' or 'latch'
+
+
+def read_liberty(paths):
+    """Pin directions, output functions and state kind of every cell."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = None
+        pin = None
+        with opener(path, 'rt') as library:
+            for line in library:
+                line = line.strip()
+                found = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if found:
+                    cell = cells.setdefault(found.group(1), Cell(found.group(1)))
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                found = re.match(r'(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if found:
+                    pin = found.group(2)
+                    continue
+                found = re.match(r'(ff|latch)\s*\(', line)
+                if found:
+                    cell.state = found.group(1)
+                    continue
+                found = re.match(r'direction\s*:\s*"?(\w+)"?', line)
+                if found and pin:
+                    cell.pins[pin] = found.group(1)
+                    continue
+                found = re.match(r'function\s*:\s*"([^"]*)"', line)
+                if found and pin:
+                    cell.functions[pin] = found.group(1)
+    return cells

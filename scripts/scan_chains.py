@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# Scan chain trace
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import NetlistError, read_liberty, read_netlists  # noqa: E402
+
+
+class ChainError(Exception):
+    pass
+
+
+def base(bit):
+    return re.sub(r'\[\d+\]$', '', bit)
+
+
+class Level:
+    """Connectivity of one module, with the chains of the blocks that it holds."""
+
+    def __init__(self, module, modules, cells, scan_in, scan_out):
+        self.module = module
+        self.cells = cells
+        self.scan_in = scan_in
+        self.scan_out = scan_out
+        self.blocks = {}
+        self.loads = {}
+        self.outputs = {}
+        for index, (cell, name, pins) in enumerate(module.instances):
+            if cell in modules:
+                if cell not in self.blocks:
+                    self.blocks[cell] = Level(modules[cell], modules, cells, scan_in, scan_out).trace(scan_in)
+                directions = modules[cell].ports
+            elif cell in cells:
+                directions = cells[cell].pins
+            elif any(bit != '<constant>' for bits in pins.values() for bit in bits):
+                raise ChainError('%s %s has no Liberty view and no module' % (cell, name))
+            else:
+                continue
+            for pin, bits in pins.items():
+                if cell in modules:
+                    names = modules[cell].bits(pin)
+                elif len(bits) > 1:
+                    names = ['%s[%d]' % (pin, position) for position in range(len(bits) - 1, -1, -1)]
+                else:
+                    names = [pin]
+                if len(names) != len(bits):
+                    raise ChainError('%s %s connects %d bits to %s' % (cell, name, len(bits), pin))
+                for pin_bit, bit in zip(names, bits):
+                    if directions.get(pin) == 'input':
+                        self.loads.setdefault(bit, []).append((index, pin_bit))
+                    elif directions.get(pin) == 'output':
+                        self.outputs[(index, pin_bit)] = bit
+        for port, direction in module.ports.items():
+            if direction == 'output':
+                for bit in module.bits(port):
+                    self.loads.setdefault(bit, []).append((None, bit))
+        for target, source in module.assigns:
+            self.loads.setdefault(source, []).append(('assign', target))
+
+    def step(self, net):
+        """The scan terminals that a net reaches through buffers and inverters."""
+        found = []
+        frontier = [(net, False)]
+        seen = {net}
+        while frontier:
+            current, inverted = frontier.pop()
+            for index, pin in self.loads.get(current, []):
+                if index is None:
+                    if base(pin) == self.scan_out:
+                        found.append(('port', pin, inverted))
+                    continue
+                if index == 'assign':
+                    following = [(pin, inverted)]
+                else:
+                    cell, name, _ = self.module.instances[index]
+                    if cell in self.blocks:
+                        if base(pin) == self.scan_in:
+                            found.append(('block', (index, pin), inverted))
+                        continue
+                    library = self.cells[cell]
+                    if library.state == 'ff' and pin == 'SI' or library.state == 'latch' and pin == 'D':
+                        found.append((library.state, index, inverted))
+                        continue
+                    inputs = [port for port, direction in library.pins.items() if direction == 'input']
+                    outputs = [port for port, direction in library.pins.items() if direction == 'output']
+                    if library.state or len(inputs) != 1 or len(outputs) != 1:
+                        continue
+                    inverts = '!' in library.functions.get(outputs[0], '')
+                    following = [(self.outputs.get((index, outputs[0])), inverted != inverts)]
+                for target, polarity in following:
+                    if target and target not in seen:
+                        seen.add(target)
+                        frontier.append((target, polarity))
+        return found
+
+    def trace(self, scan_in):
+        """Each chain from a scan input bit: its output bit, flops, lockups and polarity."""
+        chains = {}
+        for start in self.module.bits(scan_in):
+            net = start
+            flops = 0
+            lockups = 0
+            inverted = False
+            segments = []
+            for _ in range(len(self.module.instances) + 2):
+                terminals = self.step(net)
+                if len(terminals) != 1:
+                    where = 'reaches no scan input or %s' % self.scan_out if not terminals else \
+                        'forks to %d scan inputs' % len(terminals)
+                    raise ChainError('%s: the chain from %s %s after %d flops, at net %s' %
+                                     (self.module.name, start, where, flops, net))
+                kind, place, polarity = terminals[0]
+                inverted ^= polarity
+                if kind == 'port':
+                    chains[start] = {'end': place, 'flops': flops, 'lockups': lockups, 'inverted': inverted,
+                                     'segments': segments + [(self.module.name, flops - sum(s[1] for s in segments))]}
+                    break
+                if kind == 'block':
+                    index, pin = place
+                    cell, name, _ = self.module.instances[index]
+                    inner = self.blocks[cell][pin]
+                    segments.append((self.module.name, flops - sum(s[1] for s in segments)))
+                    segments.append((name, inner['flops']))
+                    flops += inner['flops']
+                    lockups += inner['lockups']
+                    inverted ^= inner['inverted']
+                    net = self.outputs.get((index, inner['end']))
+                else:
+                    cell, name, _ = self.module.instances[place]
+                    library = self.cells[cell]
+                    output = [port for port, direction in library.pins.items() if direction == 'output'][0]
+                    inverted ^= 'IQN' in library.functions.get(output, '') or '!' in library.functions.get(output, '')
+                    if kind == 'ff':
+                        flops += 1
+                    else:
+                        lockups += 1
+                    net = self.outputs.get((place, output))
+                if net is None:
+                    raise ChainError('%s: the chain from %s ends at an unconnected output' % (self.module.name, start))
+            else:
+                raise ChainError('%s: the chain from %s loops' % (self.module.name, start))
+        return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Traces every scan chain of a final netlist through buffers, '
+                                     'lockup latches and hardened blocks, and writes the lengths for the shift '
+                                     'simulation.')
+    parser.add_argument('--top', required=True, help='module of the level')
+    parser.add_argument('--netlist', nargs='+', required=True, help="the level's netlist and its blocks'")
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--scan-in', default='scan_in')
+    parser.add_argument('--scan-out', default='scan_out')
+    parser.add_argument('--balance', type=float, help='longest chain at most this share over the shortest')
+    parser.add_argument('--header', required=True, help='SystemVerilog include with the chain lengths')
+    arguments = parser.parse_args()
+
+    # Read the views
+    for path in arguments.netlist + arguments.liberty:
+        if not os.path.isfile(path):
+            print('scan_chains: %s is missing' % path)
+            return 1
+    print('scan_chains: reading %d netlists and %d Liberty files' % (len(arguments.netlist), len(arguments.liberty)))
+    try:
+        modules = read_netlists(arguments.netlist)
+        if arguments.top not in modules:
+            raise ChainError('no module %s' % arguments.top)
+        if arguments.scan_in not in modules[arguments.top].ports:
+            raise ChainError('%s has no port %s' % (arguments.top, arguments.scan_in))
+        cells = read_liberty(arguments.liberty)
+        level = Level(modules[arguments.top], modules, cells, arguments.scan_in, arguments.scan_out)
+        for block, chains in level.blocks.items():
+            print('scan_chains: block %s has %d chains of %s flops' %
+                  (block, len(chains), ', '.join(str(chain['flops']) for chain in chains.values())))
+        chains = level.trace(arguments.scan_in)
+    except (ChainError, NetlistError) as error:
+        print('scan_chains: FAIL: %s' % error)
+        return 1
+
+    # Report each chain, which must end at the output of its own index
+    failures = []
+    starts = sorted(chains, key=lambda bit: int(re.search(r'(\d+)\]$', bit).group(1)) if bit.endswith(']') else 0)
+    for start in starts:
+        chain = chains[start]
+        pieces = ' + '.join('%d in %s' % (flops, name) for name, flops in chain['segments'] if flops)
+        print('scan_chains: %-12s to %-13s %5d flops (%s), %d lockup latches, %s' %
+              (start, chain['end'], chain['flops'], pieces, chain['lockups'],
+               'inverted' if chain['inverted'] else 'not inverted'))
+        if start.replace(arguments.scan_in, arguments.scan_out, 1) != chain['end']:
+            failures.append('%s ends at %s' % (start, chain['end']))
+    lengths = [chains[start]['flops'] for start in starts]
+    spread = max(lengths) / min(lengths) - 1 if min(lengths) else float('inf')
+    print('scan_chains: %d chains of %d to %d flops, the longest %.1f%% over the shortest' %
+          (len(lengths), min(lengths), max(lengths), 100 * spread))
+    if arguments.balance is not None and spread > arguments.balance:
+        failures.append('chain lengths differ by %.1f%%, over %g%%' % (100 * spread, 100 * arguments.balance))
+
+    # Write the lengths and polarities, chain 0 first
+    with open(arguments.header, 'w') as header:
+        header.write('localparam int CHAINS = %d;\n' % len(starts))
+        header.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ', '.join(str(length) for length in lengths))
+        header.write("localparam bit INVERTED [CHAINS] = '{%s};\n" %
+                     ', '.join(str(int(chains[start]['inverted'])) for start in starts))
+
+    if failures:
+        print('scan_chains: FAIL: %s' % '; '.join(failures))
+        return 1
+    print('scan_chains: %d chains traced, lengths written to %s' % (len(lengths), arguments.header))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

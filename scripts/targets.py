@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# Targets outside sign-off
+
+import argparse
+import os
+import re
+import sys
+
+MODES = ('func', 'shift')
+TIMING_CORNERS = ('SS', 'FF')
+CLOCK_CORNERS = ('SS', 'TT', 'FF')
+
+# Each target and the checks that measure it, by the names of their results
+TARGETS = [
+    ('Flat setup and hold, and the clock offset between the levels',
+     ['flat_timing_%s_%s' % (mode, corner) for mode in MODES for corner in TIMING_CORNERS]),
+    ('Clock insertion, skew and clock-tree slew over both levels',
+     ['clock_tree_%s_%s' % (mode, corner) for mode in MODES for corner in CLOCK_CORNERS]),
+    ('Control outputs known after reset, from an unknown start',
+     ['reset_x_vsma_tile_rtl', 'reset_x_vsma_tile_netlist', 'reset_x_vsma_rtl', 'reset_x_vsma_netlist']),
+    ('Scan chains shift their length, with equal chains at the macro pins',
+     ['scan_shift_vsma_tile', 'scan_shift_vsma_axi0', 'scan_shift_vsma_axi1']),
+    ('Static IR drop of the levels together', ['ir_share']),
+    ('SLVT share of the cells', ['slvt_share']),
+    ('Tile utilization', ['tile_utilization']),
+    ('East and west load-bus pins alike', ['pin_report']),
+    ('Liberty models against sign-off timing', ['liberty_models']),
+]
+SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
+
+
+def result(folder, name):
+    """The verdict of one check, from its exit status, and its summary line."""
+    status_path = os.path.join(folder, name + '.status')
+    log_path = os.path.join(folder, name + '.log')
+    if not os.path.isfile(status_path):
+        return 'NOT RUN', 'no result'
+    with open(status_path) as status:
+        code = status.read().strip()
+    summary = ''
+    if os.path.isfile(log_path):
+        with open(log_path, errors='replace') as log:
+            lines = [line.strip() for line in log if line.strip()]
+        marked = [SUMMARY.search(line) for line in lines]
+        marked = [found.group(2) for found in marked if found]
+        summary = marked[-1] if marked else (lines[-1] if lines else '')
+    if code == '0':
+        return 'PASS', summary
+    if code == '124':
+        return 'FAIL', 'timed out'
+    return 'FAIL', summary or 'exit status %s' % code
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Lists every target that sign-off does not measure, with the '
+                                     'verdict and summary of each check that measures it.')
+    parser.add_argument('--results', required=True, help='folder of the checks\' NAME.status and NAME.log files')
+    arguments = parser.parse_args()
+
+    # Gather the checks of each target
+    rows = []
+    for target, names in TARGETS:
+        for name in names:
+            verdict, summary = result(arguments.results, name)
+            rows.append((target, name, verdict, summary))
+
+    # Print one table, the target once above its checks
+    width = max(len(name) for _, name, _, _ in rows)
+    failed = 0
+    previous = None
+    for target, name, verdict, summary in rows:
+        if target != previous:
+            print('\n%s' % target)
+            previous = target
+        print('  %-*s  %-7s  %s' % (width, name, verdict, summary))
+        failed += verdict != 'PASS'
+    print()
+    if failed:
+        print('targets: FAIL: %d of %d checks failed or did not run' % (failed, len(rows)))
+        return 1
+    print('targets: PASS: all %d checks passed' % len(rows))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
