@@ -26,6 +26,13 @@ set_input_delay {*}$outside -max [expr {0.60 * $period}] $band_inputs
 set_input_delay {*}$outside -min -1 $band_inputs
 
 # Tile registers out to the band
-set band_outputs [get_ports {out_* scan_out*}]
+set band_outputs [get_ports out_*]
 set_output_delay {*}$outside -max [expr {0.60 * $period}] $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
+
+# The scan chains leave the tile through lockup latches, which open at the
+# falling edge, half a period before the top samples them. The tile keeps
+# the first half of that half period.
+set chain_ends [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.25 * $period}] $chain_ends
+set_output_delay {*}$outside -min 0 $chain_ends

@@ -263,11 +263,12 @@ def main():
                 continue
             size = cells[master]['size']
             logic_area += size[0] * size[1]
-        utilization = logic_area / core_area if core_area else 0.0
+        growth = float(settings.get('LAYOUT_GROWTH', 0))
+        utilization = logic_area * growth / core_area if core_area else 0.0
         report.judge('utilization', not missing and abs(utilization - target['utilization']) <=
                      target['utilization_tolerance'],
-                     '%.1f um2 of synthesized logic after the scan swap fills %.1f%% of %.1f um2, target %.0f%%' %
-                     (logic_area, 100 * utilization, core_area, 100 * target['utilization']) +
+                     '%.1f um2 of synthesized logic after the scan swap, grown by %g, fills %.1f%% of %.1f um2, '
+                     'target %.0f%%' % (logic_area, growth, 100 * utilization, core_area, 100 * target['utilization']) +
                      (', cells without a LEF: %s' % ' '.join(sorted(missing)) if missing else ''))
     if core_area:
         print('      %-12s %.1f%% of the rows with the port and repair buffers of layout' %

@@ -1,16 +1,16 @@
-# Placed abstract
+# Abstract of a level
 
 # Write the constraints as one file without the port drivers. The timing
 # model would otherwise count the clock port's driving cell into every arc,
 # and the top would read the block's hold about 25 ps better than flat timing.
 set corner $::env(CORNER)
-set folder $::env(DESIGN_BUILD)/abstract
+set folder $::env(ABSTRACT_DIR)
 file mkdir $folder
 proc inline_sdc {file} {
   set text {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> piece]} {
+    if {[regexp {^\s*source\s+(\S+\.sdc)} $line -> piece]} {
       append text [inline_sdc $piece]
     } elseif {![regexp {^\s*set_driving_cell} $line]} {
       append text $line \n
@@ -25,12 +25,55 @@ puts -nonewline $channel [inline_sdc $::env(SDC)]
 close $channel
 set ::env(SDC) $model_sdc
 
-# Load the placed level at this corner alone
+# Take the macros' views of this corner, where the level names them
+if {[info exists ::env(${corner}_MACRO_LIBS)]} {
+  set ::env(MACRO_LIBS) $::env(${corner}_MACRO_LIBS)
+}
+
+# Load the level at this corner alone. A routed level is timed on its tree
+# and its extracted wires, a placed one with ideal clocks on estimates.
+set routed [expr {$::env(ABSTRACT_SPEF) ne ""}]
+set ::clock_tree_built $routed
 source flow/common/load.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the views
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+}
+
+# Clip the obstructions to the die. The writer blocks each layer a little
+# beyond the die's edge, which shuts in the pins that end on the edge, so
+# that a level above cannot reach them.
+if {$corner eq "SS"} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bounds [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+  set channel [open $folder/$design.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set inside_obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside_obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set inside_obstruction 0
+    }
+    if {$inside_obstruction && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      lassign $bounds west south east north
+      set line [format "%s%g %g %g %g%s" $head [expr {max($x0, $west)}] [expr {max($y0, $south)}] \
+        [expr {min($x1, $east)}] [expr {min($y1, $north)}] $tail]
+    }
+    lappend clipped $line
+  }
+  set channel [open $folder/$design.lef w]
+  puts -nonewline $channel [join $clipped \n]
+  close $channel
 }

@@ -44,3 +44,19 @@ export LAYOUT_DONT_USE = $(DONT_USE) DFFHQN* SDFL*
 # Synthesis margin on setup, in ps, for the clock tree's skew and the wires
 # that placement adds
 export SYNTH_SETUP_MARGIN ?= 90
+
+# Back-end cells: the scan lockup latch, the clock tree's buffers, the delay
+# cells for hold repair, and the fillers of each flavour, since a filler
+# must match its neighbours' implant
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export DELAY_CELLS = HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),$(foreach kind,$(FILL_KINDS),$(kind)_ASAP7_75t_$(tag)))
+
+# Extraction rules, and the cell layouts and layer map for the GDS
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY = $(SRAMS)

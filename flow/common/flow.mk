@@ -17,14 +17,23 @@ export NETLIST = $(B)/synth.v
 export STAGE_INPUT =
 export EQUIV_DIR = $(B)/equiv
 
-.PHONY: FORCE synth floorplan scan power place checks abstract equiv
+.PHONY: FORCE synth floorplan scan power place checks abstract abstract-placed equiv stitch cts route eco \
+  finish gds signoff
 synth: $(B)/synth.v
 floorplan: $(B)/1_floorplan.odb
 scan: $(B)/2_scan.odb
 power: $(B)/3_power.odb
 place: $(B)/4_place.odb
+stitch: $(B)/5_stitch.odb
+cts: $(B)/6_cts.odb
+route: $(B)/7_route.odb
+eco: $(B)/8_eco.odb
+finish: $(B)/final.odb $(B)/final.spef
+gds: $(B)/final.gds
 checks: $(B)/checks.passed
 abstract: $(B)/abstract/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(DESIGN_NAME)_$(corner).lib)
+abstract-placed: $(B)/abstract_placed/$(DESIGN_NAME).lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract_placed/$(DESIGN_NAME)_$(corner).lib)
 equiv: $(B)/equiv.passed
 
 # Run a step with its log, and print the log's end if it fails
@@ -76,6 +85,73 @@ $(B)/4_place.odb: $(STAMPS)/place
 	$(call run_step,4_place,STAGE_INPUT=$(B)/3_power.odb $(PNR) flow/common/place.tcl)
 $(B)/4_place.v $(B)/4_place.def: $(B)/4_place.odb
 
+# Scan chains stitched by location, each ending on a lockup latch
+$(STAMPS)/stitch: $(LOAD) flow/common/stitch.tcl $(SCAN_ENDS_TCL) $(CONSTRAINTS) $(B)/4_place.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/5_stitch.odb: $(STAMPS)/stitch
+	$(call run_step,5_stitch,STAGE_INPUT=$(B)/4_place.odb $(PNR) flow/common/stitch.tcl)
+$(B)/5_stitch.def: $(B)/5_stitch.odb
+
+# Clock tree, with setup and hold repaired in every mode at both corners
+SCENES = $(LOAD) flow/common/scenes.tcl
+$(STAMPS)/cts: $(SCENES) flow/common/cts.tcl $(CTS_PRE_TCL) $(CTS_POST_TCL) $(CONSTRAINTS) $(B)/5_stitch.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/6_cts.odb: $(STAMPS)/cts
+	$(call run_step,6_cts,STAGE_INPUT=$(B)/5_stitch.odb $(PNR) flow/common/cts.tcl)
+$(B)/6_cts.def: $(B)/6_cts.odb
+
+# Global and detailed routing, with repair on the global routes and the rows
+# filled
+$(STAMPS)/route: $(SCENES) flow/common/route.tcl $(CONSTRAINTS) $(B)/6_cts.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/7_route.odb: $(STAMPS)/route
+	$(call run_step,7_route,STAGE_INPUT=$(B)/6_cts.odb $(PNR) flow/common/route.tcl)
+$(B)/7_route.def: $(B)/7_route.odb
+
+# Extraction of the routed layout, which the ECO times
+ROUTE_SPEF = $(B)/7_route.spef
+$(STAMPS)/route_spef: $(SCENES) flow/common/extract.tcl $(CONSTRAINTS) $(B)/7_route.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(ROUTE_SPEF): $(STAMPS)/route_spef
+	$(call run_step,7_extract,STAGE_INPUT=$(B)/7_route.odb SPEF_OUTPUT=$@ REPORT_STAGE=7_route \
+	  $(PNR) flow/common/extract.tcl)
+
+# ECO on the routed layout for what misses the flow's margins on extracted
+# wires. It times the flow's own extraction, or sign-off's parasitics where
+# ECO_SPEF_DIR names a sign-off run's parasitics folder.
+export ECO_SPEF_DIR ?=
+$(STAMPS)/eco: $(SCENES) flow/common/eco.tcl $(CONSTRAINTS) $(B)/7_route.odb $(ROUTE_SPEF) \
+  $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef)) FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/8_eco.odb: $(STAMPS)/eco
+	$(call run_step,8_eco,STAGE_INPUT=$(B)/7_route.odb ROUTE_SPEF=$(ROUTE_SPEF) $(PNR) flow/common/eco.tcl)
+$(B)/8_eco.def: $(B)/8_eco.odb
+
+# Final database, DEF, netlist and constraints, then their extraction and
+# the final timing reports
+$(STAMPS)/finish: $(SCENES) flow/common/finish.tcl $(CONSTRAINTS) $(B)/8_eco.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/final.odb: $(STAMPS)/finish
+	$(call run_step,9_finish,STAGE_INPUT=$(B)/8_eco.odb $(PNR) flow/common/finish.tcl)
+$(B)/final.def $(B)/final.v: $(B)/final.odb
+$(STAMPS)/final_spef: $(SCENES) flow/common/extract.tcl $(CONSTRAINTS) $(B)/final.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/final.spef: $(STAMPS)/final_spef
+	$(call run_step,9_extract,STAGE_INPUT=$(B)/final.odb SPEF_OUTPUT=$@ REPORT_STAGE=final \
+	  $(PNR) flow/common/extract.tcl)
+
+# GDS of the final layout with the kit's cell layouts
+$(STAMPS)/gds: scripts/stream_gds.py $(B)/final.def $(MACRO_GDS) FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/final.gds: $(STAMPS)/gds
+	$(call run_step,9_gds,python3 scripts/stream_gds.py --def $(B)/final.def --tech $(KIT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@)
+
+# Sign-off of the final layout
+signoff: $(B)/final.def $(B)/final.gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN_NAME)
+
 # Constraint, placement and grid checks of the placed level
 $(B)/checks.passed: $(LOAD) flow/common/checks.tcl $(CONSTRAINTS) $(B)/4_place.odb
 	$(call run_step,checks,STAGE_INPUT=$(B)/4_place.odb $(PNR) flow/common/checks.tcl)
@@ -86,13 +162,21 @@ $(B)/equiv.passed: $(B)/4_place.v $(SYNTH_SOURCES) tools/equivalence.sh scripts/
 	$(call run_step,equiv,$(check_equivalence))
 	@touch $@
 
-# Placed abstract: one LEF, and a Liberty view for each corner, each written
-# in a session of its own
-$(STAMPS)/abstract: $(LOAD) flow/common/abstract.tcl $(CONSTRAINTS) $(B)/4_place.odb FORCE
+# Abstract of the routed level for the top: one LEF, and a Liberty view for
+# each corner, each written in a session of its own. The placed abstract
+# lets the top start before the level is routed.
+$(STAMPS)/abstract: $(LOAD) flow/common/abstract.tcl $(CONSTRAINTS) $(B)/final.odb $(B)/final.spef FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/abstract/$(DESIGN_NAME).lef: $(B)/abstract/$(DESIGN_NAME)_SS.lib
 $(B)/abstract/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
-	$(call run_step,5_abstract_$*,STAGE_INPUT=$(B)/4_place.odb CORNER=$* $(PNR) flow/common/abstract.tcl)
+	$(call run_step,10_abstract_$*,STAGE_INPUT=$(B)/final.odb ABSTRACT_SPEF=$(B)/final.spef \
+	  ABSTRACT_DIR=$(B)/abstract CORNER=$* $(PNR) flow/common/abstract.tcl)
+$(STAMPS)/abstract_placed: $(LOAD) flow/common/abstract.tcl $(CONSTRAINTS) $(B)/4_place.odb FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/abstract_placed/$(DESIGN_NAME).lef: $(B)/abstract_placed/$(DESIGN_NAME)_SS.lib
+$(B)/abstract_placed/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract_placed
+	$(call run_step,5_abstract_$*,STAGE_INPUT=$(B)/4_place.odb ABSTRACT_SPEF= \
+	  ABSTRACT_DIR=$(B)/abstract_placed CORNER=$* $(PNR) flow/common/abstract.tcl)
 
 # Floorplan and scan targets of the placed level. A case that must fail
 # names its own layout, netlist, settings and views.
@@ -114,3 +198,12 @@ check-input:
 case-input: $(B)/4_place.def
 	$(call run_step,case_$(notdir $(basename $(CASE_SCRIPT))),STAGE_INPUT=$(B)/4_place.def \
 	  CASE_OUTPUT=$(CASE_OUTPUT) DESIGN_BUILD=$(dir $(CASE_OUTPUT)) $(PNR) $(CASE_SCRIPT))
+
+# Pictures of a stage's layout, drawn from its DEF with the open tools, and
+# the congestion map of a global route beside it
+IMAGE_STAGE ?= 4_place
+.PHONY: image
+image: $(B)/$(IMAGE_STAGE).def
+	@echo "[$(DESIGN_NAME)] image of $(IMAGE_STAGE)"
+	IMAGE_DEF=$(B)/$(IMAGE_STAGE).def IMAGE_FILE=$(B)/images/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/vsma/image.tcl > $(LOGS)/image_$(IMAGE_STAGE).log 2>&1

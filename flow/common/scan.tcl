@@ -15,6 +15,7 @@ foreach flop [$block getInsts] {
     continue
   }
   set name [$flop getName]
+  set group [$flop getGroup]
   set pins {}
   foreach pin {CLK D QN} {
     dict set pins $pin [[$flop findITerm $pin] getNet]
@@ -22,6 +23,9 @@ foreach flop [$block getInsts] {
   $flop rename "${name}.swapped"
   set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
   odb::dbInst_destroy $flop
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $pins {
     [$scan_flop findITerm $pin] connect $net
   }

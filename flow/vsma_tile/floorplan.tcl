@@ -4,7 +4,9 @@ source flow/common/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the netlist, with every DFFHQN counted as the SDFH that replaces it
+# Measure the netlist, with every DFFHQN counted as the SDFH that replaces it.
+# The tile is sized for its final cells, which layout grows by LAYOUT_GROWTH
+# with port, clock-tree and hold buffers.
 set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -15,7 +17,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set tile_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+set tile_area [expr {$cell_area * $::env(LAYOUT_GROWTH) / $::env(CORE_UTILIZATION)}]
 puts [format "Floorplan: %d cells, %d flops, %.1f um2 after the scan swap, tile %.1f um2" \
   [llength [$block getInsts]] $flops $cell_area $tile_area]
 
@@ -30,13 +32,21 @@ set linear [expr {$b + 3 * $c * $k}]
 set constant [expr {3 * $c * $b - 8 * $tile_area}]
 set macro_width [expr {($linear + sqrt($linear * $linear - 4 * $k * $constant)) / (2 * $k)}]
 
-# Snap the tile width to 1.728 um, a common multiple of the site (0.054) and
-# of the M3, M5 and M7 pitches (0.036, 0.048, 0.064), so that tiles placed on
+# The band's SRAM row sets a lower bound on the width
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+source flow/vsma/outline.tcl
+set macro_width [expr {max($macro_width, $band_width)}]
+
+# Snap the channel and the tile width to 1.728 um, a common multiple of the
+# site (0.054) and of the M3, M5 and M7 pitches (0.036, 0.048, 0.064), so that tiles placed on
 # that step keep their pins on the top's tracks. Round the height to an even
 # number of rows, so that a mirrored copy has the same rails at its edges.
-set step 1.728
+set step $::env(TILE_STEP)
 set row_pair 0.54
-set width [expr {$step * round(($macro_width - 3 * $c) / 4 / $step)}]
+set channel [expr {$step * ceil($c / $step - 1e-6)}]
+set width [expr {$step * ceil(($macro_width - 3 * $channel) / 4 / $step - 1e-6)}]
 set height [expr {$row_pair * round($tile_area / $width / $row_pair)}]
 puts [format "Floorplan: macro width %.1f um, tile %.3f x %.3f um, %.1f%% utilization" \
   $macro_width $width $height [expr {100 * $cell_area / $width / $height}]]

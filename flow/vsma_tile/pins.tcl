@@ -38,10 +38,31 @@ foreach group $groups {
   set start $end
 }
 
-# Put the clock at the centre of the edge
+# Close the edge where the M5 straps of both supplies reach it. VSS runs
+# down to the bottom rail, and the via stacks from that rail fill M3 and M4
+# under the strap, so no pin of either layer may stand there.
+set reach [expr {$::env(M5_STRAP_WIDTH) / 2 + $::env(PIN_STRAP_CLEARANCE)}]
+set closed {}
+for {set strap $::env(M5_STRAP_OFFSET)} {$strap < [lindex $die 2]} {set strap [expr {$strap + $::env(STRAP_PITCH)}]} {
+  foreach centre [list $strap [expr {$strap + $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING)}]] {
+    lappend closed [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
+  }
+}
+
+# Put the clock at the centre of the edge, or beside a strap that covers it
 set clock_x [expr {([lindex $die 0] + [lindex $die 2]) / 2}]
+foreach stretch $closed {
+  lassign $stretch begin end
+  if {$clock_x > $begin && $clock_x < $end} {
+    set clock_x [expr {$clock_x - $begin < $end - $clock_x ? $begin : $end}]
+  }
+}
 place_pin -pin_name core_clk -layer $::env(CLOCK_PIN_LAYER) -location [list $clock_x [lindex $die 1]] \
   -pin_size $::env(CLOCK_PIN_SIZE) -force_to_die_boundary
 
 # Place the rest in their groups
-place_pins -ver_layers $::env(PIN_LAYERS) -corner_avoidance $::env(PIN_CORNER_KEEPOUT)
+set exclusions {}
+foreach stretch $closed {
+  lappend exclusions -exclude [format "bottom:%.3f-%.3f" {*}$stretch]
+}
+place_pins -ver_layers $::env(PIN_LAYERS) -corner_avoidance $::env(PIN_CORNER_KEEPOUT) {*}$exclusions

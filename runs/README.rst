@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a layout run that decided something, and its record says what.
+Slack is the worst over both modes at SS and FF, in ps. Up to the clock
+tree it is the flow's own timing on placement estimates, at routing it is
+timed on global routes, and on a final layout it is sign-off's. Area is the
+cell area in um2 with taps and without fill. Overflow is that of global
+routing, and DRC counts the router's markers, or sign-off's DRC items on a
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-01
+     - vsma_tile
+     - clock tree
+     - -546.2
+     - -1076.5
+     - 10.0
+     -
+     -
+     - 1782
+     - ``tile_01_scan_out_budget.rst``
+   * - tile-02
+     - vsma_tile
+     - clock tree
+     - 36.9
+     - 0
+     - 10.0
+     -
+     -
+     - 1783
+     - ``tile_02_hold_padding.rst``
+   * - tile-03
+     - vsma_tile
+     - clock tree
+     - 36.9
+     - 0
+     - 5.3
+     -
+     -
+     - 1751
+     - ``tile_02_hold_padding.rst``
+   * - tile-04
+     - vsma_tile
+     - clock tree
+     - 42.0
+     - 0
+     - 5.9
+     -
+     -
+     - 1719
+     - ``tile_02_hold_padding.rst``
+   * - tile-05
+     - vsma_tile
+     - detailed routing
+     - 25.2
+     - 0
+     - 5.3
+     - 0
+     - 24
+     - 1746
+     - ``tile_03_pin_edge.rst``
+   * - tile-06
+     - vsma_tile
+     - sign-off
+     - 49.3
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 1741
+     - ``tile_04_final.rst``
