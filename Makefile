@@ -72,7 +72,7 @@ CASES = build/tests
 ci-cases:
 	@echo "ci: checks on bad inputs"
 	$(TILE) place
-	scripts/expect_failure.sh floorplan_bad "17 checks failed" \
+	scripts/expect_failure.sh floorplan_bad "18 checks failed" \
 	  $(TILE) floorplan-check FLOORPLAN_CHECK_DEF=tests/cases/floorplan_bad.def \
 	    FLOORPLAN_CHECK_NETLIST=tests/cases/floorplan_bad.v FLOORPLAN_CHECK_SETTINGS=tests/cases/floorplan_bad.env \
 	    FLOORPLAN_CHECK_LEFS='$$(SRAM_LEFS)'
