@@ -1,0 +1,81 @@
+{
+  "top": "vsma_tile",
+  "files": [
+    "rtl/vsma_pkg.sv",
+    "rtl/vsma_clock_gate.sv",
+    "rtl/vsma_lane.sv",
+    "rtl/vsma_requant.sv",
+    "rtl/vsma_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vsma_tb",
+    "files": [
+      "rtl/vsma_reset_sync.sv",
+      "rtl/vsma_clock_mux.sv",
+      "rtl/vsma_sram_256x128.sv",
+      "rtl/vsma_sram_256x32.sv",
+      "rtl/vsma_act_buffer.sv",
+      "rtl/vsma_wgt_buffer.sv",
+      "rtl/vsma_channel_scales.sv",
+      "rtl/vsma_load_port.sv",
+      "rtl/vsma_sequencer.sv",
+      "rtl/vsma_collector.sv",
+      "rtl/vsma_axi_regs.sv",
+      "rtl/vsma.sv",
+      "tb/vsma_tb_pkg.sv",
+      "tb/vsma_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile_0",
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=passes +seed=2",
+      "+test=scales +seed=3",
+      "+test=load +seed=4",
+      "+test=sink +seed=5",
+      "+test=axi +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=both_resets +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vsma_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vsma_tile/config.mk",
+    "sdc": [
+      "constraints/vsma_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": 768
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
