@@ -14,8 +14,8 @@ next copy's west edge and no channel between them. Do not mirror a copy,
 because the ``ld_out_*`` pins on the east edge must meet the ``ld_in_*``
 pins of the next copy, which sit at the same offsets and on the same layers.
 The M8 straps are at the same offsets in each copy, so they line up across
-the row, and the power pins are on M9. The planned outline is about
-237 x 285 um per copy and is frozen at RTL freeze.
+the row, and the power pins are on M9. The outline is 236.736 x 284.040 um
+per copy.
 
 Load bus
 --------

@@ -441,7 +441,9 @@ The read and write channels are independent. When a read and a write to the
 same register are accepted in the same cycle, the read returns the value
 before the write. A write is accepted when ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are both 1 and no write response is waiting; a read when
-``s_axi_arvalid`` is 1 and no read response is waiting.
+``s_axi_arvalid`` is 1 and no read response is waiting. The ready rises at
+the ``axi_clk`` edge after the valid is first sampled, so each request waits
+one edge.
 
 Resets
 ------
@@ -476,7 +478,8 @@ A core reset alone:
 An AXI reset alone:
 
 * holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 and
-  drops any response in progress;
+  drops any response in progress, from the fifth ``axi_clk`` edge after
+  ``axi_rst_n`` falls until the reset ends;
 * clears the configuration and withdraws a queued run that the core has not
   yet taken; a run already running continues to its end.
 

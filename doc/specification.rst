@@ -18,9 +18,7 @@ clocks, resets and scan chains.
 
 The ports, the load-bus targets, the buffer layout, the arithmetic, the
 result order and the control registers are specified in the *Smolyan-VSMA
-interface* document, which is the contract you verify against. Figures marked
-*planned* come from estimates made before the trial synthesis and will be
-replaced by the synthesized and placed figures.
+interface* document, which is the contract you verify against.
 
 Operation
 ---------
@@ -403,30 +401,40 @@ about 20 um between its pin edges. From west to east the pairs are:
      - ``u_act_mem_2``, ``u_act_mem_3``
      - 53.4
 
-The pairs take 205.4 um. With the load-port stages at the band's west and
-east ends and the space between pairs, the band needs about 230 um of width.
+The pairs take 205.4 um. With the 10 um load-port columns at the band's west
+and east ends and 2 um between pairs, the band needs 231.4 um of width.
 Activation macro ``c`` lies within about 30 um of tile column ``c``. The
 weight macros are at the centre, so that the weight broadcast reaches the
 farthest column (about 150 um) from E1 to E2 and enters the tiles from E2 to
 E3. The sequencer, control registers, collector and channel-scale queue lie
-in the logic columns and in the strips above and below the SRAMs. The
-band's height is the 84 um of the SRAMs plus about 10.5 um above and below
-for the column registers and the top logic, about 105 um.
+in the logic columns and in the strips above and below the SRAMs. The band
+needs at least the 84 um of the SRAMs plus about 10.5 um above and below for
+the column registers and the top logic, about 105 um, and the outline below
+gives it more.
 
 Outline
 ~~~~~~~
 
-The macro is a rectangle of width W and height 1.2 x W. With tile area
-A (the tile's cell area divided by 0.62) and band height B:
+The macro is a rectangle of width W and height 1.2 x W. Four tiles and
+three channels span W, and the band of height B lies between the two tile
+rows of height h:
 
-* tile width ``w = (W - 3 x 5) / 4``
-* tile height ``h = A / w``
+* tile width ``w = (W - 3 x c) / 4``, with channels ``c`` of at least 5 um
+* tile height ``h = A / w``, where A is the tile's final cell area over 0.62
 * macro height ``1.2 x W = 2 x h + B``
 
-Substituting gives ``1.2 x W^2 - (18 + B) x W + 15 x B - 8 x A = 0``. With the
-planned A = 5,000 um2 (26,000 cells) and B = 105 um:
-
-``1.2 x W^2 - 123 x W - 38,425 = 0``, so W = 237.4 um.
+W is the larger of two bounds. The band's SRAM row needs
+``2 x 10 + 3 x 53.44 + 45.08 + 3 x 2 = 231.40`` um (two load-port columns,
+the four pairs and the spaces between them). The tile area alone, with a
+band of at least 105 um, gives ``1.2 x W^2 - (15 x 1.2 + 105) x W + 15 x 105
+- 8 x A = 0``. The synthesized tile is 1,579.3 um2 after the scan swap, and
+layout grows it by 1.10 with port, clock-tree and hold buffers (run tile-06),
+so A = 1,579.3 x 1.10 / 0.62 = 2,802 um2 and the second bound is 188 um. The
+band's row therefore sets W. Channels and tile widths are whole multiples of
+1.728 um, the least common multiple of the site width and of the M3, M5 and
+M7 pitches, so that every copy of a tile keeps its pins on the top's tracks.
+Heights are whole pairs of rows, so that a mirrored tile has the same rails
+at its edges.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +442,29 @@ planned A = 5,000 um2 (26,000 cells) and B = 105 um:
    * - Outline
      - Width (um)
      - Height (um)
-   * - Macro (planned)
-     - 237.4
-     - 284.9
-   * - Tile (planned)
-     - 55.6
-     - 89.9
-   * - Band (planned)
-     - 237.4
-     - 105
+     - Area (um2)
+   * - Macro
+     - 236.736
+     - 284.040
+     - 67,242
+   * - Tile
+     - 55.296
+     - 50.760
+     - 2,807
+   * - Band
+     - 236.736
+     - 182.520
+     -
+   * - Channel
+     - 5.184
+     - 50.760
+     -
 
-The width leaves about 7 um of spare band width. If the synthesized tile is
-smaller, so that W falls below the band's needs, the band sets W instead, the
-tiles become wider and shorter, and the band grows taller. The floorplan
-script derives the outlines from the synthesized areas, and they are frozen
-at RTL freeze.
+The macro is 1.2 x 236.736 = 284.08 um tall rounded down to whole rows. The
+band is far taller than the 84 um SRAM row, because the tiles came out at
+about a third of the planned 26,000 cells while the band's width is fixed by
+its SRAMs. The spare height holds the column registers' repeaters and the
+top logic.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -563,9 +579,13 @@ free clock.
 Cells
 -----
 
-The cells are LVT, with SLVT on at most 25% of the cells. The planned
-estimates are 26,000 cells per tile and 15,000 for the top logic,
-about 223,000 for the macro.
+The cells are LVT, with SLVT on at most 25% of the cells. The requirements
+estimate 26,000 cells per tile and 15,000 for the top logic, about 223,000
+for the macro. Synthesis gives 9,634 cells per tile, and the routed tile
+holds 11,036 placed cells (run tile-07). LANES stays at 6. Seven lanes would
+bring a tile nearer the estimate, but would need a tenth SRAM and change the
+408-bit weight broadcast and the 768 MACs per cycle that the requirements
+fix, so the outline shrinks instead.
 
 Sizes and margins
 -----------------
@@ -592,13 +612,14 @@ Sizes and margins
        pass needs its set one pass later. Two entries let the loader push
        each set up to a pass ahead, so passes of LANES cycles do not wait.
    * - Credit window R
-     - 24 cycles (planned)
-     - Set by the RTL's stage count, from the edge at which a pass reserves
-       its beats (E-1) to the edge from which its first beat's credit can be
-       reserved again, with a ready sink
+     - 16 cycles
+     - From the issue of a pass's last entry to the cycle from which its
+       first beat's credit can be reserved again, with a ready sink: 4 to
+       the tile inputs, the tile's 8, then one each in the collector's input
+       register, the buffer word, the output register and the credit count
    * - Result FIFO depth RESULT_DEPTH
-     - 29 beats (planned)
-     - R + LANES - 1, set by the RTL's stage count
+     - 21 beats
+     - R + LANES - 1 = 16 + 6 - 1
 
 Credits are reserved LANES at a time, when a pass's last entry issues, and
 return one a cycle as beats are transferred. With passes every LANES cycles
@@ -606,4 +627,5 @@ and a ready sink, one credit comes back each cycle, so when a pass reserves,
 the beats whose credits return in the next R - 1 cycles are still out. The
 reservation needs LANES more, so the depth must be at least R - 1 + LANES.
 With a depth of R alone, passes at P = 6 would be spaced 7 to 8 cycles apart,
-about 80% of full rate.
+about 80% of full rate. A depth of 20 lost 19 cycles in a run of 359
+entries, and 21 lost none.
