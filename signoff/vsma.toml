@@ -37,3 +37,59 @@ sdc = ["constraints/vsma_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vsma_shift.sdc"]
+
+# port budgets beyond the locked ones: macro_id is a strap that the chip
+# ties, timed as a core_clk input so that its fan-out stays short; the scan
+# chain ends take half a period each way
+[[timing.port]]
+name = "macro_id*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
+# shift mode keeps each interface's functional share of the 4 ns period
+[[timing.port]]
+name = "ld_in_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ld_out_*"
+modes = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "macro_id*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 50.0]
