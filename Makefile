@@ -41,12 +41,11 @@ pin-report:
 ci: tools-present ci-sources ci-tile ci-top ci-cases
 	@echo "ci: passed"
 
-# Sign-off of the sources alone. Add mutants to CI_SIGNOFF_CHECKS from the
-# first landing whose testbench passes, and coverage from RTL freeze on.
-CI_SIGNOFF_CHECKS = lock,design,bench
+# Sign-off of the sources alone: the bench, its coverage and its mutants
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci-sources:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
-	$(SIGNOFF) $(TOP_SIGNOFF) --only $(CI_SIGNOFF_CHECKS)
+	$(SIGNOFF) $(TOP_SIGNOFF) -j 4 --only $(CI_SIGNOFF_CHECKS)
 
 # The tile through placement, its layout checks, its equivalence with the
 # RTL, its constraints against the limits, and its floorplan targets
