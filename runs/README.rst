@@ -82,3 +82,13 @@ final layout.
      - 0
      - 1741
      - ``tile_04_final.rst``
+   * - tile-07
+     - vsma_tile
+     - sign-off
+     - 53.9
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 1707
+     - ``tile_05_outline.rst``
