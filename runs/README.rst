@@ -92,3 +92,13 @@ final layout.
      - 0
      - 1707
      - ``tile_05_outline.rst``
+   * - tile-08
+     - vsma_tile
+     - sign-off, PASS
+     - 53.9
+     - 0
+     - 5.7
+     - 0
+     - 0
+     - 1707
+     - ``tile_05_outline.rst``

@@ -52,3 +52,14 @@ gatesim failed on the testbench, not the layout: from a random start state
 the bench judged ``res_valid`` at the first clock edge, before the reset
 had acted. record needs a whole run with ``--record`` on a clean
 configuration. Both are taken up in the runs that follow.
+
+Run tile-08 repeated the whole sign-off on the same layout, after the bench
+stopped judging outputs before a reset had acted, and recorded its figures
+in ``runs/signoff.csv``::
+
+  PASS  gatesim      18 of 18 items passed, 508 s
+  PASS  mutants      2 of 2 items passed, 536 s
+  SIGNOFF PASS vsma_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+The excerpt of that run is ``signoff/reports/vsma_tile.txt``.
