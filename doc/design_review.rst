@@ -24,7 +24,7 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - A two-entry queue of sets pushed over the load bus. A set serves G
        passes, and a pass's last entry waits for its set. A push into a
        full queue is dropped and counted.
-     - ``+test=chscale`` (a new set each pass at P = 6 and P = 16, G = 1
+     - ``+test=scales`` (a new set each pass at P = 6 and P = 16, G = 1
        and G = N, a push into a full queue)
    * - 2
      - ``u_act_mem_0`` held vectors 0 and 1 but fed tiles 0 and 4. Either
@@ -65,7 +65,7 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - The forwarding stages have no reset, and only the local ID match
        and write are held in reset. The core reset length counts two
        cycles for each copy in the row.
-     - ``+test=loadbus`` and ``+test=resets`` (``ld_out`` against ``ld_in``
+     - ``+test=load`` and ``+test=core_reset`` (``ld_out`` against ``ld_in``
        two cycles earlier through a core reset, with no local write)
    * - 6
      - A one-cycle START on ``axi_clk`` is seen at two ``core_clk`` edges
@@ -77,9 +77,10 @@ unless its row says otherwise. Bench runs are named by their plusargs.
        completion crosses as a count or a level. Each domain sees the
        other's reset, a pending request is withdrawn when its receiver is
        reset, and START during a core reset gets SLVERR.
-     - ``+test=phases`` (START at both ``core_clk`` phases, a reset on each
-       cycle of the handshake) and ``+test=resets`` (each reset alone with
-       START pending, an access in the first cycle after each reset)
+     - ``+test=core_reset`` and ``+test=axi_reset`` (START at both
+       ``core_clk`` phases, a reset on each cycle of the handshake, each
+       reset alone with START pending, an access in the first cycle after
+       each reset)
    * - 7
      - Credits are reserved LANES at a time and return one at a time. With
        a result FIFO depth equal to R (24) and P = 6, only 5 credits are
@@ -96,7 +97,7 @@ unless its row says otherwise. Bench runs are named by their plusargs.
        every later pass arrives rotated.
      - medium
      - ``res_last`` on the last beat of each pass.
-     - ``+test=resets`` (a core reset while ``res_ready`` is low mid-pass)
+     - ``+test=core_reset`` (a core reset while ``res_ready`` is low mid-pass)
        and ``+test=sink``
    * - 9
      - Shift runs at 250 MHz on ``core_clk``, but the ``axi_clk`` registers
@@ -135,14 +136,14 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - Still open. The drop is counted in ``STATUS.DROPS`` and the fill
        level is given in ``STATUS.CHS_FILL``. A credit output toward the
        loader is not built.
-     - ``+test=chscale`` (a push into a full queue, DROPS and CHS_FILL)
+     - ``+test=scales`` (a push into a full queue, DROPS and CHS_FILL)
    * - 13
      - With the column registers refreshed only on valid entries, the last
        pass of a run could be requantized with the previous pass's set.
      - high
      - The set is chosen when the pass's last entry issues and travels with
        that entry to the tiles.
-     - ``+test=chscale`` (a new set each pass, a set that arrives late,
+     - ``+test=scales`` (a new set each pass, a set that arrives late,
        back-to-back runs)
    * - 14
      - With ``scan_en`` as the clock-mux select, ``scan_en`` falling for
@@ -151,12 +152,14 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - medium
      - A separate ``scan_mode`` pin selects the test clock and is held at 1
        through shift and capture.
-     - The scan shift simulation, with a capture while ``axi_clk`` is held
-       high
+     - The scan shift simulation, through every chain with ``axi_clk``
+       held at 0 and at 1. It does not simulate a capture cycle, so the
+       false edge at capture is covered by the structure alone: in shift
+       and capture ``scan_mode`` stays 1 and the mux never switches.
    * - 15
      - When N is not a multiple of G, the set used by the next run's first
        pass was undefined.
      - medium
      - The last pass of a run always pops its set, and the G count
        restarts with each run.
-     - ``+test=chscale`` (back-to-back runs with N not a multiple of G)
+     - ``+test=scales`` (back-to-back runs with N not a multiple of G)
