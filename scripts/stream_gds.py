@@ -15,6 +15,8 @@ def main():
     parser.add_argument('--lef', nargs='+', required=True, help='technology LEF first, then the cells')
     parser.add_argument('--gds', nargs='+', required=True, help="the cells' layouts")
     parser.add_argument('--allow-empty', nargs='*', default=[], help='cells that may have no layout')
+    parser.add_argument('--block-gds', nargs='*', default=[],
+                        help="hardened blocks' layouts, whose copies of the kit's cells replace the kit's own")
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
@@ -43,6 +45,18 @@ def main():
     layout = db.Layout()
     layout.read(arguments.layout, options)
     top = layout.top_cell()
+
+    # Read each hardened block into the layout over its empty cell. Its copies
+    # of the kit's cells take the places of the kit's own, which they equal, so
+    # that every cell keeps its name.
+    blocks = []
+    for path in arguments.block_gds:
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(path, block_options)
+        blocks.append(path)
+    if blocks:
+        print('stream_gds: read %s over their cells' % ' '.join(blocks))
 
     # Refuse a cell that came in without a layout
     empty = []

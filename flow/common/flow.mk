@@ -94,7 +94,7 @@ $(B)/5_stitch.def: $(B)/5_stitch.odb
 
 # Clock tree, with setup and hold repaired in every mode at both corners
 SCENES = $(LOAD) flow/common/scenes.tcl
-$(STAMPS)/cts: $(SCENES) flow/common/cts.tcl $(CTS_PRE_TCL) $(CTS_POST_TCL) $(CONSTRAINTS) $(B)/5_stitch.odb FORCE
+$(STAMPS)/cts: $(SCENES) flow/common/cts.tcl $(CTS_PRE_TCL) $(CTS_POST_TCL) $(CTS_FILES) $(CONSTRAINTS) $(B)/5_stitch.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/6_cts.odb: $(STAMPS)/cts
 	$(call run_step,6_cts,STAGE_INPUT=$(B)/5_stitch.odb $(PNR) flow/common/cts.tcl)
@@ -141,12 +141,12 @@ $(B)/final.spef: $(STAMPS)/final_spef
 	  $(PNR) flow/common/extract.tcl)
 
 # GDS of the final layout with the kit's cell layouts
-$(STAMPS)/gds: scripts/stream_gds.py $(B)/final.def $(MACRO_GDS) FORCE
+$(STAMPS)/gds: scripts/stream_gds.py $(B)/final.def $(MACRO_GDS) $(BLOCK_GDS) FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/final.gds: $(STAMPS)/gds
 	$(call run_step,9_gds,python3 scripts/stream_gds.py --def $(B)/final.def --tech $(KIT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
-	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@)
+	  --allow-empty $(GDS_ALLOW_EMPTY) $(BLOCK_GDS:%=--block-gds %) --out $@)
 
 # Sign-off of the final layout
 signoff: $(B)/final.def $(B)/final.gds
@@ -207,3 +207,38 @@ image: $(B)/$(IMAGE_STAGE).def
 	@echo "[$(DESIGN_NAME)] image of $(IMAGE_STAGE)"
 	IMAGE_DEF=$(B)/$(IMAGE_STAGE).def IMAGE_FILE=$(B)/images/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/vsma/image.tcl > $(LOGS)/image_$(IMAGE_STAGE).log 2>&1
+
+# Views of the routed level for the level above: GDS, LEF, Liberty at each
+# corner, netlist, parasitics and the constraints of each mode
+VIEWS = $(B)/views
+.PHONY: views
+views: $(B)/final.gds $(B)/final.v $(B)/final.spef abstract
+	@mkdir -p $(VIEWS)
+	cp $(B)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(B)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(B)/final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	cp $(B)/abstract/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(DESIGN_NAME)_$(corner).lib) $(VIEWS)/
+	for sdc in $(B)/final_*.sdc; do cp $$sdc $(VIEWS)/$(DESIGN_NAME)_$${sdc##*/final_}; done
+	@echo "[$(DESIGN_NAME)] views in $(VIEWS)"
+
+# Each corner's timing model against the port timing of the routed layout at
+# that corner. The layout is timed with the model's own constraints, every
+# port at zero delay from its clock's edge at the pin.
+MODEL_CHECK_LIMIT = 10
+MODEL_CHECK_LOAD = 10
+.PHONY: model-check
+model-check: $(foreach corner,$(ABSTRACT_CORNERS),model-check-$(corner))
+model-check-%: $(B)/abstract/$(DESIGN_NAME)_%.lib $(B)/final.odb $(B)/final.spef
+	$(call run_step,model_timing_$*,STAGE_INPUT=$(B)/final.odb PORT_TIMING_CORNER=$* \
+	  PORT_TIMING_SDC=$(B)/abstract/model_$*.sdc PORT_TIMING_SPEF=$(B)/final.spef \
+	  PORT_TIMING_OUTPUT=$(B)/reports/port_timing_$*.txt $(PNR) scripts/port_timing.tcl)
+	python3 scripts/model_check.py --model $< --cell $(DESIGN_NAME) --timing $(B)/reports/port_timing_$*.txt \
+	  --load $(MODEL_CHECK_LOAD) --limit $(MODEL_CHECK_LIMIT)
+
+# A model with one arc moved, which the check must refuse
+.PHONY: model-check-case
+model-check-case: $(B)/abstract/$(DESIGN_NAME)_SS.lib model-check-SS
+	python3 tests/cases/model_shifted.py --model $< --output build/tests/model_shifted/$(DESIGN_NAME)_SS.lib
+	scripts/expect_failure.sh model_shifted "differ by more than $(MODEL_CHECK_LIMIT) ps" \
+	  python3 scripts/model_check.py --model build/tests/model_shifted/$(DESIGN_NAME)_SS.lib --cell $(DESIGN_NAME) \
+	    --timing $(B)/reports/port_timing_SS.txt --load $(MODEL_CHECK_LOAD) --limit $(MODEL_CHECK_LIMIT)

@@ -6,24 +6,33 @@ source flow/common/load.tcl
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 # Buffer the inputs held by case analysis, which buffer_ports passes over
-foreach port [all_inputs -no_clocks] {
-  set net [get_nets -of_objects $port]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == 0} {
-    continue
+proc buffer_inputs {} {
+  set added 0
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+      continue
+    }
+    insert_buffer -net [get_name $net] -buffer_cell $::env(PORT_BUFFER) -buffer_name held_input -net_name held_input
+    incr added
   }
-  if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
-    continue
-  }
-  insert_buffer -net [get_name $net] -buffer_cell $::env(PORT_BUFFER) -buffer_name held_input -net_name held_input
+  return $added
 }
+buffer_inputs
 
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Repair slew, load and fanout, then legalize
+# Repair slew, load and fanout, then legalize. Timing-driven placement can
+# take the buffer off an input whose loads lie close to its pin, so each
+# such input gets one again.
 estimate_parasitics -placement
 repair_design
+puts "Place: [buffer_inputs] inputs buffered again after placement"
 detailed_placement
 check_placement
 

@@ -46,6 +46,8 @@ export MAX_ROUTING_LAYER = M7
 export TAP_DISTANCE = 25
 export SRAM_HALO = 1.0
 export ROW_MIN_WIDTH = 5.0
+# Four rows along each tile row's pin edge hold no cells and no grid
+export TILE_PIN_KEEPOUT = 1.08
 export LOAD_PIN_LAYER = M4
 export LOAD_PIN_MARGIN = 4.0
 export EDGE_PIN_LAYER = M7
@@ -53,7 +55,8 @@ export EDGE_PIN_TRACKS = 4
 
 # Power grid
 export PDN_TCL = flow/vsma/pdn.tcl
-export BAND_STRAP_PITCH = 10.8
+export BAND_STRAP_PITCH = 5.4
+export SRAM_STRAP_PITCH = 2.16
 export TILE_STRAP_WIDTH = 0.544
 export TILE_STRAP_SPACING = 0.256
 export TILE_STRAP_PITCH = 6.912
@@ -61,6 +64,59 @@ export TILE_STRAP_OFFSET = 1.728
 export TOP_STRAP_WIDTH = 1.6
 export TOP_STRAP_SPACING = 2.0
 export TOP_STRAP_PITCH = 21.6
+# M8 straps at half the M9 pitch, so that the band's M5 straps run at most
+# a quarter of the M9 pitch to a feed
+export M8_STRAP_PITCH = 10.8
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan stitching
+# Each chain ends in a tile, which the ends script names. The first stage of
+# a reset synchronizer must not end a top segment, since its output would
+# then feed the lockup latch as well as the second stage.
+export SCAN_ENDS_TCL = flow/vsma/scan_ends.tcl
+export SCAN_STRIP_WIDTH = 6.0
+export SCAN_END_EXCLUDE = *reset_sync.stage_1*
+
+# Clock tree and timing repair, at SS and FF in every mode. Times in ps.
+export TIMING_CORNERS = SS FF
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_MAX_SKEW = 30
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Hooks around the tree builder place the SRAMs' and tiles' clock pins, and
+# give every output a driver of its own at its pin
+export CTS_PRE_TCL = flow/vsma/cts_pre.tcl
+export CTS_POST_TCL = flow/vsma/cts_post.tcl
+CTS_FILES = flow/vsma/port_outputs.tcl
+export SRAM_CLOCK_LEAD = 60
+export PORT_OUTPUT_BUFFER = BUFx8_ASAP7_75t_L
+
+# A tile's registers follow its pin by its clock tree path, read at the slew
+# of the pin's own buffer, with the late cell derate of the constraints. Its
+# input registers sit about 3 ps ahead of the middle of that path, as flat
+# timing of the routed macro showed over several runs.
+export TILE_CLOCK_SLEW = 20
+export CLOCK_LATE_DERATE = 1.05
+export TILE_INPUT_LEAD = 3
+# The pin's own buffer, and one more in front of it where needed, take the
+# size that brings the pin nearest its arrival
+export TILE_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TILE_CLOCK_TOLERANCE = 5
+# A tile's entry latches take their clock from one of this many registers
+# near them
+export LOCKUP_CLOCK_CHOICES = 20
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Final layout: the tile's routed layout goes into the GDS over its cell,
+# and the SRAMs, which have none, stay empty cells
+BLOCK_GDS = build/vsma_tile/final.gds
+
+# Views of the macro for the chip, each corner written in a session of its own
+export ABSTRACT_CORNERS = SS TT FF

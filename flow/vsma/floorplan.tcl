@@ -43,9 +43,13 @@ initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $macro_width $macro_
 source $::env(TRACKS_TCL)
 set_layer_range
 
-# Keep the rows of the band alone, so that the top's cells stay between the tile rows
-set band_bottom_dbu [expr {round($band_bottom * $dbu)}]
-set band_top_dbu [expr {round($band_top * $dbu)}]
+# Keep the rows of the band alone, so that the top's cells stay between the
+# tile rows. The rows stop short of the tiles' pin edges by the keep-out,
+# which the power grid leaves free too, so that the router reaches every
+# tile pin on its own layer.
+set keepout $::env(TILE_PIN_KEEPOUT)
+set band_bottom_dbu [expr {round(($band_bottom + $keepout) * $dbu)}]
+set band_top_dbu [expr {round(($band_top - $keepout) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_bottom_dbu || [$box yMax] > $band_top_dbu} {

@@ -55,7 +55,9 @@ set sram_bottom [expr {$grid * floor(($band_bottom + $band_top - $large_height) 
 set sram_top [expr {$sram_bottom + $large_height}]
 
 # Place each pair from west to east: the west macro turned MY, with its pins
-# east, and the east macros R0, pins west, stacked from the top down. Any
+# east, and the east macros R0, pins west, stacked from the top down. Stacked
+# macros keep one grid step apart, since a pin at the corner of one cannot be
+# reached against the other. Any
 # width left over goes to the two load-port columns. Each edge is on the
 # site grid, so that the rows are cut cleanly.
 set pairs {
@@ -79,6 +81,7 @@ foreach pair $pairs {
     set y [expr {$y - [[$inst getMaster] getHeight] / $dbu}]
     place_fixed $inst $x $y R0
     set east_width [expr {max($east_width, [[$inst getMaster] getWidth] / $dbu)}]
+    set y [expr {$y - $grid}]
   }
   set x [expr {$x + $east_width + $::env(PAIR_SPACE)}]
 }

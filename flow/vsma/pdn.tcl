@@ -64,23 +64,31 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BAND_STRAP_PITCH) -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
-  -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+  -pitch $::env(M8_STRAP_PITCH) -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
   -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the V6 cuts of the M5 to M8 stacks by 78 nm, and the V8 cuts by
-# 114 nm, since pdngen's own arrays break the cut spacing rules there
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# 114 nm, since pdngen's own arrays break the cut spacing rules there. Keep
+# each stack to four rows of cuts, because its M6 and M7 pads take the
+# height of the stack and M6 may be at most 0.64 um wide across its
+# direction.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 rails to the M5 straps that cross them
+# Cross each SRAM with M5 straps at a closer pitch than the band's, joined
+# to its M4 rails and up to M8, since an SRAM draws several milliwatts
+# through its own small area
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_STRAP_PITCH) -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
-# Join each tile's M6 pins through M7 straps to M8
-define_pdn_grid -name tiles -macro -cells vsma_tile -voltage_domains CORE
+# Join each tile's M6 pins through M7 straps to M8. The band's own straps
+# keep clear of the tiles by the pin keep-out.
+define_pdn_grid -name tiles -macro -cells vsma_tile -voltage_domains CORE -halo $::env(TILE_PIN_KEEPOUT)
 add_pdn_stripe -grid tiles -layer M7 -width $::env(TILE_STRAP_WIDTH) -spacing $::env(TILE_STRAP_SPACING) \
   -pitch $::env(TILE_STRAP_PITCH) -offset $::env(TILE_STRAP_OFFSET)
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,290 @@
+# Macro clock tree taps
+
+# The arrivals below are the late ones at SS, the worst over the scenes. The
+# SRAMs, the tiles and the register trees carry core_clk alone, and the
+# input of the clock mux that these taps balance carries axi_clk alone.
+set block [ord::get_db_block]
+set tap_buffer BUFx4_ASAP7_75t_L
+set stage_limit 24
+set tap_delay 60
+
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Delay a clock pin with buffers in front of it until the pin measured
+# arrives within half a stage of the target, and keep them out of later
+# repair
+proc pad_clock_pin {pin measured target name} {
+  set added {}
+  set step 0.0
+  while {[llength $added] < $::stage_limit} {
+    estimate_parasitics -placement
+    set gap [expr {$target - [arrival $measured]}]
+    if {$gap < $step / 2} {
+      break
+    }
+    set before [arrival $measured]
+    lappend added [insert_buffer -buffer_cell $::tap_buffer -load_pins $pin -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    set step [expr {[arrival $measured] - $before}]
+  }
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
+  return [llength $added]
+}
+
+# Clock pins of the registers that feed a macro's inputs, and of those that
+# its outputs reach where asked
+proc macro_registers {name inputs with_outputs} {
+  set registers {}
+  foreach pin [get_fanin -to [get_pins -filter "direction == input" $name/$inputs] -startpoints_only] {
+    if {[get_property $pin is_clock]} {
+      lappend registers $pin
+    }
+  }
+  if {$with_outputs} {
+    foreach pin [get_fanout -from [get_pins -filter "direction == output" $name/*] -endpoints_only] {
+      lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    }
+  }
+  lmap pin $registers { expr {[arrival $pin] > -1e6 ? $pin : [continue]} }
+}
+
+# Hang a macro's clock pin on the register tree to arrive at the target.
+# The walk starts from a pin on the tree near the macro, and takes the
+# deepest net on the way to the clock's port that is early enough for a
+# buffer in front of the macro. Buffers are then added until the pin arrives
+# on time. Only the nets above the last clock gate qualify, since a gated
+# branch stops.
+proc hang_clock_pin {inst pin_name start target lead} {
+  set path {}
+  set pin $start
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      lappend path [list $net 1 -1e9]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend path [list $net [get_property [get_lib_cells -of_objects $cell] is_buffer] [arrival $driver]]
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  set tap ""
+  for {set level [expr {[llength $path] - 1}]} {$level >= 0} {incr level -1} {
+    lassign [lindex $path $level] net buffer driver_arrival
+    if {!$buffer} {
+      break
+    }
+    if {$driver_arrival < $target - $lead || $tap eq ""} {
+      set tap $net
+    }
+  }
+
+  # Join the pin to the tap through its own buffer, then pad it
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [sta::sta_to_db_net $tap]
+  set clock_pin [sta::db_to_sta_pin $iterm]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $clock_pin -buffer_name macro_clock \
+    -net_name macro_clock]
+  set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+  set added [expr {1 + [pad_clock_pin $buffer_input $clock_pin $target macro_clock_delay]}]
+  set_dont_touch $buffer
+  return $added
+}
+
+# Register clock pins by their distance from an instance, the nearest first
+proc nearest_registers {inst registers} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach pin $registers {
+    set register_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend ranked [list [expr {abs([$register_box xMin] - $x) + abs([$register_box yMin] - $y)}] $pin]
+  }
+  lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }
+}
+
+# Size a chain of clock buffers for the arrival at a pin nearest the target,
+# trying every size of TILE_CLOCK_BUFFERS on each, and keep the best. Returns
+# the distance from the target and the sizes.
+proc best_sizes {buffers pin target} {
+  set choices {{}}
+  foreach buffer $buffers {
+    set grown {}
+    foreach choice $choices {
+      foreach master $::env(TILE_CLOCK_BUFFERS) {
+        lappend grown [concat $choice [list $master]]
+      }
+    }
+    set choices $grown
+  }
+  set best ""
+  foreach choice $choices {
+    foreach buffer $buffers master $choice {
+      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+    }
+    set gap [expr {abs([arrival $pin] - $target)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $choice]
+    }
+  }
+  foreach buffer $buffers master [lindex $best 1] {
+    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+  }
+  return $best
+}
+
+# Read a block's clock tree paths, the least and the most, from its Liberty
+# view at an input slew
+proc tree_paths {library slew} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set paths {}
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    regexp -start $start {cell_rise\((\w+)\)} $text -> template
+    regexp -start $start {values\("([^"]*)"\)} $text -> values
+    regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"\)} $text -> index
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set position 0
+    while {$position < [llength $slews] - 2 && [lindex $slews [expr {$position + 1}]] < $slew} {
+      incr position
+    }
+    lassign [lrange $slews $position $position+1] low high
+    lassign [lrange $delays $position $position+1] at_low at_high
+    lappend paths [expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
+  }
+  return $paths
+}
+
+estimate_parasitics -placement
+set report [open $reports/6_cts_macro_clocks.rpt w]
+puts $report [format "%-40s %9s %10s %10s %10s %7s" macro registers "reg (ps)" "pin (ps)" "offset" buffers]
+
+# Hang each SRAM about SRAM_CLOCK_LEAD ahead of the registers that drive and
+# sample it
+dict for {name pin_name} $macro_clocks {
+  set inst [$block findInst $name]
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sta_name [get_full_name [sta::db_inst_to_sta $inst]]
+  set registers [macro_registers $sta_name * 1]
+  set register_arrival [mean [lmap pin $registers { arrival $pin }]]
+  set target [expr {$register_arrival - $::env(SRAM_CLOCK_LEAD)}]
+  set added [hang_clock_pin $inst $pin_name [lindex [nearest_registers $inst $registers] 0] $target $tap_delay]
+  set pin_arrival [arrival [sta::db_to_sta_pin [$inst findITerm $pin_name]]]
+  puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %7d" $sta_name [llength $registers] $register_arrival \
+    $pin_arrival [expr {$pin_arrival - $register_arrival}] $added]
+  puts [format "Clock: %s %.1f ps ahead of its %d registers, %d buffers" $sta_name \
+    [expr {$register_arrival - $pin_arrival}] [llength $registers] $added]
+}
+
+# Bring each tile's registers, a clock tree path behind its pin, to clock on
+# average with the band registers that launch into it. The builder already
+# allows for the tile's tree, so the pin is only tuned where it stands. The
+# tile's input registers sit early on its tree, TILE_INPUT_LEAD ahead of the
+# middle of its clock tree paths. Flat timing adds the late derate to
+# the tile's tree as to every cell, and the tree is read at the slew of the
+# pin's own buffer.
+set tile_library [lsearch -inline -glob $::env(MACRO_LIBS) *vsma_tile*]
+set tile_tree [tree_paths $tile_library $::env(TILE_CLOCK_SLEW)]
+set tile_insertion [expr {$::env(CLOCK_LATE_DERATE) * [mean $tile_tree] - $::env(TILE_INPUT_LEAD)}]
+puts [format "Clock: the tile's tree takes %.1f to %.1f ps, on average %.1f ps late" {*}$tile_tree $tile_insertion]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vsma_tile"} {
+    continue
+  }
+  set name [$inst getName]
+  set registers [macro_registers $name in_* 0]
+  set register_arrival [mean [lmap pin $registers { arrival $pin }]]
+  set clock_pin [sta::db_to_sta_pin [$inst findITerm core_clk]]
+  set before [expr {[arrival $clock_pin] + $tile_insertion - $register_arrival}]
+  set target [expr {$register_arrival - $tile_insertion}]
+
+  # Give the pin a buffer of its own, unless the builder did
+  set net [get_nets -of_objects $clock_pin]
+  set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+  set added 0
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1 ||
+      ![get_property [get_lib_cells -of_objects [get_cells -of_objects $driver_pin]] is_buffer]} {
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $clock_pin -buffer_name tile_clock \
+      -net_name tile_clock]
+    set driver_pin [get_pins -of_objects $buffer -filter "direction == output"]
+    incr added
+  }
+  set driver [get_cells -of_objects $driver_pin]
+  estimate_parasitics -placement
+
+  # Size that buffer for the arrival nearest the target. If that stays off
+  # by more than TILE_CLOCK_TOLERANCE, put one more buffer in front of it and
+  # size both. Sizes change no wire, so the estimate stands.
+  set best [best_sizes [list $driver] $clock_pin $target]
+  if {[lindex $best 0] > $::env(TILE_CLOCK_TOLERANCE) && [arrival $clock_pin] < $target} {
+    set pad [insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+      -buffer_name tile_clock_delay -net_name tile_clock_delay]
+    estimate_parasitics -placement
+    set best [best_sizes [list $pad $driver] $clock_pin $target]
+    set_dont_touch $pad
+    incr added
+  }
+  set_dont_touch $driver
+  set pin_arrival [arrival $clock_pin]
+  set offset [expr {$pin_arrival + $tile_insertion - $register_arrival}]
+  puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %7d" $name [llength $registers] $register_arrival \
+    $pin_arrival $offset $added]
+  puts [format "Clock: %s registers %+.1f ps from the %d registers that launch into it, %+.1f before, %d buffers" \
+    $name $offset [llength $registers] $before $added]
+
+  # Clock the lockup latches that enter the tile from one of the nearby
+  # registers among those, the one nearest their mean arrival, in place of
+  # the last flop of their chain, so that they too clock with the tile's
+  # registers
+  foreach pin [get_pins $name/scan_in*] {
+    set latch [lindex [get_cells -quiet -of_objects [get_fanin -to $pin -startpoints_only]] 0]
+    if {![llength $latch] || ![string match DLL* [get_property $latch ref_name]]} {
+      continue
+    }
+    set nearby [lrange [nearest_registers [sta::sta_to_db_inst $latch] $registers] 0 $::env(LOCKUP_CLOCK_CHOICES)]
+    set chosen [lindex [lsort -real -index 0 [lmap register $nearby {
+      list [expr {abs([arrival $register] - $register_arrival)}] $register
+    }]] 0 1]
+    set latch_clock [sta::sta_to_db_pin [get_pins -of_objects $latch -filter "is_clock"]]
+    $latch_clock disconnect
+    $latch_clock connect [sta::sta_to_db_net [get_nets -of_objects $chosen]]
+  }
+}
+close $report
+
+# Delay axi_clk into the clock mux until it arrives with core_clk at the
+# mux's test input, which the tree builder balanced with the core_clk
+# registers. Both clocks then share the mux and the tree behind it, so the
+# control registers clock with the core in either mode.
+set mux [get_cells -filter "ref_name =~ AO22*" u_control_clock_mux.*]
+set core_input [get_pins [get_full_name $mux]/A1]
+set axi_input [get_pins [get_full_name $mux]/B1]
+set added [pad_clock_pin $axi_input $axi_input [arrival $core_input] axi_clock_delay]
+puts [format "Clock: axi_clk at the mux %.1f ps, core_clk %.1f ps, %d buffers" \
+  [arrival $axi_input] [arrival $core_input] $added]
+
+# Drive the outputs from their pins
+source flow/vsma/port_outputs.tcl
