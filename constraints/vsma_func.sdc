@@ -17,3 +17,8 @@ source constraints/environment.sdc
 source constraints/vsma_srams.sdc
 set control_clock axi_clk
 source constraints/vsma_ports.sdc
+
+# In functional mode scan_en is 0 and scan_out carries no data. Each pin
+# follows a tile's lockup latch, which opens at the falling edge, so its
+# setup is not timed here. Hold stays timed.
+set_false_path -setup -to [get_ports scan_out]

@@ -33,12 +33,12 @@ set_output_delay {*}$control_outside -max [expr {0.40 * $control_period}] $contr
 set_output_delay {*}$control_outside -min 0 $control_outputs
 
 # Scan chain ends, south. The chip's test logic drives and samples the chains
-# at the pins, so they take half the period each way like the load bus. In
-# functional mode they carry no data but stay timed, which keeps them free of
-# exceptions.
+# at the pins. Each chain leaves the macro through a tile's lockup latch,
+# which opens at the falling edge, half a period before the chip samples it,
+# so the outputs keep a quarter of the period and the inputs take half.
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_out]
+set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
 
 # macro_id is tied by the chip and never changes, so it is timed as an
@@ -50,9 +50,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports macro_id]
 # core_rst_n and axi_rst_n may assert at any time and feed only the first
 # stage of a two-flop synchronizer in their own domain. Their paths get a
 # bound of half a core period from the pin, with no hold check, which a pin
-# with no timing relation to the clock cannot meet.
+# with no timing relation to the clock cannot meet. Their delay counts from
+# the clock's edge at its pin, since the bound leaves the tree out.
 set resets [get_ports {core_rst_n axi_rst_n}]
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$control_outside 0 [get_ports axi_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock $control_clock 0 [get_ports axi_rst_n]
 set_max_delay [expr {0.50 * $core_period}] -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

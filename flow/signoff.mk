@@ -67,7 +67,7 @@ OWN_CHECKS = \
   $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock_tree_$(mode)_$(corner))) \
   own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
   own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
-  own-ir_share own-slvt_share own-tile_utilization own-pin_report
+  own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -75,6 +75,10 @@ own-checks:
 	rm -rf $(OWN_RESULTS)
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 	python3 scripts/targets.py --results $(OWN_RESULTS)
+
+# The macro's Liberty models against its routed layout at each corner
+own-liberty_models:
+	$(call own_check,liberty_models,$(TOP) model-check)
 
 # Flat timing and clocks, one session for each mode and corner
 mode_of = $(word 1,$(subst _, ,$(1)))
@@ -168,6 +172,7 @@ flat_case_settings = FLAT_THREADS=$(OWN_THREADS) FLAT_MODE=func FLAT_CORNER=SS F
   FLAT_REPORTS=$(FLAT_CASE)/reports FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 own-checks-cases: $(CELL_MODELS)
+	$(TOP) model-check-case
 	python3 tests/cases/flat_skewed.py $(FLAT_CASE)
 	scripts/expect_failure.sh flat_skewed "register pairs clocked over" \
 	  env $(flat_case_settings) FLAT_SDC=$(FLAT_CASE)/case.sdc $(call run_timing,scripts/flat_timing.tcl)

@@ -77,6 +77,8 @@ module scan_shift_tb;
     cycles = EXTRA;
     for (int chain = 0; chain < CHAINS; chain++) begin
       cycles = LENGTH[chain] + EXTRA > cycles ? LENGTH[chain] + EXTRA : cycles;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
       driven[chain] = new[cycles];
       seen[chain] = new[cycles];
     end
