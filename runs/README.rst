@@ -22,6 +22,16 @@ final layout.
      - DRC
      - Area
      - Record
+   * - synth-01
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1439, 12902
+     - ``synth_01_lanes.rst``
    * - tile-01
      - vsma_tile
      - clock tree
@@ -102,3 +112,83 @@ final layout.
      - 0
      - 1707
      - ``tile_05_outline.rst``
+   * - top-01
+     - vsma
+     - clock tree
+     - -442.7
+     - -5268.0
+     - 5.9
+     -
+     -
+     -
+     - ``top_01_port_constraints.rst``
+   * - top-02
+     - vsma
+     - global routing
+     - 85.5
+     - 0
+     - 8.5
+     - 0
+     -
+     -
+     - ``top_02_tile_pin_access.rst``
+   * - top-03
+     - vsma
+     - detailed routing
+     -
+     -
+     -
+     - 0
+     - 25
+     -
+     - ``top_02_tile_pin_access.rst``
+   * - top-04
+     - vsma
+     - detailed routing
+     - 89.5
+     - 0
+     - 8.7
+     - 0
+     - 0
+     -
+     - ``top_02_tile_pin_access.rst``
+   * - top-05
+     - vsma
+     - sign-off
+     - 78.6
+     - 0
+     - 6.3
+     - 0
+     - 2
+     - 6350
+     - ``top_03_grid.rst``
+   * - top-06
+     - vsma
+     - sign-off
+     - 70.1
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 6413
+     - ``top_03_grid.rst``
+   * - top-07
+     - vsma
+     - sign-off, PASS
+     - 75.3
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 6468
+     - ``top_04_final.rst``
+   * - top-08
+     - vsma
+     - sign-off, PASS
+     - 76.7
+     - 0
+     - 4.0
+     - 0
+     - 0
+     - 6478
+     - ``top_04_final.rst``

@@ -1,4 +1,18 @@
 name,figure,value
+vsma,bench_macs_per_cycle,768
+vsma,cell_area_um2,6477.59
+vsma,core_area_um2,42697.7
+vsma,die_area_um2,67242.5
+vsma,excepted_endpoints,24
+vsma,exceptions,8
+vsma,hold_slack_ns,0.003982
+vsma,max_delays_ns,2.4445
+vsma,period_ns,0.889
+vsma,power_mw,137.753
+vsma,setup_slack_ns,0.076738
+vsma,synth_cells,14815
+vsma,timed_endpoints,41608
+vsma,wire_length_um,871317
 vsma_tile,bench_macs_per_cycle,768
 vsma_tile,cell_area_um2,1706.75
 vsma_tile,core_area_um2,2806.82
