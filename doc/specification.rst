@@ -629,3 +629,11 @@ reservation needs LANES more, so the depth must be at least R - 1 + LANES.
 With a depth of R alone, passes at P = 6 would be spaced 7 to 8 cycles apart,
 about 80% of full rate. A depth of 20 lost 19 cycles in a run of 359
 entries, and 21 lost none.
+
+RTL freeze
+----------
+
+The RTL and both outlines are frozen: the tile at 55.296 x 50.760 um and the
+macro at 236.736 x 284.040 um. From here an RTL change needs a reason from a
+sign-off report, a review or a failing test, and its commit states that
+reason.

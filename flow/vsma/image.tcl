@@ -14,7 +14,11 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
   $::env(IMAGE_FILE)
 puts "Image: $::env(IMAGE_FILE) from $::env(IMAGE_DEF)"
 
-# Route globally and draw the congestion map beside it
+# Route globally and draw the congestion map beside it, unless only the
+# picture is asked for
+if {[info exists ::env(IMAGE_CONGESTION)] && !$::env(IMAGE_CONGESTION)} {
+  exit
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion
 set congestion [file rootname $::env(IMAGE_FILE)]_congestion.png
