@@ -57,14 +57,17 @@ ci-tile:
 	@echo "ci: floorplan and scan targets of the tile"
 	$(TILE) floorplan-check
 
-# The top's synthesized netlist against its limits, with the placed tile's
-# views for the paths into the tiles
+# The top placed and stitched on the tile's views, against its limits and
+# its floorplan targets. The chains must be stitched, or the scan_out
+# exception matches no path.
 ci-top:
-	@echo "ci: synthesis of the top, and the placed tile's views"
-	$(TOP) synth
+	@echo "ci: the top through scan stitching, on the tile's views"
 	$(TILE) abstract
-	@echo "ci: early sign-off of the top's netlist"
-	$(SIGNOFF) $(TOP_SIGNOFF) --early build/vsma/synth.v
+	$(TOP) stitch
+	@echo "ci: early sign-off of the top's stitched layout"
+	$(SIGNOFF) $(TOP_SIGNOFF) --early build/vsma/5_stitch.def
+	@echo "ci: floorplan and scan targets of the top"
+	$(TOP) floorplan-check
 
 # Bad inputs that the own checks must refuse
 CASES = build/tests

@@ -79,7 +79,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile through placement with its checks and equivalence, early sign-off of both levels, the floorplan targets, and every own check on its bad case. About 12 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 15 minutes. |
 | `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, and runs the own checks. About an hour. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
