@@ -35,7 +35,7 @@ top-08 (records in [runs/](runs/README.rst)), on the layouts that commit
 | Tile registers against the band registers that feed them | within 25 ps (plan) | | -19.2 to +22.8 ps at SS, -13.3 to +14.6 ps at FF |
 | Static IR drop | 1% tile, 2% top, 3% together | 0.23% | 1.09%, 1.32% together |
 | SLVT share | at most 25% of cells | 8.6% | 6.0% at the top, 7.6% over the macro |
-| Tile utilization | 62% | 61.4% | |
+| Tile utilization | 62% | 61.4% with taps (sign-off); 60.8% without, against 61 to 64% (open) | |
 | Macro outline | height 1.2 x width | 55.296 x 50.760 um | 236.736 x 284.040 um (1.1998), 67,242 um2 |
 | Channels between tiles | at most 10 um | | 5.184 um |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,294 to 1,296 flops |
@@ -47,12 +47,18 @@ top-08 (records in [runs/](runs/README.rst)), on the layouts that commit
 
 ## Status
 
-Both levels sign off with the `signoff` command, and the project's own
-checks pass on the signed-off netlists. The RTL is frozen: from here an RTL
+Both levels sign off with the `signoff` command. Of the project's own 22
+checks, 21 pass on the signed-off netlists, and the tile's utilization is
+open (`signoff/pending`). The RTL is frozen: from here an RTL
 change needs a reason from a report, a review or a failing test, stated in
 its commit.
 
 These remain open, and are written up where named:
+
+- The tile fills 60.8% of its outline by the own check, under its 61 to
+  64% band. The outline is sized with a layout growth of 1.10 over the
+  synthesized area, measured before the last hold repair; 1.08 would give
+  62%.
 
 - The channel-scale queue gives the loader no credit output, so a loader
   that pushes into a full queue while the sink stalls loses a set (review
