@@ -33,7 +33,7 @@ requirements fix), widen the weight broadcast past its 408 bits and change
 the throughput from the 768 MACs per cycle that the chip's 3,072 rests on.
 LANES therefore stays at 6, and the small tile shrinks the tile outline
 instead of the lane count growing to fill it. The macro then comes to about
-91,800 cells at all levels (run top-final) against the estimate of 223,000.
+91,835 logic cells at all levels and 138,426 placed cells (run top-08) against the estimate of 223,000.
 
 The same run missed axi_clk by 238 ps on a path through the clock mux, which
 synthesis had built as one OA222 gate that let core_clk through to the
