@@ -126,6 +126,13 @@ Ports
      - core
      - north
      - Sink accepts the beat.
+   * - ``chs_credit``
+     - out
+     - 1
+     - core
+     - north
+     - One channel-scale queue entry freed. 1 for one cycle per pop, from
+       a register (see Channel scales).
    * - ``s_axi_*``
      - both
      -
@@ -294,22 +301,87 @@ have filled the buffer.
 Channel scales
 --------------
 
-Each local target 6 beat pushes one set of LANES BF16 scales into a
-two-entry queue. Lane ``l``'s scale is in ``data[16l+15:16l]``. A push into
-a full queue is dropped and counted in ``STATUS.DROPS``. A push that meets
-the pop of a full queue in the same cycle is kept. The pop is not visible at
-the ports, so a loader that pushes into a full queue cannot tell which of the
-two happens; the order between them is free.
+Each local target 6 beat pushes one set of LANES BF16 scales into a queue
+of CHS_DEPTH = 4 sets. Lane ``l``'s scale is in ``data[16l+15:16l]``.
 
 Within a run a set serves G consecutive passes. The pass that uses a set for
 the G-th time, or the last pass of a run, pops the set when its last entry
 issues, so each run starts with a fresh set and uses ``ceil(N/G)`` sets. The
-last entry of a pass waits while the queue holds no set for it; the array
-stalls until the push. The set travels with the pass's last entry, so a set
-pushed after a pop cannot reach a pass already issued.
+last entry of a pass waits while the queue holds no set for it, and the array
+stalls until the push arrives. The set travels with the pass's last entry, so
+a set pushed after a pop cannot reach a pass already issued.
 
-With a ready sink and pushes that arrive in time, the array never stalls for
-passes of LANES entries or more, apart from write cycles.
+Every pop frees one entry and returns one credit on ``chs_credit``. The
+output is 1 for exactly one cycle, the cycle after the last entry that pops
+issues, and 0 in every other cycle. Last entries issue at least LANES cycles
+apart (see Issue rules), so the pulses are too. ``chs_credit`` is 0 from the
+fifth ``core_clk`` edge after ``core_rst_n`` falls (the edge at which
+``res_valid`` clears) until the first pop after the reset.
+
+Loader rule
+~~~~~~~~~~~
+
+You keep one credit count for each copy in the loader, and push to a copy
+only while its count is above zero:
+
+* Set the count to CHS_DEPTH (4) when the copy's core reset ends.
+* Subtract one for each channel-scale push addressed to the copy. A
+  broadcast push (``ld_in_id`` = 15) subtracts one from every copy's count,
+  and you may send it only while every count is above zero.
+* Add one for each cycle in which the copy's ``chs_credit`` is 1.
+
+You may delay ``chs_credit`` by any number of cycles on its way to the
+loader, and the rule stays correct. Clear any registers that you add on it
+with the copy's core reset, because a pulse from before the reset would
+otherwise be counted against the fresh count. After a core reset the first
+push must also arrive late enough to be written (see Resets), or its set is
+lost and the count never gets that credit back.
+
+A loader that keeps to the rule never pushes into a full queue, whatever the
+sink does, and ``res_ready`` may be held low for any time. The delay of the
+credit only sets the throughput, through the round trip from a pop to the
+cycle in which the next push is in that copy's queue. The specification
+(Throughput) gives the round trip that full rate needs. A beat on a copy's
+``ld_in_*`` in cycle ``m`` is in its queue from cycle ``m + 3``, and a last
+entry can issue with it in that cycle.
+
+For example, take the fourth copy in the row, three positions down the load
+bus from the loader. The chip passes its ``chs_credit`` through two
+registers, and the loader drives a push from a register in the cycle after it
+counts the credit. Counting from the cycle of the pop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - A pass's last entry issues and pops its set.
+   * - 1
+     - ``chs_credit`` is 1 at the copy's pin.
+   * - 3
+     - The credit reaches the loader, which adds one to the copy's count.
+   * - 4
+     - The push is on the first copy's ``ld_in_*``.
+   * - 10
+     - The push is on the fourth copy's ``ld_in_*``, after two cycles in
+       each of the three copies west of it.
+   * - 13
+     - The set is in the queue, and a last entry can issue with it.
+
+The round trip is 13 cycles. Full rate allows 24 at LANES = 6, so this chip
+could delay the credit by up to 11 more cycles.
+
+Pushes into a full queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A push that finds the queue full, which only a loader that breaks the rule
+can send, is dropped and counted in ``STATUS.DROPS``, and returns no credit.
+A push that meets the pop of a full queue in the same cycle is kept, and the
+pop still returns its credit. After a drop each pass uses a set meant for a
+later pass until a core reset clears the queue, so you should treat a DROPS
+count that has changed as an error in the runs in flight.
 
 Issue rules
 -----------
@@ -321,7 +393,9 @@ Entries issue one per cycle in order. A cycle is lost only for:
   the previous pass's last entry issued (passes shorter than LANES therefore
   run at one pass per LANES cycles);
 * the last entry of a pass, while fewer than LANES result beats are free;
-* the last entry of a pass, while its channel-scale set has not arrived.
+* the last entry of a pass, while its channel-scale set is not in the
+  queue. A loader that keeps to the round trip in Channel scales avoids
+  this for passes of LANES entries or more.
 
 Control registers
 -----------------
@@ -351,7 +425,7 @@ and changes nothing.
    * - 0x004
      - STATUS
      - R
-     - 0: BUSY, 1: QUEUED, 2: CORE_RESET, 5:4: CHS_FILL, 15:8: DROPS,
+     - 0: BUSY, 1: QUEUED, 2: CORE_RESET, 6:4: CHS_FILL, 15:8: DROPS,
        23:16: RUNS
      - 0
      - See below.
@@ -410,7 +484,7 @@ STATUS fields:
   the macro.
 * QUEUED is 1 while a started run waits for the one ahead of it.
 * CORE_RESET is 1 while the core domain is in reset.
-* CHS_FILL is the number of sets in the channel-scale queue (0 to 2).
+* CHS_FILL is the number of sets in the channel-scale queue (0 to 4).
 * DROPS counts channel-scale pushes dropped on a full queue, and stops
   at 255.
 * RUNS counts runs whose last entry has issued, modulo 256.

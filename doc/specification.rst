@@ -198,19 +198,36 @@ stall for K of 16 per lane or more is read as K >= 16 x LANES (96 at six
 lanes). This is the tightest reading that the output bandwidth allows, and
 it covers the looser reading K >= 256.
 
-Full rate also needs a ready sink, result credits (see Sizes and margins)
-and channel-scale sets pushed in time. Each write to this copy's buffers
-costs one cycle, which is not counted as a stall. The workload run of the
-testbench prints the figure as ``FIGURE macs_per_cycle``, the MACs performed
-divided by the cycles of its steady-state window less this copy's write
-cycles, and it must print 768.
+Full rate holds, apart from write cycles, when:
+
+* the sink holds ``res_ready`` at 1;
+* passes are at least LANES entries;
+* the loader pushes channel-scale sets by the loader rule (interface
+  document, Channel scales), and at the start of a run has pushed
+  ``min(CHS_DEPTH, ceil(N/G))`` sets ahead;
+* the round trip from a pop to the arrival of the next push in that copy's
+  queue is at most CHS_DEPTH x LANES cycles, 24 at LANES = 6.
+
+The round trip counts the credit register (1 cycle), the chip's delay of
+``chs_credit``, the loader's reaction, two cycles for each copy that the push
+crosses on the load bus before it reaches this one, and this copy's load port
+(3 cycles from ``ld_in_*`` to the queue). Pops are at least LANES cycles
+apart, so the set that the loader pushes on one pop's credit is needed no
+earlier than CHS_DEPTH pops, and CHS_DEPTH x LANES cycles, later. The result
+FIFO is sized so that result credits never stall a ready sink (see Sizes and
+margins).
+
+Each write to this copy's buffers costs one cycle, which is not counted as a
+stall. The workload run of the testbench prints the figure as
+``FIGURE macs_per_cycle``, the MACs performed divided by the cycles of its
+steady-state window less this copy's write cycles, and it must print 768.
 
 Channel scales
 --------------
 
-The channel-scale queue holds two sets, the current and the next. The set
-for a pass is chosen when the pass's last entry issues. It is copied out of
-the queue at that point and travels with the entry through the read and
+The channel-scale queue holds CHS_DEPTH = 4 sets, set in ``vsma_pkg``. The
+set for a pass is chosen when the pass's last entry issues. It is copied out
+of the queue at that point and travels with the entry through the read and
 column registers to the tiles. Nothing reads the queue for that pass
 afterwards, so the freed entry can take a push in the next cycle, and the
 column registers can be clock-gated on valid entries without ever holding a
@@ -220,14 +237,21 @@ The G count restarts with each run, and the last pass of a run always pops
 its set. The first pass of a run therefore takes a new set whatever N and G
 the previous run had.
 
-The queue has no flow control toward the loader. With G = 1 and P = 6 the
-loader must push one set per pass and can pace its pushes only by predicted
-timing or by polling ``STATUS.CHS_FILL``. When the sink holds ``res_ready``
-low the array stalls, pops stop, and the next push finds a full queue. That
-push is dropped and counted in ``STATUS.DROPS``, and from then on each pass
-uses a set meant for a later pass until a core reset clears the queue. You
-should therefore treat a DROPS count that has changed as an error in the runs
-in flight.
+The queue returns one credit per pop on ``chs_credit``, so that the loader
+can count the free entries of each copy and never push into a full queue.
+The pin is driven by a register in ``vsma_channel_scales`` that samples the
+pop, with no logic after it, so the chip can retime it freely. The loader
+rule and the outcome of a push into a full queue are given in the interface
+document (Channel scales).
+
+The depth follows from the round trip (see Throughput). For the fourth copy
+in the row the fixed part of the round trip is 10 cycles: 1 for the credit
+register, 6 along the load bus and 3 in the load port. Two entries (12
+cycles) would leave the chip 2 cycles for its delay of ``chs_credit`` and the
+loader's reaction together, and three entries 8. Four entries leave 14,
+enough for a registered loader and retiming stages across the chip. Each
+entry is written through its own clock gate, so only the entry at the tail
+is clocked on a push.
 
 Memories
 --------

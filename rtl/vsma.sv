@@ -19,6 +19,7 @@ module vsma
   output logic         res_last,
   output logic [63:0]  res_data,
   input  logic         res_ready,
+  output logic         chs_credit,
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
   input  logic [11:0]  s_axi_awaddr,
@@ -79,7 +80,7 @@ module vsma
   logic                                 chs_pop;
   logic                                 chs_available;
   logic [CHS_BITS-1:0]                  pass_chs;
-  logic [1:0]                           chs_fill;
+  logic [CHS_FILL_BITS-1:0]             chs_fill;
   logic [7:0]                           drops;
   logic                                 credit_ok;
   logic                                 results_pending;
@@ -238,7 +239,8 @@ module vsma
     .available (chs_available),
     .pass_chs  (pass_chs),
     .fill      (chs_fill),
-    .drops     (drops)
+    .drops     (drops),
+    .credit    (chs_credit)
   );
 
   // Read the buffers into the column registers

@@ -27,7 +27,7 @@ module vsma_axi_regs
   output logic [1:0]  s_axi_rresp,
   input  logic        core_rst_n,
   input  logic        busy,
-  input  logic [1:0]  chs_fill,
+  input  logic [2:0]  chs_fill,
   input  logic [7:0]  drops,
   input  logic [7:0]  runs,
   input  logic        start_ack,
@@ -226,7 +226,7 @@ module vsma_axi_regs
   assign s_axi_bresp = {write_slverr, 1'b0};
 
   // Return the read data
-  assign status = {runs, drops, 2'd0, chs_fill, 1'b0, !core_rst_n, queued, busy};
+  assign status = {runs, drops, 1'b0, chs_fill, 1'b0, !core_rst_n, queued, busy};
   assign info = {12'd0, 4'(LANES), 4'd0, macro_id};
 
   always_comb begin

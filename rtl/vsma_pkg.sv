@@ -13,6 +13,11 @@ package vsma_pkg;
   localparam int CHS_BITS = LANES * 16;
   localparam int WGT_MACROS = (WGT_BITS + 127) / 128;
 
+  // channel-scale queue
+  localparam int CHS_DEPTH = 4;
+  localparam int CHS_INDEX_BITS = $clog2(CHS_DEPTH);
+  localparam int CHS_FILL_BITS = $clog2(CHS_DEPTH + 1);
+
   // arithmetic widths
   localparam int DOT_BITS = 12;
   localparam int SCALE_PRODUCT_BITS = 8;
