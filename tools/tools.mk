@@ -5,8 +5,10 @@ define synthesize
 gatesyn tools/synth.tcl $@ $(DESIGN_BUILD)/synth_stages
 endef
 
-# Layout: laypnr, which takes OpenROAD's command line and Tcl
+# Layout: laypnr, which takes OpenROAD's command line and Tcl. Every stage
+# sources the tool's own settings after reading its input.
 PNR = laypnr -no_init -exit
+export LAYOUT_TOOL_SETTINGS = tools/layout_settings.tcl
 
 # Equivalence: eqcheck proves the flow's last netlist equal to the RTL, by
 # tools/equivalence.sh
