@@ -27,6 +27,11 @@ if {$stage_input eq ""} {
   read_db $stage_input
 }
 
+# Apply the layout tool's own settings
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
 # Read the constraints, noting every query that matches nothing
 proc read_constraints {sdc} {
   set ::unmatched {}
