@@ -22,6 +22,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
 set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports {res_valid res_last res_data}]
 set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_last res_data}]
 
+# Channel-scale credit, north, with the result stream's share
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports chs_credit]
+set_output_delay {*}$core_outside -min 0 [get_ports chs_credit]
+
 # Control interface, south, on axi_clk (core_clk in shift mode)
 set control_period [get_property [get_clocks $control_clock] period]
 set control_outside [at_mean_arrival $control_clock]

@@ -59,7 +59,7 @@ endef
 
 # Every check, each mode at the slow and fast corners for timing and at
 # every corner for the clocks
-MODES = func shift
+MODES = func shift capture
 TIMING_CORNERS = SS FF
 CLOCK_CORNERS = SS TT FF
 OWN_CHECKS = \

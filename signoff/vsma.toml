@@ -38,6 +38,17 @@ sdc = ["constraints/vsma_func.sdc"]
 name = "shift"
 sdc = ["constraints/vsma_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vsma_capture.sdc"]
+
+# capture runs at the scan period of shift, with the same uncertainty
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
 # port budgets beyond the locked ones: macro_id is a strap that the chip
 # ties, timed as a core_clk input so that its fan-out stays short; scan_in
 # takes half a period, and scan_out a quarter, since each chain leaves
@@ -57,42 +68,49 @@ name = "scan_out*"
 modes = ["func"]
 output_pct = [0.0, 25.0]
 
-# shift mode keeps each interface's functional share of the 4 ns period
+# the channel-scale credit leaves north beside the result stream, with its
+# share of the period
+[[timing.port]]
+name = "chs_credit"
+output_pct = [0.0, 45.0]
+
+# shift and capture keep each interface's functional share of the 4 ns
+# period
 [[timing.port]]
 name = "ld_in_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "ld_out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "res_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = "s_axi_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "macro_id*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
 # each chain enters its tile through a lockup latch

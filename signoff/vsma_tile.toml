@@ -33,6 +33,17 @@ sdc = ["constraints/vsma_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/vsma_tile_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vsma_tile_capture.sdc"]
+
+# capture runs at the scan period of shift, with the same uncertainty
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
 # each scan chain leaves the tile through a lockup latch
 [[allow]]
 what = "latch"

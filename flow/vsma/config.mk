@@ -33,7 +33,7 @@ export FF_MACRO_LIBS = $(SRAM_LIBS) $(abspath $(TILE_ABSTRACT))/vsma_tile_FF.lib
 
 # Constraints, one file for each mode; the flow times the first
 export SDC = constraints/vsma_func.sdc
-export SDC_MODES = constraints/vsma_func.sdc constraints/vsma_shift.sdc
+export SDC_MODES = constraints/vsma_func.sdc constraints/vsma_shift.sdc constraints/vsma_capture.sdc
 SDC_PIECES = constraints/environment.sdc constraints/vsma_srams.sdc constraints/vsma_ports.sdc
 
 # Floorplan

@@ -85,9 +85,10 @@ proc port_names {patterns} {
   return $names
 }
 
-# Place the result stream on the north edge, over the upper tile row
+# Place the result stream and the channel-scale credit on the north edge,
+# over the upper tile row
 set result_data [port_names res_data*]
-set north_west [concat [port_names {res_valid res_last res_ready}] [lrange $result_data 0 31]]
+set north_west [concat [port_names {res_valid res_last res_ready chs_credit}] [lrange $result_data 0 31]]
 set north_east [lrange $result_data 32 end]
 place_side $north_west -1 0 $macro_height
 place_side $north_east 1 $::env(EDGE_PIN_TRACKS) $macro_height

@@ -18,7 +18,7 @@ export MACRO_LIBS =
 
 # Constraints, one file for each mode; the flow times the first
 export SDC = constraints/vsma_tile_func.sdc
-export SDC_MODES = constraints/vsma_tile_func.sdc constraints/vsma_tile_shift.sdc
+export SDC_MODES = constraints/vsma_tile_func.sdc constraints/vsma_tile_shift.sdc constraints/vsma_tile_capture.sdc
 SDC_PIECES = constraints/environment.sdc constraints/vsma_tile_ports.sdc
 
 # Floorplan
