@@ -79,8 +79,8 @@ Units
      - Weight SRAM wrappers, read registers and column registers.
    * - ``vsma_channel_scales``
      - top
-     - Two-entry queue of channel-scale sets, its fill level and the DROPS
-       count.
+     - Four-entry queue of channel-scale sets, its fill level, the DROPS
+       count and the credit output.
    * - ``vsma_axi_regs``
      - top
      - AXI4-Lite slave, configuration registers, start request and STATUS,
@@ -396,69 +396,119 @@ The macro has two levels. ``vsma_tile`` is hardened once and placed eight
 times, four in each of two rows. The upper row (``u_tile_0`` to
 ``u_tile_3``) is placed R0 with its pins facing south, and the lower row
 (``u_tile_4`` to ``u_tile_7``) is mirrored MX with its pins facing north.
-Tiles ``c`` and ``c+4`` form tile column ``c``. The rows span the full macro
-width, and the plain channels between tiles in a row are 5 um (at most
-10 um).
+Tiles ``c`` and ``c+4`` form tile column ``c``. The plain channels between
+tiles in a row are 5 um (at most 10 um), and each row stops one tile step
+(1.728 um) short of the west and east edges.
 
 The band between the rows contains the SRAMs and the top logic. The SRAMs
 are placed in facing pairs, the left one MY with its pins east and the right
-one R0 with its pins west, so that each pair shares one logic column of
-about 20 um between its pin edges. From west to east the pairs are:
+one R0 with its pins west, so that each pair shares one logic column between
+its pin edges. From west to east the pairs are A0 and A1 (``u_act_mem_0``,
+``u_act_mem_1``), W0 and W1 (``u_wgt_mem_0``, ``u_wgt_mem_1``), W2 with
+``u_wgt_scale_mem`` stacked on ``u_act_scale_mem``, and A2 and A3
+(``u_act_mem_2``, ``u_act_mem_3``). A load-port column lies at each end of
+the row. Activation macro ``c`` lies within about 30 um of tile column
+``c``. The weight macros are at the centre, so that the weight broadcast
+reaches the farthest column (about 110 um) from E1 to E2 and enters the
+tiles from E2 to E3. The sequencer, control registers, collector and
+channel-scale queue lie in the strips above and below the SRAM row.
+
+Band columns
+~~~~~~~~~~~~
+
+Each column of the band is as wide as the tracks and cells that it must
+hold. A data SRAM has 267 signal pins on M4 along its 84 um pin edge (128
+write data, 128 read data, 8 address, clock, chip enable and write enable).
+Every one of these nets leaves its logic column at the north or the south
+end, toward the tiles, the load port or the sequencer in the strips. A
+horizontal cut through the column is crossed by the nets whose pin lies on
+the far side of the cut from their exit. With the pins spread along the edge
+and the exits shared between the two ends, that is about half of the
+column's nets at any height, 267 for a pair of data SRAMs.
+
+The column's vertical layers are M3 (0.036 um pitch), M5 (0.048 um) and M7
+(0.064 um). M3 is counted at half, because it also reaches the pins of the
+cells placed in the column, and M5 at 93%, because the band's straps (two
+0.12 um straps every 5.4 um) take the rest. That gives 13.9 + 19.4 + 15.6 =
+48.9 tracks per um, and 36.7 at the 75% that global routing uses (layer
+adjustment 0.25). The column's cells are the registers beside each macro
+(E-1 and the read registers, about 280 flops for a pair) with their hold
+and repair buffers, about 150 um2 in all, which fill 3 um of the 84 um
+column at the placement density of 0.6.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 18 18 18 18
 
-   * - Pair
-     - Macros
+   * - Column
+     - Tracks (um)
+     - Cells (um)
+     - Halos and keep-out (um)
      - Width (um)
-   * - A0 and A1
-     - ``u_act_mem_0``, ``u_act_mem_1``
-     - 16.72 + 20 + 16.72 = 53.4
-   * - W0 and W1
-     - ``u_wgt_mem_0``, ``u_wgt_mem_1``
-     - 53.4
-   * - W2, and WS over AS
-     - ``u_wgt_mem_2``, with ``u_wgt_scale_mem`` stacked on
-       ``u_act_scale_mem``
-     - 16.72 + 20 + 8.36 = 45.1
-   * - A2 and A3
-     - ``u_act_mem_2``, ``u_act_mem_3``
-     - 53.4
+   * - Logic column of a pair
+     - 267 / 36.7 = 7.3
+     - 3.0
+     - 2 x 1.0
+     - 12
+   * - Load-port column
+     - 197 / 36.7 = 5.4
+     - in the fence
+     - 1.0
+     - 6.5
+   * - Space between pairs
+     - none
+     - none
+     - 2 x 1.0
+     - 2
 
-The pairs take 205.4 um. With the 10 um load-port columns at the band's west
-and east ends and 2 um between pairs, the band needs 231.4 um of width.
-Activation macro ``c`` lies within about 30 um of tile column ``c``. The
-weight macros are at the centre, so that the weight broadcast reaches the
-farthest column (about 150 um) from E1 to E2 and enters the tiles from E2 to
-E3. The sequencer, control registers, collector and channel-scale queue lie
-in the logic columns and in the strips above and below the SRAMs. The band
-needs at least the 84 um of the SRAMs plus about 10.5 um above and below for
-the column registers and the top logic, about 105 um, and the outline below
-gives it more.
+The load-port columns carry the 273 load-bus pins of each side on M4 tracks
+(0.048 um), spread over the band's height. The 197 of them that face the
+SRAM row turn north or south in the column to reach the first load-port
+stage, which is fenced into the column and the strips beside it. A strip of
+1.0 um along the west and east edges holds no cells and no wires other than
+the load-bus pins and the M8 straps, so that abutted copies meet only there.
+
+The band's SRAM row therefore needs ``2 x 6.5 + 3 x 45.44 + 37.08 + 3 x 2
+= 192.40`` um (two load-port columns, the four pairs and the spaces between
+them). Where the outline makes the macro wider, the rest goes to the
+load-port columns.
+
+Band height
+~~~~~~~~~~~
+
+The band holds the 84 um SRAM row and a strip above and below it for the
+column registers, the sequencer, the collector, the channel-scale queue and
+the control registers. The top's cells take about 4,400 um2 after layout
+(run top-10). Strips of 10.5 um give 2 x 10.5 x 198.7 = 4,170 um2 and the
+columns about 84 x 61 = 5,120 um2 less their halos, about 8,200 um2 in all,
+so a band of 84 + 2 x 10.5 = 105 um holds the cells at about 54%, under the
+placement density of 0.6. 105 um is the band's lower bound.
 
 Outline
 ~~~~~~~
 
-The macro is a rectangle of width W and height 1.2 x W. Four tiles and
-three channels span W, and the band of height B lies between the two tile
-rows of height h:
+The macro is a rectangle of width W and height 1.2 x W. Four tiles, three
+channels and the two edge margins span W, and the band of height B lies
+between the two tile rows of height h:
 
-* tile width ``w = (W - 3 x c) / 4``, with channels ``c`` of at least 5 um
+* tile width ``w = (W - 3 x c - 2 x e) / 4``, with channels ``c`` of at
+  least 5 um and edge margins ``e`` of 1.728 um
 * tile height ``h = A / w``, where A is the tile's final cell area over 0.62
 * macro height ``1.2 x W = 2 x h + B``
 
-W is the larger of two bounds. The band's SRAM row needs
-``2 x 10 + 3 x 53.44 + 45.08 + 3 x 2 = 231.40`` um (two load-port columns,
-the four pairs and the spaces between them). The tile area alone, with a
-band of at least 105 um, gives ``1.2 x W^2 - (15 x 1.2 + 105) x W + 15 x 105
-- 8 x A = 0``. The synthesized tile is 1,579.3 um2 after the scan swap, and
-layout grows it by 1.10 with port, clock-tree and hold buffers (run tile-06),
-so A = 1,579.3 x 1.10 / 0.62 = 2,802 um2 and the second bound is 188 um. The
-band's row therefore sets W. Channels and tile widths are whole multiples of
-1.728 um, the least common multiple of the site width and of the M3, M5 and
-M7 pitches, so that every copy of a tile keeps its pins on the top's tracks.
-Heights are whole pairs of rows, so that a mirrored tile has the same rails
-at its edges.
+W is the larger of two bounds. The band's SRAM row needs 192.40 um. The tile
+area with a band of at least 105 um gives ``1.2 x W^2 - (105 + 1.2 x (3c +
+2e)) x W + 105 x (3c + 2e) - 8 x A = 0``. The synthesized tile is 1,579.3
+um2 after the scan swap, and layout grows it by 1.08 with port, clock-tree
+and hold buffers (1,707 um2 without taps in run tile-08), so A = 1,579.3 x
+1.08 / 0.62 = 2,751 um2 and the tile bound is 192.7 um. The tile bound
+therefore sets W, and the band's row fits with 6.3 um to spare.
+
+Channels and tile widths are whole multiples of 1.728 um, the least common
+multiple of the site width and of the M3, M5 and M7 pitches, so that every
+copy of a tile keeps its pins on the top's tracks. The tile width rounds up
+to 26 steps, and heights are whole pairs of rows, so that a mirrored tile has
+the same rails at its edges.
 
 .. list-table::
    :header-rows: 1
@@ -468,27 +518,26 @@ at its edges.
      - Height (um)
      - Area (um2)
    * - Macro
-     - 236.736
-     - 284.040
-     - 67,242
+     - 198.720
+     - 238.680
+     - 47,431
    * - Tile
-     - 55.296
-     - 50.760
-     - 2,807
+     - 44.928
+     - 61.020
+     - 2,742
    * - Band
-     - 236.736
-     - 182.520
+     - 198.720
+     - 116.640
      -
    * - Channel
      - 5.184
-     - 50.760
+     - 61.020
      -
 
-The macro is 1.2 x 236.736 = 284.08 um tall rounded down to whole rows. The
-band is far taller than the 84 um SRAM row, because the tiles came out at
-about a third of the planned 26,000 cells while the band's width is fixed by
-its SRAMs. The spare height holds the column registers' repeaters and the
-top logic.
+The macro is 1.2 x 198.720 = 238.46 um tall rounded to whole pairs of rows.
+The band comes out at 116.6 um, more than its 105 um bound, because the tile
+width rounds up to whole steps. A tile one step narrower would leave a band
+of 102.6 um.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -510,8 +559,8 @@ Pins and layers
      - 273
      - Same offsets and layers as the west pins
    * - north
-     - ``res_*``
-     - 67
+     - ``res_*``, ``chs_credit``
+     - 68
      - On M7, crossing the upper row
    * - south
      - ``s_axi_*``, ``core_clk``, ``axi_clk``, ``core_rst_n``,
@@ -520,8 +569,10 @@ Pins and layers
      - On M7, crossing the lower row, ``core_clk`` at the centre
 
 Each tile has about 590 pins, all on its band-facing edge on M3 and M5, with
-its clock pin at the centre of that edge. On a 55.6 um edge they use about one
-track in five of the two layers.
+its clock pin at the centre of that edge. On a 44.9 um edge they use about
+one track in four of the two layers. The pins are grouped by function, each
+group with its share of the edge by pin count, plus a few tracks so that the
+strap clearances cannot take a small group's whole share.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +657,7 @@ Cells
 The cells are LVT, with SLVT on at most 25% of the cells. The requirements
 estimate 26,000 cells per tile and 15,000 for the top logic, about 223,000
 for the macro. Synthesis gives 9,634 cells per tile, and the routed tile
-holds 11,036 placed cells (run tile-07). LANES stays at 6. Seven lanes would
+holds 11,748 placed cells with its taps (run tile-09). LANES stays at 6. Seven lanes would
 bring a tile nearer the estimate, but would need a tenth SRAM and change the
 408-bit weight broadcast and the 768 MACs per cycle that the requirements
 fix, so the outline shrinks instead.
@@ -631,10 +682,11 @@ Sizes and margins
      - 3
      - ``ceil(64 x LANES / 128)`` at LANES = 6
    * - Channel-scale queue
-     - 2 sets
-     - A set is freed when its last pass's last entry issues, and the next
-       pass needs its set one pass later. Two entries let the loader push
-       each set up to a pass ahead, so passes of LANES cycles do not wait.
+     - 4 sets
+     - The round trip from a pop to the next push in the queue must fit in
+       CHS_DEPTH x LANES cycles for full rate. Four entries give 24 cycles,
+       of which the fourth copy's load bus, load port and credit register
+       take 10 (see Channel scales).
    * - Credit window R
      - 16 cycles
      - From the issue of a pass's last entry to the cycle from which its
@@ -657,7 +709,14 @@ entries, and 21 lost none.
 RTL freeze
 ----------
 
-The RTL and both outlines are frozen: the tile at 55.296 x 50.760 um and the
-macro at 236.736 x 284.040 um. From here an RTL change needs a reason from a
+The RTL and both outlines are frozen: the tile at 44.928 x 61.020 um and the
+macro at 198.720 x 238.680 um. From here an RTL change needs a reason from a
 sign-off report, a review or a failing test, and its commit states that
 reason.
+
+The outlines were first frozen at 55.296 x 50.760 um and 236.736 x 284.040
+um, with band columns of stock widths. The band columns were then derived
+from their tracks and cells (see Band columns), which moved the outline from
+the SRAM row's bound to the tile bound and cut the macro's area by 29%. The
+channel-scale credit (see Channel scales) was added after the freeze, for
+review finding 12.

@@ -25,7 +25,7 @@ TARGETS = {
         'scan_enable': 'scan_en',
     },
     'vsma': {
-        'pin_sides': {'ld_in_': 'west', 'ld_out_': 'east', 'res_': 'north', '*': 'south'},
+        'pin_sides': {'ld_in_': 'west', 'ld_out_': 'east', 'res_': 'north', 'chs_credit': 'north', '*': 'south'},
         'pin_layers': {'ld_in_': {'M4'}, 'ld_out_': {'M4'}, '*': {'M7'}},
         'clock_pin': 'core_clk',
         'clock_edge': 'south',
@@ -47,6 +47,7 @@ TARGETS = {
 PLAIN_FLOP = re.compile(r'^(DFF|DHL|DLL)')
 SCAN_FLOP = re.compile(r'^SDFH')
 BUFFER = re.compile(r'^BUF')
+INVERTER = re.compile(r'^(CK)?INV')
 SLVT = re.compile(r'_SL$')
 
 
@@ -233,7 +234,7 @@ def main():
     report.judge('outline', rectangle, 'a rectangle of %.3f x %.3f um' % (width, height) if rectangle
                  else 'a polygon of %d points, not a rectangle' % len(design['die']))
     if arguments.level == 'vsma_tile':
-        macro_width = 4 * width + 3 * channel
+        macro_width = 4 * width + 3 * channel + 2 * float(settings.get('EDGE_MARGIN', 0))
         band = aspect * macro_width - 2 * height
         least_band = float(settings.get('BAND_HEIGHT', 0))
         report.judge('band', band >= least_band,
@@ -423,23 +424,32 @@ def main():
                  '%d scan flops for %d flops of the netlist, %d plain flops%s' %
                  (len(scan), len(flops), len(plain), ': ' + ' '.join(plain[:5]) if plain else ''))
 
-    # Scan enables on the scan_en tree, through its buffers
+    # Scan enables on the scan_en tree, through its buffers and through
+    # inverters in pairs, since repair may rebuffer a net with two inverters
     driven = {}
     for net, connections in design['nets'].items():
         for inst, pin in connections:
             driven.setdefault((inst, pin), net)
-    tree = set()
-    frontier = [net for net, connections in design['nets'].items() if ('PIN', target['scan_enable']) in connections]
+    tree = {}
+    frontier = [(net, 0) for net, connections in design['nets'].items()
+                if ('PIN', target['scan_enable']) in connections]
     while frontier:
-        net = frontier.pop()
-        tree.add(net)
+        net, inverted = frontier.pop()
+        tree[net] = inverted
         for inst, pin in design['nets'][net]:
             component = design['components'].get(inst)
-            if component and BUFFER.match(component['master']) and pin == 'A':
-                output = driven.get((inst, 'Y'))
-                if output and output not in tree:
-                    frontier.append(output)
-    loose = sorted(name for name in scan if driven.get((name, 'SE')) not in tree)
+            if not component or pin != 'A':
+                continue
+            if BUFFER.match(component['master']):
+                polarity = inverted
+            elif INVERTER.match(component['master']):
+                polarity = 1 - inverted
+            else:
+                continue
+            output = driven.get((inst, 'Y'))
+            if output and output not in tree:
+                frontier.append((output, polarity))
+    loose = sorted(name for name in scan if tree.get(driven.get((name, 'SE'))) != 0)
     report.judge('scan_enable', bool(tree) and not loose,
                  '%d of %d scan enables on the %s tree%s' %
                  (len(scan) - len(loose), len(scan), target['scan_enable'],

@@ -50,11 +50,16 @@ if {$corner eq "SS"} {
 
 # Clip the obstructions to the die. The writer blocks each layer a little
 # beyond the die's edge, which shuts in the pins that end on the edge, so
-# that a level above cannot reach them.
+# that a level above cannot reach them. A level that abuts its neighbours
+# keeps them off its west and east edge strips too, which hold only pins.
 if {$corner eq "SS"} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bounds [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+  if {[info exists ::env(ABSTRACT_EDGE_KEEPOUT)]} {
+    lset bounds 0 [expr {[lindex $bounds 0] + $::env(ABSTRACT_EDGE_KEEPOUT)}]
+    lset bounds 2 [expr {[lindex $bounds 2] - $::env(ABSTRACT_EDGE_KEEPOUT)}]
+  }
   set channel [open $folder/$design.lef]
   set lines [split [read $channel] \n]
   close $channel

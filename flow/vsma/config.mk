@@ -120,3 +120,4 @@ BLOCK_GDS = build/vsma_tile/final.gds
 
 # Views of the macro for the chip, each corner written in a session of its own
 export ABSTRACT_CORNERS = SS TT FF
+export ABSTRACT_EDGE_KEEPOUT = $(EDGE_KEEPOUT)

@@ -40,7 +40,7 @@ foreach inst $tiles {
   if {![regexp {u_tile_([0-9]+)$} [$inst getName] -> index]} {
     error "tile [$inst getName] has no index"
   }
-  set x [expr {($index % 4) * ($tile_width + $channel)}]
+  set x [expr {$edge_margin + ($index % 4) * ($tile_width + $channel)}]
   if {$index < 4} {
     place_fixed $inst $x $band_top R0
   } else {

@@ -65,8 +65,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BAND_STRAP_PITCH) -offset 1.5
 add_pdn_stripe -grid top -layer M8 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
   -pitch $::env(M8_STRAP_PITCH) -offset 2.0
+
+# Space the M9 pairs evenly over the width, so that their pitch runs on
+# unchanged across abutted copies
+set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set m9_pitch [expr {$die_width / round($die_width / $::env(TOP_STRAP_PITCH))}]
+set m9_offset [expr {($m9_pitch - 2 * $::env(TOP_STRAP_WIDTH) - $::env(TOP_STRAP_SPACING)) / 2}]
 add_pdn_stripe -grid top -layer M9 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_SPACING) \
-  -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 

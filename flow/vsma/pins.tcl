@@ -38,7 +38,7 @@ set strap_width $::env(TILE_STRAP_WIDTH)
 set strap_span [expr {2 * $strap_width + $::env(TILE_STRAP_SPACING)}]
 set straps {}
 for {set column 0} {$column < 4} {incr column} {
-  set tile_x [expr {$column * ($tile_width + $channel)}]
+  set tile_x [expr {$edge_margin + $column * ($tile_width + $channel)}]
   for {set x [expr {$tile_x + $::env(TILE_STRAP_OFFSET)}]} {$x < $tile_x + $tile_width} \
     {set x [expr {$x + $::env(TILE_STRAP_PITCH)}]} {
     set west [expr {$x - $strap_width / 2}]

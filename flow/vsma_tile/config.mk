@@ -31,8 +31,9 @@ export FLOORPLAN_TCL = flow/vsma_tile/floorplan.tcl
 FLOORPLAN_FILES = $(FLOORPLAN_TCL) flow/vsma_tile/pins.tcl flow/vsma/outline.mk flow/vsma/outline.tcl
 export CORE_UTILIZATION = 0.62
 # Final cell area over the synthesized area after the scan swap, as the
-# routed tile of run tile-06 measured it (1,741 um2 with taps over 1,579 um2)
-export LAYOUT_GROWTH = 1.10
+# routed tile of run tile-08 measured it (1,707 um2 without taps over
+# 1,579 um2)
+export LAYOUT_GROWTH = 1.08
 export BAND_HEIGHT = 105
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

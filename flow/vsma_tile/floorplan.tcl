@@ -21,15 +21,17 @@ set tile_area [expr {$cell_area * $::env(LAYOUT_GROWTH) / $::env(CORE_UTILIZATIO
 puts [format "Floorplan: %d cells, %d flops, %.1f um2 after the scan swap, tile %.1f um2" \
   [llength [$block getInsts]] $flops $cell_area $tile_area]
 
-# Solve for the macro width W. Four tiles and three channels c span W, and
-# the macro is k W tall with a band of height b between the two tile rows:
-#   A = (W - 3c) / 4 * (k W - b) / 2
-#   k W^2 - (b + 3 c k) W + 3 c b - 8 A = 0
+# Solve for the macro width W. Four tiles, three channels c and an edge
+# margin e at each end span W, and the macro is k W tall with a band of
+# height b between the two tile rows:
+#   A = (W - 3c - 2e) / 4 * (k W - b) / 2
+#   k W^2 - (b + (3c + 2e) k) W + (3c + 2e) b - 8 A = 0
 set c $::env(TILE_CHANNEL)
+set e $::env(EDGE_MARGIN)
 set k $::env(MACRO_ASPECT)
 set b $::env(BAND_HEIGHT)
-set linear [expr {$b + 3 * $c * $k}]
-set constant [expr {3 * $c * $b - 8 * $tile_area}]
+set linear [expr {$b + (3 * $c + 2 * $e) * $k}]
+set constant [expr {(3 * $c + 2 * $e) * $b - 8 * $tile_area}]
 set macro_width [expr {($linear + sqrt($linear * $linear - 4 * $k * $constant)) / (2 * $k)}]
 
 # The band's SRAM row sets a lower bound on the width
@@ -46,7 +48,7 @@ set macro_width [expr {max($macro_width, $band_width)}]
 set step $::env(TILE_STEP)
 set row_pair 0.54
 set channel [expr {$step * ceil($c / $step - 1e-6)}]
-set width [expr {$step * ceil(($macro_width - 3 * $channel) / 4 / $step - 1e-6)}]
+set width [expr {$step * ceil(($macro_width - 3 * $channel - 2 * $e) / 4 / $step - 1e-6)}]
 set height [expr {$row_pair * round($tile_area / $width / $row_pair)}]
 puts [format "Floorplan: macro width %.1f um, tile %.3f x %.3f um, %.1f%% utilization" \
   $macro_width $width $height [expr {100 * $cell_area / $width / $height}]]

@@ -25,14 +25,17 @@ set groups [list \
   [get_ports {in_valid in_first in_last rst_n scan_en scan_in}] \
   [get_ports {out_valid out_data scan_out}]]
 
-# Share the edge out by pin count
+# Share the edge out by pin count. Each group counts a few pins more than it
+# has, because the strap clearances below can take most of a small group's
+# share.
 set die [ord::get_die_area]
 set edge_start [expr {[lindex $die 0] + $::env(PIN_CORNER_KEEPOUT)}]
 set edge_end [expr {[lindex $die 2] - $::env(PIN_CORNER_KEEPOUT)}]
-set pin_count [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+set group_extra 8
+set pin_count [tcl::mathop::+ {*}[lmap group $groups { expr {[llength $group] + $group_extra} }]]
 set start $edge_start
 foreach group $groups {
-  set end [expr {$start + ($edge_end - $edge_start) * [llength $group] / $pin_count}]
+  set end [expr {$start + ($edge_end - $edge_start) * ([llength $group] + $group_extra) / $pin_count}]
   set names [lmap port $group { get_name $port }]
   set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end]
   set start $end
