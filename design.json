@@ -65,7 +65,9 @@
       "+test=axi +seed=6",
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
-      "+test=both_resets +seed=9"
+      "+test=both_resets +seed=9",
+      "+test=credit +seed=10",
+      "+test=overflow +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

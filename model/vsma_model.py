@@ -10,7 +10,10 @@ from pathlib import Path
 LANES = 6
 TILES = 8
 ELEMENTS = 16
-QUEUE_DEPTH = 2
+QUEUE_DEPTH = 4
+
+# sets that a case pushes ahead of each start, within the queue's depth
+SETS_AHEAD = 2
 
 # case file records
 KIND_LOAD = 1
@@ -197,12 +200,12 @@ class Case:
         self.load(TARGET_CHANNEL_SCALE, self.random.randrange(256), data | (self.word(160) << 96))
 
     def run(self, sets, **config):
-        # two sets go ahead of the start, and the bench pushes the rest as room appears
-        for scales in sets[:QUEUE_DEPTH]:
+        # the bench pushes the sets after the start as credits return
+        for scales in sets[:SETS_AHEAD]:
             self.push(scales)
         self.lines.append(record(KIND_RUN, pack_config(config)))
         self.running = True
-        for scales in sets[QUEUE_DEPTH:]:
+        for scales in sets[SETS_AHEAD:]:
             self.push(scales)
         for data, last in self.model.run(config):
             self.lines.append(record(KIND_EXPECT, data | (int(last) << 64)))

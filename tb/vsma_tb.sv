@@ -22,6 +22,7 @@ module vsma_tb;
   logic res_last;
   logic [63:0] res_data;
   logic res_ready = 1'b0;
+  logic chs_credit;
   logic s_axi_awvalid = 1'b0;
   logic s_axi_awready;
   logic [11:0] s_axi_awaddr = '0;
@@ -62,6 +63,7 @@ module vsma_tb;
     .res_last(res_last),
     .res_data(res_data),
     .res_ready(res_ready),
+    .chs_credit(chs_credit),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
@@ -185,6 +187,8 @@ module vsma_tb;
   logic [95:0] chs_history [$];
   int sets_consumed = 0;
   int pushes_sent = 0;
+  int credits_seen = 0;
+  int last_credit_cycle = 0;
   int drop_pushes = 0;
   int drops_model = 0;
   int runs_model = 0;
@@ -300,6 +304,7 @@ module vsma_tb;
     drop_pushes = 0;
     drops_model = 0;
     runs_model = 0;
+    credits_seen = 0;
     seen_new = 1'b0;
   endfunction
 
@@ -343,13 +348,13 @@ module vsma_tb;
     end
   end
 
-  task automatic queue_beat(input logic [3:0] id, input logic [11:0] addr, input logic [255:0] data);
+  function automatic void queue_beat(input logic [3:0] id, input logic [11:0] addr, input logic [255:0] data);
     beat_t beat;
     beat.id = id;
     beat.addr = addr;
     beat.data = data;
     bus_queue.push_back(beat);
-  endtask
+  endfunction
 
   task automatic wait_bus_idle();
     while (bus_queue.size() != 0) tick();
@@ -362,31 +367,63 @@ module vsma_tb;
     end
   endtask
 
-  task automatic push_set(input logic [95:0] scales);
+  // Loader. It keeps the credit count of the load-bus rule and pushes only
+  // while the count is above zero. The chip's delay of chs_credit is
+  // modelled by a line of credit_delay cycles, and the loader drives its
+  // push in the cycle after it counts a credit.
+  int credit_delay = 0;
+  int loader_credits = CHS_DEPTH;
+  bit credit_line [$];
+  bit previous_credit = 1'b0;
+  bit pusher_on = 1'b0;
+  int pusher_left = -1;
+  int pusher_pause = 0;
+  int pusher_hold = 0;
+
+  function automatic void send_set(input logic [95:0] scales);
+    loader_credits--;
     pushes_sent++;
     queue_beat(local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], scales});
+  endfunction
+
+  task automatic push_set(input logic [95:0] scales);
+    while (loader_credits <= 0) tick();
+    send_set(scales);
   endtask
 
-  // a set pushed into a full queue, which the macro drops
-  task automatic push_dropped();
+  // fill the queue by the rule and let the last push land
+  task automatic fill_queue();
+    while (loader_credits > 0) push_set(random_set());
     wait_bus_idle();
+  endtask
+
+  // a push without credit into a full queue, which the macro drops
+  task automatic push_dropped();
+    fill_queue();
     drop_pushes++;
     queue_beat(local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, random256());
     wait_bus_idle();
   endtask
 
-  // Every pass pops before its results leave, so a queue that holds fewer
-  // than two sets not yet seen popped always has room.
-  bit pusher_on = 1'b0;
-
-  initial begin : pusher
-    forever begin
-      tick();
-      if (pusher_on && pushes_sent - sets_consumed < 2 && bus_queue.size() == 0) begin
-        push_set(random_set());
+  // The pusher pauses for random stretches of up to pusher_pause cycles, so
+  // that the queue also runs empty.
+  function automatic void loader_step();
+    if (!pusher_on || pusher_left == 0) return;
+    if (pusher_pause > 0) begin
+      if (pusher_hold > 0) begin
+        pusher_hold--;
+        return;
+      end
+      if (random_below(3) == 0) begin
+        pusher_hold = random_range(1, pusher_pause);
+        return;
       end
     end
-  end
+    if (loader_credits > 0 && bus_queue.size() == 0) begin
+      send_set(random_set());
+      if (pusher_left > 0) pusher_left--;
+    end
+  endfunction
 
   // result sink
 
@@ -589,7 +626,10 @@ module vsma_tb;
       end
       if (!may_be_old) seen_new = 1'b1;
     end
-    if (pass_pops(run.config_value, pass_number)) sets_consumed++;
+    if (pass_pops(run.config_value, pass_number)) begin
+      sets_consumed++;
+      if (credits_seen < sets_consumed) fail($sformatf("pass %0d of run %0d left its results before its credit pulse", pass_number, run.run));
+    end
     passes_done++;
     pass_end_cycles.push_back(core_cycle);
     beat_index = 0;
@@ -691,6 +731,35 @@ module vsma_tb;
     previous_ready = res_ready;
     previous_data = res_data;
     previous_last = res_last;
+  endfunction
+
+  // One credit pulse for each pop, so a pass's pulse comes before its
+  // results and the pulses match the pops once the macro is idle.
+  function automatic void observe_credit();
+    bit arrived;
+    if (!core_rst_n && core_since_fall >= 5 && chs_credit !== 1'b0) begin
+      fail("chs_credit is not 0 during a core reset");
+    end
+    if (core_rst_n && chs_credit !== 1'b0 && chs_credit !== 1'b1) fail("chs_credit is unknown");
+    if (core_rst_n && chs_credit === 1'b1) begin
+      if (previous_credit) fail("chs_credit is 1 in two cycles in a row");
+      credits_seen++;
+      last_credit_cycle = core_cycle;
+    end
+    previous_credit = core_rst_n && chs_credit === 1'b1;
+
+    // the loader's count starts again when the core reset ends
+    if (!core_rst_n) begin
+      credit_line.delete();
+      loader_credits = CHS_DEPTH;
+      return;
+    end
+    credit_line.push_back(chs_credit === 1'b1);
+    while (credit_line.size() > credit_delay) begin
+      arrived = credit_line.pop_front();
+      if (arrived) loader_credits++;
+    end
+    if (loader_credits > CHS_DEPTH) fail($sformatf("bench: the loader holds %0d credits", loader_credits));
   endfunction
 
   function automatic void axi_reset_edge();
@@ -827,7 +896,7 @@ module vsma_tb;
         if (read_expect.check_data && s_axi_rdata !== read_expect.data) begin
           fail($sformatf("RDATA is %h, expected %h", s_axi_rdata, read_expect.data));
         end
-        if (!read_expect.check_data && (s_axi_rdata & 32'hFF00_00C8) != 0) begin
+        if (!read_expect.check_data && (s_axi_rdata & 32'hFF00_0088) != 0) begin
           fail($sformatf("STATUS %h has reserved bits set", s_axi_rdata));
         end
       end
@@ -862,6 +931,8 @@ module vsma_tb;
     check_forwarding();
     observe_load();
     check_results();
+    observe_credit();
+    loader_step();
     if (!core_rst_n && core_since_fall == 4) clear_core_state();
   end
 
@@ -1171,11 +1242,14 @@ module vsma_tb;
     logic [31:0] status;
     int fill;
     read_status(status);
-    fill = chs_history.size() - sets_consumed;
-    if (status[0] != 1'(busy) || status[1] != 1'(queued) || status[2] != 1'b0 || int'(status[5:4]) != fill
+    fill = chs_history.size() - credits_seen;
+    if (status[0] != 1'(busy) || status[1] != 1'(queued) || status[2] != 1'b0 || int'(status[6:4]) != fill
         || int'(status[15:8]) != drops_model || status[23:16] != 8'(runs_model)) begin
       fail($sformatf("%s: STATUS %h, expected BUSY %0d QUEUED %0d CHS_FILL %0d DROPS %0d RUNS %0d",
                      when, status, busy, queued, fill, drops_model, runs_model % 256));
+    end
+    if (busy == 0 && queued == 0 && credits_seen != sets_consumed) begin
+      fail($sformatf("%s: %0d credit pulses for %0d pops", when, credits_seen, sets_consumed));
     end
   endtask
 
@@ -1215,9 +1289,10 @@ module vsma_tb;
       end
       if (kind == 4'd1) begin
 
-        // sets after the start wait for room in the queue
+        // sets wait for a credit
         if (case_words[index][267:264] == TARGET_CHANNEL_SCALE) begin
-          while (running && pushes_sent - sets_consumed >= 2) tick();
+          while (loader_credits <= 0) tick();
+          loader_credits--;
           pushes_sent++;
         end
         queue_beat(case_words[index][271:268], case_words[index][267:256], case_words[index][255:0]);
@@ -1415,13 +1490,9 @@ module vsma_tb;
     localparam int PASSES = 24;
     localparam int WINDOW_START = 40;
     int total;
-    int first_push;
-    int pushed;
-    int bubbles;
     int window_writes;
     int write_entry;
     int write_target;
-    int started;
     int macs;
     int cycles;
     int figure;
@@ -1441,8 +1512,11 @@ module vsma_tb;
     end
     wait_bus_idle();
 
+    // the loader keeps the queue full from before the first start
     total = RUNS * PASSES;
-    started = 0;
+    pusher_left = total;
+    pusher_on = 1'b1;
+    core_wait(8);
     fork
       begin
         for (int run = 0; run < RUNS; run++) begin
@@ -1455,35 +1529,19 @@ module vsma_tb;
           do begin
             write_start(resp);
           end while (resp === RESP_SLVERR);
-          started = run + 1;
         end
       end
       begin
-        // The first set arrives while pass 0 waits for it, which fixes the phase
-        // of every later pass. Each later set then arrives 3 cycles before its
-        // pass needs it and 9 after the set before last has left.
-        while (started == 0) tick();
-        core_wait(40);
-        pushed = 0;
-        bubbles = 0;
         window_writes = 0;
         write_entry = PASSES * 6;
         write_target = 0;
         foreign_percent = 30;
-        while (pushed < total) begin
+        while (passes_done < total - 60) begin
           tick();
-          if (pushed == 0) begin
-            first_push = core_cycle + 2;
-            push_set(random_set());
-            pushed++;
-          end else if (pushed == 1 || core_cycle + 2 >= first_push + 6 * (pushed - 1) + 3 + bubbles) begin
-            push_set(random_set());
-            pushed++;
-          end else if (passes_done >= 60 && passes_done < total - 60 && write_entry < 256 && random_below(3) == 0) begin
 
-            // weights of a next layer, away from the entries in use
+          // weights of a next layer, away from the entries in use
+          if (passes_done >= 60 && write_entry < 256 && bus_queue.size() == 0 && random_below(3) == 0) begin
             queue_beat(local_id(), {4'(write_target == 0 ? 2 : write_target == 1 ? 3 : 5), 8'(write_entry)}, random256());
-            bubbles++;
             window_writes++;
             write_target++;
             if (write_target == 3) begin
@@ -1542,7 +1600,7 @@ module vsma_tb;
       run_and_wait(make_config(4, 6, (1 << k) + 2, 40 + k, 1, 70 + k, 3));
     end
 
-    $display("scales: a push into a full queue while idle");
+    $display("scales: a push into a full queue while idle, after %0d sets", CHS_DEPTH);
     push_dropped();
     check_status("after a dropped push");
     run_and_wait(make_config(2, 6, 1, 7, 9, 11, 13));
@@ -1603,9 +1661,7 @@ module vsma_tb;
     end
 
     $display("scales: DROPS stops at 255");
-    push_set(random_set());
-    push_set(random_set());
-    wait_bus_idle();
+    fill_queue();
     for (int count = 0; count < 260; count++) begin
       drop_pushes++;
       queue_beat(local_id(), {TARGET_CHANNEL_SCALE, 8'(count)}, random256());
@@ -1700,7 +1756,7 @@ module vsma_tb;
     write_config(make_config(1, 6, 1, 7, 0, 7, 0));
     for (int count = 0; count < 40; count++) begin
       read_status(status);
-      if (status[5:4] < 2) begin
+      if (loader_credits > 0) begin
         push_set(random_set());
         wait_bus_idle();
       end
@@ -1935,9 +1991,6 @@ module vsma_tb;
 
     $display("core reset: minimum length, with sets queued, DROPS and RUNS in use");
     pusher_on = 1'b0;
-    while (pushes_sent - sets_consumed < 2) begin
-      push_set(random_set());
-    end
     push_dropped();
     check_status("before the minimum reset");
     stop_traffic();
@@ -2053,6 +2106,159 @@ module vsma_tb;
     check_status("after the AXI reset tests");
   endtask
 
+  // A push on ld_in in cycle m is in the queue from cycle m+3, where a last
+  // entry can take it, so it meets a pop of cycle m+2.
+  localparam int LOAD_PORT_CYCLES = 3;
+  localparam int PUSH_MEETS_QUEUE = LOAD_PORT_CYCLES - 1;
+
+  // Full rate holds while the round trip from a pop to the arrival of the
+  // next push is at most CHS_DEPTH x LANES cycles. Here it is the credit
+  // register, the delay, the loader's cycle and the load port.
+  localparam int CREDIT_REGISTER_CYCLES = 1;
+  localparam int LOADER_CYCLES = 1;
+  localparam int LONGEST_DELAY = CHS_DEPTH * LANES - CREDIT_REGISTER_CYCLES - LOADER_CYCLES - LOAD_PORT_CYCLES;
+
+  // one run at P = LANES and G = 1, returning the widest spacing of its passes
+  task automatic paced_run(input int passes, output int widest);
+    int first;
+    first = passes_done;
+    run_and_wait(make_config(passes, LANES, 1, random_below(256), LANES, random_below(256), LANES));
+    widest = 0;
+    for (int number = first + 1; number < passes_done; number++) begin
+      if (pass_end_cycles[number] - pass_end_cycles[number - 1] > widest) begin
+        widest = pass_end_cycles[number] - pass_end_cycles[number - 1];
+      end
+    end
+  endtask
+
+  task automatic test_credit();
+    localparam int PASSES = 300;
+    int delays [2];
+    int widest;
+    int full_times;
+    int empty_times;
+    int fill;
+    int last_fill;
+    logic [31:0] status;
+
+    load_entries(0, 256);
+    delays = '{0, LONGEST_DELAY};
+    foreach (delays[i]) begin
+      credit_delay = delays[i];
+      pusher_on = 1'b1;
+      core_wait(40);
+
+      $display("credit: delay %0d, a ready sink", credit_delay);
+      paced_run(60, widest);
+      $display("credit: delay %0d, passes at most %0d cycles apart", credit_delay, widest);
+      if (widest != LANES) fail($sformatf("passes of %0d entries were up to %0d cycles apart with the credit delayed %0d cycles",
+                                          LANES, widest, credit_delay));
+
+      // The sink stalls for stretches and the loader pauses, so that the
+      // queue runs full and empty.
+      $display("credit: delay %0d, %0d passes with a stalling sink", credit_delay, PASSES);
+      ready_burst = 80;
+      ready_percent = 40;
+      pusher_pause = 40;
+      full_times = 0;
+      empty_times = 0;
+      last_fill = -1;
+      start_run(make_config(PASSES, LANES, 1, random_below(256), LANES, random_below(256), LANES));
+      while (expected_runs.size() != 0) begin
+        read_status(status);
+        fill = int'(status[6:4]);
+        if (fill > CHS_DEPTH || status[15:8] != 8'(drops_model)) begin
+          fail($sformatf("STATUS %h in a run paced by credits", status));
+        end
+        if (fill == CHS_DEPTH && last_fill != CHS_DEPTH) full_times++;
+        if (fill == 0 && last_fill != 0) empty_times++;
+        last_fill = fill;
+      end
+      ready_burst = 0;
+      ready_percent = 100;
+      pusher_pause = 0;
+      wait_idle();
+      $display("credit: delay %0d, the queue read full %0d times and empty %0d times", credit_delay, full_times, empty_times);
+      if (full_times < 10 || empty_times < 10) begin
+        fail($sformatf("the queue read full only %0d times and empty %0d times", full_times, empty_times));
+      end
+      check_status("after a run paced by credits");
+    end
+
+    // beyond the round trip the loader can no longer keep up
+    credit_delay = LONGEST_DELAY + 1;
+    core_wait(40);
+    paced_run(60, widest);
+    $display("credit: delay %0d, one over the longest, passes at most %0d cycles apart", credit_delay, widest);
+    check_status("after the credit tests");
+  endtask
+
+  task automatic test_overflow();
+    int extra;
+    int seen;
+    int pop_cycle;
+
+    load_entries(0, 256);
+    pusher_on = 1'b1;
+
+    $display("overflow: pushes without credit while a stalled sink holds the queue full");
+    ready_percent = 0;
+    start_run(make_config(30, LANES, 1, 0, LANES, 0, LANES));
+    do begin
+      seen = credits_seen;
+      core_wait(80);
+    end while (credits_seen != seen || loader_credits != 0);
+    pusher_on = 1'b0;
+    wait_bus_idle();
+    extra = random_range(3, 9);
+    for (int count = 0; count < extra; count++) begin
+      drop_pushes++;
+      queue_beat(local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, random256());
+    end
+    wait_bus_idle();
+    core_wait(4);
+    check_status($sformatf("after %0d pushes without credit", extra), 1, 0);
+    pusher_on = 1'b1;
+    ready_percent = 100;
+    wait_idle();
+    check_status("after the stall");
+
+    // A push that meets the pop of a full queue in its cycle is kept, and one
+    // that comes a cycle earlier is dropped.
+    $display("overflow: a push without credit in each cycle around the pop of a full queue");
+    for (int offset = -2; offset <= 1; offset++) begin
+      pusher_on = 1'b0;
+      fill_queue();
+      start_run(make_config(3, 16, 1, 32 * (offset + 2), 16, 128 + 16 * offset, 16));
+
+      // refill by the rule after pass 0, so the queue is full at pass 1's pop
+      seen = credits_seen;
+      while (credits_seen == seen) tick();
+      pop_cycle = last_credit_cycle - CREDIT_REGISTER_CYCLES + 16;
+      push_set(random_set());
+
+      // a beat queued in cycle n is on ld_in in cycle n+1, and core_cycle counts at the falling edge
+      while (core_cycle + 1 < pop_cycle + offset - PUSH_MEETS_QUEUE - 1) tick();
+      if (offset < 0) begin
+        $display("overflow: a push %0d cycles before the pop, to be dropped", -offset);
+        drop_pushes++;
+        queue_beat(local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, random256());
+      end else begin
+        $display("overflow: a push %0d cycles after the pop, to be kept", offset);
+        send_set(random_set());
+      end
+      while (credits_seen < seen + 2) tick();
+      if (last_credit_cycle != pop_cycle + CREDIT_REGISTER_CYCLES) begin
+        fail($sformatf("pass 1 popped %0d cycles after pass 0, not 16", last_credit_cycle - CREDIT_REGISTER_CYCLES - pop_cycle + 16));
+      end
+      wait_idle();
+      check_status($sformatf("after a push %0d cycles from the pop", offset));
+    end
+    pusher_on = 1'b1;
+    run_and_wait(make_config(8, LANES, 1, 40, LANES, 90, LANES));
+    check_status("after the overflow tests");
+  endtask
+
   task automatic random_traffic(input int cycles);
     int finish;
     logic [31:0] data;
@@ -2159,6 +2365,8 @@ module vsma_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "both_resets": test_both_resets();
+      "credit": test_credit();
+      "overflow": test_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

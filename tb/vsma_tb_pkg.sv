@@ -5,6 +5,7 @@ package vsma_tb_pkg;
   localparam int TILES = 8;
   localparam int ELEMENTS = 16;
   localparam int RESULTS = TILES * LANES;
+  localparam int CHS_DEPTH = 4;
 
   // load bus targets and register offsets
   localparam logic [3:0] TARGET_CHANNEL_SCALE = 4'd6;
