@@ -9,12 +9,14 @@ SIGNOFF = signoff run
 TILE_SIGNOFF = signoff/vsma_tile.toml
 TOP_SIGNOFF = signoff/vsma.toml
 
-.PHONY: all synth tile ci ci-sources ci-tile ci-top ci-cases clean
+.PHONY: all synth tile ci ci-sources ci-row ci-tile ci-top ci-cases clean
 
 all: tile
 
 include tools/tools.mk
 include flow/signoff.mk
+include flow/handoff.mk
+include flow/row.mk
 
 # Synthesis of both levels
 synth:
@@ -38,7 +40,7 @@ pin-report:
 	python3 scripts/pin_report.py $(PIN_REPORT_DEF)
 
 # Continuous integration
-ci: tools-present ci-sources ci-tile ci-top ci-cases
+ci: tools-present ci-sources ci-row ci-tile ci-top ci-cases
 	@echo "ci: passed"
 
 # Sign-off of the sources alone: the bench, its coverage and its mutants
@@ -46,6 +48,11 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci-sources:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	$(SIGNOFF) $(TOP_SIGNOFF) -j 4 --only $(CI_SIGNOFF_CHECKS)
+
+# Four RTL copies in a row, and the row that chains its bus one cycle late
+ci-row:
+	@echo "ci: four copies in a row"
+	$(MAKE) --no-print-directory row-function row-cases
 
 # The tile through placement, its layout checks, its equivalence with the
 # RTL, its constraints against the limits, and its floorplan targets

@@ -18,10 +18,13 @@ OWN_LIMIT = timeout 3600
 SIGNOFF_OUT = build/signoff
 TILE_BUILD_TARGETS = finish gds abstract
 TOP_BUILD_TARGETS = finish gds
+# The hand-off views come from the same layouts, named by the commit
+SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -67,7 +70,8 @@ OWN_CHECKS = \
   $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock_tree_$(mode)_$(corner))) \
   own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
   own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
-  own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models
+  own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
+  own-row_geometry own-row_timing own-row_function
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -79,6 +83,14 @@ own-checks:
 # The macro's Liberty models against its routed layout at each corner
 own-liberty_models:
 	$(call own_check,liberty_models,$(TOP) model-check)
+
+# Four copies in a row, from the hand-off views, and four RTL copies
+own-row_geometry:
+	$(call own_check,row_geometry,$(row_geometry))
+own-row_timing:
+	$(call own_check,row_timing,$(row_timing))
+own-row_function:
+	$(call own_check,row_function,$(OWN_LIMIT) $(call simulate,$(ROW_FILES) +seed=$(ROW_SEED),vsma_row_tb))
 
 # Flat timing and clocks, one session for each mode and corner
 mode_of = $(word 1,$(subst _, ,$(1)))
@@ -199,4 +211,5 @@ own-checks-cases: $(CELL_MODELS)
 	    $(TILE_UTILIZATION_BAND)
 	scripts/expect_failure.sh targets_failed "failed or did not run" \
 	  python3 scripts/targets.py --results tests/cases/targets_failed
+	$(MAKE) --no-print-directory row-cases handoff-cases
 	@echo "own checks: every case failed as expected"

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import os
 import re
 import sys
 
@@ -174,6 +175,7 @@ def main():
     parser.add_argument('--timing', required=True, help="the layout's port timing, from scripts/port_timing.tcl")
     parser.add_argument('--load', type=float, default=10.0, help='output load in fF, as the SDC sets it')
     parser.add_argument('--limit', type=float, default=10.0, help='largest difference in ps')
+    parser.add_argument('--corner', help="the corner's name in the report, by default from the timing file")
     parser.add_argument('--derates', type=float, nargs=2, default=[1.05, 0.95], metavar=('LATE', 'EARLY'),
                         help="the level above's derates on the model's delays, as the level's own SDC sets them")
     arguments = parser.parse_args()
@@ -186,17 +188,24 @@ def main():
 
     # Compare each figure of the layout with the model's
     checked = 0
-    worst = (0.0, '')
+    worst = (0.0, '', 0.0, 0.0)
     failures = []
+    corner = arguments.corner
     with open(arguments.timing) as timing:
         for line in timing:
+            header = re.match(r'#\s*\S+ at (\S+):', line)
+            if header and not corner:
+                corner = header.group(1)
             if line.startswith('#') or not line.strip():
                 continue
             kind, port, related, layout, period = line.split()
             layout = float(layout)
-            label = '%s %s' % (kind, port if port != '-' else related)
-            if kind.startswith('combinational'):
-                label += ' from %s' % related
+            if port == '-':
+                label = '%s of %s' % (kind, related)
+            elif kind.startswith(('setup', 'hold')):
+                label = '%s of %s to %s' % (kind, port, related)
+            else:
+                label = '%s of %s from %s' % (kind, port, related)
             found = model_value(arcs, kind, port, related, conditions, arguments.derates)
             if found is None:
                 failures.append('%s: the model has no arc, the layout %.1f ps' % (label, layout))
@@ -206,13 +215,18 @@ def main():
                 layout -= float(period) / 2
             difference = model - layout
             checked += 1
-            if abs(difference) > abs(worst[0]):
-                worst = (difference, label)
+            if abs(difference) > abs(worst[0]) or not worst[1]:
+                worst = (difference, label, model, layout)
             if abs(difference) > arguments.limit:
                 failures.append('%s: model %.1f ps, layout %.1f ps, %+.1f ps' % (label, model, layout, difference))
 
-    print('model_check: %d figures compared, worst %+.1f ps (%s), limit %g ps' %
-          (checked, worst[0], worst[1] or 'none', arguments.limit))
+    if not corner:
+        corner = re.sub(r'^.*_', '', os.path.splitext(os.path.basename(arguments.model))[0])
+    if worst[1]:
+        print('model_check: %s: worst difference %+.1f ps, %s (model %.1f ps, layout %.1f ps), over %d figures, '
+              'limit %g ps' % (corner, worst[0], worst[1], worst[2], worst[3], checked, arguments.limit))
+    else:
+        print('model_check: %s: no figure compared' % corner)
     for failure in failures[:20]:
         print('model_check:   %s' % failure)
     if failures or not checked:

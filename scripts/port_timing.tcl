@@ -71,7 +71,7 @@ proc worst_by_clock {args} {
 }
 
 set channel [open $output w]
-puts $channel "# kind port clock ps period"
+puts $channel "# $::env(DESIGN_NAME) at $corner: kind port clock ps period"
 set counts {}
 set registers [all_registers -clock_pins]
 dict for {name clock} $::port_clocks {

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-MODES = ('func', 'shift')
+MODES = ('func', 'shift', 'capture')
 TIMING_CORNERS = ('SS', 'FF')
 CLOCK_CORNERS = ('SS', 'TT', 'FF')
 
@@ -25,6 +25,8 @@ TARGETS = [
     ('Tile utilization', ['tile_utilization']),
     ('East and west load-bus pins alike', ['pin_report']),
     ('Liberty models against sign-off timing', ['liberty_models']),
+    ('Four copies in a row: geometry and timing from the hand-off views, and function',
+     ['row_geometry', 'row_timing', 'row_function']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 
