@@ -63,3 +63,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 768
+
+# outline frozen at RTL freeze: 236.736 x 284.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 67243.0

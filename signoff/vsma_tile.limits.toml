@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen at RTL freeze: 55.296 x 50.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 2807.0
