@@ -38,9 +38,10 @@ module reset_x_tb;
     .out_data     (out_data)
   );
 `else
-  localparam int OUTPUTS = 8;
+  localparam int OUTPUTS = 9;
   localparam string NAMES [OUTPUTS] = '{"res_valid", "res_last", "ld_out_valid", "s_axi_awready",
-                                        "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid"};
+                                        "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid",
+                                        "chs_credit"};
   logic         ld_out_valid;
   logic [3:0]   ld_out_id;
   logic [11:0]  ld_out_addr;
@@ -48,6 +49,7 @@ module reset_x_tb;
   logic         res_valid;
   logic         res_last;
   logic [63:0]  res_data;
+  logic         chs_credit;
   logic         s_axi_awready;
   logic         s_axi_wready;
   logic         s_axi_bvalid;
@@ -57,8 +59,8 @@ module reset_x_tb;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
   logic [15:0]  scan_out;
-  wire [OUTPUTS-1:0] control = {s_axi_rvalid, s_axi_arready, s_axi_bvalid, s_axi_wready, s_axi_awready,
-                                ld_out_valid, res_last, res_valid};
+  wire [OUTPUTS-1:0] control = {chs_credit, s_axi_rvalid, s_axi_arready, s_axi_bvalid, s_axi_wready,
+                                s_axi_awready, ld_out_valid, res_last, res_valid};
 
   vsma dut (
     .core_clk      (core_clk),
@@ -78,6 +80,7 @@ module reset_x_tb;
     .res_last      (res_last),
     .res_data      (res_data),
     .res_ready     (1'b1),
+    .chs_credit    (chs_credit),
     .s_axi_awvalid (1'b0),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (12'h000),
