@@ -144,3 +144,19 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.stage_1"]
 modes = ["func"]
 reason = "axi_rst_n may assert at any time and is retimed by the two-flop synchronizer on the control clock before it reaches the logic"
+
+# in capture the control registers run on core_clk through the clock mux,
+# and each reset pin still enters through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_1"]
+modes = ["capture"]
+reason = "core_rst_n may assert at any time and is retimed by the two-flop core_clk synchronizer before it reaches the logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage_1"]
+modes = ["capture"]
+reason = "axi_rst_n may assert at any time and is retimed by its two-flop synchronizer, which runs on core_clk through the clock mux in capture"
