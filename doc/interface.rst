@@ -324,11 +324,21 @@ Loader rule
 You keep one credit count for each copy in the loader, and push to a copy
 only while its count is above zero:
 
-* Set the count to CHS_DEPTH (4) when the copy's core reset ends.
+* Send no push to the copy, and no broadcast, from the cycle in which you
+  pull its ``core_rst_n`` low until you set its count again.
+* Set the count to CHS_DEPTH (4) when the copy's core reset ends, and send
+  its first push so that the copy samples it at edge 4 or later (see
+  Resets).
 * Subtract one for each channel-scale push addressed to the copy. A
   broadcast push (``ld_in_id`` = 15) subtracts one from every copy's count,
   and you may send it only while every count is above zero.
 * Add one for each cycle in which the copy's ``chs_credit`` is 1.
+
+A broadcast waits for the copy with the fewest credits. Broadcast a set
+only to copies that run the same passes with ready sinks, because a copy
+that stalls, stands idle or is held in reset holds back every broadcast,
+and the other copies then wait for their sets. Push to each copy on its own
+otherwise.
 
 You may delay ``chs_credit`` by any number of cycles on its way to the
 loader, and the rule stays correct. Clear any registers that you add on it
