@@ -21,9 +21,10 @@ unless its row says otherwise. Bench runs are named by their plusargs.
        N = 16), passes 1 to 15 use the scales of channels 0 to 5, and 720
        of 768 results are wrong.
      - high
-     - A two-entry queue of sets pushed over the load bus. A set serves G
-       passes, and a pass's last entry waits for its set. A push into a
-       full queue is dropped and counted.
+     - A queue of sets pushed over the load bus, two entries deep at first
+       and four with the credit of row 12. A set serves G passes, and a
+       pass's last entry waits for its set. A push into a full queue is
+       dropped and counted.
      - ``+test=scales`` (a new set each pass at P = 6 and P = 16, G = 1
        and G = N, a push into a full queue)
    * - 2
@@ -133,10 +134,14 @@ unless its row says otherwise. Bench runs are named by their plusargs.
        or by polling STATUS. When the sink drops ``res_ready``, pops stop,
        the next push is dropped, and later passes use the wrong sets.
      - high
-     - Still open. The drop is counted in ``STATUS.DROPS`` and the fill
-       level is given in ``STATUS.CHS_FILL``. A credit output toward the
-       loader is not built.
-     - ``+test=scales`` (a push into a full queue, DROPS and CHS_FILL)
+     - Fixed after the RTL freeze. The queue holds four sets, each pop
+       returns a pulse on ``chs_credit``, and a loader that counts the
+       credits never pushes into a full queue. A push into a full queue is
+       still dropped and counted in ``STATUS.DROPS``.
+     - ``+test=credit`` (a sink that stalls at random while sets are
+       pushed by the rule, at P = 6 and G = 1, with the credit delayed by 0
+       and 19 cycles), ``+test=overflow`` (a loader that breaks the rule
+       sees DROPS count), and the bench of four copies in a row
    * - 13
      - With the column registers refreshed only on valid entries, the last
        pass of a run could be requantized with the previous pass's set.
@@ -163,3 +168,89 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - The last pass of a run always pops its set, and the G count
        restarts with each run.
      - ``+test=scales`` (back-to-back runs with N not a multiple of G)
+
+The changed floorplan and the channel-scale credit were reviewed in the same
+way after the RTL freeze, against the requirements and the changed
+specification and interface: pin counts and tracks through the band, the
+broadcast distance, the offset between band and tile registers, the IR split
+and the loader rule. The review found no fault in the tile and macro pin
+counts, the broadcast distance, the IR split, the strap alignment across
+abutted copies, the round-trip figures or a delayed credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A push that copy 0 samples two cycles before copy 3's core reset ends
+       reaches copy 3 after it, into the cleared queue. The loader then
+       sets the count to four and sends four more sets, one is dropped, and
+       every pass uses the set meant for the pass before it.
+     - high
+     - The loader rule sends no push to a copy, and no broadcast, from the
+       fall of its ``core_rst_n`` until its count is set again, and times
+       the first push after the reset to be written.
+     - The interface document's loader rule. No run sends a push in the
+       last cycles of a copy's reset.
+   * - 17
+     - With sets broadcast, a copy whose sink stalls keeps its count at 0,
+       so no broadcast goes out and the other copies stall while meeting
+       every stated condition for full rate.
+     - medium
+     - Full rate with broadcast sets needs every copy that takes them to
+       run the same passes with a ready sink, and the loader pushes to each
+       copy alone otherwise.
+     - The specification's conditions for full rate. The row bench sends
+       broadcast pushes with ready sinks only.
+   * - 18
+     - A run queued behind another cannot have its sets pushed ahead at its
+       start, since the queue is still full of the first run's sets, yet it
+       runs at full rate.
+     - low
+     - The condition reads that the loader fills the queue before the first
+       run after a reset or an idle spell and sends the next set whenever
+       the count allows.
+     - ``+test=credit`` (back-to-back passes at full rate by the rule)
+   * - 19
+     - The band's lower bound rested on the top's area of a run without a
+       record. With the crosstalk repair of top-08 (6,478 um2) the band
+       would need about 118 um.
+     - medium
+     - The run records give the top's area without that repair, and the
+       bound is stated for the noise repair off (see the tools' settings).
+     - ``runs/`` records of tile-09 and top-09 to top-12
+   * - 20
+     - A tile one step narrower (43.2 um) was refused on a band of
+       102.6 um that kept the 5.184 um channels, where the SRAM row does
+       not fit. With 6.912 um channels the macro is 196.992 x 236.520 um,
+       1.8% smaller, with a band of 109.08 um.
+     - medium
+     - The tile's floorplan takes, of the widths near the solution, the one
+       that gives the smallest macro with a band of at least 105 um, each
+       with the narrowest channel that lets the SRAM row fit.
+     - The tile's floorplan log and the floorplan check's band item
+   * - 21
+     - The logic column's cut was counted at 267 nets, which holds only if
+       all read data leave at one end. With each tile row's vectors leaving
+       toward that row the worst cut carries 320 nets.
+     - medium
+     - The derivation counts 320 nets on M3, M5 and M7 at the global
+       router's 75%, which needs 6.8 um of the 12 um column.
+     - Global routing of the band with no overflow left after repair
+   * - 22
+     - 219 of the 273 load-bus pins face the SRAM row, not 197, and the
+       column widths did not add up to the figures given.
+     - low
+     - The derivation is restated with those counts.
+     - The specification's band-column table
+   * - 23
+     - The review table, the integration notes and the README still
+       described the two-entry queue and the first outline.
+     - medium
+     - Updated with this change.
+     - This document, the integration notes and the README

@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -234,7 +235,19 @@ def main():
     report.judge('outline', rectangle, 'a rectangle of %.3f x %.3f um' % (width, height) if rectangle
                  else 'a polygon of %d points, not a rectangle' % len(design['die']))
     if arguments.level == 'vsma_tile':
-        macro_width = 4 * width + 3 * channel + 2 * float(settings.get('EDGE_MARGIN', 0))
+        # The macro takes the narrowest channel of whole tile steps that
+        # lets the band's SRAM row fit, where the SRAMs' views are given
+        step = float(settings.get('TILE_STEP', 0)) or 1.0
+        edge = float(settings.get('EDGE_MARGIN', 0))
+        macro_channel = step * math.ceil(channel / step - 1e-6)
+        if 'fakeram_256x128' in cells and 'fakeram7_256x32' in cells:
+            large = cells['fakeram_256x128']['size'][0]
+            small = cells['fakeram7_256x32']['size'][0]
+            logic = float(settings.get('LOGIC_COLUMN', 0))
+            row = (2 * float(settings.get('PORT_COLUMN', 0)) + 3 * (2 * large + logic) + large + logic + small
+                   + 3 * float(settings.get('PAIR_SPACE', 0)))
+            macro_channel = step * math.ceil(max(channel, (row - 4 * width - 2 * edge) / 3) / step - 1e-6)
+        macro_width = 4 * width + 3 * macro_channel + 2 * edge
         band = aspect * macro_width - 2 * height
         least_band = float(settings.get('BAND_HEIGHT', 0))
         report.judge('band', band >= least_band,

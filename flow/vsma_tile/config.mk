@@ -35,6 +35,8 @@ export CORE_UTILIZATION = 0.62
 # 1,579 um2)
 export LAYOUT_GROWTH = 1.08
 export BAND_HEIGHT = 105
+# The floorplan check sizes the band's SRAM row from their views
+FLOORPLAN_CHECK_LEFS = $(SRAM_LEFS)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export TAP_DISTANCE = 25
@@ -68,12 +70,17 @@ export SCAN_END_EXCLUDE =
 export TIMING_CORNERS = SS FF
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
-export CLOCK_MAX_SKEW = 20
+# The top clocks every register that an input or rst_n reaches within
+# 25 ps of the band register that launches into it, so the tile's own skew
+# is held to 10 ps.
+export CLOCK_MAX_SKEW = 10
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
-# Abstract
+# Abstract, with the clock latency of the registers that the data inputs
+# reach, by which the top clocks the tile against its column registers
 export ABSTRACT_CORNERS = SS TT FF
+export ABSTRACT_INPUT_LATENCY = in_*

@@ -42,16 +42,38 @@ source flow/vsma/outline.tcl
 set macro_width [expr {max($macro_width, $band_width)}]
 
 # Snap the channel and the tile width to 1.728 um, a common multiple of the
-# site (0.054) and of the M3, M5 and M7 pitches (0.036, 0.048, 0.064), so that tiles placed on
-# that step keep their pins on the top's tracks. Round the height to an even
-# number of rows, so that a mirrored copy has the same rails at its edges.
+# site (0.054) and of the M3, M5 and M7 pitches (0.036, 0.048, 0.064), so that
+# tiles placed on that step keep their pins on the top's tracks. Round the
+# heights to even numbers of rows, so that a mirrored copy has the same rails
+# at its edges. Of the tile widths next to the solution, take the one that
+# gives the smallest macro with a band of at least BAND_HEIGHT, each with
+# the narrowest channel that lets the SRAM row fit.
 set step $::env(TILE_STEP)
 set row_pair 0.54
-set channel [expr {$step * ceil($c / $step - 1e-6)}]
-set width [expr {$step * ceil(($macro_width - 3 * $channel - 2 * $e) / 4 / $step - 1e-6)}]
-set height [expr {$row_pair * round($tile_area / $width / $row_pair)}]
-puts [format "Floorplan: macro width %.1f um, tile %.3f x %.3f um, %.1f%% utilization" \
-  $macro_width $width $height [expr {100 * $cell_area / $width / $height}]]
+set least_channel [expr {$step * ceil($c / $step - 1e-6)}]
+set solution [expr {($macro_width - 3 * $least_channel - 2 * $e) / 4 / $step}]
+set best {}
+for {set steps [expr {int(floor($solution)) - 2}]} {$steps <= int(ceil($solution)) + 1} {incr steps} {
+  set candidate [expr {$step * $steps}]
+  set channel [expr {$step * ceil(max($c, ($band_width - 4 * $candidate - 2 * $e) / 3) / $step - 1e-6)}]
+  set outer [expr {4 * $candidate + 3 * $channel + 2 * $e}]
+  set outer_height [expr {$row_pair * round($k * $outer / $row_pair)}]
+  set tile_height [expr {$row_pair * round($tile_area / $candidate / $row_pair)}]
+  set band [expr {$outer_height - 2 * $tile_height}]
+  set fits [expr {$channel <= $::env(TILE_CHANNEL_MAX) && $band >= $b}]
+  puts [format "Floorplan: tile %.3f x %.3f um, channels %.3f um, macro %.3f x %.3f um (%.0f um2), band %.2f um%s" \
+    $candidate $tile_height $channel $outer $outer_height [expr {$outer * $outer_height}] $band \
+    [expr {$fits ? "" : ", refused"}]]
+  if {$fits && ($best eq "" || $outer * $outer_height < [lindex $best 0])} {
+    set best [list [expr {$outer * $outer_height}] $candidate $tile_height]
+  }
+}
+if {$best eq ""} {
+  error "no tile width near [format %.3f [expr {$solution * $step}]] um gives a band of $b um"
+}
+lassign $best - width height
+puts [format "Floorplan: tile %.3f x %.3f um, %.1f%% utilization" $width $height \
+  [expr {100 * $cell_area / $width / $height}]]
 
 # Make the rows and tracks
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
