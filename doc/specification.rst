@@ -203,8 +203,10 @@ Full rate holds, apart from write cycles, when:
 * the sink holds ``res_ready`` at 1;
 * passes are at least LANES entries;
 * the loader pushes channel-scale sets by the loader rule (interface
-  document, Channel scales), and at the start of a run has pushed
-  ``min(CHS_DEPTH, ceil(N/G))`` sets ahead;
+  document, Channel scales), fills the queue before the first run after a
+  reset or an idle spell, and sends the next set whenever the count allows;
+* where sets are broadcast, every copy that takes them runs the same passes
+  with a ready sink;
 * the round trip from a pop to the arrival of the next push in that copy's
   queue is at most CHS_DEPTH x LANES cycles, 24 at LANES = 6.
 
@@ -397,8 +399,8 @@ times, four in each of two rows. The upper row (``u_tile_0`` to
 ``u_tile_3``) is placed R0 with its pins facing south, and the lower row
 (``u_tile_4`` to ``u_tile_7``) is mirrored MX with its pins facing north.
 Tiles ``c`` and ``c+4`` form tile column ``c``. The plain channels between
-tiles in a row are 5 um (at most 10 um), and each row stops one tile step
-(1.728 um) short of the west and east edges.
+tiles in a row are 5 to 10 um (6.912 um as built), and each row stops one
+tile step (1.728 um) short of the west and east edges.
 
 The band between the rows contains the SRAMs and the top logic. The SRAMs
 are placed in facing pairs, the left one MY with its pins east and the right
@@ -409,7 +411,7 @@ its pin edges. From west to east the pairs are A0 and A1 (``u_act_mem_0``,
 (``u_act_mem_2``, ``u_act_mem_3``). A load-port column lies at each end of
 the row. Activation macro ``c`` lies within about 30 um of tile column
 ``c``. The weight macros are at the centre, so that the weight broadcast
-reaches the farthest column (about 110 um) from E1 to E2 and enters the
+reaches the farthest column (about 100 um) from E1 to E2 and enters the
 tiles from E2 to E3. The sequencer, control registers, collector and
 channel-scale queue lie in the strips above and below the SRAM row.
 
@@ -422,16 +424,16 @@ write data, 128 read data, 8 address, clock, chip enable and write enable).
 Every one of these nets leaves its logic column at the north or the south
 end, toward the tiles, the load port or the sequencer in the strips. A
 horizontal cut through the column is crossed by the nets whose pin lies on
-the far side of the cut from their exit. With the pins spread along the edge
-and the exits shared between the two ends, that is about half of the
-column's nets at any height, 267 for a pair of data SRAMs.
+the far side of the cut from their exit. The read data of an activation
+macro leave toward the tile row that they feed, half north and half south,
+and the write data and controls come from the strips. The worst cut of a
+pair of data SRAMs then carries about 320 nets.
 
 The column's vertical layers are M3 (0.036 um pitch), M5 (0.048 um) and M7
-(0.064 um). M3 is counted at half, because it also reaches the pins of the
-cells placed in the column, and M5 at 93%, because the band's straps (two
-0.12 um straps every 5.4 um) take the rest. That gives 13.9 + 19.4 + 15.6 =
-48.9 tracks per um, and 36.7 at the 75% that global routing uses (layer
-adjustment 0.25). The column's cells are the registers beside each macro
+(0.064 um), which give 27.8 + 20.8 + 15.6 = 64.2 tracks per um. The band's
+M5 straps (two 0.12 um straps every 5.4 um) take 7% of M5, and global
+routing uses 75% of what is left (layer adjustment 0.25), so a column offers
+47 tracks per um. The column's cells are the registers beside each macro
 (E-1 and the read registers, about 280 flops for a pair) with their hold
 and repair buffers, about 150 um2 in all, which fill 3 um of the 84 um
 column at the placement density of 0.6.
@@ -446,12 +448,12 @@ column at the placement density of 0.6.
      - Halos and keep-out (um)
      - Width (um)
    * - Logic column of a pair
-     - 267 / 36.7 = 7.3
+     - 320 / 47 = 6.8
      - 3.0
      - 2 x 1.0
      - 12
    * - Load-port column
-     - 197 / 36.7 = 5.4
+     - 227 / 47 = 4.8
      - in the fence
      - 1.0
      - 6.5
@@ -462,11 +464,12 @@ column at the placement density of 0.6.
      - 2
 
 The load-port columns carry the 273 load-bus pins of each side on M4 tracks
-(0.048 um), spread over the band's height. The 197 of them that face the
-SRAM row turn north or south in the column to reach the first load-port
-stage, which is fenced into the column and the strips beside it. A strip of
-1.0 um along the west and east edges holds no cells and no wires other than
-the load-bus pins and the M8 straps, so that abutted copies meet only there.
+(0.048 um), spread evenly over the band's height less 4 um at each end. The
+227 of them that face the SRAM row in a band of 109 um turn north or south
+in the column to reach the first load-port stage, which is fenced into the
+column and the strips beside it. A strip of 1.0 um along the west and east
+edges holds no cells and no wires other than the load-bus pins and the M8
+straps, so that abutted copies meet only there.
 
 The band's SRAM row therefore needs ``2 x 6.5 + 3 x 45.44 + 37.08 + 3 x 2
 = 192.40`` um (two load-port columns, the four pairs and the spaces between
@@ -479,10 +482,13 @@ Band height
 The band holds the 84 um SRAM row and a strip above and below it for the
 column registers, the sequencer, the collector, the channel-scale queue and
 the control registers. The top's cells take about 4,400 um2 after layout
-(run top-10). Strips of 10.5 um give 2 x 10.5 x 198.7 = 4,170 um2 and the
-columns about 84 x 61 = 5,120 um2 less their halos, about 8,200 um2 in all,
-so a band of 84 + 2 x 10.5 = 105 um holds the cells at about 54%, under the
-placement density of 0.6. 105 um is the band's lower bound.
+with the router's noise repair turned off (runs top-09 to top-12; with that
+repair, top-08 had 6,478 um2). A strip loses 1.08 um to the tiles' pin
+keep-out and 1.0 um to the SRAM halo, so strips of 10.5 um give 2 x 8.4 x
+197 = 3,310 um2, and the columns about 84 x 61 = 5,120 um2 less their halos,
+about 7,300 um2 in all. A band of 84 + 2 x 10.5 = 105 um therefore holds the
+top's cells at about 60%, the placement density, and 105 um is the band's
+lower bound.
 
 Outline
 ~~~~~~~
@@ -491,24 +497,54 @@ The macro is a rectangle of width W and height 1.2 x W. Four tiles, three
 channels and the two edge margins span W, and the band of height B lies
 between the two tile rows of height h:
 
-* tile width ``w = (W - 3 x c - 2 x e) / 4``, with channels ``c`` of at
-  least 5 um and edge margins ``e`` of 1.728 um
+* tile width ``w = (W - 3 x c - 2 x e) / 4``, with channels ``c`` of 5 to
+  10 um and edge margins ``e`` of 1.728 um
 * tile height ``h = A / w``, where A is the tile's final cell area over 0.62
 * macro height ``1.2 x W = 2 x h + B``
 
-W is the larger of two bounds. The band's SRAM row needs 192.40 um. The tile
-area with a band of at least 105 um gives ``1.2 x W^2 - (105 + 1.2 x (3c +
-2e)) x W + 105 x (3c + 2e) - 8 x A = 0``. The synthesized tile is 1,579.3
-um2 after the scan swap, and layout grows it by 1.08 with port, clock-tree
-and hold buffers (1,707 um2 without taps in run tile-08), so A = 1,579.3 x
-1.08 / 0.62 = 2,751 um2 and the tile bound is 192.7 um. The tile bound
-therefore sets W, and the band's row fits with 6.3 um to spare.
+The tile area with a band of at least 105 um gives ``1.2 x W^2 - (105 + 1.2
+x (3c + 2e)) x W + 105 x (3c + 2e) - 8 x A = 0``. The synthesized tile is
+1,579.3 um2 after the scan swap, and layout grows it by 1.08 with port,
+clock-tree and hold buffers (1,707 um2 without taps in run tile-08), so A =
+1,579.3 x 1.08 / 0.62 = 2,751 um2 and W = 192.7 um at c = 5 um. The band's
+SRAM row needs 192.40 um.
 
 Channels and tile widths are whole multiples of 1.728 um, the least common
 multiple of the site width and of the M3, M5 and M7 pitches, so that every
-copy of a tile keeps its pins on the top's tracks. The tile width rounds up
-to 26 steps, and heights are whole pairs of rows, so that a mirrored tile has
-the same rails at its edges.
+copy of a tile keeps its pins on the top's tracks, and heights are whole
+pairs of rows, so that a mirrored tile has the same rails at its edges. Of
+the tile widths next to the solution, each with the narrowest channel that
+lets the SRAM row fit, the floorplan takes the one that gives the smallest
+macro with a band of at least 105 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile (um)
+     - Channel (um)
+     - Macro (um)
+     - Area (um2)
+     - Band (um)
+   * - 41.472 x 66.420
+     - 8.640
+     - 195.264 x 234.360
+     - 45,762
+     - 101.52, too low
+   * - 43.200 x 63.720
+     - 6.912
+     - 196.992 x 236.520
+     - 46,593
+     - 109.08
+   * - 44.928 x 61.020
+     - 5.184
+     - 198.720 x 238.680
+     - 47,430
+     - 116.64
+   * - 46.656 x 58.860
+     - 5.184
+     - 205.632 x 246.780
+     - 50,746
+     - 129.06
 
 .. list-table::
    :header-rows: 1
@@ -518,26 +554,21 @@ the same rails at its edges.
      - Height (um)
      - Area (um2)
    * - Macro
-     - 198.720
-     - 238.680
-     - 47,431
+     - 196.992
+     - 236.520
+     - 46,593
    * - Tile
-     - 44.928
-     - 61.020
-     - 2,742
+     - 43.200
+     - 63.720
+     - 2,753
    * - Band
-     - 198.720
-     - 116.640
+     - 196.992
+     - 109.080
      -
    * - Channel
-     - 5.184
-     - 61.020
+     - 6.912
+     - 63.720
      -
-
-The macro is 1.2 x 198.720 = 238.46 um tall rounded to whole pairs of rows.
-The band comes out at 116.6 um, more than its 105 um bound, because the tile
-width rounds up to whole steps. A tile one step narrower would leave a band
-of 102.6 um.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -569,8 +600,8 @@ Pins and layers
      - On M7, crossing the lower row, ``core_clk`` at the centre
 
 Each tile has about 590 pins, all on its band-facing edge on M3 and M5, with
-its clock pin at the centre of that edge. On a 44.9 um edge they use about
-one track in four of the two layers. The pins are grouped by function, each
+its clock pin at the centre of that edge. On a 43.2 um edge they use about
+a third of the two layers' tracks left between the strap clearances. The pins are grouped by function, each
 group with its share of the edge by pin count, plus a few tracks so that the
 strap clearances cannot take a small group's whole share.
 
@@ -609,6 +640,17 @@ hold (4 ps) and the hold uncertainty (8 ps), which is 28 ps. There are about
 the band registers that launch into them, at both corners, and the tile's
 constraints give its inputs a hold margin of 25 ps, so that any hold padding
 sits inside the tile.
+
+The top's tree is built with a skew bound of 15 ps and the tile's with
+10 ps. The tile's views give the latency of the registers that its inputs
+reach, from an ideal edge at its pin, and its clock tree paths give what the
+slew at the pin adds. Each tile's pin buffers are sized so that the middle
+of those latencies meets the middle of the arrivals of the band registers
+that launch into the tile: first on the tree's estimates, then on the global
+routes, and last in the ECO on the extracted wires, so that a rebuild
+centres the tile again on its own wires. The middle rather than the mean is
+taken because a few band registers, such as a clock-gated column of
+channel-scale registers, may arrive apart from the rest.
 
 The SRAM clock pins are tapped about 60 ps ahead of the register tree. This
 covers the SRAM input hold (50 ps, 55 ps with the derate) and the 8 ps hold
@@ -657,7 +699,7 @@ Cells
 The cells are LVT, with SLVT on at most 25% of the cells. The requirements
 estimate 26,000 cells per tile and 15,000 for the top logic, about 223,000
 for the macro. Synthesis gives 9,634 cells per tile, and the routed tile
-holds 11,748 placed cells with its taps (run tile-09). LANES stays at 6. Seven lanes would
+holds 11,895 placed cells with its taps (run tile-11). LANES stays at 6. Seven lanes would
 bring a tile nearer the estimate, but would need a tenth SRAM and change the
 408-bit weight broadcast and the 768 MACs per cycle that the requirements
 fix, so the outline shrinks instead.
@@ -709,14 +751,14 @@ entries, and 21 lost none.
 RTL freeze
 ----------
 
-The RTL and both outlines are frozen: the tile at 44.928 x 61.020 um and the
-macro at 198.720 x 238.680 um. From here an RTL change needs a reason from a
+The RTL and both outlines are frozen: the tile at 43.200 x 63.720 um and the
+macro at 196.992 x 236.520 um. From here an RTL change needs a reason from a
 sign-off report, a review or a failing test, and its commit states that
 reason.
 
 The outlines were first frozen at 55.296 x 50.760 um and 236.736 x 284.040
 um, with band columns of stock widths. The band columns were then derived
 from their tracks and cells (see Band columns), which moved the outline from
-the SRAM row's bound to the tile bound and cut the macro's area by 29%. The
+the SRAM row's bound to the tile bound and cut the macro's area by 31%. The
 channel-scale credit (see Channel scales) was added after the freeze, for
 review finding 12.

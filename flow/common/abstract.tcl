@@ -44,6 +44,31 @@ if {$routed} {
 
 # Write the views
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+
+# Write the clock latency of the registers that the level's data inputs
+# reach, from an ideal edge at the clock pin, for a level above that clocks
+# its own registers against them. The model's tree paths cover every
+# register, and these sit at one end of them.
+if {[info exists ::env(ABSTRACT_INPUT_LATENCY)]} {
+  set latencies {}
+  foreach pin [get_fanout -from [get_ports $::env(ABSTRACT_INPUT_LATENCY)] -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend latencies [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {![llength $latencies]} {
+    error "no register is reached from $::env(ABSTRACT_INPUT_LATENCY)"
+  }
+  set latencies [lsort -real $latencies]
+  set channel [open $folder/${design}_${corner}_input_latency.txt w]
+  puts $channel [format "registers %d\nmin %.2f\nmean %.2f\nmax %.2f" [llength $latencies] [lindex $latencies 0] \
+    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies end]]
+  close $channel
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }

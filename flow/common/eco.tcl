@@ -38,26 +38,37 @@ proc failures {} {
   return $found
 }
 report_scenes 8_eco_before
-set found [failures]
-if {![llength $found]} {
-  puts "ECO: nothing misses, the routed layout goes on unchanged"
-  save_stage 8_eco
-  exit
-}
-puts "ECO: mending [join $found {, }]"
 
-# Free the rows, and note each cell's master, place and status
-remove_fillers
+# Note each cell's master, place and status
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Repair on the extracted wires
+# Let the level tune what needs the extracted wires
+set tuned 0
+if {[info exists ::env(ECO_TUNE_TCL)]} {
+  set tune_stage 8_eco
+  source $::env(ECO_TUNE_TCL)
+}
+set found [failures]
+if {![llength $found] && !$tuned} {
+  puts "ECO: nothing misses, the routed layout goes on unchanged"
+  save_stage 8_eco
+  exit
+}
+puts "ECO: mending [join [concat $found [expr {$tuned ? [list "$tuned tuned by the level"] : {}}]] {, }]"
+
+# Free the rows
+remove_fillers
+
+# Repair on the extracted wires, where anything misses
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_hold
+if {[llength $found]} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_hold
+}
 
 # Let only new and resized cells move while they are legalized
 set changed {}

@@ -102,7 +102,7 @@ $(B)/6_cts.def: $(B)/6_cts.odb
 
 # Global and detailed routing, with repair on the global routes and the rows
 # filled
-$(STAMPS)/route: $(SCENES) flow/common/route.tcl $(CONSTRAINTS) $(B)/6_cts.odb FORCE
+$(STAMPS)/route: $(SCENES) flow/common/route.tcl $(ROUTE_FILES) $(CONSTRAINTS) $(B)/6_cts.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/7_route.odb: $(STAMPS)/route
 	$(call run_step,7_route,STAGE_INPUT=$(B)/6_cts.odb $(PNR) flow/common/route.tcl)
@@ -120,7 +120,7 @@ $(ROUTE_SPEF): $(STAMPS)/route_spef
 # wires. It times the flow's own extraction, or sign-off's parasitics where
 # ECO_SPEF_DIR names a sign-off run's parasitics folder.
 export ECO_SPEF_DIR ?=
-$(STAMPS)/eco: $(SCENES) flow/common/eco.tcl $(CONSTRAINTS) $(B)/7_route.odb $(ROUTE_SPEF) \
+$(STAMPS)/eco: $(SCENES) flow/common/eco.tcl $(ECO_FILES) $(CONSTRAINTS) $(B)/7_route.odb $(ROUTE_SPEF) \
   $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef)) FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/8_eco.odb: $(STAMPS)/eco
@@ -184,7 +184,7 @@ $(B)/abstract_placed/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract_placed
 FLOORPLAN_CHECK_DEF = $(B)/4_place.def
 FLOORPLAN_CHECK_NETLIST = $(B)/synth.v
 FLOORPLAN_CHECK_SETTINGS =
-FLOORPLAN_CHECK_LEFS =
+FLOORPLAN_CHECK_LEFS ?=
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	$(if $(FLOORPLAN_CHECK_SETTINGS),set -a; . $(FLOORPLAN_CHECK_SETTINGS); set +a;) \
 	python3 scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(FLOORPLAN_CHECK_DEF) \

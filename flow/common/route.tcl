@@ -8,9 +8,14 @@ source flow/common/scenes.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -congestion_report_file $reports/7_route_congestion.rpt
 
-# Repair on the global routes, and route the changed nets again
+# Repair on the global routes, and route the changed nets again. The level
+# may first tune what needs the global routes' wires.
 global_route -start_incremental
 estimate_parasitics -global_routing
+if {[info exists ::env(ROUTE_TUNE_TCL)]} {
+  set tune_stage 7_global_route
+  source $::env(ROUTE_TUNE_TCL)
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold

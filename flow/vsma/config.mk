@@ -83,7 +83,9 @@ export SCAN_END_EXCLUDE = *reset_sync.stage_1*
 export TIMING_CORNERS = SS FF
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
-export CLOCK_MAX_SKEW = 30
+# The column registers launch into the tiles, whose registers must clock
+# within 25 ps of them, so the skew bound is far below the 100 ps limit.
+export CLOCK_MAX_SKEW = 15
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
@@ -91,17 +93,14 @@ export HOLD_SLACK_MARGIN = 5
 # give every output a driver of its own at its pin
 export CTS_PRE_TCL = flow/vsma/cts_pre.tcl
 export CTS_POST_TCL = flow/vsma/cts_post.tcl
-CTS_FILES = flow/vsma/port_outputs.tcl
+CTS_FILES = flow/vsma/port_outputs.tcl flow/vsma/tile_clocks.tcl $(abspath $(TILE_ABSTRACT))/vsma_tile_SS_input_latency.txt
 export SRAM_CLOCK_LEAD = 60
 export PORT_OUTPUT_BUFFER = BUFx8_ASAP7_75t_L
 
-# A tile's registers follow its pin by its clock tree path, read at the slew
-# of the pin's own buffer, with the late cell derate of the constraints. Its
-# input registers sit about 3 ps ahead of the middle of that path, as flat
-# timing of the routed macro showed over several runs.
-export TILE_CLOCK_SLEW = 20
+# A tile's input registers follow its pin by the latency that its views
+# give, and by what the slew at the pin adds to the tile's tree, with the
+# late cell derate of the constraints
 export CLOCK_LATE_DERATE = 1.05
-export TILE_INPUT_LEAD = 3
 # The pin's own buffer, and one more in front of it where needed, take the
 # size that brings the pin nearest its arrival
 export TILE_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
@@ -111,8 +110,13 @@ export TILE_CLOCK_TOLERANCE = 5
 # near them
 export LOCKUP_CLOCK_CHOICES = 20
 
-# Routing
+# Routing, with the tiles' clock buffers sized again on the global routes,
+# and once more in the ECO on the extracted wires
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_TUNE_TCL = flow/vsma/tile_clock_sizes.tcl
+export ECO_TUNE_TCL = flow/vsma/tile_clock_sizes.tcl
+ROUTE_FILES = $(ROUTE_TUNE_TCL) $(CTS_FILES)
+ECO_FILES = $(ECO_TUNE_TCL) $(CTS_FILES)
 
 # Final layout: the tile's routed layout goes into the GDS over its cell,
 # and the SRAMs, which have none, stay empty cells

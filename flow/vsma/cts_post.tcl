@@ -7,14 +7,7 @@ set block [ord::get_db_block]
 set tap_buffer BUFx4_ASAP7_75t_L
 set stage_limit 24
 set tap_delay 60
-
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source flow/vsma/tile_clocks.tcl
 
 # Delay a clock pin with buffers in front of it until the pin measured
 # arrives within half a stage of the target, and keep them out of later
@@ -37,23 +30,6 @@ proc pad_clock_pin {pin measured target name} {
     set_dont_touch $buffer
   }
   return [llength $added]
-}
-
-# Clock pins of the registers that feed a macro's inputs, and of those that
-# its outputs reach where asked
-proc macro_registers {name inputs with_outputs} {
-  set registers {}
-  foreach pin [get_fanin -to [get_pins -filter "direction == input" $name/$inputs] -startpoints_only] {
-    if {[get_property $pin is_clock]} {
-      lappend registers $pin
-    }
-  }
-  if {$with_outputs} {
-    foreach pin [get_fanout -from [get_pins -filter "direction == output" $name/*] -endpoints_only] {
-      lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
-    }
-  }
-  lmap pin $registers { expr {[arrival $pin] > -1e6 ? $pin : [continue]} }
 }
 
 # Hang a macro's clock pin on the register tree to arrive at the target.
@@ -121,61 +97,6 @@ proc nearest_registers {inst registers} {
   lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }
 }
 
-# Size a chain of clock buffers for the arrival at a pin nearest the target,
-# trying every size of TILE_CLOCK_BUFFERS on each, and keep the best. Returns
-# the distance from the target and the sizes.
-proc best_sizes {buffers pin target} {
-  set choices {{}}
-  foreach buffer $buffers {
-    set grown {}
-    foreach choice $choices {
-      foreach master $::env(TILE_CLOCK_BUFFERS) {
-        lappend grown [concat $choice [list $master]]
-      }
-    }
-    set choices $grown
-  }
-  set best ""
-  foreach choice $choices {
-    foreach buffer $buffers master $choice {
-      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-    }
-    set gap [expr {abs([arrival $pin] - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $choice]
-    }
-  }
-  foreach buffer $buffers master [lindex $best 1] {
-    replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-  }
-  return $best
-}
-
-# Read a block's clock tree paths, the least and the most, from its Liberty
-# view at an input slew
-proc tree_paths {library slew} {
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  set paths {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
-    regexp -start $start {cell_rise\((\w+)\)} $text -> template
-    regexp -start $start {values\("([^"]*)"\)} $text -> values
-    regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"\)} $text -> index
-    set slews [split $index ,]
-    set delays [split $values ,]
-    set position 0
-    while {$position < [llength $slews] - 2 && [lindex $slews [expr {$position + 1}]] < $slew} {
-      incr position
-    }
-    lassign [lrange $slews $position $position+1] low high
-    lassign [lrange $delays $position $position+1] at_low at_high
-    lappend paths [expr {$at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
-  }
-  return $paths
-}
-
 estimate_parasitics -placement
 set report [open $reports/6_cts_macro_clocks.rpt w]
 puts $report [format "%-40s %9s %10s %10s %10s %7s" macro registers "reg (ps)" "pin (ps)" "offset" buffers]
@@ -199,27 +120,20 @@ dict for {name pin_name} $macro_clocks {
     [expr {$register_arrival - $pin_arrival}] [llength $registers] $added]
 }
 
-# Bring each tile's registers, a clock tree path behind its pin, to clock on
-# average with the band registers that launch into it. The builder already
-# allows for the tile's tree, so the pin is only tuned where it stands. The
-# tile's input registers sit early on its tree, TILE_INPUT_LEAD ahead of the
-# middle of its clock tree paths. Flat timing adds the late derate to
-# the tile's tree as to every cell, and the tree is read at the slew of the
-# pin's own buffer.
-set tile_library [lsearch -inline -glob $::env(MACRO_LIBS) *vsma_tile*]
-set tile_tree [tree_paths $tile_library $::env(TILE_CLOCK_SLEW)]
-set tile_insertion [expr {$::env(CLOCK_LATE_DERATE) * [mean $tile_tree] - $::env(TILE_INPUT_LEAD)}]
-puts [format "Clock: the tile's tree takes %.1f to %.1f ps, on average %.1f ps late" {*}$tile_tree $tile_insertion]
+# Bring each tile's input registers, a clock tree path behind its pin, to
+# clock with the middle of the band registers that launch into them. The
+# builder already allows for the tile's tree, so the pin is only tuned where
+# it stands. The routing stage sizes the pin's buffers again on global
+# routes.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vsma_tile"} {
     continue
   }
   set name [$inst getName]
   set registers [macro_registers $name in_* 0]
-  set register_arrival [mean [lmap pin $registers { arrival $pin }]]
+  set register_arrival [middle [lmap pin $registers { arrival $pin }]]
   set clock_pin [sta::db_to_sta_pin [$inst findITerm core_clk]]
-  set before [expr {[arrival $clock_pin] + $tile_insertion - $register_arrival}]
-  set target [expr {$register_arrival - $tile_insertion}]
+  set before [expr {[tile_registers $clock_pin] - $register_arrival}]
 
   # Give the pin a buffer of its own, unless the builder did
   set net [get_nets -of_objects $clock_pin]
@@ -238,25 +152,25 @@ foreach inst [$block getInsts] {
   # Size that buffer for the arrival nearest the target. If that stays off
   # by more than TILE_CLOCK_TOLERANCE, put one more buffer in front of it and
   # size both. Sizes change no wire, so the estimate stands.
-  set best [best_sizes [list $driver] $clock_pin $target]
-  if {[lindex $best 0] > $::env(TILE_CLOCK_TOLERANCE) && [arrival $clock_pin] < $target} {
+  set best [best_sizes [list $driver] $clock_pin $register_arrival tile_registers]
+  if {[lindex $best 0] > $::env(TILE_CLOCK_TOLERANCE) && [tile_registers $clock_pin] < $register_arrival} {
     set pad [insert_buffer -buffer_cell $::tap_buffer -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
       -buffer_name tile_clock_delay -net_name tile_clock_delay]
     estimate_parasitics -placement
-    set best [best_sizes [list $pad $driver] $clock_pin $target]
+    set best [best_sizes [list $pad $driver] $clock_pin $register_arrival tile_registers]
     set_dont_touch $pad
     incr added
   }
   set_dont_touch $driver
   set pin_arrival [arrival $clock_pin]
-  set offset [expr {$pin_arrival + $tile_insertion - $register_arrival}]
+  set offset [expr {[tile_registers $clock_pin] - $register_arrival}]
   puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %7d" $name [llength $registers] $register_arrival \
     $pin_arrival $offset $added]
   puts [format "Clock: %s registers %+.1f ps from the %d registers that launch into it, %+.1f before, %d buffers" \
     $name $offset [llength $registers] $before $added]
 
   # Clock the lockup latches that enter the tile from one of the nearby
-  # registers among those, the one nearest their mean arrival, in place of
+  # registers among those, the one nearest the middle of their arrivals, in place of
   # the last flop of their chain, so that they too clock with the tile's
   # registers
   foreach pin [get_pins $name/scan_in*] {

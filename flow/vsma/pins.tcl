@@ -39,6 +39,12 @@ set strap_span [expr {2 * $strap_width + $::env(TILE_STRAP_SPACING)}]
 set straps {}
 for {set column 0} {$column < 4} {incr column} {
   set tile_x [expr {$edge_margin + $column * ($tile_width + $channel)}]
+
+  # Keep the pins half a micron off the tiles' corners too, where the
+  # router's last step down from the pin can meet a tile's obstruction
+  foreach corner [list $tile_x [expr {$tile_x + $tile_width}]] {
+    lappend straps [list [expr {$corner - 0.5}] [expr {$corner + 0.5}]]
+  }
   for {set x [expr {$tile_x + $::env(TILE_STRAP_OFFSET)}]} {$x < $tile_x + $tile_width} \
     {set x [expr {$x + $::env(TILE_STRAP_PITCH)}]} {
     set west [expr {$x - $strap_width / 2}]
