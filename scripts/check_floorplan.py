@@ -250,9 +250,10 @@ def main():
         macro_width = 4 * width + 3 * macro_channel + 2 * edge
         band = aspect * macro_width - 2 * height
         least_band = float(settings.get('BAND_HEIGHT', 0))
-        report.judge('band', band >= least_band,
-                     'a macro of %.1f x %.1f um leaves a band of %.1f um, at least %g' %
-                     (macro_width, aspect * macro_width, band, least_band))
+        report.judge('band', band >= least_band and macro_channel <= target['tile_channel_max_um'],
+                     'a macro of %.1f x %.1f um with %.3f um channels leaves a band of %.1f um, at least %g, '
+                     'channels at most %g' % (macro_width, aspect * macro_width, macro_channel, band, least_band,
+                                              target['tile_channel_max_um']))
     else:
         measured = height / width if width else 0.0
         report.judge('aspect_die', abs(measured - target['macro_aspect']) <= target['aspect_tolerance'],
