@@ -8,10 +8,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw the cells, macros and pins without the power grid
+# Draw the cells, macros and pins without the power grid, and without the
+# signal wires where they would hide the cells of a routed layout
+set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(IMAGE_SIGNALS)] && !$::env(IMAGE_SIGNALS)} {
+  lappend hidden -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
 file mkdir [file dirname $::env(IMAGE_FILE)]
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+save_image -resolution 0.25 {*}$hidden $::env(IMAGE_FILE)
 puts "Image: $::env(IMAGE_FILE) from $::env(IMAGE_DEF)"
 
 # Route globally and draw the congestion map beside it, unless only the
