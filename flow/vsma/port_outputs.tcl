@@ -2,7 +2,7 @@
 
 # Drive each output from a buffer of its own beside its pin, or at the
 # band's edge under a pin of the north or south edge, and keep later repair
-# off the net to the pin. A timing model states an output's delay against
+# off the buffer and the net to the pin. A timing model states an output's delay against
 # the load outside, so a long wire inside, behind the last buffer, would go
 # unseen by the chip.
 set rows [$block getRows]
@@ -29,6 +29,7 @@ foreach port [get_ports -filter "direction == output" *] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set_dont_touch $net
+  set_dont_touch $driver
   incr moved
 }
 puts "Ports: $moved outputs driven from buffers at their pins"
