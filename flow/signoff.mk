@@ -17,7 +17,7 @@ OWN_LIMIT = timeout 3600
 # even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff
 TILE_BUILD_TARGETS = finish gds abstract
-TOP_BUILD_TARGETS = finish gds
+TOP_BUILD_TARGETS = finish gds abstract
 # The hand-off views come from the same layouts, named by the commit
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
 signoff:
