@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a layout run that decided something, and its record says what.
-Slack is the worst over both modes at SS and FF, in ps. Up to the clock
+Slack is the worst over every mode at SS and FF, in ps. Up to the clock
 tree it is the flow's own timing on placement estimates, at routing it is
-timed on global routes, and on a final layout it is sign-off's. Area is the
+timed on global routes, after detailed routing and the ECO on the flow's own
+extraction, and on a final layout it is sign-off's. Area is the
 cell area in um2 with taps and without fill. Overflow is that of global
 routing, and DRC counts the router's markers, or sign-off's DRC items on a
 final layout.
@@ -112,6 +113,36 @@ final layout.
      - 0
      - 1707
      - ``tile_05_outline.rst``
+   * - tile-09
+     - vsma_tile
+     - sign-off, PASS
+     - 32.5
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 1735
+     - ``top_05_band_columns.rst``
+   * - tile-10
+     - vsma_tile
+     - detailed routing
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``top_07_tile_clocks.rst``
+   * - tile-11
+     - vsma_tile
+     - sign-off, PASS (release)
+     - 38.2
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 1750
+     - ``release_1_0.rst``
    * - top-01
      - vsma
      - clock tree
@@ -192,3 +223,83 @@ final layout.
      - 0
      - 6478
      - ``top_04_final.rst``
+   * - top-09
+     - vsma
+     - detailed routing
+     - 104.6
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 4365
+     - ``top_05_band_columns.rst``
+   * - top-10
+     - vsma
+     - sign-off, FAIL (crossings)
+     - 113.1
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 4284
+     - ``top_05_band_columns.rst``, ``top_06_repair_buffers.rst``
+   * - top-11
+     - vsma
+     - detailed routing
+     - 102.9
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 4512
+     - ``top_07_tile_clocks.rst``
+   * - top-12
+     - vsma
+     - ECO
+     - 103.7
+     - 0
+     - 6.6
+     - 0
+     - 2
+     -
+     - ``top_07_tile_clocks.rst``
+   * - top-13
+     - vsma
+     - ECO
+     - 105.1
+     - 0
+     - 6.7
+     - 0
+     - 0
+     -
+     - ``top_07_tile_clocks.rst``
+   * - top-14
+     - vsma
+     - ECO
+     - 92.4
+     - 0
+     - 8.0
+     - 0
+     - 0
+     -
+     - ``top_07_tile_clocks.rst``
+   * - top-15
+     - vsma
+     - ECO
+     - 103.4
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 4449
+     - ``top_07_tile_clocks.rst``
+   * - top-16
+     - vsma
+     - sign-off, PASS (release)
+     - 114.5
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - 4372
+     - ``release_1_0.rst``
