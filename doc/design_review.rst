@@ -223,7 +223,7 @@ abutted copies, the round-trip figures or a delayed credit.
      - medium
      - The run records give the top's area without that repair, and the
        bound is stated for the noise repair off (see the tools' settings).
-     - ``runs/`` records of tile-09 and top-09 to top-12
+     - The records of runs tile-09 and top-09 to top-16 in ``runs/``
    * - 20
      - A tile one step narrower (43.2 um) was refused on a band of
        102.6 um that kept the 5.184 um channels, where the SRAM row does

@@ -482,7 +482,7 @@ Band height
 The band holds the 84 um SRAM row and a strip above and below it for the
 column registers, the sequencer, the collector, the channel-scale queue and
 the control registers. The top's cells take about 4,400 um2 after layout
-with the router's noise repair turned off (runs top-09 to top-12; with that
+with the router's noise repair turned off (runs top-09 to top-16; with that
 repair, top-08 had 6,478 um2). A strip loses 1.08 um to the tiles' pin
 keep-out and 1.0 um to the SRAM halo, so strips of 10.5 um give 2 x 8.4 x
 197 = 3,310 um2, and the columns about 84 x 61 = 5,120 um2 less their halos,
