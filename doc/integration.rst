@@ -3,8 +3,55 @@ Smolyan-VSMA integration
 
 Smolyan-VSMA is one hard macro that you place four times in a row. The load
 bus passes through the copies from west to east by abutment, and each copy
-has its own result stream, control port, clocks, resets and scan chains. A
-row performs 3,072 MACs per cycle.
+has its own result stream, channel-scale credit, control port, clocks,
+resets and scan chains. A row performs 3,072 MACs per cycle.
+
+Hand-off views
+--------------
+
+``make handoff RUN=NAME`` gathers the views of a signed-off layout into
+``build/handoff``, and ``make signoff`` builds them with the sign-off run.
+``MANIFEST.txt`` there names each file with its corner, its checksum, the
+commit and the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Use
+   * - ``vsma.gds``
+     -
+     - Layout for the chip's merge, with the tiles' layout inside. The SRAMs
+       are empty cells, since the kit has no SRAM layout.
+   * - ``vsma.lef``
+     -
+     - Outline, pins and obstructions for placing the row
+   * - ``vsma_SS.lib``, ``vsma_TT.lib``, ``vsma_FF.lib``
+     - SS, TT, FF
+     - Port timing and clock latency of the macro
+   * - ``vsma.v``
+     -
+     - Gate-level netlist of the macro and its tile
+   * - ``vsma_SS.spef``, ``vsma_TT.spef``, ``vsma_FF.spef``, and the same
+       for ``vsma_tile``
+     - SS, TT, FF
+     - Parasitics of the macro's and the tile's own nets. Sign-off extracts
+       with one set of RC rules for every corner, so the three files of a
+       level hold the same values.
+   * - ``vsma_func.sdc``, ``vsma_shift.sdc``, ``vsma_capture.sdc``
+     -
+     - The macro's constraints in each mode, with numbers alone and the
+       macro's own ports and clocks. Port delays count from the clock's
+       edge at the pin.
+
+The Liberty models match the macro's timing within 10 ps at FF (worst
+-9.9 ps), but not everywhere at SS and TT: the clock-to-output delays of
+five north outputs at SS and one at TT read up to 11.1 ps (SS) and 10.3 ps
+(TT) later in the layout than in the model (the own check
+``liberty_models``, release run). Allow that much more on the result
+stream's outputs. Timing through the SRAMs rests on their typical-only view,
+derated for the slow and fast corners, so it is an estimate.
 
 Placing the row
 ---------------
@@ -12,29 +59,62 @@ Placing the row
 Place the four copies in R0, side by side, with each copy's east edge on the
 next copy's west edge and no channel between them. Do not mirror a copy,
 because the ``ld_out_*`` pins on the east edge must meet the ``ld_in_*``
-pins of the next copy, which sit at the same offsets and on the same layers.
-The M8 straps are at the same offsets in each copy, so they line up across
-the row, and the power pins are on M9. The outline is 236.736 x 284.040 um
-per copy.
+pins of the next copy, which sit at the same offsets on M4. A copy is
+196.992 x 236.520 um, so the row is 787.968 x 236.520 um.
 
-Load bus
---------
+A strip of 1.0 um along the west and east edges of each copy holds no cell
+and no wire other than the load-bus pins and the M8 straps, and the abstract
+has no obstruction there. Abutted copies therefore meet only at the
+load-bus pins, which connect directly, and at the M8 straps, which continue
+across the edge at the same offsets. The M9 straps are spaced evenly over
+the width, so their pitch runs on unchanged across the row.
+
+Power
+-----
+
+The supply pins are the M9 straps, VDD and VSS in pairs every
+21.888 um. Feed them from the chip's grid above. Sign-off allows 1% of
+static IR drop inside the tile and 2% from the macro's pins to the tiles and
+the band, 3% together, and measures 0.28% and 1.82%, 2.10%
+together, on the workload at TT with the pins as the source. The chip's own
+drop down to the M9 pins comes on top of that. The macro draws 128.9 mW on
+the workload at TT, of which the tiles take 51.4 mW and the SRAMs
+51.5 mW (the SRAMs' figure is their stated power, an estimate).
+
+Load bus and loader rule
+------------------------
 
 Drive the west pins of the westmost copy from the chip's loader. Each copy
 passes every beat to its east pins two ``core_clk`` cycles later, so the
-copy at position ``n`` from the west (counting from 0) sees a beat
-``2n`` cycles after the first copy. The east pins of the last copy can be
-left open. There is no back-pressure.
+copy at position ``n`` from the west (counting from 0) sees a beat ``2n``
+cycles after the first copy. The east pins of the last copy can be left
+open. There is no back-pressure. The budgets give each side of an abutment
+half the period and a minimum delay of zero, so each copy meets hold on its
+own side.
 
-Abutted pins connect directly, with no wire or buffer between them. The
-budgets give each side half the period and a minimum delay of zero, so each
-copy meets hold on its own side of an abutment.
+A beat acts on the copy whose ``macro_id`` equals ``ld_in_id``, and ID 15
+acts on all copies. A buffer write costs that copy one compute cycle.
 
-A beat writes the copy whose ``macro_id`` equals ``ld_in_id``. ID 15 writes
-all copies. A buffer write costs that copy one compute cycle. The
-channel-scale queue has no flow control toward the loader, so you must pace
-channel-scale pushes and check ``STATUS.DROPS`` (see the specification,
-Channel scales).
+Channel-scale sets are pushed over the load bus, and each copy returns one
+pulse on ``chs_credit`` for each entry that its four-entry queue frees. Keep
+one credit count for each copy in the loader, and follow the loader rule in
+the interface document (Channel scales):
+
+* set a copy's count to 4 when its core reset ends;
+* take one from it for each push to the copy, and from every count for a
+  broadcast;
+* add one for each cycle in which its ``chs_credit`` is 1;
+* push only while the count is above zero, and push nothing to a copy
+  while its ``core_rst_n`` is low.
+
+A loader that keeps to the rule never loses a set, whatever the sinks do.
+You may retime ``chs_credit`` by any number of registers, cleared by that
+copy's core reset. For full rate at the shortest passes, the round trip from
+a pop to the next set in that copy's queue must stay within 24 cycles: for
+the fourth copy the macro takes 10 of them (1 for the credit register, 6 on
+the load bus and 3 in its load port), which leaves 14 for your registers
+and the loader. Broadcast sets only to copies that run the same passes with
+ready sinks.
 
 Straps
 ------
@@ -47,9 +127,9 @@ Result stream
 -------------
 
 Each copy drives its own 64-bit valid/ready stream on its north edge. A sink
-that holds ``res_ready`` low stalls that copy once its result FIFO is full,
-and no beat is lost. ``res_last`` marks the last beat of each pass, so after
-a core reset of a copy its sink can realign on the next ``res_last``.
+that holds ``res_ready`` low stalls that copy once its result buffer is
+full, and no beat is lost. ``res_last`` marks the last beat of each pass, so
+after a core reset of a copy its sink can realign on the next ``res_last``.
 
 Port budgets
 ------------
@@ -77,63 +157,80 @@ Port budgets
      - ``core_clk``
      - 0 to 400 ps (45%)
      - 0 to 400 ps (45%)
+   * - ``chs_credit``
+     - north
+     - ``core_clk``
+     -
+     - 0 to 400 ps (45%)
    * - ``s_axi_*``
      - south
      - ``axi_clk``
      - 0 to 711.2 ps (40%)
      - 0 to 711.2 ps (40%)
+   * - ``macro_id``
+     - south
+     - ``core_clk``
+     - 0 to 222 ps (25%)
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``core_clk``
+     - 0 to 2,000 ps (50% of the 4 ns scan period)
+     - 0 to 1,000 ps (25%)
 
 Delays are measured from the mean clock arrival at the port registers. Each
-port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. Shift
+and capture keep each interface's share of the 4 ns scan period.
+
+Four abutted copies of the Liberty models, with their load buses chained,
+meet setup by +384.9 ps at SS and hold by +59.4 ps at FF
+across each abutment, with every copy's clock pin on one balanced clock (the
+own check ``row_timing``).
 
 Clocks and resets
 -----------------
 
 Drive ``core_clk`` (889 ps) and ``axi_clk`` (1,778 ps) from one source, with
 each rising edge of ``axi_clk`` aligned at the pins to every second rising
-edge of ``core_clk``. Both enter on the south edge. Insertion is at most
-595 ps from each clock pin and skew at most 100 ps per domain. The Liberty
-models give each copy's clock latency, and you balance the row against it.
+edge of ``core_clk``. Both enter on the south edge, ``core_clk`` at its
+centre. The requirements give 595 ps of insertion from each clock pin and
+100 ps of skew per domain, and you balance the row against the 595 ps. The
+signed-off macro has 410.0 ps of ``core_clk`` insertion at SS (300.8
+at TT, 238.8 at FF) and 91.4 ps of skew over both levels, by flat timing of
+the release run, and the Liberty models give each copy's latency.
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and may assert at any time.
 Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``axi_rst_n``
 for at least 8 ``axi_clk`` cycles, with both clocks running. At power-up,
-count from the start of the clocks. The core figure covers a row of four
-copies, whose load-bus stages have no reset and fill only after the clocks
-start. You can reset either domain of a copy alone, and a core reset of one
-copy does not interrupt the load bus to the copies east of it.
+count from the start of the clocks. You can reset either domain of a copy
+alone, and a core reset of one copy does not interrupt the load bus to the
+copies east of it.
 
 Scan
 ----
 
-Each copy has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, of equal
-length within 10%. To shift, set ``scan_mode`` and ``scan_en`` to 1 and clock
-``core_clk`` at up to 250 MHz. ``axi_clk`` may be stopped at either level.
-Hold ``scan_mode`` at 1 through shift and capture, and change it only while
-both clocks are low. Tie both pins to 0 in functional mode.
+Each copy has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain
+``k`` runs through top segment ``k`` and then through chain ``k mod 2`` of
+tile ``floor(k/2)``, entering and leaving the tile through a lockup latch
+that opens while ``core_clk`` is low. The chains are 1,306 to
+1,308 flops long. To shift, set ``scan_mode`` and ``scan_en`` to 1 and
+clock ``core_clk`` at up to 250 MHz. For capture, hold ``scan_mode`` at 1
+and ``scan_en`` at 0 for one ``core_clk`` cycle at the same rate. Sign-off
+times shift and capture. ``axi_clk`` may be stopped at either level. Change
+``scan_mode`` only while both clocks are low, and tie both pins to 0 in
+functional mode.
 
-Hand-off views
---------------
+Known limits
+------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Use
-   * - LEF abstract
-     - Outline, pins and routing blockages for placing the row
-   * - Liberty at SS, TT and FF
-     - Port timing and clock latency, within 10 ps of the macro's sign-off
-       timing at each corner
-   * - Gate-level netlist
-     - Simulation and equivalence checks at chip level
-   * - SPEF
-     - Parasitics of the macro's own nets
-   * - SDC
-     - The macro's constraints for the func and shift modes
-   * - GDS
-     - Layout for the chip's merge
-
-The Makefile builds all of these from a clean checkout. The SRAMs have a
-typical-only Liberty view and no layout in the kit, so the GDS does not
-contain the SRAM layout, and timing through the SRAMs is an estimate.
+* Timing through the SRAMs rests on their typical-only Liberty view, so
+  every path into or out of them is an estimate at SS and FF.
+* The SRAMs have no layout in the kit, so the GDS holds empty SRAM cells,
+  and the chip's DRC and LVS cannot see inside them.
+* No ATPG has been run and no capture cycle has been simulated. Shift has
+  been simulated through every chain, and capture is timed.
+* The models read the result stream's slowest outputs up to 11.1 ps early
+  at SS (see Hand-off views).
+* The tile registers clock -19.4 to +14.6 ps from the band registers that
+  launch into them (flat timing at SS and FF), inside the 25 ps that the
+  plan allows with 5.6 ps to spare.
