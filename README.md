@@ -14,65 +14,100 @@ chained by abutment.
 
 ![Routed macro: tile rows above and below, the SRAM band between them](doc/images/vsma_layout.png)
 
-The picture is run top-08's final layout, drawn by `flow/vsma/image.tcl`
-(`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0`) and scaled down.
+![Four abutted copies, drawn from the hand-off GDS](doc/images/vsma_row.png)
+
+The pictures are the final layout of the release run, drawn by
+`flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
+IMAGE_SIGNALS=0`, scaled down) and by `scripts/row_picture.py` (`make
+row-picture`).
+
+## Release 1.0
+
+Release 1.0 is commit `b511845`. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS for `vsma_tile` (27 checks) and `vsma` (29 checks), and
+`signoff run --release` on that run's layouts gave SIGNOFF PASS for both
+(28 and 30 checks). The row of four passed its geometry, timing and
+function checks on the run's hand-off views. Of the 30 own checks, 29 pass.
+
+**Release 1.0 is not signed off**, because one own check is open: the
+macro's Liberty models read five north outputs up to 11.1 ps early at SS
+and one 10.3 ps early at TT, against 10 ps (FF is within, -9.9 ps). The
+cause is not settled; see [runs/release_1_0.rst](runs/release_1_0.rst) and
+`signoff/pending`. Until it is, allow that much more on the result stream's
+outputs at the chip.
 
 ## Targets and results
 
-Figures of the tile come from run tile-08 and those of the macro from run
-top-08 (records in [runs/](runs/README.rst)), on the layouts that commit
-`fb22750` builds. The own checks ran on top-08's netlists and parasitics.
+Figures come from the release run: `make signoff` from a clean checkout of
+commit `b511845`, whose layouts are runs tile-11 and top-16 (records in
+[runs/](runs/README.rst)). The own checks ran on that run's netlists,
+parasitics and hand-off views. Slacks are sign-off's.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS | PASS |
-| core_clk setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 889 ps | +53.9 ps | +76.7 ps; flat over both levels +53.8 ps |
-| Hold at FF, 8 ps | 0 ps | +5.7 ps | +4.0 ps; flat +5.7 ps |
-| Shift mode, 250 MHz | 4 ns | +860.8 ps, hold +5.7 ps | +449.1 ps, hold +6.2 ps |
+| Sign-off command | `SIGNOFF PASS` | PASS (27 checks) | PASS (29 checks) |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +114.5 ps; flat over both levels +38.1 ps |
+| Hold at FF, 8 ps | 0 ps | +6.7 ps | +6.5 ps; flat +6.5 ps |
+| Shift and capture, 250 MHz | 4 ns | +861.7 ps, hold +6.7 ps | +627.6 ps, hold +6.5 ps |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 175.6 ps at SS | core_clk 429.0 ps, axi_clk 420.6 ps at SS |
-| Skew per domain | at most 100 ps | 21.6 ps | core_clk 77.0 ps, axi_clk 11.5 ps at SS |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | -19.2 to +22.8 ps at SS, -13.3 to +14.6 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.23% | 1.09%, 1.32% together |
-| SLVT share | at most 25% of cells | 8.6% | 6.0% at the top, 7.6% over the macro |
-| Tile utilization | 62% | 61.4% with taps (sign-off); 60.8% without, against 61 to 64% (open) | |
-| Macro outline | height 1.2 x width | 55.296 x 50.760 um | 236.736 x 284.040 um (1.1998), 67,242 um2 |
-| Channels between tiles | at most 10 um | | 5.184 um |
-| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,294 to 1,296 flops |
-| Liberty models at SS, TT, FF against sign-off timing | within 10 ps | | worst 6.4, 5.8, 5.6 ps |
+| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 410.0 ps, axi_clk 402.8 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 91.4 ps, axi_clk 15.6 ps at SS over both levels |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | -19.4 to +18.5 ps at SS, -13.6 to +14.6 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.82%, 2.10% together |
+| SLVT share | at most 25% of cells | 1.9% | 0.5% at the top, 1.5% over the macro |
+| Tile utilization | 62% | 62.95% without taps (own check, 61 to 64%) | |
+| Macro outline | height 1.2 x width | 43.200 x 63.720 um (2,753 um2) | 196.992 x 236.520 um (1.2007), 46,593 um2 |
+| Channels between tiles | at most 10 um | | 6.912 um |
+| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | -11.1, -10.3, -9.9 ps (open at SS and TT) |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +384.9 ps at SS, hold +59.4 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 11,036 placed | 50,138 placed at the top, 138,426 in all |
-| Power, workload run at TT | | 6.3 mW | 137.8 mW |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,145 synthesized, 32,277 placed with taps; 127,437 placed in all |
+| Repair buffers at the top | | | 9,784 (34,625 in top-08) |
+| Power, workload run at TT | | 6.43 mW | 128.9 mW: tiles 51.4, SRAMs 51.5, top clock tree 3.6, top logic 22.4 |
 
 ## Status
 
-Both levels sign off with the `signoff` command. Of the project's own 22
-checks, 21 pass on the signed-off netlists, and the tile's utilization is
-open (`signoff/pending`). The RTL is frozen: from here an RTL
-change needs a reason from a report, a review or a failing test, stated in
-its commit.
+Both levels sign off with the `signoff` command in the release run. Of the
+project's own 30 checks, 29 pass; the Liberty models of the macro are over
+their 10 ps at SS and TT and stand in `signoff/pending`. The RTL and both
+outlines are frozen (specification, RTL freeze); the outline and the
+channel-scale credit changed after the first freeze, each for a stated
+finding.
 
-These remain open, and are written up where named:
+Closed since the first sign-off:
 
-- The tile fills 60.8% of its outline by the own check, under its 61 to
-  64% band. The outline is sized with a layout growth of 1.10 over the
-  synthesized area, measured before the last hold repair; 1.08 would give
-  62%.
+- The macro's outline is derived from its band columns and the tile bound,
+  196.992 x 236.520 um (46,593 um2) instead of 236.736 x 284.040 um
+  (runs/top_05_band_columns.rst), and the tile sits at 62.95%.
+- The top's repair buffers fell from 34,625 to 9,784 with the layout tool's
+  noise repair off (runs/top_06_repair_buffers.rst). What is left is mainly
+  hold repair on scan and SRAM inputs and slew repair on the broadcast.
+- The channel-scale queue has a credit output and four entries, and a loader
+  that keeps to the rule in the interface document cannot lose a set
+  (review findings 12 and 16).
+- Scan capture is a third timed mode at both levels.
+- Each tile's clock is centred on measured latencies and resized on the
+  routed wires (runs/top_07_tile_clocks.rst).
+- Hand-off views, the integration notes and the checks of four copies in a
+  row.
 
-- The channel-scale queue gives the loader no credit output, so a loader
-  that pushes into a full queue while the sink stalls loses a set (review
-  finding 12 in [doc/design_review.rst](doc/design_review.rst)). The drop
-  is counted in `STATUS.DROPS`.
+Open:
+
+- The Liberty models read five north outputs up to 11.1 ps early at SS and
+  one 10.3 ps early at TT, against 10 ps (`signoff/pending`). The cause is
+  not settled: a trial with the wire to the pins five times as wide left
+  -10.6 ps.
+- The tile registers keep 5.6 ps of the plan's 25 ps at SS. The spread
+  comes from a clock-gated column of channel-scale registers that arrives
+  apart from the rest of its column.
+- No ATPG has run and no capture cycle is simulated. Capture is timed.
 - The design is far smaller than the requirements' estimate: a tile is
-  about 11,000 placed cells against 26,000, and the macro 138,000 against
+  about 11,900 placed cells against 26,000, and the macro 127,000 against
   223,000, with LANES kept at 6 (run synth-01).
-- The top holds about 34,600 repair buffers, most of them added against
-  crosstalk on the long column-register nets that cross the band. A trial
-  without that repair left 2,400, and it is not yet in the flow.
-- No capture cycle is simulated in scan mode, and no ATPG has been run.
-- The margin of the tile registers against their column registers at SS is
-  2.2 ps inside the plan's 25 ps.
+- Timing through the SRAMs rests on their typical-only view, and the GDS
+  holds empty SRAM cells.
 
 ## Using the repository
 
@@ -85,8 +120,11 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 15 minutes. |
-| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, and runs the own checks. About an hour. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
+| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 45 minutes. |
+| `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
+| `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
+| `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
 
@@ -96,12 +134,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file; `vsma_pkg.sv` sets LANES |
-| `tb/`, `model/`, `tests/` | Testbench, reference model, own check benches, and `tests/cases/` (generated cases and bad inputs) |
-| `constraints/` | SDC by level, mode and interface |
-| `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts |
-| `scripts/` | Floorplan, pin, timing, scan, IR and utilization checks, GDS streaming |
-| `tools/` | Everything that names the tools: recipes, synthesis script, tool notes and log excerpts |
+| `rtl/` | SystemVerilog, one module per file; `vsma_pkg.sv` sets LANES and the channel-scale queue depth |
+| `tb/`, `model/`, `tests/` | Testbench, bench of four copies, reference model, own check benches, and `tests/cases/` (generated cases and bad inputs) |
+| `constraints/` | SDC by level, mode (func, shift, capture) and interface |
+| `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts, hand-off and row targets |
+| `scripts/` | Floorplan, pin, timing, scan, IR, utilization, model, hand-off and row checks, GDS streaming |
+| `tools/` | Everything that names the tools: recipes, synthesis script, tool settings, tool notes and log excerpts |
 | `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`) and report excerpts |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table, run records and the recorded sign-off figures |
