@@ -103,6 +103,9 @@ Open:
   comes from a clock-gated column of channel-scale registers that arrives
   apart from the rest of its column.
 - No ATPG has run and no capture cycle is simulated. Capture is timed.
+- The bench of four copies passes in the simulator named in `tools/`, but
+  Verilator 5.046 reports false buffer-write misses in it, so it is run in
+  the former only.
 - The design is far smaller than the requirements' estimate: a tile is
   about 11,900 placed cells against 26,000, and the macro 127,000 against
   223,000, with LANES kept at 6 (run synth-01).
