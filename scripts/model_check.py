@@ -114,13 +114,19 @@ def read_model(path, cell_name):
             pins += [child for child in group[3] if child[0] == 'pin']
     arcs = []
     for name, arguments, pin_attributes, pin_children in pins:
+        # An output's own capacitance is that of the level's wire to its pin.
+        # A timing tool adds it to the load on the port, and the model's load
+        # axis starts there.
+        capacitance = float(pin_attributes.get('capacitance', '0') or 0)
+        if pin_attributes.get('direction') != 'output':
+            capacitance = 0.0
         for group in pin_children:
             if group[0] != 'timing':
                 continue
             tables = {child[0]: Table(child, templates) for child in group[3]}
             arcs.append({'pin': arguments[0], 'related': group[2].get('related_pin', ''),
                          'type': group[2].get('timing_type', ''), 'early': 'sdf_cond' in group[2],
-                         'tables': tables})
+                         'tables': tables, 'capacitance': capacitance})
     return arcs
 
 
@@ -135,7 +141,12 @@ def model_value(arcs, kind, port, related, conditions, derates):
                 continue
             if not kind.startswith('latency') and arc['related'] != related:
                 continue
-            found += [(arc['tables'][table].value(conditions), arc['type']) for table in tables
+            # The load on an output is the port's load and the pin's own
+            # capacitance together, as a timing tool sums them
+            arc_conditions = dict(conditions)
+            arc_conditions['total_output_net_capacitance'] = \
+                conditions.get('total_output_net_capacitance', 0.0) + arc['capacitance']
+            found += [(arc['tables'][table].value(arc_conditions), arc['type']) for table in tables
                       if table in arc['tables']]
         return found
 
@@ -183,7 +194,8 @@ def main():
     print('model_check: reading %s' % arguments.model)
     arcs = read_model(arguments.model, arguments.cell)
     conditions = {'total_output_net_capacitance': arguments.load}
-    print('model_check: %d timing groups in %s, compared at ideal slew and %g fF, delays derated by %g and %g' %
+    print('model_check: %d timing groups in %s, compared at ideal slew and %g fF on each output beside the '
+          "pin's own capacitance, delays derated by %g and %g" %
           (len(arcs), arguments.cell, arguments.load, *arguments.derates))
 
     # Compare each figure of the layout with the model's

@@ -235,10 +235,15 @@ model-check-%: $(B)/abstract/$(DESIGN_NAME)_%.lib $(B)/final.odb $(B)/final.spef
 	python3 scripts/model_check.py --model $< --cell $(DESIGN_NAME) --timing $(B)/reports/port_timing_$*.txt \
 	  --load $(MODEL_CHECK_LOAD) --limit $(MODEL_CHECK_LIMIT)
 
-# A model with one arc moved, which the check must refuse
+# A model with one setup arc, then one clock-to-output arc, moved, which the
+# check must refuse
 .PHONY: model-check-case
 model-check-case: $(B)/abstract/$(DESIGN_NAME)_SS.lib model-check-SS
-	python3 tests/cases/model_shifted.py --model $< --output build/tests/model_shifted/$(DESIGN_NAME)_SS.lib
-	scripts/expect_failure.sh model_shifted "differ by more than $(MODEL_CHECK_LIMIT) ps" \
-	  python3 scripts/model_check.py --model build/tests/model_shifted/$(DESIGN_NAME)_SS.lib --cell $(DESIGN_NAME) \
-	    --timing $(B)/reports/port_timing_SS.txt --load $(MODEL_CHECK_LOAD) --limit $(MODEL_CHECK_LIMIT)
+	for type in setup_rising rising_edge; do \
+	  python3 tests/cases/model_shifted.py --model $< --type $$type \
+	    --output build/tests/model_shifted/$$type/$(DESIGN_NAME)_SS.lib && \
+	  scripts/expect_failure.sh model_shifted_$$type "differ by more than $(MODEL_CHECK_LIMIT) ps" \
+	    python3 scripts/model_check.py --model build/tests/model_shifted/$$type/$(DESIGN_NAME)_SS.lib \
+	      --cell $(DESIGN_NAME) --timing $(B)/reports/port_timing_SS.txt --load $(MODEL_CHECK_LOAD) \
+	      --limit $(MODEL_CHECK_LIMIT) || exit 1; \
+	done
