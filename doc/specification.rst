@@ -642,19 +642,32 @@ constraints give its inputs a hold margin of 25 ps, so that any hold padding
 sits inside the tile.
 
 The top's tree is built with a skew bound of 15 ps and the tile's with
-10 ps. The tile's views give the latency of the registers that its inputs
-reach, from an ideal edge at its pin, and its clock tree paths give what the
-slew at the pin adds. Each tile's pin buffers are sized so that the middle
-of those latencies meets the middle of the arrivals of the band registers
-that launch into the tile: first on the tree's estimates, then on the global
-routes, and last in the ECO on the extracted wires, so that a rebuild
-centres the tile again on its own wires. The middle rather than the mean is
-taken because a few band registers, such as a clock-gated column of
-channel-scale registers, may arrive apart from the rest.
+10 ps. The tree builder balances a clock gate's branch against the rest of
+the tree only coarsely, and a column's gated branches (weights, activations,
+channel scales) came out up to 20 ps apart, with the ungated column and
+reset registers up to 30 ps from them. The branches that launch into the
+tiles are therefore brought together after the tree is built. Each gated
+branch counts as one, timed by the mean arrival of its launching registers,
+and each ungated launching register as one of its own. Every branch gets
+delay buffers in front of its gate or register, sized to bring it to 10 ps
+after the latest branch without them, but never past that target, because
+a late branch widens the skew and an early one only the spread around a
+tile.
 
-The SRAM clock pins are tapped about 60 ps ahead of the register tree. This
-covers the SRAM input hold (50 ps, 55 ps with the derate) and the 8 ps hold
-uncertainty without hold buffers on about 1,050 SRAM inputs. The SRAM inputs
+The tile's views give the latency of the registers that its inputs reach,
+from an ideal edge at its pin, and its clock tree paths give what the slew
+at the pin adds. Each tile's pin buffers are then sized so that the middle
+of those latencies meets the middle of the arrivals of the band registers
+that launch into the tile. The branches, the SRAM clock buffers and the
+tile pins are tuned three times: on the tree's estimates, on the global
+routes, and in the ECO on the extracted wires, so that a rebuild balances
+them again on its own wires.
+
+The SRAM clock pins are tapped 60 ps ahead of the mean arrival of the
+registers that drive and sample them, once the band's branches are
+balanced. This covers the SRAM input hold (50 ps, 55 ps with the derate)
+and the 8 ps hold uncertainty without hold buffers on about 1,050 SRAM
+inputs. The SRAM inputs
 are driven from registers placed beside each macro (E-1), so those paths are
 short and can give up the 60 ps of setup.
 

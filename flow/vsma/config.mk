@@ -106,6 +106,16 @@ export CLOCK_LATE_DERATE = 1.05
 export TILE_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export TILE_CLOCK_TOLERANCE = 5
+# Each branch of the band's tree that launches into tiles clocks within this
+# many ps of a target, with up to this many delays in front of its gate or
+# register, and no register of it more than GATE_CLOCK_LATE after the
+# target. The target is this much after the latest branch without them, and
+# a gate takes the size among these that brings its branch nearest.
+export GATE_CLOCK_TOLERANCE = 2
+export GATE_CLOCK_DELAYS = 4
+export GATE_CLOCK_LATE = 10
+export GATE_CLOCK_BASE = 0
+export GATE_CLOCK_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 # A tile's entry latches take their clock from one of this many registers
 # near them
 export LOCKUP_CLOCK_CHOICES = 20

@@ -97,7 +97,12 @@ proc nearest_registers {inst registers} {
   lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }
 }
 
+# Bring the band's branches that launch into the tiles to clock together, so
+# that a tile's launching registers sit close around one arrival. The SRAMs
+# are hung after this, on the arrivals of their registers as they end up.
 estimate_parasitics -placement
+balance_gates $reports/6_cts_gate_clocks.rpt "estimate_parasitics -placement"
+
 set report [open $reports/6_cts_macro_clocks.rpt w]
 puts $report [format "%-40s %9s %10s %10s %10s %7s" macro registers "reg (ps)" "pin (ps)" "offset" buffers]
 

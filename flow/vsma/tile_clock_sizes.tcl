@@ -1,12 +1,20 @@
 # Tile clock buffer sizes
 
 # Size each tile's clock buffers again on the wires at hand, global routes
-# or extracted ones, so that its input registers clock with the middle of the
+# or extracted ones, after the delays in front of the band's clock gates, so
+# that its input registers clock with the middle of the
 # band registers that launch into them. The buffers are the pin's own and
 # the one that the tree step may have put in front of it. The stage names
 # itself in tune_stage, and tuned counts the tiles changed.
 source flow/vsma/tile_clocks.tcl
 set tuned 0
+
+# Bring the band's branches together first, and the SRAMs' clocks after
+# their registers, on the same wires
+set estimate [expr {$tune_stage eq "7_global_route" ? "estimate_parasitics -global_routing" : ""}]
+incr tuned [balance_gates $reports/${tune_stage}_gate_clocks.rpt $estimate]
+incr tuned [tune_macro_clocks $reports/${tune_stage}_macro_clocks.rpt]
+
 set report [open $reports/${tune_stage}_tile_clocks.rpt w]
 puts $report [format "%-12s %9s %12s %12s %s" tile registers "before (ps)" "after (ps)" buffers]
 foreach inst [[ord::get_db_block] getInsts] {
