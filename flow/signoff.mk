@@ -70,6 +70,7 @@ OWN_CHECKS = \
   $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock_tree_$(mode)_$(corner))) \
   own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
   own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
+  own-scan_capture_vsma_tile own-scan_capture_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
   own-row_geometry own-row_timing own-row_function
 
@@ -151,6 +152,23 @@ own-scan_shift_vsma_axi%: $(CELL_MODELS)
 	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/vsma_axi$* +axi_level=$* \
 	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_shift_tb.sv,scan_shift_tb))
 
+# Scan capture on the final netlists: the trace also lists every flop in
+# chain order, and the simulation loads the chains, gives one capture edge
+# in scan mode and checks what each flop took
+own-scan_capture_vsma_tile: $(CELL_MODELS)
+	$(call own_check,scan_capture_vsma_tile,mkdir -p $(OWN_SIM)/capture_vsma_tile && \
+	  python3 scripts/scan_chains.py --top vsma_tile --netlist $(TILE_NETLIST) --liberty $(SS_LIBS) \
+	    --header $(OWN_SIM)/capture_vsma_tile/chains.svh --flops $(OWN_SIM)/capture_vsma_tile/flops.svh && \
+	  $(OWN_LIMIT) $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_SIM)/capture_vsma_tile \
+	    $(CELL_MODELS) $(TILE_NETLIST) tests/scan_capture_tb.sv,scan_capture_tb))
+own-scan_capture_vsma: $(CELL_MODELS)
+	$(call own_check,scan_capture_vsma,mkdir -p $(OWN_SIM)/capture_vsma && \
+	  python3 scripts/scan_chains.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --header $(OWN_SIM)/capture_vsma/chains.svh \
+	    --flops $(OWN_SIM)/capture_vsma/flops.svh && \
+	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/capture_vsma \
+	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb))
+
 # IR drop of both levels together, from their sign-off reports
 IR_DROP_LIMIT = 3
 own-ir_share:
@@ -201,6 +219,13 @@ own-checks-cases: $(CELL_MODELS)
 	scripts/expect_failure.sh scan_stuck_flop "do not shift their length" \
 	  $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/scan_stuck_flop $(CELL_MODELS) \
 	    tests/cases/scan_stuck_flop.v tests/scan_shift_tb.sv,scan_shift_tb)
+	mkdir -p $(OWN_CASES)/scan_capture_tied_enable
+	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/scan_capture_tied_enable.v \
+	  --liberty $(SS_LIBS) --header $(OWN_CASES)/scan_capture_tied_enable/chains.svh \
+	  --flops $(OWN_CASES)/scan_capture_tied_enable/flops.svh
+	scripts/expect_failure.sh scan_capture_tied_enable "flops captured a wrong value" \
+	  $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/scan_capture_tied_enable $(CELL_MODELS) \
+	    tests/cases/scan_capture_tied_enable.v tests/scan_capture_tb.sv,scan_capture_tb)
 	scripts/expect_failure.sh ir_over "in all levels together" \
 	  python3 scripts/ir_share.py --level vsma_tile tests/cases/ir_over_tile.json signoff/vsma_tile.limits.toml \
 	    --level vsma tests/cases/ir_over_top.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT)

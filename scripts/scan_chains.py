@@ -2,6 +2,7 @@
 # Scan chain trace
 
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -16,6 +17,38 @@ class ChainError(Exception):
 
 def base(bit):
     return re.sub(r'\[\d+\]$', '', bit)
+
+
+def reference(path):
+    """A hierarchical reference to an instance path, escaping each name that needs it."""
+    return '.'.join(name if re.fullmatch(r'[A-Za-z_][A-Za-z0-9_$]*', name) else '\\%s ' % name for name in path)
+
+
+def memory_cells(paths):
+    """Cells whose Liberty view describes a memory."""
+    names = set()
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = None
+        with opener(path, 'rt') as library:
+            for line in library:
+                found = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)', line)
+                if found:
+                    cell = found.group(1)
+                elif cell and re.match(r'\s*memory\s*\(', line):
+                    names.add(cell)
+    return names
+
+
+def memories(module, modules, names):
+    """Instance paths of every memory in a module and the blocks that it holds."""
+    found = []
+    for cell, name, _ in module.instances:
+        if cell in names:
+            found.append((name,))
+        elif cell in modules:
+            found.extend((name,) + path for path in memories(modules[cell], modules, names))
+    return found
 
 
 class Level:
@@ -98,7 +131,8 @@ class Level:
         return found
 
     def trace(self, scan_in):
-        """Each chain from a scan input bit: its output bit, flops, lockups and polarity."""
+        """Each chain from a scan input bit: its output bit, flops, lockups and polarity, and its flops in order
+        with the polarity of each one's state against the scan input."""
         chains = {}
         for start in self.module.bits(scan_in):
             net = start
@@ -106,6 +140,7 @@ class Level:
             lockups = 0
             inverted = False
             segments = []
+            order = []
             for _ in range(len(self.module.instances) + 2):
                 terminals = self.step(net)
                 if len(terminals) != 1:
@@ -117,7 +152,8 @@ class Level:
                 inverted ^= polarity
                 if kind == 'port':
                     chains[start] = {'end': place, 'flops': flops, 'lockups': lockups, 'inverted': inverted,
-                                     'segments': segments + [(self.module.name, flops - sum(s[1] for s in segments))]}
+                                     'segments': segments + [(self.module.name, flops - sum(s[1] for s in segments))],
+                                     'order': order}
                     break
                 if kind == 'block':
                     index, pin = place
@@ -127,13 +163,23 @@ class Level:
                     segments.append((name, inner['flops']))
                     flops += inner['flops']
                     lockups += inner['lockups']
+                    order.extend(((name,) + path, pin, output_inverted, state_inverted != inverted)
+                                 for path, pin, output_inverted, state_inverted in inner['order'])
                     inverted ^= inner['inverted']
                     net = self.outputs.get((index, inner['end']))
                 else:
                     cell, name, _ = self.module.instances[place]
                     library = self.cells[cell]
                     output = [port for port, direction in library.pins.items() if direction == 'output'][0]
-                    inverted ^= 'IQN' in library.functions.get(output, '') or '!' in library.functions.get(output, '')
+                    output_inverted = 'IQN' in library.functions.get(output, '') or \
+                        '!' in library.functions.get(output, '')
+                    if kind == 'ff':
+                        missing = [pin for pin in ('D', 'CLK') if library.pins.get(pin) != 'input']
+                        if missing:
+                            raise ChainError('%s: scan flop %s (%s) has no pin %s' %
+                                             (self.module.name, name, cell, ', '.join(missing)))
+                        order.append(((name,), output, output_inverted, inverted))
+                    inverted ^= output_inverted
                     if kind == 'ff':
                         flops += 1
                     else:
@@ -157,6 +203,8 @@ def main():
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--balance', type=float, help='longest chain at most this share over the shortest')
     parser.add_argument('--header', required=True, help='SystemVerilog include with the chain lengths')
+    parser.add_argument('--flops', help='SystemVerilog include with the flops of every chain in order, for the '
+                        'capture simulation')
     arguments = parser.parse_args()
 
     # Read the views
@@ -206,11 +254,50 @@ def main():
         header.write("localparam bit INVERTED [CHAINS] = '{%s};\n" %
                      ', '.join(str(int(chains[start]['inverted'])) for start in starts))
 
+    if arguments.flops:
+        memory_paths = memories(modules[arguments.top], modules, memory_cells(arguments.liberty))
+        write_flops(arguments.flops, [chains[start] for start in starts], memory_paths)
+        print('scan_chains: %d flops and %d memories written to %s' %
+              (sum(lengths), len(memory_paths), arguments.flops))
+
     if failures:
         print('scan_chains: FAIL: %s' % '; '.join(failures))
         return 1
     print('scan_chains: %d chains traced, lengths written to %s' % (len(lengths), arguments.header))
     return 0
+
+
+def table(kind, name, values):
+    rows = [', '.join(values[start:start + 16]) for start in range(0, len(values), 16)]
+    return "localparam %s %s [FLOPS] = '{\n  %s};\n" % (kind, name, ',\n  '.join(rows))
+
+
+def write_flops(path, chains, memory_paths):
+    """Every flop, chain 0 first and each chain from its scan input, and every memory.
+
+    The file is read twice. Without SCAN_FLOP defined it gives the tables, and with it, a SCAN_FLOP line
+    for each flop (index, instance, output pin, 1 where that pin is the complement of the state) and a
+    SCAN_MEMORY line for each memory instance. FLOP_INVERTED is 1 where the scan output carries the
+    complement of the flop's state as it is shifted out."""
+    flops = []
+    for number, chain in enumerate(chains):
+        for position, (instance, pin, output_inverted, state_inverted) in enumerate(chain['order']):
+            flops.append((number, position, instance, pin, output_inverted, chain['inverted'] != state_inverted))
+    with open(path, 'w') as include:
+        include.write('`ifndef SCAN_FLOP\n')
+        include.write('localparam int FLOPS = %d;\n' % len(flops))
+        include.write('localparam int MEMORIES = %d;\n' % len(memory_paths))
+        include.write(table('int', 'FLOP_CHAIN', [str(flop[0]) for flop in flops]))
+        include.write(table('int', 'FLOP_POSITION', [str(flop[1]) for flop in flops]))
+        include.write(table('bit', 'FLOP_INVERTED', [str(int(flop[5])) for flop in flops]))
+        include.write(table('string', 'FLOP_NAME', ['"%s"' % '/'.join(flop[2]).replace('\\', '\\\\')
+                                                     .replace('"', '\\"') for flop in flops]))
+        include.write('`else\n')
+        for index, flop in enumerate(flops):
+            include.write("`SCAN_FLOP(%d, %s, %s, 1'b%d)\n" % (index, reference(flop[2]), flop[3], flop[4]))
+        for memory in memory_paths:
+            include.write('`SCAN_MEMORY(%s)\n' % reference(memory))
+        include.write('`endif\n')
 
 
 if __name__ == '__main__':
