@@ -157,10 +157,10 @@ unless its row says otherwise. Bench runs are named by their plusargs.
      - medium
      - A separate ``scan_mode`` pin selects the test clock and is held at 1
        through shift and capture.
-     - The scan shift simulation, through every chain with ``axi_clk``
-       held at 0 and at 1. It does not simulate a capture cycle, so the
-       false edge at capture is covered by the structure alone: in shift
-       and capture ``scan_mode`` stays 1 and the mux never switches.
+     - The scan shift and scan capture simulations of the final netlist,
+       each with ``axi_clk`` held at 0 and at 1. In the capture run
+       ``scan_en`` falls and rises around one ``core_clk`` edge, and every
+       flop must see at most that one edge and take its data or hold.
    * - 15
      - When N is not a multiple of G, the set used by the next run's first
        pass was undefined.

@@ -70,7 +70,7 @@ OWN_CHECKS = \
   $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock_tree_$(mode)_$(corner))) \
   own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
   own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
-  own-scan_capture_vsma_tile own-scan_capture_vsma \
+  own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
   own-row_geometry own-row_timing own-row_function
 
@@ -154,19 +154,20 @@ own-scan_shift_vsma_axi%: $(CELL_MODELS)
 
 # Scan capture on the final netlists: the trace also lists every flop in
 # chain order, and the simulation loads the chains, gives one capture edge
-# in scan mode and checks what each flop took
+# in scan mode and checks what each flop took. The macro runs with axi_clk
+# held at 0 and at 1, since scan_en falls at capture.
 own-scan_capture_vsma_tile: $(CELL_MODELS)
 	$(call own_check,scan_capture_vsma_tile,mkdir -p $(OWN_SIM)/capture_vsma_tile && \
 	  python3 scripts/scan_chains.py --top vsma_tile --netlist $(TILE_NETLIST) --liberty $(SS_LIBS) \
 	    --header $(OWN_SIM)/capture_vsma_tile/chains.svh --flops $(OWN_SIM)/capture_vsma_tile/flops.svh && \
 	  $(OWN_LIMIT) $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_SIM)/capture_vsma_tile \
 	    $(CELL_MODELS) $(TILE_NETLIST) tests/scan_capture_tb.sv,scan_capture_tb))
-own-scan_capture_vsma: $(CELL_MODELS)
-	$(call own_check,scan_capture_vsma,mkdir -p $(OWN_SIM)/capture_vsma && \
+own-scan_capture_vsma_axi%: $(CELL_MODELS)
+	$(call own_check,scan_capture_vsma_axi$*,mkdir -p $(OWN_SIM)/capture_vsma_axi$* && \
 	  python3 scripts/scan_chains.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
-	    --liberty $(SS_LIBS) $(SRAM_LIBS) --header $(OWN_SIM)/capture_vsma/chains.svh \
-	    --flops $(OWN_SIM)/capture_vsma/flops.svh && \
-	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/capture_vsma \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --header $(OWN_SIM)/capture_vsma_axi$*/chains.svh \
+	    --flops $(OWN_SIM)/capture_vsma_axi$*/flops.svh && \
+	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/capture_vsma_axi$* +axi_level=$* \
 	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb))
 
 # IR drop of both levels together, from their sign-off reports

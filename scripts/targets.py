@@ -21,7 +21,7 @@ TARGETS = [
     ('Scan chains shift their length, with equal chains at the macro pins',
      ['scan_shift_vsma_tile', 'scan_shift_vsma_axi0', 'scan_shift_vsma_axi1']),
     ('Scan capture in test mode: each flop takes its data, or holds behind a closed gate',
-     ['scan_capture_vsma_tile', 'scan_capture_vsma']),
+     ['scan_capture_vsma_tile', 'scan_capture_vsma_axi0', 'scan_capture_vsma_axi1']),
     ('Static IR drop of the levels together', ['ir_share']),
     ('SLVT share of the cells', ['slvt_share']),
     ('Tile utilization', ['tile_utilization']),

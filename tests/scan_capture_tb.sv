@@ -11,7 +11,7 @@ module scan_capture_tb;
   localparam int LISTED = 20;
 
   logic              core_clk = 1'b0;
-  logic              axi_clk = 1'b0;
+  logic              axi_clk;
   logic              scan_en = 1'b1;
   logic              scan_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
@@ -182,6 +182,7 @@ module scan_capture_tb;
     end
   end
 
+  int   axi_level;
   int   cycles;
   int   clocked;
   int   held;
@@ -217,12 +218,17 @@ module scan_capture_tb;
       driven[chain] = new[cycles];
       seen[chain] = new[cycles];
     end
+    // Hold axi_clk still at the level asked for
+    if (!$value$plusargs("axi_level=%d", axi_level)) begin
+      axi_level = 0;
+    end
+    axi_clk = axi_level[0];
     drive_inputs();
     foreach (words[address]) begin
       words[address] = {$urandom, $urandom, $urandom, $urandom};
     end
-    $display("scan_capture: %0d chains, %0d flops, %0d memories, %0d load and %0d unload cycles at %0.0f MHz",
-             CHAINS, FLOPS, MEMORIES, cycles, cycles, 1000.0 / PERIOD);
+    $display("scan_capture: %0d chains, %0d flops, %0d memories, %0d load and %0d unload cycles at %0.0f MHz, axi_clk held at %0d",
+             CHAINS, FLOPS, MEMORIES, cycles, cycles, 1000.0 / PERIOD, axi_level);
 
     // Load a random pattern into every chain
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -331,8 +337,8 @@ module scan_capture_tb;
     if (faults.len()) begin
       $error("scan_capture: FAIL: %s", faults.substr(2, faults.len() - 1));
     end else begin
-      $display("scan_capture: PASS: %0d flops in %0d chains capture their data or hold, %0d clocked, %0d held",
-               FLOPS, CHAINS, clocked, held);
+      $display("scan_capture: PASS: %0d flops in %0d chains capture their data or hold, %0d clocked, %0d held, axi_clk at %0d",
+               FLOPS, CHAINS, clocked, held, axi_level);
     end
     $finish;
   end
