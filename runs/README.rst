@@ -303,3 +303,83 @@ final layout.
      - 0
      - 4372
      - ``release_1_0.rst``
+   * - top-17
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-18
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-19
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-20
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-21
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-22
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-23
+     - vsma
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
+   * - top-24
+     - vsma
+     - ECO
+     - 130.6
+     - 0
+     - 6.5
+     -
+     - 0
+     -
+     - ``top_08_gate_clocks.rst``
