@@ -45,13 +45,12 @@ commit and the run.
        macro's own ports and clocks. Port delays count from the clock's
        edge at the pin.
 
-The Liberty models match the macro's timing within 10 ps at FF (worst
--9.9 ps), but not everywhere at SS and TT: the clock-to-output delays of
-five north outputs at SS and one at TT read up to 11.1 ps (SS) and 10.3 ps
-(TT) later in the layout than in the model (the own check
-``liberty_models``, release run). Allow that much more on the result
-stream's outputs. Timing through the SRAMs rests on their typical-only view,
-derated for the slow and fast corners, so it is an estimate.
+The Liberty models match the macro's timing within 0.9 ps at SS, TT and FF
+(the own check ``liberty_models``, release 1.1 run). Each output pin's
+capacitance in the model is the macro's own wire to the pin, and your timing
+tool adds it to the load that you put on the port. Timing through the SRAMs
+rests on their typical-only view, derated for the slow and fast corners, so
+it is an estimate.
 
 Placing the row
 ---------------
@@ -183,7 +182,7 @@ port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. Shift
 and capture keep each interface's share of the 4 ns scan period.
 
 Four abutted copies of the Liberty models, with their load buses chained,
-meet setup by +384.9 ps at SS and hold by +59.4 ps at FF
+meet setup by +429.5 ps at SS and hold by +64.9 ps at FF
 across each abutment, with every copy's clock pin on one balanced clock (the
 own check ``row_timing``).
 
@@ -195,9 +194,9 @@ each rising edge of ``axi_clk`` aligned at the pins to every second rising
 edge of ``core_clk``. Both enter on the south edge, ``core_clk`` at its
 centre. The requirements give 595 ps of insertion from each clock pin and
 100 ps of skew per domain, and you balance the row against the 595 ps. The
-signed-off macro has 410.0 ps of ``core_clk`` insertion at SS (300.8
-at TT, 238.8 at FF) and 91.4 ps of skew over both levels, by flat timing of
-the release run, and the Liberty models give each copy's latency.
+signed-off macro has 419.3 ps of ``core_clk`` insertion at SS (306.5
+at TT, 243.2 at FF) and 89.7 ps of skew over both levels, by flat timing of
+the release 1.1 run, and the Liberty models give each copy's latency.
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and may assert at any time.
 Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``axi_rst_n``
@@ -227,10 +226,9 @@ Known limits
   every path into or out of them is an estimate at SS and FF.
 * The SRAMs have no layout in the kit, so the GDS holds empty SRAM cells,
   and the chip's DRC and LVS cannot see inside them.
-* No ATPG has been run and no capture cycle has been simulated. Shift has
-  been simulated through every chain, and capture is timed.
-* The models read the result stream's slowest outputs up to 11.1 ps early
-  at SS (see Hand-off views).
-* The tile registers clock -19.4 to +14.6 ps from the band registers that
+* No ATPG has been run. Shift has been simulated through every chain, and
+  one capture cycle of a random pattern on both final netlists, and capture
+  is timed.
+* The tile registers clock -11.4 to +8.4 ps from the band registers that
   launch into them (flat timing at SS and FF), inside the 25 ps that the
-  plan allows with 5.6 ps to spare.
+  plan allows with 13.6 ps to spare.

@@ -135,14 +135,14 @@ final layout.
      - ``top_07_tile_clocks.rst``
    * - tile-11
      - vsma_tile
-     - sign-off, PASS (release)
+     - sign-off, PASS (releases 1.0 and 1.1)
      - 38.2
      - 0
      - 6.7
      - 0
      - 0
      - 1750
-     - ``release_1_0.rst``
+     - ``release_1_0.rst``, ``release_1_1.rst``
    * - top-01
      - vsma
      - clock tree
@@ -375,11 +375,11 @@ final layout.
      - ``top_08_gate_clocks.rst``
    * - top-24
      - vsma
-     - ECO
-     - 130.6
+     - sign-off, PASS (release 1.1)
+     - 139.1
      - 0
-     - 6.5
-     -
+     - 6.8
      - 0
-     -
-     - ``top_08_gate_clocks.rst``
+     - 0
+     - 4376
+     - ``top_08_gate_clocks.rst``, ``release_1_1.rst``
