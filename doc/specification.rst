@@ -649,10 +649,14 @@ reset registers up to 30 ps from them. The branches that launch into the
 tiles are therefore brought together after the tree is built. Each gated
 branch counts as one, timed by the mean arrival of its launching registers,
 and each ungated launching register as one of its own. Every branch gets
-delay buffers in front of its gate or register, sized to bring it to 10 ps
-after the latest branch without them, but never past that target, because
-a late branch widens the skew and an early one only the spread around a
-tile.
+delay buffers in front of its gate or register, which bring it to the
+latest branch's arrival without them. A buffer moves a branch by 15 to
+25 ps at SS, and the gate's size (``ICGx1`` to ``ICGx5``) by a few ps, so
+the two together set a gated branch within a few ps. No register of a
+branch may end more than 10 ps past the target, about where the widest
+gated branch's own spread puts the band's last register, because a later
+one would widen the skew, while an early one only widens the spread around
+a tile.
 
 The tile's views give the latency of the registers that its inputs reach,
 from an ideal edge at its pin, and its clock tree paths give what the slew
