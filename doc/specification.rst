@@ -235,6 +235,11 @@ afterwards, so the freed entry can take a push in the next cycle, and the
 column registers can be clock-gated on valid entries without ever holding a
 stale set.
 
+A tile loads ``in_chs`` into its input register only with a valid last
+entry, and holds it there until the swap. The field's value on any other
+cycle has no effect, and neither do the weights, activations and scales of a
+cycle without ``in_valid``.
+
 The G count restarts with each run, and the last pass of a run always pops
 its set. The first pass of a run therefore takes a new set whatever N and G
 the previous run had.

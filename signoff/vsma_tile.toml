@@ -19,6 +19,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_L.sv"]
 
+# the tile at its own ports, with junk wherever its inputs have no effect
+[[extra_bench]]
+top = "vsma_tile_tb"
+files = ["tb/vsma_tb_pkg.sv", "tests/vsma_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
