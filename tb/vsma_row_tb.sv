@@ -208,8 +208,9 @@ module vsma_row_tb;
     if (errors == 0) begin
       $display("ROW PASS");
       $finish;
+    end else begin
+      $fatal(1, "ROW FAIL: %0d misses", errors);
     end
-    $fatal(1, "ROW FAIL: %0d misses", errors);
   endfunction
 
   // own generator, as in the single-copy bench
@@ -260,8 +261,24 @@ module vsma_row_tb;
   owed_write_t owed [COPIES*MACROS][$];
   int writes_checked = 0;
 
+  // Read a queue of owed writes out, change the copy and store it back.
+  // One simulator was seen to run push_back and pop_front on an element of
+  // this array (36 queues, not a power of two) on an emptied copy of it, and
+  // lost every other write owed there.
   function automatic void owe(input int copy, input int macro, input int entry, input logic [127:0] word);
-    owed[copy * MACROS + macro].push_back({entry, word, core_cycle});
+    owed_write_t queue [$];
+    queue = owed[copy * MACROS + macro];
+    queue.push_back({entry, word, core_cycle});
+    owed[copy * MACROS + macro] = queue;
+  endfunction
+
+  function automatic owed_write_t take_oldest(input int slot);
+    owed_write_t queue [$];
+    owed_write_t oldest;
+    queue = owed[slot];
+    oldest = queue.pop_front();
+    owed[slot] = queue;
+    return oldest;
   endfunction
 
   // a local beat at copy n's west pins, sampled at the next edge
@@ -345,8 +362,7 @@ module vsma_row_tb;
         fail($sformatf("row: copy %0d wrote entry %0d of %s with no beat addressed to it", copy, write.entry, write.path));
         continue;
       end
-      expected = owed[copy * MACROS + macro][0];
-      void'(owed[copy * MACROS + macro].pop_front());
+      expected = take_oldest(copy * MACROS + macro);
       if (write.entry != expected.entry || write.data !== expected.data) begin
         fail($sformatf("row: copy %0d wrote entry %0d (%h) of macro %0d, its beat asked for entry %0d (%h)",
                        copy, write.entry, write.data, macro, expected.entry, expected.data));
@@ -357,7 +373,7 @@ module vsma_row_tb;
       for (int m = 0; m < MACROS; m++) begin
         if (owed[n * MACROS + m].size() != 0 && core_cycle - owed[n * MACROS + m][0].cycle > WRITE_LIMIT) begin
           fail($sformatf("row: copy %0d did not write entry %0d of macro %0d within %0d cycles", n, owed[n * MACROS + m][0].entry, m, WRITE_LIMIT));
-          void'(owed[n * MACROS + m].pop_front());
+          void'(take_oldest(n * MACROS + m));
         end
       end
     end
