@@ -226,9 +226,11 @@ Known limits
   every path into or out of them is an estimate at SS and FF.
 * The SRAMs have no layout in the kit, so the GDS holds empty SRAM cells,
   and the chip's DRC and LVS cannot see inside them.
-* No ATPG has been run. Shift has been simulated through every chain, and
-  one capture cycle of a random pattern on both final netlists, and capture
-  is timed.
+* Shift has been simulated through every chain, and capture cycles on both
+  final netlists, and capture is timed. The project's own stuck-at grade of
+  the capture cycle gives a test coverage of 100.00% at the tile and 98.58%
+  at the macro, with the SRAMs as black boxes (specification, Test). No
+  tester patterns are written, and transition faults are not graded.
 * The tile registers clock -11.4 to +8.4 ps from the band registers that
   launch into them (flat timing at SS and FF), inside the 25 ps that the
   plan allows with 13.6 ps to spare.

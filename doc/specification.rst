@@ -715,6 +715,122 @@ channel-scale queue entries and configuration registers. Each group has one
 registers have no further enable. Valid bits and counters run on the
 free clock.
 
+Fault grade
+~~~~~~~~~~~
+
+The final netlist of each level is graded for stuck-at faults in its
+capture cycle (``make own-fault_grade_vsma_tile`` and
+``own-fault_grade_vsma``). ``scan_mode`` is 1 and ``scan_en`` is 0, so the
+``axi_clk`` registers take ``core_clk`` through the clock mux. You can set
+every flop and every functional input pin, and you can see what each flop
+captures and every functional output pin. A flop behind a clock gate
+captures its data only while the gate's enable is 1, and otherwise holds.
+The SRAMs are black boxes: their read data is unknown and their inputs
+cannot be seen. At the top, the eight tiles are read from the tile's
+netlist and graded flat with the top logic.
+
+The cell functions are read from the slow Liberty files. Faults sit on
+every pin of every logic cell, on the data and output pins of each flop and
+on the enable pin of each clock gate, stuck at 0 and at 1. Fill, tap, decap
+and tie cells carry none. Equivalent faults are collapsed (a net with one
+load, and an input that alone sets its cell's output), and every count
+below is collapsed.
+
+Random patterns are simulated 64 at a time until 8 words in a row find
+nothing new, or 256 words have run. Each fault left is then written as a
+CNF of its cone and solved by z3. A solution is a test, which is simulated
+against every open fault and must detect its own. A fault without a test
+is proven redundant. A fault on a pin that shares its net with another pin
+of its cell, or sits beside a constant, is first tried on the cell alone
+over every value of its input nets, and is redundant where the outputs
+never change. Where an SRAM stands in the way, the fault is tried
+again with the SRAM outputs set and its inputs seen, and if that finds a
+test, the fault is in the memory shadow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+     - In the test coverage
+   * - Detected
+     - A random pattern or a solver test captures a wrong value
+     - Detected
+   * - Proven redundant
+     - No capture can show the fault
+     - Left out of the total
+   * - Memory shadow
+     - Seen only at an SRAM input, or only through SRAM read data
+     - Not detected
+   * - Undecided
+     - The solver gave no answer within 60 s
+     - Fails the check
+   * - Clock and scan path
+     - Clock tree, clock pins of flops and gates, SI and SE pins, test
+       enable of the gates, ``scan_en`` and ``scan_mode`` trees, scan
+       buffers and lockup latches
+     - Outside the coverage, counted apart with those the capture tests
+       detect
+
+Test coverage is detected faults over all faults less the redundant ones.
+The project's own production target is a test coverage of at least 98% at
+each level. The check also fails on an undecided fault and where the
+simulator disagrees with the grade: the first tests (four at the tile, one
+at the macro) are loaded into ``tests/scan_capture_tb.sv``, and every flop
+must capture what the grade computed. Every fault that is not detected is
+listed in ``undetected.txt`` in the check's folder.
+
+Graded on the final netlists of the release 1.1 run, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vsma_tile``
+     - ``vsma``
+   * - Faults
+     - 48,706
+     - 445,064
+   * - Detected by random patterns
+     - 46,518
+     - 418,221
+   * - Detected by solver tests
+     - 687
+     - 6,347
+   * - Proven redundant
+     - 1,501
+     - 14,370
+   * - Memory shadow
+     - 0
+     - 6,126
+   * - Undecided
+     - 0
+     - 0
+   * - Test coverage
+     - 100.00%
+     - 98.58%
+   * - Patterns
+     - 978
+     - 6,771
+   * - Clock network, detected
+     - 3,812, 0
+     - 47,464, 0
+   * - Scan path, detected
+     - 6,846, 1,743
+     - 85,488, 20,732
+   * - Run time, with the simulator's comparison
+     - 50 s
+     - 4 min 41 s
+
+Most redundant faults sit on cells that synthesis gave two pins on one net
+(``AO32x1`` with ``A2`` and ``A3`` joined, for example), where the second
+pin masks the first. The rest are masked by the logic around them, and at
+the top some sit on outputs that drive nothing. The memory shadow is the
+data pins of the registers that take the SRAM read data, and the registers
+and logic that drive the SRAM inputs. The scan path faults detected in
+capture are ``SE`` pins stuck at 1, which make a flop load ``SI`` in place
+of its data or open a clock gate.
+
 Cells
 -----
 

@@ -71,6 +71,7 @@ OWN_CHECKS = \
   own-reset_x_vsma_tile_rtl own-reset_x_vsma_tile_netlist own-reset_x_vsma_rtl own-reset_x_vsma_netlist \
   own-scan_shift_vsma_tile own-scan_shift_vsma_axi0 own-scan_shift_vsma_axi1 \
   own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
+  own-fault_grade_vsma_tile own-fault_grade_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
   own-row_geometry own-row_timing own-row_function
 
@@ -170,6 +171,38 @@ own-scan_capture_vsma_axi%: $(CELL_MODELS)
 	  $(OWN_LIMIT) $(call simulate_netlist,+incdir+$(OWN_SIM)/capture_vsma_axi$* +axi_level=$* \
 	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb))
 
+# Stuck-at fault grade of the final netlists in the capture frame, with
+# SRAMs as black boxes and the tiles graded flat at the top. The first
+# tests are loaded into the capture bench, which must capture what the
+# grade's own simulation gives. The macro compares one test only, because
+# each takes about four minutes in the simulator.
+FAULT_ENGINE = $(OWN)/fault/fault_engine
+FAULT_COVERAGE = 98
+FAULT_TESTS_TILE = 4
+FAULT_TESTS_TOP = 1
+$(FAULT_ENGINE): scripts/fault_engine.cpp
+	@mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -pthread -o $@ $<
+fault_grade = python3 scripts/fault_grade.py --engine $(FAULT_ENGINE) --threads $(OWN_THREADS) \
+  --target $(FAULT_COVERAGE)
+own-fault_grade_vsma_tile: $(CELL_MODELS) $(FAULT_ENGINE)
+	$(call own_check,fault_grade_vsma_tile,mkdir -p $(OWN_SIM)/fault_vsma_tile && \
+	  python3 scripts/scan_chains.py --top vsma_tile --netlist $(TILE_NETLIST) --liberty $(SS_LIBS) \
+	    --header $(OWN_SIM)/fault_vsma_tile/chains.svh --flops $(OWN_SIM)/fault_vsma_tile/flops.svh && \
+	  $(OWN_LIMIT) $(fault_grade) --top vsma_tile --netlist $(TILE_NETLIST) --liberty $(SS_LIBS) \
+	    --cross-check $(FAULT_TESTS_TILE) --work $(OWN)/fault/vsma_tile \
+	    --simulator '$(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_SIM)/fault_vsma_tile \
+	    $(CELL_MODELS) $(TILE_NETLIST) tests/scan_capture_tb.sv,scan_capture_tb)')
+own-fault_grade_vsma: $(CELL_MODELS) $(FAULT_ENGINE)
+	$(call own_check,fault_grade_vsma,mkdir -p $(OWN_SIM)/fault_vsma && \
+	  python3 scripts/scan_chains.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --header $(OWN_SIM)/fault_vsma/chains.svh \
+	    --flops $(OWN_SIM)/fault_vsma/flops.svh && \
+	  $(OWN_LIMIT) $(fault_grade) --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --cross-check $(FAULT_TESTS_TOP) --work $(OWN)/fault/vsma \
+	    --simulator '$(call simulate_netlist,+incdir+$(OWN_SIM)/fault_vsma +axi_level=0 \
+	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb)')
+
 # IR drop of both levels together, from their sign-off reports
 IR_DROP_LIMIT = 3
 own-ir_share:
@@ -202,7 +235,7 @@ flat_case_settings = FLAT_THREADS=$(OWN_THREADS) FLAT_MODE=func FLAT_CORNER=SS F
   FLAT_BLOCK_NETLIST=$(FLAT_CASE)/block.v FLAT_BLOCK_SPEF=$(FLAT_CASE)/block.spef FLAT_BLOCK_INSTANCES=u_block_0 \
   FLAT_REPORTS=$(FLAT_CASE)/reports FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
   CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
-own-checks-cases: $(CELL_MODELS)
+own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	$(TOP) model-check-case
 	python3 tests/cases/flat_skewed.py $(FLAT_CASE)
 	scripts/expect_failure.sh flat_skewed "register pairs clocked over" \
@@ -227,6 +260,23 @@ own-checks-cases: $(CELL_MODELS)
 	scripts/expect_failure.sh scan_capture_tied_enable "flops captured a wrong value" \
 	  $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/scan_capture_tied_enable $(CELL_MODELS) \
 	    tests/cases/scan_capture_tied_enable.v tests/scan_capture_tb.sv,scan_capture_tb)
+	mkdir -p $(OWN_CASES)/fault_wrong_model
+	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/fault_grade_small.v --liberty $(SS_LIBS) \
+	  --header $(OWN_CASES)/fault_wrong_model/chains.svh --flops $(OWN_CASES)/fault_wrong_model/flops.svh
+	scripts/expect_failure.sh fault_wrong_model "differ from the fault grade" \
+	  $(fault_grade) --top vsma_tile --netlist tests/cases/fault_grade_small.v --cross-check $(FAULT_TESTS_TILE) \
+	    --liberty $(SS_LIBS) tests/cases/fault_grade_wrong_and.lib --work $(OWN_CASES)/fault_wrong_model \
+	    --simulator '$(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/fault_wrong_model \
+	    $(CELL_MODELS) tests/cases/fault_grade_small.v tests/scan_capture_tb.sv,scan_capture_tb)'
+	mkdir -p $(OWN_CASES)/fault_memory_shadow
+	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/fault_grade_shadow.v \
+	  --liberty $(SS_LIBS) $(SRAM_LIBS) --header $(OWN_CASES)/fault_memory_shadow/chains.svh \
+	  --flops $(OWN_CASES)/fault_memory_shadow/flops.svh
+	scripts/expect_failure.sh fault_memory_shadow "under the $(FAULT_COVERAGE)% target" \
+	  $(fault_grade) --top vsma_tile --netlist tests/cases/fault_grade_shadow.v --cross-check $(FAULT_TESTS_TILE) \
+	    --liberty $(SS_LIBS) $(SRAM_LIBS) --work $(OWN_CASES)/fault_memory_shadow \
+	    --simulator '$(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/fault_memory_shadow \
+	    $(CELL_MODELS) tests/cases/fault_grade_shadow.v $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb)'
 	scripts/expect_failure.sh ir_over "in all levels together" \
 	  python3 scripts/ir_share.py --level vsma_tile tests/cases/ir_over_tile.json signoff/vsma_tile.limits.toml \
 	    --level vsma tests/cases/ir_over_top.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT)

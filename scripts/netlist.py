@@ -114,8 +114,7 @@ def expression(module, words):
         bits.extend(expression(module, part))
         return bits
     if "'" in words[0]:
-        size = int(words[0].split("'")[0])
-        return ['<constant>'] * size
+        return constant_bits(words[0])
     name = words[0]
     if len(words) == 1:
         return module.bits(name)
@@ -126,6 +125,20 @@ def expression(module, words):
         step = -1 if msb >= lsb else 1
         return ['%s[%d]' % (name, index) for index in range(msb, lsb + step, step)]
     raise NetlistError('cannot read the connection %s in %s' % (' '.join(words), module.name))
+
+
+def constant_bits(word):
+    """Bits of a sized constant as <constant0>, <constant1> or <constantx>, the most significant first."""
+    size, value = word.split("'")
+    size = int(size)
+    base = {'b': 1, 'h': 4, 'd': 0}[value[0].lower()]
+    digits = value[1:].replace('_', '').lower()
+    if base == 0:
+        bits = bin(int(digits))[2:] if digits.isdigit() else 'x' * size
+    else:
+        bits = ''.join(digit * base if digit in 'xz' else bin(int(digit, 16))[2:].zfill(base) for digit in digits)
+    bits = bits.replace('z', 'x').rjust(size, '0')[-size:]
+    return ['<constant%s>' % bit for bit in bits]
 
 
 def read_instance(module, stream, position, path):

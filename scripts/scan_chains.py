@@ -69,7 +69,7 @@ class Level:
                 directions = modules[cell].ports
             elif cell in cells:
                 directions = cells[cell].pins
-            elif any(bit != '<constant>' for bits in pins.values() for bit in bits):
+            elif any(not bit.startswith('<constant') for bits in pins.values() for bit in bits):
                 raise ChainError('%s %s has no Liberty view and no module' % (cell, name))
             else:
                 continue

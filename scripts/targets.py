@@ -22,6 +22,8 @@ TARGETS = [
      ['scan_shift_vsma_tile', 'scan_shift_vsma_axi0', 'scan_shift_vsma_axi1']),
     ('Scan capture in test mode: each flop takes its data, or holds behind a closed gate',
      ['scan_capture_vsma_tile', 'scan_capture_vsma_axi0', 'scan_capture_vsma_axi1']),
+    ('Stuck-at test coverage of the capture frame, with the grade\'s tests simulated',
+     ['fault_grade_vsma_tile', 'fault_grade_vsma']),
     ('Static IR drop of the levels together', ['ir_share']),
     ('SLVT share of the cells', ['slvt_share']),
     ('Tile utilization', ['tile_utilization']),

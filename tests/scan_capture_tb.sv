@@ -52,6 +52,22 @@ module scan_capture_tb;
   function automatic void drive_inputs();
     void'(std::randomize(rst_n, in_valid, in_first, in_last, in_wgt, in_wgt_scale, in_act, in_act_scale, in_chs));
   endfunction
+
+  function automatic bit set_input(string name, logic [383:0] value);
+    case (name)
+      "rst_n":        rst_n = value;
+      "in_valid":     in_valid = value;
+      "in_first":     in_first = value;
+      "in_last":      in_last = value;
+      "in_wgt":       in_wgt = value;
+      "in_wgt_scale": in_wgt_scale = value;
+      "in_act":       in_act = value;
+      "in_act_scale": in_act_scale = value;
+      "in_chs":       in_chs = value;
+      default:        return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 `else
   logic         core_rst_n;
   logic         axi_rst_n;
@@ -134,6 +150,30 @@ module scan_capture_tb;
                          res_ready, s_axi_awvalid, s_axi_awaddr, s_axi_wvalid, s_axi_wdata, s_axi_wstrb,
                          s_axi_bready, s_axi_arvalid, s_axi_araddr, s_axi_rready));
   endfunction
+
+  function automatic bit set_input(string name, logic [383:0] value);
+    case (name)
+      "core_rst_n":    core_rst_n = value;
+      "axi_rst_n":     axi_rst_n = value;
+      "macro_id":      macro_id = value;
+      "ld_in_valid":   ld_in_valid = value;
+      "ld_in_id":      ld_in_id = value;
+      "ld_in_addr":    ld_in_addr = value;
+      "ld_in_data":    ld_in_data = value;
+      "res_ready":     res_ready = value;
+      "s_axi_awvalid": s_axi_awvalid = value;
+      "s_axi_awaddr":  s_axi_awaddr = value;
+      "s_axi_wvalid":  s_axi_wvalid = value;
+      "s_axi_wdata":   s_axi_wdata = value;
+      "s_axi_wstrb":   s_axi_wstrb = value;
+      "s_axi_bready":  s_axi_bready = value;
+      "s_axi_arvalid": s_axi_arvalid = value;
+      "s_axi_araddr":  s_axi_araddr = value;
+      "s_axi_rready":  s_axi_rready = value;
+      default:         return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 `endif
 
   always #(PERIOD / 2) core_clk = ~core_clk;
@@ -190,6 +230,7 @@ module scan_capture_tb;
   int   unknown;
   int   pulsed;
   int   wrong;
+  int   disagree;
   logic driven [CHAINS][];
   logic seen [CHAINS][];
   logic data [FLOPS];
@@ -197,40 +238,69 @@ module scan_capture_tb;
   logic expected [FLOPS];
   string faults;
 
-  // Shift once: sample each scan output and drive a random scan input, a
-  // quarter period after the falling edge as in the shift bench
+  // Tests of the fault grade, read from +patterns=FILE in place of random
+  // loads: the port values, the state loaded into each flop and what each
+  // flop must hold after the capture (x where the grade cannot tell)
+  string           pattern_path;
+  int              pattern_file;
+  int              patterns = 1;
+  logic [FLOPS-1:0] given_load;
+  logic [FLOPS-1:0] given_capture;
+
+  // Shift once: sample each scan output and drive a random or given scan
+  // input, a quarter period after the falling edge as in the shift bench
   task automatic shift(int cycle, bit record);
     @(negedge core_clk);
     #(PERIOD / 4);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (record) begin
         seen[chain][cycle] = scan_out[chain];
-      end else begin
+      end else if (pattern_file == 0) begin
         driven[chain][cycle] = 1'($urandom);
       end
       scan_in[chain] = record ? 1'($urandom) : driven[chain][cycle];
     end
   endtask
 
-  initial begin
-    cycles = LENGTH.max()[0];
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      driven[chain] = new[cycles];
-      seen[chain] = new[cycles];
+  // Read one test: its ports, then the load and capture of every flop
+  task automatic read_pattern(int number);
+    string word;
+    string source;
+    string name;
+    logic [383:0] value;
+    void'($fscanf(pattern_file, "%s", word));
+    void'($fscanf(pattern_file, "%s", source));
+    if (word != "pattern") begin
+      $fatal(1, "scan_capture: FAIL: %s holds no test %0d", pattern_path, number);
     end
-    // Hold axi_clk still at the level asked for
-    if (!$value$plusargs("axi_level=%d", axi_level)) begin
-      axi_level = 0;
+    forever begin
+      void'($fscanf(pattern_file, "%s", word));
+      if (word == "input") begin
+        if ($fscanf(pattern_file, "%s %h", name, value) != 2 || !set_input(name, value)) begin
+          $fatal(1, "scan_capture: FAIL: test %0d sets %s, which is no input", number, name);
+        end
+      end else if (word == "load" && $fscanf(pattern_file, "%b", given_load) == 1) begin
+        continue;
+      end else if (word == "capture" && $fscanf(pattern_file, "%b", given_capture) == 1) begin
+        break;
+      end else begin
+        $fatal(1, "scan_capture: FAIL: cannot read '%s' in test %0d of %s", word, number, pattern_path);
+      end
     end
-    axi_clk = axi_level[0];
-    drive_inputs();
-    foreach (words[address]) begin
-      words[address] = {$urandom, $urandom, $urandom, $urandom};
+    for (int index = 0; index < FLOPS; index++) begin
+      automatic int chain = FLOP_CHAIN[index];
+      driven[chain][cycles - 1 - FLOP_POSITION[index]] = given_load[index] ^ INVERTED[chain] ^ FLOP_INVERTED[index];
     end
-    $display("scan_capture: %0d chains, %0d flops, %0d memories, %0d load and %0d unload cycles at %0.0f MHz, axi_clk held at %0d",
-             CHAINS, FLOPS, MEMORIES, cycles, cycles, 1000.0 / PERIOD, axi_level);
+    $display("scan_capture: test %0d (%s) read from %s", number, source, pattern_path);
+  endtask
 
-    // Load a random pattern into every chain
+  // Load the chains, capture once and unload
+  task automatic capture_once(int number);
+    clocked = 0;
+    held = 0;
+    for (int index = 0; index < FLOPS; index++) begin
+      rises[index] = 0;
+    end
     for (int cycle = 0; cycle < cycles; cycle++) begin
       shift(cycle, 1'b0);
       if (cycle % 500 == 499) begin
@@ -301,21 +371,67 @@ module scan_capture_tb;
       end
     end
 
-    // Compare each flop with the bit that left its chain for it
+    // Compare each flop with the bit that left its chain for it, and with
+    // the grade's value where a test gives one
     for (int index = 0; index < FLOPS; index++) begin
       automatic int chain = FLOP_CHAIN[index];
       automatic int cycle = LENGTH[chain] - 1 - FLOP_POSITION[index];
       automatic logic want = expected[index] ^ FLOP_INVERTED[index];
+      automatic logic took = seen[chain][cycle] ^ FLOP_INVERTED[index];
       if (seen[chain][cycle] !== want) begin
         wrong++;
         if (wrong <= LISTED) begin
           $display("scan_capture: %s (chain %0d, position %0d, %s) captured %b, expected %b", FLOP_NAME[index],
-                   chain, FLOP_POSITION[index], rises[index] == 1 ? "clocked" : "held",
-                   seen[chain][cycle] ^ FLOP_INVERTED[index], expected[index]);
+                   chain, FLOP_POSITION[index], rises[index] == 1 ? "clocked" : "held", took, expected[index]);
+        end
+      end
+      if (pattern_file != 0 && !$isunknown(given_capture[index]) && took !== given_capture[index]) begin
+        disagree++;
+        if (disagree <= LISTED) begin
+          $display("scan_capture: test %0d: %s captured %b, the fault grade gives %b", number, FLOP_NAME[index],
+                   took, given_capture[index]);
         end
       end
     end
     $display("scan_capture: %0d flops compared, %0d clocked, %0d held, %0d wrong", FLOPS, clocked, held, wrong);
+  endtask
+
+  initial begin
+    cycles = LENGTH.max()[0];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      driven[chain] = new[cycles];
+      seen[chain] = new[cycles];
+    end
+    // Hold axi_clk still at the level asked for
+    if (!$value$plusargs("axi_level=%d", axi_level)) begin
+      axi_level = 0;
+    end
+    axi_clk = axi_level[0];
+    if ($value$plusargs("patterns=%s", pattern_path)) begin
+      pattern_file = $fopen(pattern_path, "r");
+      if (pattern_file == 0 || $fscanf(pattern_file, "patterns %d", patterns) != 1 || patterns < 1) begin
+        $fatal(1, "scan_capture: FAIL: cannot read the tests in %s", pattern_path);
+      end
+    end
+    foreach (words[address]) begin
+      words[address] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    $display("scan_capture: %0d chains, %0d flops, %0d memories, %0d load and %0d unload cycles at %0.0f MHz, axi_clk held at %0d",
+             CHAINS, FLOPS, MEMORIES, cycles, cycles, 1000.0 / PERIOD, axi_level);
+
+    // Capture once from a random load, or once for each test
+    for (int number = 0; number < patterns; number++) begin
+      drive_inputs();
+      if (pattern_file != 0) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          for (int cycle = 0; cycle < cycles; cycle++) begin
+            driven[chain][cycle] = 1'($urandom);
+          end
+        end
+        read_pattern(number);
+      end
+      capture_once(number);
+    end
 
     // Name every kind of fault found
     if (FLOPS == 0) begin
@@ -333,9 +449,15 @@ module scan_capture_tb;
     if (wrong) begin
       faults = {faults, $sformatf(", %0d of %0d flops captured a wrong value", wrong, FLOPS)};
     end
+    if (disagree) begin
+      faults = {faults, $sformatf(", %0d flop captures in %0d tests differ from the fault grade", disagree, patterns)};
+    end
 
     if (faults.len()) begin
       $error("scan_capture: FAIL: %s", faults.substr(2, faults.len() - 1));
+    end else if (pattern_file != 0) begin
+      $display("scan_capture: PASS: %0d tests of the fault grade, %0d flops each, agree with the simulation, axi_clk at %0d",
+               patterns, FLOPS, axi_level);
     end else begin
       $display("scan_capture: PASS: %0d flops in %0d chains capture their data or hold, %0d clocked, %0d held, axi_clk at %0d",
                FLOPS, CHAINS, clocked, held, axi_level);

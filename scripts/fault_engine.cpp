@@ -1,0 +1,993 @@
+// Stuck-at fault simulation and test generation
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <sstream>
+#include <string>
+#include <thread>
+#include <vector>
+
+using Word = uint64_t;
+static const Word ALL = ~Word(0);
+
+struct Cube {
+  uint32_t care;
+  uint32_t value;
+};
+
+struct Type {
+  int inputs = 0;
+  std::vector<std::vector<Cube>> on, off;
+};
+
+struct Gate {
+  int type = 0;
+  std::vector<int> in, out;
+  int level = 0;
+};
+
+enum Status { OPEN, RANDOM, SAT, REDUNDANT, SHADOW, UNDECIDED };
+static const char *STATUS_NAMES[] = {"open", "random", "sat", "redundant", "shadow", "undecided"};
+enum Kind { GRADED = 0, CLOCK = 1, SCAN = 2 };
+
+struct Fault {
+  int gate, pin, value, kind, weight;
+  std::string name;
+  int status = OPEN;
+  long pattern = -1;
+};
+
+struct Settings {
+  std::string model, results, patterns, work, solver = "z3";
+  int threads = 4, words = 256, stall = 8, timeout = 60, batch = 64, cross = 4;
+  uint64_t seed = 1;
+};
+
+static double now() {
+  using namespace std::chrono;
+  return duration<double>(steady_clock::now().time_since_epoch()).count();
+}
+
+static void fail(const std::string &text) {
+  std::printf("fault_engine: FAIL: %s\n", text.c_str());
+  std::exit(2);
+}
+
+static uint64_t mix(uint64_t &state) {
+  uint64_t z = (state += 0x9e3779b97f4a7c15ULL);
+  z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ULL;
+  z = (z ^ (z >> 27)) * 0x94d049bb133111ebULL;
+  return z ^ (z >> 31);
+}
+
+struct Circuit {
+  int nets = 0;
+  std::vector<Type> types;
+  std::vector<Gate> gates;
+  std::vector<int> inputs, observed, memoryInputs;
+  std::vector<int> constant;        // -1, 0 or 1
+  std::vector<int> unknown;         // -1, 0 (always unknown) or 1 (memory output)
+  std::vector<int> driver;          // gate or -1
+  std::vector<std::vector<std::pair<int, int>>> fanout;
+  std::vector<char> isObserved, isMemoryInput;
+  std::vector<int> order;
+  int levels = 0;
+  std::vector<Fault> faults;
+
+  void read(const std::string &path) {
+    std::ifstream file(path);
+    if (!file) fail("cannot read " + path);
+    std::string word;
+    while (file >> word) {
+      if (word == "nets") {
+        file >> nets;
+        constant.assign(nets, -1);
+        unknown.assign(nets, -1);
+        driver.assign(nets, -1);
+      } else if (word == "type") {
+        int number, inputs, outputs;
+        file >> number >> inputs >> outputs;
+        if (number != (int)types.size()) fail("types out of order");
+        Type type;
+        type.inputs = inputs;
+        type.on.resize(outputs);
+        type.off.resize(outputs);
+        types.push_back(type);
+      } else if (word == "cubes") {
+        int output, polarity, count;
+        file >> output >> polarity >> count;
+        auto &list = polarity ? types.back().on[output] : types.back().off[output];
+        for (int i = 0; i < count; i++) {
+          Cube cube;
+          file >> cube.care >> cube.value;
+          list.push_back(cube);
+        }
+      } else if (word == "gate") {
+        Gate gate;
+        int count;
+        file >> gate.type >> count;
+        gate.in.resize(count);
+        for (auto &net : gate.in) file >> net;
+        file >> count;
+        gate.out.resize(count);
+        for (auto &net : gate.out) file >> net;
+        gates.push_back(gate);
+      } else if (word == "input") {
+        int net;
+        file >> net;
+        inputs.push_back(net);
+      } else if (word == "constant") {
+        int net, value;
+        file >> net >> value;
+        constant[net] = value;
+      } else if (word == "unknown") {
+        int net, memory;
+        file >> net >> memory;
+        unknown[net] = memory;
+      } else if (word == "observe") {
+        int net;
+        file >> net;
+        observed.push_back(net);
+      } else if (word == "memory_input") {
+        int net;
+        file >> net;
+        memoryInputs.push_back(net);
+      } else if (word == "fault") {
+        Fault fault;
+        file >> fault.gate >> fault.pin >> fault.value >> fault.kind >> fault.weight >> fault.name;
+        faults.push_back(fault);
+      } else if (word == "end") {
+        return;
+      } else {
+        fail("cannot read the model line starting with " + word);
+      }
+    }
+    fail("the model ends early");
+  }
+
+  void connect() {
+    fanout.assign(nets, {});
+    for (int g = 0; g < (int)gates.size(); g++) {
+      for (int pin = 0; pin < (int)gates[g].in.size(); pin++) fanout[gates[g].in[pin]].push_back({g, pin});
+      for (int net : gates[g].out) {
+        if (driver[net] >= 0) fail("a net has two drivers in the model");
+        driver[net] = g;
+      }
+    }
+    // Level the gates, each after the gates that drive it
+    std::vector<int> waiting(gates.size(), 0);
+    for (int g = 0; g < (int)gates.size(); g++)
+      for (int net : gates[g].in)
+        if (driver[net] >= 0) waiting[g]++;
+    std::vector<int> ready;
+    for (int g = 0; g < (int)gates.size(); g++)
+      if (!waiting[g]) ready.push_back(g);
+    while (!ready.empty()) {
+      int g = ready.back();
+      ready.pop_back();
+      order.push_back(g);
+      for (int net : gates[g].out)
+        for (auto &load : fanout[net]) {
+          Gate &next = gates[load.first];
+          next.level = std::max(next.level, gates[g].level + 1);
+          if (--waiting[load.first] == 0) ready.push_back(load.first);
+        }
+    }
+    if (order.size() != gates.size()) fail("the model has a combinational loop");
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return gates[a].level < gates[b].level; });
+    for (auto &gate : gates) levels = std::max(levels, gate.level + 1);
+    isObserved.assign(nets, 0);
+    for (int net : observed) isObserved[net] = 1;
+    isMemoryInput.assign(nets, 0);
+    for (int net : memoryInputs) isMemoryInput[net] = 1;
+    for (int net = 0; net < nets; net++)
+      if (driver[net] < 0 && constant[net] < 0 && unknown[net] < 0 &&
+          std::find(inputs.begin(), inputs.end(), net) == inputs.end() && !fanout[net].empty())
+        fail("a net of the model has no source");
+  }
+
+  // A fault on an input pin that shares its net with another pin, or sits beside a constant, can be
+  // masked inside the cell. Try every value of the cell's distinct input nets.
+  bool maskedInCell(const Fault &fault) const {
+    const Gate &gate = gates[fault.gate];
+    int inputs = gate.in.size();
+    if (fault.pin >= inputs) return false;
+    std::vector<int> distinct, slot(inputs, -1);
+    bool shared = false;
+    for (int i = 0; i < inputs; i++) {
+      int net = gate.in[i];
+      if (constant[net] >= 0) {
+        shared = true;
+        continue;
+      }
+      auto found = std::find(distinct.begin(), distinct.end(), net);
+      if (found != distinct.end()) {
+        shared = true;
+        slot[i] = found - distinct.begin();
+      } else {
+        slot[i] = distinct.size();
+        distinct.push_back(net);
+      }
+    }
+    if (!shared || distinct.size() > 12) return false;
+    Word one[16], zero[16], goodOne[4], goodZero[4], badOne[4], badZero[4];
+    for (uint32_t values = 0; values < (1u << distinct.size()); values++) {
+      for (int i = 0; i < inputs; i++) {
+        int value = slot[i] < 0 ? constant[gate.in[i]] : (int)(values >> slot[i] & 1);
+        one[i] = value ? ALL : 0;
+        zero[i] = value ? 0 : ALL;
+      }
+      evaluate(gate, one, zero, goodOne, goodZero);
+      one[fault.pin] = fault.value ? ALL : 0;
+      zero[fault.pin] = fault.value ? 0 : ALL;
+      evaluate(gate, one, zero, badOne, badZero);
+      for (size_t k = 0; k < gate.out.size(); k++)
+        if (goodOne[k] != badOne[k] || goodZero[k] != badZero[k]) return false;
+    }
+    return true;
+  }
+
+  // Both rails of a gate's outputs from its input rails
+  void evaluate(const Gate &gate, const Word *one, const Word *zero, Word *outOne, Word *outZero) const {
+    const Type &type = types[gate.type];
+    for (size_t k = 0; k < gate.out.size(); k++) {
+      Word high = 0, low = 0;
+      for (const Cube &cube : type.on[k]) {
+        Word term = ALL;
+        for (int i = 0; i < type.inputs; i++)
+          if (cube.care >> i & 1) term &= (cube.value >> i & 1) ? one[i] : zero[i];
+        high |= term;
+      }
+      for (const Cube &cube : type.off[k]) {
+        Word term = ALL;
+        for (int i = 0; i < type.inputs; i++)
+          if (cube.care >> i & 1) term &= (cube.value >> i & 1) ? one[i] : zero[i];
+        low |= term;
+      }
+      outOne[k] = high;
+      outZero[k] = low;
+    }
+  }
+};
+
+// Good machine values of one word of patterns
+struct Good {
+  std::vector<Word> one, zero;
+};
+
+static void simulateGood(const Circuit &circuit, const std::vector<Word> &inputWords, Good &good) {
+  good.one.assign(circuit.nets, ALL);
+  good.zero.assign(circuit.nets, ALL);
+  for (int net = 0; net < circuit.nets; net++) {
+    if (circuit.constant[net] >= 0) {
+      good.one[net] = circuit.constant[net] ? ALL : 0;
+      good.zero[net] = circuit.constant[net] ? 0 : ALL;
+    }
+  }
+  for (size_t i = 0; i < circuit.inputs.size(); i++) {
+    good.one[circuit.inputs[i]] = inputWords[i];
+    good.zero[circuit.inputs[i]] = ~inputWords[i];
+  }
+  Word one[16], zero[16], outOne[4], outZero[4];
+  for (int g : circuit.order) {
+    const Gate &gate = circuit.gates[g];
+    for (size_t i = 0; i < gate.in.size(); i++) {
+      one[i] = good.one[gate.in[i]];
+      zero[i] = good.zero[gate.in[i]];
+    }
+    circuit.evaluate(gate, one, zero, outOne, outZero);
+    for (size_t k = 0; k < gate.out.size(); k++) {
+      good.one[gate.out[k]] = outOne[k];
+      good.zero[gate.out[k]] = outZero[k];
+    }
+  }
+}
+
+static inline Word differs(Word goodOne, Word goodZero, Word badOne, Word badZero) {
+  return (goodOne & ~goodZero & badZero & ~badOne) | (goodZero & ~goodOne & badOne & ~badZero);
+}
+
+// One fault against one word, propagated in level order through the gates it reaches
+struct Propagator {
+  const Circuit &circuit;
+  std::vector<Word> one, zero;
+  std::vector<uint32_t> stamp, queued;
+  uint32_t generation = 0;
+  std::vector<std::vector<int>> buckets;
+
+  explicit Propagator(const Circuit &c) : circuit(c) {
+    one.assign(c.nets, 0);
+    zero.assign(c.nets, 0);
+    stamp.assign(c.nets, 0);
+    queued.assign(c.gates.size(), 0);
+    buckets.resize(c.levels + 1);
+  }
+
+  void schedule(int net, int &lowest, int &highest) {
+    for (auto &load : circuit.fanout[net]) {
+      int g = load.first;
+      if (queued[g] == generation) continue;
+      queued[g] = generation;
+      int level = circuit.gates[g].level;
+      buckets[level].push_back(g);
+      lowest = std::min(lowest, level);
+      highest = std::max(highest, level);
+    }
+  }
+
+  // Detected patterns of the word: on the first observed net only unless every one is asked for
+  Word run(const Fault &fault, const Good &good, bool every) {
+    generation++;
+    const Gate &site = circuit.gates[fault.gate];
+    int inputs = site.in.size();
+    Word detected = 0;
+    int lowest = circuit.levels, highest = -1;
+    Word inOne[16], inZero[16], outOne[4], outZero[4];
+    Word stuckOne = fault.value ? ALL : 0, stuckZero = fault.value ? 0 : ALL;
+
+    auto settle = [&](int net, Word newOne, Word newZero) -> bool {
+      if (newOne == good.one[net] && newZero == good.zero[net]) return false;
+      one[net] = newOne;
+      zero[net] = newZero;
+      stamp[net] = generation;
+      if (circuit.isObserved[net]) detected |= differs(good.one[net], good.zero[net], newOne, newZero);
+      schedule(net, lowest, highest);
+      return true;
+    };
+
+    if (fault.pin >= inputs) {
+      settle(site.out[fault.pin - inputs], stuckOne, stuckZero);
+    } else {
+      for (int i = 0; i < inputs; i++) {
+        inOne[i] = good.one[site.in[i]];
+        inZero[i] = good.zero[site.in[i]];
+      }
+      inOne[fault.pin] = stuckOne;
+      inZero[fault.pin] = stuckZero;
+      circuit.evaluate(site, inOne, inZero, outOne, outZero);
+      for (size_t k = 0; k < site.out.size(); k++) settle(site.out[k], outOne[k], outZero[k]);
+    }
+    for (int level = lowest; level <= highest; level++) {
+      auto &bucket = buckets[level];
+      for (size_t position = 0; position < bucket.size(); position++) {
+        if (detected && !every) break;
+        const Gate &gate = circuit.gates[bucket[position]];
+        for (size_t i = 0; i < gate.in.size(); i++) {
+          int net = gate.in[i];
+          bool faulty = stamp[net] == generation;
+          inOne[i] = faulty ? one[net] : good.one[net];
+          inZero[i] = faulty ? zero[net] : good.zero[net];
+        }
+        circuit.evaluate(gate, inOne, inZero, outOne, outZero);
+        for (size_t k = 0; k < gate.out.size(); k++) settle(gate.out[k], outOne[k], outZero[k]);
+      }
+      bucket.clear();
+      if (detected && !every) {
+        for (int rest = level + 1; rest <= highest; rest++) buckets[rest].clear();
+        break;
+      }
+    }
+    return detected;
+  }
+};
+
+// Nets from which an observed net, or with the memories opened a memory input, can be reached
+static std::vector<char> reaching(const Circuit &circuit, bool relaxed) {
+  std::vector<char> reach(circuit.nets, 0);
+  for (int net = 0; net < circuit.nets; net++)
+    reach[net] = circuit.isObserved[net] || (relaxed && circuit.isMemoryInput[net]);
+  for (auto it = circuit.order.rbegin(); it != circuit.order.rend(); ++it) {
+    const Gate &gate = circuit.gates[*it];
+    bool any = false;
+    for (int net : gate.out) any = any || reach[net];
+    if (any)
+      for (int net : gate.in) reach[net] = 1;
+  }
+  return reach;
+}
+
+// Nets whose value can depend on an unknown source
+static std::vector<char> unknownRegion(const Circuit &circuit, bool relaxed) {
+  std::vector<char> region(circuit.nets, 0);
+  for (int net = 0; net < circuit.nets; net++)
+    region[net] = circuit.unknown[net] == 0 || (circuit.unknown[net] == 1 && !relaxed);
+  for (int g : circuit.order) {
+    const Gate &gate = circuit.gates[g];
+    bool any = false;
+    for (int net : gate.in) any = any || region[net];
+    if (any)
+      for (int net : gate.out) region[net] = 1;
+  }
+  return region;
+}
+
+// A fault's test as a CNF: the good circuit over the support of the fault's cone, the faulty cone, and
+// a detection at some observed net. Nets that an unknown source reaches carry two rails (can be 1, can
+// be 0), each bounded from below only, so that a claimed detection holds for every value of the unknowns.
+struct Encoder {
+  const Circuit &circuit;
+  const std::vector<char> &region;
+  bool relaxed;
+  std::vector<int> goodVar, badVar;    // first variable of each net, 0 where absent
+  std::vector<uint32_t> goodStamp, badStamp, gateStamp, coneStamp;
+  uint32_t generation = 0;
+  int variables = 0;
+  std::vector<std::vector<int>> clauses;
+  std::vector<int> coneGates, supportGates, touched;
+
+  Encoder(const Circuit &c, const std::vector<char> &r, bool open) : circuit(c), region(r), relaxed(open) {
+    goodVar.assign(c.nets, 0);
+    badVar.assign(c.nets, 0);
+    goodStamp.assign(c.nets, 0);
+    badStamp.assign(c.nets, 0);
+    gateStamp.assign(c.gates.size(), 0);
+    coneStamp.assign(c.gates.size(), 0);
+  }
+
+  int width(int net) const { return region[net] ? 2 : 1; }
+
+  int good(int net) {
+    if (goodStamp[net] != generation) {
+      goodStamp[net] = generation;
+      goodVar[net] = variables + 1;
+      variables += width(net);
+      touched.push_back(net);
+    }
+    return goodVar[net];
+  }
+
+  bool faulty(int net) const { return badStamp[net] == generation; }
+
+  int bad(int net) {
+    if (badStamp[net] != generation) {
+      badStamp[net] = generation;
+      badVar[net] = variables + 1;
+      variables += width(net);
+    }
+    return badVar[net];
+  }
+
+  // The literal that a net can take a value, for the good or the faulty circuit
+  int literal(int net, int value, bool faultyCopy) {
+    int base = faultyCopy && faulty(net) ? badVar[net] : good(net);
+    if (region[net]) return value ? base : base + 1;
+    return value ? base : -base;
+  }
+
+  // Clauses of one gate: each cube sets its output rail
+  void encodeGate(const Gate &gate, bool faultyCopy, int stuckPin, int stuckValue) {
+    const Type &type = circuit.types[gate.type];
+    for (size_t k = 0; k < gate.out.size(); k++) {
+      int net = gate.out[k];
+      int base = faultyCopy ? bad(net) : good(net);
+      for (int polarity = 1; polarity >= 0; polarity--) {
+        int target = region[net] ? (polarity ? base : base + 1) : (polarity ? base : -base);
+        for (const Cube &cube : polarity ? type.on[k] : type.off[k]) {
+          std::vector<int> clause;
+          bool possible = true;
+          for (int i = 0; i < type.inputs && possible; i++) {
+            if (!(cube.care >> i & 1)) continue;
+            int value = cube.value >> i & 1;
+            if (i == stuckPin) {
+              possible = value == stuckValue;
+              continue;
+            }
+            clause.push_back(-literal(gate.in[i], value, faultyCopy));
+          }
+          if (!possible) continue;
+          clause.push_back(target);
+          clauses.push_back(clause);
+        }
+      }
+    }
+  }
+
+  void fixNet(int base, int net, int value) {
+    if (region[net]) {
+      clauses.push_back({value ? base : -base});
+      clauses.push_back({value ? -(base + 1) : base + 1});
+    } else {
+      clauses.push_back({value ? base : -base});
+    }
+  }
+
+  // Returns false where no observed net is reached
+  bool build(const Fault &fault) {
+    generation++;
+    variables = 0;
+    clauses.clear();
+    coneGates.clear();
+    supportGates.clear();
+    touched.clear();
+    const Gate &site = circuit.gates[fault.gate];
+    int inputs = site.in.size();
+    int siteNet = fault.pin >= inputs ? site.out[fault.pin - inputs] : site.in[fault.pin];
+
+    // Collect the cone, in level order
+    std::vector<int> frontier;
+    auto reachNet = [&](int net) {
+      for (auto &load : circuit.fanout[net])
+        if (coneStamp[load.first] != generation) {
+          coneStamp[load.first] = generation;
+          frontier.push_back(load.first);
+        }
+    };
+    std::vector<int> observedNets;
+    if (fault.pin >= inputs) {
+      bad(siteNet);
+      reachNet(siteNet);
+    } else {
+      coneStamp[fault.gate] = generation;
+      frontier.push_back(fault.gate);
+    }
+    while (!frontier.empty()) {
+      int g = frontier.back();
+      frontier.pop_back();
+      coneGates.push_back(g);
+      for (int net : circuit.gates[g].out) {
+        bad(net);
+        reachNet(net);
+      }
+    }
+    std::sort(coneGates.begin(), coneGates.end(),
+              [&](int a, int b) { return circuit.gates[a].level < circuit.gates[b].level; });
+    auto observes = [&](int net) { return circuit.isObserved[net] || (relaxed && circuit.isMemoryInput[net]); };
+    if (observes(siteNet) && fault.pin >= inputs) observedNets.push_back(siteNet);
+    for (int g : coneGates)
+      for (int net : circuit.gates[g].out)
+        if (observes(net)) observedNets.push_back(net);
+    if (observedNets.empty()) return false;
+
+    // Collect the good circuit's support
+    std::vector<int> stack;
+    auto need = [&](int net) {
+      int g = circuit.driver[net];
+      if (g >= 0 && gateStamp[g] != generation) {
+        gateStamp[g] = generation;
+        stack.push_back(g);
+      }
+    };
+    need(siteNet);
+    for (int g : coneGates)
+      for (int net : circuit.gates[g].in) need(net);
+    for (int g : coneGates)
+      for (int net : circuit.gates[g].out) need(net);
+    while (!stack.empty()) {
+      int g = stack.back();
+      stack.pop_back();
+      supportGates.push_back(g);
+      for (int net : circuit.gates[g].in) need(net);
+    }
+
+    // Good circuit
+    for (int g : supportGates) encodeGate(circuit.gates[g], false, -1, 0);
+    // Faulty cone
+    if (fault.pin >= inputs) {
+      fixNet(badVar[siteNet], siteNet, fault.value);
+    }
+    for (int g : coneGates) encodeGate(circuit.gates[g], true, g == fault.gate && fault.pin < inputs ? fault.pin : -1,
+                                       fault.value);
+    // Sources of the good circuit
+    for (size_t i = 0; i < touched.size(); i++) {
+      int net = touched[i];
+      if (circuit.constant[net] >= 0) {
+        fixNet(goodVar[net], net, circuit.constant[net]);
+      } else if (circuit.driver[net] < 0 && region[net]) {
+        clauses.push_back({goodVar[net]});
+        clauses.push_back({goodVar[net] + 1});
+      }
+    }
+    // The good value at the site must differ from the stuck value
+    clauses.push_back({-literal(siteNet, fault.value, false)});
+
+    // Detection at one observed net at least
+    std::vector<int> any;
+    for (int net : observedNets) {
+      int g = good(net), b = badVar[net];
+      if (!region[net]) {
+        int d = ++variables;
+        clauses.push_back({-d, g, b});
+        clauses.push_back({-d, -g, -b});
+        any.push_back(d);
+      } else {
+        for (int value = 0; value <= 1; value++) {
+          int d = ++variables;
+          int goodHigh = value ? g : g + 1, goodLow = value ? g + 1 : g;
+          int badHigh = value ? b + 1 : b, badLow = value ? b : b + 1;
+          clauses.push_back({-d, goodHigh});
+          clauses.push_back({-d, -goodLow});
+          clauses.push_back({-d, badHigh});
+          clauses.push_back({-d, -badLow});
+          any.push_back(d);
+        }
+      }
+    }
+    clauses.push_back(any);
+    return true;
+  }
+
+  void write(const std::string &path) const {
+    FILE *file = std::fopen(path.c_str(), "w");
+    if (!file) fail("cannot write " + path);
+    std::fprintf(file, "p cnf %d %zu\n", variables, clauses.size());
+    for (auto &clause : clauses) {
+      for (int literal : clause) std::fprintf(file, "%d ", literal);
+      std::fprintf(file, "0\n");
+    }
+    std::fclose(file);
+  }
+};
+
+struct Answer {
+  int verdict = 0;  // 1 sat, 0 unsat, -1 undecided
+  std::vector<char> model;
+  std::string note;
+};
+
+static Answer solve(const Settings &settings, const std::string &path, int variables) {
+  Answer answer;
+  std::string command = settings.solver + " -dimacs -T:" + std::to_string(settings.timeout) + " " + path + " 2>&1";
+  FILE *pipe = popen(command.c_str(), "r");
+  if (!pipe) fail("cannot start the solver");
+  std::string text;
+  char buffer[65536];
+  size_t count;
+  while ((count = std::fread(buffer, 1, sizeof buffer, pipe)) > 0) text.append(buffer, count);
+  pclose(pipe);
+  std::istringstream lines(text);
+  std::string line;
+  answer.verdict = -1;
+  answer.model.assign(variables + 1, 0);
+  bool seen = false;
+  while (std::getline(lines, line)) {
+    if (line == "s SATISFIABLE") {
+      answer.verdict = 1;
+      seen = true;
+    } else if (line == "s UNSATISFIABLE") {
+      answer.verdict = 0;
+      seen = true;
+    } else if (line.rfind("v ", 0) == 0) {
+      std::istringstream values(line.substr(2));
+      long literal;
+      while (values >> literal)
+        if (literal > 0 && literal <= variables) answer.model[literal] = 1;
+    }
+  }
+  if (!seen) {
+    answer.verdict = -1;
+    answer.note = text.substr(0, 200);
+  }
+  return answer;
+}
+
+int main(int argc, char **argv) {
+  Settings settings;
+  for (int i = 1; i + 1 < argc; i += 2) {
+    std::string key = argv[i], value = argv[i + 1];
+    if (key == "--model") settings.model = value;
+    else if (key == "--results") settings.results = value;
+    else if (key == "--patterns") settings.patterns = value;
+    else if (key == "--work") settings.work = value;
+    else if (key == "--solver") settings.solver = value;
+    else if (key == "--threads") settings.threads = std::stoi(value);
+    else if (key == "--words") settings.words = std::stoi(value);
+    else if (key == "--stall") settings.stall = std::stoi(value);
+    else if (key == "--timeout") settings.timeout = std::stoi(value);
+    else if (key == "--batch") settings.batch = std::stoi(value);
+    else if (key == "--cross-check") settings.cross = std::stoi(value);
+    else if (key == "--seed") settings.seed = std::stoull(value);
+    else fail("unknown option " + key);
+  }
+  if (settings.model.empty() || settings.results.empty() || settings.patterns.empty() || settings.work.empty())
+    fail("--model, --results, --patterns and --work are needed");
+  double start = now();
+
+  // Read and level the model
+  Circuit circuit;
+  circuit.read(settings.model);
+  circuit.connect();
+  std::printf("fault_engine: %d nets, %zu gates in %d levels, %zu controllable inputs, %zu observed, %zu faults\n",
+              circuit.nets, circuit.gates.size(), circuit.levels, circuit.inputs.size(), circuit.observed.size(),
+              circuit.faults.size());
+  std::fflush(stdout);
+  bool memories = false;
+  for (int net = 0; net < circuit.nets; net++) memories = memories || circuit.unknown[net] == 1;
+  auto reach = reaching(circuit, false);
+  auto siteNet = [&](const Fault &fault) {
+    const Gate &gate = circuit.gates[fault.gate];
+    int inputs = gate.in.size();
+    return fault.pin >= inputs ? gate.out[fault.pin - inputs] : gate.in[fault.pin];
+  };
+  auto reachable = [&](const Fault &fault, const std::vector<char> &table) {
+    const Gate &gate = circuit.gates[fault.gate];
+    if (fault.pin >= (int)gate.in.size()) return (bool)table[siteNet(fault)];
+    for (int net : gate.out)
+      if (table[net]) return true;
+    return false;
+  };
+
+  // Random patterns, 64 to a word, until a run of words finds nothing new
+  std::vector<std::vector<Word>> words;
+  uint64_t state = settings.seed;
+  std::vector<int> live;
+  for (int f = 0; f < (int)circuit.faults.size(); f++)
+    if (reachable(circuit.faults[f], reach)) live.push_back(f);
+  std::printf("fault_engine: %zu faults can reach an observed net\n", live.size());
+  std::vector<Propagator> propagators;
+  for (int t = 0; t < settings.threads; t++) propagators.emplace_back(circuit);
+  int quiet = 0;
+  long randomPatterns = 0;
+  std::vector<char> kept;
+  Good good;
+  auto simulateWord = [&](const std::vector<Word> &inputWords, Word mask, long base, int status,
+                          std::vector<int> &pending) -> long {
+    simulateGood(circuit, inputWords, good);
+    std::atomic<size_t> next(0);
+    std::atomic<long> found(0);
+    std::vector<std::thread> workers;
+    for (int t = 0; t < settings.threads; t++) {
+      workers.emplace_back([&, t]() {
+        Propagator &propagator = propagators[t];
+        while (true) {
+          size_t position = next.fetch_add(1);
+          if (position >= pending.size()) break;
+          Fault &fault = circuit.faults[pending[position]];
+          Word detected = propagator.run(fault, good, mask != ALL) & mask;
+          if (detected) {
+            fault.status = status;
+            fault.pattern = base + __builtin_ctzll(detected);
+            found++;
+          }
+        }
+      });
+    }
+    for (auto &worker : workers) worker.join();
+    std::vector<int> rest;
+    for (int f : pending)
+      if (circuit.faults[f].status == OPEN) rest.push_back(f);
+    pending.swap(rest);
+    return found;
+  };
+  for (int w = 0; w < settings.words && !live.empty() && quiet < settings.stall; w++) {
+    std::vector<Word> inputWords(circuit.inputs.size());
+    for (auto &word : inputWords) word = mix(state);
+    words.push_back(inputWords);
+    long found = simulateWord(inputWords, ALL, (long)w * 64, RANDOM, live);
+    randomPatterns += 64;
+    quiet = found ? 0 : quiet + 1;
+    if (w < 4 || w % 16 == 15 || live.empty() || quiet == settings.stall) {
+      std::printf("fault_engine: random word %d, %ld faults detected, %zu left, %.1f s\n", w + 1, found, live.size(),
+                  now() - start);
+      std::fflush(stdout);
+    }
+  }
+  std::vector<char> useful(randomPatterns, 0);
+  for (auto &fault : circuit.faults)
+    if (fault.status == RANDOM) useful[fault.pattern] = 1;
+  long randomKept = std::count(useful.begin(), useful.end(), 1);
+
+  // Deterministic tests for the graded faults left
+  auto region = unknownRegion(circuit, false);
+  std::vector<int> targets;
+  long masked = 0;
+  for (int f : live) {
+    Fault &fault = circuit.faults[f];
+    if (fault.kind != GRADED) continue;
+    if (circuit.maskedInCell(fault)) {
+      fault.status = REDUNDANT;
+      masked++;
+    } else {
+      targets.push_back(f);
+    }
+  }
+  std::printf("fault_engine: %ld faults proven redundant inside their cell\n", masked);
+  std::printf("fault_engine: %ld random patterns kept of %ld, %zu graded faults left for the solver\n", randomKept,
+              randomPatterns, targets.size());
+  std::fflush(stdout);
+  std::vector<std::vector<Word>> satWords;
+  std::vector<int> satCounts;
+  long satCalls = 0, satPatterns = 0, batches = 0, undecided = 0;
+  std::vector<int> unsatisfied;
+  size_t cursor = 0;
+  while (cursor < targets.size()) {
+    std::vector<int> batch;
+    while (cursor < targets.size() && (int)batch.size() < settings.batch) {
+      int f = targets[cursor++];
+      if (circuit.faults[f].status == OPEN) batch.push_back(f);
+    }
+    if (batch.empty()) break;
+    std::vector<Answer> answers(batch.size());
+    std::vector<std::vector<std::pair<int, int>>> inputsUsed(batch.size());
+    std::atomic<size_t> next(0);
+    std::vector<std::thread> workers;
+    for (int t = 0; t < settings.threads; t++) {
+      workers.emplace_back([&, t]() {
+        Encoder encoder(circuit, region, false);
+        std::string path = settings.work + "/test_" + std::to_string(t) + ".cnf";
+        while (true) {
+          size_t position = next.fetch_add(1);
+          if (position >= batch.size()) break;
+          const Fault &fault = circuit.faults[batch[position]];
+          if (!encoder.build(fault)) {
+            answers[position].verdict = 0;
+            continue;
+          }
+          encoder.write(path);
+          answers[position] = solve(settings, path, encoder.variables);
+          if (answers[position].verdict == 1)
+            for (size_t i = 0; i < circuit.inputs.size(); i++) {
+              int net = circuit.inputs[i];
+              if (encoder.goodStamp[net] == encoder.generation)
+                inputsUsed[position].push_back({(int)i, answers[position].model[encoder.goodVar[net]]});
+            }
+        }
+      });
+    }
+    for (auto &worker : workers) worker.join();
+    satCalls += batch.size();
+
+    // Pack the tests into one word, the rest of each filled at random
+    std::vector<Word> inputWords(circuit.inputs.size());
+    for (auto &word : inputWords) word = mix(state);
+    std::vector<int> solved;
+    for (size_t position = 0; position < batch.size(); position++) {
+      Fault &fault = circuit.faults[batch[position]];
+      if (answers[position].verdict == 0) {
+        if (getenv("FAULT_DEBUG")) std::printf("unsat %s %d\n", fault.name.c_str(), fault.value);
+        unsatisfied.push_back(batch[position]);
+      } else if (answers[position].verdict < 0) {
+        fault.status = UNDECIDED;
+        if (++undecided <= 20)
+          std::printf("fault_engine: %s stuck-at-%d undecided: %s\n", fault.name.c_str(), fault.value,
+                      answers[position].note.c_str());
+      } else {
+        int bit = solved.size();
+        for (auto &used : inputsUsed[position]) {
+          Word mask = Word(1) << bit;
+          inputWords[used.first] = used.second ? inputWords[used.first] | mask : inputWords[used.first] & ~mask;
+        }
+        solved.push_back(batch[position]);
+      }
+    }
+    if (!solved.empty()) {
+      simulateGood(circuit, inputWords, good);
+      // Each test must detect its own fault in simulation
+      for (size_t bit = 0; bit < solved.size(); bit++) {
+        Fault &fault = circuit.faults[solved[bit]];
+        Word detected = propagators[0].run(fault, good, true);
+        if (!(detected >> bit & 1))
+          fail("the solver's test for " + fault.name + " stuck-at-" + std::to_string(fault.value) +
+               " does not detect it in simulation, so the cell models and the clauses disagree");
+      }
+      std::vector<int> pending;
+      for (int f = 0; f < (int)circuit.faults.size(); f++)
+        if (circuit.faults[f].status == OPEN && reachable(circuit.faults[f], reach)) pending.push_back(f);
+      Word mask = solved.size() == 64 ? ALL : (Word(1) << solved.size()) - 1;
+      simulateWord(inputWords, mask, -1, SAT, pending);
+      satWords.push_back(inputWords);
+      satCounts.push_back(solved.size());
+      satPatterns += solved.size();
+    }
+    size_t open = 0;
+    for (int f : targets) open += circuit.faults[f].status == OPEN;
+    if (++batches % 10 == 0 || !open) {
+      std::printf("fault_engine: %ld solver batches, %ld tests, %zu unsatisfiable, %zu graded faults open, %.1f s\n",
+                  batches, satPatterns, unsatisfied.size(), open, now() - start);
+      std::fflush(stdout);
+    }
+  }
+
+  // Faults without a test: redundant, or shadowed by a memory where opening the memories gives one
+  std::vector<int> proven;
+  for (int f = 0; f < (int)circuit.faults.size(); f++) {
+    Fault &fault = circuit.faults[f];
+    if (fault.kind == GRADED && fault.status == OPEN) proven.push_back(f);
+  }
+  std::printf("fault_engine: %zu graded faults without a test, %s\n", proven.size(),
+              memories ? "checked again with the memories opened" : "redundant");
+  if (!memories) {
+    for (int f : proven) circuit.faults[f].status = REDUNDANT;
+  } else {
+    // Random patterns first, with the memory outputs driven and the memory inputs observed
+    Circuit opened = circuit;
+    for (int net = 0; net < opened.nets; net++)
+      if (opened.unknown[net] == 1) {
+        opened.unknown[net] = -1;
+        opened.inputs.push_back(net);
+      }
+    for (int net : opened.memoryInputs)
+      if (!opened.isObserved[net]) {
+        opened.isObserved[net] = 1;
+        opened.observed.push_back(net);
+      }
+    std::vector<Propagator> openPropagators;
+    for (int t = 0; t < settings.threads; t++) openPropagators.emplace_back(opened);
+    for (int w = 0; w < settings.words && !proven.empty(); w++) {
+      std::vector<Word> inputWords(opened.inputs.size());
+      for (auto &word : inputWords) word = mix(state);
+      simulateGood(opened, inputWords, good);
+      std::atomic<size_t> next(0);
+      std::vector<std::thread> workers;
+      for (int t = 0; t < settings.threads; t++) {
+        workers.emplace_back([&, t]() {
+          while (true) {
+            size_t position = next.fetch_add(1);
+            if (position >= proven.size()) break;
+            Fault &fault = opened.faults[proven[position]];
+            if (openPropagators[t].run(fault, good, false)) fault.status = SHADOW;
+          }
+        });
+      }
+      for (auto &worker : workers) worker.join();
+      std::vector<int> rest;
+      for (int f : proven) {
+        if (opened.faults[f].status == SHADOW) circuit.faults[f].status = SHADOW;
+        else rest.push_back(f);
+      }
+      if (rest.size() != proven.size() && (w % 8 == 7 || rest.empty()))
+        std::printf("fault_engine: memories opened, random word %d, %zu faults left\n", w + 1, rest.size());
+      proven.swap(rest);
+    }
+    std::printf("fault_engine: %zu faults left for the solver with the memories opened\n", proven.size());
+    std::fflush(stdout);
+    auto openRegion = unknownRegion(circuit, true);
+    std::atomic<size_t> next(0);
+    std::vector<std::thread> workers;
+    for (int t = 0; t < settings.threads; t++) {
+      workers.emplace_back([&, t]() {
+        Encoder encoder(circuit, openRegion, true);
+        std::string path = settings.work + "/shadow_" + std::to_string(t) + ".cnf";
+        while (true) {
+          size_t position = next.fetch_add(1);
+          if (position >= proven.size()) break;
+          Fault &fault = circuit.faults[proven[position]];
+          if (!encoder.build(fault)) {
+            fault.status = REDUNDANT;
+            continue;
+          }
+          encoder.write(path);
+          Answer answer = solve(settings, path, encoder.variables);
+          fault.status = answer.verdict == 1 ? SHADOW : answer.verdict == 0 ? REDUNDANT : UNDECIDED;
+        }
+      });
+    }
+    for (auto &worker : workers) worker.join();
+  }
+
+  // Results, one line a fault
+  FILE *results = std::fopen(settings.results.c_str(), "w");
+  if (!results) fail("cannot write " + settings.results);
+  std::fprintf(results, "random_words %zu\nrandom_patterns %ld\nrandom_kept %ld\nsat_calls %ld\nsat_patterns %ld\n"
+               "masked_in_cell %ld\nseconds %.1f\n", words.size(), randomPatterns, randomKept, satCalls, satPatterns,
+               masked, now() - start);
+  for (auto &fault : circuit.faults) std::fprintf(results, "fault %s\n", STATUS_NAMES[fault.status]);
+  std::fclose(results);
+
+  // Good-machine captures of the first tests, for the comparison with the simulator
+  FILE *patterns = std::fopen(settings.patterns.c_str(), "w");
+  if (!patterns) fail("cannot write " + settings.patterns);
+  int written = 0;
+  auto dump = [&](const std::vector<Word> &inputWords, int bit, const char *source) {
+    simulateGood(circuit, inputWords, good);
+    std::fprintf(patterns, "pattern %s\ninputs ", source);
+    for (size_t i = 0; i < circuit.inputs.size(); i++) std::fputc('0' + (int)(inputWords[i] >> bit & 1), patterns);
+    std::fprintf(patterns, "\ncaptures ");
+    for (int net : circuit.observed) {
+      int high = good.one[net] >> bit & 1, low = good.zero[net] >> bit & 1;
+      std::fputc(high && !low ? '1' : low && !high ? '0' : 'x', patterns);
+    }
+    std::fprintf(patterns, "\n");
+    written++;
+  };
+  for (size_t w = 0; w < satWords.size() && written < settings.cross; w++)
+    for (int bit = 0; bit < satCounts[w] && written < settings.cross; bit++) dump(satWords[w], bit, "solver");
+  for (size_t w = 0; w < words.size() && written < settings.cross; w++) dump(words[w], 0, "random");
+  std::fclose(patterns);
+  std::printf("fault_engine: done in %.1f s\n", now() - start);
+  return 0;
+}

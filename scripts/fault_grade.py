@@ -1,0 +1,1010 @@
+#!/usr/bin/env python3
+# Stuck-at fault grade of a final netlist
+
+import argparse
+import gzip
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import NetlistError, read_netlists  # noqa: E402
+import scan_chains  # noqa: E402
+
+# Fault classes, as the engine numbers them
+GRADED, CLOCK, SCAN = 0, 1, 2
+
+# Kinds of the loads that a net reaches
+FUNCTIONAL, MEMORY, CLOCK_LOAD, SCAN_LOAD = 'F', 'M', 'C', 'S'
+
+
+class GradeError(Exception):
+    pass
+
+
+def say(text):
+    print('fault_grade: %s' % text, flush=True)
+
+
+class LibertyCell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}          # name: direction, in file order
+        self.functions = {}     # output: function
+        self.clock_pins = set()
+        self.gating = {}        # role: pin, for an integrated clock gate
+        self.state = None       # 'ff' or 'latch'
+        self.variables = ()     # the ff's state and its complement
+        self.next_state = None
+        self.memory = False
+
+
+GATING_ROLES = {'clock_gate_enable_pin': 'enable', 'clock_gate_test_pin': 'test',
+                'clock_gate_clock_pin': 'clock', 'clock_gate_out_pin': 'out'}
+
+
+def read_liberty(paths):
+    """Pins, functions, state and clock gating of every cell. A cell read again replaces the earlier one."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        depth = 0
+        cell = None
+        cell_depth = None
+        pin = None
+        pin_depth = None
+        with opener(path, 'rt') as library:
+            for line in library:
+                text = line.strip()
+                found = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', text)
+                if found:
+                    cell = LibertyCell(found.group(1))
+                    cells[cell.name] = cell
+                    cell_depth = depth
+                    pin = None
+                elif cell is not None:
+                    found = re.match(r'(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', text)
+                    if found and depth == cell_depth + 1:
+                        pin = found.group(2)
+                        pin_depth = depth
+                    found = re.match(r'(ff|latch)\s*\(\s*"?([^",)\s]+)"?\s*,\s*"?([^",)\s]+)"?\s*\)', text)
+                    if found and depth == cell_depth + 1:
+                        cell.state = found.group(1)
+                        cell.variables = (found.group(2), found.group(3))
+                        pin = None
+                    if re.match(r'memory\s*\(', text):
+                        cell.memory = True
+                    if re.match(r'clock_gating_integrated_cell\s*:', text):
+                        cell.gating.setdefault('kind', text.split(':')[1].strip(' ;"'))
+                    found = re.match(r'next_state\s*:\s*"([^"]*)"', text)
+                    if found and cell.state == 'ff':
+                        cell.next_state = found.group(1)
+                    if pin is not None and depth == pin_depth + 1:
+                        found = re.match(r'direction\s*:\s*"?(\w+)"?', text)
+                        if found:
+                            cell.pins[pin] = found.group(1)
+                        found = re.match(r'function\s*:\s*"([^"]*)"', text)
+                        if found:
+                            cell.functions[pin] = found.group(1)
+                        if re.match(r'clock\s*:\s*"?true', text):
+                            cell.clock_pins.add(pin)
+                        found = re.match(r'(clock_gate_\w+_pin)\s*:\s*"?true', text)
+                        if found and found.group(1) in GATING_ROLES:
+                            cell.gating[GATING_ROLES[found.group(1)]] = pin
+                depth += text.count('{') - text.count('}')
+                if cell is not None and depth <= cell_depth:
+                    cell = None
+                if pin is not None and depth <= pin_depth:
+                    pin = None
+    return cells
+
+
+# Boolean functions as truth tables over a list of variables
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()])")
+
+
+def truth_table(function, variables):
+    """The truth table of a Liberty function as an integer, bit m for the minterm m (variable 0 is bit 0)."""
+    size = 1 << len(variables)
+    full = (1 << size) - 1
+    columns = {}
+    for index, name in enumerate(variables):
+        columns[name] = sum(1 << minterm for minterm in range(size) if minterm >> index & 1)
+    words = []
+    position = 0
+    while position < len(function):
+        found = FUNCTION_TOKEN.match(function, position)
+        if not found:
+            if function[position:].strip():
+                raise GradeError('cannot read the function "%s"' % function)
+            break
+        words.append(found.group(1))
+        position = found.end()
+    words.append(None)
+    cursor = [0]
+
+    def peek():
+        return words[cursor[0]]
+
+    def take():
+        cursor[0] += 1
+        return words[cursor[0] - 1]
+
+    def primary():
+        word = take()
+        if word == '!':
+            value = full & ~primary()
+        elif word == '(':
+            value = either()
+            if take() != ')':
+                raise GradeError('unbalanced function "%s"' % function)
+        elif word in ('0', '1'):
+            value = full if word == '1' else 0
+        elif word in columns:
+            value = columns[word]
+        else:
+            raise GradeError('function "%s" names %s, which is not an input' % (function, word))
+        while peek() == "'":
+            take()
+            value = full & ~value
+        return value
+
+    def both():
+        value = primary()
+        while peek() in ('*', '&') or peek() in columns or peek() in ('!', '(', '0', '1'):
+            if peek() in ('*', '&'):
+                take()
+            value &= primary()
+        return value
+
+    def differ():
+        value = both()
+        while peek() == '^':
+            take()
+            value ^= both()
+        return value
+
+    def either():
+        value = differ()
+        while peek() in ('+', '|'):
+            take()
+            value |= differ()
+        return value
+
+    value = either()
+    if peek() is not None:
+        raise GradeError('cannot read the function "%s"' % function)
+    return value
+
+
+def cover(table, count):
+    """A sum of prime implicants covering the table, each as (care mask, values)."""
+    minterms = [minterm for minterm in range(1 << count) if table >> minterm & 1]
+    if not minterms:
+        return []
+    full = (1 << count) - 1
+    current = {(full, minterm) for minterm in minterms}
+    primes = set()
+    while current:
+        merged = set()
+        used = set()
+        grouped = {}
+        for care, value in current:
+            grouped.setdefault(care, set()).add(value)
+        for care, values in grouped.items():
+            for value in values:
+                for bit in range(count):
+                    if care >> bit & 1 and not value >> bit & 1 and (value | 1 << bit) in values:
+                        merged.add((care & ~(1 << bit), value))
+                        used.add((care, value))
+                        used.add((care, value | 1 << bit))
+        primes |= current - used
+        current = merged
+    # Pick primes greedily until every minterm is covered
+    remaining = set(minterms)
+    chosen = []
+    ranked = sorted(primes, key=lambda prime: bin(prime[0]).count('1'))
+    while remaining:
+        best = max(ranked, key=lambda prime: sum(1 for minterm in remaining if minterm & prime[0] == prime[1]))
+        chosen.append(best)
+        remaining = {minterm for minterm in remaining if minterm & best[0] != best[1]}
+    return chosen
+
+
+class Aliases:
+    def __init__(self):
+        self.parent = {}
+
+    def find(self, net):
+        while self.parent.get(net, net) != net:
+            net = self.parent[net]
+        return net
+
+    def union(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            self.parent[second] = first
+
+
+class Model:
+    """The capture frame of a level as gates over numbered nets."""
+
+    def __init__(self):
+        self.nets = 0
+        self.names = {}
+        self.types = {}         # key: (number, inputs, [(on cover, off cover) of each output])
+        self.gates = []         # (type key, inputs, outputs, label)
+        self.inputs = []        # controllable nets
+        self.constants = {}
+        self.unknowns = {}      # net: 1 for a memory output
+        self.observed = []      # (net, label)
+        self.memory_inputs = []
+
+    def net(self, name=None):
+        self.nets += 1
+        if name:
+            self.names[self.nets - 1] = name
+        return self.nets - 1
+
+    def kind(self, key, inputs, tables):
+        if key not in self.types:
+            self.types[key] = (len(self.types), inputs,
+                               [(cover(table, inputs), cover(((1 << (1 << inputs)) - 1) & ~table, inputs))
+                                for table in tables])
+        return key
+
+    def gate(self, key, inputs, outputs, label):
+        self.gates.append((key, list(inputs), list(outputs), label))
+        return len(self.gates) - 1
+
+
+def flatten(modules, top):
+    """Every leaf instance of the level with its pins on flat net names, and the nets that assignments join."""
+    nets = Aliases()
+    instances = []
+
+    def walk(name, prefix, binding):
+        module = modules[name]
+
+        def bit_net(bit):
+            if bit.startswith('<constant'):
+                return bit
+            return binding.get(bit, prefix + bit)
+
+        for target, source in module.assigns:
+            nets.union(bit_net(source), bit_net(target))
+        for cell, instance, pins in module.instances:
+            connected = {pin: [bit_net(bit) for bit in bits] for pin, bits in pins.items()}
+            if cell in modules:
+                inner = {}
+                for pin, bits in connected.items():
+                    names = modules[cell].bits(pin)
+                    if len(names) != len(bits):
+                        raise GradeError('%s %s connects %d bits to %s' % (cell, prefix + instance, len(bits), pin))
+                    inner.update(zip(names, bits))
+                walk(cell, prefix + instance + '/', inner)
+            else:
+                instances.append((cell, prefix + instance, connected))
+
+    walk(top, '', {})
+    return nets, instances
+
+
+def flop_output_table(cell, pin):
+    """An output of a flop as a table over its state alone, the complement variable being the inverse."""
+    table = truth_table(cell.functions.get(pin, ''), list(cell.variables))
+    return (table >> 2 & 1) | (table >> 1 & 1) << 1
+
+
+def capture_table(next_state, variables):
+    """The captured state: the next state while the flop's clock is enabled, else the state held."""
+    inner = truth_table(next_state, variables)
+    width = len(variables)
+    table = 0
+    for minterm in range(1 << (width + 2)):
+        data = minterm & ((1 << width) - 1)
+        enabled = minterm >> width & 1
+        held = minterm >> (width + 1) & 1
+        if (inner >> data & 1) if enabled else held:
+            table |= 1 << minterm
+    return table
+
+
+def cofactor_constant(table, inputs, index, value):
+    """The output that an input at a value forces, or None."""
+    seen = set()
+    for minterm in range(1 << inputs):
+        if (minterm >> index & 1) == value:
+            seen.add(table >> minterm & 1)
+    return seen.pop() if len(seen) == 1 else None
+
+
+class Frame:
+    """The capture frame of a level: gates over numbered nets, the fault list and the flops."""
+
+    def __init__(self, modules, cells, arguments):
+        self.modules = modules
+        self.cells = cells
+        self.arguments = arguments
+        self.top = modules[arguments.top]
+        self.model = Model()
+        self.ids = {}
+        self.constant_nets = {}
+        self.loads = {}           # net: [(gate, index) or load kind]
+        self.fixed = {}           # (gate, index): load kind of a flop or clock gate pin
+        self.drivers = {}         # net: gate number, or the instance of a cell that is not modelled
+        self.gating = {}          # gated clock: (enable, clock in)
+        self.unmodelled = []      # (pin, class)
+        self.flops = {}           # instance: (cell, state net, capture net)
+        self.outputs = set()
+        self.skipped = {'physical': 0, 'tie': 0, 'floating': 0, 'undriven': 0}
+        self.tables = {}          # gate: output tables of a cell gate
+        self.pin_names = {}       # gate: its input pins, then its output pins
+
+    def net(self, name):
+        name = self.aliases.find(name)
+        if name.startswith('<constant'):
+            if name[9] not in '01':
+                unknown = self.model.net(name)
+                self.model.unknowns[unknown] = 0
+                return unknown
+            return self.constant(int(name[9]))
+        if name not in self.ids:
+            self.ids[name] = self.model.net(name)
+        return self.ids[name]
+
+    def constant(self, value):
+        if value not in self.constant_nets:
+            self.constant_nets[value] = self.model.net('constant %d' % value)
+            self.model.constants[self.constant_nets[value]] = value
+        return self.constant_nets[value]
+
+    def load(self, net, sink):
+        self.loads.setdefault(net, []).append(sink)
+
+    def drive(self, net, driver):
+        if net in self.drivers:
+            raise GradeError('net %s has two drivers' % self.model.names.get(net, net))
+        self.drivers[net] = driver
+
+    def build(self):
+        self.aliases, instances = flatten(self.modules, self.arguments.top)
+        self.ports()
+        pending = []
+        for cell_name, instance, pins in instances:
+            cell = self.cells.get(cell_name)
+            if cell is None and not any(bits for bits in pins.values()):
+                self.skipped['physical'] += 1
+                continue
+            if cell is None:
+                raise GradeError('%s %s has no Liberty view and no module' % (cell_name, instance))
+            for pin in pins:
+                if pin not in cell.pins:
+                    raise GradeError('%s %s connects pin %s, which the cell has not' % (cell_name, instance, pin))
+            signal = [pin for pin, direction in cell.pins.items() if direction in ('input', 'output')]
+            if not signal:
+                self.skipped['physical'] += 1
+            elif cell.memory:
+                self.memory(cell, instance, pins)
+            elif cell.gating:
+                self.clock_gate(cell, instance, pins)
+            elif cell.state == 'latch':
+                self.latch(cell, instance, pins)
+            elif cell.state == 'ff':
+                pending.append(self.flop(cell, instance, pins))
+            elif not [pin for pin in signal if cell.pins[pin] == 'input'] and \
+                    all(cell.functions.get(pin, '').strip() in ('0', '1') for pin in signal):
+                self.skipped['tie'] += 1
+                for pin in signal:
+                    if pins.get(pin):
+                        target = self.pin_net(instance, pins, pin)
+                        self.drive(target, instance)
+                        self.model.constants[target] = int(cell.functions[pin].strip())
+            else:
+                self.logic(cell, instance, pins)
+        self.undriven()
+        self.order = self.levelize()
+        for flop in pending:
+            self.capture(*flop)
+        self.kinds()
+        self.faults()
+
+    def ports(self):
+        held = {}
+        for setting in self.arguments.hold:
+            port, value = setting.split('=')
+            held[port] = int(value)
+        for port in list(held) + self.arguments.clock:
+            if port not in self.top.ports:
+                raise GradeError('%s has no port %s' % (self.arguments.top, port))
+        self.held = held
+        self.port_inputs = []
+        for port in self.top.order:
+            direction = self.top.ports[port]
+            for bit in self.top.bits(port):
+                target = self.net(bit)
+                if direction == 'input':
+                    self.drive(target, 'port %s' % bit)
+                    if port in held:
+                        self.model.constants[target] = held[port]
+                    elif port in self.arguments.clock:
+                        self.model.unknowns[target] = 0
+                    else:
+                        self.model.inputs.append(target)
+                        if port != self.arguments.scan_in:
+                            self.port_inputs.append((port, bit, target))
+                elif direction == 'output':
+                    if port == self.arguments.scan_out:
+                        self.load(target, SCAN_LOAD)
+                    else:
+                        self.load(target, FUNCTIONAL)
+                        self.model.observed.append((target, bit))
+                        self.outputs.add(target)
+                else:
+                    raise GradeError('port %s is %s, which is not graded' % (port, direction))
+
+    def pin_net(self, instance, pins, pin):
+        bits = pins.get(pin)
+        if not bits:
+            self.skipped['floating'] += 1
+            floating = self.model.net('%s/%s' % (instance, pin))
+            self.model.unknowns[floating] = 0
+            return floating
+        if len(bits) != 1:
+            raise GradeError('%s connects %d bits to pin %s' % (instance, len(bits), pin))
+        return self.net(bits[0])
+
+    def memory(self, cell, instance, pins):
+        for pin, direction in cell.pins.items():
+            for bit in pins.get(pin, []):
+                target = self.net(bit)
+                if direction == 'input':
+                    kind = CLOCK_LOAD if pin in cell.clock_pins else MEMORY
+                    self.load(target, kind)
+                    if kind == MEMORY:
+                        self.model.memory_inputs.append(target)
+                elif direction == 'output':
+                    self.drive(target, instance)
+                    self.model.unknowns[target] = 1
+
+    def clock_gate(self, cell, instance, pins):
+        roles = cell.gating
+        if not all(role in roles for role in ('enable', 'clock', 'out')):
+            raise GradeError('clock gate %s has no enable, clock or output pin' % cell.name)
+        if not roles.get('kind', '').startswith('latch_posedge'):
+            raise GradeError('clock gate %s is %s, which is not graded' % (cell.name, roles.get('kind')))
+        # The gate opens for the enable or the test pin, as latched while the clock is low
+        enables = [roles['enable']] + ([roles['test']] if 'test' in roles else [])
+        table = truth_table(' + '.join(enables), enables)
+        enable = self.model.net('%s/enable' % instance)
+        key = self.model.kind('gate_enable:%d' % len(enables), len(enables), [table])
+        gate = self.model.gate(key, [self.pin_net(instance, pins, pin) for pin in enables], [enable], instance)
+        self.pin_names[gate] = enables + ['enable']
+        for index, pin in enumerate(enables):
+            self.load(self.model.gates[gate][1][index], (gate, index))
+            self.fixed[(gate, index)] = FUNCTIONAL if pin == roles['enable'] else SCAN_LOAD
+        clock = self.pin_net(instance, pins, roles['clock'])
+        self.load(clock, CLOCK_LOAD)
+        self.unmodelled.append(('%s/%s' % (instance, roles['clock']), CLOCK))
+        if pins.get(roles['out']):
+            output = self.pin_net(instance, pins, roles['out'])
+            self.drive(output, instance)
+            self.model.unknowns[output] = 0
+            self.gating[output] = (enable, clock)
+            self.unmodelled.append(('%s/%s' % (instance, roles['out']), CLOCK))
+
+    def latch(self, cell, instance, pins):
+        for pin, direction in cell.pins.items():
+            if direction == 'input':
+                self.load(self.pin_net(instance, pins, pin), CLOCK_LOAD if pin in cell.clock_pins else SCAN_LOAD)
+            elif direction == 'output' and pins.get(pin):
+                target = self.pin_net(instance, pins, pin)
+                self.drive(target, instance)
+                self.model.unknowns[target] = 0
+            else:
+                continue
+            self.unmodelled.append(('%s/%s' % (instance, pin), SCAN))
+
+    def flop(self, cell, instance, pins):
+        if not cell.next_state or len(cell.variables) != 2:
+            raise GradeError('flop %s has no next_state' % cell.name)
+        inputs = [pin for pin, direction in cell.pins.items() if direction == 'input']
+        variables = [pin for pin in inputs if re.search(r'\b%s\b' % re.escape(pin), cell.next_state)]
+        state = self.model.net('%s/%s' % (instance, cell.variables[0]))
+        self.model.inputs.append(state)
+        for pin, direction in cell.pins.items():
+            if direction != 'output' or not pins.get(pin):
+                continue
+            table = flop_output_table(cell, pin)
+            key = self.model.kind('flop_output:%d' % table, 1, [table])
+            target = self.pin_net(instance, pins, pin)
+            gate = self.model.gate(key, [state], [target], instance)
+            self.pin_names[gate] = [cell.variables[0], pin]
+            self.drive(target, gate)
+        clocks = [self.pin_net(instance, pins, pin) for pin in inputs if pin not in variables]
+        for pin in inputs:
+            if pin not in variables:
+                self.load(self.pin_net(instance, pins, pin), CLOCK_LOAD)
+                self.unmodelled.append(('%s/%s' % (instance, pin), CLOCK))
+        data = [self.pin_net(instance, pins, pin) for pin in variables]
+        return cell, instance, variables, data, clocks, state
+
+    def logic(self, cell, instance, pins):
+        inputs = [pin for pin, direction in cell.pins.items() if direction == 'input']
+        outputs = [pin for pin, direction in cell.pins.items() if direction == 'output']
+        missing = [pin for pin in outputs if pin not in cell.functions]
+        if missing:
+            raise GradeError('%s has no function for %s' % (cell.name, ', '.join(missing)))
+        tables = [truth_table(cell.functions[pin], inputs) for pin in outputs]
+        key = self.model.kind(cell.name, len(inputs), tables)
+        sources = [self.pin_net(instance, pins, pin) for pin in inputs]
+        targets = [self.pin_net(instance, pins, pin) if pins.get(pin) else self.model.net('%s/%s' % (instance, pin))
+                   for pin in outputs]
+        gate = self.model.gate(key, sources, targets, instance)
+        self.pin_names[gate] = inputs + outputs
+        self.tables[gate] = tables
+        for target in targets:
+            self.drive(target, gate)
+        for index, source in enumerate(sources):
+            self.load(source, (gate, index))
+
+    def undriven(self):
+        for target in list(self.loads):
+            if target not in self.drivers and target not in self.model.constants and \
+                    target not in self.model.unknowns:
+                self.skipped['undriven'] += 1
+                self.model.unknowns[target] = 0
+
+    def levelize(self):
+        """Gates in an order where each comes after the gates that drive it."""
+        gates = self.model.gates
+        waiting = [0] * len(gates)
+        fanout = {}
+        for number, (_, sources, _, _) in enumerate(gates):
+            for source in sources:
+                driver = self.drivers.get(source)
+                if isinstance(driver, int):
+                    waiting[number] += 1
+                    fanout.setdefault(driver, []).append(number)
+        ready = [number for number in range(len(gates)) if not waiting[number]]
+        order = []
+        while ready:
+            number = ready.pop()
+            order.append(number)
+            for following in fanout.get(number, []):
+                waiting[following] -= 1
+                if not waiting[following]:
+                    ready.append(following)
+        if len(order) != len(gates):
+            stuck = [gates[number][3] for number in range(len(gates)) if waiting[number]][:5]
+            raise GradeError('the capture frame has a combinational loop through %s' % ', '.join(stuck))
+        return order
+
+    def clock_enables(self, net, seen=None):
+        """The clock gate enables on the way from a clock pin back to the ports."""
+        if net in self.gating:
+            enable, clock = self.gating[net]
+            return {enable} | self.clock_enables(clock)
+        driver = self.drivers.get(net)
+        if not isinstance(driver, int):
+            return set()
+        key, sources, _, label = self.model.gates[driver]
+        if key.startswith('flop_output'):
+            raise GradeError('the clock at %s comes from flop %s' % (self.model.names.get(net), label))
+        found = set()
+        for source in sources:
+            found |= self.clock_enables(source)
+        return found
+
+    def capture(self, cell, instance, variables, data, clocks, state):
+        enables = set()
+        for clock in clocks:
+            enables |= self.clock_enables(clock)
+        if not enables:
+            enable = self.constant(1)
+        elif len(enables) == 1:
+            enable = enables.pop()
+        else:
+            enable = self.model.net('%s/enables' % instance)
+            count = len(enables)
+            key = self.model.kind('and:%d' % count, count, [1 << ((1 << count) - 1)])
+            self.model.gate(key, sorted(enables), [enable], instance)
+        captured = self.model.net('%s/capture' % instance)
+        key = self.model.kind('capture:%s' % cell.name, len(variables) + 2, [capture_table(cell.next_state, variables)])
+        gate = self.model.gate(key, data + [enable, state], [captured], instance)
+        self.pin_names[gate] = variables + ['gated', 'state', 'capture']
+        for index, pin in enumerate(variables):
+            self.load(data[index], (gate, index))
+            self.fixed[(gate, index)] = SCAN_LOAD if pin in self.arguments.scan_pins else FUNCTIONAL
+        self.model.observed.append((captured, instance))
+        self.flops[instance] = (cell, state, captured, variables)
+
+    def kinds(self):
+        """What each logic gate's outputs reach: functional logic, memories, clock pins or the scan path."""
+        self.gate_kinds = {}
+        gates = self.model.gates
+        for number in reversed(self.order):
+            found = set()
+            for target in gates[number][2]:
+                found |= self.net_kinds(target)
+            self.gate_kinds[number] = found
+
+    def net_kinds(self, target):
+        found = set()
+        for sink in self.loads.get(target, []):
+            if isinstance(sink, str):
+                found.add(sink)
+            elif sink in self.fixed:
+                found.add(self.fixed[sink])
+            else:
+                found |= self.gate_kinds.get(sink[0], set())
+        return found
+
+    def gate_class(self, kinds):
+        if not kinds or kinds & {FUNCTIONAL, MEMORY}:
+            return GRADED
+        return CLOCK if CLOCK_LOAD in kinds else SCAN
+
+    def faults(self):
+        """Every stuck-at fault on a modelled pin, collapsed by equivalence."""
+        gates = self.model.gates
+        sites = []
+        for number, (key, sources, targets, _) in enumerate(gates):
+            if key.startswith('and:'):
+                continue
+            if key.startswith('capture:') or key.startswith('gate_enable:'):
+                pins = [(index, GRADED if self.fixed[(number, index)] == FUNCTIONAL else SCAN)
+                        for index in range(len(sources)) if (number, index) in self.fixed]
+            elif key.startswith('flop_output:'):
+                pins = [(1, self.gate_class(self.net_kinds(targets[0])))]
+            else:
+                kind = self.gate_class(self.gate_kinds[number])
+                pins = [(index, kind) for index in range(len(sources) + len(targets))]
+            for pin, kind in pins:
+                for value in (0, 1):
+                    sites.append((number, pin, value, kind))
+        index = {(gate, pin, value): position for position, (gate, pin, value, _) in enumerate(sites)}
+        parent = list(range(len(sites)))
+
+        def find(position):
+            while parent[position] != position:
+                parent[position] = parent[parent[position]]
+                position = parent[position]
+            return position
+
+        def join(first, second):
+            if first in index and second in index:
+                parent[find(index[second])] = find(index[first])
+
+        # Join a driver's output with its only load
+        for target, sinks in self.loads.items():
+            driver = self.drivers.get(target)
+            if len(sinks) != 1 or isinstance(sinks[0], str) or not isinstance(driver, int):
+                continue
+            if target in self.outputs or target in self.model.unknowns or target in self.model.constants:
+                continue
+            _, sources, targets, _ = gates[driver]
+            output = len(sources) + targets.index(target)
+            for value in (0, 1):
+                join((driver, output, value), (sinks[0][0], sinks[0][1], value))
+
+        # Join an input at a value that sets a single output with that output
+        for number, tables in self.tables.items():
+            if len(tables) != 1:
+                continue
+            inputs = len(gates[number][1])
+            for pin in range(inputs):
+                for value in (0, 1):
+                    forced = cofactor_constant(tables[0], inputs, pin, value)
+                    if forced is not None:
+                        join((number, inputs, forced), (number, pin, value))
+
+        groups = {}
+        for position in range(len(sites)):
+            groups.setdefault(find(position), []).append(position)
+        self.fault_list = []
+        for root, members in groups.items():
+            kinds = {sites[member][3] for member in members}
+            kind = min(kinds)
+            gate, pin, value, _ = sites[root]
+            self.fault_list.append((gate, pin, value, kind, len(members)))
+        self.fault_list.sort()
+        self.uncollapsed = len(sites)
+
+    def write(self, path):
+        model = self.model
+        with open(path, 'w') as output:
+            output.write('nets %d\n' % model.nets)
+            for key, (number, inputs, covers) in sorted(model.types.items(), key=lambda item: item[1][0]):
+                output.write('type %d %d %d\n' % (number, inputs, len(covers)))
+                for position, (on, off) in enumerate(covers):
+                    for polarity, cubes in ((1, on), (0, off)):
+                        output.write('cubes %d %d %d %s\n' % (position, polarity, len(cubes),
+                                                             ' '.join('%d %d' % cube for cube in cubes)))
+            for key, sources, targets, _ in model.gates:
+                output.write('gate %d %d %s %d %s\n' % (model.types[key][0], len(sources),
+                                                         ' '.join(map(str, sources)), len(targets),
+                                                         ' '.join(map(str, targets))))
+            for target in model.inputs:
+                output.write('input %d\n' % target)
+            for target, value in sorted(model.constants.items()):
+                output.write('constant %d %d\n' % (target, value))
+            for target, memory in sorted(model.unknowns.items()):
+                output.write('unknown %d %d\n' % (target, memory))
+            for target, _ in model.observed:
+                output.write('observe %d\n' % target)
+            for target in sorted(set(model.memory_inputs)):
+                output.write('memory_input %d\n' % target)
+            for gate, pin, value, kind, weight in self.fault_list:
+                name = '%s/%s' % (model.gates[gate][3], self.pin_names[gate][pin])
+                output.write('fault %d %d %d %d %d %s\n' % (gate, pin, value, kind, weight, re.sub(r'\s', '_', name)))
+            output.write('end\n')
+
+
+STATUSES = ('random', 'sat', 'redundant', 'shadow', 'undecided', 'open')
+
+
+def tally(frame, statuses):
+    """Collapsed and uncollapsed counts of each class and status."""
+    counts = {}
+    for (gate, pin, value, kind, weight), status in zip(frame.fault_list, statuses):
+        for key in ((kind, status), (kind, 'all')):
+            collapsed, uncollapsed = counts.get(key, (0, 0))
+            counts[key] = (collapsed + 1, uncollapsed + weight)
+    for _, kind in frame.unmodelled:
+        collapsed, uncollapsed = counts.get((kind, 'pins'), (0, 0))
+        counts[(kind, 'pins')] = (collapsed + 2, uncollapsed + 2)
+    return counts
+
+
+def port_values(frame, bits):
+    """Each controllable port as a hexadecimal word, from the engine's input bits."""
+    position = {target: index for index, target in enumerate(frame.model.inputs)}
+    ports = []
+    for port in frame.top.order:
+        if port in frame.held or port in frame.arguments.clock or port == frame.arguments.scan_in or \
+                frame.top.ports[port] != 'input':
+            continue
+        value = 0
+        for bit in frame.top.bits(port):
+            value = value << 1 | int(bits[position[frame.net(bit)]])
+        ports.append((port, value))
+    return ports
+
+
+def cross_check_file(frame, patterns_path, path):
+    """The engine's tests in the scan capture bench's terms: port values, the state loaded into each flop in
+    chain order, and what each flop must hold after the capture."""
+    arguments = frame.arguments
+    level = scan_chains.Level(frame.top, frame.modules, frame.cells, arguments.scan_in, arguments.scan_out)
+    chains = level.trace(arguments.scan_in)
+    starts = sorted(chains, key=lambda bit: int(re.search(r'(\d+)\]$', bit).group(1)) if bit.endswith(']') else 0)
+    order = [(path_names, pin, inverted) for start in starts for path_names, pin, inverted, _ in chains[start]['order']]
+    inputs = {target: index for index, target in enumerate(frame.model.inputs)}
+    observed = {target: index for index, (target, _) in enumerate(frame.model.observed)}
+    flops = []
+    for path_names, pin, inverted in order:
+        instance = '/'.join(path_names)
+        if instance not in frame.flops:
+            raise GradeError('scan flop %s is not in the capture frame' % instance)
+        cell, state, captured, _ = frame.flops[instance]
+        flops.append((inputs[state], observed[captured], flop_output_table(cell, pin), int(inverted)))
+    if len(flops) != len(frame.flops):
+        raise GradeError('%d flops are on the chains, %d in the capture frame' % (len(flops), len(frame.flops)))
+
+    with open(patterns_path) as source:
+        lines = [line.split() for line in source if line.strip()]
+    tests = []
+    for position in range(0, len(lines) - 2, 3):
+        tests.append((lines[position][1], lines[position + 1][1], lines[position + 2][1]))
+
+    def bench_state(table, inverted, value):
+        if value == 'x':
+            return 'x'
+        return str((table >> int(value) & 1) ^ inverted)
+
+    with open(path, 'w') as output:
+        output.write('patterns %d\n' % len(tests))
+        for source, bits, captures in tests:
+            output.write('pattern %s\n' % source)
+            for port, value in port_values(frame, bits):
+                output.write('input %s %x\n' % (port, value))
+            load = [bench_state(table, inverted, bits[state]) for state, _, table, inverted in flops]
+            expect = [bench_state(table, inverted, captures[captured]) for _, captured, table, inverted in flops]
+            output.write('load %s\n' % ''.join(reversed(load)))
+            output.write('capture %s\n' % ''.join(reversed(expect)))
+    return len(tests), len(flops)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Grades the stuck-at faults of a final netlist in its full-scan '
+                                     'capture frame: random patterns first, then a SAT test for each fault left, '
+                                     'and compares the tests with the netlist simulator.')
+    parser.add_argument('--top', required=True)
+    parser.add_argument('--netlist', nargs='+', required=True, help="the level's netlist and its blocks'")
+    parser.add_argument('--liberty', nargs='+', required=True, help='cell views, a later cell replacing an earlier')
+    parser.add_argument('--engine', required=True, help='the compiled fault engine')
+    parser.add_argument('--work', required=True, help='folder for the model, the tests and the report')
+    parser.add_argument('--hold', nargs='*', default=['scan_en=0', 'scan_mode=1'],
+                        help='pins held in the capture cycle, as PORT=VALUE, where the level has them')
+    parser.add_argument('--clock', nargs='*', default=['core_clk', 'axi_clk'])
+    parser.add_argument('--scan-in', default='scan_in')
+    parser.add_argument('--scan-out', default='scan_out')
+    parser.add_argument('--scan-pins', nargs='*', default=['SI', 'SE'], help='flop pins of the shift path')
+    parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--words', type=int, default=256, help='most random words of 64 patterns')
+    parser.add_argument('--stall', type=int, default=8, help='stop the random patterns after this many words '
+                        'that detect nothing new')
+    parser.add_argument('--timeout', type=int, default=60, help='solver limit a fault, in seconds')
+    parser.add_argument('--target', type=float, required=True, help='least test coverage, in percent')
+    parser.add_argument('--cross-check', type=int, default=4, help='tests to compare with the simulator')
+    parser.add_argument('--simulator', help='command that runs the scan capture bench on the tests file, which '
+                        'it gets as +patterns=FILE')
+    parser.add_argument('--solver', default='z3')
+    arguments = parser.parse_args()
+    start = time.time()
+
+    # Read the views
+    for path in arguments.netlist + arguments.liberty + [arguments.engine]:
+        if not os.path.isfile(path):
+            say('FAIL: %s is missing' % path)
+            return 1
+    os.makedirs(arguments.work, exist_ok=True)
+    say('reading %d netlists and %d Liberty files' % (len(arguments.netlist), len(arguments.liberty)))
+    try:
+        modules = read_netlists(arguments.netlist)
+        if arguments.top not in modules:
+            raise GradeError('no module %s' % arguments.top)
+        cells = read_liberty(arguments.liberty)
+        arguments.hold = [setting for setting in arguments.hold if setting.split('=')[0] in modules[arguments.top].ports]
+        arguments.clock = [port for port in arguments.clock if port in modules[arguments.top].ports]
+        frame = Frame(modules, cells, arguments)
+        frame.build()
+        model_path = os.path.join(arguments.work, 'model.txt')
+        frame.write(model_path)
+    except (GradeError, NetlistError, scan_chains.ChainError) as error:
+        say('FAIL: %s' % error)
+        return 1
+    model = frame.model
+    say('capture frame of %s: %d gates, %d flops, %d controllable inputs, %d observed nets, %d unknown sources '
+        '(%d memory outputs), held %s' %
+        (arguments.top, len(model.gates), len(frame.flops), len(model.inputs), len(model.observed),
+         len(model.unknowns), sum(model.unknowns.values()), ', '.join(arguments.hold) or 'nothing'))
+    say('left out: %d fill, tap and decap cells, %d tie cells; %d floating pins, %d undriven nets' %
+        (frame.skipped['physical'], frame.skipped['tie'], frame.skipped['floating'], frame.skipped['undriven']))
+    say('%d faults on modelled pins, %d after collapsing, %d more on clock, shift and lockup pins' %
+        (frame.uncollapsed, len(frame.fault_list), 2 * len(frame.unmodelled)))
+
+    # Grade
+    results_path = os.path.join(arguments.work, 'results.txt')
+    tests_path = os.path.join(arguments.work, 'tests.txt')
+    for path in (results_path, tests_path):
+        if os.path.exists(path):
+            os.remove(path)
+    command = [arguments.engine, '--model', model_path, '--results', results_path, '--patterns', tests_path,
+               '--work', arguments.work, '--threads', str(arguments.threads), '--words', str(arguments.words),
+               '--stall', str(arguments.stall), '--timeout', str(arguments.timeout), '--solver', arguments.solver,
+               '--cross-check', str(arguments.cross_check)]
+    if subprocess.call(command) != 0 or not os.path.isfile(results_path):
+        say('FAIL: the fault engine did not finish')
+        return 1
+    figures = {}
+    statuses = []
+    with open(results_path) as results:
+        for line in results:
+            key, value = line.split()
+            if key == 'fault':
+                statuses.append(value)
+            else:
+                figures[key] = float(value)
+    if len(statuses) != len(frame.fault_list):
+        say('FAIL: the engine gave %d results for %d faults' % (len(statuses), len(frame.fault_list)))
+        return 1
+
+    # List every graded fault without a detection
+    with open(os.path.join(arguments.work, 'undetected.txt'), 'w') as output:
+        for (gate, pin, value, kind, weight), status in zip(frame.fault_list, statuses):
+            if kind == GRADED and status not in ('random', 'sat'):
+                key, _, _, label = model.gates[gate]
+                output.write('%-9s %s/%s stuck-at-%d (%s, %d equivalent)\n' %
+                             (status, label, frame.pin_names[gate][pin], value, key.split(':')[0], weight))
+
+    # Report each class
+    counts = tally(frame, statuses)
+
+    def count(kind, status, uncollapsed=False):
+        return counts.get((kind, status), (0, 0))[1 if uncollapsed else 0]
+
+    total = count(GRADED, 'all')
+    detected = count(GRADED, 'random') + count(GRADED, 'sat')
+    redundant = count(GRADED, 'redundant')
+    undecided = count(GRADED, 'undecided') + count(GRADED, 'open')
+    coverage = 100.0 * detected / (total - redundant) if total > redundant else 0.0
+    total_all = count(GRADED, 'all', True)
+    detected_all = count(GRADED, 'random', True) + count(GRADED, 'sat', True)
+    coverage_all = 100.0 * detected_all / (total_all - count(GRADED, 'redundant', True)) \
+        if total_all > count(GRADED, 'redundant', True) else 0.0
+    patterns = int(figures['random_kept'] + figures['sat_patterns'])
+    rows = [('Graded faults', total, total_all),
+            ('Detected by random patterns', count(GRADED, 'random'), count(GRADED, 'random', True)),
+            ('Detected by the solver\'s tests', count(GRADED, 'sat'), count(GRADED, 'sat', True)),
+            ('Proven redundant', redundant, count(GRADED, 'redundant', True)),
+            ('Memory shadow', count(GRADED, 'shadow'), count(GRADED, 'shadow', True)),
+            ('Undecided', undecided, count(GRADED, 'undecided', True) + count(GRADED, 'open', True))]
+    for kind in (CLOCK, SCAN):
+        name = 'Clock network' if kind == CLOCK else 'Scan shift path'
+        modelled = count(kind, 'all')
+        caught = count(kind, 'random') + count(kind, 'sat')
+        rows.append(('%s, outside the coverage' % name, modelled + count(kind, 'pins'),
+                     count(kind, 'all', True) + count(kind, 'pins', True)))
+        rows.append(('  of which detected by the capture tests', caught,
+                     count(kind, 'random', True) + count(kind, 'sat', True)))
+    say('%-48s %10s %12s' % ('stuck-at faults of %s' % arguments.top, 'collapsed', 'uncollapsed'))
+    for name, collapsed, uncollapsed in rows:
+        say('%-48s %10d %12d' % (name, collapsed, uncollapsed))
+    say('patterns: %d (%d random of %d simulated, %d from the solver in %d calls)' %
+        (patterns, figures['random_kept'], figures['random_patterns'], figures['sat_patterns'], figures['sat_calls']))
+    say('test coverage %.2f%% collapsed, %.2f%% uncollapsed, target %g%%; engine %.0f s' %
+        (coverage, coverage_all, arguments.target, figures['seconds']))
+    report = {'level': arguments.top, 'faults': total, 'faults_uncollapsed': total_all,
+              'detected_random': count(GRADED, 'random'), 'detected_sat': count(GRADED, 'sat'),
+              'redundant': redundant, 'memory_shadow': count(GRADED, 'shadow'), 'undecided': undecided,
+              'clock_class': count(CLOCK, 'all') + count(CLOCK, 'pins'),
+              'scan_class': count(SCAN, 'all') + count(SCAN, 'pins'),
+              'clock_scan_detected': count(CLOCK, 'random') + count(CLOCK, 'sat') + count(SCAN, 'random') +
+              count(SCAN, 'sat'),
+              'patterns': patterns, 'coverage': round(coverage, 3), 'coverage_uncollapsed': round(coverage_all, 3),
+              'target': arguments.target}
+
+    # Compare the tests with the simulator
+    failures = []
+    if arguments.simulator:
+        bench_path = os.path.abspath(os.path.join(arguments.work, 'bench_patterns.txt'))
+        try:
+            tests, flops = cross_check_file(frame, tests_path, bench_path)
+        except (GradeError, scan_chains.ChainError) as error:
+            say('FAIL: %s' % error)
+            return 1
+        if tests < arguments.cross_check:
+            failures.append('%d tests for the simulator, %d asked for' % (tests, arguments.cross_check))
+        say('comparing %d tests over %d flops with the simulator' % (tests, flops))
+        process = subprocess.run('%s +patterns=%s' % (arguments.simulator, bench_path), shell=True,
+                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        lines = process.stdout.splitlines()
+        for line in lines:
+            if 'scan_capture' in line and ('test' in line or 'FAIL' in line or 'PASS' in line):
+                print(line, flush=True)
+        agreed = [line for line in lines if 'scan_capture: PASS' in line]
+        if process.returncode != 0 or not agreed:
+            tail = [line for line in lines if 'FAIL' in line or 'rror' in line][-3:]
+            failures.append('the simulator does not agree with the grade (%s)' %
+                            ('; '.join(line.strip() for line in tail) or 'exit status %d' % process.returncode))
+        report['cross_check_tests'] = tests
+    else:
+        failures.append('no simulator given for the comparison')
+
+    report['seconds'] = round(time.time() - start, 1)
+    with open(os.path.join(arguments.work, 'report.json'), 'w') as output:
+        json.dump(report, output, indent=1)
+
+    # Verdict
+    if undecided:
+        failures.append('%d faults undecided' % undecided)
+    if coverage < arguments.target:
+        failures.append('test coverage %.2f%% is under the %g%% target' % (coverage, arguments.target))
+    summary = '%s test coverage %.2f%% of %d collapsed faults (%d detected, %d redundant, %d memory shadow), ' \
+        '%d patterns, %.0f s' % (arguments.top, coverage, total, detected, redundant, count(GRADED, 'shadow'),
+                                 patterns, time.time() - start)
+    if failures:
+        say('FAIL: %s; %s' % ('; '.join(failures), summary))
+        return 1
+    say('PASS: %s, target %g%%' % (summary, arguments.target))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
