@@ -12,7 +12,9 @@ Hand-off views
 ``make handoff RUN=NAME`` gathers the views of a signed-off layout into
 ``build/handoff``, and ``make signoff`` builds them with the sign-off run.
 ``MANIFEST.txt`` there names each file with its corner, its checksum, the
-commit and the run.
+commit and the run. The GDS and the SPEF files hold the time at which they
+were written, so their checksums change each time the same layout is
+written out, while the netlist, LEF, Liberty and SDC files keep theirs.
 
 .. list-table::
    :header-rows: 1

@@ -21,60 +21,60 @@ The pictures are the final layout of the release run, drawn by
 IMAGE_SIGNALS=0`, scaled down) and by `scripts/row_picture.py` (`make
 row-picture`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b511845`. From a clean checkout of it, `make signoff`
-gave SIGNOFF PASS for `vsma_tile` (27 checks) and `vsma` (29 checks), and
-`signoff run --release` on that run's layouts gave SIGNOFF PASS for both
-(28 and 30 checks). The row of four passed its geometry, timing and
-function checks on the run's hand-off views. Of the 30 own checks, 29 pass.
+Release 1.1 is commit `e68b0ff`. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS for `vsma_tile` (28 checks) and `vsma` (30 checks), and
+all 35 own checks passed. `signoff run --release` on that run's layouts gave
+SIGNOFF PASS for both (28 and 30 checks). The run and its figures are in
+[runs/release_1_1.rst](runs/release_1_1.rst). Nothing is pending in
+`signoff/`.
 
-**Release 1.0 is not signed off**, because one own check is open: the
-macro's Liberty models read five north outputs up to 11.1 ps early at SS
-and one 10.3 ps early at TT, against 10 ps (FF is within, -9.9 ps). The
-cause is not settled; see [runs/release_1_0.rst](runs/release_1_0.rst) and
-`signoff/pending`. Until it is, allow that much more on the result stream's
-outputs at the chip.
+Release 1.0 (commit `b511845`) left the macro's Liberty models open at 11.1
+ps against 10 ps. The fault was in the project's own model check, which read
+the models at the port's load without the pin's own capacitance; read as
+the timing tool reads them, the same models agree with their layout within
+0.8 ps.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff` from a clean checkout of
-commit `b511845`, whose layouts are runs tile-11 and top-16 (records in
+Figures come from the release 1.1 run: `make signoff` from a clean checkout
+of commit `e68b0ff`, whose layouts are runs tile-11 and top-24 (records in
 [runs/](runs/README.rst)). The own checks ran on that run's netlists,
 parasitics and hand-off views. Slacks are sign-off's.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (27 checks) | PASS (29 checks) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +114.5 ps; flat over both levels +38.1 ps |
-| Hold at FF, 8 ps | 0 ps | +6.7 ps | +6.5 ps; flat +6.5 ps |
-| Shift and capture, 250 MHz | 4 ns | +861.7 ps, hold +6.7 ps | +627.6 ps, hold +6.5 ps |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks) |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +139.1 ps; flat over both levels +38.1 ps |
+| Hold at FF, 8 ps | 0 ps | +6.7 ps | +6.8 ps; flat +7.2 ps |
+| Shift and capture, 250 MHz | 4 ns | +861.5 ps, hold +6.7 ps | +599.8 ps, hold +7.2 ps |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 410.0 ps, axi_clk 402.8 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 91.4 ps, axi_clk 15.6 ps at SS over both levels |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | -19.4 to +18.5 ps at SS, -13.6 to +14.6 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.82%, 2.10% together |
-| SLVT share | at most 25% of cells | 1.9% | 0.5% at the top, 1.5% over the macro |
+| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 419.3 ps, axi_clk 401.4 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 89.7 ps, axi_clk 15.0 ps at SS over both levels |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | -11.4 to +6.8 ps at SS, -9.7 to +8.4 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.68%, 1.96% together |
+| SLVT share | at most 25% of cells | 1.9% | 0.4% at the top, 1.5% over the macro |
 | Tile utilization | 62% | 62.95% without taps (own check, 61 to 64%) | |
 | Macro outline | height 1.2 x width | 43.200 x 63.720 um (2,753 um2) | 196.992 x 236.520 um (1.2007), 46,593 um2 |
 | Channels between tiles | at most 10 um | | 6.912 um |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | -11.1, -10.3, -9.9 ps (open at SS and TT) |
+| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
+| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.58% |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.8 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +384.9 ps at SS, hold +59.4 ps at FF across each abutment; four RTL copies PASS |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +429.5 ps at SS, hold +64.9 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,145 synthesized, 32,277 placed with taps; 127,437 placed in all |
-| Repair buffers at the top | | | 9,784 (34,625 in top-08) |
-| Power, workload run at TT | | 6.43 mW | 128.9 mW: tiles 51.4, SRAMs 51.5, top clock tree 3.6, top logic 22.4 |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,145 synthesized, 32,052 placed with taps; 127,212 placed in all |
+| Repair buffers at the top | | | 10,222 (34,625 in top-08) |
+| Power, workload run at TT | | 6.43 mW | 129.0 mW: tiles 51.4, SRAMs 51.5, top clock tree 3.6, top logic 22.5 |
 
 ## Status
 
-Both levels sign off with the `signoff` command in the release run. Of the
-project's own 30 checks, 29 pass; the Liberty models of the macro are over
-their 10 ps at SS and TT and stand in `signoff/pending`. The RTL and both
-outlines are frozen (specification, RTL freeze); the outline and the
-channel-scale credit changed after the first freeze, each for a stated
-finding.
+Both levels sign off with the `signoff` command in the release run, and the
+project's own 35 checks pass. The RTL and both outlines are frozen
+(specification, RTL freeze); the outline and the channel-scale credit
+changed after the first freeze, each for a stated finding.
 
 Closed since the first sign-off:
 
@@ -87,30 +87,50 @@ Closed since the first sign-off:
 - The channel-scale queue has a credit output and four entries, and a loader
   that keeps to the rule in the interface document cannot lose a set
   (review findings 12 and 16).
-- Scan capture is a third timed mode at both levels.
-- Each tile's clock is centred on measured latencies and resized on the
-  routed wires (runs/top_07_tile_clocks.rst).
+- Scan capture is a third timed mode at both levels, and a capture cycle is
+  simulated on both final netlists.
+- Each tile's clock is centred on measured latencies, and the band's gated
+  and ungated branches that launch into the tiles are balanced, on the
+  routed wires too (runs/top_07_tile_clocks.rst,
+  runs/top_08_gate_clocks.rst). The offset margin at SS rose from 5.6 to
+  13.6 ps.
+- The Liberty models agree with the layout within 0.9 ps, once the model
+  check counts each output pin's own capacitance.
 - Hand-off views, the integration notes and the checks of four copies in a
   row.
+- Both final netlists are graded for stuck-at faults in the capture cycle,
+  with a SAT test or a redundancy proof for each fault that random patterns
+  miss (specification, Fault grade).
+- The tile has a bench at its own ports, which drives junk wherever an input
+  has no effect. It catches the one mutant that the macro bench cannot
+  reach (the channel-scale gate enabled on every valid entry).
+- The bench of four copies gives the same results in Verilator 5.046 as in
+  the simulator named in `tools/`. Its false misses came from Verilator's
+  handling of an array of queues, which the bench now avoids.
 
 Open:
 
-- The Liberty models read five north outputs up to 11.1 ps early at SS and
-  one 10.3 ps early at TT, against 10 ps (`signoff/pending`). The cause is
-  not settled: a trial with the wire to the pins five times as wide left
-  -10.6 ps.
-- The tile registers keep 5.6 ps of the plan's 25 ps at SS. The spread
-  comes from a clock-gated column of channel-scale registers that arrives
-  apart from the rest of its column.
-- No ATPG has run and no capture cycle is simulated. Capture is timed.
-- The bench of four copies passes in the simulator named in `tools/`, but
-  Verilator 5.046 reports false buffer-write misses in it, so it is run in
-  the former only.
+- The fault grade covers stuck-at faults of the capture cycle only. No
+  transition faults are graded and no tester patterns are written, and the
+  clock network and shift path are counted apart. The macro's 98.58% is 0.58
+  points over the target, and 1.4 points are lost behind the SRAMs, which
+  have no memory test.
+- The GDS and SPEF files carry the time they were written, so their
+  digests in the hand-off manifest change each time the same layout is
+  written out.
+- A release run counts the macro bench alone for mutants, and there the
+  tile's channel-scale gate mutant survives (19 of 20 control mutants);
+  the tile's own bench catches it in the whole run.
+- The tile's own bench takes the output latency from its first result, and
+  does not catch a lost reset on its valid pipeline, because the reset
+  lasts longer than the pipeline.
 - The design is far smaller than the requirements' estimate: a tile is
   about 11,900 placed cells against 26,000, and the macro 127,000 against
   223,000, with LANES kept at 6 (run synth-01).
 - Timing through the SRAMs rests on their typical-only view, and the GDS
   holds empty SRAM cells.
+- The core_clk skew of 89.7 ps at SS counts the SRAM clock pins, which lead
+  their registers by 60 ps by design, and keeps 10.3 ps of the 100 ps.
 
 ## Using the repository
 
@@ -124,7 +144,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
-| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 45 minutes. |
+| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 60 minutes. |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
@@ -143,6 +163,6 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts, hand-off and row targets |
 | `scripts/` | Floorplan, pin, timing, scan, IR, utilization, model, hand-off and row checks, GDS streaming |
 | `tools/` | Everything that names the tools: recipes, synthesis script, tool settings, tool notes and log excerpts |
-| `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`) and report excerpts |
+| `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`, when there are any) and report excerpts |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table, run records and the recorded sign-off figures |
