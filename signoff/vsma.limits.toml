@@ -64,7 +64,7 @@ load_ff = 10
 figure = "bench_macs_per_cycle"
 min = 768
 
-# outline frozen at RTL freeze: 236.736 x 284.040 um
+# ceiling at the outline of release 1.1: 196.992 x 236.520 um
 [[goal]]
 figure = "die_area_um2"
-max = 67243.0
+max = 46593.0

@@ -22,7 +22,7 @@ modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.027]
 
-# outline frozen at RTL freeze: 55.296 x 50.760 um
+# ceiling at the outline of release 1.1: 43.200 x 63.720 um
 [[goal]]
 figure = "die_area_um2"
-max = 2807.0
+max = 2753.0
