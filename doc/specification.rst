@@ -63,7 +63,7 @@ Units
    * - ``vsma_requant``
      - tile
      - Hold select, 32-bit by BF16 multiply, rounding half to even and
-       saturation to INT8, in 2 or 3 stages.
+       saturation to INT8, in two stages.
    * - ``vsma_load_port``
      - top
      - Two forwarding stages of the load bus, ID match and write decode.
@@ -165,9 +165,13 @@ address.
      - requantizer
      - Hold register ``l`` selected at E8 + ``l``, lane 0 first.
 
-Each result then takes 2 or 3 requantizer stages and the tile's output
-register, and the collector registers the eight tile outputs as one beat.
-The tile's latency from E3 to its first ``out_valid`` is fixed by the RTL.
+The requantizer's multiply stage registers hold register ``l`` at E8 + ``l``
+and its shift stage at E9 + ``l``, and the tile's output register takes the
+INT8 result at E10 + ``l``. At the tile's ports, channel ``l`` of a pass is
+therefore on ``out_data`` with ``out_valid`` at 1 in the cycle after edge
+E10 + ``l``, which is 7 + ``l`` edges after the edge that samples the pass's
+last entry. The collector registers the eight tile outputs as one beat at
+E11 + ``l``.
 
 Buffer read to accumulator update is E0 to E7, which is 7 of the 9 cycles
 that the requirements allow, so two edges are spare for timing. The
@@ -389,6 +393,15 @@ in the interface document (Resets).
      - 8 ``axi_clk`` cycles
      - 2 synchronizer, 1 distribution, 2 for the start request to reach the
        core and its acknowledge to return, 3 margin
+
+Each tile takes the distributed core reset at its ``rst_n`` pin as a
+synchronous reset. An edge that samples ``rst_n`` low clears every valid bit
+of the tile (``valid_e3`` to ``valid_e6``, the drain select, both requantizer
+stages and ``out_valid``). ``out_valid`` is therefore 0 from the first such
+edge, one cycle of reset clears the tile, and an entry sampled while
+``rst_n`` is low has no effect. The first and last flags, the data
+registers, the accumulators and the hold registers have no reset, because
+only a valid entry moves them into a result.
 
 The load-bus stages count because they have no reset. After the clocks
 start, a copy sees known beats only once all copies west of it have filled
