@@ -52,6 +52,10 @@ module vsma_tile_tb;
   localparam int RESET_CYCLES = 16;
   localparam real WATCHDOG_US = 200.0;
 
+  // A pass's channel 0 leaves 7 edges after the edge that samples its last
+  // entry, and channel l leaves l edges later.
+  localparam int LATENCY = 7;
+
   typedef enum int {
     DATA_RANDOM,
     DATA_SMALL,
@@ -61,11 +65,8 @@ module vsma_tile_tb;
   function automatic void finish_bench();
     if (finished) return;
     finished = 1'b1;
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
+    if (errors != 0) $fatal(1, "BENCH FAIL: %0d errors", errors);
+    $display("BENCH PASS");
     $finish;
   endfunction
 
@@ -150,7 +151,6 @@ module vsma_tile_tb;
   int sums [LANES];
   int passes_issued = 0;
   int last_edge = -1000;
-  int latency = -1;
   int results_checked = 0;
   int results_flushed = 0;
   int resets_applied = 0;
@@ -183,13 +183,17 @@ module vsma_tile_tb;
     result_t result;
     int due;
 
-    // judge nothing until the first reset has acted, and drop what a reset cuts off
+    // Drop what a reset cuts off. After a one-cycle reset the driver has
+    // already sent the entry for the next edge, which must stay expected.
     if (reset_edges == 1) begin
-      results_flushed += expected.size();
-      expected.delete();
-      return;
+      while (expected.size() != 0 && expected[0].last_edge <= edge_count) begin
+        void'(expected.pop_front());
+        results_flushed++;
+      end
     end
-    if (reset_edges >= 2) begin
+
+    // judge out_valid from the first edge in reset
+    if (reset_edges >= 1) begin
       monitor_on = 1'b1;
       if (out_valid !== 1'b0) fail("out_valid is not 0 in reset");
       return;
@@ -206,22 +210,16 @@ module vsma_tile_tb;
         return;
       end
       result = expected.pop_front();
-      if (latency < 0) begin
-        latency = edge_count - result.last_edge - result.lane;
-        $display("latency: first result %0d edges after the edge that samples the last entry", latency);
-        if (latency < 1 || latency > 16) fail($sformatf("latency of %0d edges", latency));
-      end else begin
-        due = result.last_edge + latency + result.lane;
-        if (edge_count != due) begin
-          fail($sformatf("pass %0d channel %0d left at edge %0d, due at %0d", result.pass, result.lane, edge_count, due));
-        end
+      due = result.last_edge + LATENCY + result.lane;
+      if (edge_count != due) begin
+        fail($sformatf("pass %0d channel %0d left at edge %0d, due at %0d", result.pass, result.lane, edge_count, due));
       end
       if (out_data !== result.data) begin
         fail($sformatf("pass %0d channel %0d: out_data %h, expected %h", result.pass, result.lane, out_data, result.data));
       end
       results_checked++;
-    end else if (latency >= 0 && expected.size() != 0) begin
-      due = expected[0].last_edge + latency + expected[0].lane;
+    end else if (expected.size() != 0) begin
+      due = expected[0].last_edge + LATENCY + expected[0].lane;
       if (due <= edge_count) begin
         fail($sformatf("pass %0d channel %0d missing at edge %0d", expected[0].pass, expected[0].lane, due));
         void'(expected.pop_front());
@@ -263,17 +261,32 @@ module vsma_tile_tb;
     in_chs = random_scales();
   endfunction
 
-  task automatic apply_reset(input int cycles);
+  // Valid last entries are driven while rst_n is low. A valid bit that has
+  // lost its reset then leaves the reset holding a 1, where a register that
+  // starts at 0 would hide the fault.
+  function automatic void drive_reset();
+    drive_idle();
+    in_valid = 1'b1;
+    in_first = 1'b1;
+    in_last = 1'b1;
+  endfunction
+
+  // the first edge after the reset samples what the caller drives next
+  task automatic pulse_reset(input int cycles);
     rst_n = 1'b0;
     repeat (cycles) begin
-      drive_idle();
+      drive_reset();
       next_cycle();
     end
     rst_n = 1'b1;
-    drive_idle();
-    next_cycle();
     last_edge = -1000;
     resets_applied++;
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    pulse_reset(cycles);
+    drive_idle();
+    next_cycle();
   endtask
 
   task automatic maybe_reset();
@@ -494,6 +507,40 @@ module vsma_tile_tb;
     report("resets");
   endtask
 
+  // One cycle of rst_n low clears the tile. A valid stage that kept its
+  // value through so short a reset would carry a cut-off pass on, so the
+  // sweep places a reset of 1 to 3 cycles at every edge of a pass's drain.
+  task automatic test_short_resets();
+    int resets_before;
+    int flushed_before;
+    resets_before = resets_applied;
+    flushed_before = results_flushed;
+    $display("short resets: 1 to 3 cycles, from 1 to %0d edges after a last entry", LATENCY + LANES);
+
+    // sweep the offsets, with nothing in flight after each reset
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      for (int offset = 0; offset < LATENCY + LANES; offset++) begin
+        random_pass(1, LANES, 0);
+        idle_gap(offset);
+        pulse_reset(cycles);
+        idle_gap(LATENCY + LANES + 2);
+      end
+    end
+
+    // random lengths, each followed by an entry in the first cycle after it
+    repeat (40) begin
+      random_pass(1, 2 * LANES, 2);
+      idle_gap(random_range(0, LATENCY + LANES));
+      pulse_reset(random_range(1, RESET_CYCLES + 4));
+      random_pass(1, 2 * LANES, 0);
+    end
+    idle_gap(LATENCY + LANES + 2);
+
+    $display("short resets: %0d applied, %0d results cut off", resets_applied - resets_before,
+             results_flushed - flushed_before);
+    report("short resets");
+  endtask
+
   // main sequence
 
   initial begin
@@ -513,7 +560,7 @@ module vsma_tile_tb;
     join_none
 
     // reset from time 0, as at power-up
-    drive_idle();
+    drive_reset();
     repeat (RESET_CYCLES) next_cycle();
     rst_n = 1'b1;
     idle_gap(2);
@@ -523,10 +570,11 @@ module vsma_tile_tb;
     test_gaps();
     test_long();
     test_resets();
+    test_short_resets();
 
     idle_gap(40);
     if (expected.size() != 0) fail($sformatf("%0d results never came", expected.size()));
-    $display("%0d passes and %0d results checked, latency %0d edges, %0d cycles", passes_issued, results_checked, latency, edge_count);
+    $display("%0d passes and %0d results checked, latency %0d edges, %0d cycles", passes_issued, results_checked, LATENCY, edge_count);
     finish_bench();
   end
 
