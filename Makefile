@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/row.mk
+include flow/tile_bench.mk
 
 # Synthesis of both levels
 synth:
@@ -40,7 +41,7 @@ pin-report:
 	python3 scripts/pin_report.py $(PIN_REPORT_DEF)
 
 # Continuous integration
-ci: tools-present ci-sources ci-row ci-tile ci-top ci-cases
+ci: tools-present ci-sources tile-bench ci-row ci-tile ci-top ci-cases
 	@echo "ci: passed"
 
 # Sign-off of the sources alone: the bench, its coverage and its mutants
@@ -101,6 +102,7 @@ ci-cases:
 	    CHECK_BUILD=$(CASES)/flow_unpowered
 	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
+	$(MAKE) --no-print-directory tile-bench-cases
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks
