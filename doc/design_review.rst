@@ -254,3 +254,30 @@ abutted copies, the round-trip figures or a delayed credit.
      - medium
      - Updated with this change.
      - This document, the integration notes and the README
+
+Release 1.1 was reviewed by reading its layout picture, constraints, flow
+scripts, run records and sign-off excerpts. The row below is the finding
+that concerns the tile bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E
+     - The tile bench took its output latency from the first result, and
+       each of its resets lasted longer than the pipeline, so a valid stage
+       with no reset was cleared by the stage before it and the bench still
+       passed.
+     - low
+     - The tile bench checks every result against the latency that the
+       specification gives (Pipeline), and its short-reset phase places
+       resets of 1 to 3 cycles at every edge of a pass's drain, with valid
+       last entries driven while ``rst_n`` is low.
+     - The short-reset phase of the tile bench in every run (``+seed=1`` to
+       ``+seed=3``), and ``make tile-bench-cases``, which must see that
+       bench fail on the RTL with the reset taken off ``valid_e5``

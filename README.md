@@ -103,7 +103,9 @@ Closed since the first sign-off:
   miss (specification, Fault grade).
 - The tile has a bench at its own ports, which drives junk wherever an input
   has no effect. It catches the one mutant that the macro bench cannot
-  reach (the channel-scale gate enabled on every valid entry).
+  reach (the channel-scale gate enabled on every valid entry). It checks
+  every result against the specified latency, and its resets of one to
+  three cycles fail the tile when any one valid stage loses its reset.
 - The bench of four copies gives the same results in Verilator 5.046 as in
   the simulator named in `tools/`. Its false misses came from Verilator's
   handling of an array of queues, which the bench now avoids.
@@ -121,9 +123,6 @@ Open:
 - A release run counts the macro bench alone for mutants, and there the
   tile's channel-scale gate mutant survives (19 of 20 control mutants);
   the tile's own bench catches it in the whole run.
-- The tile's own bench takes the output latency from its first result, and
-  does not catch a lost reset on its valid pipeline, because the reset
-  lasts longer than the pipeline.
 - The design is far smaller than the requirements' estimate: a tile is
   about 11,900 placed cells against 26,000, and the macro 127,000 against
   223,000, with LANES kept at 6 (run synth-01).
@@ -143,10 +142,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
 | `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 60 minutes. |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
+| `make tile-bench` | The tile bench at the tile's own ports, seeds 1 to 3, in the simulator named in `tools/` and in Verilator. |
+| `make tile-bench-cases` | The tile bench on a copy of the RTL with the reset taken off `valid_e5` (`tests/cases/tile_valid_reset.patch`), which must fail in both simulators. |
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
