@@ -39,6 +39,16 @@ PIN_REPORT_DEF ?= build/vsma/4_place.def
 pin-report:
 	python3 scripts/pin_report.py $(PIN_REPORT_DEF)
 
+# Repair buffers of the top's final layout by cause and by what they drive.
+# The tile's netlist gives its port list.
+BUFFER_NETLIST ?= build/vsma/final.v
+BUFFER_DEF ?= build/vsma/final.def
+BUFFER_BLOCK_NETLIST ?= build/vsma_tile/final.v
+.PHONY: top-buffer-classes
+top-buffer-classes:
+	python3 scripts/repair_buffers.py --top vsma --netlist $(BUFFER_NETLIST) $(BUFFER_BLOCK_NETLIST) \
+	  --def $(BUFFER_DEF) --liberty $(SS_LIBS) $(SRAM_LIBS)
+
 # Continuous integration
 ci: tools-present ci-sources ci-row ci-tile ci-top ci-cases
 	@echo "ci: passed"
@@ -101,6 +111,9 @@ ci-cases:
 	    CHECK_BUILD=$(CASES)/flow_unpowered
 	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
+	scripts/expect_failure.sh repair_buffers_unknown "gives no known origin" \
+	  python3 scripts/repair_buffers.py --top repair_buffers_unknown --netlist tests/cases/repair_buffers_unknown.v \
+	    --liberty $(SS_LIBS)
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks
