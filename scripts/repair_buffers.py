@@ -17,15 +17,17 @@ repair that inserted them and by the class of net that they drive, and
 prints a table of cause against class.
 
 The cause is read off the instance name that the router's repair gives each
-cell: hold* (hold repair), load_slew*, slew* and wire* (slew repair), max_cap*
-and cap* (capacitance repair), fanout* (fanout repair), and rebuffer*,
-split*, clone*, gain* and remap* (setup repair). A buffer or inverter that
-the DEF marks as placed by timing repair (SOURCE TIMING) under any other name
+cell: hold* (hold repair), load_slew*, slew* and wire* (slew repair),
+max_cap* and cap* (capacitance repair), fanout* (fanout repair), and
+rebuffer*, split*, clone*, gain* and remap* (timing rebuffering, by
+timing-driven placement and by setup repair). A buffer or inverter that the
+DEF marks as placed by timing repair (SOURCE TIMING) under any other name
 counts as "other". Clock tree cells, the flow's own named cells (clock taps
 and delays, scan stitch buffers, port buffers) and synthesis cells are
 counted apart, as is every other instance, so that the two tables together
 hold every instance of the netlist and, with --def, every component of the
-layout.
+layout. The router's cell report counts the port buffers among its timing
+repair buffers, and the last lines give both figures.
 
 The class comes from the sinks of the buffer's own tree: its output is
 followed through every buffer and inverter, and through any logic gate to
@@ -37,8 +39,8 @@ pin takes one class, the first that fits:
   SRAM        any input of a memory macro (wd_in, addr_in, we_in, ce_in)
   broadcast   a block input of the broadcast groups (in_wgt, in_wgt_scale,
               in_act, in_act_scale, in_chs)
-  load bus    the ld_out ports, and the inputs of flops under u_load_port
-  result      the res ports, and the inputs of flops under u_collector
+  load bus    the ld_out ports, and D of the flops under u_load_port
+  result      the res ports, and D of the flops under u_collector
   register    D of any other flop
   control     every other sink: scan enables, clock gate enables, block
               resets and valid, first and last flags, AXI and status ports
@@ -62,7 +64,7 @@ CAUSES = [
     ('slew', 'slew', re.compile(r'(load_slew|slew|wire)\d+')),
     ('capacitance', 'capacitance', re.compile(r'(max_cap|cap)\d+')),
     ('fanout', 'fanout', re.compile(r'fanout\d+')),
-    ('setup', 'setup', re.compile(r'(rebuffer|split|clone|gain|remap)\d+')),
+    ('rebuffer', 'rebuffer', re.compile(r'(rebuffer|split|clone|gain|remap)\d+')),
     ('other', 'other', None),
 ]
 APART = [
@@ -71,7 +73,7 @@ APART = [
                                          r'gate_clock_delay|axi_clock_delay)\d*')),
     ('scan stitch buffers', re.compile(r'scan_(in|out)_buffer_\d+')),
     ('port buffers', re.compile(r'(input|output|held_input|port_output)\d*')),
-    ('synthesis buffers and inverters', re.compile(r'_\d+_|.*\$.*')),
+    ('synthesis and RTL buffers and inverters', re.compile(r'_\d+_|.*[.$].*')),
 ]
 
 CLASSES = [
@@ -131,6 +133,8 @@ class Level:
                 directions = modules[cell].ports
             elif cell in cells:
                 directions = cells[cell].pins
+            elif EMPTY_CELL.match(cell):
+                continue
             else:
                 raise ClassError('%s %s has no Liberty view and no module' % (cell, name))
             for pin, bits in pins.items():
@@ -164,6 +168,8 @@ class Level:
         cell = self.module.instances[index][0]
         if cell in self.modules:
             return 'block'
+        if EMPTY_CELL.match(cell):
+            return 'tap' if cell.startswith('TAPCELL') else 'fill'
         if cell in self.memories:
             return 'memory'
         library = self.cells[cell]
@@ -208,13 +214,13 @@ class Level:
         if kind == 'ff':
             if pin == 'SI':
                 return ('scan',)
+            if pin != 'D':
+                return ('control',)
             if name.startswith('u_load_port.'):
                 return ('load',)
             if name.startswith('u_collector.'):
                 return ('result',)
-            if pin == 'D':
-                return ('register',)
-            return ('control',)
+            return ('register',)
         if kind == 'latch':
             return ('scan',) if pin == 'D' else ('control',)
         if kind == 'gate':
@@ -335,11 +341,12 @@ def main():
             else:
                 failures.append('cannot place %s %s %s: its name gives no known origin' % (kind, name, cell))
             continue
-        if kind == 'logic' and cause_of(name) == 'setup':
-            label = 'logic gates remapped by setup repair'
+        if kind == 'logic' and cause_of(name) == 'rebuffer':
+            label = 'logic gates remapped by timing repair'
         else:
             label = {'block': 'hardened blocks', 'memory': 'memories', 'ff': 'flops', 'latch': 'latches',
-                     'gate': 'clock gates', 'tie': 'tie cells', 'logic': 'other logic'}[kind]
+                     'gate': 'clock gates', 'tie': 'tie cells', 'logic': 'other logic', 'tap': 'taps',
+                     'fill': 'fill and decap'}[kind]
         apart[label] = apart.get(label, 0) + 1
     names = {name for _, name, _ in instances}
     for name, (master, _) in components.items():
@@ -351,6 +358,7 @@ def main():
     counts = {}
     details = {}
     through_logic = 0
+    unloaded = []
     for index, (cause, kind) in repairs.items():
         cell, name, _ = instances[index]
         outputs = level.outputs.get(index, [])
@@ -361,7 +369,7 @@ def main():
         if not reached:
             counts[(cause, 'unloaded')] = counts.get((cause, 'unloaded'), 0) + 1
             counts[(cause, kind)] = counts.get((cause, kind), 0) + 1
-            print('repair_buffers: %s %s %s drives no sink' % (cause, name, cell))
+            unloaded.append('%s %s' % (name, cell))
             continue
         classes = sorted({sink[0] for sink in reached}, key=[key for key, _ in CLASSES].index)
         column = classes[0] if len(classes) == 1 else 'mixed'
@@ -375,6 +383,11 @@ def main():
         else:
             continue
         details[(cause, detail)] = details.get((cause, detail), 0) + 1
+
+    # Name the repair cells that drive nothing
+    if unloaded:
+        print('repair_buffers: %d repair cells drive no sink: %s%s' %
+              (len(unloaded), ', '.join(unloaded[:5]), ' and more' if len(unloaded) > 5 else ''))
 
     if failures:
         for failure in failures[:20]:
@@ -429,8 +442,8 @@ def main():
     print()
     print('repair_buffers: %d repair cells (%d buffers, %d inverters) and %d counted apart, of %d' %
           (repair_total, repair_total - inverters, inverters, counted - repair_total, expected))
-    print('repair_buffers: repair buffers with the %d port buffers: %d' %
-          (port_buffers, repair_total - inverters + port_buffers))
+    print('repair_buffers: %d repair buffers and %d port buffers, %d together, which is what the layout counts '
+          'as timing repair buffers' % (repair_total - inverters, port_buffers, repair_total - inverters + port_buffers))
     print('repair_buffers: %d repair cells reach part of their sinks through logic gates' % through_logic)
     if counted != expected:
         print('repair_buffers: FAIL: %d instances counted, %d expected' % (counted, expected))
