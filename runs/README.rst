@@ -383,3 +383,13 @@ final layout.
      - 0
      - 4376
      - ``top_08_gate_clocks.rst``, ``release_1_1.rst``
+   * - top-25
+     - vsma
+     - final, release 1.1 rebuilt at ``7864068``
+     -
+     -
+     -
+     -
+     - 0
+     - 4376
+     - ``top_09_buffer_classes.rst``
