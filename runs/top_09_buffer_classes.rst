@@ -215,9 +215,7 @@ the hold buffers (3,111) came from the repair on the global routes, after
 the clock tree stage had already placed 3,676 on placement estimates.
 
 The broadcast's 2,234 cells are rebuffering by timing-driven placement,
-not slew repair, which adds only 25 there and 230 in all. The README's
-status item that names the rest slew repair on the broadcast should name
-placement's rebuffering instead.
+not slew repair, which adds only 25 there and 230 in all.
 
 Control is mainly the scan-enable tree, whose sinks are the flops' and
 clock gates' scan enables. 233 repair cells reach part of their sinks

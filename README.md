@@ -66,7 +66,7 @@ parasitics and hand-off views. Slacks are sign-off's.
 | Four copies in a row | abut, time and work | | geometry PASS; setup +429.5 ps at SS, hold +64.9 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
 | Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,145 synthesized, 32,052 placed with taps; 127,212 placed in all |
-| Repair buffers at the top | | | 10,222 (34,625 in top-08) |
+| Repair buffers at the top | | | 10,222 with 701 port buffers, and 1,708 repair inverters (34,625 buffers in top-08) |
 | Power, workload run at TT | | 6.43 mW | 129.0 mW: tiles 51.4, SRAMs 51.5, top clock tree 3.6, top logic 22.5 |
 
 ## Status
@@ -83,7 +83,9 @@ Closed since the first sign-off:
   (runs/top_05_band_columns.rst), and the tile sits at 62.95%.
 - The top's repair buffers fell from 34,625 to 9,784 with the layout tool's
   noise repair off (runs/top_06_repair_buffers.rst). What is left is mainly
-  hold repair on scan and SRAM inputs and slew repair on the broadcast.
+  hold repair on the scan path and on register and SRAM inputs, and
+  placement's rebuffering of the broadcast to the tiles
+  (runs/top_09_buffer_classes.rst, `make top-buffer-classes`).
 - The channel-scale queue has a credit output and four entries, and a loader
   that keeps to the rule in the interface document cannot lose a set
   (review findings 12 and 16).
@@ -150,6 +152,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
+| `make top-buffer-classes` | The top's repair buffers in its final layout, by the repair that placed them and by the class of net that they drive. |
 
 `build/` is the only output folder and is never committed.
 
