@@ -181,10 +181,12 @@ class Cell:
         self.pins = {}         # name: direction
         self.functions = {}    # output name: function
         self.state = None      # 'ff' or 'latch'
+        self.clocks = set()    # input pins that Liberty marks as clocks
+        self.gating = False    # an integrated clock gate
 
 
 def read_liberty(paths):
-    """Pin directions, output functions and state kind of every cell."""
+    """Pin directions, output functions, clock pins and state kind of every cell."""
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith('.gz') else open
@@ -203,6 +205,12 @@ def read_liberty(paths):
                 found = re.match(r'(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
                 if found:
                     pin = found.group(2)
+                    continue
+                if re.match(r'clock_gating_integrated_cell\s*:', line):
+                    cell.gating = True
+                    continue
+                if re.match(r'clock\s*:\s*"?true"?', line) and pin:
+                    cell.clocks.add(pin)
                     continue
                 found = re.match(r'(ff|latch)\s*\(', line)
                 if found:
