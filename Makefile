@@ -101,6 +101,7 @@ ci-cases:
 	    CHECK_BUILD=$(CASES)/flow_unpowered
 	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
+	$(MAKE) --no-print-directory power-parts-case
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

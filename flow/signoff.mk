@@ -3,7 +3,7 @@
 include flow/common/asap7.mk
 include tools/own_checks.mk
 
-.PHONY: signoff signoff-build signoff-runs own-checks own-checks-cases
+.PHONY: signoff signoff-build signoff-runs own-checks own-checks-cases power-parts power-parts-case
 
 OWN = build/own_checks
 OWN_RESULTS = $(OWN)/results
@@ -289,3 +289,20 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	  python3 scripts/targets.py --results tests/cases/targets_failed
 	$(MAKE) --no-print-directory row-cases handoff-cases
 	@echo "own checks: every case failed as expected"
+
+# Power by part of the macro and by unit of the tile, from the power check
+# of each level's sign-off run, with the SRAMs' clock pins and enables
+POWER_TILE ?= $(TILE_FINAL)
+POWER_TOP ?= $(TOP_FINAL)
+POWER_LIBS = $(TT_LIBS) $(SRAM_LIBS)
+power_parts = python3 scripts/power_parts.py --limits signoff/vsma.limits.toml
+power-parts:
+	$(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
+	  --liberty $(POWER_LIBS) build/vsma_tile/abstract/vsma_tile_TT.lib
+
+# A tile flop that no unit names must stop the count
+POWER_CASE = tests/cases/power_unplaced
+power-parts-case:
+	scripts/expect_failure.sh power_unplaced "belongs to no unit" \
+	  $(power_parts) --tile $(POWER_CASE)/tile --macro $(POWER_CASE)/macro \
+	    --liberty $(POWER_LIBS) $(POWER_CASE)/vsma_tile.lib
