@@ -25,10 +25,11 @@ INPUT = 'input registers'
 FLAGS = 'stage flags'
 GATES = 'clock gates'
 TREE = 'clock tree'
-SCAN = 'scan'
+SCAN = 'scan chains'
+SCAN_ENABLE = 'scan enable'
 FILL = 'fill, decap and taps'
 LEAKAGE = 'leakage'
-UNITS = (MULTIPLY, SCALE, ACCUMULATE, REQUANTIZE, INPUT, FLAGS, GATES, TREE, SCAN, FILL, LEAKAGE)
+UNITS = (MULTIPLY, SCALE, ACCUMULATE, REQUANTIZE, INPUT, FLAGS, GATES, TREE, SCAN, SCAN_ENABLE, FILL, LEAKAGE)
 
 # Registers and tile ports by the names that synthesis keeps. Combinational
 # cells take the unit of the registers that they feed.
@@ -46,8 +47,9 @@ NAMED_UNITS = (
 # Flop groups of the top that are printed, the largest first
 TOP_GROUPS = 25
 
-# Pins that end a cone for scan, and the gate's enable
-SCAN_PINS = ('SE', 'SI')
+# Pins that end a cone on the scan path, scan enable and a gate's enable
+SCAN_PINS = ('SI',)
+SCAN_ENABLE_PINS = ('SE',)
 GATE_ENABLE_PINS = ('ENA',)
 
 
@@ -261,6 +263,8 @@ def tile_units(rows, module, library, clock_ports):
             return unit
         if pin in SCAN_PINS:
             return SCAN
+        if pin in SCAN_ENABLE_PINS:
+            return SCAN_ENABLE
         if library[cells[name]].gating:
             return GATES if pin in GATE_ENABLE_PINS else TREE
         if pin in library[cells[name]].clocks:
@@ -538,8 +542,7 @@ def main():
            ', '.join('%s %.3f' % (unit, 1e3 * watts) for unit, watts in shared.items() if watts)))
 
     if unloaded:
-        print('power_parts:   %d logic cells drive nothing and count with their drivers: %s' %
-              (len(unloaded), ', '.join(unloaded)))
+        print('power_parts:   logic cells that drive nothing, counted with their drivers: %s' % ', '.join(unloaded))
 
     # Print the flops' loads, every group of the tile and the largest of the top
     for level, groups, shown in (('tile', loads, len(loads)), ('macro', top_loads, TOP_GROUPS)):
