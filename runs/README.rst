@@ -2,6 +2,7 @@ Runs
 ====
 
 Each row is a layout run that decided something, and its record says what.
+A run that only measured a layout names that layout in its stage.
 Slack is the worst over every mode at SS and FF, in ps. Up to the clock
 tree it is the flow's own timing on placement estimates, at routing it is
 timed on global routes, after detailed routing and the ECO on the flow's own
@@ -383,3 +384,13 @@ final layout.
      - 0
      - 4376
      - ``top_08_gate_clocks.rst``, ``release_1_1.rst``
+   * - power-01
+     - both
+     - sign-off power check on tile-11 and top-24, rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_01_parts.rst``

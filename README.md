@@ -150,6 +150,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
+| `make power-parts` | Power at the TT workload by part of the macro and by unit of the tile, from each level's sign-off run, with the SRAMs' clock pins and enables (runs/power_01_parts.rst). |
 
 `build/` is the only output folder and is never committed.
 
