@@ -116,6 +116,7 @@ ci-cases:
 	  python3 scripts/repair_buffers.py --top repair_buffers_unknown --netlist tests/cases/repair_buffers_unknown.v \
 	    --liberty $(SS_LIBS)
 	$(MAKE) --no-print-directory tile-bench-cases
+	$(MAKE) --no-print-directory power-parts-case
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

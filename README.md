@@ -154,6 +154,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
 | `make top-buffer-classes` | The top's repair buffers in its final layout, by the repair that placed them and by the class of net that they drive. |
+| `make power-parts` | Power at the TT workload by part of the macro and by unit of the tile, from each level's sign-off run, with the SRAMs' clock pins and enables (runs/power_01_parts.rst). |
 
 `build/` is the only output folder and is never committed.
 
