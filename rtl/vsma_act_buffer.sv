@@ -127,6 +127,7 @@ module vsma_act_buffer
 
   vsma_sram_256x128 u_act_mem_0 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[0]),
     .write      (request_write[0]),
     .address    (request_address[0]),
@@ -136,6 +137,7 @@ module vsma_act_buffer
 
   vsma_sram_256x128 u_act_mem_1 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[1]),
     .write      (request_write[1]),
     .address    (request_address[1]),
@@ -145,6 +147,7 @@ module vsma_act_buffer
 
   vsma_sram_256x128 u_act_mem_2 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[2]),
     .write      (request_write[2]),
     .address    (request_address[2]),
@@ -154,6 +157,7 @@ module vsma_act_buffer
 
   vsma_sram_256x128 u_act_mem_3 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[3]),
     .write      (request_write[3]),
     .address    (request_address[3]),
@@ -193,6 +197,7 @@ module vsma_act_buffer
 
   vsma_sram_256x32 u_act_scale_mem (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (scale_request_enable),
     .write      (scale_request_write),
     .address    (scale_request_address),

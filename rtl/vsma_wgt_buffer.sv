@@ -137,6 +137,7 @@ module vsma_wgt_buffer
 
   vsma_sram_256x128 u_wgt_mem_0 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[0]),
     .write      (request_write[0]),
     .address    (request_address[0]),
@@ -146,6 +147,7 @@ module vsma_wgt_buffer
 
   vsma_sram_256x128 u_wgt_mem_1 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[1]),
     .write      (request_write[1]),
     .address    (request_address[1]),
@@ -155,6 +157,7 @@ module vsma_wgt_buffer
 
   vsma_sram_256x128 u_wgt_mem_2 (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (request_enable[2]),
     .write      (request_write[2]),
     .address    (request_address[2]),
@@ -190,6 +193,7 @@ module vsma_wgt_buffer
 
   vsma_sram_256x32 u_wgt_scale_mem (
     .clk        (core_clk),
+    .test_enable(scan_en),
     .enable     (scale_request_enable),
     .write      (scale_request_write),
     .address    (scale_request_address),
