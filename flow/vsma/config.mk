@@ -95,6 +95,7 @@ export CTS_PRE_TCL = flow/vsma/cts_pre.tcl
 export CTS_POST_TCL = flow/vsma/cts_post.tcl
 CTS_FILES = flow/vsma/port_outputs.tcl flow/vsma/tile_clocks.tcl $(abspath $(TILE_ABSTRACT))/vsma_tile_SS_input_latency.txt
 export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export PORT_OUTPUT_BUFFER = BUFx8_ASAP7_75t_L
 
 # A tile's input registers follow its pin by the latency that its views

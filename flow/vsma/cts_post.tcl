@@ -32,13 +32,29 @@ proc pad_clock_pin {pin measured target name} {
   return [llength $added]
 }
 
-# Hang a macro's clock pin on the register tree to arrive at the target.
-# The walk starts from a pin on the tree near the macro, and takes the
-# deepest net on the way to the clock's port that is early enough for a
-# buffer in front of the macro. Buffers are then added until the pin arrives
-# on time. Only the nets above the last clock gate qualify, since a gated
-# branch stops.
-proc hang_clock_pin {inst pin_name start target lead} {
+# Hang a macro's clock pin, or the pin of the clock gate in front of it, on
+# the register tree so that the macro's pin (measured) arrives at the
+# target. The walk starts from a pin on the tree near the macro, and takes
+# the deepest net on the way to the clock's port that is early enough for a
+# buffer in front of the pin. The delay from the tap to the measured pin is
+# then read on the joined wires and the tap chosen again for it, and buffers
+# are added until the pin arrives on time. Only the nets above the last
+# clock gate qualify, since a gated branch stops.
+proc deepest_tap {path target lead} {
+  set tap ""
+  for {set level [expr {[llength $path] - 1}]} {$level >= 0} {incr level -1} {
+    lassign [lindex $path $level] net buffer driver_arrival
+    if {!$buffer} {
+      break
+    }
+    if {$driver_arrival < $target - $lead || $tap eq ""} {
+      set tap $net
+    }
+  }
+  return $tap
+}
+
+proc hang_clock_pin {inst pin_name measured_inst measured_name start target lead} {
   set path {}
   set pin $start
   while {1} {
@@ -58,28 +74,31 @@ proc hang_clock_pin {inst pin_name start target lead} {
       break
     }
   }
-  set tap ""
-  for {set level [expr {[llength $path] - 1}]} {$level >= 0} {incr level -1} {
-    lassign [lindex $path $level] net buffer driver_arrival
-    if {!$buffer} {
-      break
-    }
-    if {$driver_arrival < $target - $lead || $tap eq ""} {
-      set tap $net
-    }
-  }
+  set tap [deepest_tap $path $target $lead]
 
-  # Join the pin to the tap through its own buffer, then pad it
+  # Join the pin to the tap through its own buffer
   set iterm [$inst findITerm $pin_name]
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect [sta::sta_to_db_net $tap]
   set clock_pin [sta::db_to_sta_pin $iterm]
+  set measured [sta::db_to_sta_pin [$measured_inst findITerm $measured_name]]
   set buffer [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $clock_pin -buffer_name macro_clock \
     -net_name macro_clock]
   set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
-  set added [expr {1 + [pad_clock_pin $buffer_input $clock_pin $target macro_clock_delay]}]
+
+  # Choose the tap again for the delay that the buffer, the gate and their
+  # wires give, then pad the pin
+  estimate_parasitics -placement
+  set delay [expr {[arrival $measured] - [arrival $buffer_input]}]
+  set better [deepest_tap $path $target $delay]
+  if {$better ne $tap} {
+    set input_term [sta::sta_to_db_pin $buffer_input]
+    $input_term disconnect
+    $input_term connect [sta::sta_to_db_net $better]
+  }
+  set added [expr {1 + [pad_clock_pin $buffer_input $measured $target macro_clock_delay]}]
   set_dont_touch $buffer
   return $added
 }
@@ -108,17 +127,16 @@ puts $report [format "%-40s %9s %10s %10s %10s %7s" macro registers "reg (ps)" "
 
 # Hang each SRAM about SRAM_CLOCK_LEAD ahead of the registers that drive and
 # sample it
-dict for {name pin_name} $macro_clocks {
+dict for {name hung} $macro_clocks {
   set inst [$block findInst $name]
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
+  lassign $hung hung_name hung_pin
   set sta_name [get_full_name [sta::db_inst_to_sta $inst]]
   set registers [macro_registers $sta_name * 1]
   set register_arrival [mean [lmap pin $registers { arrival $pin }]]
   set target [expr {$register_arrival - $::env(SRAM_CLOCK_LEAD)}]
-  set added [hang_clock_pin $inst $pin_name [lindex [nearest_registers $inst $registers] 0] $target $tap_delay]
-  set pin_arrival [arrival [sta::db_to_sta_pin [$inst findITerm $pin_name]]]
+  set added [hang_clock_pin [$block findInst $hung_name] $hung_pin $inst clk \
+    [lindex [nearest_registers $inst $registers] 0] $target $tap_delay]
+  set pin_arrival [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]
   puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %7d" $sta_name [llength $registers] $register_arrival \
     $pin_arrival [expr {$pin_arrival - $register_arrival}] $added]
   puts [format "Clock: %s %.1f ps ahead of its %d registers, %d buffers" $sta_name \
@@ -204,6 +222,9 @@ set axi_input [get_pins [get_full_name $mux]/B1]
 set added [pad_clock_pin $axi_input $axi_input [arrival $core_input] axi_clock_delay]
 puts [format "Clock: axi_clk at the mux %.1f ps, core_clk %.1f ps, %d buffers" \
   [arrival $axi_input] [arrival $core_input] $added]
+
+# Order the scan chains on the tree
+source flow/vsma/scan_order.tcl
 
 # Drive the outputs from their pins
 source flow/vsma/port_outputs.tcl

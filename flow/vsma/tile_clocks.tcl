@@ -21,7 +21,10 @@ proc middle {values} {
 # its outputs reach where asked
 proc macro_registers {name inputs with_outputs} {
   set registers {}
-  foreach pin [get_fanin -to [get_pins -filter "direction == input" $name/$inputs] -startpoints_only] {
+  set data [lmap pin [get_pins -filter "direction == input" $name/$inputs] {
+    expr {[get_property $pin is_clock] ? [continue] : $pin}
+  }]
+  foreach pin [get_fanin -to $data -startpoints_only] {
     if {[get_property $pin is_clock]} {
       lappend registers $pin
     }
@@ -316,7 +319,8 @@ proc balance_gates {report_file estimate} {
 
 # Size each SRAM's clock buffers again on the wires at hand, for the lead
 # over its registers that the tree step gave it. The buffers are those that
-# the tree step hung the pin from, the two nearest the pin. Returns the
+# the tree step hung the pin from, the two nearest the pin, past the SRAM's
+# own clock gate. Returns the
 # number of SRAMs changed.
 proc tune_macro_clocks {report_file} {
   set changed 0
@@ -336,6 +340,10 @@ proc tune_macro_clocks {report_file} {
     while {[llength $buffers] < 2} {
       set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $load] \
         -filter "direction == output"]]
+      if {[llength $driver] && [string match ICG* [get_property $driver ref_name]]} {
+        set load [get_pins -of_objects $driver -filter "is_clock && direction == input"]
+        continue
+      }
       if {![llength $driver] || ![string match macro_clock* [get_name $driver]]} {
         break
       }
