@@ -93,9 +93,14 @@ export HOLD_SLACK_MARGIN = 5
 # give every output a driver of its own at its pin
 export CTS_PRE_TCL = flow/vsma/cts_pre.tcl
 export CTS_POST_TCL = flow/vsma/cts_post.tcl
-CTS_FILES = flow/vsma/port_outputs.tcl flow/vsma/tile_clocks.tcl $(abspath $(TILE_ABSTRACT))/vsma_tile_SS_input_latency.txt
+CTS_FILES = flow/vsma/port_outputs.tcl flow/vsma/tile_clocks.tcl flow/vsma/scan_order.tcl $(abspath $(TILE_ABSTRACT))/vsma_tile_SS_input_latency.txt
 export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
+# The top's scan segments are ordered on the tree by clock net, from the
+# latest arrival down, taking the nearest net among those within this many
+# ps of the latest left. Half the shift path's hold tolerance at FF (about
+# 10 ps) is kept back for the wires.
+export SCAN_ORDER_BIN = 6
 export PORT_OUTPUT_BUFFER = BUFx8_ASAP7_75t_L
 
 # A tile's input registers follow its pin by the latency that its views
