@@ -121,6 +121,8 @@ export GATE_CLOCK_TOLERANCE = 2
 export GATE_CLOCK_DELAYS = 4
 export GATE_CLOCK_LATE = 10
 export GATE_CLOCK_BASE = 0
+# Gated branches that launch into those follow them to the target
+export GATE_CLOCK_FEEDERS = 1
 export GATE_CLOCK_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 # A tile's entry latches take their clock from one of this many registers
 # near them

@@ -126,19 +126,44 @@ proc gate_branches {} {
       }
     }
   }
+
+  # Gated registers that launch into those, such as the read registers in
+  # front of the column registers, follow them to the target. Left at the
+  # tree's arrival they launch up to 35 ps before the delayed column
+  # registers capture at FF, and every bit of the broadcast needed hold
+  # buffers. They do not set the target, and ungated ones stay as they are.
+  set feeding {}
+  if {$::env(GATE_CLOCK_FEEDERS)} {
+    set inputs [lmap pin [dict values $launching] { get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/D }]
+    foreach pin [get_fanin -to [concat {*}$inputs] -startpoints_only] {
+      set name [get_full_name $pin]
+      if {[get_property $pin is_clock] && ![dict exists $launching $name]} {
+        dict set feeding $name $pin
+      }
+    }
+  }
+
   set branches {}
+  set ::feeder_branches {}
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set output [get_pins -of_objects $gate -filter "direction == output"]
     set sinks {}
+    set feeders {}
     foreach pin [get_fanout -from $output -endpoints_only] {
       set name [get_full_name $pin]
       if {[dict exists $launching $name]} {
         lappend sinks $pin
         dict unset launching $name
+      } elseif {[dict exists $feeding $name]} {
+        lappend feeders $pin
       }
     }
+    set gate_pin [get_pins -of_objects $gate -filter "is_clock && direction == input"]
     if {[llength $sinks]} {
-      dict set branches [get_pins -of_objects $gate -filter "is_clock && direction == input"] $sinks
+      dict set branches $gate_pin $sinks
+    } elseif {[llength $feeders]} {
+      dict set branches $gate_pin $feeders
+      lappend ::feeder_branches [get_full_name $gate_pin]
     }
   }
   dict for {name pin} $launching {
@@ -246,7 +271,9 @@ proc balance_gates {report_file estimate} {
   set natural {}
   foreach pin $pins {
     dict set before $pin [branch_arrival $pin]
-    lappend natural [natural_arrival $pin]
+    if {[get_full_name $pin] ni $::feeder_branches} {
+      lappend natural [natural_arrival $pin]
+    }
   }
   set target [expr {[tcl::mathfunc::max {*}$natural] + $::env(GATE_CLOCK_BASE)}]
   set changed 0
