@@ -68,7 +68,11 @@ def main():
         print('stream_gds: %d cells have no layout, such as %s' % (len(empty), ' '.join(sorted(empty)[:5])))
         return 1
 
-    layout.write(arguments.out)
+    # Write every time field of the library and cell headers as zero, so
+    # that the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print('stream_gds: wrote %s, top cell %s, %d cells' % (arguments.out, top.name, len(top.called_cells())))
     return 0
 
