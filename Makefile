@@ -101,6 +101,9 @@ ci-cases:
 	    CHECK_BUILD=$(CASES)/flow_unpowered
 	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
+	scripts/expect_failure.sh handoff_spef_undated "DATE lines in its header, not one" \
+	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
+	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

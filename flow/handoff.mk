@@ -28,6 +28,12 @@ HANDOFF_CONSTRAINTS ?= constraints
 # through the Liberty models, so the delivered constraints leave them out
 HANDOFF_SDC_LEAVE_OUT ?= constraints/vsma_srams.sdc
 
+# Sign-off's extractor writes the time of extraction into each SPEF
+# header. The copies carry the commit's time there instead, so that one
+# extraction gives one file at one commit. The GDS has its time fields at
+# zero already.
+HANDOFF_TIME ?= $(shell git log -1 --format=%ct HEAD)
+
 # Build the views, then their manifest. The netlist holds the macro and its
 # tile, and the tile's parasitics come beside the macro's.
 handoff:
@@ -40,8 +46,10 @@ handoff:
 	cat $(HANDOFF_LAYOUT)/final.v $(HANDOFF_TILE_LAYOUT)/final.v > $(HANDOFF)/$(HANDOFF_TOP).v
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_ABSTRACT)/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF)/$(HANDOFF_TOP)_$$corner.lib; \
-	  cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef; \
-	  cp $(HANDOFF_TILE_PARASITICS)/$$corner.spef $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
+	  python3 scripts/handoff_spef.py --spef $(HANDOFF_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
+	    --output $(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef; \
+	  python3 scripts/handoff_spef.py --spef $(HANDOFF_TILE_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
+	    --output $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  tclsh scripts/handoff_sdc.tcl -sdc $(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_$$mode.sdc \
@@ -55,6 +63,7 @@ handoff:
 	  echo "# $(HANDOFF_TOP) hand-off views"; \
 	  echo "commit $$commit"; \
 	  echo "run $(RUN)"; \
+	  echo "time $$(date -u -d @$(HANDOFF_TIME) +%Y-%m-%dT%H:%M:%SZ) in the SPEF headers, 0 in the GDS"; \
 	  echo "# file corner sha256"; \
 	  for file in $$(ls | grep -v MANIFEST.txt); do \
 	    corner=$$(echo $$file | sed -n 's/.*_\(SS\|TT\|FF\)\.[a-z]*$$/\1/p'); \
