@@ -101,6 +101,8 @@ ci-cases:
 	    CHECK_BUILD=$(CASES)/flow_unpowered
 	scripts/expect_failure.sh pin_report_moved "load-bus pin pairs differ" \
 	  python3 scripts/pin_report.py tests/cases/pin_report_moved.def
+	scripts/expect_failure.sh handoff_manifest_dated "1 of 4 files differ" \
+	  python3 scripts/manifest_compare.py tests/cases/handoff_manifest_first.txt tests/cases/handoff_manifest_dated.txt
 	scripts/expect_failure.sh handoff_spef_undated "DATE lines in its header, not one" \
 	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef

@@ -4,7 +4,7 @@ ifeq ($(origin run_timing),undefined)
 include tools/own_checks.mk
 endif
 
-.PHONY: handoff row-geometry row-timing row-picture row-checks handoff-cases
+.PHONY: handoff handoff-compare row-geometry row-timing row-picture row-checks handoff-cases
 
 # Delivery folder, and the run that the views come from (such as top-09)
 HANDOFF ?= build/handoff
@@ -72,6 +72,13 @@ handoff:
 	} > MANIFEST.txt
 	@cat $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Two deliveries of one layout must list the same files with the same
+# digests
+HANDOFF_REFERENCE ?=
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: name the other delivery, for example HANDOFF_REFERENCE=build/handoff_1"; exit 1; }
+	python3 scripts/manifest_compare.py $(HANDOFF_REFERENCE)/MANIFEST.txt $(HANDOFF)/MANIFEST.txt
 
 # The row checks read the delivery alone: four copies abutted in R0
 ROW_COPIES = 4
