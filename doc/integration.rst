@@ -11,10 +11,24 @@ Hand-off views
 
 ``make handoff RUN=NAME`` gathers the views of a signed-off layout into
 ``build/handoff``, and ``make signoff`` builds them with the sign-off run.
-``MANIFEST.txt`` there names each file with its corner, its checksum, the
-commit and the run. The GDS and the SPEF files hold the time at which they
-were written, so their checksums change each time the same layout is
-written out, while the netlist, LEF, Liberty and SDC files keep theirs.
+``MANIFEST.txt`` there names each file with its corner and its sha256
+checksum, and gives the commit, the run and the time that the files carry.
+Two hand-offs of one layout at one commit give the same checksum for every
+file. To check a delivery against an earlier one of the same layout, run
+``make handoff-compare HANDOFF_REFERENCE=FOLDER``, which fails on any file
+that is missing from either manifest or has another checksum.
+
+The time fields hold fixed values, so that a checksum depends only on the
+layout and the commit:
+
+- In ``vsma.gds`` every time field of the library and cell headers is zero.
+  The file is the one that sign-off checked, byte for byte.
+- In each SPEF file the ``*DATE`` line holds the commit's time in UTC, which
+  the manifest's ``time`` line gives. Sign-off's extractor writes the time
+  of extraction there, so the hand-off writes its copy with that one line
+  replaced and the rest of the file unchanged.
+- The netlist, LEF, Liberty and SDC files hold no time and no path of the
+  build.
 
 .. list-table::
    :header-rows: 1
