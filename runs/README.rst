@@ -383,3 +383,13 @@ final layout.
      - 0
      - 4376
      - ``top_08_gate_clocks.rst``, ``release_1_1.rst``
+   * - handoff-01
+     - both
+     - hand-off, twice
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff_01_digests.rst``

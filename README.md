@@ -98,6 +98,9 @@ Closed since the first sign-off:
   check counts each output pin's own capacitance.
 - Hand-off views, the integration notes and the checks of four copies in a
   row.
+- The GDS is written with its time fields at zero, and the hand-off's SPEF
+  copies carry the commit's time, so two hand-offs of one layout give the
+  same digest for every file (runs/handoff_01_digests.rst).
 - Both final netlists are graded for stuck-at faults in the capture cycle,
   with a SAT test or a redundancy proof for each fault that random patterns
   miss (specification, Fault grade).
@@ -115,9 +118,6 @@ Open:
   clock network and shift path are counted apart. The macro's 98.58% is 0.58
   points over the target, and 1.4 points are lost behind the SRAMs, which
   have no memory test.
-- The GDS and SPEF files carry the time they were written, so their
-  digests in the hand-off manifest change each time the same layout is
-  written out.
 - A release run counts the macro bench alone for mutants, and there the
   tile's channel-scale gate mutant survives (19 of 20 control mutants);
   the tile's own bench catches it in the whole run.
@@ -146,6 +146,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
 | `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 60 minutes. |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
+| `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER, and fails on any file whose digest differs. |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
