@@ -117,6 +117,11 @@ ci-cases:
 	    --liberty $(SS_LIBS)
 	$(MAKE) --no-print-directory tile-bench-cases
 	$(MAKE) --no-print-directory power-parts-case
+	scripts/expect_failure.sh handoff_manifest_dated "1 of 4 files differ" \
+	  python3 scripts/manifest_compare.py tests/cases/handoff_manifest_first.txt tests/cases/handoff_manifest_dated.txt
+	scripts/expect_failure.sh handoff_spef_undated "DATE lines in its header, not one" \
+	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
+	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

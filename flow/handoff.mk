@@ -4,7 +4,7 @@ ifeq ($(origin run_timing),undefined)
 include tools/own_checks.mk
 endif
 
-.PHONY: handoff row-geometry row-timing row-picture row-checks handoff-cases
+.PHONY: handoff handoff-compare row-geometry row-timing row-picture row-checks handoff-cases
 
 # Delivery folder, and the run that the views come from (such as top-09)
 HANDOFF ?= build/handoff
@@ -28,6 +28,12 @@ HANDOFF_CONSTRAINTS ?= constraints
 # through the Liberty models, so the delivered constraints leave them out
 HANDOFF_SDC_LEAVE_OUT ?= constraints/vsma_srams.sdc
 
+# Sign-off's extractor writes the time of extraction into each SPEF
+# header. The copies carry the commit's time there instead, so that one
+# extraction gives one file at one commit. The GDS has its time fields at
+# zero already.
+HANDOFF_TIME ?= $(shell git log -1 --format=%ct HEAD)
+
 # Build the views, then their manifest. The netlist holds the macro and its
 # tile, and the tile's parasitics come beside the macro's.
 handoff:
@@ -40,8 +46,10 @@ handoff:
 	cat $(HANDOFF_LAYOUT)/final.v $(HANDOFF_TILE_LAYOUT)/final.v > $(HANDOFF)/$(HANDOFF_TOP).v
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_ABSTRACT)/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF)/$(HANDOFF_TOP)_$$corner.lib; \
-	  cp $(HANDOFF_PARASITICS)/$$corner.spef $(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef; \
-	  cp $(HANDOFF_TILE_PARASITICS)/$$corner.spef $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
+	  python3 scripts/handoff_spef.py --spef $(HANDOFF_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
+	    --output $(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef; \
+	  python3 scripts/handoff_spef.py --spef $(HANDOFF_TILE_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
+	    --output $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  tclsh scripts/handoff_sdc.tcl -sdc $(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_$$mode.sdc \
@@ -55,6 +63,7 @@ handoff:
 	  echo "# $(HANDOFF_TOP) hand-off views"; \
 	  echo "commit $$commit"; \
 	  echo "run $(RUN)"; \
+	  echo "time $$(date -u -d @$(HANDOFF_TIME) +%Y-%m-%dT%H:%M:%SZ) in the SPEF headers, 0 in the GDS"; \
 	  echo "# file corner sha256"; \
 	  for file in $$(ls | grep -v MANIFEST.txt); do \
 	    corner=$$(echo $$file | sed -n 's/.*_\(SS\|TT\|FF\)\.[a-z]*$$/\1/p'); \
@@ -63,6 +72,13 @@ handoff:
 	} > MANIFEST.txt
 	@cat $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Two deliveries of one layout must list the same files with the same
+# digests
+HANDOFF_REFERENCE ?=
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: name the other delivery, for example HANDOFF_REFERENCE=build/handoff_1"; exit 1; }
+	python3 scripts/manifest_compare.py $(HANDOFF_REFERENCE)/MANIFEST.txt $(HANDOFF)/MANIFEST.txt
 
 # The row checks read the delivery alone: four copies abutted in R0
 ROW_COPIES = 4

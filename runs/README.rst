@@ -404,3 +404,13 @@ final layout.
      -
      -
      - ``power_01_parts.rst``
+   * - handoff-01
+     - both
+     - hand-off, twice
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff_01_digests.rst``
