@@ -151,8 +151,10 @@ where one SPEF digest differs, and the SPEF copy refuses
 Not checked
 -----------
 
-- No full sign-off ran on the fixed GDS. The DRC, LVS and level checks read
-  the GDS, and the next ``make signoff`` runs them on it.
+- No full sign-off ran on the fixed GDS. Sign-off's DRC and LVS passed on
+  the tile's fixed GDS (``--only drc,lvs``, 3 of 3 and 7 of 7 items) and
+  its LVS on the macro's (7 of 7 items). The macro's DRC and the level
+  checks did not run on it, and the next ``make signoff`` runs them.
 - The LEF and Liberty views were built once in this run. That they repeat
   rests on their equal digests in the release 1.1 record.
 - A hand-off of the same layout at another commit gets the same GDS but
