@@ -152,9 +152,10 @@ Not checked
 -----------
 
 - No full sign-off ran on the fixed GDS. Sign-off's DRC and LVS passed on
-  the tile's fixed GDS (``--only drc,lvs``, 3 of 3 and 7 of 7 items) and
-  its LVS on the macro's (7 of 7 items). The macro's DRC and the level
-  checks did not run on it, and the next ``make signoff`` runs them.
+  the fixed GDS of both levels (``--only drc,lvs``, 3 of 3 and 7 of 7 items
+  at each level, the macro's DRC on 96 of its 480 windows). The level
+  checks and the rest did not run on it, and the next ``make signoff`` runs
+  them.
 - The LEF and Liberty views were built once in this run. That they repeat
   rests on their equal digests in the release 1.1 record.
 - A hand-off of the same layout at another commit gets the same GDS but
