@@ -151,8 +151,11 @@ where one SPEF digest differs, and the SPEF copy refuses
 Not checked
 -----------
 
-- No full sign-off ran on the fixed GDS. The DRC, LVS and level checks read
-  the GDS, and the next ``make signoff`` runs them on it.
+- No full sign-off ran on the fixed GDS. Sign-off's DRC and LVS passed on
+  the fixed GDS of both levels (``--only drc,lvs``, 3 of 3 and 7 of 7 items
+  at each level, the macro's DRC on 96 of its 480 windows). The level
+  checks and the rest did not run on it, and the next ``make signoff`` runs
+  them.
 - The LEF and Liberty views were built once in this run. That they repeat
   rests on their equal digests in the release 1.1 record.
 - A hand-off of the same layout at another commit gets the same GDS but
