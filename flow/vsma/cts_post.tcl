@@ -125,15 +125,14 @@ balance_gates $reports/6_cts_gate_clocks.rpt "estimate_parasitics -placement"
 set report [open $reports/6_cts_macro_clocks.rpt w]
 puts $report [format "%-40s %9s %10s %10s %10s %7s" macro registers "reg (ps)" "pin (ps)" "offset" buffers]
 
-# Hang each SRAM about SRAM_CLOCK_LEAD ahead of the registers that drive and
-# sample it
+# Hang each SRAM ahead of the registers that drive and sample it
 dict for {name hung} $macro_clocks {
   set inst [$block findInst $name]
   lassign $hung hung_name hung_pin
   set sta_name [get_full_name [sta::db_inst_to_sta $inst]]
   set registers [macro_registers $sta_name * 1]
   set register_arrival [mean [lmap pin $registers { arrival $pin }]]
-  set target [expr {$register_arrival - $::env(SRAM_CLOCK_LEAD)}]
+  set target [sram_target $register_arrival]
   set added [hang_clock_pin [$block findInst $hung_name] $hung_pin $inst clk \
     [lindex [nearest_registers $inst $registers] 0] $target $tap_delay]
   set pin_arrival [arrival [sta::db_to_sta_pin [$inst findITerm clk]]]

@@ -13,7 +13,7 @@ set tuned 0
 # their registers, on the same wires
 set estimate [expr {$tune_stage eq "7_global_route" ? "estimate_parasitics -global_routing" : ""}]
 incr tuned [balance_gates $reports/${tune_stage}_gate_clocks.rpt $estimate]
-incr tuned [tune_macro_clocks $reports/${tune_stage}_macro_clocks.rpt]
+incr tuned [tune_macro_clocks $reports/${tune_stage}_macro_clocks.rpt $estimate]
 
 set report [open $reports/${tune_stage}_tile_clocks.rpt w]
 puts $report [format "%-12s %9s %12s %12s %s" tile registers "before (ps)" "after (ps)" buffers]

@@ -141,6 +141,21 @@ proc gate_branches {} {
         dict set feeding $name $pin
       }
     }
+
+    # So do the gated registers that write into the SRAMs. The SRAMs are
+    # hung ahead of their registers' mean, and an early write branch both
+    # shortens the lead that their 50 ps hold needs and lowers the band's
+    # earliest clock pin.
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match fakeram* [[$inst getMaster] getName]]} {
+        foreach pin [macro_registers [get_full_name [sta::db_inst_to_sta $inst]] * 0] {
+          set name [get_full_name $pin]
+          if {![dict exists $launching $name]} {
+            dict set feeding $name $pin
+          }
+        }
+      }
+    }
   }
 
   set branches {}
@@ -276,6 +291,7 @@ proc balance_gates {report_file estimate} {
     }
   }
   set target [expr {[tcl::mathfunc::max {*}$natural] + $::env(GATE_CLOCK_BASE)}]
+  set ::gate_target $target
   set changed 0
   set report [open $report_file w]
   puts $report [format "%-48s %9s %12s %12s %s" branch registers "before (ps)" "after (ps)" "cells"]
@@ -344,12 +360,20 @@ proc balance_gates {report_file estimate} {
   return $changed
 }
 
+# An SRAM's clock pin leads the mean of its registers by SRAM_CLOCK_LEAD for
+# the 50 ps hold of its inputs, but clocks no more than SRAM_CLOCK_FLOOR
+# before the band's target, which bounds the skew. The SRAM read paths need
+# no lead.
+proc sram_target {register_arrival} {
+  expr {max($register_arrival - $::env(SRAM_CLOCK_LEAD), $::gate_target - $::env(SRAM_CLOCK_FLOOR))}
+}
+
 # Size each SRAM's clock buffers again on the wires at hand, for the lead
 # over its registers that the tree step gave it. The buffers are those that
 # the tree step hung the pin from, the two nearest the pin, past the SRAM's
-# own clock gate. Returns the
-# number of SRAMs changed.
-proc tune_macro_clocks {report_file} {
+# own clock gate. The estimate of the wires at hand is redone by estimate, a
+# command. Returns the number of SRAMs changed.
+proc tune_macro_clocks {report_file estimate} {
   set changed 0
   set report [open $report_file w]
   puts $report [format "%-40s %9s %10s %10s %10s %s" macro registers "reg (ps)" "before" "after" buffers]
@@ -359,7 +383,8 @@ proc tune_macro_clocks {report_file} {
     }
     set name [get_full_name [sta::db_inst_to_sta $inst]]
     set registers [macro_registers $name * 1]
-    set target [expr {[mean [lmap pin $registers { arrival $pin }]] - $::env(SRAM_CLOCK_LEAD)}]
+    set register_arrival [mean [lmap pin $registers { arrival $pin }]]
+    set target [sram_target $register_arrival]
     set clock_pin [sta::db_to_sta_pin [$inst findITerm clk]]
     set before [arrival $clock_pin]
     set buffers {}
@@ -383,6 +408,30 @@ proc tune_macro_clocks {report_file} {
     if {[llength $buffers]} {
       best_sizes $buffers $clock_pin $target arrival
     }
+
+    # Put up to two delays in front where sizes leave the pin early by more
+    # than SRAM_CLOCK_TOLERANCE. The tree step padded the pin on placement
+    # wires, and on routed ones several SRAMs came out 10 ps earlier, which
+    # set the skew.
+    while {[llength $buffers] && [llength $buffers] < 4 &&
+           $target - [arrival $clock_pin] > $::env(SRAM_CLOCK_TOLERANCE)} {
+      set gap [expr {$target - [arrival $clock_pin]}]
+      set sizes [lmap buffer $buffers { get_property $buffer ref_name }]
+      set input [get_pins -of_objects [lindex $buffers end] -filter "direction == input"]
+      set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $input -buffer_name macro_clock_delay \
+        -net_name macro_clock_delay]
+      eval $estimate
+      set fit [best_sizes [list $pad [lindex $buffers 0]] $clock_pin $target arrival]
+      if {[lindex $fit 0] >= abs($gap)} {
+        remove_delay $pad
+        eval $estimate
+        foreach buffer $buffers size $sizes {
+          replace_cell $buffer [lindex [get_lib_cells */$size] 0]
+        }
+        break
+      }
+      lappend buffers $pad
+    }
     foreach buffer $buffers {
       set_dont_touch $buffer
     }
@@ -390,8 +439,7 @@ proc tune_macro_clocks {report_file} {
       incr changed
     }
     puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %s" $name [llength $registers] \
-      [expr {$target + $::env(SRAM_CLOCK_LEAD)}] [expr {$before - $target - $::env(SRAM_CLOCK_LEAD)}] \
-      [expr {[arrival $clock_pin] - $target - $::env(SRAM_CLOCK_LEAD)}] \
+      $register_arrival [expr {$before - $register_arrival}] [expr {[arrival $clock_pin] - $register_arrival}] \
       [join [lmap buffer $buffers { get_property $buffer ref_name }]]]
   }
   close $report
