@@ -79,7 +79,7 @@ $(B)/3_power.odb: $(STAMPS)/power
 	$(call run_step,3_power,STAGE_INPUT=$(B)/2_scan.odb $(PNR) flow/common/power.tcl)
 
 # Global and detailed placement, with the first timing report
-$(STAMPS)/place: $(LOAD) flow/common/place.tcl $(CONSTRAINTS) $(B)/3_power.odb FORCE
+$(STAMPS)/place: $(LOAD) flow/common/place.tcl $(PLACE_PRE_TCL) $(CONSTRAINTS) $(B)/3_power.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/4_place.odb: $(STAMPS)/place
 	$(call run_step,4_place,STAGE_INPUT=$(B)/3_power.odb $(PNR) flow/common/place.tcl)

@@ -25,6 +25,11 @@ proc buffer_inputs {} {
 buffer_inputs
 
 # Place for timing
+# Let the level plan its own buffering first
+if {[info exists ::env(PLACE_PRE_TCL)] && $::env(PLACE_PRE_TCL) ne ""} {
+  source $::env(PLACE_PRE_TCL)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Repair slew, load and fanout, then legalize. Timing-driven placement can

@@ -70,6 +70,13 @@ export M8_STRAP_PITCH = 10.8
 
 # Placement
 export PLACE_DENSITY = 0.60
+# The cells that drive the tiles' broadcast inputs take these sizes before
+# placement, each net's driver for two tiles' pins up and down its column.
+# Left at synthesis' single drive, timing-driven placement split about 2,000
+# of those nets with its own buffers.
+export PLACE_PRE_TCL = flow/vsma/broadcast.tcl
+export BROADCAST_PINS = ^(in_wgt|in_chs|in_wgt_scale|in_act|in_act_scale)
+export BROADCAST_DRIVERS = INV* INVx8_ASAP7_75t_L BUF* BUFx8_ASAP7_75t_L SDFH* SDFHx4_ASAP7_75t_L
 
 # Scan stitching
 # Each chain ends in a tile, which the ends script names. The first stage of
