@@ -685,13 +685,21 @@ tile pins are tuned three times: on the tree's estimates, on the global
 routes, and in the ECO on the extracted wires, so that a rebuild balances
 them again on its own wires.
 
-The SRAM clock pins are tapped 60 ps ahead of the mean arrival of the
-registers that drive and sample them, once the band's branches are
-balanced. This covers the SRAM input hold (50 ps, 55 ps with the derate)
-and the 8 ps hold uncertainty without hold buffers on about 1,050 SRAM
-inputs. The SRAM inputs
-are driven from registers placed beside each macro (E-1), so those paths are
-short and can give up the 60 ps of setup.
+Each SRAM is clocked through its own clock gate, opened by the SRAM's
+enable (``scan_en`` opens it in test), because the macro's clock pin draws
+2.7 pJ on every edge whether or not the SRAM is enabled. The gate is sized
+up to ``ICGx5`` in the layout. The gate's clock pin is hung on the register
+tree once the band's branches are balanced, so that the SRAM's pin clocks
+60 ps ahead of the mean arrival of the registers that drive and sample it,
+but no more than 62 ps ahead of the band's target. The lead covers most of
+the SRAM input hold (50 ps, 55 ps with the derate) and the 8 ps hold
+uncertainty, and the bound keeps the skew, set by the SRAM pins and the
+tiles' latest registers, near 78 ps at SS. The SRAM read paths need no
+lead. The gated branches that write into the SRAMs, and those that launch
+into the column registers (read and pass registers), are balanced to the
+band's target with the branches that launch into the tiles, but do not set
+it. The SRAM inputs are driven from registers placed beside each macro
+(E-1), so those paths are short and can give up the lead in setup.
 
 The load-bus port registers at the band's west and east ends are clocked
 within 10 ps of the tree's mean arrival. The port budgets hold ``ld_in_*``
@@ -720,10 +728,19 @@ form 16 segments. Chain ``k`` runs from ``scan_in[k]`` through top segment
 equal within a few flops, so the 16 chains are equal within 10%. A lockup
 latch is placed wherever a chain enters or leaves a tile.
 
+The chains are stitched by place before the clock tree is built. Once the
+tree stands, each top segment is ordered again on it: the flops of one
+clock net stay together, and the nets follow one another from the latest
+arrival at SS to the earliest, the nearest first among those within 6 ps of
+the latest left. No flop then shifts into one that clocks much later, so
+the shift path needs little hold repair. Each segment keeps its flops, its
+length and its ends, and the tile chains are not ordered again.
+
 Clock gating covers every register group with an enable: lane stages,
 accumulators, hold registers, drain-scale registers, requantizer stages,
 read and column registers, FIFO words, load-port write registers,
-channel-scale queue entries and configuration registers. Each group has one
+channel-scale queue entries, configuration registers and each SRAM
+macro. Each group has one
 ``vsma_clock_gate`` with its test enable tied to ``scan_en``, and its
 registers have no further enable. Valid bits and counters run on the
 free clock.
