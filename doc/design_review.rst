@@ -256,8 +256,8 @@ abutted copies, the round-trip figures or a delayed credit.
      - This document, the integration notes and the README
 
 Release 1.1 was reviewed by reading its layout picture, constraints, flow
-scripts, run records and sign-off excerpts. The row below is the finding
-that concerns the tile bench.
+scripts, run records and sign-off excerpts. The rows below are its
+findings and what release 1.2 did with them.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,24 @@ that concerns the tile bench.
      - Severity
      - Fix
      - Covered by
+   * - C
+     - About a third of the top's placed cells were repair buffers (9,521
+       buffers and 1,708 inverters), mostly hold repair on the scan shift
+       path, whose chains were stitched before the clock tree, and
+       placement's rebuffering of the broadcast.
+     - medium
+     - The top segments are ordered on the built tree, the branches that
+       launch into the column registers and the SRAMs are balanced with the
+       band, and the broadcast drivers are sized before placement.
+     - ``make top-buffer-classes`` on release 1.2's final layout, against
+       release 1.1's table (runs top-25 and top-26 to top-34)
+   * - D
+     - The GDS and SPEF carried the time they were written, so two
+       hand-offs of one layout gave different digests.
+     - low
+     - The GDS is written with zero time fields, and the hand-off's SPEF
+       copies carry the commit's time.
+     - Run handoff-01 and ``make handoff-compare``
    * - E
      - The tile bench took its output latency from the first result, and
        each of its resets lasted longer than the pipeline, so a valid stage
@@ -281,3 +299,12 @@ that concerns the tile bench.
      - The short-reset phase of the tile bench in every run (``+seed=1`` to
        ``+seed=3``), and ``make tile-bench-cases``, which must see that
        bench fail on the RTL with the reset taken off ``valid_e5``
+   * - F
+     - The core_clk skew was 89.7 ps at SS against 100 ps, set by the SRAM
+       clock pins' lead over their registers.
+     - low
+     - The SRAM pins are bounded to 62 ps before the band's target and
+       padded again on routed wires. The tree builder's late collector
+       branches still set the skew of the release layout, so the 20 ps
+       margin is not met and the item stays open.
+     - The clock check at SS and runs top-29 to top-34

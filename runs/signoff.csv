@@ -1,18 +1,18 @@
 name,figure,value
 vsma,bench_macs_per_cycle,768
-vsma,cell_area_um2,4375.94
+vsma,cell_area_um2,4074.85
 vsma,core_area_um2,20843
 vsma,die_area_um2,46592.5
 vsma,excepted_endpoints,28
 vsma,exceptions,11
-vsma,hold_slack_ns,0.006771
+vsma,hold_slack_ns,0.008173
 vsma,max_delays_ns,2.4445
 vsma,period_ns,0.889
-vsma,power_mw,129.005
-vsma,setup_slack_ns,0.139063
-vsma,synth_cells,15145
+vsma,power_mw,120.78
+vsma,setup_slack_ns,0.129605
+vsma,synth_cells,15152
 vsma,timed_endpoints,63605
-vsma,wire_length_um,653473
+vsma,wire_length_um,644247
 vsma_tile,bench_macs_per_cycle,768
 vsma_tile,cell_area_um2,1732.83
 vsma_tile,core_area_um2,2752.7
