@@ -180,10 +180,19 @@ module scan_capture_tb;
 
   // Fill each memory and its read port with random words before the first
   // edge, because the models start unknown and a capture takes their read
-  // data. Force and release leave the words in place without writing the
-  // model's variables from a second process.
+  // data. Fill them again once the chains are loaded, because the load
+  // writes unknown data into the memories wherever a write enable is
+  // already set and the write data is not yet loaded, and a read of such a
+  // word before the capture edge leaves the read registers unknown. Force
+  // and release leave the words in place without writing the model's
+  // variables from a second process.
   localparam int MEMORY_WORDS = 256;
   logic [127:0] words [MEMORY_WORDS + 1];
+  event fill_memories;
+  initial begin
+    #(PERIOD / 8);
+    -> fill_memories;
+  end
 
   // Probe the data pin, state and clock pin of every flop. The flop list is
   // read a second time for this, with SCAN_FLOP defined.
@@ -196,14 +205,12 @@ module scan_capture_tb;
   assign flop_clock[index] = dut.path .CLK;
 `define SCAN_MEMORY(path) \
   for (genvar address = 0; address < MEMORY_WORDS; address++) begin \
-    initial begin \
-      #(PERIOD / 8); \
+    always @(fill_memories) begin \
       force dut.path .mem[address] = words[address]; \
       release dut.path .mem[address]; \
     end \
   end \
-  initial begin \
-    #(PERIOD / 8); \
+  always @(fill_memories) begin \
     force dut.path .rd_out = words[MEMORY_WORDS]; \
     release dut.path .rd_out; \
   end
@@ -308,10 +315,12 @@ module scan_capture_tb;
       end
     end
 
-    // Open the capture cycle and record each flop just before its edge
+    // Open the capture cycle, fill the memories again after the last shift
+    // edge, and record each flop just before its edge
     @(negedge core_clk);
     #(PERIOD / 4);
     scan_en = 1'b0;
+    -> fill_memories;
     #(PERIOD / 8);
     for (int index = 0; index < FLOPS; index++) begin
       automatic int chain = FLOP_CHAIN[index];
