@@ -414,3 +414,103 @@ final layout.
      -
      -
      - ``handoff_01_digests.rst``
+   * - top-26
+     - vsma
+     - final (flow)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-27
+     - vsma
+     - final (flow)
+     - 110.3
+     - 0
+     - 5.6
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-28
+     - vsma
+     - final (flow)
+     - 120.1
+     - 0
+     - 5.1
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-29
+     - vsma
+     - final (flow)
+     - 119.6
+     - 0
+     - 5.5
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-30
+     - vsma
+     - final (flow)
+     - 119.6
+     - 0
+     - 5.5
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-31
+     - vsma
+     - final (flow)
+     - 119.7
+     - 0
+     - 10.9
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-32
+     - vsma
+     - final (flow), release 1.2
+     - 131.6
+     - 0
+     - 8.3
+     -
+     - 0
+     - 4075
+     - ``top_10_repair_recovery.rst``, ``power_02_sram_gates.rst``
+   * - top-33
+     - vsma
+     - final (flow)
+     - 97.3
+     - 0
+     - 3.4
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - top-34
+     - vsma
+     - final (flow)
+     - 115.6
+     - 0
+     - -0.3
+     -
+     - 0
+     -
+     - ``top_10_repair_recovery.rst``
+   * - power-02
+     - both
+     - sign-off power check on top-32
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_02_sram_gates.rst``
