@@ -693,8 +693,8 @@ tree once the band's branches are balanced, so that the SRAM's pin clocks
 60 ps ahead of the mean arrival of the registers that drive and sample it,
 but no more than 62 ps ahead of the band's target. The lead covers most of
 the SRAM input hold (50 ps, 55 ps with the derate) and the 8 ps hold
-uncertainty, and the bound keeps the skew, set by the SRAM pins and the
-tiles' latest registers, near 78 ps at SS. The SRAM read paths need no
+uncertainty, and the bound limits the skew, which the SRAM pins and the
+band's or the tiles' latest registers set. The SRAM read paths need no
 lead. The gated branches that write into the SRAMs, and those that launch
 into the column registers (read and pass registers), are balanced to the
 band's target with the branches that launch into the tiles, but do not set

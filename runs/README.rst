@@ -476,14 +476,14 @@ final layout.
      - ``top_10_repair_recovery.rst``
    * - top-32
      - vsma
-     - final (flow), release 1.2
-     - 131.6
+     - sign-off, PASS (release 1.2)
+     - 129.6
      - 0
-     - 8.3
+     - 8.2
      -
      - 0
      - 4075
-     - ``top_10_repair_recovery.rst``, ``power_02_sram_gates.rst``
+     - ``top_10_repair_recovery.rst``, ``power_02_sram_gates.rst``, ``release_1_2.rst``
    * - top-33
      - vsma
      - final (flow)

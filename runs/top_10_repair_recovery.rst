@@ -198,5 +198,8 @@ The release layout has 4,758 repair buffers and 1,121 repair inverters,
 5,879 repair cells in all, against 9,521 and 1,708 in release 1.1 (target:
 6,000 repair buffers). The skew target of at least 20 ps of margin at SS is
 not met: top-31 reached 76.1 ps, but the release layout gives 84.7 ps on
-the flow's extraction. It is listed as open with these three attempts
-(top-29, top-31 with top-32, and top-34).
+the flow's extraction and 84.8 ps on sign-off's parasitics in the release
+run. It is listed as open in ``signoff/pending`` with the attempts top-29,
+top-33 and top-34. The tiles' offset from the band registers stays inside
+the plan's 25 ps, at -10.4 to +11.7 ps at SS and -5.0 to +19.1 ps at FF in
+the release run.

@@ -102,9 +102,9 @@ export CTS_PRE_TCL = flow/vsma/cts_pre.tcl
 export CTS_POST_TCL = flow/vsma/cts_post.tcl
 CTS_FILES = flow/vsma/port_outputs.tcl flow/vsma/tile_clocks.tcl flow/vsma/scan_order.tcl $(abspath $(TILE_ABSTRACT))/vsma_tile_SS_input_latency.txt
 export SRAM_CLOCK_LEAD = 60
-# The tiles' latest registers clock about 16 ps after the band's target at
-# SS, so an SRAM clocked at most this far ahead of the target keeps the skew
-# near 78 ps
+# No SRAM clocks more than this far ahead of the band's target, which bounds
+# the skew that the SRAM pins set against the latest registers, the tiles'
+# about 16 ps after the target at SS
 export SRAM_CLOCK_FLOOR = 62
 export SRAM_CLOCK_TOLERANCE = 4
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
