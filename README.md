@@ -21,14 +21,65 @@ The pictures are the final layout of the release run, drawn by
 IMAGE_SIGNALS=0`, scaled down) and by `scripts/row_picture.py` (`make
 row-picture`).
 
+## Release 1.2
+
+Release 1.2 is commit `b8b6bd7`. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS for `vsma_tile` (28 checks) and `vsma` (30 checks), and
+all 35 own checks passed. `signoff run --release` on that run's layouts gave
+SIGNOFF PASS for both (28 and 30 checks). The run and its figures are in
+[runs/release_1_2.rst](runs/release_1_2.rst).
+
+It keeps release 1.1's function, latency at the ports, outlines, floorplan
+and pin positions, and its tile is release 1.1's. Since release 1.1:
+
+- Each SRAM is clocked through its own clock gate, opened by the SRAM's
+  enable, so that its clock pin no longer draws power in idle cycles. The
+  macro takes 120.8 mW at the TT workload against 129.0 mW
+  (runs/power_02_sram_gates.rst, runs/power_01_parts.rst).
+- The top's scan segments are ordered on the built clock tree, the gated
+  branches that launch into the column registers and write into the SRAMs
+  are balanced with the band, and the broadcast drivers are sized before
+  placement. The top holds 4,758 repair buffers and 1,121 repair inverters
+  against 9,521 and 1,708 (runs/top_10_repair_recovery.rst,
+  runs/top_09_buffer_classes.rst).
+- Each SRAM's clock is bounded to 62 ps before the band's target and
+  padded again on the routed wires. The skew target of 20 ps of margin at
+  SS is not met (`signoff/pending`).
+- The GDS and the hand-off's SPEF copies are written with fixed time
+  fields, so two hand-offs of one layout give equal digests
+  (runs/handoff_01_digests.rst, `make handoff-compare`).
+- The tile bench checks every result against the specified latency, and
+  its short resets fail the tile when any one valid stage loses its reset
+  (`make tile-bench-cases`).
+
+| Figure | Release 1.1 | Release 1.2 |
+| --- | --- | --- |
+| Top repair buffers and inverters | 9,521 and 1,708 | 4,758 and 1,121 |
+| Top hold cells: scan, SRAM inputs, register inputs, load bus, result | 4,766, 301, 1,087, 406, 66 | 727, 897, 1,029, 316, 128 |
+| Top rebuffer cells: broadcast, register inputs, load bus, other | 2,209, 1,112, 297, 594 | 609, 1,063, 358, 465 |
+| Top slew repair cells | 230 | 243 |
+| Cells: tile synthesized and placed with taps | 9,634 and 11,895 | 9,634 and 11,895 |
+| Cells: top synthesized and placed with taps | 15,145 and 32,052 | 15,152 and 26,816 |
+| Cell area: tile and top (um2) | 1,732.8 and 4,375.9 | 1,732.8 and 4,074.8 |
+| Power at TT (mW): tiles, SRAMs, top clock tree, top logic | 51.4, 51.5, 3.7, 22.3 (129.0) | 51.4, 43.6, 3.8, 22.0 (120.8) |
+| Macro setup func SS, TT, FF (ps) | +139.1, +220.6, +242.4 | +129.6, +221.0, +242.9 |
+| Macro hold func SS, TT, FF (ps) | +21.0, +12.8, +6.8 | +22.2, +15.0, +8.2 |
+| Macro setup and hold shift and capture, SS and FF (ps) | +599.8, +7.2 | +625.6, +9.0 |
+| Tile setup and hold func SS, FF (ps) | +38.2 and +24.9, +141.1 and +6.7 | the same |
+| TNS, every level, mode and corner | 0 | 0 |
+| core_clk insertion and skew at SS, TT, FF (ps) | 419.3 and 89.7, 306.5 and 66.2, 243.2 and 54.0 | 433.3 and 84.8, 320.4 and 72.8, 255.7 and 65.6 |
+| Tile registers from their band registers (ps) | -11.4 to +6.8 at SS, -9.7 to +8.4 at FF | -10.4 to +11.7 at SS, -5.0 to +19.1 at FF |
+
+Release 1.1 (commit `e68b0ff`) still builds as it did, from its own clean
+checkout.
+
 ## Release 1.1
 
 Release 1.1 is commit `e68b0ff`. From a clean checkout of it, `make signoff`
 gave SIGNOFF PASS for `vsma_tile` (28 checks) and `vsma` (30 checks), and
 all 35 own checks passed. `signoff run --release` on that run's layouts gave
 SIGNOFF PASS for both (28 and 30 checks). The run and its figures are in
-[runs/release_1_1.rst](runs/release_1_1.rst). Nothing is pending in
-`signoff/`.
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 Release 1.0 (commit `b511845`) left the macro's Liberty models open at 11.1
 ps against 10 ps. The fault was in the project's own model check, which read
@@ -38,36 +89,36 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Figures come from the release 1.1 run: `make signoff` from a clean checkout
-of commit `e68b0ff`, whose layouts are runs tile-11 and top-24 (records in
+Figures come from the release 1.2 run: `make signoff` from a clean checkout
+of commit `b8b6bd7`, whose layouts are runs tile-11 and top-32 (records in
 [runs/](runs/README.rst)). The own checks ran on that run's netlists,
 parasitics and hand-off views. Slacks are sign-off's.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
 | Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +139.1 ps; flat over both levels +38.1 ps |
-| Hold at FF, 8 ps | 0 ps | +6.7 ps | +6.8 ps; flat +7.2 ps |
-| Shift and capture, 250 MHz | 4 ns | +861.5 ps, hold +6.7 ps | +599.8 ps, hold +7.2 ps |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +129.6 ps; flat over both levels +38.1 ps |
+| Hold at FF, 8 ps | 0 ps | +6.7 ps | +8.2 ps; flat +8.4 ps |
+| Shift and capture, 250 MHz | 4 ns | +861.5 ps, hold +6.7 ps | +625.6 ps, hold +9.0 ps |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 419.3 ps, axi_clk 401.4 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 89.7 ps, axi_clk 15.0 ps at SS over both levels |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | -11.4 to +6.8 ps at SS, -9.7 to +8.4 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.68%, 1.96% together |
-| SLVT share | at most 25% of cells | 1.9% | 0.4% at the top, 1.5% over the macro |
+| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 433.3 ps, axi_clk 392.4 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 84.8 ps, axi_clk 13.8 ps at SS over both levels (own target of 80 ps not met, `signoff/pending`) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | -10.4 to +11.7 ps at SS, -5.0 to +19.1 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.74%, 2.02% together |
+| SLVT share | at most 25% of cells | 1.9% | 4.5% at the top, 2.4% over the macro |
 | Tile utilization | 62% | 62.95% without taps (own check, 61 to 64%) | |
 | Macro outline | height 1.2 x width | 43.200 x 63.720 um (2,753 um2) | 196.992 x 236.520 um (1.2007), 46,593 um2 |
 | Channels between tiles | at most 10 um | | 6.912 um |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.58% |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.8 ps |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.6 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +429.5 ps at SS, hold +64.9 ps at FF across each abutment; four RTL copies PASS |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +439.3 ps at SS, hold +66.3 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,145 synthesized, 32,052 placed with taps; 127,212 placed in all |
-| Repair buffers at the top | | | 10,222 with 701 port buffers, and 1,708 repair inverters (34,625 buffers in top-08) |
-| Power, workload run at TT | | 6.43 mW | 129.0 mW: tiles 51.4, SRAMs 51.5, top clock tree 3.6, top logic 22.5 |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,152 synthesized, 26,816 placed with taps; 121,976 placed in all |
+| Repair buffers at the top | 6,000 (own target) | | 4,758 with 701 port buffers apart, and 1,121 repair inverters (9,521 and 1,708 in release 1.1) |
+| Power, workload run at TT | 125 mW (own target) | 6.43 mW | 120.8 mW: tiles 51.4, SRAMs 43.6, top clock tree 3.8, top logic 22.0 |
 
 ## Status
 
@@ -82,10 +133,12 @@ Closed since the first sign-off:
   196.992 x 236.520 um (46,593 um2) instead of 236.736 x 284.040 um
   (runs/top_05_band_columns.rst), and the tile sits at 62.95%.
 - The top's repair buffers fell from 34,625 to 9,784 with the layout tool's
-  noise repair off (runs/top_06_repair_buffers.rst). What is left is mainly
-  hold repair on the scan path and on register and SRAM inputs, and
-  placement's rebuffering of the broadcast to the tiles
-  (runs/top_09_buffer_classes.rst, `make top-buffer-classes`).
+  noise repair off (runs/top_06_repair_buffers.rst), and in release 1.2 to
+  4,758 with the scan chains ordered on the tree, the branches into the
+  column registers and SRAMs balanced and the broadcast drivers sized
+  (runs/top_10_repair_recovery.rst, `make top-buffer-classes`).
+- Each SRAM's clock is gated by its enable, which takes the macro from
+  129.0 to 120.8 mW at the TT workload (runs/power_02_sram_gates.rst).
 - The channel-scale queue has a credit output and four entries, and a loader
   that keeps to the rule in the interface document cannot lose a set
   (review findings 12 and 16).
@@ -122,16 +175,30 @@ Open:
   clock network and shift path are counted apart. The macro's 98.58% is 0.58
   points over the target, and 1.4 points are lost behind the SRAMs, which
   have no memory test.
-- A release run counts the macro bench alone for mutants, and there the
-  tile's channel-scale gate mutant survives (19 of 20 control mutants);
-  the tile's own bench catches it in the whole run.
+- A release run counts the macro bench alone for mutants. In release 1.1's
+  the tile's channel-scale gate mutant survived (19 of 20 control mutants),
+  and the tile's own bench catches it in the whole run. Release 1.2's
+  caught 30 of 30 and 20 of 20, with two of each set aside by the command's
+  rule.
 - The design is far smaller than the requirements' estimate: a tile is
   about 11,900 placed cells against 26,000, and the macro 127,000 against
   223,000, with LANES kept at 6 (run synth-01).
 - Timing through the SRAMs rests on their typical-only view, and the GDS
   holds empty SRAM cells.
-- The core_clk skew of 89.7 ps at SS counts the SRAM clock pins, which lead
-  their registers by 60 ps by design, and keeps 10.3 ps of the 100 ps.
+- The core_clk skew is 84.8 ps at SS, 15.2 ps under the 100 ps limit
+  against the project's target of 20 ps (`signoff/pending`). The SRAM clock
+  pins, which lead their registers for the SRAMs' 50 ps input hold, set the
+  earliest arrival, and a few of the collector's word branches, which the
+  tree builder leaves up to 20 ps after the band's target, the latest.
+  top-31 reached 76.1 ps before the broadcast drivers were sized, and three
+  attempts on the release layout did not bring it under 80 ps
+  (runs/top_10_repair_recovery.rst).
+- The tiles' registers clock -5.0 to +19.1 ps from the band registers that
+  launch into them at FF, 5.9 ps inside the plan's 25 ps (13.3 ps at SS).
+  The tile pins are tuned at SS.
+- SRAM input hold still takes 897 hold cells, about one for each write data
+  bit. The SRAM's 50 ps hold in its typical-only model and the derate on
+  the SRAM's own clock branch set it against the lead that the skew leaves.
 
 ## Using the repository
 
@@ -144,8 +211,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 8 minutes. |
-| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About 60 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 18 minutes. |
+| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About two hours on four threads. |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
 | `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER, and fails on any file whose digest differs. |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
