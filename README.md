@@ -181,7 +181,7 @@ Open:
   caught 30 of 30 and 20 of 20, with two of each set aside by the command's
   rule.
 - The design is far smaller than the requirements' estimate: a tile is
-  about 11,900 placed cells against 26,000, and the macro 127,000 against
+  about 11,900 placed cells against 26,000, and the macro 122,000 against
   223,000, with LANES kept at 6 (run synth-01).
 - Timing through the SRAMs rests on their typical-only view, and the GDS
   holds empty SRAM cells.
@@ -191,7 +191,7 @@ Open:
   earliest arrival, and a few of the collector's word branches, which the
   tree builder leaves up to 20 ps after the band's target, the latest.
   top-31 reached 76.1 ps before the broadcast drivers were sized, and three
-  attempts on the release layout did not bring it under 80 ps
+  attempts (top-29, top-33, top-34) did not bring it under 80 ps
   (runs/top_10_repair_recovery.rst).
 - The tiles' registers clock -5.0 to +19.1 ps from the band registers that
   launch into them at FF, 5.9 ps inside the plan's 25 ps (13.3 ps at SS).
