@@ -5,6 +5,7 @@
     "rtl/vsma_reset_sync.sv",
     "rtl/vsma_clock_gate.sv",
     "rtl/vsma_clock_mux.sv",
+    "rtl/vsma_revision.sv",
     "rtl/vsma_sram_256x128.sv",
     "rtl/vsma_sram_256x32.sv",
     "rtl/vsma_lane.sv",

@@ -76,6 +76,7 @@ module vsma_axi_regs
 
   logic [READ_BITS-1:0]    status;
   logic [READ_BITS-1:0]    info;
+  logic [3:0]              revision;
   logic [READ_BITS-1:0]    read_value;
   logic [READ_BITS-1:0]    read_data;
   logic                    write_slverr;
@@ -227,7 +228,11 @@ module vsma_axi_regs
 
   // Return the read data
   assign status = {runs, drops, 1'b0, chs_fill, 1'b0, !core_rst_n, queued, busy};
-  assign info = {12'd0, 4'(LANES), 4'd0, macro_id};
+  vsma_revision u_revision (
+    .revision (revision)
+  );
+
+  assign info = {4'd0, revision, 4'd0, 4'(LANES), 4'd0, macro_id};
 
   always_comb begin
     read_known = 1'b1;

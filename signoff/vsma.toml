@@ -22,7 +22,7 @@ gds = "build/vsma_tile/final.gds"
 lib = { slow = "build/vsma_tile/abstract/vsma_tile_SS.lib", typical = "build/vsma_tile/abstract/vsma_tile_TT.lib", fast = "build/vsma_tile/abstract/vsma_tile_FF.lib" }
 
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_L.sv"]
+models = ["tb/models/ICGx1_ASAP7_75t_L.sv", "rtl/cells/TIEHIx1_ASAP7_75t_L.sv", "rtl/cells/TIELOx1_ASAP7_75t_L.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "vsma_tile/scan_in" = 0 }
