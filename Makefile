@@ -18,6 +18,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/row.mk
 include flow/tile_bench.mk
+include flow/release.mk
 
 # Synthesis of both levels
 synth:
@@ -122,6 +123,7 @@ ci-cases:
 	scripts/expect_failure.sh handoff_spef_undated "DATE lines in its header, not one" \
 	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
+	$(MAKE) --no-print-directory integration-figures-case
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks
