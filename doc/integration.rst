@@ -61,12 +61,17 @@ layout and the commit:
        macro's own ports and clocks. Port delays count from the clock's
        edge at the pin.
 
-The Liberty models match the macro's timing within 0.9 ps at SS, TT and FF
-(the own check ``liberty_models``, release 1.1 run). Each output pin's
+The Liberty models agree with the macro's own timing at SS, TT and FF, and
+`Release figures`_ gives the worst difference. Each output pin's
 capacitance in the model is the macro's own wire to the pin, and your timing
 tool adds it to the load that you put on the port. Timing through the SRAMs
 rests on their typical-only view, derated for the slow and fast corners, so
 it is an estimate.
+
+Release figures
+---------------
+
+.. include:: integration_figures.rst
 
 Placing the row
 ---------------
@@ -74,8 +79,8 @@ Placing the row
 Place the four copies in R0, side by side, with each copy's east edge on the
 next copy's west edge and no channel between them. Do not mirror a copy,
 because the ``ld_out_*`` pins on the east edge must meet the ``ld_in_*``
-pins of the next copy, which sit at the same offsets on M4. A copy is
-196.992 x 236.520 um, so the row is 787.968 x 236.520 um.
+pins of the next copy, which sit at the same offsets on M4. The outline of a
+copy and of the row is given in `Release figures`_.
 
 A strip of 1.0 um along the west and east edges of each copy holds no cell
 and no wire other than the load-bus pins and the M8 straps, and the abstract
@@ -87,14 +92,32 @@ the width, so their pitch runs on unchanged across the row.
 Power
 -----
 
-The supply pins are the M9 straps, VDD and VSS in pairs every
-21.888 um. Feed them from the chip's grid above. Sign-off allows 1% of
-static IR drop inside the tile and 2% from the macro's pins to the tiles and
-the band, 3% together, and measures 0.28% and 1.82%, 2.10%
-together, on the workload at TT with the pins as the source. The chip's own
-drop down to the M9 pins comes on top of that. The macro draws 128.9 mW on
-the workload at TT, of which the tiles take 51.4 mW and the SRAMs
-51.5 mW (the SRAMs' figure is their stated power, an estimate).
+The supply pins are the M9 straps, VDD and VSS in pairs at an even pitch.
+Feed them from the chip's grid above. Sign-off allows 1% of static IR drop
+inside the tile and 2% from the macro's pins to the tiles and the band, 3%
+together, and measures the drop on the workload at TT with the pins as the
+source. The chip's own drop down to the M9 pins comes on top of that. The
+measured drops and the macro's power on the same workload are given in
+`Release figures`_.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the nine SRAMs is clocked through its own integrated clock gate,
+which sits in the SRAM's wrapper (``vsma_sram_256x128``,
+``vsma_sram_256x32``). The gate is opened by the SRAM's enable, so the
+SRAM's clock pin sees an edge only in the cycles in which it reads or
+writes. The SRAM models draw power at the clock pin on every edge, enabled
+or not, and the gates took the SRAMs from 51.5 to 43.6 mW on the workload at
+TT when they were added in release 1.2 (run power-02 on layout top-32,
+against power-01 on release 1.1's layout). The function and the latency at
+the ports did not change.
+
+The gates' test enable is ``scan_en``, so all nine are open in shift and
+each SRAM takes every shift edge. The SRAMs' enables and write enables come
+from scan flops, so a shift writes an SRAM in every cycle in which both
+hold 1, and its contents are lost. Load the buffers again after a scan
+test.
 
 Load bus and loader rule
 ------------------------
@@ -197,10 +220,9 @@ Delays are measured from the mean clock arrival at the port registers. Each
 port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. Shift
 and capture keep each interface's share of the 4 ns scan period.
 
-Four abutted copies of the Liberty models, with their load buses chained,
-meet setup by +429.5 ps at SS and hold by +64.9 ps at FF
-across each abutment, with every copy's clock pin on one balanced clock (the
-own check ``row_timing``).
+Four abutted copies of the Liberty models, with their load buses chained
+and every copy's clock pin on one balanced clock, meet setup at SS and hold
+at FF across each abutment. `Release figures`_ gives the slacks.
 
 Clocks and resets
 -----------------
@@ -210,9 +232,9 @@ each rising edge of ``axi_clk`` aligned at the pins to every second rising
 edge of ``core_clk``. Both enter on the south edge, ``core_clk`` at its
 centre. The requirements give 595 ps of insertion from each clock pin and
 100 ps of skew per domain, and you balance the row against the 595 ps. The
-signed-off macro has 419.3 ps of ``core_clk`` insertion at SS (306.5
-at TT, 243.2 at FF) and 89.7 ps of skew over both levels, by flat timing of
-the release 1.1 run, and the Liberty models give each copy's latency.
+signed-off macro's insertion and skew over both levels, by flat timing, are
+given in `Release figures`_, and the Liberty models give each copy's
+latency.
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and may assert at any time.
 Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and ``axi_rst_n``
@@ -227,8 +249,8 @@ Scan
 Each copy has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain
 ``k`` runs through top segment ``k`` and then through chain ``k mod 2`` of
 tile ``floor(k/2)``, entering and leaving the tile through a lockup latch
-that opens while ``core_clk`` is low. The chains are 1,306 to
-1,308 flops long. To shift, set ``scan_mode`` and ``scan_en`` to 1 and
+that opens while ``core_clk`` is low. The chain lengths are given in
+`Release figures`_. To shift, set ``scan_mode`` and ``scan_en`` to 1 and
 clock ``core_clk`` at up to 250 MHz. For capture, hold ``scan_mode`` at 1
 and ``scan_en`` at 0 for one ``core_clk`` cycle at the same rate. Sign-off
 times shift and capture. ``axi_clk`` may be stopped at either level. Change
@@ -244,9 +266,10 @@ Known limits
   and the chip's DRC and LVS cannot see inside them.
 * Shift has been simulated through every chain, and capture cycles on both
   final netlists, and capture is timed. The project's own stuck-at grade of
-  the capture cycle gives a test coverage of 100.00% at the tile and 98.58%
-  at the macro, with the SRAMs as black boxes (specification, Test). No
-  tester patterns are written, and transition faults are not graded.
-* The tile registers clock -11.4 to +8.4 ps from the band registers that
-  launch into them (flat timing at SS and FF), inside the 25 ps that the
-  plan allows with 13.6 ps to spare.
+  the capture cycle, with the SRAMs as black boxes (specification, Test),
+  gives the test coverage in `Release figures`_. No tester patterns are
+  written, and transition faults are not graded.
+* The plan allows the tile registers to clock at most 25 ps from the band
+  registers that launch into them. The margin is smallest at FF, because
+  the tile pins are tuned on arrivals at SS. `Release figures`_ gives the
+  offsets at both corners.
