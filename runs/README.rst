@@ -514,3 +514,22 @@ final layout.
      -
      -
      - ``power_02_sram_gates.rst``
+
+Release runs
+------------
+
+A release is ``make signoff`` from a clean checkout of the release commit,
+followed by sign-off's release bars on that run's layouts, each level into a
+folder of its own::
+
+  signoff run signoff/vsma_tile.toml -j 4 --release --out build/release/vsma_tile
+  signoff run signoff/vsma.toml -j 4 --release --out build/release/vsma
+
+End the run with ``make integration-figures RUN=release-X.Y``, and commit
+its output, ``doc/integration_figures.rst``, on its own. The target writes
+the integration notes' figures from the records that the run left in
+``build/`` (``RECORDS`` and ``RELEASE_RECORDS`` name other folders). It
+fails and leaves the file as it was when a record, a figure or one of its
+lines is missing or cannot be read, or when a report judged another layout
+than the hand-off holds, so that the notes cannot give an earlier run's
+figures.
