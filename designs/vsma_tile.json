@@ -25,6 +25,7 @@
     "files": [
       "rtl/vsma_reset_sync.sv",
       "rtl/vsma_clock_mux.sv",
+      "rtl/vsma_revision.sv",
       "rtl/vsma_sram_256x128.sv",
       "rtl/vsma_sram_256x32.sv",
       "rtl/vsma_act_buffer.sv",

@@ -17,7 +17,7 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_L.sv"]
+models = ["tb/models/ICGx1_ASAP7_75t_L.sv", "rtl/cells/TIEHIx1_ASAP7_75t_L.sv", "rtl/cells/TIELOx1_ASAP7_75t_L.sv"]
 
 # the tile at its own ports, with junk wherever its inputs have no effect
 [[extra_bench]]

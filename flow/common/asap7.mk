@@ -60,3 +60,10 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY = $(SRAMS)
+
+# Spare cells: the mix of each cluster, as kind and cell, and its ties
+export SPARE_MIX = inv_0:INVx2_ASAP7_75t_L inv_1:INVx2_ASAP7_75t_L buf_0:BUFx2_ASAP7_75t_L buf_1:BUFx2_ASAP7_75t_L \
+  nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L \
+  xor2:XOR2x2_ASAP7_75t_L dff:DFFHQNx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L

@@ -79,7 +79,7 @@ $(B)/3_power.odb: $(STAMPS)/power
 	$(call run_step,3_power,STAGE_INPUT=$(B)/2_scan.odb $(PNR) flow/common/power.tcl)
 
 # Global and detailed placement, with the first timing report
-$(STAMPS)/place: $(LOAD) flow/common/place.tcl $(PLACE_PRE_TCL) $(CONSTRAINTS) $(B)/3_power.odb FORCE
+$(STAMPS)/place: $(LOAD) flow/common/place.tcl flow/common/spares.tcl $(PLACE_PRE_TCL) $(CONSTRAINTS) $(B)/3_power.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/4_place.odb: $(STAMPS)/place
 	$(call run_step,4_place,STAGE_INPUT=$(B)/3_power.odb $(PNR) flow/common/place.tcl)
@@ -129,10 +129,26 @@ $(B)/8_eco.def: $(B)/8_eco.odb
 
 # Final database, DEF, netlist and constraints, then their extraction and
 # the final timing reports
+ifeq ($(METAL_BASE),)
 $(STAMPS)/finish: $(SCENES) flow/common/finish.tcl $(CONSTRAINTS) $(B)/8_eco.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 $(B)/final.odb: $(STAMPS)/finish
 	$(call run_step,9_finish,STAGE_INPUT=$(B)/8_eco.odb $(PNR) flow/common/finish.tcl)
+else
+
+# A metal-only change takes the final layout of its frozen base, finds the
+# base's nets that the change reads, and rewires spares on it
+$(B)/decode.tcl: scripts/eco_decode.py scripts/netlist.py $(METAL_BASE)/final.v
+	@mkdir -p $(B)
+	$(call run_step,9_decode,python3 scripts/eco_decode.py --netlist $(METAL_BASE)/final.v --top $(DESIGN_NAME) \
+	  --liberty $(SS_LIBS) $(METAL_ECO_DECODE) --output $@)
+$(STAMPS)/finish: $(SCENES) flow/common/metal_eco.tcl $(METAL_ECO_TCL) $(CONSTRAINTS) $(METAL_BASE)/final.odb \
+  $(B)/decode.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+$(B)/final.odb: $(STAMPS)/finish
+	$(call run_step,9_metal_eco,STAGE_INPUT=$(METAL_BASE)/final.odb ECO_DECODE_TCL=$(B)/decode.tcl \
+	  $(PNR) $(METAL_ECO_TCL))
+endif
 $(B)/final.def $(B)/final.v: $(B)/final.odb
 $(STAMPS)/final_spef: $(SCENES) flow/common/extract.tcl $(CONSTRAINTS) $(B)/final.odb FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)

@@ -24,6 +24,12 @@ proc buffer_inputs {} {
 }
 buffer_inputs
 
+# Fix the spare clusters and the revision ties in place
+set spares [expr {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""}]
+if {$spares} {
+  source flow/common/spares.tcl
+}
+
 # Place for timing
 # Let the level plan its own buffering first
 if {[info exists ::env(PLACE_PRE_TCL)] && $::env(PLACE_PRE_TCL) ne ""} {
@@ -40,6 +46,9 @@ repair_design
 puts "Place: [buffer_inputs] inputs buffered again after placement"
 detailed_placement
 check_placement
+if {$spares} {
+  report_spare_reach $reports/spares.rpt
+}
 
 # Join the new buffers to the supplies
 global_connect

@@ -230,9 +230,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 close $listing
 
-# Remove the ties that held the scan outputs low and now drive nothing
+# Remove the ties that held the scan outputs low and now drive nothing.
+# Spare ties and the revision's ties stay, open as they are.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
     continue
   }
   foreach pin [$inst getITerms] {

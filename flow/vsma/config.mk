@@ -70,6 +70,18 @@ export M8_STRAP_PITCH = 10.8
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Spare cells on a grid over the band, where every register of the top
+# lies. Their flops are on core_clk, and the clusters around the control
+# registers hold a second flop on the AXI clock. The revision's ties sit
+# beside the control registers.
+export SPARE_GRID = 14 8
+export SPARE_AREA = 0 64.8 196.992 171.4
+export SPARE_CLOCK = core_clk
+export SPARE_REGION = 50 62 110 95
+export SPARE_REGION_CLOCK = u_control_clock_mux.u_mux/Y
+export SPARE_REGION_FLOP = DFFHQNx1_ASAP7_75t_L
+export REVISION_TIES = *u_revision.g_bit*
+export REVISION_TIE_POINT = 80 72
 # The cells that drive the tiles' broadcast inputs take these sizes before
 # placement, each net's driver for two tiles' pins up and down its column.
 # Left at synthesis' single drive, timing-driven placement split about 2,000

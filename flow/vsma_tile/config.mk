@@ -58,6 +58,10 @@ export PIN_STRAP_CLEARANCE = 0.1
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Spare cells, a cluster at each point of a 4 x 4 grid over the core, each
+# spare flop on core_clk
+export SPARE_GRID = 4 4
+export SPARE_CLOCK = core_clk
 
 # Scan stitching
 # The tile has no synchronizer, so no flop is kept from the end of a chain.
