@@ -124,6 +124,7 @@ ci-cases:
 	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 	$(MAKE) --no-print-directory integration-figures-case
+	$(MAKE) --no-print-directory base-check-case
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks

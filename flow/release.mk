@@ -26,3 +26,16 @@ integration-figures-case:
 	scripts/expect_failure.sh integration_figures_missing "clock_tree_func_TT.log gives no core_clk insertion line" \
 	  $(integration_figures) --run case --records $(FIGURES_CASE) --release $(FIGURES_CASE)/release \
 	    --checks $(FIGURES_CASE_CHECKS) --output build/tests/integration_figures_missing/figures.rst
+
+# A metal-only change is signed off on the base that make rebuilds from the
+# frozen sources. That base must be the released one: its macro GDS, which
+# holds the tiles, must give the digest of the base release's hand-off.
+.PHONY: base-check base-check-case
+BASE_MANIFEST ?= eco/base_manifest.txt
+BASE_GDS ?= build/vsma/final.gds
+base_check = python3 scripts/base_check.py --manifest $(1) --file vsma.gds=$(2)
+base-check:
+	$(call base_check,$(BASE_MANIFEST),$(BASE_GDS))
+base-check-case:
+	scripts/expect_failure.sh base_manifest_drifted "differs from the base release" \
+	  $(call base_check,tests/cases/base_manifest_drifted.txt,tests/cases/base_manifest_drifted.txt)

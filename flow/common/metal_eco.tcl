@@ -80,6 +80,22 @@ proc take_spare {kind x y} {
   return $best
 }
 
+# Run a body with the dont_touch of cells and nets lifted, since the
+# database refuses to change a kept object's pins
+proc with_free {objects body} {
+  set kept {}
+  foreach object $objects {
+    if {$object ne "NULL"} {
+      lappend kept $object [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
+  }
+  uplevel 1 $body
+  foreach {object flag} $kept {
+    $object setDoNotTouch $flag
+  }
+}
+
 # Move a pin to a net, and note both nets for rerouting
 proc join_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -91,9 +107,9 @@ proc join_pin {inst pin net} {
     if {[$old getName] ni $::eco_nets} {
       lappend ::eco_nets [$old getName]
     }
-    $iterm disconnect
+    with_free [list $inst $old] {$iterm disconnect}
   }
-  $iterm connect $net
+  with_free [list $inst $net] {$iterm connect $net}
   if {[$net getName] ni $::eco_nets} {
     lappend ::eco_nets [$net getName]
   }
@@ -108,7 +124,7 @@ proc open_pin {inst pin} {
     if {[$old getName] ni $::eco_nets} {
       lappend ::eco_nets [$old getName]
     }
-    $iterm disconnect
+    with_free [list $inst $old] {$iterm disconnect}
   }
   puts "ECO: [$inst getName]/$pin opened"
 }
@@ -119,8 +135,17 @@ proc new_net {name} {
   return $net
 }
 
-# Take the wires off every changed net, so that the router routes them anew
+# Take the wires off every changed net, so that the router routes them anew.
+# A net that the change left with no pin goes.
 proc unroute_changed {} {
+  foreach name $::eco_nets {
+    set net [$::eco_block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      puts "ECO: removing $name, which the change left with no pin"
+      odb::dbNet_destroy $net
+      set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets $name]
+    }
+  }
   foreach name $::eco_nets {
     set net [$::eco_block findNet $name]
     if {$net eq "NULL"} {

@@ -1,0 +1,107 @@
+Smolyan-VSMA metal-only changes
+===============================
+
+Both levels carry spare cells in their base layers, so that a late fix
+can be made in metal alone and the base masks stay as released. This
+guide gives the procedure for such a change at either level, from the
+logic to sign-off. Release 1.3.1, which adds STATUS.STALLED and sets
+REV to 1 on release 1.3, was made this way, and its scripts are the
+worked example.
+
+Spare cells
+-----------
+
+Each level has clusters of spare cells on a grid over its placeable
+area. A cluster sits in one row and holds one cell of each kind below.
+The clusters are fixed before global placement, so the logic is placed
+around them.
+
+=========  ======================  ========================================
+Kind       Cell                    Use
+=========  ======================  ========================================
+inv_0/1    INVx2_ASAP7_75t_L       inversion, a weak repeater
+buf_0/1    BUFx2_ASAP7_75t_L       a repeater or a hold delay
+nand2      NAND2x1_ASAP7_75t_L     any two-input function with inverters
+nor2       NOR2x1_ASAP7_75t_L      any two-input function with inverters
+ao21       AO21x1_ASAP7_75t_L      an enable into an existing OR
+oa21       OA21x2_ASAP7_75t_L      a mask on an existing AND
+xor2       XOR2x2_ASAP7_75t_L      a parity, a compare or a conditional
+                                   inversion
+dff        DFFHQNx1_ASAP7_75t_L    a register on core_clk (QN only)
+dff_axi    DFFHQNx1_ASAP7_75t_L    a register on the AXI clock, only in
+                                   the clusters by the control registers
+tie_lo     TIELOx1_ASAP7_75t_L     the cluster's constant 0
+tie_hi     TIEHIx1_ASAP7_75t_L     a constant 1, open until it is used
+=========  ======================  ========================================
+
+Every cell is named ``spare_<cluster>_<kind>``. Every input of the
+combinational spares and the D pin of each spare flop are on the
+cluster's tie-low net ``spare_<cluster>_low``, and every output is
+open. The spare flops hang on their region's clock tree and are on no
+scan chain. Their clock pins are loads of the tree in the base layout,
+so using a spare flop changes no clock net.
+
+The revision field REV (INFO bits 19:16) is driven by four pairs of
+tie cells, ``u_axi_regs.u_revision.g_bit[N].u_tie_hi`` and ``u_tie_lo``,
+placed side by side beside the control registers. Each bit reads its
+tie-low cell in the base. A revision moves a bit's net from the tie-low
+cell's output to the tie-high cell's output beside it.
+
+``flow/common/spares.tcl`` places the clusters and the revision ties,
+and writes ``reports/spares.rpt`` with the position of each cluster and
+the largest distance from a register of the level to a cluster.
+
+Procedure
+---------
+
+1. Write the change as patches in ``eco/`` against the frozen RTL, the
+   testbench and the model. The frozen files stay as released, so that
+   ``make`` still rebuilds the base layout. ``make eco-sources`` applies
+   the patches to a copy, and ``make eco-bench`` runs the changed bench
+   on the changed RTL. The changed bench must fail on the frozen RTL.
+2. Keep the new logic within what the spares can build: gates on
+   existing nets and registers, no new register unless a spare flop on
+   the right clock is near. Each gate costs one spare cell.
+3. Find the base nets that the change reads. Registers keep their
+   names, so their outputs are found by name (an SDFH gives its state
+   inverted on QN). Gates and nets get new names in each synthesis, so
+   a net that only the logic holds, such as an address decode, is found
+   by its function: ``scripts/eco_decode.py`` evaluates every net that
+   an input bus alone decides and names the one that decodes a value.
+4. Write the change's layout script, after ``flow/vsma/eco_stalled.tcl``.
+   It reads the base's final database, starts an incremental global
+   route, takes the spares nearest to the logic with ``take_spare``,
+   moves pins with ``join_pin`` and ``open_pin`` (from
+   ``flow/common/metal_eco.tcl``), takes the wires off every changed
+   net, and routes them in detail. It fails if a cell was added or
+   removed, or if the router leaves a violation.
+5. Give the change a configuration of its own beside the level's
+   (``flow/vsma/eco.mk``), with the base's build as ``METAL_BASE``, its
+   own build folder and the patched sources as its synthesis sources.
+   The patched RTL is synthesized as the base was, and is the reference
+   netlist of the changed layout.
+6. Sign the change off with its own configuration
+   (``signoff/vsma_eco.toml``), a variant of the level's with the same
+   limits, whose design description names the patched RTL and bench.
+   Its ``[frozen]`` table starts from the base's final layout and keeps
+   the base layers, the pins, the outline, the ports and the clock tree.
+   Its goals are zero cells added, removed, resized and moved. The
+   sign-off run also records the nets that were routed again.
+7. Check that the base that the change starts from is the released
+   one: ``make signoff`` fails unless the rebuilt base's GDS has the
+   digest in the base release's hand-off manifest.
+
+A change at the tile follows the same steps with the tile's
+configuration. All eight copies of the tile share one layout, so the
+change reaches every copy.
+
+Limits of the method
+--------------------
+
+The router may move the wires of nets next to the changed ones, and it
+routes the changed nets on any signal layer, so every metal and via
+mask can differ from the base. A change that must keep some masks needs
+those layers held, which this flow does not do. A spare cell is far
+weaker than a cell sized for its load: a long net from a spare needs a
+spare buffer part way, and the change's timing is judged by sign-off
+on the routed result like any other layout.
