@@ -872,6 +872,48 @@ bring a tile nearer the estimate, but would need a tenth SRAM and change the
 408-bit weight broadcast and the 768 MACs per cycle that the requirements
 fix, so the outline shrinks instead.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for changes in metal alone. They sit in
+clusters on a grid over each level's placeable area, every cluster in one
+row and with one fixed mix: two INVx2, two BUFx2, a NAND2x1, a NOR2x1, an
+AO21x1, an OA21x2, an XOR2x2 and a DFFHQNx1, with a TIELOx1 that holds every
+input and a TIEHIx1 left open. The clusters beside the control registers
+hold a second DFFHQNx1 on the AXI clock. Spare flops are on their region's
+clock tree with D tied low and are on no scan chain. The clusters are
+fixed before global placement, and the combinational spares and ties are
+kept through every later step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 38
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare area
+     - Share of the level's cell area
+   * - Tile
+     - 4 x 4
+     - 16
+     - 18.7 um2
+     - 1.1% of 1,737 um2
+   * - Top (band)
+     - 14 x 8
+     - 70
+     - 83.1 um2
+     - 2.0% of the top's cells
+
+Grid points that fall on an SRAM are left out, so the top has 70 of its
+112 points. Every register of a level lies within 20 um of a cluster. The
+positions and the largest register-to-cluster distance of a layout are in
+``reports/spares.rpt`` of its build. The spares count in utilization,
+leakage, power and IR drop, and the fault grade reports their faults in a
+class of their own. The size figures give them apart from the function's
+cells. The procedure for a change in metal is in Smolyan-VSMA metal-only
+changes.
+
 Sizes and margins
 -----------------
 
