@@ -6,8 +6,37 @@ import re
 TOKEN = re.compile(r'\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+\'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S', re.S)
 
 
+# Spare cells that the layout places in clusters, by kind, each kind on a
+# fixed kit cell, and the metal revision ties that the RTL keeps
+SPARE_CELLS = {
+    'inv_0': 'INVx2_ASAP7_75t_L', 'inv_1': 'INVx2_ASAP7_75t_L',
+    'buf_0': 'BUFx2_ASAP7_75t_L', 'buf_1': 'BUFx2_ASAP7_75t_L',
+    'nand2': 'NAND2x1_ASAP7_75t_L', 'nor2': 'NOR2x1_ASAP7_75t_L',
+    'ao21': 'AO21x1_ASAP7_75t_L', 'oa21': 'OA21x2_ASAP7_75t_L', 'xor2': 'XOR2x2_ASAP7_75t_L',
+    'dff': 'DFFHQNx1_ASAP7_75t_L', 'dff_axi': 'DFFHQNx1_ASAP7_75t_L',
+    'tie_lo': 'TIELOx1_ASAP7_75t_L', 'tie_hi': 'TIEHIx1_ASAP7_75t_L',
+}
+SPARE_NAME = re.compile(r'(?:^|/)spare_(\d+)_(%s)$' % '|'.join(sorted(SPARE_CELLS, key=len, reverse=True)))
+REVISION_TIE = re.compile(r'(?:^|/)u_axi_regs\.u_revision\.g_bit\[\d+\]\.u_tie_(?:hi|lo)$')
+
+
 class NetlistError(Exception):
     pass
+
+
+def spare_kind(name):
+    """The kind of a spare cell from its instance name, such as nand2 for spare_7_nand2, or None."""
+    found = SPARE_NAME.search(name)
+    return found.group(2) if found else None
+
+
+def spare_cluster(name):
+    found = SPARE_NAME.search(name)
+    return int(found.group(1)) if found else None
+
+
+def revision_tie(name):
+    return bool(REVISION_TIE.search(name))
 
 
 def tokens(text):
