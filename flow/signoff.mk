@@ -253,6 +253,10 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	scripts/expect_failure.sh scan_stuck_flop "do not shift their length" \
 	  $(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/scan_stuck_flop $(CELL_MODELS) \
 	    tests/cases/scan_stuck_flop.v tests/scan_shift_tb.sv,scan_shift_tb)
+	mkdir -p $(OWN_CASES)/scan_off_chain
+	scripts/expect_failure.sh scan_off_chain "are on no scan chain, such as stray_flop" \
+	  python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/scan_off_chain.v --liberty $(SS_LIBS) \
+	    --header $(OWN_CASES)/scan_off_chain/chains.svh
 	mkdir -p $(OWN_CASES)/scan_capture_tied_enable
 	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/scan_capture_tied_enable.v \
 	  --liberty $(SS_LIBS) --header $(OWN_CASES)/scan_capture_tied_enable/chains.svh \

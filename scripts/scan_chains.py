@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import NetlistError, read_liberty, read_netlists  # noqa: E402
+from netlist import NetlistError, read_liberty, read_netlists, spare_kind  # noqa: E402
 
 
 class ChainError(Exception):
@@ -51,6 +51,17 @@ def memories(module, modules, names):
     return found
 
 
+def flops(module, modules, cells):
+    """Instance paths of every flop in a module and the blocks that it holds."""
+    found = []
+    for cell, name, _ in module.instances:
+        if cell in modules:
+            found.extend((name,) + path for path in flops(modules[cell], modules, cells))
+        elif cell in cells and cells[cell].state == 'ff':
+            found.append((name,))
+    return found
+
+
 class Level:
     """Connectivity of one module, with the chains of the blocks that it holds."""
 
@@ -74,6 +85,8 @@ class Level:
             else:
                 continue
             for pin, bits in pins.items():
+                if not bits:
+                    continue
                 if cell in modules:
                     names = modules[cell].bits(pin)
                 elif len(bits) > 1:
@@ -229,8 +242,20 @@ def main():
         print('scan_chains: FAIL: %s' % error)
         return 1
 
-    # Report each chain, which must end at the output of its own index
+    # Every flop but the spares must be on a chain. A spare flop stays off
+    # the chains, and the fault grade refuses one that a chain loads.
     failures = []
+    chained = {path for chain in chains.values() for path, _, _, _ in chain['order']}
+    every = flops(modules[arguments.top], modules, cells)
+    spares = [path for path in every if spare_kind(path[-1])]
+    loose = sorted('/'.join(path) for path in every if path not in chained and not spare_kind(path[-1]))
+    print('scan_chains: %d flops, %d on the chains, %d spare flops apart (%d of them on a chain)' %
+          (len(every), len(chained), len(spares), sum(path in chained for path in spares)))
+    if loose:
+        failures.append('%d of %d flops are on no scan chain, such as %s' %
+                        (len(loose), len(every) - len(spares), ', '.join(loose[:3])))
+
+    # Report each chain, which must end at the output of its own index
     starts = sorted(chains, key=lambda bit: int(re.search(r'(\d+)\]$', bit).group(1)) if bit.endswith(']') else 0)
     for start in starts:
         chain = chains[start]
