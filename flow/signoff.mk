@@ -281,6 +281,15 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	    --liberty $(SS_LIBS) $(SRAM_LIBS) --work $(OWN_CASES)/fault_memory_shadow \
 	    --simulator '$(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/fault_memory_shadow \
 	    $(CELL_MODELS) tests/cases/fault_grade_shadow.v $(SRAM_MODELS) tests/scan_capture_tb.sv,scan_capture_tb)'
+	mkdir -p $(OWN_CASES)/fault_spare_loaded
+	python3 scripts/scan_chains.py --top vsma_tile --netlist tests/cases/fault_grade_spare_loaded.v \
+	  --liberty $(SS_LIBS) --header $(OWN_CASES)/fault_spare_loaded/chains.svh \
+	  --flops $(OWN_CASES)/fault_spare_loaded/flops.svh
+	scripts/expect_failure.sh fault_spare_loaded "spare flops loaded by the scan chains" \
+	  $(fault_grade) --top vsma_tile --netlist tests/cases/fault_grade_spare_loaded.v --cross-check $(FAULT_TESTS_TILE) \
+	    --liberty $(SS_LIBS) --work $(OWN_CASES)/fault_spare_loaded \
+	    --simulator '$(call simulate_netlist,+define+BLOCK_LEVEL +incdir+$(OWN_CASES)/fault_spare_loaded \
+	    $(CELL_MODELS) tests/cases/fault_grade_spare_loaded.v tests/scan_capture_tb.sv,scan_capture_tb)'
 	scripts/expect_failure.sh ir_over "in all levels together" \
 	  python3 scripts/ir_share.py --level vsma_tile tests/cases/ir_over_tile.json signoff/vsma_tile.limits.toml \
 	    --level vsma tests/cases/ir_over_top.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT)
@@ -310,3 +319,4 @@ power-parts-case:
 	scripts/expect_failure.sh power_unplaced "belongs to no unit" \
 	  $(power_parts) --tile $(POWER_CASE)/tile --macro $(POWER_CASE)/macro \
 	    --liberty $(POWER_LIBS) $(POWER_CASE)/vsma_tile.lib
+

@@ -11,14 +11,16 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import NetlistError, read_netlists  # noqa: E402
+from netlist import NetlistError, read_netlists, revision_tie, spare_kind  # noqa: E402
 import scan_chains  # noqa: E402
 
-# Fault classes, as the engine numbers them
-GRADED, CLOCK, SCAN = 0, 1, 2
+# Fault classes, as the engine numbers them. The engine grades class 0 and
+# simulates the others.
+GRADED, CLOCK, SCAN, SPARE = 0, 1, 2, 3
 
 # Kinds of the loads that a net reaches
-FUNCTIONAL, MEMORY, CLOCK_LOAD, SCAN_LOAD = 'F', 'M', 'C', 'S'
+FUNCTIONAL, MEMORY, CLOCK_LOAD, SCAN_LOAD, SPARE_LOAD = 'F', 'M', 'C', 'S', 'P'
+LOAD_CLASS = {FUNCTIONAL: GRADED, SCAN_LOAD: SCAN, SPARE_LOAD: SPARE}
 
 
 class GradeError(Exception):
@@ -340,8 +342,11 @@ class Frame:
         self.gating = {}          # gated clock: (enable, clock in)
         self.unmodelled = []      # (pin, class)
         self.flops = {}           # instance: (cell, state net, capture net)
+        self.spare_flops = set()
+        self.spare_gates = set()  # gate numbers of the spare cells
+        self.spares = {}          # kind: count
         self.outputs = set()
-        self.skipped = {'physical': 0, 'tie': 0, 'floating': 0, 'undriven': 0}
+        self.skipped = {'physical': 0, 'tie': 0, 'spare tie': 0, 'revision tie': 0, 'floating': 0, 'undriven': 0}
         self.tables = {}          # gate: output tables of a cell gate
         self.pin_names = {}       # gate: its input pins, then its output pins
 
@@ -374,8 +379,12 @@ class Frame:
     def build(self):
         self.aliases, instances = flatten(self.modules, self.arguments.top)
         self.ports()
+        self.trace()
         pending = []
         for cell_name, instance, pins in instances:
+            kind = spare_kind(instance)
+            if kind:
+                self.spares[kind] = self.spares.get(kind, 0) + 1
             cell = self.cells.get(cell_name)
             if cell is None and not any(bits for bits in pins.values()):
                 self.skipped['physical'] += 1
@@ -398,20 +407,46 @@ class Frame:
                 pending.append(self.flop(cell, instance, pins))
             elif not [pin for pin in signal if cell.pins[pin] == 'input'] and \
                     all(cell.functions.get(pin, '').strip() in ('0', '1') for pin in signal):
-                self.skipped['tie'] += 1
+                self.skipped['spare tie' if kind else 'revision tie' if revision_tie(instance) else 'tie'] += 1
                 for pin in signal:
                     if pins.get(pin):
                         target = self.pin_net(instance, pins, pin)
                         self.drive(target, instance)
                         self.model.constants[target] = int(cell.functions[pin].strip())
             else:
-                self.logic(cell, instance, pins)
+                gate = self.logic(cell, instance, pins)
+                if kind:
+                    self.spare_gates.add(gate)
+        self.loaded(len(pending))
         self.undriven()
         self.order = self.levelize()
         for flop in pending:
             self.capture(*flop)
         self.kinds()
         self.faults()
+
+    def trace(self):
+        """The scan chains, and the flops that they load, by flat instance name."""
+        arguments = self.arguments
+        level = scan_chains.Level(self.top, self.modules, self.cells, arguments.scan_in, arguments.scan_out)
+        self.chains = level.trace(arguments.scan_in)
+        self.chained = {}
+        for start, chain in self.chains.items():
+            for path_names, _, _, _ in chain['order']:
+                self.chained['/'.join(path_names)] = start
+        self.off_chain = []
+        self.spare_chained = []
+
+    def loaded(self, flops):
+        """Every flop but the spares must be loaded by a chain, and no spare flop may be."""
+        if self.spare_chained:
+            raise GradeError('spare flops loaded by the scan chains: %d (%s on the chain from %s), where a spare '
+                             'flop must be on no chain' % (len(self.spare_chained), self.spare_chained[0],
+                                                           self.chained[self.spare_chained[0]]))
+        if self.off_chain:
+            raise GradeError('%d of %d flops are on no scan chain, such as %s' %
+                             (len(self.off_chain), flops - len(self.spare_flops),
+                              ', '.join(sorted(self.off_chain)[:3])))
 
     def ports(self):
         held = {}
@@ -515,7 +550,18 @@ class Frame:
         inputs = [pin for pin, direction in cell.pins.items() if direction == 'input']
         variables = [pin for pin in inputs if re.search(r'\b%s\b' % re.escape(pin), cell.next_state)]
         state = self.model.net('%s/%s' % (instance, cell.variables[0]))
-        self.model.inputs.append(state)
+
+        # Take a spare flop's state as unknown, since no chain loads it
+        spare = spare_kind(instance) is not None
+        if spare:
+            self.spare_flops.add(instance)
+            self.model.unknowns[state] = 0
+            if instance in self.chained:
+                self.spare_chained.append(instance)
+        else:
+            self.model.inputs.append(state)
+            if instance not in self.chained:
+                self.off_chain.append(instance)
         for pin, direction in cell.pins.items():
             if direction != 'output' or not pins.get(pin):
                 continue
@@ -529,7 +575,7 @@ class Frame:
         for pin in inputs:
             if pin not in variables:
                 self.load(self.pin_net(instance, pins, pin), CLOCK_LOAD)
-                self.unmodelled.append(('%s/%s' % (instance, pin), CLOCK))
+                self.unmodelled.append(('%s/%s' % (instance, pin), SPARE if spare else CLOCK))
         data = [self.pin_net(instance, pins, pin) for pin in variables]
         return cell, instance, variables, data, clocks, state
 
@@ -551,6 +597,7 @@ class Frame:
             self.drive(target, gate)
         for index, source in enumerate(sources):
             self.load(source, (gate, index))
+        return gate
 
     def undriven(self):
         for target in list(self.loads):
@@ -617,10 +664,13 @@ class Frame:
         key = self.model.kind('capture:%s' % cell.name, len(variables) + 2, [capture_table(cell.next_state, variables)])
         gate = self.model.gate(key, data + [enable, state], [captured], instance)
         self.pin_names[gate] = variables + ['gated', 'state', 'capture']
+        spare = instance in self.spare_flops
         for index, pin in enumerate(variables):
             self.load(data[index], (gate, index))
-            self.fixed[(gate, index)] = SCAN_LOAD if pin in self.arguments.scan_pins else FUNCTIONAL
-        self.model.observed.append((captured, instance))
+            self.fixed[(gate, index)] = SPARE_LOAD if spare else SCAN_LOAD if pin in self.arguments.scan_pins \
+                else FUNCTIONAL
+        if not spare:
+            self.model.observed.append((captured, instance))
         self.flops[instance] = (cell, state, captured, variables)
 
     def kinds(self):
@@ -644,25 +694,37 @@ class Frame:
                 found |= self.gate_kinds.get(sink[0], set())
         return found
 
-    def gate_class(self, kinds):
-        if not kinds or kinds & {FUNCTIONAL, MEMORY}:
+    def gate_class(self, kinds, spare=False):
+        """The class of a gate's faults from what its outputs reach. A spare cell that drives logic, as
+        after a metal change, is graded with it."""
+        if not kinds:
+            return SPARE if spare else GRADED
+        if kinds & {FUNCTIONAL, MEMORY}:
             return GRADED
+        if kinds == {SPARE_LOAD}:
+            return SPARE
         return CLOCK if CLOCK_LOAD in kinds else SCAN
 
     def faults(self):
         """Every stuck-at fault on a modelled pin, collapsed by equivalence."""
         gates = self.model.gates
         sites = []
+        self.spares_in_use = 0
         for number, (key, sources, targets, _) in enumerate(gates):
             if key.startswith('and:'):
                 continue
             if key.startswith('capture:') or key.startswith('gate_enable:'):
-                pins = [(index, GRADED if self.fixed[(number, index)] == FUNCTIONAL else SCAN)
+                pins = [(index, LOAD_CLASS[self.fixed[(number, index)]])
                         for index in range(len(sources)) if (number, index) in self.fixed]
             elif key.startswith('flop_output:'):
-                pins = [(1, self.gate_class(self.net_kinds(targets[0])))]
+                spare = gates[number][3] in self.spare_flops
+                kind = self.gate_class(self.net_kinds(targets[0]), spare)
+                self.spares_in_use += spare and kind == GRADED
+                pins = [(1, kind)]
             else:
-                kind = self.gate_class(self.gate_kinds[number])
+                spare = number in self.spare_gates
+                kind = self.gate_class(self.gate_kinds[number], spare)
+                self.spares_in_use += spare and kind == GRADED
                 pins = [(index, kind) for index in range(len(sources) + len(targets))]
             for pin, kind in pins:
                 for value in (0, 1):
@@ -779,9 +841,7 @@ def port_values(frame, bits):
 def cross_check_file(frame, patterns_path, path):
     """The engine's tests in the scan capture bench's terms: port values, the state loaded into each flop in
     chain order, and what each flop must hold after the capture."""
-    arguments = frame.arguments
-    level = scan_chains.Level(frame.top, frame.modules, frame.cells, arguments.scan_in, arguments.scan_out)
-    chains = level.trace(arguments.scan_in)
+    chains = frame.chains
     starts = sorted(chains, key=lambda bit: int(re.search(r'(\d+)\]$', bit).group(1)) if bit.endswith(']') else 0)
     order = [(path_names, pin, inverted) for start in starts for path_names, pin, inverted, _ in chains[start]['order']]
     inputs = {target: index for index, target in enumerate(frame.model.inputs)}
@@ -793,8 +853,10 @@ def cross_check_file(frame, patterns_path, path):
             raise GradeError('scan flop %s is not in the capture frame' % instance)
         cell, state, captured, _ = frame.flops[instance]
         flops.append((inputs[state], observed[captured], flop_output_table(cell, pin), int(inverted)))
-    if len(flops) != len(frame.flops):
-        raise GradeError('%d flops are on the chains, %d in the capture frame' % (len(flops), len(frame.flops)))
+    tested = len(frame.flops) - len(frame.spare_flops)
+    if len(flops) != tested:
+        raise GradeError('%d flops are on the chains, %d in the capture frame besides the spares' %
+                         (len(flops), tested))
 
     with open(patterns_path) as source:
         lines = [line.split() for line in source if line.strip()]
@@ -874,8 +936,13 @@ def main():
         '(%d memory outputs), held %s' %
         (arguments.top, len(model.gates), len(frame.flops), len(model.inputs), len(model.observed),
          len(model.unknowns), sum(model.unknowns.values()), ', '.join(arguments.hold) or 'nothing'))
-    say('left out: %d fill, tap and decap cells, %d tie cells; %d floating pins, %d undriven nets' %
-        (frame.skipped['physical'], frame.skipped['tie'], frame.skipped['floating'], frame.skipped['undriven']))
+    say('spare cells: %d in %d kinds, %d of them flops on no chain with their state unknown, %d driving logic and '
+        'graded with it' % (sum(frame.spares.values()), len(frame.spares), len(frame.spare_flops),
+                            frame.spares_in_use))
+    say('left out: %d fill, tap and decap cells, %d tie cells, %d spare ties and %d revision ties; %d floating '
+        'pins, %d undriven nets' %
+        (frame.skipped['physical'], frame.skipped['tie'], frame.skipped['spare tie'], frame.skipped['revision tie'],
+         frame.skipped['floating'], frame.skipped['undriven']))
     say('%d faults on modelled pins, %d after collapsing, %d more on clock, shift and lockup pins' %
         (frame.uncollapsed, len(frame.fault_list), 2 * len(frame.unmodelled)))
 
@@ -935,8 +1002,8 @@ def main():
             ('Proven redundant', redundant, count(GRADED, 'redundant', True)),
             ('Memory shadow', count(GRADED, 'shadow'), count(GRADED, 'shadow', True)),
             ('Undecided', undecided, count(GRADED, 'undecided', True) + count(GRADED, 'open', True))]
-    for kind in (CLOCK, SCAN):
-        name = 'Clock network' if kind == CLOCK else 'Scan shift path'
+    for kind in (CLOCK, SCAN, SPARE):
+        name = {CLOCK: 'Clock network', SCAN: 'Scan shift path', SPARE: 'Unused spare cells'}[kind]
         modelled = count(kind, 'all')
         caught = count(kind, 'random') + count(kind, 'sat')
         rows.append(('%s, outside the coverage' % name, modelled + count(kind, 'pins'),
@@ -955,6 +1022,9 @@ def main():
               'redundant': redundant, 'memory_shadow': count(GRADED, 'shadow'), 'undecided': undecided,
               'clock_class': count(CLOCK, 'all') + count(CLOCK, 'pins'),
               'scan_class': count(SCAN, 'all') + count(SCAN, 'pins'),
+              'spare_class': count(SPARE, 'all') + count(SPARE, 'pins'),
+              'spare_cells': sum(frame.spares.values()), 'spare_flops': len(frame.spare_flops),
+              'spares_in_use': frame.spares_in_use,
               'clock_scan_detected': count(CLOCK, 'random') + count(CLOCK, 'sat') + count(SCAN, 'random') +
               count(SCAN, 'sat'),
               'patterns': patterns, 'coverage': round(coverage, 3), 'coverage_uncollapsed': round(coverage_all, 3),
@@ -997,8 +1067,9 @@ def main():
     if coverage < arguments.target:
         failures.append('test coverage %.2f%% is under the %g%% target' % (coverage, arguments.target))
     summary = '%s test coverage %.2f%% of %d collapsed faults (%d detected, %d redundant, %d memory shadow), ' \
-        '%d patterns, %.0f s' % (arguments.top, coverage, total, detected, redundant, count(GRADED, 'shadow'),
-                                 patterns, time.time() - start)
+        '%d spare cell faults apart, %d patterns, %.0f s' % \
+        (arguments.top, coverage, total, detected, redundant, count(GRADED, 'shadow'), report['spare_class'],
+         patterns, time.time() - start)
     if failures:
         say('FAIL: %s; %s' % ('; '.join(failures), summary))
         return 1
