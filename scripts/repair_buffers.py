@@ -8,7 +8,7 @@ import sys
 import threading
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import NetlistError, read_liberty, read_netlists  # noqa: E402
+from netlist import NetlistError, read_liberty, read_netlists, revision_tie, spare_cluster, spare_kind  # noqa: E402
 from scan_chains import memory_cells  # noqa: E402
 
 DESCRIPTION = '''\
@@ -23,10 +23,11 @@ rebuffer*, split*, clone*, gain* and remap* (timing rebuffering, by
 timing-driven placement and by setup repair). A buffer or inverter that the
 DEF marks as placed by timing repair (SOURCE TIMING) under any other name
 counts as "other". Clock tree cells, the flow's own named cells (clock taps
-and delays, scan stitch buffers, port buffers) and synthesis cells are
-counted apart, as is every other instance, so that the two tables together
-hold every instance of the netlist and, with --def, every component of the
-layout. The router's cell report counts the port buffers among its timing
+and delays, scan stitch buffers, port buffers), the spare cells
+(spare_<cluster>_<kind>, whose buffers and inverters form the class
+"spare"), the metal revision ties and synthesis cells are counted apart, as
+is every other instance, so that the two tables together hold every
+instance of the netlist and, with --def, every component of the layout. The router's cell report counts the port buffers among its timing
 repair buffers, and the last lines give both figures.
 
 The class comes from the sinks of the buffer's own tree: its output is
@@ -138,6 +139,8 @@ class Level:
             else:
                 raise ClassError('%s %s has no Liberty view and no module' % (cell, name))
             for pin, bits in pins.items():
+                if not bits:
+                    continue
                 if cell in modules:
                     names = modules[cell].bits(pin)
                 elif len(bits) > 1:
@@ -331,6 +334,15 @@ def main():
     for index, (cell, name, _) in enumerate(instances):
         kind = level.kind(index)
         source = components.get(name, ('', ''))[1]
+        if spare_kind(name) or revision_tie(name):
+            if revision_tie(name):
+                label = 'revision ties'
+            elif kind in ('buffer', 'inverter'):
+                label = 'spare'
+            else:
+                label = 'spare gates, flops and ties'
+            apart[label] = apart.get(label, 0) + 1
+            continue
         if kind in ('buffer', 'inverter'):
             cause = cause_of(name)
             label = apart_of(name)
@@ -445,6 +457,10 @@ def main():
     print('repair_buffers: %d repair buffers and %d port buffers, %d together, which is what the layout counts '
           'as timing repair buffers' % (repair_total - inverters, port_buffers, repair_total - inverters + port_buffers))
     print('repair_buffers: %d repair cells reach part of their sinks through logic gates' % through_logic)
+    clusters = {spare_cluster(name) for _, name, _ in instances if spare_kind(name)}
+    print('repair_buffers: %d spare cells in %d clusters, %d of them buffers and inverters, and %d revision ties, '
+          'none of them repair cells' % (apart.get('spare', 0) + apart.get('spare gates, flops and ties', 0),
+                                         len(clusters), apart.get('spare', 0), apart.get('revision ties', 0)))
     if counted != expected:
         print('repair_buffers: FAIL: %d instances counted, %d expected' % (counted, expected))
         return 1
