@@ -11,10 +11,10 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import NetlistError, read_liberty, read_netlists  # noqa: E402
+from netlist import NetlistError, read_liberty, read_netlists, revision_tie, spare_kind  # noqa: E402
 
 COLUMNS = ('instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w')
-PARTS = ('tiles', 'SRAMs', 'clock tree', 'logic', 'fill, decap and taps')
+PARTS = ('tiles', 'SRAMs', 'clock tree', 'logic', 'spare cells', 'fill, decap and taps')
 
 # Tile units, in the order printed
 MULTIPLY = 'multipliers and adder trees'
@@ -27,9 +27,10 @@ GATES = 'clock gates'
 TREE = 'clock tree'
 SCAN = 'scan chains'
 SCAN_ENABLE = 'scan enable'
+SPARE = 'spare cells'
 FILL = 'fill, decap and taps'
 LEAKAGE = 'leakage'
-UNITS = (MULTIPLY, SCALE, ACCUMULATE, REQUANTIZE, INPUT, FLAGS, GATES, TREE, SCAN, SCAN_ENABLE, FILL, LEAKAGE)
+UNITS = (MULTIPLY, SCALE, ACCUMULATE, REQUANTIZE, INPUT, FLAGS, GATES, TREE, SCAN, SCAN_ENABLE, SPARE, FILL, LEAKAGE)
 
 # Registers and tile ports by the names that synthesis keeps. Combinational
 # cells take the unit of the registers that they feed.
@@ -245,7 +246,9 @@ def tile_units(rows, module, library, clock_ports):
     fixed = {}
     for name in cells:
         cell = library[cells[name]]
-        if cell.gating:
+        if spare_kind(name):
+            fixed[name] = SPARE
+        elif cell.gating:
             fixed[name] = GATES
         elif name in network:
             fixed[name] = TREE
@@ -345,11 +348,12 @@ def tile_units(rows, module, library, clock_ports):
 
 
 def register_loads(rows, library, activity, frequency):
-    """Loads and changes of each group of flops, from the activity at their pins."""
+    """Loads and changes of each group of flops, from the activity at their pins. Spare flops are left out,
+    since their data pins are tied."""
     groups = collections.OrderedDict()
     for row in rows:
         cell = library.get(row['cell'])
-        if cell is None or cell.state != 'ff':
+        if cell is None or cell.state != 'ff' or spare_kind(row['instance']):
             continue
         name = row['instance']
         outputs = [pin for pin, direction in cell.pins.items() if direction == 'output']
@@ -374,6 +378,7 @@ def macro_parts(rows, module, library, clock_ports, tile_cell, stated):
     network = clock_network(cells, sinks, pins_of, library, clock_ports)
     parts = collections.OrderedDict((part, [0.0, 0]) for part in PARTS)
     srams = collections.OrderedDict()
+    revision = [0.0, 0]
     for row in rows:
         name, cell = row['instance'], row['cell']
         if name not in cells:
@@ -384,6 +389,8 @@ def macro_parts(rows, module, library, clock_ports, tile_cell, stated):
             raise InputError('%s is %s in the power table and %s in the netlist' % (name, cell, cells[name]))
         elif cell == tile_cell:
             part = 'tiles'
+        elif spare_kind(name):
+            part = 'spare cells'
         elif cell in stated:
             part = 'SRAMs'
             srams[name] = row
@@ -393,9 +400,12 @@ def macro_parts(rows, module, library, clock_ports, tile_cell, stated):
             part = 'logic'
         parts[part][0] += row['total_w'] + (stated[cell] / 1e3 if part == 'SRAMs' else 0.0)
         parts[part][1] += 1
+        if revision_tie(name):
+            revision[0] += row['total_w']
+            revision[1] += 1
     if not parts['tiles'][1]:
         raise InputError('the macro holds no instance of %s' % tile_cell)
-    return parts, srams
+    return parts, srams, revision
 
 
 def check_sum(level, watts, figures):
@@ -463,7 +473,7 @@ def main():
         if len(top) != 1:
             raise InputError("the macro's netlist holds %d modules besides the tile" % len(top))
         print('power_parts: tracing the clock tree of %s' % top[0])
-        parts, srams = macro_parts(macro_rows, macro_modules[top[0]], library, arguments.clocks,
+        parts, srams, revision = macro_parts(macro_rows, macro_modules[top[0]], library, arguments.clocks,
                                    arguments.tile_cell, stated)
 
         # Sign-off adds the SRAMs' stated power, and the tiles' own when the
@@ -526,6 +536,10 @@ def main():
     print('power_parts:   tiles are %d x %.3f mW from the tile\'s table, SRAMs add the stated %s mW each' %
           (tiles, 1e3 * tile_watts, ', '.join('%s %g' % item for item in stated.items())))
     print('power_parts:   sign-off gives the macro %.2f mW, %s' % (macro_figures['power_mw'], signed))
+    print('power_parts:   spare cells: %d at the top, %.4f mW, and %d in each tile, %.4f mW without leakage; '
+          '%d revision ties in the logic, %.4f mW' %
+          (parts['spare cells'][1], 1e3 * parts['spare cells'][0], units[SPARE][2], 1e3 * sum(units[SPARE][:2]),
+           revision[1], 1e3 * revision[0]))
 
     # Print the tile by unit
     print('power_parts: tile by unit, dynamic power with leakage apart')
