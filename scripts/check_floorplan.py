@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import spare_kind  # noqa: E402
+
 # Targets of the specification for each level
 TARGETS = {
     'vsma_tile': {
@@ -271,20 +274,26 @@ def main():
     if 'utilization' in target:
         logic_area = 0.0
         missing = set()
+        spare_area = 0.0
         for name, master in instances.items():
-            master = re.sub(r'^DFFHQN', 'SDFH', master)
+            if not spare_kind(name):
+                master = re.sub(r'^DFFHQN', 'SDFH', master)
             if master not in cells:
                 missing.add(master)
                 continue
             size = cells[master]['size']
-            logic_area += size[0] * size[1]
+            if spare_kind(name):
+                spare_area += size[0] * size[1]
+            else:
+                logic_area += size[0] * size[1]
         growth = float(settings.get('LAYOUT_GROWTH', 0))
         utilization = logic_area * growth / core_area if core_area else 0.0
         report.judge('utilization', not missing and abs(utilization - target['utilization']) <=
                      target['utilization_tolerance'],
                      '%.1f um2 of synthesized logic after the scan swap, grown by %g, fills %.1f%% of %.1f um2, '
                      'target %.0f%%' % (logic_area, growth, 100 * utilization, core_area, 100 * target['utilization']) +
-                     (', cells without a LEF: %s' % ' '.join(sorted(missing)) if missing else ''))
+                     (', cells without a LEF: %s' % ' '.join(sorted(missing)) if missing else '') +
+                     (', beside %.1f um2 of spare cells' % spare_area if spare_area else ''))
     if core_area:
         print('      %-12s %.1f%% of the rows with the port and repair buffers of layout' %
               ('', 100 * placed_area / core_area))
@@ -423,20 +432,26 @@ def main():
         report.judge('keepouts', not intruders, '%d standard cells inside the %g um SRAM keep-outs%s' %
                      (len(intruders), halo, ': ' + ' '.join(sorted(intruders)[:5]) if intruders else ''))
 
-    # Threshold flavours
-    slvt = sum(1 for component in standard if SLVT.search(component['master']))
-    share = slvt / len(standard) if standard else 0.0
+    # Threshold flavours of the function's cells, the spares apart
+    spares = {name for name in design['components'] if spare_kind(name)}
+    spare_ids = {id(design['components'][name]) for name in spares}
+    function = [component for component in standard if id(component) not in spare_ids]
+    slvt = sum(1 for component in function if SLVT.search(component['master']))
+    share = slvt / len(function) if function else 0.0
     report.judge('slvt', share <= target['slvt_share_max'],
-                 '%d of %d cells SLVT (%.1f%%), at most %.0f%%' %
-                 (slvt, len(standard), 100 * share, 100 * target['slvt_share_max']))
+                 '%d of %d cells SLVT (%.1f%%), at most %.0f%%, beside %d spare cells' %
+                 (slvt, len(function), 100 * share, 100 * target['slvt_share_max'], len(spares)))
 
-    # Scan flops
-    plain = sorted(name for name, component in design['components'].items() if PLAIN_FLOP.match(component['master']))
+    # Scan flops. Spare flops stay plain and off the chains.
+    plain = sorted(name for name, component in design['components'].items()
+                   if PLAIN_FLOP.match(component['master']) and name not in spares)
+    spare_flops = sum(1 for name in spares if PLAIN_FLOP.match(design['components'][name]['master']))
     scan = {name for name, component in design['components'].items() if SCAN_FLOP.match(component['master'])}
-    flops = {name for name, master in instances.items() if PLAIN_FLOP.match(master) or SCAN_FLOP.match(master)}
+    flops = {name for name, master in instances.items()
+             if (PLAIN_FLOP.match(master) or SCAN_FLOP.match(master)) and not spare_kind(name)}
     report.judge('scan_swap', not plain and flops <= scan,
-                 '%d scan flops for %d flops of the netlist, %d plain flops%s' %
-                 (len(scan), len(flops), len(plain), ': ' + ' '.join(plain[:5]) if plain else ''))
+                 '%d scan flops for %d flops of the netlist, %d plain flops%s, beside %d spare flops' %
+                 (len(scan), len(flops), len(plain), ': ' + ' '.join(plain[:5]) if plain else '', spare_flops))
 
     # Scan enables on the scan_en tree, through its buffers and through
     # inverters in pairs, since repair may rebuffer a net with two inverters

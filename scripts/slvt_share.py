@@ -7,31 +7,35 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import NetlistError, read_netlists  # noqa: E402
+from netlist import NetlistError, read_netlists, spare_kind  # noqa: E402
 
 # Kit cells end in their threshold flavour. Fill, decap and taps hold no
-# logic and are not counted.
+# logic and are not counted. Spare cells are counted apart, so that the
+# share is the function's.
 KIT_CELL = re.compile(r'_ASAP7_75t_(R|L|SL)$')
 EMPTY_CELL = re.compile(r'^(FILLER|DECAP|TAPCELL)')
 FAST_FLAVOUR = 'SL'
 
 
 def count(module, modules, totals):
-    """Own cells and SLVT cells of a module, and of everything below it."""
-    own = [0, 0]
-    below = [0, 0]
-    for cell, _, _ in module.instances:
+    """Own cells, SLVT cells and spare cells of a module, and of everything below it."""
+    own = [0, 0, 0]
+    below = [0, 0, 0]
+    for cell, name, _ in module.instances:
         if cell in modules:
             if cell not in totals:
                 count(modules[cell], modules, totals)
-            below = [below[index] + totals[cell]['all'][index] for index in range(2)]
+            below = [below[index] + totals[cell]['all'][index] for index in range(3)]
             continue
         found = KIT_CELL.search(cell)
         if not found or EMPTY_CELL.match(cell):
             continue
+        if spare_kind(name):
+            own[2] += 1
+            continue
         own[0] += 1
         own[1] += found.group(1) == FAST_FLAVOUR
-    totals[module.name] = {'own': own, 'all': [own[index] + below[index] for index in range(2)]}
+    totals[module.name] = {'own': own, 'all': [own[index] + below[index] for index in range(3)]}
 
 
 def main():
@@ -63,15 +67,16 @@ def main():
     failures = []
     rows = [(name, figures['own']) for name, figures in totals.items()]
     rows.append(('whole macro', totals[arguments.top]['all']))
-    for name, (cells, fast) in rows:
+    for name, (cells, fast, spares) in rows:
         share = 100.0 * fast / cells if cells else 0.0
-        print('slvt_share: %-12s %7d cells, %6d SLVT, %5.1f%%' % (name, cells, fast, share))
+        print('slvt_share: %-12s %7d cells, %6d SLVT, %5.1f%%, and %d spare cells apart' % (name, cells, fast, share,
+                                                                                         spares))
         if not cells:
             failures.append('%s has no cells' % name)
         elif share > arguments.limit:
             failures.append('%s %.1f%%' % (name, share))
 
-    summary = ', '.join('%s %.1f%%' % (name, 100.0 * fast / cells if cells else 0.0) for name, (cells, fast) in rows)
+    summary = ', '.join('%s %.1f%%' % (name, 100.0 * fast / cells if cells else 0.0) for name, (cells, fast, _) in rows)
     if failures:
         print('slvt_share: FAIL: over %g%% SLVT: %s' % (arguments.limit, '; '.join(failures)))
         return 1

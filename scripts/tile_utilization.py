@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import spare_kind  # noqa: E402
+
 # Cells that hold no logic: fill, decap and well taps
 EMPTY_CLASSES = ('CORE SPACER', 'CORE WELLTAP')
 
@@ -38,7 +41,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    """The rows, as (site, site count), and the master of every component."""
+    """The rows, as (site, site count), and the name and master of every component."""
     with open(path) as layout:
         text = layout.read()
     rows = [(site, int(columns) * int(lines)) for site, columns, lines in
@@ -49,7 +52,7 @@ def read_def(path):
     components = re.findall(r'^\s*-\s+(\S+)\s+(\S+)', section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise ValueError('%s: read %d of %s components' % (path, len(components), section.group(1)))
-    return rows, [master for _, master in components]
+    return rows, [(name.replace('\\', ''), master) for name, master in components]
 
 
 def main():
@@ -79,17 +82,20 @@ def main():
 
     # Core area from the rows
     unknown_sites = sorted({site for site, _ in rows if site not in sites})
-    unknown_cells = sorted({master for master in masters if master not in cells or cells[master]['size'] is None})
+    unknown_cells = sorted({master for _, master in masters if master not in cells or cells[master]['size'] is None})
     if unknown_sites or unknown_cells:
         print('tile_utilization: FAIL: no LEF size for %s' % ' '.join(unknown_sites + unknown_cells[:10]))
         return 1
     core = sum(count * sites[site] for site, count in rows)
 
-    # Logic area: every standard cell but fill, decap and taps
+    # Logic area: every standard cell but fill, decap and taps, the spare
+    # cells included since they are placed
     logic = 0.0
     counted = 0
     empty = 0
-    for master in masters:
+    spare = 0.0
+    spares = 0
+    for name, master in masters:
         kind = cells[master]['class']
         if not kind.startswith('CORE'):
             continue
@@ -98,9 +104,14 @@ def main():
             continue
         logic += cells[master]['size']
         counted += 1
+        if spare_kind(name):
+            spare += cells[master]['size']
+            spares += 1
     utilization = 100 * logic / core
     print('tile_utilization: %d logic cells cover %.1f of %.1f um2 of rows, beside %d fill, decap and tap cells' %
           (counted, logic, core, empty))
+    print('tile_utilization: %d of them are spare cells of %.1f um2 (%.2f%% of the rows), and the rest %.2f%%' %
+          (spares, spare, 100 * spare / core, 100 * (logic - spare) / core))
 
     verdict = 'PASS' if arguments.low <= utilization <= arguments.high else 'FAIL'
     print('tile_utilization: %s: %.2f%% utilization, target %g to %g%%' %
