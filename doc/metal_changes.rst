@@ -16,23 +16,23 @@ area. A cluster sits in one row and holds one cell of each kind below.
 The clusters are fixed before global placement, so the logic is placed
 around them.
 
-=========  ======================  ========================================
-Kind       Cell                    Use
-=========  ======================  ========================================
-inv_0/1    INVx2_ASAP7_75t_L       inversion, a weak repeater
-buf_0/1    BUFx2_ASAP7_75t_L       a repeater or a hold delay
-nand2      NAND2x1_ASAP7_75t_L     any two-input function with inverters
-nor2       NOR2x1_ASAP7_75t_L      any two-input function with inverters
-ao21       AO21x1_ASAP7_75t_L      an enable into an existing OR
-oa21       OA21x2_ASAP7_75t_L      a mask on an existing AND
-xor2       XOR2x2_ASAP7_75t_L      a parity, a compare or a conditional
-                                   inversion
-dff        DFFHQNx1_ASAP7_75t_L    a register on core_clk (QN only)
-dff_axi    DFFHQNx1_ASAP7_75t_L    a register on the AXI clock, only in
-                                   the clusters by the control registers
-tie_lo     TIELOx1_ASAP7_75t_L     the cluster's constant 0
-tie_hi     TIEHIx1_ASAP7_75t_L     a constant 1, open until it is used
-=========  ======================  ========================================
+==========  ======================  ========================================
+Kind        Cell                    Use
+==========  ======================  ========================================
+inv_0/1     INVx2_ASAP7_75t_L       inversion, a weak repeater
+buf_0/1     BUFx2_ASAP7_75t_L       a repeater or a hold delay
+nand2       NAND2x1_ASAP7_75t_L     any two-input function with inverters
+nor2        NOR2x1_ASAP7_75t_L      any two-input function with inverters
+ao21        AO21x1_ASAP7_75t_L      an enable into an existing OR
+oa21        OA21x2_ASAP7_75t_L      a mask on an existing AND
+xor2        XOR2x2_ASAP7_75t_L      a parity, a compare or a conditional
+                                    inversion
+dff         DFFHQNx1_ASAP7_75t_L    a register on core_clk (QN only)
+dff_region  DFFHQNx1_ASAP7_75t_L    a register on the AXI clock, only in
+                                    the clusters by the control registers
+tie_lo      TIELOx1_ASAP7_75t_L     the cluster's constant 0
+tie_hi      TIEHIx1_ASAP7_75t_L     a constant 1, open until it is used
+==========  ======================  ========================================
 
 Every cell is named ``spare_<cluster>_<kind>``. Every input of the
 combinational spares and the D pin of each spare flop are on the

@@ -13,7 +13,7 @@ SPARE_CELLS = {
     'buf_0': 'BUFx2_ASAP7_75t_L', 'buf_1': 'BUFx2_ASAP7_75t_L',
     'nand2': 'NAND2x1_ASAP7_75t_L', 'nor2': 'NOR2x1_ASAP7_75t_L',
     'ao21': 'AO21x1_ASAP7_75t_L', 'oa21': 'OA21x2_ASAP7_75t_L', 'xor2': 'XOR2x2_ASAP7_75t_L',
-    'dff': 'DFFHQNx1_ASAP7_75t_L', 'dff_axi': 'DFFHQNx1_ASAP7_75t_L',
+    'dff': 'DFFHQNx1_ASAP7_75t_L', 'dff_region': 'DFFHQNx1_ASAP7_75t_L',
     'tie_lo': 'TIELOx1_ASAP7_75t_L', 'tie_hi': 'TIEHIx1_ASAP7_75t_L',
 }
 SPARE_NAME = re.compile(r'(?:^|/)spare_(\d+)_(%s)$' % '|'.join(sorted(SPARE_CELLS, key=len, reverse=True)))
