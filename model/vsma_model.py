@@ -25,6 +25,13 @@ WORD_DIGITS = 72
 TARGET_CHANNEL_SCALE = 6
 BROADCAST_ID = 15
 
+# control registers of release 1.3, whose REV reads 0 and whose STATUS bit 3
+# is reserved
+REVISION = 0
+INFO_FIELDS = [("macro_id", 0, 4), ("LANES", 8, 4), ("REV", 16, 4)]
+STATUS_FIELDS = [("BUSY", 0, 1), ("QUEUED", 1, 1), ("CORE_RESET", 2, 1), ("CHS_FILL", 4, 3),
+                 ("DROPS", 8, 8), ("RUNS", 16, 8)]
+
 
 def nibble(value, index):
     return (value >> (4 * index)) & 15
@@ -36,6 +43,14 @@ def signed4(value):
 
 def field(value, low, width):
     return (value >> low) & ((1 << width) - 1)
+
+
+def pack_fields(fields, values):
+    return sum(values[name] << low for name, low, _ in fields)
+
+
+def describe_fields(fields, word):
+    return ", ".join(f"{name} {field(word, low, width)}" for name, low, width in fields)
 
 
 # arithmetic
@@ -107,6 +122,16 @@ class Vsma:
                 self.drops = min(self.drops + 1, 255)
             else:
                 self.queue.append([field(data, 16 * lane, 16) for lane in range(LANES)])
+
+    def info(self):
+        return pack_fields(INFO_FIELDS, {"macro_id": self.macro_id, "LANES": LANES, "REV": REVISION})
+
+    # The model keeps no cycles, so the caller gives the fields that follow
+    # the sequencer and the resets.
+    def status(self, busy=0, queued=0, core_reset=0):
+        values = {"BUSY": busy, "QUEUED": queued, "CORE_RESET": core_reset,
+                  "CHS_FILL": len(self.queue), "DROPS": self.drops, "RUNS": self.runs}
+        return pack_fields(STATUS_FIELDS, values)
 
     def activation(self, entry, tile):
         column, half = tile % 4, tile // 4
@@ -391,16 +416,25 @@ def check(folder):
     return failures
 
 
+def show_registers(macro_id):
+    model = Vsma(macro_id)
+    print(f"INFO   {model.info():08x}: {describe_fields(INFO_FIELDS, model.info())}")
+    print(f"STATUS {model.status():08x}: {describe_fields(STATUS_FIELDS, model.status())}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Smolyan-VSMA reference model")
     parser.add_argument("--generate", type=Path, metavar="FOLDER", help="write the directed cases")
     parser.add_argument("--check", type=Path, metavar="FOLDER", help="recompute the cases' expected beats")
+    parser.add_argument("--registers", type=int, metavar="MACRO_ID", help="print INFO and STATUS after a reset")
     args = parser.parse_args()
+    if args.registers is not None:
+        show_registers(args.registers)
     if args.generate:
         generate(args.generate)
     if args.check:
         sys.exit(1 if check(args.check) else 0)
-    if not (args.generate or args.check):
+    if not (args.generate or args.check or args.registers is not None):
         parser.print_help()
 
 
