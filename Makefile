@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/row.mk
 include flow/tile_bench.mk
 include flow/release.mk
+include flow/eco.mk
 
 # Synthesis of both levels
 synth:
@@ -125,6 +126,7 @@ ci-cases:
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 	$(MAKE) --no-print-directory integration-figures-case
 	$(MAKE) --no-print-directory base-check-case
+	$(MAKE) --no-print-directory eco-bench-case
 
 clean:
 	rm -rf build/vsma_tile build/vsma build/tests build/own_checks
