@@ -407,6 +407,10 @@ Entries issue one per cycle in order. A cycle is lost only for:
   queue. A loader that keeps to the round trip in Channel scales avoids
   this for passes of LANES entries or more.
 
+In release 1.3.1, STATUS.STALLED is 1 in every cycle in which the third
+cause holds, whether or not another cause holds the same entry (see Stalled
+cycles).
+
 Control registers
 -----------------
 
@@ -415,6 +419,22 @@ The registers are on ``axi_clk``. Offsets are bytes. Every access is one
 access to an offset not listed gets SLVERR, and a read of one returns 0.
 Reserved bits read 0 and ignore writes. A write to STATUS or INFO gets OKAY
 and changes nothing.
+
+The map is that of release 1.3.1. Release 1.3 differs in two fields, and
+``INFO.REV`` tells the two apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release 1.3
+     - Release 1.3.1
+   * - ``INFO[19:16]``, REV
+     - 0
+     - 1
+   * - ``STATUS[3]``
+     - Reserved, reads 0
+     - STALLED
 
 .. list-table::
    :header-rows: 1
@@ -435,8 +455,8 @@ and changes nothing.
    * - 0x004
      - STATUS
      - R
-     - 0: BUSY, 1: QUEUED, 2: CORE_RESET, 6:4: CHS_FILL, 15:8: DROPS,
-       23:16: RUNS
+     - 0: BUSY, 1: QUEUED, 2: CORE_RESET, 3: STALLED, 6:4: CHS_FILL,
+       15:8: DROPS, 23:16: RUNS
      - 0
      - See below.
    * - 0x008
@@ -484,9 +504,9 @@ and changes nothing.
    * - 0x024
      - INFO
      - R
-     - 3:0: macro_id, 11:8: LANES
+     - 3:0: macro_id, 11:8: LANES, 19:16: REV
      -
-     - Identity.
+     - Identity and metal revision.
 
 STATUS fields:
 
@@ -494,13 +514,60 @@ STATUS fields:
   the macro.
 * QUEUED is 1 while a started run waits for the one ahead of it.
 * CORE_RESET is 1 while the core domain is in reset.
+* STALLED is 1 while the last entry of a pass waits and fewer than LANES
+  result beats are free (see below). It reads 0 in release 1.3.
 * CHS_FILL is the number of sets in the channel-scale queue (0 to 4).
 * DROPS counts channel-scale pushes dropped on a full queue, and stops
   at 255.
 * RUNS counts runs whose last entry has issued, modulo 256.
 
-BUSY, QUEUED, CORE_RESET, CHS_FILL, DROPS and RUNS are core-domain state seen
-from ``axi_clk``, so they lag the core by up to two ``core_clk`` cycles.
+BUSY, QUEUED, CORE_RESET, STALLED, CHS_FILL, DROPS and RUNS are core-domain
+state seen from ``axi_clk``. A read returns them as they stand in the
+``core_clk`` cycle that ends at the ``axi_clk`` edge accepting the read, so
+they lag the core by up to two ``core_clk`` cycles.
+
+INFO fields:
+
+* macro_id is the value on the ``macro_id`` pins.
+* LANES is the number of lanes in each tile (6).
+* REV is the metal revision, 0 in release 1.3 and 1 in release 1.3.1.
+
+Stalled cycles
+~~~~~~~~~~~~~~
+
+STALLED is 1 in a ``core_clk`` cycle in which a run is issuing, its next
+entry is the last entry of a pass, and fewer than LANES result beats are
+free. The last entry cannot issue in such a cycle (the third cause under
+Issue rules). A local write, the spacing of last entries or a missing
+channel-scale set may hold the same entry in that cycle, and STALLED is 1
+all the same, because the entry waits for the credits either way. In every
+other cycle STALLED is 0. That includes the cycles in which the entries
+before the last one issue, and every cycle in which no run is issuing,
+also while a finished run's beats wait in the buffer. STALLED is 0 from the
+fifth ``core_clk`` edge after ``core_rst_n`` falls.
+
+Of the RESULT_DEPTH beats of the result buffer, a beat is free unless a
+pass whose last entry has issued reserved it and it has not yet been
+transferred. A transferred beat is free from the next cycle. The buffer
+itself never fills, because each pass reserves its LANES beats before it
+gives any, so STALLED does not follow the buffer's fill level.
+
+With a sink that holds ``res_ready`` at 1, passes of LANES entries or more
+never see STALLED at 1, because the result buffer is sized for them (see
+the specification, Sizes and margins). A pass shorter than LANES reaches
+its last entry before the spacing ends, and at one pass per LANES cycles
+the last credits it needs come back only in the cycle in which the spacing
+ends. STALLED is then 1 in some of the cycles in which the entry waits,
+even with a ready sink. Those cycles are lost to the spacing whatever the
+sink does.
+
+While the sink holds ``res_ready`` low, STALLED rises at the first last
+entry that finds fewer than LANES beats free, and stays 1 through write
+cycles and while the queue holds no set. Once the sink takes beats again,
+STALLED falls in the cycle in which LANES beats are free, which is the
+cycle after the transfer that frees the last of them. The last entry issues
+in that cycle unless a write, the spacing or a missing set holds it, and
+STALLED stays 0 while it waits for those.
 
 Starting a run
 ~~~~~~~~~~~~~~
