@@ -101,6 +101,10 @@ Units
    * - ``vsma_reset_sync``
      - top
      - Two-register reset synchronizer.
+   * - ``vsma_revision``
+     - top
+     - The four bits of ``INFO.REV``, each on a tie-low cell beside a spare
+       tie-high cell.
    * - ``vsma_pkg``
      - both
      - LANES and the widths derived from it, load-bus targets and register
@@ -972,3 +976,89 @@ from their tracks and cells (see Band columns), which moved the outline from
 the SRAM row's bound to the tile bound and cut the macro's area by 31%. The
 channel-scale credit (see Channel scales) was added after the freeze, for
 review finding 12.
+
+Metal revisions
+---------------
+
+``INFO.REV`` gives the metal revision of the layout (interface document,
+Control registers), so you can tell the releases apart. Each of its four
+bits is driven by a tie-low cell (``u_axi_regs.u_revision.g_bit[b].u_tie_lo``)
+placed beside a spare tie-high cell (``u_tie_hi``). Synthesis and layout
+keep both cells, so a change in the metal layers alone can move a bit from
+one cell to the other. Release 1.3 drives every bit from its tie-low cell,
+and REV reads 0.
+
+Release 1.3.1 is one functional change, made on release 1.3's routed layout
+in the metal layers alone. It rewires spare cells and the revision's tie
+cells, and adds, moves and removes no cell, so every register keeps its
+name and place. Bit 0 of REV is taken from its tie-high cell, and its
+tie-low cell stays in place with its output open, so REV reads 1. STATUS
+bit 3, which is reserved and reads 0 in release 1.3, becomes STALLED, which
+the interface document defines (Control registers, Stalled cycles).
+
+STALLED is formed from three registers of the core, with no register of its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Term of STALLED
+   * - ``active``
+     - ``vsma_sequencer``
+     - A run is issuing.
+   * - ``issue_last``
+     - ``vsma_sequencer``
+     - The next entry is the last of its pass.
+   * - ``credit_ok``
+     - ``vsma_collector``
+     - Inverted: fewer than LANES result beats are free.
+
+STALLED is ``active & issue_last & !credit_ok``. The sequencer issues a
+last entry only when ``credit_ok`` is 1, so STALLED is 1 in every cycle in
+which the last entry waits for result credits. A write, the spacing of last
+entries or a missing set may hold the same entry in that cycle, and STALLED
+is 1 all the same. Those terms are left out because the entry waits for the
+credits whatever they do, and because each would cost more spare cells.
+``credit_ok`` is the collector's register that is 1 exactly while LANES or
+more beats are free. The buffer's fill count cannot serve, because the
+buffer never fills. ``active`` is needed because ``issue_last`` keeps its
+value when a run ends, and STALLED would otherwise read 1 after the last
+pass of a run while its beats wait.
+
+The layout builds the term from four spare cells beside the STATUS read
+register: a NOR2 of the inverted ``active`` and ``issue_last``, a NAND2 of
+that with the inverted ``credit_ok``, a NOR2 that holds the result at 0
+during the AXI reset, and an AO21 that adds it to the read value of bit 3
+while STATUS is addressed. STALLED therefore reaches the ``axi_clk`` read
+register on the same single-cycle path as BUSY, and read data is 0 during
+the AXI reset as before.
+
+The frozen RTL and scripts stay as they are, so that make rebuilds release
+1.3's database. The change to the RTL, the testbench and the reference
+model is kept as patches in ``eco/``, which ``make eco-sources`` applies to
+a copy in ``build/eco/src``, refusing a patch that needs an offset or fuzz.
+It also writes the copy's design description, ``build/eco/design.json``,
+which ``signoff/vsma_eco.toml`` signs off with the macro's limits.
+
+The patched testbench keeps all eleven runs and adds a twelfth,
+``stalled``. Each run follows STALLED from the ports. It counts the free
+beats from the passes whose last entry has issued and the beats
+transferred, and it places the sequencer from the local writes, the pushes
+kept, the credit pulse of each pass that pops its set, and the runs
+started. Passes that share a set give no pulse, so the testbench steps
+through them by the issue rules. Every STATUS read is judged on the cycle
+that it sampled. A read is left open only in the first pass of a run
+started from idle and after an AXI reset until the macro is idle.
+
+The ``stalled`` run holds ``res_ready`` at 1 for passes of 6, 16 and 40
+entries, where STALLED must never rise, and for passes of 1 to 5 entries,
+which wait for the spacing and the credits together. It then holds the sink
+low and releases it, stalls the sink in bursts against passes of 1 to 5
+entries, starves the queue of sets with the sink held and then ready,
+writes in every cycle of a stall, lets a run end with its beats held, and
+stalls a pass of 40 entries before its last entry. ``make eco-bench`` runs
+the twelve runs in the simulator, and ``make eco-bench-case`` runs the
+patched testbench on the frozen RTL, where STALLED never rises and REV reads
+0, and must see it fail.
