@@ -1049,8 +1049,11 @@ transferred, and it places the sequencer from the local writes, the pushes
 kept, the credit pulse of each pass that pops its set, and the runs
 started. Passes that share a set give no pulse, so the testbench steps
 through them by the issue rules. Every STATUS read is judged on the cycle
-that it sampled. A read is left open only in the first pass of a run
-started from idle and after an AXI reset until the macro is idle.
+that it sampled. A read is left open only where the ports cannot place
+the sequencer: in the first pass of a run started from idle, while a start
+is on its way to the core, in the first four ``core_clk`` edges of a core
+reset, after an AXI reset until the macro is idle, and in a pass that
+shares its set when the last pulse lies more than 248 cycles back.
 
 The ``stalled`` run holds ``res_ready`` at 1 for passes of 6, 16 and 40
 entries, where STALLED must never rise, and for passes of 1 to 5 entries,
