@@ -142,6 +142,7 @@ proc unroute_changed {} {
     set net [$::eco_block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       puts "ECO: removing $name, which the change left with no pin"
+      $net setDoNotTouch 0
       odb::dbNet_destroy $net
       set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets $name]
     }
