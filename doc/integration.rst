@@ -257,6 +257,24 @@ times shift and capture. ``axi_clk`` may be stopped at either level. Change
 ``scan_mode`` only while both clocks are low, and tie both pins to 0 in
 functional mode.
 
+Spare cells and revision
+------------------------
+
+Both levels hold spare cells in their base layers, in clusters on a grid
+over each level's placeable area (specification, Spare cells). A fix can
+then be made in metal alone, and the chip keeps its base masks.
+Smolyan-VSMA metal-only changes gives the procedure and the cluster mix.
+The spares count in the macro's area, leakage, power and IR drop, and
+their faults stay outside the test coverage, since no pattern can reach
+them.
+
+INFO bits 19:16 give REV, the metal revision of the macro. Each bit is
+driven by one of a pair of tie cells beside the control registers, so a
+revision changes in metal alone. Release 1.3 reads REV 0. Release 1.3.1, a
+metal-only change of release 1.3, reads REV 1 and adds STATUS.STALLED
+(Smolyan-VSMA interface, Control registers). Software can read REV to tell
+the two apart on the same base masks.
+
 Known limits
 ------------
 
