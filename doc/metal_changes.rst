@@ -44,8 +44,10 @@ so using a spare flop changes no clock net.
 The revision field REV (INFO bits 19:16) is driven by four pairs of
 tie cells, ``u_axi_regs.u_revision.g_bit[N].u_tie_hi`` and ``u_tie_lo``,
 placed side by side beside the control registers. Each bit reads its
-tie-low cell in the base. A revision moves a bit's net from the tie-low
-cell's output to the tie-high cell's output beside it.
+tie-low cell in the base, and the tie-high cell beside it drives a net
+of its own with no load. A revision swaps the two nets of a bit, so that
+the bit reads the tie-high cell and the tie-low cell holds the open net.
+Every tie then keeps a net, and the change adds or removes none.
 
 ``flow/common/spares.tcl`` places the clusters and the revision ties,
 and writes ``reports/spares.rpt`` with the position of each cluster and

@@ -55,12 +55,16 @@ join_pin $read_gate B $read_data
 join_pin $read_gate Y $read_value
 join_pin $read_register D $read_value
 
-# Move REV bit 0 from its tie-low to the tie-high beside it
+# Move REV bit 0 from its tie-low to the tie-high beside it. The tie-low
+# takes over the tie-high's open net, so that each tie keeps a net as in
+# the base, and no net is added or removed.
 set tie_low [eco_inst {u_axi_regs.u_revision.g_bit[0].u_tie_lo}]
 set tie_high [eco_inst {u_axi_regs.u_revision.g_bit[0].u_tie_hi}]
 set revision [[$tie_low findITerm L] getNet]
+set open_high [[$tie_high findITerm H] getNet]
 open_pin $tie_low L
 join_pin $tie_high H $revision
+join_pin $tie_low L $open_high
 
 # Route the changed nets again
 if {[llength [$eco_block getInsts]] != $base_cells} {
