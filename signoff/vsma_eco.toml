@@ -7,8 +7,31 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/vsma/synth.v"
-def = "build/vsma/final.def"
-gds = "build/vsma/final.gds"
+def = "build/eco/vsma/final.def"
+gds = "build/eco/vsma/final.gds"
+
+# the change starts from the base that make rebuilds from the frozen
+# sources, which must give the base release's GDS digest, and takes only
+# spare cells and tie cells that the base holds
+[frozen]
+start = "build/vsma/final.def"
+keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "fakeram_256x128"
