@@ -9,7 +9,7 @@ SIGNOFF = signoff run
 TILE_SIGNOFF = signoff/vsma_tile.toml
 TOP_SIGNOFF = signoff/vsma.toml
 
-.PHONY: all synth tile ci ci-sources ci-row ci-tile ci-top ci-cases clean
+.PHONY: all synth tile ci ci-sources ci-eco-sources ci-row ci-tile ci-top ci-cases clean
 
 all: tile
 
@@ -53,7 +53,7 @@ top-buffer-classes:
 	  --def $(BUFFER_DEF) --liberty $(SS_LIBS) $(SRAM_LIBS)
 
 # Continuous integration
-ci: tools-present ci-sources tile-bench ci-row ci-tile ci-top ci-cases
+ci: tools-present ci-sources ci-eco-sources tile-bench ci-row ci-tile ci-top ci-cases
 	@echo "ci: passed"
 
 # Sign-off of the sources alone: the bench, its coverage and its mutants
@@ -61,6 +61,12 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci-sources:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	$(SIGNOFF) $(TOP_SIGNOFF) -j 4 --only $(CI_SIGNOFF_CHECKS)
+
+# The same on the metal change's patched sources, with its own bench run
+ci-eco-sources:
+	@echo "ci: sign-off of the metal change's patched sources ($(CI_SIGNOFF_CHECKS))"
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) signoff/vsma_eco.toml -j 4 --only $(CI_SIGNOFF_CHECKS) --out build/signoff/vsma_eco
 
 # Four RTL copies in a row, and the row that chains its bus one cycle late
 ci-row:
