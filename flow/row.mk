@@ -14,7 +14,8 @@ OWN_THREADS ?= 4
 
 ROW = build/row
 ROW_MODELS = $(sort $(wildcard tb/models/*.sv rtl/cells/*.sv))
-ROW_RTL = rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ROW_SOURCES = .
+ROW_RTL = $(addprefix $(ROW_SOURCES)/,rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ROW_FILES = --timescale 1ns/1ps $(ROW_MODELS) $(ROW_RTL) tb/vsma_tb_pkg.sv tb/vsma_row_tb.sv
 ROW_SEED = 1
 

@@ -12,30 +12,42 @@ OWN_THREADS = 4
 # End any check that runs over an hour
 OWN_LIMIT = timeout 3600
 
-# Rebuild both levels to GDS, the tile first with the views that the top
-# reads, then sign off each level and run the own checks. Every part runs
-# even when an earlier one fails, and the target fails if any did.
+# Release 1.3.1 changes release 1.3's macro in metal alone. Make rebuilds
+# both levels of the base from the frozen sources to GDS, holds the base to
+# the base release's hand-off digests, patches a copy of the sources, and
+# maps the change onto the base's spare cells. Then it signs off the tile
+# and the changed macro, builds the hand-off views of the changed macro and
+# runs the own checks on its layout and on the patched sources. Every part
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff
 TILE_BUILD_TARGETS = finish gds abstract
-TOP_BUILD_TARGETS = finish gds abstract
+BASE_BUILD_TARGETS = finish gds
+ECO_BUILD_TARGETS = synth finish gds abstract
+ECO_TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk
+ECO_SIGNOFF = signoff/vsma_eco.toml
+ECO_LAYOUT = build/eco/vsma
 # The hand-off views come from the same layouts, named by the commit
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) HANDOFF_GDS=$(ECO_LAYOUT)/final.gds \
+	  HANDOFF_ABSTRACT=$(ECO_LAYOUT)/abstract || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-build:
 	$(TILE) $(TILE_BUILD_TARGETS)
-	$(TOP) $(TOP_BUILD_TARGETS)
+	$(TOP) $(BASE_BUILD_TARGETS)
+	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory eco-sources
+	$(ECO_TOP) $(ECO_BUILD_TARGETS)
 
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) $(TILE_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma_tile || status=1; \
-	$(SIGNOFF) $(TOP_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
+	$(SIGNOFF) $(ECO_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
 	exit $$status
 
 # Final views of each level, as its sign-off run leaves them
@@ -84,7 +96,7 @@ own-checks:
 
 # The macro's Liberty models against its routed layout at each corner
 own-liberty_models:
-	$(call own_check,liberty_models,$(TOP) model-check)
+	$(call own_check,liberty_models,$(ECO_TOP) model-check)
 
 # Four copies in a row, from the hand-off views, and four RTL copies
 own-row_geometry:
@@ -122,6 +134,11 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # Control outputs after reset, on the RTL and on the final netlists
 RTL_FILES = rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The own checks of the RTL read the patched copy
+ECO_RTL_FILES := $(addprefix build/eco/src/,$(RTL_FILES))
+own-reset_x_vsma_tile_rtl own-reset_x_vsma_rtl: RTL_FILES = $(ECO_RTL_FILES)
+own-row_function: ROW_SOURCES = build/eco/src
 SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 own-reset_x_vsma_tile_rtl: $(CELL_MODELS)
 	$(call own_check,reset_x_vsma_tile_rtl,$(OWN_LIMIT) $(call simulate, \
