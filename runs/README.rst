@@ -514,6 +514,26 @@ final layout.
      -
      -
      - ``power_02_sram_gates.rst``
+   * - tile-12
+     - vsma_tile
+     - final (release 1.3)
+     - 37.7
+     - 0
+     - 5.5
+     -
+     - 0
+     - 1737
+     - ``spares_01_clusters.rst``, ``release_1_3.rst``
+   * - top-35
+     - vsma
+     - final (release 1.3)
+     - 122.7
+     - 0
+     - 5.3
+     -
+     - 0
+     - 4096
+     - ``spares_01_clusters.rst``, ``release_1_3.rst``
 
 Release runs
 ------------

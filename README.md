@@ -21,6 +21,61 @@ The pictures are the final layout of the release run, drawn by
 IMAGE_SIGNALS=0`, scaled down) and by `scripts/row_picture.py` (`make
 row-picture`).
 
+## Release 1.3
+
+Release 1.3 is commit `dd39a4c`. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS for `vsma_tile` (27 checks, the lock N/A in that
+checkout) and `vsma` (29 checks), and all 35 own checks passed.
+`signoff run --release` on that run's layouts gave SIGNOFF PASS for both
+(28 and 30 checks, the lock compared). The run and its figures are in
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
+It keeps release 1.2's function, outlines, floorplan, pin positions and
+16 chains of 1,306 to 1,308 flops. Since release 1.2:
+
+- Both levels hold spare clusters in their base layers, placed on a grid
+  before global placement, each with two INVx2, two BUFx2, a NAND2x1, a
+  NOR2x1, an AO21x1, an OA21x2, an XOR2x2 and a DFFHQNx1 on core_clk,
+  inputs on a TIELOx1 and a TIEHIx1 left open. The five clusters by the
+  control registers hold a second flop on the AXI clock. Every register
+  lies within 9.8 um of a cluster (runs/spares_01_clusters.rst,
+  specification, Spare cells).
+- INFO bits 19:16 give REV, each bit on a pair of tie cells beside the
+  control registers, so that a revision changes in metal alone. REV reads
+  0.
+- The own checks count spares apart: the chains and the fault grade, where
+  spare flops are not controllable and spare faults a class outside the
+  coverage, the power split, the utilization, SLVT and repair-buffer
+  counts.
+- The core_clk skew at SS falls to 74.9 ps, under the project's 80 ps.
+
+| Figure | Release 1.2 | Release 1.3 |
+| --- | --- | --- |
+| Spare cells, tile | none | 16 clusters: 32 INVx2, 32 BUFx2, 16 each of NAND2x1, NOR2x1, AO21x1, OA21x2, XOR2x2, DFFHQNx1, TIELOx1, TIEHIx1 (192 cells, 18.7 um2, 1.07% of its cell area) |
+| Spare cells, top | none | 70 clusters: 140 INVx2, 140 BUFx2, 70 each of NAND2x1, NOR2x1, AO21x1, OA21x2, XOR2x2, TIELOx1, TIEHIx1, 75 DFFHQNx1 (845 cells, 83.1 um2, 2.03%), and 8 revision ties |
+| Cells: tile synthesized and placed (sign-off) | 9,634 and 11,304 | 9,634 and 11,341 |
+| Cells: top synthesized and placed (sign-off) | 15,152 and 22,530 | 15,154 and 22,736 |
+| Cell area: tile and top (um2) | 1,732.8 and 4,074.8 | 1,736.6 and 4,096.2 |
+| Tile utilization (own check, 61 to 64%) | 62.95% | 63.09%, of which spares 0.68 points |
+| Power at TT (mW): tiles, SRAMs, top clock tree, top logic, spares | 51.4, 43.6, 3.8, 22.0 (120.8) | 51.9, 43.6, 3.8, 21.7, 0.1 (121.1) |
+| Tile setup func SS, TT, FF (ps) | +38.2, +120.4, +141.1 | +37.7, +121.0, +140.7 |
+| Tile hold func SS, TT, FF (ps) | +24.9, +13.3, +6.7 | +21.0, +11.3, +5.5 |
+| Macro setup func SS, TT, FF (ps) | +129.6, +221.0, +242.9 | +122.7, +213.9, +238.9 |
+| Macro hold func SS, TT, FF (ps) | +22.2, +15.0, +8.2 | +20.1, +11.5, +5.3 |
+| Macro setup and hold shift and capture, SS and FF (ps) | +625.6, +9.0 | +614.3, +5.3 |
+| TNS, every level, mode and corner | 0 | 0 |
+| core_clk insertion and skew at SS, TT, FF (ps) | 433.3 and 84.8, 320.4 and 72.8, 255.7 and 65.6 | 378.7 and 74.9, 279.9 and 60.4, 224.1 and 52.7 |
+| Tile registers from their band registers (ps) | -10.4 to +11.7 at SS, -5.0 to +19.1 at FF | -11.8 to +19.6 at SS, -12.4 to +18.6 at FF |
+| Top repair buffers and inverters | 4,758 and 1,121 | 4,125 and 1,114 |
+| Stuck-at coverage, tile and macro | 100.00% and 98.58% | 100.00% and 98.58%, spare faults apart |
+
+The margins given up for the spares are 6.9 ps of macro setup at SS, 2.9
+ps of macro hold and 1.2 ps of tile hold at FF, and 7.9 ps of the tile
+registers' offset at SS, each within its limit. Release 1.2's column comes
+from its release record, and its cell counts from sign-off's size check on
+the same layout rebuilt from `b8b6bd7`, which gave release 1.2's GDS digest
+again.
+
 ## Release 1.2
 
 Release 1.2 is commit `b8b6bd7`. From a clean checkout of it, `make signoff`
