@@ -13,6 +13,20 @@ vsma,setup_slack_ns,0.129605
 vsma,synth_cells,15152
 vsma,timed_endpoints,63605
 vsma,wire_length_um,644247
+vsma-eco,bench_macs_per_cycle,768
+vsma-eco,cell_area_um2,4096.18
+vsma-eco,core_area_um2,20843
+vsma-eco,die_area_um2,46592.5
+vsma-eco,excepted_endpoints,28
+vsma-eco,exceptions,11
+vsma-eco,hold_slack_ns,0.00531
+vsma-eco,max_delays_ns,2.4445
+vsma-eco,period_ns,0.889
+vsma-eco,power_mw,121.06
+vsma-eco,setup_slack_ns,0.122919
+vsma-eco,synth_cells,15151
+vsma-eco,timed_endpoints,63632
+vsma-eco,wire_length_um,638772
 vsma_tile,bench_macs_per_cycle,768
 vsma_tile,cell_area_um2,1732.83
 vsma_tile,core_area_um2,2752.7
