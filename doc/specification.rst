@@ -902,17 +902,20 @@ kept through every later step.
      - 4 x 4
      - 16
      - 18.7 um2
-     - 1.1% of 1,737 um2
+     - 1.07% of 1,736.6 um2
    * - Top (band)
      - 14 x 8
      - 70
      - 83.1 um2
-     - 2.0% of the top's cells
+     - 2.03% of 4,096.2 um2
 
 Grid points that fall on an SRAM are left out, so the top has 70 of its
-112 points. Every register of a level lies within 20 um of a cluster. The
-positions and the largest register-to-cluster distance of a layout are in
-``reports/spares.rpt`` of its build. The spares count in utilization,
+112 points. Every register of a level must lie within 20 um of a
+cluster. The positions and the largest register-to-cluster distance of a
+layout are in ``reports/spares.rpt`` of its build. In the release 1.3 run
+(``dd39a4c``) the largest distance is 9.5 um in the tile and 9.8 um at the
+top, and the areas in the table are that run's, against sign-off's cell
+area of each level. The spares count in utilization,
 leakage, power and IR drop, and the fault grade reports their faults in a
 class of their own. The size figures give them apart from the function's
 cells. The procedure for a change in metal is in Smolyan-VSMA metal-only
