@@ -534,6 +534,16 @@ final layout.
      - 0
      - 4096
      - ``spares_01_clusters.rst``, ``release_1_3.rst``
+   * - eco-01
+     - vsma
+     - final (release 1.3.1, metal change on top-35)
+     - 122.9
+     - 0
+     - 5.3
+     -
+     - 0
+     - 4096
+     - ``eco_01_stalled.rst``, ``release_1_3_1.rst``
 
 Release runs
 ------------
@@ -544,6 +554,11 @@ folder of its own::
 
   signoff run signoff/vsma_tile.toml -j 4 --release --out build/release/vsma_tile
   signoff run signoff/vsma.toml -j 4 --release --out build/release/vsma
+
+A release that changes the macro in metal (release 1.3.1) signs off the
+macro with the change's configuration instead::
+
+  signoff run signoff/vsma_eco.toml -j 4 --release --out build/release/vsma
 
 End the run with ``make integration-figures RUN=release-X.Y``, and commit
 its output, ``doc/integration_figures.rst``, on its own. The target writes

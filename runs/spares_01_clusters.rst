@@ -29,6 +29,29 @@ flops are counted apart from the chains, graded as not controllable, and a
 spare flop that a chain loads fails the grade (case ``fault_spare_loaded``).
 A plain flop off the chains still fails the trace (case ``scan_off_chain``).
 
+Cluster positions
+-----------------
+
+The lower-left corner of each cluster's first cell in the release 1.3
+layouts (``reports/spares.rpt`` of each build), in um. A star marks the
+five clusters with a second flop on the AXI clock. The top's middle rows
+hold only the points in the channels between and beside the SRAMs::
+
+  vsma_tile
+    y   7.83: x 3.24 14.04 24.84 35.64
+    y  23.76: x 3.24 14.04 25.11 35.64
+    y  39.69: x 3.24 14.04 24.84 35.64
+    y  55.62: x 3.24 14.04 25.11 35.64
+  vsma
+    y  71.28: x 4.86 18.95 32.99 47.09 60.64* 88.78* 102.82* 117.45 131.49 145.58 159.68 187.81
+    y  71.55: x 74.68* 173.72
+    y  84.78: x 3.29 32.02 74.68* 121.66 126.95 160.76 189.49
+    y  98.01, 111.24, 124.74, 137.97, 151.20: x 3.29 32.02 75.22 121.66 126.95 160.76 189.49
+    y 164.43: x 75.22 173.72
+    y 164.70: x 4.86 18.95 32.99 47.09 61.18 89.32 103.36 117.45 131.49 145.58 159.68 187.81
+
+The revision ties stand at (79.33, 71.82).
+
 Judged at placement and global route
 ------------------------------------
 

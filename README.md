@@ -10,16 +10,80 @@ per cycle. At the end of a pass each tile requantizes its six sums to INT8
 with BF16 channel scales, and the results leave on a 64-bit valid/ready
 stream. The macro holds eight identical hardened tiles, nine SRAMs and the
 top logic, and the chip places four copies in a row with their load buses
-chained by abutment.
+chained by abutment. Both levels carry spare cells in their base layers,
+and INFO gives the macro's metal revision, so a late fix can be made in
+metal alone.
 
 ![Routed macro: tile rows above and below, the SRAM band between them](doc/images/vsma_layout.png)
 
 ![Four abutted copies, drawn from the hand-off GDS](doc/images/vsma_row.png)
 
-The pictures are the final layout of the release run, drawn by
-`flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
-IMAGE_SIGNALS=0`, scaled down) and by `scripts/row_picture.py` (`make
-row-picture`).
+The pictures are the final layout of the release 1.3.1 run (the metal
+change on release 1.3's base), drawn by `flow/vsma/image.tcl` (`make -f
+flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk image IMAGE_STAGE=final
+IMAGE_CONGESTION=0 IMAGE_SIGNALS=0`, scaled down) and by
+`scripts/row_picture.py` (`make row-picture`) from that run's hand-off.
+
+## Release 1.3.1
+
+Release 1.3.1 changes release 1.3's macro in metal alone: STATUS bit 3
+becomes STALLED, 1 while a pass's last entry waits because fewer than
+LANES result beats are free, and REV reads 1 (interface document, Control
+registers). The tile is release 1.3's. The frozen RTL, bench and scripts
+stay as released; the change is the patches in `eco/`, which make applies
+to a copy, and the layout stage `flow/vsma/eco_stalled.tcl`, which maps
+the new logic onto four spare cells beside the read register and moves
+REV bit 0 to its tie-high cell (runs/eco_01_stalled.rst, Smolyan-VSMA
+metal-only changes).
+
+`make signoff` rebuilds the base of both levels from the frozen sources,
+fails unless the rebuilt macro GDS gives release 1.3's digest
+(`eco/base_manifest.txt`, `make base-check`), applies the change, signs off
+the tile with `signoff/vsma_tile.toml` and the changed macro with
+`signoff/vsma_eco.toml`, a variant of the macro's configuration that is
+judged against its locked limits, names the patched RTL and bench, and
+holds a `[frozen]` table on the base's final layout.
+
+Release 1.3.1 is commit `0a5254e`. From a clean checkout of it, `make
+signoff` rebuilt the base, whose GDS gave release 1.3's digest, and gave
+SIGNOFF PASS for `vsma_tile` (28 checks) and for the changed macro
+`vsma-eco` (31 checks, with the frozen comparison, its goals and the
+recorded figures), and all 35 own checks passed. `signoff run --release`
+on that run's layouts gave SIGNOFF PASS for both (28 and 31 checks). The
+run and its figures are in [runs/release_1_3_1.rst](runs/release_1_3_1.rst),
+and the sign-off and own-check excerpts in `signoff/reports/`.
+
+| Figure | Release 1.3 | Release 1.3.1 |
+| --- | --- | --- |
+| Frozen: base layers, pins, outline, ports, clock tree | | 0 changes each |
+| Cells added, removed, resized, moved (goals of 0) | | 0, 0, 0, 0 |
+| Nets rerouted (sign-off) | | 16 (14 changed by the stage) |
+| Spares used | | `spare_5_nor2`, `spare_5_nand2`, `spare_4_nor2`, `spare_5_ao21`, and REV bit 0's tie-high |
+| Macro setup func SS, TT, FF (ps) | +122.7, +213.9, +238.9 | +122.9, +213.9, +238.9 |
+| Macro hold func SS, TT, FF (ps) | +20.1, +11.5, +5.3 | +20.1, +11.5, +5.3 |
+| Macro setup and hold shift and capture, SS and FF (ps) | +614.3, +5.3 | +614.3, +5.3 |
+| TNS, every level, mode and corner | 0 | 0 |
+| Tile | release 1.3 | the same layout |
+| Flat over both levels, setup SS and hold FF (ps) | +37.6, +5.3 | +37.6, +5.3 |
+| core_clk insertion and skew at SS (ps) | 378.7 and 74.9 | 378.7 and 74.9 |
+| Power at the TT workload (mW) | 121.06 | 121.06 |
+| Bench runs; mutants caught | 11; 30 of 30 and 20 of 20 | 12 (`+test=stalled`); 30 of 30 and 20 of 20 |
+
+`make handoff-compare` of release 1.3.1's hand-off against release 1.3's,
+by file:
+
+| File | Against release 1.3 |
+| --- | --- |
+| `vsma.gds` | differs: the changed metal of the macro (the tiles' layout inside is the same) |
+| `vsma.lef` | the same |
+| `vsma.v` | differs: the four spares and the revision tie on new nets |
+| `vsma_SS.lib`, `vsma_TT.lib`, `vsma_FF.lib` | differ |
+| `vsma_SS.spef`, `vsma_TT.spef`, `vsma_FF.spef` | differ: the changed nets and the nets that the router moved |
+| `vsma_tile_SS.spef`, `vsma_tile_TT.spef`, `vsma_tile_FF.spef` | differ only in the `*DATE` line, which carries the commit's time |
+| `vsma_func.sdc`, `vsma_shift.sdc`, `vsma_capture.sdc` | the same |
+
+The command fails with 11 of 15 files differing, as it must between two
+layouts.
 
 ## Release 1.3
 
@@ -144,45 +208,56 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Figures come from the release 1.2 run: `make signoff` from a clean checkout
-of commit `b8b6bd7`, whose layouts are runs tile-11 and top-32 (records in
-[runs/](runs/README.rst)). The own checks ran on that run's netlists,
-parasitics and hand-off views. Slacks are sign-off's.
+Figures come from the release 1.3.1 run: `make signoff` from a clean
+checkout of the release commit, whose layouts are tile-12 and eco-01, the
+metal change on top-35 (records in [runs/](runs/README.rst)). The own
+checks ran on that run's netlists, parasitics, hand-off views and patched
+RTL. Slacks are sign-off's.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +38.2 ps | +129.6 ps; flat over both levels +38.1 ps |
-| Hold at FF, 8 ps | 0 ps | +6.7 ps | +8.2 ps; flat +8.4 ps |
-| Shift and capture, 250 MHz | 4 ns | +861.5 ps, hold +6.7 ps | +625.6 ps, hold +9.0 ps |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (31 checks, with the frozen comparison and its goals) |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +122.9 ps; flat over both levels +37.6 ps |
+| Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.3 ps; flat +5.3 ps |
+| Shift and capture, 250 MHz | 4 ns | +861.1 ps, hold +5.5 ps | +614.3 ps, hold +5.3 ps |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 182.0 ps at SS | core_clk 433.3 ps, axi_clk 392.4 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 84.8 ps, axi_clk 13.8 ps at SS over both levels (own target of 80 ps not met, `signoff/pending`) |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | -10.4 to +11.7 ps at SS, -5.0 to +19.1 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.28% | 1.74%, 2.02% together |
-| SLVT share | at most 25% of cells | 1.9% | 4.5% at the top, 2.4% over the macro |
-| Tile utilization | 62% | 62.95% without taps (own check, 61 to 64%) | |
+| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 378.7 ps, axi_clk 357.7 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 74.9 ps, axi_clk 12.7 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | -11.8 to +19.6 ps at SS, -12.4 to +18.6 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.61%, 1.94% together |
+| SLVT share | at most 25% of cells | 6.3% | 4.4% at the top, 5.9% over the macro, spares apart |
+| Tile utilization | 62% | 63.09% without taps, spares 0.68 points of it (own check, 61 to 64%) | |
+| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 83.1 um2 (2.03%); every register within 9.8 um of a cluster |
 | Macro outline | height 1.2 x width | 43.200 x 63.720 um (2,753 um2) | 196.992 x 236.520 um (1.2007), 46,593 um2 |
 | Channels between tiles | at most 10 um | | 6.912 um |
-| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
+| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops, spare flops on none |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.58% |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.6 ps |
+| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.58%, spare-cell faults apart |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | -0.6, +1.3, +2.9 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +439.3 ps at SS, hold +66.3 ps at FF across each abutment; four RTL copies PASS |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +442.7 ps at SS, hold +68.0 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,895 placed with taps | 15,152 synthesized, 26,816 placed with taps; 121,976 placed in all |
-| Repair buffers at the top | 6,000 (own target) | | 4,758 with 701 port buffers apart, and 1,121 repair inverters (9,521 and 1,708 in release 1.1) |
-| Power, workload run at TT | 125 mW (own target) | 6.43 mW | 120.8 mW: tiles 51.4, SRAMs 43.6, top clock tree 3.8, top logic 22.0 |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 15,151 synthesized, 22,736 placed; 113,464 placed in all |
+| Repair buffers at the top | 6,000 (own target) | | 4,125 with 700 port buffers apart, and 1,114 repair inverters |
+| Power, workload run at TT | 125 mW (own target) | 6.48 mW | 121.1 mW: tiles 51.9, SRAMs 43.6, top clock tree 3.8, top logic 21.7, spares 0.1 |
 
 ## Status
 
 Both levels sign off with the `signoff` command in the release run, and the
 project's own 35 checks pass. The RTL and both outlines are frozen
 (specification, RTL freeze); the outline and the channel-scale credit
-changed after the first freeze, each for a stated finding.
+changed after the first freeze, each for a stated finding. Release 1.3.1
+changes the function in metal alone, as patches to a copy of the frozen
+sources.
 
 Closed since the first sign-off:
+
+- Spare clusters in both levels' base layers and a metal-programmable
+  revision, and one change made in metal alone and signed off against the
+  frozen base (release 1.3.1, Smolyan-VSMA metal-only changes).
+- The core_clk skew at SS is 74.9 ps in release 1.3, under the project's
+  80 ps, where release 1.2 had 84.8 ps and three attempts had failed
+  (runs/release_1_3.rst). The row in `signoff/pending` is removed.
 
 - The macro's outline is derived from its band columns and the tile bound,
   196.992 x 236.520 um (46,593 um2) instead of 236.736 x 284.040 um
@@ -227,33 +302,29 @@ Open:
 
 - The fault grade covers stuck-at faults of the capture cycle only. No
   transition faults are graded and no tester patterns are written, and the
-  clock network and shift path are counted apart. The macro's 98.58% is 0.58
-  points over the target, and 1.4 points are lost behind the SRAMs, which
-  have no memory test.
-- A release run counts the macro bench alone for mutants. In release 1.1's
-  the tile's channel-scale gate mutant survived (19 of 20 control mutants),
-  and the tile's own bench catches it in the whole run. Release 1.2's
-  caught 30 of 30 and 20 of 20, with two of each set aside by the command's
-  rule.
+  clock network, shift path and unused spare cells are counted apart. The
+  macro's 98.58% is 0.58 points over the target, and 1.4 points are lost
+  behind the SRAMs, which have no memory test.
+- A release run counts the macro bench alone for mutants. Sign-off's draw
+  put no mutant in release 1.3.1's STALLED term or its read, in the
+  default draw or in four more (`--seed` 2 to 5); six wrong forms of the
+  term, tried by hand on the patched RTL, each failed the stalled run
+  (runs/eco_01_stalled.rst).
 - The design is far smaller than the requirements' estimate: a tile is
-  about 11,900 placed cells against 26,000, and the macro 122,000 against
+  about 11,300 placed cells against 26,000, and the macro 113,000 against
   223,000, with LANES kept at 6 (run synth-01).
 - Timing through the SRAMs rests on their typical-only view, and the GDS
   holds empty SRAM cells.
-- The core_clk skew is 84.8 ps at SS, 15.2 ps under the 100 ps limit
-  against the project's target of 20 ps (`signoff/pending`). The SRAM clock
-  pins, which lead their registers for the SRAMs' 50 ps input hold, set the
-  earliest arrival, and a few of the collector's word branches, which the
-  tree builder leaves up to 20 ps after the band's target, the latest.
-  top-31 reached 76.1 ps before the broadcast drivers were sized, and three
-  attempts (top-29, top-33, top-34) did not bring it under 80 ps
-  (runs/top_10_repair_recovery.rst).
-- The tiles' registers clock -5.0 to +19.1 ps from the band registers that
-  launch into them at FF, 5.9 ps inside the plan's 25 ps (13.3 ps at SS).
-  The tile pins are tuned at SS.
-- SRAM input hold still takes 897 hold cells, about one for each write data
+- The tiles' registers clock -11.8 to +19.6 ps from the band registers
+  that launch into them at SS, 5.4 ps inside the plan's 25 ps. The tile
+  pins are tuned at SS.
+- SRAM input hold takes 980 hold cells, about one for each write data
   bit. The SRAM's 50 ps hold in its typical-only model and the derate on
   the SRAM's own clock branch set it against the lead that the skew leaves.
+- The metal change routes its nets on any signal layer, and the router
+  may move neighbouring wires, so every metal and via mask of release
+  1.3.1 can differ from release 1.3's. Holding some masks would need
+  layers held in the change's routing, which the flow does not do.
 
 ## Using the repository
 
@@ -266,8 +337,11 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 18 minutes. |
-| `make signoff` | Rebuilds both levels to GDS from a clean checkout, signs off the tile and then the macro, builds the hand-off views and runs the own checks. About two hours on four threads. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 19 minutes. |
+| `make signoff` | Rebuilds the base of both levels to GDS from a clean checkout, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views and runs the own checks. About 80 minutes on four threads. |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-case` | The patched copy of the sources in `build/eco/src` with its design description, every run of the patched bench on it, and the patched bench on the frozen RTL, which must fail. |
+| `make base-check` | Fails unless `build/vsma/final.gds` gives the digest of release 1.3's hand-off (`eco/base_manifest.txt`). |
+| `make integration-figures RUN=NAME` | Writes the integration notes' figures from a release run's records (runs/README.rst, Release runs). |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
 | `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER, and fails on any file whose digest differs. |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
@@ -291,6 +365,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts, hand-off and row targets |
 | `scripts/` | Floorplan, pin, timing, scan, IR, utilization, model, hand-off and row checks, GDS streaming |
 | `tools/` | Everything that names the tools: recipes, synthesis script, tool settings, tool notes and log excerpts |
+| `eco/` | The metal change's patches to the frozen RTL, bench and model, and release 1.3's hand-off manifest, the base it must start from |
 | `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`, when there are any) and report excerpts |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table, run records and the recorded sign-off figures |
