@@ -305,6 +305,88 @@ findings and what release 1.2 did with them.
      - low
      - The SRAM pins are bounded to 62 ps before the band's target and
        padded again on routed wires. The tree builder's late collector
-       branches still set the skew of the release layout, so the 20 ps
-       margin is not met and the item stays open.
-     - The clock check at SS and runs top-29 to top-34
+       branches still set the skew of the release 1.2 layout, so the
+       20 ps margin was not met there. Release 1.3's layout reaches 74.9
+       ps, which meets it.
+     - The clock check at SS, runs top-29 to top-34, and the release 1.3
+       and 1.3.1 runs
+
+Release 1.2 was reviewed again by reading its README, integration notes,
+run records and sign-off excerpts, and the plan for spare cells, a metal
+revision and a metal-only change was reviewed against the requirements
+and the released project. The rows below are those findings and what
+releases 1.3 and 1.3.1 did with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G
+     - The integration notes of release 1.2 gave release 1.1's figures
+       (128.9 mW, 419.3 and 89.7 ps of core_clk insertion and skew) and
+       named release 1.1's run, and did not describe the SRAM clock gates.
+     - medium
+     - The notes' figures are written by ``make integration-figures`` from
+       the release run's own records, which fails on a missing record or a
+       report of another layout. The SRAM clock gates are described.
+     - The generated figures of the release 1.3 and 1.3.1 runs, and the
+       case ``integration_figures_missing`` in ``make ci``
+   * - H
+     - Neither level held a spare cell and no stage changed function
+       without placement, so a late fix needed a full mask set.
+     - medium
+     - Spare clusters at both levels, a metal-programmable REV in INFO,
+       and a scripted metal-only change signed off with a ``[frozen]``
+       table that keeps the base layers.
+     - Release 1.3 (spares, REV 0) and release 1.3.1 (STALLED, REV 1 in
+       metal), each signed off from a clean checkout
+   * - I
+     - A copy of the macro's configuration that changed only the netlist
+       and the frozen table would judge the frozen RTL and bench, so rtl
+       and gatesim would fail and coverage and mutants would miss the new
+       logic. The own checks read the frozen RTL and the base run.
+     - high
+     - ``signoff/vsma_eco.toml`` is a variant judged against the macro's
+       locked limits whose design description names the patched RTL and
+       bench. The own checks, the Liberty model check and the hand-off
+       read the changed layout and the patched RTL.
+     - Release 1.3.1's whole and ``--release`` runs
+   * - J
+     - STALLED worded as "result buffer full" never reads 1, since each
+       pass reserves its beats before it issues.
+     - high
+     - STALLED is 1 while a pass's last entry waits and fewer than LANES
+       beats are free (``active & issue_last & !credit_ok``).
+     - The patched bench's ``+test=stalled +seed=12`` run, which sees
+       STALLED rise and fall as ``res_ready`` is held and released, and
+       ``make eco-bench-case``, which must see it fail on the frozen RTL
+   * - K
+     - The fault grade failed on a flop off the chains and would take
+       every flop as scan-loaded, and the stitch stage deleted a tie cell
+       whose net had no other pin.
+     - medium
+     - Spares and revision ties have fixed names that every own check
+       knows, the stitch keeps them, and the fault grade takes spare flops
+       as not controllable and counts their faults apart.
+     - The fault grade of both levels in releases 1.3 and 1.3.1, and the
+       cases ``fault_spare_loaded`` and ``scan_off_chain``
+   * - L
+     - The bench holds eleven of the twelve runs that sign-off allows, so
+       two new runs would fail the design check.
+     - medium
+     - The change adds one run, ``+test=stalled +seed=12``.
+     - The design check of release 1.3.1 (14 of 14 items, 12 runs)
+   * - M
+     - The frozen comparison starts from the base that release 1.3.1's
+       run rebuilds, so a drifted rebuild would pass as metal-only.
+     - medium
+     - Release 1.3's hand-off manifest is committed as
+       ``eco/base_manifest.txt``, and ``make signoff`` fails unless the
+       rebuilt macro GDS gives its digest.
+     - Release 1.3.1's clean ``make signoff`` (``base_check: PASS``), and
+       the case ``base_manifest_drifted`` in ``make ci``

@@ -85,6 +85,11 @@ by file:
 The command fails with 11 of 15 files differing, as it must between two
 layouts.
 
+The commits of the earlier releases still build as they did: rebuilt from
+clean checkouts on this machine, release 1.2 (`b8b6bd7`) gave its release
+GDS digest (`ecb85ce5...`), and release 1.1 (`e68b0ff`), whose GDS carried
+its write time, gave the LEF and SS Liberty digests of its release record.
+
 ## Release 1.3
 
 Release 1.3 is commit `dd39a4c`. From a clean checkout of it, `make signoff`
