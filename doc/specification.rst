@@ -14,7 +14,8 @@ channel scales, and the 48 results leave on the north result stream as six
 
 The chip places four copies in a row. Their load buses chain from west to
 east by abutment, and each copy has its own result stream, control port,
-clocks, resets and scan chains.
+clocks, resets and scan chains. A faster grade at 1.25 GHz has the same
+function, outlines and pins (see The 1.25 GHz grade).
 
 The ports, the load-bus targets, the buffer layout, the arithmetic, the
 result order and the control registers are specified in the *Smolyan-VSMA
@@ -1068,3 +1069,262 @@ stalls a pass of 40 entries before its last entry. ``make eco-bench`` runs
 the twelve runs in the simulator, and ``make eco-bench-case`` runs the
 patched testbench on the frozen RTL, where STALLED never rises and REV reads
 0, and must see it fail.
+
+The 1.25 GHz grade
+------------------
+
+The macro is also built as a faster grade, closed with ``core_clk`` at
+800 ps (1.25 GHz) and ``axi_clk`` at 1,600 ps. The grade has release
+1.3.1's function, outlines, pin positions and spare cells, so you can place
+either grade in the same floorplan and row and run the same software on it.
+The 1.125 GHz product stays exactly as released. The grade is signed off as
+``vsma_tile_1250`` and ``vsma_1250``, with the modules, clocks, modes and
+port names of the released levels. Its functional constraints differ from
+the released ones only in the two clock periods, and its shift and capture
+modes keep the 4 ns scan period. Uncertainty, OCV, the timing corners, the
+595 ps insertion limit, the 100 ps skew limit (80 ps as the project's own
+target), and the limits on IR drop, SLVT and area are those of the
+1.125 GHz product.
+
+The grade is built from the copy of the frozen sources that the metal
+change's patches give (STALLED in STATUS, REV 1), with a design description
+of its own at the grade's clocks, and it is judged by the same patched
+testbench. Where the layout alone cannot close a tile path, a change to the
+tile's RTL is a further patch applied after the metal change's, and its
+commit names the report that gives its reason. The frozen sources, the
+patches of release 1.3.1 and everything that its build runs stay as they
+are, so that release 1.3.1 still rebuilds to its hand-off digests.
+
+The figures in this section are derived from the released derivations,
+recomputed at 800 and 1,600 ps. The grade's measured results are in the
+README and the run records.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each interface keeps its share of its clock's period, so every budget
+scales with the clock. Delays count from the mean clock arrival at the port
+registers, and every minimum delay stays at zero, so that each copy pads
+its own side of an abutment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - Ports
+     - Share, each way
+     - 1.125 GHz (ps)
+     - 1.25 GHz (ps)
+   * - ``ld_in_*``, ``ld_out_*``
+     - 50% of ``core_clk``
+     - 444.5
+     - 400
+   * - ``res_*``, ``chs_credit``
+     - 45% of ``core_clk``
+     - 400
+     - 360
+   * - ``s_axi_*``
+     - 40% of ``axi_clk``
+     - 711.2
+     - 640
+   * - ``macro_id``
+     - 25% of ``core_clk``
+     - 222
+     - 200
+   * - ``scan_in`` in func
+     - 50% of ``core_clk``
+     - 444.5
+     - 400
+   * - ``scan_out`` in func (hold only)
+     - 25% of ``core_clk``
+     - 222
+     - 200
+   * - ``core_rst_n``, ``axi_rst_n`` (maximum delay from the pin)
+     - 50% of ``core_clk``
+     - 444.5
+     - 400
+   * - Every port in shift and capture
+     - its share of 4 ns
+     - 1,000 to 2,000
+     - 1,000 to 2,000
+
+The tile's budgets are split as in the released constraints. Every tile
+input comes from a column register of the band and every output goes to a
+collector register, each on a path of one cycle cut at the tile pin. The
+top's side holds a clock to output, up to about 60 um of band wire and, for
+weights and controls, the fanout to both tiles of a column, while the
+tile's side is a short wire from its band-facing edge to a register. The
+top therefore keeps 60% of the period and the tile 40%, both before
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tile ports
+     - Split
+     - 1.125 GHz, top and tile (ps)
+     - 1.25 GHz, top and tile (ps)
+   * - ``in_*``, ``rst_n``, ``scan_in*``
+     - 60% and 40%
+     - 533.4 and 355.6
+     - 480 and 320
+   * - ``out_*``
+     - 60% and 40%
+     - 533.4 and 355.6
+     - 480 and 320
+   * - ``scan_out*``, from the lockup latch's falling edge
+     - 25% and 25%
+     - 222 and 222
+     - 200 and 200
+
+After the 27 ps of setup uncertainty the tile keeps 293 ps for its side of
+a band path, against 329 ps. The minimum input delay of the tile stays at
+-1 ps, the band's earliest clock to QN at FF (24 ps, ``SDFHx4`` in SLVT)
+less the 25 ps by which a tile register may clock after it, and it does
+not depend on the period.
+
+Load bus and weight broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load bus still crosses the full width of the macro in one period
+between its two stages. The first stage sits at the band's west end and the
+second at its east end, about 197 um apart, and the path between them has
+800 ps less 27 ps of uncertainty, 773 ps, against 862 ps. Each port keeps
+half the period outside, 400 ps, so the wire between a pin and its port
+register and the register's own timing share the remaining 373 ps, against
+417.5 ps.
+
+The weight broadcast keeps its two stages. From E1 to E2 the read registers
+beside the weight macros at the centre of the band reach the column
+registers of the farthest tile column, about 100 um away (see Floorplan), in
+773 ps. From E2 to E3 each column register drives the two tiles of its
+column within the top's 480 ps of the tile split.
+
+In the release 1.3.1 run (layouts tile-12 and eco-01) every path of the top
+had at least +122.9 ps of setup at SS. A register path that keeps its delay
+at 800 ps therefore keeps at least +33.9 ps, and a port path loses less
+than the 89 ps, because its outside share shrinks with the period (44.5 ps
+for the load bus). Paths through the SRAMs rest on their typical-only
+model, so this bound is an estimate.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock lead is set by the SRAMs' input hold, which does not depend
+on the period, so the grade keeps it. Each SRAM's clock pin leads the mean
+arrival of its registers by 60 ps at SS (``SRAM_CLOCK_LEAD`` in
+``flow/vsma/config.mk``) and clocks no more than 62 ps ahead of the band's
+target (``SRAM_CLOCK_FLOOR``). The lead covers most of the SRAMs' input
+hold of 50 ps (55 ps with the derate), checked at FF, and the 8 ps hold
+uncertainty.
+
+The lead is paid by the paths into the SRAMs. Their registers beside each
+macro (E-1) launch on the band's clock and the SRAM captures 60 ps earlier,
+so the address, enables and write data have 800 - 60 - 27 = 713 ps at
+800 ps, against 802 ps. These paths are short and can give up the lead.
+The read paths out of the SRAMs do not pay for the lead, because the
+SRAM launches its read data early by the same amount. From E0 to E1 a read
+path has the period less the uncertainty and the SRAM's clock to data,
+218 ps or 240 ps with the 10% derate, which leaves 533 ps for the wire and
+the read register at 800 ps against 622 ps, and the lead adds to that at
+SS. On the hold side of the read registers the lead is small beside the
+clock to data. All of these figures rest on the SRAMs' typical-only model
+and are estimates.
+
+Tile registers and skew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's registers stay within 25 ps of the band registers that launch
+into them, at SS and at FF. The bound comes from hold at FF (see Clock
+structure), where a column register to tile input path tolerates 28 ps of
+late tile clock: a clock to output of 28 ps and a buffer of 12 ps, less the
+tile register's hold of 4 ps and the hold uncertainty of 8 ps. None of
+these depends on the period, so the bound stays at 25 ps. On the setup side
+at SS, a tile register that clocks 25 ps before its band register takes
+that from the top's share of the path, 5.2% of its 480 ps against 4.7% of
+533.4 ps. Release 1.3.1 measured -11.8 to +19.6 ps at SS and -12.4 to
++18.6 ps at FF (flat timing of the release 1.3.1 run).
+
+The skew of ``core_clk`` over both levels is set by the SRAM pins at its
+early end and by the tiles' or the band's latest registers at its late
+end. The lead and its 62 ps bound stay as they are, and release 1.3.1
+measured 74.9 ps at SS (clock check of its release run). About 75 ps is
+9.4% of 800 ps, against 8.4% of 889 ps. Most of it is the deliberate lead
+of the SRAM pins, which costs setup only on the paths into the SRAMs, 7.5%
+of the period against 6.7%.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Sign-off gives release 1.3.1's tile +37.7 ps of setup at SS (run tile-12).
+At 800 ps its worst path misses by 51.3 ps, and every tile path with less
+than 89 ps of slack fails. The grade closes the tile in the layout first,
+with SLVT on the cones that miss, sizing, the lanes' gated clock branches
+balanced and the lanes' arithmetic placed together, within two limits:
+
+* SLVT on at most 25% of the cells, counted at each level. Release 1.3.1
+  has 6.3% in the tile and 4.4% at the top (own check ``slvt_share``).
+* The tile within 61 to 64% utilization in its released outline,
+  43.200 x 63.720 um (2,752.7 um2). Release 1.3's tile, which release
+  1.3.1 keeps, holds 1,736.6 um2 of cells with its spares, 63.09%. The 64%
+  bound is 1,761.7 um2, which leaves about 25 um2.
+
+An SLVT swap keeps the cell's footprint, so it leaves the utilization as
+it is and is preferred to added cells. About 25 um2 is roughly 80 flops,
+while a 12 by 8 scale multiply split over two register stages would add
+about 195 flops a tile (about 60 um2) and take the tile to about 65.3%. A
+swap adds leakage, which counts in the power target below.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade keeps the energy per cycle of the 1.125 GHz product. Its own
+target at the TT workload is therefore the released 125 mW scaled by the
+clock, 125 x 1.25 / 1.125 = 138.9 mW, given as at most 139 mW. Release
+1.3.1 measured 121.06 mW on the same workload (its release run), which at
+the same energy per cycle would be about 134.5 mW. That figure ignores the
+added leakage and rests on the SRAMs' typical-only model, so it is an
+estimate.
+
+For the IR analysis the SRAMs' power is scaled by the clock in the same
+way. The requirements give 3.0 mW for a 256x128 and 0.8 mW for a 256x32 at
+1.125 GHz. At 1.25 GHz that is 3.33 mW, which the grade's limits round up
+to 3.34 mW, and 0.89 mW, or 25.2 mW for the nine against 22.6 mW. The
+scaled figures draw more current through the same grid against the same
+limits (1% in the tile, 2% at the top, 3% together), so they are stricter
+than the requirements' figures and ease no limit. Release 1.3.1's top drop
+of 1.61% would rise to about 1.8% if every current scaled with the clock,
+an estimate within the top's 2%.
+
+Pipeline and ports
+~~~~~~~~~~~~~~~~~~
+
+The grade adds no pipeline stage and keeps release 1.3.1's cycle timing at
+every port. The edges are those given in Pipeline, channel ``l`` of a pass leaves
+the tile 7 + ``l`` edges after the edge that samples the pass's last
+entry, and the load bus, the result stream and the control port keep their
+cycle counts. The result FIFO sets this. Its depth is 8 + TILE_LATENCY +
+LANES - 1 = 8 + 8 + 6 - 1 = 21 beats (R + LANES - 1, see Sizes and
+margins), exactly what full rate needs. One more tile cycle would need 22
+beats. With 21, the workload's passes of LANES entries would fall to
+about 729 MACs per cycle against 768, and with 22, the patched testbench's
+STALLED model (21 beats) and the tile bench (a latency of 7) would fail.
+
+Where a tile stage does not close in the layout, its RTL may restructure
+the arithmetic between the same registers (a faster multiplier or adder
+tree), or move logic between the existing stages. The accumulate with its
+clear and the swap into the hold register stays in one cycle at E7.
+
+Outline and hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3.1's outlines (the tile at 43.200 x 63.720 um,
+the macro at 196.992 x 236.520 um), pin offsets and layers, keep-outs, edge
+strips, M8 and M9 straps, spare clusters, revision ties and scan chains.
+Its macro LEF must therefore be the same file as release 1.3.1's, with the
+same digest in the hand-off manifest, and you can take either grade in the
+same floorplan and row. The grade has a hand-off of its own, with Liberty
+models at SS, TT and FF within 10 ps of its own sign-off timing, and its
+netlist, parasitics and constraints by mode. Four copies in a row are
+checked at its clock.
