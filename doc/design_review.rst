@@ -390,3 +390,103 @@ releases 1.3 and 1.3.1 did with them.
        rebuilt macro GDS gives its digest.
      - Release 1.3.1's clean ``make signoff`` (``base_check: PASS``), and
        the case ``base_manifest_drifted`` in ``make ci``
+
+Release 1.3.1 was reviewed by reading its README, run records, metal-change
+guide, sign-off configurations and report excerpts, with one ``make
+signoff`` from a clean checkout of the release commit. The row below is its
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N
+     - Release 1.3.1 says that every metal and via mask can differ from
+       release 1.3's, because the change routes on any signal layer and
+       the router moved neighbouring wires (16 nets routed again for 14
+       changed). No run compared the two layouts layer by layer, so the
+       chip team cannot tell how many masks the change costs, and the
+       ``[frozen]`` table held no layer, although sign-off can hold named
+       layers.
+     - low
+     - The hand-off GDS of releases 1.3 and 1.3.1 are compared layer by
+       layer, and the masks that differ are stated. A later metal change
+       routes on stated layers and holds the others in its ``[frozen]``
+       table.
+     - The run record *Metal change by layer*, and Smolyan-VSMA metal-only
+       changes, on holding a change to named layers
+
+The plan for the 1.25 GHz grade was reviewed against the requirements and
+the released project, and each fault was checked against the files that it
+cites. The rows below are its findings and what the grade does with them
+(specification, The 1.25 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O
+     - A lane stage added for timing makes the tile one cycle longer. The
+       result FIFO holds 8 + TILE_LATENCY + LANES - 1 = 21 beats, exactly
+       what full rate needs, so the workload's passes of six entries fall
+       to about 729 MACs per cycle. A FIFO of 22 beats fails the patched
+       testbench's STALLED model (21 beats) and the tile bench (latency 7).
+     - high
+     - The grade adds no stage and keeps release 1.3.1's cycle timing at
+       every port. Its RTL may only restructure the arithmetic within a
+       stage or move logic between the existing stages.
+     - The grade's bench runs at its clocks (sign-off of ``vsma_1250``,
+       12 runs), sign-off's goal of 768 MACs per cycle on the workload
+       run, and the tile bench at latency 7 (the extra bench of
+       ``vsma_tile_1250``)
+   * - P
+     - The tile is at 63.09% (1,736.6 of 2,752.7 um2) against 61 to 64%,
+       which leaves about 25 um2. A 12 by 8 multiply in two stages adds
+       about 195 flops a tile (about 60 um2) and reaches about 65.3%.
+     - medium
+     - The tile stays within 61 to 64% in its released outline, and an
+       SLVT swap, which keeps the footprint, is preferred to added cells.
+     - The grade's tile utilization (own check ``tile_utilization``, 61 to
+       64%)
+   * - Q
+     - The plan took +33.7 ps on the scale multiply from the flow's final
+       SS report of a rebuilt tile, while sign-off gives the tile +37.7
+       ps. At 800 ps every tile path with less than 89 ps of slack fails,
+       not only the two cones that the plan named.
+     - low
+     - The plan cites both reports, and the grade's failing paths and
+       their count are taken from its own tile report at 800 ps.
+     - The run record *Grade trial at 800 ps*, whose count of failing
+       paths comes from that report
+   * - R
+     - ``make ci`` takes about 19 minutes against the 20 that the
+       requirements aim at, and the grade adds two levels, each with
+       source checks, placement and an early sign-off.
+     - medium
+     - CI runs for the grade only what differs from the 1.125 GHz product:
+       its lock and design checks, its placed tile and stitched top, and
+       their early sign-off. The total time is measured.
+     - The time of ``make ci`` on the release commit, measured and given
+       in the README
+   * - S
+     - The grade's limits give each SRAM 3.34 mW (256x128) and 0.89 mW
+       (256x32) for the IR analysis, where the requirements give 3.0 and
+       0.8 mW.
+     - low, not changed
+     - No change. The requirements' figures hold at 1.125 GHz, and an
+       SRAM's dynamic power scales with its clock, so the scaled figures
+       are the grade's own and stricter. No limit is eased, and the top's
+       drop is expected to rise from 1.61% to about 1.8%, within its 2%.
+     - The grade's IR check: sign-off's ir item of ``vsma_1250`` with 3.34
+       and 0.89 mW per SRAM, and the own check of both levels' drops
+       together
