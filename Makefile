@@ -8,6 +8,9 @@ TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsm
 SIGNOFF = signoff run
 TILE_SIGNOFF = signoff/vsma_tile.toml
 TOP_SIGNOFF = signoff/vsma.toml
+# The 1.25 GHz grade's levels
+GRADE_TILE = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma_tile_1250/config.mk
+GRADE_TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma_1250/config.mk
 
 .PHONY: all synth tile ci ci-sources ci-eco-sources ci-row ci-tile ci-top ci-cases clean
 
@@ -20,6 +23,7 @@ include flow/row.mk
 include flow/tile_bench.mk
 include flow/release.mk
 include flow/eco.mk
+include flow/grade.mk
 
 # Synthesis of both levels
 synth:
@@ -35,6 +39,10 @@ tile-%:
 	$(TILE) $*
 top-%:
 	$(TOP) $*
+grade-tile-%:
+	$(GRADE_TILE) $*
+grade-top-%:
+	$(GRADE_TOP) $*
 
 # Load-bus pin report of the top's layout
 PIN_REPORT_DEF ?= build/vsma/4_place.def
@@ -53,7 +61,16 @@ top-buffer-classes:
 	  --def $(BUFFER_DEF) --liberty $(SS_LIBS) $(SRAM_LIBS)
 
 # Continuous integration
-ci: tools-present ci-sources ci-eco-sources tile-bench ci-row ci-tile ci-top ci-cases
+# The grade's part runs beside the rest, on its own threads, with its own log
+ci: tools-present
+	@mkdir -p build/logs
+	@echo "ci: the 1.25 GHz grade's part, log in build/logs/ci_grade.log"
+	$(MAKE) --no-print-directory ci-grade > build/logs/ci_grade.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-sources ci-eco-sources tile-bench ci-row ci-tile ci-top ci-cases || status=1; \
+	wait $$grade || { tail -n 40 build/logs/ci_grade.log; echo "ci: the grade's part failed"; status=1; }; \
+	grep -h "^ci grade\|^SIGNOFF" build/logs/ci_grade.log; \
+	test $$status = 0
 	@echo "ci: passed"
 
 # Sign-off of the sources alone: the bench, its coverage and its mutants

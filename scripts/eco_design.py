@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Design description of the ECO sources
+# Design description of a patched copy of the sources: the metal change's,
+# or the 1.25 GHz grade's with its own clocks, flow settings and constraints
 
 import argparse
 import json
@@ -12,9 +13,15 @@ def main():
     parser.add_argument("source", type=Path, help="the patched copy, relative to the project root")
     parser.add_argument("output", type=Path, help="design description to write")
     parser.add_argument("--runs", type=Path, help="also write the bench's runs, one line of plusargs each")
+    parser.add_argument("--design", type=Path,
+                        help="description to move onto the copy, by default the copy's own design.json")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="give the clock of this port this period and target, in ns")
+    parser.add_argument("--flow-config", help="flow settings of the copy's layout")
+    parser.add_argument("--sdc", action="append", default=[], help="constraints of the copy's main mode")
     args = parser.parse_args()
 
-    copied = args.source / "design.json"
+    copied = args.design or args.source / "design.json"
     if not copied.is_file():
         sys.exit(f"eco design: {copied} is missing")
     design = json.loads(copied.read_text())
@@ -36,6 +43,18 @@ def main():
     design["model"] = moved(design["model"])
     if missing:
         sys.exit("eco design: no copy of " + ", ".join(missing))
+
+    # The copy's own clocks, each of which must be in the description
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco design: {copied} has no one clock on port {port} for {setting}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     if not bench["plusargs"]:
         sys.exit(f"eco design: {copied} lists no bench runs")
 

@@ -263,3 +263,11 @@ model-check-case: $(B)/abstract/$(DESIGN_NAME)_SS.lib model-check-SS
 	      --cell $(DESIGN_NAME) --timing $(B)/reports/port_timing_SS.txt --load $(MODEL_CHECK_LOAD) \
 	      --limit $(MODEL_CHECK_LIMIT) || exit 1; \
 	done
+
+# A final layout timed in the constraints of this level, reports in its
+# build, for a trial of a level at another clock
+.PHONY: trial
+trial:
+	$(call run_step,trial,STAGE_INPUT=$(TRIAL_DATABASE) TRIAL_SPEF=$(TRIAL_SPEF) TRIAL_STAGE=trial \
+	  $(PNR) flow/common/trial.tcl)
+	grep "^Trial" $(LOGS)/trial.log

@@ -1,0 +1,18 @@
+# vsma of the 1.25 GHz grade: the released macro's settings, at its clocks,
+# from the grade's sources, on the grade's tile
+
+GRADE_SOURCE_DIR ?= build/grade/src
+export SYNTH_SOURCES = $(GRADE_SOURCE_DIR)/rtl/vsma_pkg.sv \
+  $(filter-out $(GRADE_SOURCE_DIR)/rtl/vsma_pkg.sv,$(sort $(wildcard $(GRADE_SOURCE_DIR)/rtl/*.sv)))
+TILE_ABSTRACT = build/vsma_tile_1250/abstract
+
+include flow/vsma/config.mk
+
+export DESIGN_BUILD = build/vsma_1250
+$(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stamps/synth: MACRO_LEFS = $(SRAM_LEFS)
+$(DESIGN_BUILD)/synth.v $(DESIGN_BUILD)/stamps/synth: MACRO_LIBS = $(SRAM_LIBS)
+
+export SDC = constraints/1250/vsma_func.sdc
+export SDC_MODES = constraints/1250/vsma_func.sdc constraints/vsma_shift.sdc constraints/vsma_capture.sdc
+
+BLOCK_GDS = build/vsma_tile_1250/final.gds
