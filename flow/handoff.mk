@@ -23,6 +23,7 @@ HANDOFF_TILE_PARASITICS ?= build/signoff/$(HANDOFF_TILE)/parasitics
 HANDOFF_GDS ?= build/$(HANDOFF_TOP)/final.gds
 HANDOFF_ABSTRACT ?= build/$(HANDOFF_TOP)/abstract
 HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_FUNC_SDC ?= $(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_func.sdc
 
 # The SRAMs' derates name cells inside the macro, which the chip times
 # through the Liberty models, so the delivered constraints leave them out
@@ -52,7 +53,9 @@ handoff:
 	    --output $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	  tclsh scripts/handoff_sdc.tcl -sdc $(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_$$mode.sdc \
+	  sdc=$(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_$$mode.sdc; \
+	  if [ $$mode = func ]; then sdc=$(HANDOFF_FUNC_SDC); fi; \
+	  tclsh scripts/handoff_sdc.tcl -sdc $$sdc \
 	    -netlist $(HANDOFF_LAYOUT)/final.v -top $(HANDOFF_TOP) -output $(HANDOFF)/$(HANDOFF_TOP)_$$mode.sdc \
 	    -leave_out "$(HANDOFF_SDC_LEAVE_OUT)"; \
 	done
@@ -76,9 +79,11 @@ handoff:
 # Two deliveries of one layout must list the same files with the same
 # digests
 HANDOFF_REFERENCE ?=
+HANDOFF_EQUAL ?=
 handoff-compare:
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: name the other delivery, for example HANDOFF_REFERENCE=build/handoff_1"; exit 1; }
-	python3 scripts/manifest_compare.py $(HANDOFF_REFERENCE)/MANIFEST.txt $(HANDOFF)/MANIFEST.txt
+	python3 scripts/manifest_compare.py $(if $(filter %.txt,$(HANDOFF_REFERENCE)),$(HANDOFF_REFERENCE),$(HANDOFF_REFERENCE)/MANIFEST.txt) \
+	  $(HANDOFF)/MANIFEST.txt $(if $(HANDOFF_EQUAL),--equal $(HANDOFF_EQUAL))
 
 # The row checks read the delivery alone: four copies abutted in R0
 ROW_COPIES = 4

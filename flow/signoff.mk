@@ -3,9 +3,9 @@
 include flow/common/asap7.mk
 include tools/own_checks.mk
 
-.PHONY: signoff signoff-build signoff-runs own-checks own-checks-cases power-parts power-parts-case
+.PHONY: signoff product-signoff signoff-build signoff-runs own-checks own-checks-cases power-parts power-parts-case
 
-OWN = build/own_checks
+OWN ?= build/own_checks
 OWN_RESULTS = $(OWN)/results
 OWN_THREADS = 4
 
@@ -28,12 +28,33 @@ ECO_SIGNOFF = signoff/vsma_eco.toml
 ECO_LAYOUT = build/eco/vsma
 # The hand-off views come from the same layouts, named by the commit
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
+
+# Release 1.4 adds the 1.25 GHz grade (flow/grade.mk), which builds and
+# signs off beside the 1.125 GHz product, each on its own threads and with
+# its own log
+SIGNOFF_LOGS = build/logs
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: the 1.125 GHz product, log in $(SIGNOFF_LOGS)/product.log"
+	@echo "signoff: the 1.25 GHz grade, log in $(SIGNOFF_LOGS)/grade.log"
+	$(MAKE) --no-print-directory product-signoff > $(SIGNOFF_LOGS)/product.log 2>&1 & product=$$!; \
+	$(MAKE) --no-print-directory grade-signoff > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	status=0; \
+	wait $$product || { echo "signoff: the 1.125 GHz product failed"; status=1; }; \
+	wait $$grade || { echo "signoff: the 1.25 GHz grade failed"; status=1; }; \
+	grep -h "^SIGNOFF\|^targets:\|^manifest_compare: [PF]A" $(SIGNOFF_LOGS)/product.log $(SIGNOFF_LOGS)/grade.log || true; \
+	exit $$status
+
+# The 1.125 GHz product's views carry release 1.3.1's time in their SPEF
+# headers (commit 0a5254e), since the product's layout is that release's
+PRODUCT_HANDOFF_TIME = 1798309802
+product-signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) HANDOFF_GDS=$(ECO_LAYOUT)/final.gds \
-	  HANDOFF_ABSTRACT=$(ECO_LAYOUT)/abstract || status=1; \
+	  HANDOFF_ABSTRACT=$(ECO_LAYOUT)/abstract HANDOFF_TIME=$(PRODUCT_HANDOFF_TIME) || status=1; \
+	$(MAKE) --no-print-directory handoff-compare HANDOFF_REFERENCE=eco/release_1_3_1_manifest.txt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -50,9 +71,18 @@ signoff-runs:
 	$(SIGNOFF) $(ECO_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
 	exit $$status
 
-# Final views of each level, as its sign-off run leaves them
-TILE_FINAL = $(SIGNOFF_OUT)/vsma_tile
-TOP_FINAL = $(SIGNOFF_OUT)/vsma
+# Final views of each level, as its sign-off run leaves them. The own checks
+# take the 1.125 GHz product's levels unless the grade's are named.
+TILE_LEVEL ?= vsma_tile
+TOP_LEVEL ?= vsma
+TILE_LIMITS ?= signoff/vsma_tile.limits.toml
+TOP_LIMITS ?= signoff/vsma.limits.toml
+FUNC_SDC ?= constraints/vsma_func.sdc
+OWN_SOURCE ?= build/eco/src
+OWN_MODEL_CONFIG ?= flow/vsma/eco.mk
+OWN_TILE_ABSTRACT ?= build/vsma_tile/abstract
+TILE_FINAL = $(SIGNOFF_OUT)/$(TILE_LEVEL)
+TOP_FINAL = $(SIGNOFF_OUT)/$(TOP_LEVEL)
 TILE_NETLIST = $(TILE_FINAL)/layout/final.v
 TOP_NETLIST = $(TOP_FINAL)/layout/final.v
 TILE_DEF = $(TILE_FINAL)/layout/final.def
@@ -85,7 +115,7 @@ OWN_CHECKS = \
   own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
   own-fault_grade_vsma_tile own-fault_grade_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
-  own-row_geometry own-row_timing own-row_function
+  own-row_geometry own-row_timing own-row_function own-power_parts
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -96,7 +126,8 @@ own-checks:
 
 # The macro's Liberty models against its routed layout at each corner
 own-liberty_models:
-	$(call own_check,liberty_models,$(ECO_TOP) model-check)
+	$(call own_check,liberty_models,$(MAKE) --no-print-directory -f flow/common/flow.mk \
+	  DESIGN_CONFIG=$(OWN_MODEL_CONFIG) model-check)
 
 # Four copies in a row, from the hand-off views, and four RTL copies
 own-row_geometry:
@@ -108,12 +139,13 @@ own-row_function:
 
 # Flat timing and clocks, one session for each mode and corner
 mode_of = $(word 1,$(subst _, ,$(1)))
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/vsma_$(1).sdc)
 corner_of = $(word 2,$(subst _, ,$(1)))
 flat_settings = FLAT_THREADS=$(OWN_THREADS) FLAT_MODE=$(call mode_of,$(1)) FLAT_CORNER=$(call corner_of,$(1)) \
   FLAT_TOP=vsma FLAT_LIBS="$($(call corner_of,$(1))_LIBS) $(SRAM_LIBS)" \
   FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_PARASITICS)/$(call corner_of,$(1)).spef \
   FLAT_BLOCK_NETLIST=$(TILE_NETLIST) FLAT_BLOCK_SPEF=$(TILE_PARASITICS)/$(call corner_of,$(1)).spef \
-  FLAT_BLOCK_INSTANCES="$(TILE_COPIES)" FLAT_SDC=constraints/vsma_$(call mode_of,$(1)).sdc \
+  FLAT_BLOCK_INSTANCES="$(TILE_COPIES)" FLAT_SDC=$(call mode_sdc,$(call mode_of,$(1))) \
   FLAT_REPORTS=$(OWN)/flat
 FLAT_OFFSET_LIMIT = 25
 CLOCK_INSERTION_LIMIT = 595
@@ -136,9 +168,9 @@ $(CELL_MODELS): scripts/cell_models.py
 RTL_FILES = rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The own checks of the RTL read the patched copy
-ECO_RTL_FILES := $(addprefix build/eco/src/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(OWN_SOURCE)/,$(RTL_FILES))
 own-reset_x_vsma_tile_rtl own-reset_x_vsma_rtl: RTL_FILES = $(ECO_RTL_FILES)
-own-row_function: ROW_SOURCES = build/eco/src
+own-row_function: ROW_SOURCES = $(OWN_SOURCE)
 SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 own-reset_x_vsma_tile_rtl: $(CELL_MODELS)
 	$(call own_check,reset_x_vsma_tile_rtl,$(OWN_LIMIT) $(call simulate, \
@@ -224,8 +256,8 @@ own-fault_grade_vsma: $(CELL_MODELS) $(FAULT_ENGINE)
 IR_DROP_LIMIT = 3
 own-ir_share:
 	$(call own_check,ir_share,python3 scripts/ir_share.py \
-	  --level vsma_tile $(TILE_FINAL)/report.json signoff/vsma_tile.limits.toml \
-	  --level vsma $(TOP_FINAL)/report.json signoff/vsma.limits.toml --limit $(IR_DROP_LIMIT))
+	  --level vsma_tile $(TILE_FINAL)/report.json $(TILE_LIMITS) \
+	  --level vsma $(TOP_FINAL)/report.json $(TOP_LIMITS) --limit $(IR_DROP_LIMIT))
 
 # SLVT share of each level and of the macro
 SLVT_LIMIT = 25
@@ -317,6 +349,9 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	    $(TILE_UTILIZATION_BAND)
 	scripts/expect_failure.sh targets_failed "failed or did not run" \
 	  python3 scripts/targets.py --results tests/cases/targets_failed
+	scripts/expect_failure.sh power_over "over the 1 mW target" \
+	  $(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
+	    --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit 1
 	$(MAKE) --no-print-directory row-cases handoff-cases
 	@echo "own checks: every case failed as expected"
 
@@ -325,10 +360,17 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 POWER_TILE ?= $(TILE_FINAL)
 POWER_TOP ?= $(TOP_FINAL)
 POWER_LIBS = $(TT_LIBS) $(SRAM_LIBS)
-power_parts = python3 scripts/power_parts.py --limits signoff/vsma.limits.toml
+power_parts = python3 scripts/power_parts.py --limits $(TOP_LIMITS)
 power-parts:
 	$(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
-	  --liberty $(POWER_LIBS) build/vsma_tile/abstract/vsma_tile_TT.lib
+	  --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib
+
+# The macro's power at the TT workload, by part, against the own target:
+# 125 mW at 1.125 GHz, and the same energy per cycle at the grade's clock
+POWER_LIMIT ?= 125
+own-power_parts:
+	$(call own_check,power_parts,$(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
+	  --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit $(POWER_LIMIT))
 
 # A tile flop that no unit names must stop the count
 POWER_CASE = tests/cases/power_unplaced

@@ -45,6 +45,8 @@ def main():
     parser = argparse.ArgumentParser(description='Compares the digests of two hand-off manifests.')
     parser.add_argument('first')
     parser.add_argument('second')
+    parser.add_argument('--equal', nargs='+', metavar='FILE',
+                        help='only these files must be equal; the others are listed for information')
     arguments = parser.parse_args()
 
     problems = []
@@ -82,6 +84,15 @@ def main():
             print('manifest_compare: %s same, %s' % (name, first[name][:16]))
 
     total = len(set(first) | set(second))
+    if arguments.equal:
+        unequal = [name for name in arguments.equal if name in differ or name not in first]
+        if unequal:
+            print('manifest_compare: FAIL: %d of the %d files that must be equal differ or are missing: %s' %
+                  (len(unequal), len(arguments.equal), ' '.join(unequal)))
+            return 1
+        print('manifest_compare: PASS: %s equal, %d of %d files differ as expected' %
+              (' '.join(arguments.equal), len(differ), total))
+        return 0
     if differ:
         print('manifest_compare: FAIL: %d of %d files differ: %s' % (len(differ), total, ' '.join(differ)))
         return 1

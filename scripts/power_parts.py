@@ -425,6 +425,7 @@ def main():
                         help="typical cell libraries, the SRAMs' and the tile's typical model")
     parser.add_argument('--limits', required=True, help="the macro's limits, for the SRAMs' stated power")
     parser.add_argument('--gate', default='ICGx1_ASAP7_75t_L', help='the gate that an SRAM clock would take')
+    parser.add_argument('--limit', type=float, help="the macro's own power target at the workload, mW")
     arguments = parser.parse_args()
 
     try:
@@ -599,7 +600,13 @@ def main():
     if abs(added - tile_watts) > 1e-6 * tile_watts:
         print('power_parts: FAIL: the units add to %.6f mW, the tile to %.6f mW' % (1e3 * added, 1e3 * tile_watts))
         return 1
-    print('power_parts: PASS: macro %.2f mW, tile %.3f mW' % (1e3 * macro_watts, 1e3 * tile_watts))
+
+    # The macro against its target
+    if arguments.limit is not None and 1e3 * macro_watts > arguments.limit:
+        print('power_parts: FAIL: macro %.2f mW over the %g mW target' % (1e3 * macro_watts, arguments.limit))
+        return 1
+    target = ' within the %g mW target' % arguments.limit if arguments.limit is not None else ''
+    print('power_parts: PASS: macro %.2f mW%s, tile %.3f mW' % (1e3 * macro_watts, target, 1e3 * tile_watts))
     return 0
 
 

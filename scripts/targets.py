@@ -31,6 +31,7 @@ TARGETS = [
     ('Liberty models against sign-off timing', ['liberty_models']),
     ('Four copies in a row: geometry and timing from the hand-off views, and function',
      ['row_geometry', 'row_timing', 'row_function']),
+    ('Power at the TT workload, by part', ['power_parts']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 
