@@ -88,7 +88,8 @@ Procedure
    Its ``[frozen]`` table starts from the base's final layout and keeps
    the base layers, the pins, the outline, the ports and the clock tree.
    Its goals are zero cells added, removed, resized and moved. The
-   sign-off run also records the nets that were routed again.
+   sign-off run also records the nets that were routed again. A change
+   that holds masks lists them there too (see Holding masks).
 7. Check that the base that the change starts from is the released
    one: ``make signoff`` fails unless the rebuilt base's GDS has the
    digest in the base release's hand-off manifest.
@@ -97,13 +98,74 @@ A change at the tile follows the same steps with the tile's
 configuration. All eight copies of the tile share one layout, so the
 change reaches every copy.
 
+Masks that a change touches
+---------------------------
+
+The change stage takes the wires off every changed net and routes it
+again from end to end on any signal layer, and the router also moves
+wires of neighbouring nets. Release 1.3.1 changed twelve masks of release
+1.3's macro: the metal layers M2 to M7 and the vias V1 to V6. The base
+layers, M1, V7, M8, V8 and M9, and the pin and label shapes of every
+layer are the same, and so is the tile's GDS (run record eco-02, mask
+layers of release 1.3.1 against release 1.3). Of the 16 nets that were
+routed again, 13 are changed nets and three are neighbours on M2 to M5.
+M7 changed only because an existing net that gained a pin (the
+``credit_ok`` register's output) was routed again below it.
+
+Measure a change in the same way with ``make gds-layers``. It compares
+two GDS files by the XOR of each layer's merged shapes over the
+flattened top cell, names each layer from the kit's layer properties and
+writes its table to ``build/gds_layers/``. By default it compares the
+base and the changed macro of the build (``build/vsma/final.gds`` and
+``build/eco/vsma/final.gds``). Set ``GDS_LAYERS_BEFORE``,
+``GDS_LAYERS_AFTER`` and ``GDS_LAYERS_TOP`` for other files, such as two
+hand-offs or the tile. The macro's comparison took 190 s in run eco-02.
+The target reports and does not judge, so it fails only when a file is
+missing, cannot be read or has no top cell of that name.
+
+Holding masks
+-------------
+
+A change that must leave some masks as released is routed on a stated
+range of layers, and sign-off holds the rest.
+
+1. Choose the range. Every standard-cell pin is on M1 and is reached through a V1
+   via, which carries its own M1 landing, so a change that connects a
+   cell pin always uses M1, V1 and M2. A range of M2 to M4, for example,
+   leaves V4 and every layer above it as released.
+2. Route the changed nets within the range. Setting the router's bottom
+   and top routing layers on the routed database does not work. The
+   router there also moves neighbouring wires and the clock trunks, and
+   setting the wires to FIXED or the nets to dont_touch does not stop
+   it. Lowering the top routing layer stops the detailed router at the
+   old route guides, which still reach the higher layers (DRT-0155).
+3. Route in a scratch session instead. Read the patched DEF there, since
+   reading the routed database in that session crashes the tool. Make
+   each net whose wires must stay a special net, with its shapes as
+   special wires, so that the router routes around them as it does
+   around the power grid. Route the changed nets on the chosen range, and splice
+   their wiring into the patched DEF, which keeps every other net's
+   wiring as it was.
+4. List the held layers by their LEF names in the ``layers`` entry of
+   the change's ``[frozen]`` table, so that sign-off fails on any wire,
+   via or fill that changed on them. For a change on M2 to M4::
+
+     [frozen]
+     start = "build/vsma/final.def"
+     keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+     layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+5. Run ``make gds-layers`` on the result. Every held layer must read
+   ``same``.
+
+Release 1.3.1 was not made this way. Its configuration lists no layers,
+and its change used M2 to M7.
+
 Limits of the method
 --------------------
 
-The router may move the wires of nets next to the changed ones, and it
-routes the changed nets on any signal layer, so every metal and via
-mask can differ from the base. A change that must keep some masks needs
-those layers held, which this flow does not do. A spare cell is far
-weaker than a cell sized for its load: a long net from a spare needs a
-spare buffer part way, and the change's timing is judged by sign-off
-on the routed result like any other layout.
+A spare cell is far weaker than a cell sized for its load: a long net
+from a spare needs a spare buffer part way, and the change's timing is
+judged by sign-off on the routed result like any other layout. A held
+range also leaves the router fewer tracks near the change, so a change
+that reaches far across the level may not route within it.

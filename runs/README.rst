@@ -544,6 +544,16 @@ final layout.
      - 0
      - 4096
      - ``eco_01_stalled.rst``, ``release_1_3_1.rst``
+   * - eco-02
+     - vsma
+     - GDS layers of eco-01 against top-35, from the release hand-offs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_02_layers.rst``
 
 Release runs
 ------------
