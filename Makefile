@@ -24,6 +24,7 @@ include flow/tile_bench.mk
 include flow/release.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/layers.mk
 
 # Synthesis of both levels
 synth:
