@@ -148,7 +148,11 @@ range of layers, and sign-off holds the rest.
    wiring as it was.
 4. List the held layers by their LEF names in the ``layers`` entry of
    the change's ``[frozen]`` table, so that sign-off fails on any wire,
-   via or fill that changed on them. For a change on M2 to M4::
+   via or fill that changed on them. Sign-off counts a via on both metal
+   layers that it joins, so M1 cannot be held by a change that reaches a
+   cell pin, and the lowest held layer is the via above the range. Run
+   eco-02 tried the entry on release 1.3.1, where V7, M8, V8 and M9 held
+   and M1 and M7 failed. For a change on M2 to M4::
 
      [frozen]
      start = "build/vsma/final.def"

@@ -149,6 +149,32 @@ the whole V6 XOR of 0.00205 um2. ``_07444_``, the AXI reset register's
 output, gained an input of ``spare_4_nor2`` and now reaches M6. The
 neighbours account for no layer that the changed nets do not also touch.
 
+Sign-off's frozen layers
+------------------------
+
+Sign-off's ``[frozen]`` table can hold named layers against the base, and
+release 1.3.1's configuration holds none. Two frozen checks were run on
+the release 1.3.1 run's layouts, each with a copy of
+``signoff/vsma_eco.toml`` that adds a ``layers`` entry
+(``signoff run ... --only frozen``, not committed)::
+
+  layers = ["M1", "V7", "M8", "V8", "M9"]
+  FAIL  frozen       9 of 10 items passed, 64 s
+        fail layer/M1: 13 changes: _07444_ (VIA12 new at 62.073 71.361), _07446_ (VIA12 new at 76.005 71.775), ...
+
+  layers = ["M1", "V7", "M7", "M8", "V8", "M9"]
+  FAIL  frozen       9 of 11 items passed, 59 s
+        fail layer/M1: 13 changes: ...
+        fail layer/M7: 1 changes: _07456_ (VIA67 gone from 85.712 81.488)
+
+Sign-off takes the LEF's layer names and held V7, M8, V8 and M9, as the
+GDS comparison found. It counts a via on the metal layers that it joins,
+so the 13 new V1 vias of the change (``VIA12``) change ``M1`` in its
+terms, although the M1 mask is the same, and the removed ``VIA67`` of
+``_07456_`` changes ``M7``. A change that reaches a cell pin therefore
+cannot hold M1 in sign-off, and the lowest layer that a change can hold
+is the via above its highest routing layer.
+
 Open
 ----
 
