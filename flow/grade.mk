@@ -71,6 +71,7 @@ grade-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory grade-signoff-runs || status=1; \
 	$(MAKE) --no-print-directory grade-handoff RUN=$(GRADE_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory grade-handoff-compare || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
@@ -123,3 +124,13 @@ TRIAL_BUILD ?= build/vsma_tile
 grade-trial:
 	@mkdir -p build/grade/trial
 	$(GRADE_TILE) trial TRIAL_DATABASE=$(TRIAL_BUILD)/final.odb TRIAL_SPEF=$(TRIAL_BUILD)/final.spef
+
+# Figures of the integration notes for the grade, from the records of a
+# release run
+.PHONY: grade-integration-figures
+grade-integration-figures:
+	@test -n "$(RUN)" || { echo "grade-integration-figures: name the release run, for example RUN=release-1.4"; exit 1; }
+	python3 scripts/integration_figures.py --limits signoff/vsma_1250.limits.toml --offset-limit $(FLAT_OFFSET_LIMIT) \
+	  --run $(RUN) --records $(RECORDS) --release $(RELEASE_RECORDS) --checks $(patsubst own-%,%,$(OWN_CHECKS)) \
+	  --top vsma_1250 --tile vsma_tile_1250 --own-checks own_checks_1250 --handoff handoff_1250 \
+	  --output doc/integration_figures_1250.rst

@@ -554,6 +554,26 @@ final layout.
      -
      -
      - ``eco_02_layers.rst``
+   * - grade-01
+     - vsma_tile
+     - final (release 1.3's tile at 800 ps)
+     - -55.3
+     -
+     -
+     -
+     -
+     - 1733
+     - ``grade_01_trial.rst``
+   * - grade-01
+     - vsma_tile_1250
+     - final (sign-off at 800 ps)
+     - 40.4
+     - 0
+     - 7.3
+     -
+     - 0
+     - 1735
+     - ``grade_01_trial.rst``
 
 Release runs
 ------------

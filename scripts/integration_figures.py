@@ -59,6 +59,8 @@ class Records:
         self.arguments = arguments
         self.top = arguments.top
         self.tile = arguments.tile
+        self.top_cell = arguments.top_cell
+        self.tile_cell = arguments.tile_cell
         self.cache = {}
 
     def once(self, key, read):
@@ -73,7 +75,7 @@ class Records:
         return value
 
     def log(self, check):
-        path = os.path.join(self.arguments.records, 'own_checks', 'results', check + '.log')
+        path = os.path.join(self.arguments.records, self.arguments.own_checks, 'results', check + '.log')
 
         def read():
             require(path)
@@ -116,7 +118,7 @@ class Records:
         return path, report[name]
 
     def manifest(self):
-        path = os.path.join(self.arguments.records, 'handoff', 'MANIFEST.txt')
+        path = os.path.join(self.arguments.records, self.arguments.handoff, 'MANIFEST.txt')
 
         def read():
             require(path)
@@ -133,8 +135,8 @@ class Records:
                 if not match:
                     raise RecordError('%s line %d cannot be read: %s' % (path, number, line[:100]))
                 files[match.group(1)] = match.group(3)
-            if '%s.gds' % self.top not in files:
-                raise RecordError('%s lists no %s.gds' % (path, self.top))
+            if '%s.gds' % self.top_cell not in files:
+                raise RecordError('%s lists no %s.gds' % (path, self.top_cell))
             return {
                 'commit': commit[0],
                 'run': one_line(path, lines, r'run\b', r'run (\S+)', 'run').group(1),
@@ -164,7 +166,7 @@ class Records:
                     if column not in (reader.fieldnames or []):
                         raise RecordError('%s has no %s column' % (path, column))
                 for number, row in enumerate(reader, start=2):
-                    if row['cell'] == self.tile:
+                    if row['cell'] == self.tile_cell:
                         tiles += 1
                     elif row['cell'] in stated:
                         try:
@@ -174,7 +176,7 @@ class Records:
                                               (path, number, row['instance']))
                         srams += 1
             if not tiles:
-                raise RecordError('%s holds no %s' % (path, self.tile))
+                raise RecordError('%s holds no %s' % (path, self.tile_cell))
             if not srams:
                 raise RecordError('%s holds none of %s' % (path, ', '.join(stated)))
             return path, tiles, srams, 1e3 * watts
@@ -210,7 +212,8 @@ def signoff_verdicts(records):
     top, tile = records.top, records.tile
 
     # Every report must have judged the layout of the hand-off
-    expected = {top: records.manifest()['files']['%s.gds' % top], tile: gds_digest(records, 'whole', top, tile)}
+    expected = {top: records.manifest()['files']['%s.gds' % records.top_cell],
+                tile: gds_digest(records, 'whole', top, tile)}
     for kind in ('whole', 'release'):
         for level, inner in ((tile, tile), (top, top), (top, tile)):
             if gds_digest(records, kind, level, inner) != expected[inner]:
@@ -254,8 +257,8 @@ def outline(records):
     found = one_line(path, lines, r'row_geometry: \S+ is ',
                      r'row_geometry: (\S+) is (%s) x (%s) um with \d+ shapes, (\d+) copies at x = n \* %s um' %
                      (NUMBER, NUMBER, NUMBER), 'outline')
-    if found.group(1) != records.top:
-        raise RecordError('%s gives the outline of %s, not %s' % (path, found.group(1), records.top))
+    if found.group(1) != records.top_cell:
+        raise RecordError('%s gives the outline of %s, not %s' % (path, found.group(1), records.top_cell))
     width, height, copies = float(found.group(2)), float(found.group(3)), int(found.group(4))
 
     # The abstract must have sign-off's die
@@ -306,13 +309,13 @@ def ir_drop(records):
                           r'ir_share: (\S+)\s+(%s)%% of the supply \(its share (%s)%%\), from \S+' %
                           (NUMBER, NUMBER)):
         levels[match.group(1)] = (float(match.group(2)), match.group(3))
-    for level in (records.tile, records.top):
+    for level in (records.tile_cell, records.top_cell):
         if level not in levels:
             raise RecordError('%s gives no IR drop of %s' % (path, level))
     together = one_line(path, lines, r'ir_share: \w+: %s%% in all' % NUMBER,
                         r'ir_share: \w+: (%s)%% in all levels together, at most (%s)%%' % (NUMBER, NUMBER),
                         'IR drop of the levels together')
-    tile, top = levels[records.tile], levels[records.top]
+    tile, top = levels[records.tile_cell], levels[records.top_cell]
     return [('Static IR drop on the workload at TT',
              '%.2f%% in the tile (its share %s%%), %.2f%% from the macro pins to the tiles and the band (%s%%), '
              '%.2f%% together (%s%%)' % (tile[0], tile[1], top[0], top[1], float(together.group(1)),
@@ -405,14 +408,14 @@ def chains(records):
 
 def coverage(records):
     grades = []
-    for level in (records.tile, records.top):
+    for level in (records.tile_cell, records.top_cell):
         path, lines = records.log('fault_grade_%s' % level)
         found = one_line(path, lines, r'fault_grade: test coverage',
                          r'fault_grade: test coverage (%s)%% collapsed, %s%% uncollapsed, target %s%%; engine .*' %
                          (NUMBER, NUMBER, NUMBER), 'test coverage')
         grades.append('%.2f%% at ``%s``' % (float(found.group(1)), level))
     return [('Stuck-at test coverage of the capture cycle', ', '.join(grades),
-             'own checks ``fault_grade_%s``, ``fault_grade_%s``' % (records.tile, records.top))]
+             'own checks ``fault_grade_%s``, ``fault_grade_%s``' % (records.tile_cell, records.top_cell))]
 
 
 READERS = (signoff_verdicts, own_checks, handoff_views, outline, power, ir_drop, clocks, offsets, models, row_timing,
@@ -429,8 +432,12 @@ def main():
     parser.add_argument('--limits', required=True, help="the macro's limits, for the SRAMs' stated power")
     parser.add_argument('--offset-limit', type=float, required=True,
                         help='how far tile registers may clock from the band registers that launch into them, ps')
-    parser.add_argument('--top', default='vsma')
-    parser.add_argument('--tile', default='vsma_tile')
+    parser.add_argument('--top', default='vsma', help="the macro's sign-off folder")
+    parser.add_argument('--tile', default='vsma_tile', help="the tile's sign-off folder")
+    parser.add_argument('--top-cell', default='vsma')
+    parser.add_argument('--tile-cell', default='vsma_tile')
+    parser.add_argument('--own-checks', default='own_checks', help='folder of the own checks in the records')
+    parser.add_argument('--handoff', default='handoff', help='folder of the hand-off views in the records')
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
 
