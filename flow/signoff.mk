@@ -115,7 +115,7 @@ OWN_CHECKS = \
   own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
   own-fault_grade_vsma_tile own-fault_grade_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
-  own-row_geometry own-row_timing own-row_function own-power_parts
+  own-row_geometry own-row_timing own-row_function own-power_parts own-repair_buffers
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -349,6 +349,7 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	    $(TILE_UTILIZATION_BAND)
 	scripts/expect_failure.sh targets_failed "failed or did not run" \
 	  python3 scripts/targets.py --results tests/cases/targets_failed
+	scripts/expect_failure.sh repair_buffers_over "over the 100 target" $(repair_buffers) --limit 100
 	scripts/expect_failure.sh power_over "over the 1 mW target" \
 	  $(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
 	    --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit 1
@@ -364,6 +365,13 @@ power_parts = python3 scripts/power_parts.py --limits $(TOP_LIMITS)
 power-parts:
 	$(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
 	  --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib
+
+# Repair buffers at the top, with its port buffers, against the own target
+REPAIR_BUFFER_LIMIT = 6000
+repair_buffers = python3 scripts/repair_buffers.py --top vsma --netlist $(TOP_NETLIST) $(TILE_NETLIST) \
+  --def $(TOP_DEF) --liberty $(SS_LIBS) $(SRAM_LIBS)
+own-repair_buffers:
+	$(call own_check,repair_buffers,$(repair_buffers) --limit $(REPAIR_BUFFER_LIMIT))
 
 # The macro's power at the TT workload, by part, against the own target:
 # 125 mW at 1.125 GHz, and the same energy per cycle at the grade's clock

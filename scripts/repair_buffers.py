@@ -285,6 +285,8 @@ def number(value):
 def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--top', required=True, help='module of the level')
+    parser.add_argument('--limit', type=int,
+                        help='most repair and port buffers together, as the layout counts its timing repair')
     parser.add_argument('--netlist', nargs='+', required=True,
                         help="the level's final netlist, then its blocks' netlists for their port lists")
     parser.add_argument('--liberty', nargs='+', required=True, help='views of the kit cells and the memories')
@@ -464,6 +466,14 @@ def main():
     if counted != expected:
         print('repair_buffers: FAIL: %d instances counted, %d expected' % (counted, expected))
         return 1
+    buffers = repair_total - inverters + port_buffers
+    if arguments.limit is not None and buffers > arguments.limit:
+        print('repair_buffers: FAIL: %d repair and port buffers, over the %d target' % (buffers, arguments.limit))
+        return 1
+    if arguments.limit is not None:
+        print('repair_buffers: PASS: every repair cell placed in a cause and a class, and %d repair and port '
+              'buffers within the %d target' % (buffers, arguments.limit))
+        return 0
     print('repair_buffers: PASS: every repair cell placed in a cause and a class')
     return 0
 

@@ -32,6 +32,7 @@ TARGETS = [
     ('Four copies in a row: geometry and timing from the hand-off views, and function',
      ['row_geometry', 'row_timing', 'row_function']),
     ('Power at the TT workload, by part', ['power_parts']),
+    ('Repair buffers at the top', ['repair_buffers']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 
