@@ -1257,11 +1257,16 @@ of the period against 6.7%.
 Cells and area
 ~~~~~~~~~~~~~~
 
-Sign-off gives release 1.3.1's tile +37.7 ps of setup at SS (run tile-12).
-At 800 ps its worst path misses by 51.3 ps, and every tile path with less
-than 89 ps of slack fails. The grade closes the tile in the layout first,
-with SLVT on the cones that miss, sizing, the lanes' gated clock branches
-balanced and the lanes' arithmetic placed together, within two limits:
+Sign-off gives release 1.3.1's tile +37.7 ps of setup at SS (run tile-12),
+so at 800 ps every tile path with less than 89 ps of slack fails. Timed at
+800 ps, release 1.3's routed tile fails 129 endpoints in five classes: the
+lanes' scale multiply, the products and first adder levels, the
+requantizer's multiply, and the clear and swap of the accumulate (run
+grade-01). The grade's tile is synthesized at its own clock, which sizes
+those cones and puts SLVT on them with the same structures and registers,
+and it places with no failing path (grade-01). Sizing and SLVT are the
+layout's own fixes, so the grade changes no RTL. They stay within two
+limits:
 
 * SLVT on at most 25% of the cells, counted at each level. Release 1.3.1
   has 6.3% in the tile and 4.4% at the top (own check ``slvt_share``).
@@ -1275,6 +1280,10 @@ it is and is preferred to added cells. About 25 um2 is roughly 80 flops,
 while a 12 by 8 scale multiply split over two register stages would add
 about 195 flops a tile (about 60 um2) and take the tile to about 65.3%. A
 swap adds leakage, which counts in the power target below.
+
+If a later change needs more margin on the scale multiply, its launching
+register clocks about 28 ps after its capturing one through the E5 stage's
+clock gate, and balancing the lanes' gated branches gives that back first.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -590,8 +590,16 @@ macro with the change's configuration instead::
 
   signoff run signoff/vsma_eco.toml -j 4 --release --out build/release/vsma
 
+From release 1.4, ``make signoff`` also builds and signs off the 1.25 GHz
+grade, and its two levels get release runs of their own::
+
+  signoff run signoff/vsma_tile_1250.toml -j 4 --release --out build/release/vsma_tile_1250
+  signoff run signoff/vsma_1250.toml -j 4 --release --out build/release/vsma_1250
+
 End the run with ``make integration-figures RUN=release-X.Y``, and commit
-its output, ``doc/integration_figures.rst``, on its own. The target writes
+its output, ``doc/integration_figures.rst``, on its own. For the grade,
+``make grade-integration-figures RUN=release-X.Y`` writes
+``doc/integration_figures_1250.rst`` in the same way. The target writes
 the integration notes' figures from the records that the run left in
 ``build/`` (``RECORDS`` and ``RELEASE_RECORDS`` name other folders). It
 fails and leaves the file as it was when a record, a figure or one of its

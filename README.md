@@ -326,10 +326,17 @@ Open:
 - SRAM input hold takes 980 hold cells, about one for each write data
   bit. The SRAM's 50 ps hold in its typical-only model and the derate on
   the SRAM's own clock branch set it against the lead that the skew leaves.
-- The metal change routes its nets on any signal layer, and the router
-  may move neighbouring wires, so every metal and via mask of release
-  1.3.1 can differ from release 1.3's. Holding some masks would need
-  layers held in the change's routing, which the flow does not do.
+- Release 1.3.1 changed 12 masks of release 1.3's macro, the metal
+  layers M2 to M7 and the vias V1 to V6, by an XOR of 5.99 um2 of metal
+  and 0.11 um2 of via (run eco-02, `make gds-layers` on the two hand-off
+  GDS files). The base layers, M1, V7, M8, V8 and M9, every pin shape and
+  the tile's GDS are the same. The 13 changed nets with wires and three
+  neighbours that the router moved make the difference, and M7 and V6
+  changed only because one existing net was routed again below M7. A
+  later change can hold the masks above its routing range in sign-off's
+  `[frozen]` layers, which held V7 to M9 on release 1.3.1's layouts, but
+  the flow does not yet route a change within a range (Smolyan-VSMA
+  metal-only changes, Holding masks).
 
 ## Using the repository
 
@@ -343,12 +350,19 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 19 minutes. |
-| `make signoff` | Rebuilds the base of both levels to GDS from a clean checkout, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views and runs the own checks. About 80 minutes on four threads. |
+| `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: rebuilds the base of both levels to GDS, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views, compares them with release 1.3.1's manifest file by file and runs the own checks. The 1.25 GHz grade: the same from the grade's sources to its own sign-off, hand-off in `build/handoff_1250`, LEF comparison and own checks. |
+| `make product-signoff`, `make grade-signoff` | One product's part of `make signoff` alone. |
+| `make grade-sources` | The grade's copy of the sources in `build/grade/src` (frozen sources, the metal change's patches, then any in `grade/`), with its descriptions at 800 and 1,600 ps. |
+| `make grade-tile-STAGE`, `make grade-top-STAGE` | One level of the grade up to a stage, as `make tile-STAGE`. |
+| `make grade-trial` | A routed tile timed at 800 ps, failing endpoints counted by register group (`TRIAL_BUILD`, release 1.3's tile by default; runs/grade_01_trial.rst). |
+| `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with release 1.3.1's manifest, which fails unless `vsma.lef` is the same file. |
+| `make grade-own-checks`, `make grade-integration-figures RUN=NAME` | The own checks on the grade's levels and targets, and its figures for the integration notes. |
+| `make gds-layers` | Compares two GDS files layer by layer (`GDS_LAYERS_BEFORE`, `GDS_LAYERS_AFTER`; runs/eco_02_layers.rst). |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-case` | The patched copy of the sources in `build/eco/src` with its design description, every run of the patched bench on it, and the patched bench on the frozen RTL, which must fail. |
 | `make base-check` | Fails unless `build/vsma/final.gds` gives the digest of release 1.3's hand-off (`eco/base_manifest.txt`). |
 | `make integration-figures RUN=NAME` | Writes the integration notes' figures from a release run's records (runs/README.rst, Release runs). |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
-| `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER, and fails on any file whose digest differs. |
+| `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER (or a manifest file), and fails on any file whose digest differs, or with `HANDOFF_EQUAL=FILES` only on those files. |
 | `make row-checks` | Four copies in a row from the hand-off views: geometry, timing across the abutments, and the row picture. |
 | `make tile-bench` | The tile bench at the tile's own ports, seeds 1 to 3, in the simulator named in `tools/` and in Verilator. |
 | `make tile-bench-cases` | The tile bench on a copy of the RTL with the reset taken off `valid_e5` (`tests/cases/tile_valid_reset.patch`), which must fail in both simulators. |
