@@ -418,8 +418,9 @@ finding.
        layer, and the masks that differ are stated. A later metal change
        routes on stated layers and holds the others in its ``[frozen]``
        table.
-     - The run record *Metal change by layer*, and Smolyan-VSMA metal-only
-       changes, on holding a change to named layers
+     - Run eco-02 (mask layers of release 1.3.1 against release 1.3),
+       which also tried sign-off's ``[frozen]`` layers on release 1.3.1,
+       and Smolyan-VSMA metal-only changes, Holding masks
 
 The plan for the 1.25 GHz grade was reviewed against the requirements and
 the released project, and each fault was checked against the files that it
@@ -466,7 +467,7 @@ cites. The rows below are its findings and what the grade does with them
      - low
      - The plan cites both reports, and the grade's failing paths and
        their count are taken from its own tile report at 800 ps.
-     - The run record *Grade trial at 800 ps*, whose count of failing
+     - Run grade-01 (grade trial at 800 ps), whose count of failing
        paths comes from that report
    * - R
      - ``make ci`` takes about 19 minutes against the 20 that the
@@ -475,7 +476,8 @@ cites. The rows below are its findings and what the grade does with them
      - medium
      - CI runs for the grade only what differs from the 1.125 GHz product:
        its lock and design checks, its placed tile and stitched top, and
-       their early sign-off. The total time is measured.
+       their early sign-off, on threads of its own beside the rest. The
+       total time is measured.
      - The time of ``make ci`` on the release commit, measured and given
        in the README
    * - S
