@@ -134,3 +134,11 @@ grade-integration-figures:
 	  --run $(RUN) --records $(RECORDS) --release $(RELEASE_RECORDS) --checks $(patsubst own-%,%,$(OWN_CHECKS)) \
 	  --top vsma_1250 --tile vsma_tile_1250 --own-checks own_checks_1250 --handoff handoff_1250 \
 	  --output doc/integration_figures_1250.rst
+
+# The grade's tile keeps release 1.3's pins, which this table holds, taken
+# from that tile's floorplan as make rebuilds it from the frozen sources
+.PHONY: grade-tile-pin-table
+grade-tile-pin-table:
+	$(TILE) floorplan
+	python3 scripts/tile_pins.py --def build/vsma_tile/1_floorplan.def --output flow/vsma_tile_1250/pins.txt \
+	  --source "release 1.3's tile floorplan (make grade-tile-pin-table)"

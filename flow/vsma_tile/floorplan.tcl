@@ -72,6 +72,12 @@ if {$best eq ""} {
   error "no tile width near [format %.3f [expr {$solution * $step}]] um gives a band of $b um"
 }
 lassign $best - width height
+
+# A level that keeps a released outline, as the 1.25 GHz grade keeps
+# release 1.3's, takes it whatever its own cells give
+if {[info exists ::env(TILE_OUTLINE)] && $::env(TILE_OUTLINE) ne ""} {
+  lassign $::env(TILE_OUTLINE) width height
+}
 puts [format "Floorplan: tile %.3f x %.3f um, %.1f%% utilization" $width $height \
   [expr {100 * $cell_area / $width / $height}]]
 

@@ -1,5 +1,38 @@
 # Tile pins
 
+# A level that keeps a released tile's pins, as the 1.25 GHz grade does,
+# takes each pin's layer and box from that tile's table, since the pin
+# placer orders each group by its own netlist
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $::env(PIN_TABLE)]
+  set placed 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^# units ([0-9]+)} $line -> units] && $units != [$block getDbUnitsPerMicron]} {
+      error "$::env(PIN_TABLE) is in $units units a micron, the layout in [$block getDbUnitsPerMicron]"
+    }
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2 status
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "$::env(PIN_TABLE) names $name, which is no port of [$block getName]"
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr placed
+  }
+  close $channel
+  if {$placed != [llength [$block getBTerms]]} {
+    error "$::env(PIN_TABLE) places $placed pins of [llength [$block getBTerms]]"
+  }
+  puts "Pins: $placed placed from $::env(PIN_TABLE)"
+  return
+}
+
 # Group the pins from west to east. All signal pins sit on the south edge,
 # which faces the band in R0 (the lower tile row is mirrored MX). Each lane
 # reads its own weights and every activation, so the activations sit at the
