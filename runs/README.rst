@@ -566,7 +566,7 @@ final layout.
      - ``grade_01_trial.rst``
    * - grade-01
      - vsma_tile_1250
-     - final (sign-off at 800 ps)
+     - final (sign-off at 800 ps, its own outline)
      - 40.4
      - 0
      - 7.3
@@ -574,6 +574,16 @@ final layout.
      - 0
      - 1735
      - ``grade_01_trial.rst``
+   * - grade-02
+     - vsma_tile_1250
+     - final (sign-off at 800 ps, release 1.3's outline and pins)
+     - 37.1
+     - 0
+     - 6.4
+     -
+     - 0
+     - 1737
+     - ``grade_02_outline.rst``
 
 Release runs
 ------------

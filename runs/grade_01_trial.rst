@@ -113,5 +113,8 @@ with margin to spare, so both went on to routing unchanged. The grade adds
 no RTL patch: the failing classes were closed by synthesis at the grade's
 clock, within the tile's released outline and 61 to 64% utilization.
 
-Not checked in this run: the grade's macro in sign-off and the own checks,
-which the release run of release 1.4 gives.
+The grade's tile in this run took its outline from its own synthesized
+area, 43.200 x 63.180 um, and its pins from the pin placer. Run grade-02
+gives it release 1.3's outline and pins, which changes its figures by a
+few ps. Not checked in this run: the grade's macro in sign-off and the own
+checks on the final layouts, which the release run of release 1.4 gives.
