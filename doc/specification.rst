@@ -1337,3 +1337,9 @@ same floorplan and row. The grade has a hand-off of its own, with Liberty
 models at SS, TT and FF within 10 ps of its own sign-off timing, and its
 netlist, parasitics and constraints by mode. Four copies in a row are
 checked at its clock.
+
+The released floorplan sizes the tile from its synthesized area and lets
+the pin placer order each pin group by the netlist. The grade's netlist
+differs, so its tile takes release 1.3's outline as a setting and each
+pin's layer and box from a table written from release 1.3's tile floorplan
+(run grade-02). Its tile LEF is then the same file as release 1.3's.
