@@ -28,19 +28,19 @@ vsma-eco,synth_cells,15151
 vsma-eco,timed_endpoints,63632
 vsma-eco,wire_length_um,638772
 vsma_1250,bench_macs_per_cycle,768
-vsma_1250,cell_area_um2,4158.84
-vsma_1250,core_area_um2,21053.5
+vsma_1250,cell_area_um2,4154.13
+vsma_1250,core_area_um2,20843
 vsma_1250,die_area_um2,46592.5
 vsma_1250,excepted_endpoints,28
 vsma_1250,exceptions,11
-vsma_1250,hold_slack_ns,0.004444
+vsma_1250,hold_slack_ns,0.010417
 vsma_1250,max_delays_ns,2.4
 vsma_1250,period_ns,0.8
-vsma_1250,power_mw,132.557
-vsma_1250,setup_slack_ns,0.072077
+vsma_1250,power_mw,132.993
+vsma_1250,setup_slack_ns,0.07184
 vsma_1250,synth_cells,15176
 vsma_1250,timed_endpoints,63632
-vsma_1250,wire_length_um,640880
+vsma_1250,wire_length_um,643233
 vsma_tile,bench_macs_per_cycle,768
 vsma_tile,cell_area_um2,1732.83
 vsma_tile,core_area_um2,2752.7
@@ -55,15 +55,15 @@ vsma_tile,synth_cells,9634
 vsma_tile,timed_endpoints,10179
 vsma_tile,wire_length_um,47341.7
 vsma_tile_1250,bench_macs_per_cycle,768
-vsma_tile_1250,cell_area_um2,1734.63
-vsma_tile_1250,core_area_um2,2729.38
-vsma_tile_1250,die_area_um2,2729.38
+vsma_tile_1250,cell_area_um2,1737.05
+vsma_tile_1250,core_area_um2,2752.7
+vsma_tile_1250,die_area_um2,2752.7
 vsma_tile_1250,excepted_endpoints,0
 vsma_tile_1250,exceptions,3
-vsma_tile_1250,hold_slack_ns,0.007255
+vsma_tile_1250,hold_slack_ns,0.00637
 vsma_tile_1250,period_ns,0.8
-vsma_tile_1250,power_mw,7.0064
-vsma_tile_1250,setup_slack_ns,0.04044
+vsma_tile_1250,power_mw,7.03249
+vsma_tile_1250,setup_slack_ns,0.037073
 vsma_tile_1250,synth_cells,9762
 vsma_tile_1250,timed_endpoints,10179
-vsma_tile_1250,wire_length_um,43352.1
+vsma_tile_1250,wire_length_um,44333.7
