@@ -23,9 +23,11 @@ layout and the commit:
 
 - In ``vsma.gds`` every time field of the library and cell headers is zero.
   The file is the one that sign-off checked, byte for byte.
-- In each SPEF file the ``*DATE`` line holds the commit's time in UTC, which
-  the manifest's ``time`` line gives. Sign-off's extractor writes the time
-  of extraction there, so the hand-off writes its copy with that one line
+- In each SPEF file the ``*DATE`` line holds a fixed time in UTC, which
+  the manifest's ``time`` line gives: release 1.3.1's commit time for the
+  1.125 GHz product, whose layout is that release's, and the commit's time
+  for the 1.25 GHz grade. Sign-off's extractor writes the time of
+  extraction there, so the hand-off writes its copy with that one line
   replaced and the rest of the file unchanged.
 - The netlist, LEF, Liberty and SDC files hold no time and no path of the
   build.
@@ -274,6 +276,64 @@ revision changes in metal alone. Release 1.3 reads REV 0. Release 1.3.1, a
 metal-only change of release 1.3, reads REV 1 and adds STATUS.STALLED
 (Smolyan-VSMA interface, Control registers). Software can read REV to tell
 the two apart on the same base masks.
+
+The 1.25 GHz grade
+------------------
+
+The macro also comes as a faster grade, which runs ``core_clk`` at 800 ps
+and ``axi_clk`` at 1,600 ps. It has release 1.3.1's function, outline,
+pins and spare cells, and its ``vsma.lef`` is the same file as release
+1.3.1's, so you can place either grade in the same floorplan and row and
+run the same software on it. REV reads 1 in both. Everything above holds
+for the grade, but for the clocks, the budgets that follow from them and
+the figures below.
+
+``make grade-handoff RUN=NAME`` gathers the grade's views into
+``build/handoff_1250``, with the same files and manifest as the 1.125 GHz
+product, and ``make signoff`` builds them with its release run. ``make
+grade-handoff-compare`` compares them with release 1.3.1's manifest, which
+is committed as ``eco/release_1_3_1_manifest.txt``, and fails unless
+``vsma.lef`` has the same checksum there. The SPEF files carry the time of
+the commit that built them.
+
+Drive ``core_clk`` (800 ps) and ``axi_clk`` (1,600 ps) from one source,
+aligned as for the 1.125 GHz product. Each interface keeps its share of the
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ld_in_*``, ``ld_out_*``
+     - ``core_clk``
+     - 0 to 400 ps (50%)
+     - 0 to 400 ps (50%)
+   * - ``res_*``, ``chs_credit``
+     - ``core_clk``
+     - 0 to 360 ps (45%)
+     - 0 to 360 ps (45%)
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 0 to 640 ps (40%)
+     - 0 to 640 ps (40%)
+   * - ``macro_id``
+     - ``core_clk``
+     - 0 to 200 ps (25%)
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 0 to 2,000 ps (50% of the 4 ns scan period)
+     - 0 to 1,000 ps (25%)
+
+The grade's power at the workload is about the same energy per cycle as
+the 1.125 GHz product's, so budget its supply for the higher clock. Its
+own target is 139 mW at TT. Four copies of its Liberty models in a row
+are timed at 800 ps in the same way as the product's.
+
+.. include:: integration_figures_1250.rst
 
 Known limits
 ------------

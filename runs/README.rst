@@ -584,6 +584,16 @@ final layout.
      - 0
      - 1737
      - ``grade_02_outline.rst``
+   * - grade-02
+     - vsma_1250
+     - final (release 1.4, on the grade-02 tile)
+     - 71.8
+     - 0
+     - 10.4
+     -
+     - 0
+     - 4154
+     - ``grade_02_outline.rst``, ``release_1_4.rst``
 
 Release runs
 ------------

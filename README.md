@@ -14,15 +14,96 @@ chained by abutment. Both levels carry spare cells in their base layers,
 and INFO gives the macro's metal revision, so a late fix can be made in
 metal alone.
 
+The macro also comes as a 1.25 GHz grade (release 1.4), with the same
+function, outlines, pins and spare cells, closed with `core_clk` at 800 ps.
+A chip can take either grade in the same floorplan and row.
+
 ![Routed macro: tile rows above and below, the SRAM band between them](doc/images/vsma_layout.png)
 
 ![Four abutted copies, drawn from the hand-off GDS](doc/images/vsma_row.png)
+
+![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
 The pictures are the final layout of the release 1.3.1 run (the metal
 change on release 1.3's base), drawn by `flow/vsma/image.tcl` (`make -f
 flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk image IMAGE_STAGE=final
 IMAGE_CONGESTION=0 IMAGE_SIGNALS=0`, scaled down) and by
-`scripts/row_picture.py` (`make row-picture`) from that run's hand-off.
+`scripts/row_picture.py` (`make row-picture`) from that run's hand-off. The
+grade's picture is its final layout in the release 1.4 run, drawn in the
+same way (`make grade-top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
+IMAGE_SIGNALS=0`).
+
+## Release 1.4
+
+Release 1.4 adds a 1.25 GHz grade of the macro: release 1.3.1's function,
+outlines, pins and spare cells, closed with `core_clk` at 800 ps and
+`axi_clk` at 1,600 ps. It is signed off as `vsma_tile_1250` and `vsma_1250`
+(`signoff/vsma_tile_1250.toml`, `signoff/vsma_1250.toml`) against its own
+locked limits, and built from the frozen sources with the metal change's
+patches and no RTL change of its own. Synthesis at the grade's clock sizes
+and swaps to SLVT the cones that fail when release 1.3's tile is timed at
+800 ps (129 endpoints, run grade-01). The grade's tile keeps release 1.3's
+outline and pins, so its tile LEF is release 1.3's file and its macro LEF
+release 1.3.1's (run grade-02, specification, The 1.25 GHz grade). The
+1.125 GHz product is release 1.3.1 unchanged.
+
+Release 1.4 is commit `9500808`. From a clean checkout of it, `make
+signoff` built and signed off both products side by side in 84 minutes,
+four threads each, and `signoff run --release` then ran on each of the
+four levels on that run's layouts. The run and its figures are in
+[runs/release_1_4.rst](runs/release_1_4.rst), and the report excerpts in
+`signoff/reports/`.
+
+| Level | Whole run | `--release` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 37 of 37 pass (1.125 GHz) |
+| `vsma-eco` (`signoff/vsma_eco.toml`) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 37 of 37 pass (1.25 GHz) |
+| `vsma_1250` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | |
+
+The 1.125 GHz product still rebuilds to release 1.3.1: its base macro GDS
+gives release 1.3's digest (`make base-check`), and its hand-off equals
+release 1.3.1's manifest (`eco/release_1_3_1_manifest.txt`) in all 15
+files (`make handoff-compare`). The grade's hand-off in `build/handoff_1250`
+has release 1.3.1's `vsma.lef` (`000894074da0...`), and its other files
+differ, as they must (`make grade-handoff-compare`).
+
+Release 1.3.1 against the grade, from the release 1.4 run (WNS, TNS and
+hold in ps; TNS is 0 at every level, mode and corner of both):
+
+| Figure | Release 1.3.1, 1.125 GHz | Grade, 1.25 GHz |
+| --- | --- | --- |
+| `core_clk`, `axi_clk` period | 889, 1,778 ps | 800, 1,600 ps |
+| Tile setup func SS, TT, FF | +37.7, +121.0, +140.7 | +37.1, +104.0, +122.7 |
+| Tile hold func SS, TT, FF | +21.0, +11.3, +5.5 | +23.4, +12.2, +6.4 |
+| Tile setup shift SS, TT, FF | +861.3, +898.9, +918.5 | +870.1, +904.1, +922.8 |
+| Tile setup capture SS, TT, FF | +861.1, +898.7, +918.4 | +869.9, +904.0, +922.7 |
+| Tile hold shift and capture SS, TT, FF | +21.0, +11.3, +5.5 | +23.4, +12.2, +6.4 |
+| Macro setup func SS, TT, FF | +122.9, +213.9, +238.9 | +71.8, +170.5, +206.8 |
+| Macro hold func SS, TT, FF | +20.1, +11.5, +5.3 | +28.5, +16.8, +10.4 |
+| Macro setup shift and capture SS, TT, FF | +614.3, +658.3, +683.3 | +624.7, +665.0, +686.8 |
+| Macro hold shift and capture SS, TT, FF | +20.1, +11.5, +5.3 | +28.5, +16.8, +10.4 |
+| Flat over both levels, func: setup SS, hold FF | +37.6, +5.3 | +36.8, +6.4 |
+| Tile registers from the band registers, SS and FF (limit 25) | -11.8 to +19.6, -12.4 to +18.6 | -8.0 to +18.0, -2.6 to +18.7 |
+| `core_clk` insertion and skew, SS, TT, FF | 378.7 and 74.9, 279.9 and 60.4, 224.1 and 52.7 | 398.9 and 76.4, 296.1 and 64.7, 236.7 and 57.4 |
+| `axi_clk` insertion and skew, SS | 357.7 and 12.7 | 366.6 and 11.9 |
+| Tile clock insertion and skew | 179.2 and 9.0 | 180.5 and 6.5 |
+| SLVT share: tile, top, macro | 6.3%, 4.4%, 5.9% | 2.9%, 1.0%, 2.5% |
+| Tile utilization (61 to 64%) | 63.09% | 63.10% |
+| Power at the TT workload (target 125 and 139 mW) | 121.06 mW | 132.99 mW |
+| Power by part: tiles, SRAMs, top clock tree, top logic, spares | 51.87, 43.60, 3.79, 21.69, 0.10 mW | 56.26, 48.30, 4.26, 24.06, 0.11 mW |
+| Static IR drop: tile, top, together | 0.33%, 1.61%, 1.94% | 0.35%, 1.95%, 2.30% |
+| Repair buffers and port buffers at the top (target 6,000) | 4,825 | 5,539 |
+| Stuck-at test coverage: tile, macro | 100.00%, 98.58% | 100.00%, 98.46% |
+| Liberty models against the layout, SS, TT, FF | -0.6, +1.3, +2.9 ps | +0.9, -0.6, +0.6 ps |
+| Row of four: setup at SS, hold at FF across each abutment | +442.7, +68.0 | +307.5, +93.3 |
+| Macro LEF | `000894074da0...` | the same file |
+| Tile LEF | release 1.3's | the same file |
+
+The grade's top IR drop of 1.95% is 0.05 points inside its 2%, because its
+SRAMs draw 3.34 and 0.89 mW in the analysis against 3.0 and 0.8 mW
+(review finding S). Its core_clk skew of 76.4 ps at SS is 3.6 ps inside
+the project's 80 ps.
 
 ## Release 1.3.1
 
@@ -213,11 +294,13 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Figures come from the release 1.3.1 run: `make signoff` from a clean
-checkout of the release commit, whose layouts are tile-12 and eco-01, the
-metal change on top-35 (records in [runs/](runs/README.rst)). The own
-checks ran on that run's netlists, parasitics, hand-off views and patched
-RTL. Slacks are sign-off's.
+The first table is the 1.125 GHz product. Its figures come from the
+release 1.3.1 run: `make signoff` from a clean checkout of the release
+commit, whose layouts are tile-12 and eco-01, the metal change on top-35
+(records in [runs/](runs/README.rst)). The release 1.4 run rebuilt the same
+layouts and gave the same figures. The own checks ran on that run's
+netlists, parasitics, hand-off views and patched RTL. Slacks are
+sign-off's. The second table is the 1.25 GHz grade in the release 1.4 run.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
@@ -246,16 +329,48 @@ RTL. Slacks are sign-off's.
 | Repair buffers at the top | 6,000 (own target) | | 4,125 with 700 port buffers apart, and 1,114 repair inverters |
 | Power, workload run at TT | 125 mW (own target) | 6.48 mW | 121.1 mW: tiles 51.9, SRAMs 43.6, top clock tree 3.8, top logic 21.7, spares 0.1 |
 
+The 1.25 GHz grade, from the release 1.4 run (layouts grade-02 and their
+macro, runs/release_1_4.rst):
+
+| Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
+| --- | --- | --- | --- |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks) |
+| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +71.8 ps; flat over both levels +36.8 ps |
+| Hold at FF, 8 ps | 0 ps | +6.4 ps | +10.4 ps; flat +6.4 ps |
+| Shift and capture, 250 MHz | 4 ns | +869.9 ps, hold +6.4 ps | +624.7 ps, hold +10.4 ps |
+| Throughput, workload run | 768 MACs per cycle | 768 | 768 |
+| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 398.9 ps, axi_clk 366.6 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 6.5 ps | core_clk 76.4 ps, axi_clk 11.9 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps | | -8.0 to +18.0 ps at SS, -2.6 to +18.7 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.95%, 2.30% together |
+| SLVT share | at most 25% of cells | 2.9% | 1.0% at the top, 2.5% over the macro |
+| Tile utilization | 61 to 64% | 63.10% | |
+| Outlines, pins, spare clusters | release 1.3.1's | tile LEF release 1.3's file | macro LEF release 1.3.1's file; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places |
+| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
+| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
+| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.46%, spare-cell faults apart |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, -0.6, +0.6 ps |
+| East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
+| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +307.5 ps at SS, hold +93.3 ps at FF across each abutment; four RTL copies PASS |
+| Repair buffers at the top | 6,000 (own target) | | 4,838 and 701 port buffers, 5,539 together, and 1,759 repair inverters |
+| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 133.0 mW: tiles 56.3, SRAMs 48.3, top clock tree 4.3, top logic 24.1, spares 0.1 |
+
 ## Status
 
-Both levels sign off with the `signoff` command in the release run, and the
-project's own 35 checks pass. The RTL and both outlines are frozen
-(specification, RTL freeze); the outline and the channel-scale credit
-changed after the first freeze, each for a stated finding. Release 1.3.1
-changes the function in metal alone, as patches to a copy of the frozen
-sources.
+All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
+two, sign off with the `signoff` command in the release 1.4 run, and the
+project's own 37 checks pass on each product. The RTL and both outlines are
+frozen (specification, RTL freeze); the outline and the channel-scale
+credit changed after the first freeze, each for a stated finding. Release
+1.3.1 changes the function in metal alone, as patches to a copy of the
+frozen sources, and the grade is built from the same patched copy.
+Nothing stands in `signoff/pending`.
 
 Closed since the first sign-off:
+
+- The 1.25 GHz grade, signed off at both levels with release 1.3.1's
+  function, outlines, pins and spare cells (release 1.4). Power by part
+  and the top's repair buffers are own checks of both products now.
 
 - Spare clusters in both levels' base layers and a metal-programmable
   revision, and one change made in metal alone and signed off against the
@@ -315,6 +430,16 @@ Open:
   default draw or in four more (`--seed` 2 to 5); six wrong forms of the
   term, tried by hand on the patched RTL, each failed the stalled run
   (runs/eco_01_stalled.rst).
+- The grade's margins are thinner than the 1.125 GHz product's where its
+  clock does not scale them: the top's IR drop is 1.95% against 2%, with
+  the SRAMs' power scaled by the clock, its core_clk skew at SS is 76.4 ps
+  against the project's 80 ps, and the top carries 5,539 repair and port
+  buffers against 6,000. Its tile's worst paths launch from registers that
+  clock about 28 ps after the capturing ones, through ungated and gated
+  branches, which is margin that balancing the branches would give back.
+- The rtl check of both tiles proves most compare points, and leaves a few
+  hundred bits of the lanes' dot products (384 of 5,025 in the grade's
+  tile, 408 in the released one) to 20,000 random cycles.
 - The design is far smaller than the requirements' estimate: a tile is
   about 11,300 placed cells against 26,000, and the macro 113,000 against
   223,000, with LANES kept at 6 (run synth-01).
