@@ -51,6 +51,10 @@ Verdicts
 The own checks are 37 from this release on: power by part against the
 target (125 mW, 139 mW for the grade) and the top's repair and port buffers
 against 6,000 joined the 35 of release 1.3.1.
+``make own-checks-cases`` then ran on the run's records, and every case
+failed as it must, the two new ones among them (``power_over``, the
+product's macro against a 1 mW target, and ``repair_buffers_over``, its
+top against 100 buffers).
 
 The 1.125 GHz product::
 
@@ -154,6 +158,11 @@ faster, so its energy per cycle is about 1% lower. Its top IR drop is
 1.95% against the top's 2%, with the SRAMs at 3.34 and 0.89 mW in the
 analysis, and its core_clk skew at SS, 76.4 ps, is inside the project's
 80 ps. Both are the grade's thinnest margins.
+
+Both of the grade's levels place their spare cells where release 1.3
+does, 192 in the tile and 845 at the top, with the revision ties, and
+every register lies within 9.5 um of a cluster in the tile and 9.7 um at
+the top. The tile LEF is release 1.3's file.
 
 Hand-off comparison
 -------------------

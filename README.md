@@ -345,7 +345,7 @@ macro, runs/release_1_4.rst):
 | Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.95%, 2.30% together |
 | SLVT share | at most 25% of cells | 2.9% | 1.0% at the top, 2.5% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
-| Outlines, pins, spare clusters | release 1.3.1's | tile LEF release 1.3's file | macro LEF release 1.3.1's file; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places |
+| Outlines, pins, spare clusters | release 1.3.1's | tile LEF release 1.3's file; 192 spare cells in release 1.3's places, every register within 9.5 um of a cluster | macro LEF release 1.3.1's file; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.7 um of a cluster |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.46%, spare-cell faults apart |
@@ -474,7 +474,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. About 19 minutes. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. From a clean clone with an empty HOME it took 1,199 s (20.0 minutes) at commit `ec2492e`, and 1,306 s at `4a46674` while another four-thread job ran beside it. Before the grade it took 1,173 s. |
 | `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: rebuilds the base of both levels to GDS, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views, compares them with release 1.3.1's manifest file by file and runs the own checks. The 1.25 GHz grade: the same from the grade's sources to its own sign-off, hand-off in `build/handoff_1250`, LEF comparison and own checks. |
 | `make product-signoff`, `make grade-signoff` | One product's part of `make signoff` alone. |
 | `make grade-sources` | The grade's copy of the sources in `build/grade/src` (frozen sources, the metal change's patches, then any in `grade/`), with its descriptions at 800 and 1,600 ps. |
