@@ -474,7 +474,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. From a clean clone with an empty HOME it took 1,199 s (20.0 minutes) at commit `ec2492e`, and 1,306 s at `4a46674` while another four-thread job ran beside it. Before the grade it took 1,173 s. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. From a clean clone with an empty HOME it took 1,243 s (20.7 minutes) at commit `04bd280`, 1,199 s at `ec2492e`, and 1,306 s at `4a46674` while another four-thread job ran beside it. Before the grade it took 1,173 s. |
 | `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: rebuilds the base of both levels to GDS, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views, compares them with release 1.3.1's manifest file by file and runs the own checks. The 1.25 GHz grade: the same from the grade's sources to its own sign-off, hand-off in `build/handoff_1250`, LEF comparison and own checks. 84 minutes in the release 1.4 run. |
 | `make product-signoff`, `make grade-signoff` | One product's part of `make signoff` alone. |
 | `make grade-sources` | The grade's copy of the sources in `build/grade/src` (frozen sources, the metal change's patches, then any in `grade/`), with its descriptions at 800 and 1,600 ps. |
