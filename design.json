@@ -68,7 +68,8 @@
       "+test=axi_reset +seed=8",
       "+test=both_resets +seed=9",
       "+test=credit +seed=10",
-      "+test=overflow +seed=11"
+      "+test=overflow +seed=11",
+      "+test=stalled +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,6 +85,7 @@ module vsma
   logic                                 credit_ok;
   logic                                 results_pending;
   logic                                 busy;
+  logic                                 stalled;
   logic [7:0]                           runs;
 
   logic [COLUMNS-1:0]                   column_valid;
@@ -183,6 +184,7 @@ module vsma
     .s_axi_rresp       (s_axi_rresp),
     .core_rst_n        (core_rst_q_n),
     .busy              (busy),
+    .stalled           (stalled),
     .chs_fill          (chs_fill),
     .drops             (drops),
     .runs              (runs),
@@ -224,6 +226,7 @@ module vsma
     .pass_done         (pass_done),
     .chs_pop           (chs_pop),
     .busy              (busy),
+    .stalled           (stalled),
     .runs              (runs)
   );
 

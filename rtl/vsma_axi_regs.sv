@@ -27,6 +27,7 @@ module vsma_axi_regs
   output logic [1:0]  s_axi_rresp,
   input  logic        core_rst_n,
   input  logic        busy,
+  input  logic        stalled,
   input  logic [2:0]  chs_fill,
   input  logic [7:0]  drops,
   input  logic [7:0]  runs,
@@ -227,7 +228,7 @@ module vsma_axi_regs
   assign s_axi_bresp = {write_slverr, 1'b0};
 
   // Return the read data
-  assign status = {runs, drops, 1'b0, chs_fill, 1'b0, !core_rst_n, queued, busy};
+  assign status = {runs, drops, 1'b0, chs_fill, stalled, !core_rst_n, queued, busy};
   vsma_revision u_revision (
     .revision (revision)
   );

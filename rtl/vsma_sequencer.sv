@@ -27,6 +27,7 @@ module vsma_sequencer
   output logic        pass_done,
   output logic        chs_pop,
   output logic        busy,
+  output logic        stalled,
   output logic [7:0]  runs
 );
 
@@ -105,6 +106,11 @@ module vsma_sequencer
   end
 
   assign busy = active | results_pending;
+
+  // Flag a last entry that waits with fewer than LANES beats free. A write,
+  // the pass spacing or a missing set may hold it in the same cycle, and it
+  // still counts, because the entry waits for the credits either way.
+  assign stalled = active & issue_last & !credit_ok;
 
   // Copy the run parameters when the run is taken
   vsma_clock_gate u_gate_run (

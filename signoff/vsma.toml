@@ -1,4 +1,5 @@
-# vsma: the macro, with eight vsma_tile blocks and nine SRAMs
+# vsma: the macro at revision 2, with eight vsma_tile blocks, nine SRAMs and
+# their memory self-test
 include = "signoff/vsma.limits.toml"
 design = "design.json"
 
@@ -42,11 +43,23 @@ sdc = ["constraints/vsma_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vsma_capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/vsma_atspeed.sdc"]
+
 # capture runs at the scan period of shift, with the same uncertainty
 [[timing.clock]]
 name = "*"
 modes = ["capture"]
 period_ns = 4.0
+uncertainty_ns = [0.008, 0.027]
+
+# atspeed launches and captures one functional core period apart, and the
+# clock mux gives the control registers that same period
+[[timing.clock]]
+name = "*"
+modes = ["atspeed"]
+period_ns = 0.889
 uncertainty_ns = [0.008, 0.027]
 
 # port budgets beyond the locked ones: macro_id is a strap that the chip
@@ -113,6 +126,46 @@ name = "scan_out*"
 modes = ["shift", "capture"]
 output_pct = [0.0, 25.0]
 
+# atspeed keeps each interface's functional share of the core period, and
+# the control interface's share counts from core_clk, which the clock mux
+# passes in test
+[[timing.port]]
+name = "ld_in_*"
+modes = ["atspeed"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ld_out_*"
+modes = ["atspeed"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["atspeed"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["atspeed"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "macro_id*"
+modes = ["atspeed"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["atspeed"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["atspeed"]
+output_pct = [0.0, 25.0]
+
 # each chain enters its tile through a lockup latch
 [[allow]]
 what = "latch"
@@ -145,18 +198,26 @@ to = ["u_axi_reset_sync.stage_1"]
 modes = ["func"]
 reason = "axi_rst_n may assert at any time and is retimed by the two-flop synchronizer on the control clock before it reaches the logic"
 
-# in capture the control registers run on core_clk through the clock mux,
-# and each reset pin still enters through its own synchronizer
+# in capture and atspeed the control registers run on core_clk through the
+# clock mux, and each reset pin still enters through its own synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage_1"]
-modes = ["capture"]
+modes = ["capture", "atspeed"]
 reason = "core_rst_n may assert at any time and is retimed by the two-flop core_clk synchronizer before it reaches the logic"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.stage_1"]
-modes = ["capture"]
-reason = "axi_rst_n may assert at any time and is retimed by its two-flop synchronizer, which runs on core_clk through the clock mux in capture"
+modes = ["capture", "atspeed"]
+reason = "axi_rst_n may assert at any time and is retimed by its two-flop synchronizer, which runs on core_clk through the clock mux in capture and atspeed"
+
+# atspeed leaves the setup of some control inputs untimed, which the
+# protocol holds from the load to the capture
+[[crossing]]
+scheme = "static"
+from = ["s_axi_araddr"]
+modes = ["atspeed"]
+reason = "in at-speed test every input is held at the pattern's value from the end of the load through the capture, so these read address bits, whose setup the atspeed constraints leave untimed, never change between the launch and the capture"
