@@ -420,8 +420,8 @@ access to an offset not listed gets SLVERR, and a read of one returns 0.
 Reserved bits read 0 and ignore writes. A write to STATUS or INFO gets OKAY
 and changes nothing.
 
-The map is that of release 1.3.1. Release 1.3 differs in two fields, and
-``INFO.REV`` tells the two apart:
+The map is that of revision 2. Releases 1.3 and 1.3.1 (revision 1)
+differ in these fields, and ``INFO.REV`` tells the three apart:
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +429,19 @@ The map is that of release 1.3.1. Release 1.3 differs in two fields, and
    * - Field
      - Release 1.3
      - Release 1.3.1
+     - Revision 2
    * - ``INFO[19:16]``, REV
      - 0
      - 1
+     - 2
    * - ``STATUS[3]``
      - Reserved, reads 0
      - STALLED
+     - STALLED
+   * - MBIST_CTRL, MBIST_STATUS, MBIST_FAIL
+     - Not present, SLVERR
+     - Not present, SLVERR
+     - Memory self-test (see Memory self-test)
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +514,25 @@ The map is that of release 1.3.1. Release 1.3 differs in two fields, and
      - 3:0: macro_id, 11:8: LANES, 19:16: REV
      -
      - Identity and metal revision.
+   * - 0x028
+     - MBIST_CTRL
+     - W
+     - 0: START
+     - 0
+     - Writing 1 to START requests a memory self-test. Reads return 0.
+   * - 0x02C
+     - MBIST_STATUS
+     - R
+     - 0: BUSY, 1: DONE, 2: QUEUED, 3: REFUSED, 12:4: FAIL, 23:16: DROPS
+     - 0
+     - See Memory self-test.
+   * - 0x030
+     - MBIST_FAIL
+     - R
+     - 7:0: ADDRESS, 10:8: ELEMENT, 14:12: BACKGROUND, 19:16: SRAM,
+       23: VALID
+     - 0
+     - The first failing compare of the last test.
 
 STATUS fields:
 
@@ -530,7 +556,8 @@ INFO fields:
 
 * macro_id is the value on the ``macro_id`` pins.
 * LANES is the number of lanes in each tile (6).
-* REV is the metal revision, 0 in release 1.3 and 1 in release 1.3.1.
+* REV is the revision, 0 in release 1.3, 1 in release 1.3.1 and 2 in
+  revision 2.
 
 Stalled cycles
 ~~~~~~~~~~~~~~
@@ -579,11 +606,125 @@ nothing is started, when:
 
 * the core domain is in reset (CORE_RESET = 1);
 * a run is already queued (QUEUED = 1);
+* a memory self-test is queued or running (MBIST_STATUS.QUEUED or BUSY is 1);
 * N = 0, P = 0, P > 256 or G = 0.
 
 Otherwise it gets OKAY. One run can be queued behind the running one, and it
 starts with no lost cycle after the last entry of the running run. G larger
 than N is allowed and means one set for the whole run.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Revision 2 tests its nine SRAMs from MBIST_CTRL. A write of MBIST_CTRL with
+START = 1 gets SLVERR, starts nothing and sets REFUSED when:
+
+* the core domain is in reset (CORE_RESET = 1);
+* a run is busy or queued (STATUS.BUSY or STATUS.QUEUED is 1);
+* a self-test is busy or queued (MBIST_STATUS.BUSY or QUEUED is 1);
+* ``scan_mode`` is 1.
+
+Otherwise it gets OKAY, clears REFUSED and queues the test, and QUEUED is 1
+until the core takes it. A write with START = 0 gets OKAY and does nothing.
+A START of either kind that was accepted and not yet taken by the core
+counts as queued for both rules, so a CTRL.START and an MBIST_CTRL.START
+written in consecutive ``axi_clk`` cycles, in either order, give one OKAY
+and one SLVERR: the first is taken and the second refused. The core takes
+at most one request a cycle. If a run and a test are ever pending
+together, the run is taken and the test waits until no run is busy.
+
+The core takes the test at the first ``core_clk`` edge at which it is
+pending and no run is busy; call that edge T. At T, BUSY rises, QUEUED
+falls, and DONE, FAIL, DROPS and MBIST_FAIL clear. The test then writes and
+reads all nine SRAMs in parallel, one operation a cycle, and DONE rises and
+BUSY falls together at edge T + 20,486. That is 18.21 us at 889 ps and
+16.39 us at 800 ps. The test runs March C- over eight data backgrounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ELEMENT
+     - Address order
+     - Operations on each word
+   * - 0
+     - 0 up to 255
+     - write D
+   * - 1
+     - 0 up to 255
+     - read D, write ~D
+   * - 2
+     - 0 up to 255
+     - read ~D, write D
+   * - 3
+     - 255 down to 0
+     - read D, write ~D
+   * - 4
+     - 255 down to 0
+     - read ~D, write D
+   * - 5
+     - 0 up to 255
+     - read D
+
+Background 0 is solid (D = 0). Background ``k+1``, for ``k`` = 0 to 6, sets
+bit ``i`` of D to bit ``k`` of ``i``, so that every two bits of a word take
+opposite values in some background. The 32-bit SRAMs take bits 31:0 of D.
+The backgrounds run in order 0 to 7, each through elements 0 to 5: 2,560
+operations a background and 20,480 in all.
+
+Every read is compared in all its bits with the expected word. SRAM ``s``
+sets FAIL bit ``s`` at its first mismatch, and the bit stays set to the end
+of the test. The SRAM numbers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+   * - 0 to 3
+     - ``u_act_mem_0`` to ``u_act_mem_3``
+   * - 4
+     - ``u_act_scale_mem``
+   * - 5 to 7
+     - ``u_wgt_mem_0`` to ``u_wgt_mem_2``
+   * - 8
+     - ``u_wgt_scale_mem``
+
+MBIST_FAIL keeps the first read that mismatched: its SRAM, address, element
+and background, with VALID = 1. When several SRAMs mismatch on the same read,
+the lowest SRAM number is kept. Later mismatches do not change it. A test
+passes when DONE is 1 and FAIL is 0.
+
+While BUSY is 1 the load port keeps passing every beat east through its two
+stages, unchanged. A local beat (see Load bus) sampled at a ``core_clk``
+edge from T to T + 20,485 is dropped: it writes no buffer and pushes no
+channel-scale set, and DROPS counts it, stopping at 255. A beat sampled at
+edge T - 1 or earlier is written, and one at T + 20,486 or later is written.
+
+The test leaves every word of each 128-bit SRAM holding background 7 (bits
+63:0 at 0 and 127:64 at 1), and every word of each 32-bit SRAM at 0. The
+channel-scale queue and the column registers are not changed. The buffers
+must be loaded again before a run. The test does not use the result stream,
+so the tiles stay idle and ``res_valid`` stays 0.
+
+MBIST_STATUS fields:
+
+* BUSY is 1 from edge T until DONE rises.
+* DONE is 1 from the end of the test until the next test is taken or a core
+  reset.
+* QUEUED is 1 while an accepted MBIST_CTRL.START waits for the core.
+* REFUSED is 1 from a refused MBIST_CTRL.START until the next accepted one
+  or an AXI reset.
+* FAIL has one bit for each SRAM.
+* DROPS counts the local load beats dropped during the test, and stops at
+  255.
+
+BUSY, DONE, FAIL, DROPS and MBIST_FAIL are core-domain state and lag the
+core as STATUS does. A core reset aborts a test at once. From the fifth
+``core_clk`` edge after ``core_rst_n`` falls, BUSY, DONE, FAIL, DROPS and
+MBIST_FAIL read 0, and the SRAMs are left partly written. It also withdraws
+a queued test. An AXI reset withdraws a test that the core has not yet
+taken and clears REFUSED. A test already running continues to its end, and
+its result can be read after the AXI reset.
 
 Simultaneous accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -611,12 +752,13 @@ Each must stay low for its minimum length:
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - Sequencer, run in progress and queued run, channel-scale queue,
-       compute pipeline, result buffer, DROPS and RUNS. Buffer contents are
-       kept.
+       compute pipeline, result buffer, DROPS and RUNS, and the memory
+       self-test with its status. Buffer contents are kept, except that an
+       aborted self-test leaves them partly written.
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
-     - Configuration registers, the pending start request, and any AXI
-       transfer in progress.
+     - Configuration registers, the pending start requests, REFUSED, and
+       any AXI transfer in progress.
 
 A core reset alone:
 
