@@ -585,3 +585,58 @@ Test protocol, Pins in the row and Fault grade).
        refilled or split, and the worst pattern is reported.
      - The launch switching bound in own checks ``fault_grade_*`` and
        ``transition_grade_*``, which fail on a pattern over it
+   * - Z
+     - The atspeed mode takes the setup check off ports because the test
+       protocol holds every input from the end of the load through the
+       capture pulse, but no bench checks the STIL for it. A later
+       procedure that moved an input between the launch and capture pulses
+       would leave the exceptions standing and untrue.
+     - medium
+     - The serial pattern bench fails when any input other than the clocks
+       changes between the vector before the launch pulse and the capture
+       pulse. The two bad cases that release 1.5 lacked are added: a wrong
+       mask name in the atspeed constraints and a wrong ``launch_input``
+       value in the parallel bench.
+     - ``make pattern-cases`` and ``make own-checks-cases``, with a STIL
+       file that changes one input in that window
+   * - AA
+     - The write-data and first read registers load through clock gates
+       whose enables are the functional write and read intents. During the
+       memory test no run issues and load writes are dropped, so a mux on
+       the registers' inputs alone never reaches the SRAM, and E1 keeps the
+       last run's data.
+     - medium
+     - The test drives the enables of the request registers' clock gates,
+       and its reads open the E1 gates, while the valid bits that load the
+       column registers and the tiles stay 0.
+     - The clean memory test on the RTL and on both products' final
+       netlists, and the fault-injection runs
+   * - AB
+     - With the solid and checkerboard backgrounds alone, two bits of one
+       word hold equal values in every pass for some bit pairs, so a
+       coupling fault between them never shows.
+     - medium
+     - Eight backgrounds: the solid one and, for ``k`` = 0 to 6, bit ``i``
+       equal to bit ``k`` of ``i``, so every pair of bits takes opposite
+       values in some background (20,486 cycles, 18.21 us at 889 ps).
+     - The injected coupling fault between two bits of one word, in each
+       SRAM
+   * - AC
+     - A START is accepted on ``axi_clk``, and BUSY comes back from
+       ``core_clk`` one or two ``axi_clk`` edges later. A second START in
+       that gap would find nothing busy, so a run and the test would drive
+       the request registers together.
+     - medium
+     - On the ``axi_clk`` side a START of either kind that was accepted and
+       not yet acknowledged counts as queued for both rules, and the core
+       takes at most one request a cycle, the run first.
+     - The bench writes the two STARTs in consecutive ``axi_clk`` cycles,
+       in both orders
+   * - AD
+     - A credit-depth sum in the 1.25 GHz plan was written with the tile
+       bench's latency of 7, which gives 20, not 21.
+     - low
+     - The sum takes the collector's tile latency of 8, which counts one
+       cycle more than the tile bench. The sum and the rule that no stage
+       is added stand.
+     - The workload run at 768 MACs per cycle with a ready sink

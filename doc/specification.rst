@@ -106,6 +106,11 @@ Units
      - top
      - The four bits of ``INFO.REV``, each on a tie-low cell beside a spare
        tie-high cell.
+   * - ``vsma_mbist``
+     - top
+     - Memory self-test: March C- over eight backgrounds on all nine
+       SRAMs, the compare against the first read registers and the fail
+       bits.
    * - ``vsma_pkg``
      - both
      - LANES and the widths derived from it, load-bus targets and register
@@ -1046,6 +1051,84 @@ without delays, since the pair's timing is sign-off's atspeed mode.
 * A chain flush and the first patterns of each set run at the macro pins
   through the STIL files, from the test setup through each load, capture
   and unload (``own-pattern_serial_*``).
+
+Memory test
+-----------
+
+Scan reaches the SRAM pins but not the cells behind them, so revision 2
+adds a memory built-in self-test. ``vsma_mbist`` runs on ``core_clk`` in the
+SRAM band and tests all nine SRAMs in parallel with March C- over eight data
+backgrounds. The registers, the refusal rules, the elements, the
+backgrounds, the fail bits and the reset rules are given in the interface
+document (Memory self-test), and only the structure is given here.
+
+Each operation drives every SRAM's request registers through a mux in front
+of them, so no stage is added and the SRAM inputs stay registered. The test
+also drives the enable of each write-data register's clock gate, and its
+reads open the gates of the first read registers (E1). The valid, first
+and last bits that load the column registers and the tiles stay 0, so the
+tiles stay idle. The weight-scale SRAM's E1 register holds all 32 bits of
+its word, although the columns take only the low 24, so that every bit of
+every SRAM is compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Operation ``i`` (0 to 20,479) of a test taken at edge T
+   * - T + 2 + i
+     - Request registers load the operation
+   * - T + 3 + i
+     - SRAM reads or writes
+   * - T + 4 + i
+     - E1 loads the word read
+   * - T + 5 + i
+     - One mismatch bit for each SRAM, from E1 against the expected word
+   * - T + 6 + i
+     - Sticky fail bits and the first failure
+
+The expected word, the SRAM number, the address, the element and the
+background travel beside the operation through registers, so the read path
+from each SRAM into E1 runs at the functional period, as it does in a run.
+DONE rises at edge T + 20,486, one edge after the last compare is kept.
+That is 18.21 us at 889 ps and 16.39 us at 800 ps. The operation at edge
+T + 1 is idle, so that a load beat decoded just before the take finishes
+its write before the test's first request.
+
+The start request crosses from ``axi_clk`` to ``core_clk`` as a toggle and
+an acknowledge, as the run's START does. The two clocks are synchronous,
+so the crossing needs no synchronizer, and the status fields are read
+directly from the core domain. On the ``axi_clk`` side a START of either
+kind that was accepted and not yet acknowledged counts as queued for both
+rules, so a run and the test never reach the request registers together.
+
+During the test all nine SRAMs are enabled every cycle, and the tiles and
+the result path are idle. The IR analysis already takes every SRAM at its
+stated figure in every cycle, and the test's power at TT, from the bench's
+activity, stays below the workload's (see Sizes and margins).
+
+What the test covers:
+
+* every cell of the nine SRAMs for stuck-at and transition faults;
+* the address decoders, as two addresses that reach one word;
+* coupling between cells of two words, and between two bits of one word,
+  which needs the seven backgrounds besides the solid one;
+* the request registers, their clock gates and the wiring to each SRAM's
+  inputs;
+* the read path from each SRAM into E1, at the functional period.
+
+What it does not cover:
+
+* the path from E1 into the column registers and on to the tiles, which
+  scan tests for stuck-at faults only;
+* data retention, read disturb and pattern-sensitive faults that March C-
+  does not reach;
+* the SRAMs' timing beyond one functional period, since their views are
+  typical only.
+
+The scan grades still treat the SRAMs as black boxes. Their memory shadow
+is reported beside this list in words, and no graded figure is claimed for
+it.
 
 Cells
 -----
