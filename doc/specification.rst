@@ -1579,7 +1579,10 @@ the tile 7 + ``l`` edges after the edge that samples the pass's last
 entry, and the load bus, the result stream and the control port keep their
 cycle counts. The result FIFO sets this. Its depth is 8 + TILE_LATENCY +
 LANES - 1 = 8 + 8 + 6 - 1 = 21 beats (R + LANES - 1, see Sizes and
-margins), exactly what full rate needs. One more tile cycle would need 22
+margins), exactly what full rate needs. TILE_LATENCY is the collector's
+count of 8 cycles from the cycle in which an entry is presented at the
+tile's inputs to its first result. The tile bench's latency of 7 counts
+from the edge that samples the entry there, one cycle later. One more tile cycle would need 22
 beats. With 21, the workload's passes of LANES entries would fall to
 about 729 MACs per cycle against 768, and with 22, the patched testbench's
 STALLED model (21 beats) and the tile bench (a latency of 7) would fail.
