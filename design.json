@@ -17,6 +17,7 @@
     "rtl/vsma_load_port.sv",
     "rtl/vsma_sequencer.sv",
     "rtl/vsma_collector.sv",
+    "rtl/vsma_mbist.sv",
     "rtl/vsma_axi_regs.sv",
     "rtl/vsma.sv"
   ],

@@ -100,6 +100,28 @@ module vsma
   logic                                 tile_valid;
   logic [8*TILES-1:0]                   tile_data;
 
+  logic                                 mbist_request;
+  logic                                 mbist_ack;
+  logic                                 mbist_take;
+  logic                                 mbist_busy;
+  logic                                 mbist_done;
+  logic                                 mbist_drive;
+  logic                                 mbist_write;
+  logic [7:0]                           mbist_address;
+  logic [127:0]                         mbist_data;
+  logic                                 mbist_read_e0;
+  logic [MBIST_SRAMS-1:0]               mbist_fail;
+  logic                                 mbist_fail_valid;
+  logic [3:0]                           mbist_fail_sram;
+  logic [7:0]                           mbist_fail_address;
+  logic [2:0]                           mbist_fail_element;
+  logic [2:0]                           mbist_fail_background;
+  logic [7:0]                           mbist_drops;
+  logic [COLUMNS-1:0][127:0]            act_e1;
+  logic [31:0]                          act_scale_e1;
+  logic [WGT_MACROS-1:0][127:0]         wgt_e1;
+  logic [31:0]                          wgt_scale_e1;
+
   // Tie scan_out low until layout stitches the chains
   assign scan_out = '0;
 
@@ -145,6 +167,8 @@ module vsma
     .ld_in_id        (ld_in_id),
     .ld_in_addr      (ld_in_addr),
     .ld_in_data      (ld_in_data),
+    .mbist_busy      (mbist_busy),
+    .mbist_take      (mbist_take),
     .ld_out_valid    (ld_out_valid),
     .ld_out_id       (ld_out_id),
     .ld_out_addr     (ld_out_addr),
@@ -156,47 +180,60 @@ module vsma
     .write_cycle     (write_cycle),
     .chs_push        (chs_push),
     .write_entry     (write_entry),
-    .write_data      (write_data)
+    .write_data      (write_data),
+    .mbist_drops     (mbist_drops)
   );
 
   // Hold the control registers
   vsma_axi_regs u_axi_regs (
-    .axi_clk           (control_clk),
-    .rst_n             (axi_rst_q_n),
-    .scan_en           (scan_en),
-    .macro_id          (macro_id),
-    .s_axi_awvalid     (s_axi_awvalid),
-    .s_axi_awready     (s_axi_awready),
-    .s_axi_awaddr      (s_axi_awaddr),
-    .s_axi_wvalid      (s_axi_wvalid),
-    .s_axi_wready      (s_axi_wready),
-    .s_axi_wdata       (s_axi_wdata),
-    .s_axi_wstrb       (s_axi_wstrb),
-    .s_axi_bvalid      (s_axi_bvalid),
-    .s_axi_bready      (s_axi_bready),
-    .s_axi_bresp       (s_axi_bresp),
-    .s_axi_arvalid     (s_axi_arvalid),
-    .s_axi_arready     (s_axi_arready),
-    .s_axi_araddr      (s_axi_araddr),
-    .s_axi_rvalid      (s_axi_rvalid),
-    .s_axi_rready      (s_axi_rready),
-    .s_axi_rdata       (s_axi_rdata),
-    .s_axi_rresp       (s_axi_rresp),
-    .core_rst_n        (core_rst_q_n),
-    .busy              (busy),
-    .stalled           (stalled),
-    .chs_fill          (chs_fill),
-    .drops             (drops),
-    .runs              (runs),
-    .start_ack         (start_ack),
-    .start_request     (start_request),
-    .queued_last_pass  (queued_last_pass),
-    .queued_last_entry (queued_last_entry),
-    .queued_group_last (queued_group_last),
-    .queued_act_base   (queued_act_base),
-    .queued_act_step   (queued_act_step),
-    .queued_wgt_base   (queued_wgt_base),
-    .queued_wgt_step   (queued_wgt_step)
+    .axi_clk               (control_clk),
+    .rst_n                 (axi_rst_q_n),
+    .scan_en               (scan_en),
+    .scan_mode             (scan_mode),
+    .macro_id              (macro_id),
+    .s_axi_awvalid         (s_axi_awvalid),
+    .s_axi_awready         (s_axi_awready),
+    .s_axi_awaddr          (s_axi_awaddr),
+    .s_axi_wvalid          (s_axi_wvalid),
+    .s_axi_wready          (s_axi_wready),
+    .s_axi_wdata           (s_axi_wdata),
+    .s_axi_wstrb           (s_axi_wstrb),
+    .s_axi_bvalid          (s_axi_bvalid),
+    .s_axi_bready          (s_axi_bready),
+    .s_axi_bresp           (s_axi_bresp),
+    .s_axi_arvalid         (s_axi_arvalid),
+    .s_axi_arready         (s_axi_arready),
+    .s_axi_araddr          (s_axi_araddr),
+    .s_axi_rvalid          (s_axi_rvalid),
+    .s_axi_rready          (s_axi_rready),
+    .s_axi_rdata           (s_axi_rdata),
+    .s_axi_rresp           (s_axi_rresp),
+    .core_rst_n            (core_rst_q_n),
+    .busy                  (busy),
+    .stalled               (stalled),
+    .chs_fill              (chs_fill),
+    .drops                 (drops),
+    .runs                  (runs),
+    .start_ack             (start_ack),
+    .start_request         (start_request),
+    .queued_last_pass      (queued_last_pass),
+    .queued_last_entry     (queued_last_entry),
+    .queued_group_last     (queued_group_last),
+    .queued_act_base       (queued_act_base),
+    .queued_act_step       (queued_act_step),
+    .queued_wgt_base       (queued_wgt_base),
+    .queued_wgt_step       (queued_wgt_step),
+    .mbist_ack             (mbist_ack),
+    .mbist_busy            (mbist_busy),
+    .mbist_done            (mbist_done),
+    .mbist_fail            (mbist_fail),
+    .mbist_drops           (mbist_drops),
+    .mbist_fail_valid      (mbist_fail_valid),
+    .mbist_fail_sram       (mbist_fail_sram),
+    .mbist_fail_address    (mbist_fail_address),
+    .mbist_fail_element    (mbist_fail_element),
+    .mbist_fail_background (mbist_fail_background),
+    .mbist_request         (mbist_request)
   );
 
   // Sequence the passes
@@ -257,8 +294,15 @@ module vsma
     .write_scale      (write_act_scale),
     .write_entry      (write_entry),
     .write_data       (write_data),
+    .mbist_drive      (mbist_drive),
+    .mbist_write      (mbist_write),
+    .mbist_address    (mbist_address),
+    .mbist_data       (mbist_data),
+    .mbist_read_e0    (mbist_read_e0),
     .column_act       (column_act),
-    .column_act_scale (column_act_scale)
+    .column_act_scale (column_act_scale),
+    .act_e1           (act_e1),
+    .act_scale_e1     (act_scale_e1)
   );
 
   vsma_wgt_buffer u_wgt_buffer (
@@ -274,12 +318,50 @@ module vsma
     .write_entry      (write_entry),
     .write_data       (write_data),
     .pass_chs         (pass_chs),
+    .mbist_drive      (mbist_drive),
+    .mbist_write      (mbist_write),
+    .mbist_address    (mbist_address),
+    .mbist_data       (mbist_data),
+    .mbist_read_e0    (mbist_read_e0),
     .column_valid     (column_valid),
     .column_first     (column_first),
     .column_last      (column_last),
     .column_wgt       (column_wgt),
     .column_wgt_scale (column_wgt_scale),
-    .column_chs       (column_chs)
+    .column_chs       (column_chs),
+    .wgt_e1           (wgt_e1),
+    .wgt_scale_e1     (wgt_scale_e1)
+  );
+
+  // Test the nine SRAMs
+  vsma_mbist u_mbist (
+    .core_clk        (core_clk),
+    .rst_n           (core_rst_q_n),
+    .scan_en         (scan_en),
+    .axi_rst_n       (axi_rst_sync_n),
+    .request         (mbist_request),
+    .start_request   (start_request),
+    .start_ack       (start_ack),
+    .run_busy        (busy),
+    .act_e1          (act_e1),
+    .act_scale_e1    (act_scale_e1),
+    .wgt_e1          (wgt_e1),
+    .wgt_scale_e1    (wgt_scale_e1),
+    .ack             (mbist_ack),
+    .take            (mbist_take),
+    .busy            (mbist_busy),
+    .done            (mbist_done),
+    .drive           (mbist_drive),
+    .drive_write     (mbist_write),
+    .drive_address   (mbist_address),
+    .drive_data      (mbist_data),
+    .read_e0         (mbist_read_e0),
+    .fail            (mbist_fail),
+    .fail_valid      (mbist_fail_valid),
+    .fail_sram       (mbist_fail_sram),
+    .fail_address    (mbist_fail_address),
+    .fail_element    (mbist_fail_element),
+    .fail_background (mbist_fail_background)
   );
 
   // Feed tile c above the band and tile c+4 below it from column c

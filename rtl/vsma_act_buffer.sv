@@ -11,8 +11,15 @@ module vsma_act_buffer
   input  logic                            write_scale,
   input  logic [7:0]                      write_entry,
   input  logic [255:0]                    write_data,
+  input  logic                            mbist_drive,
+  input  logic                            mbist_write,
+  input  logic [7:0]                      mbist_address,
+  input  logic [127:0]                    mbist_data,
+  input  logic                            mbist_read_e0,
   output logic [TILES/2-1:0][127:0]       column_act,
-  output logic [TILES/2-1:0][7:0]         column_act_scale
+  output logic [TILES/2-1:0][7:0]         column_act_scale,
+  output logic [TILES/2-1:0][127:0]       act_e1,
+  output logic [31:0]                     act_scale_e1
 );
 
   localparam int COLUMNS = TILES / 2;
@@ -53,32 +60,36 @@ module vsma_act_buffer
     // Write the low half of a beat to macros 0 and 2, the high half to 1 and 3
     assign write[c] = write_pair[c / 2];
 
-    // Register the request at E-1
+    // Register the request at E-1, from the memory test while it drives
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         request_enable[c] <= 1'b0;
         request_write[c] <= 1'b0;
         request_read[c] <= 1'b0;
       end else begin
-        request_enable[c] <= read | write[c];
-        request_write[c] <= write[c];
+        request_enable[c] <= mbist_drive | read | write[c];
+        request_write[c] <= mbist_drive ? mbist_write : write[c];
         request_read[c] <= read;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      request_address[c] <= write[c] ? write_entry : read_entry;
+      if (mbist_drive) begin
+        request_address[c] <= mbist_address;
+      end else begin
+        request_address[c] <= write[c] ? write_entry : read_entry;
+      end
     end
 
     vsma_clock_gate u_gate_write (
       .clk         (core_clk),
-      .enable      (write[c]),
+      .enable      (write[c] | mbist_write),
       .test_enable (scan_en),
       .gated_clk   (clk_write)
     );
 
     always_ff @(posedge clk_write) begin
-      write_register <= write_data[128*(c%2) +: 128];
+      write_register <= mbist_drive ? mbist_data : write_data[128*(c%2) +: 128];
     end
 
     assign request_data[c] = write_register;
@@ -94,10 +105,10 @@ module vsma_act_buffer
       end
     end
 
-    // Register the read data at E1
+    // Register the read data at E1, for a run or the memory test
     vsma_clock_gate u_gate_read (
       .clk         (core_clk),
-      .enable      (read_e0[c]),
+      .enable      (read_e0[c] | mbist_read_e0),
       .test_enable (scan_en),
       .gated_clk   (clk_read)
     );
@@ -173,26 +184,30 @@ module vsma_act_buffer
       scale_request_read <= 1'b0;
       scale_read_e0 <= 1'b0;
     end else begin
-      scale_request_enable <= read | write_scale;
-      scale_request_write <= write_scale;
+      scale_request_enable <= mbist_drive | read | write_scale;
+      scale_request_write <= mbist_drive ? mbist_write : write_scale;
       scale_request_read <= read;
       scale_read_e0 <= scale_request_read;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    scale_request_address <= write_scale ? write_entry : read_entry;
+    if (mbist_drive) begin
+      scale_request_address <= mbist_address;
+    end else begin
+      scale_request_address <= write_scale ? write_entry : read_entry;
+    end
   end
 
   vsma_clock_gate u_gate_scale_write (
     .clk         (core_clk),
-    .enable      (write_scale),
+    .enable      (write_scale | mbist_write),
     .test_enable (scan_en),
     .gated_clk   (clk_scale_write)
   );
 
   always_ff @(posedge clk_scale_write) begin
-    scale_request_data <= write_data[31:0];
+    scale_request_data <= mbist_drive ? mbist_data[31:0] : write_data[31:0];
   end
 
   vsma_sram_256x32 u_act_scale_mem (
@@ -208,7 +223,7 @@ module vsma_act_buffer
   // Register the scale read data
   vsma_clock_gate u_gate_scale_read (
     .clk         (core_clk),
-    .enable      (scale_read_e0),
+    .enable      (scale_read_e0 | mbist_read_e0),
     .test_enable (scan_en),
     .gated_clk   (clk_scale_read)
   );
@@ -216,5 +231,9 @@ module vsma_act_buffer
   always_ff @(posedge clk_scale_read) begin
     scale_e1 <= scale_read_data;
   end
+
+  // Give the memory test every E1 word
+  assign act_e1 = data_e1;
+  assign act_scale_e1 = scale_e1;
 
 endmodule

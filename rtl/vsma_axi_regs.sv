@@ -5,6 +5,7 @@ module vsma_axi_regs
   input  logic        axi_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic [3:0]  macro_id,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -39,7 +40,18 @@ module vsma_axi_regs
   output logic [7:0]  queued_act_base,
   output logic [7:0]  queued_act_step,
   output logic [7:0]  queued_wgt_base,
-  output logic [7:0]  queued_wgt_step
+  output logic [7:0]  queued_wgt_step,
+  input  logic        mbist_ack,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [MBIST_SRAMS-1:0] mbist_fail,
+  input  logic [7:0]  mbist_drops,
+  input  logic        mbist_fail_valid,
+  input  logic [3:0]  mbist_fail_sram,
+  input  logic [7:0]  mbist_fail_address,
+  input  logic [2:0]  mbist_fail_element,
+  input  logic [2:0]  mbist_fail_background,
+  output logic        mbist_request
 );
 
   localparam int CONFIG_BYTES = 10;
@@ -75,7 +87,15 @@ module vsma_axi_regs
   logic                    write_error;
   logic                    clk_snapshot;
 
+  logic                    mbist_queued;
+  logic                    mbist_start_write;
+  logic                    mbist_start_error;
+  logic                    mbist_start_accept;
+  logic                    mbist_refused;
+
   logic [READ_BITS-1:0]    status;
+  logic [READ_BITS-1:0]    mbist_status;
+  logic [READ_BITS-1:0]    mbist_failure;
   logic [READ_BITS-1:0]    info;
   logic [3:0]              revision;
   logic [READ_BITS-1:0]    read_value;
@@ -97,6 +117,7 @@ module vsma_axi_regs
     case (s_axi_awaddr)
       REG_CTRL, REG_STATUS, REG_PASSES, REG_ENTRIES, REG_GROUP: write_known = 1'b1;
       REG_ACT_BASE, REG_ACT_STEP, REG_WGT_BASE, REG_WGT_STEP, REG_INFO: write_known = 1'b1;
+      REG_MBIST_CTRL, REG_MBIST_STATUS, REG_MBIST_FAIL: write_known = 1'b1;
       default: write_known = 1'b0;
     endcase
   end
@@ -168,13 +189,20 @@ module vsma_axi_regs
   assign entries = {entries_high, entries_low};
   assign group_size = {group_high, group_low};
 
-  // Check a START against the core state and the configuration
+  // Check a START against the core state and the configuration. A START of
+  // either kind that the core has not yet taken counts as queued for both.
   assign queued = start_request ^ start_ack;
+  assign mbist_queued = mbist_request ^ mbist_ack;
   assign start_write = write_accept & (s_axi_awaddr == REG_CTRL) & s_axi_wstrb[0] & s_axi_wdata[0];
   assign config_valid = (passes != '0) & (entries != '0) & (entries <= 9'd256) & (group_size != '0);
-  assign start_error = !core_rst_n | queued | !config_valid;
+  assign start_error = !core_rst_n | queued | mbist_busy | mbist_queued | !config_valid;
   assign start_accept = start_write & !start_error;
-  assign write_error = !write_known | (start_write & start_error);
+
+  assign mbist_start_write = write_accept & (s_axi_awaddr == REG_MBIST_CTRL) & s_axi_wstrb[0] & s_axi_wdata[0];
+  assign mbist_start_error = !core_rst_n | busy | queued | mbist_busy | mbist_queued | scan_mode;
+  assign mbist_start_accept = mbist_start_write & !mbist_start_error;
+
+  assign write_error = !write_known | (start_write & start_error) | (mbist_start_write & mbist_start_error);
 
   // Snapshot the run for the core, which reads it while the request is pending
   vsma_clock_gate u_gate_snapshot (
@@ -200,6 +228,17 @@ module vsma_axi_regs
       start_request <= 1'b0;
     end else if (start_accept) begin
       start_request <= !start_request;
+    end
+  end
+
+  // Toggle the memory test request, and keep whether the last MBIST START was refused
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      mbist_request <= 1'b0;
+      mbist_refused <= 1'b0;
+    end else if (mbist_start_write) begin
+      mbist_request <= mbist_request ^ mbist_start_accept;
+      mbist_refused <= mbist_start_error;
     end
   end
 
@@ -235,19 +274,26 @@ module vsma_axi_regs
 
   assign info = {4'd0, revision, 4'd0, 4'(LANES), 4'd0, macro_id};
 
+  assign mbist_status = {mbist_drops, 3'd0, mbist_fail, mbist_refused, mbist_queued, mbist_done, mbist_busy};
+  assign mbist_failure = {mbist_fail_valid, 3'd0, mbist_fail_sram, 1'b0, mbist_fail_background, 1'b0,
+                          mbist_fail_element, mbist_fail_address};
+
   always_comb begin
     read_known = 1'b1;
     case (s_axi_araddr)
-      REG_CTRL:     read_value = '0;
-      REG_STATUS:   read_value = status;
-      REG_PASSES:   read_value = {8'd0, passes};
-      REG_ENTRIES:  read_value = {15'd0, entries};
-      REG_GROUP:    read_value = {8'd0, group_size};
-      REG_ACT_BASE: read_value = {16'd0, act_base};
-      REG_ACT_STEP: read_value = {16'd0, act_step};
-      REG_WGT_BASE: read_value = {16'd0, wgt_base};
-      REG_WGT_STEP: read_value = {16'd0, wgt_step};
-      REG_INFO:     read_value = info;
+      REG_CTRL:         read_value = '0;
+      REG_STATUS:       read_value = status;
+      REG_PASSES:       read_value = {8'd0, passes};
+      REG_ENTRIES:      read_value = {15'd0, entries};
+      REG_GROUP:        read_value = {8'd0, group_size};
+      REG_ACT_BASE:     read_value = {16'd0, act_base};
+      REG_ACT_STEP:     read_value = {16'd0, act_step};
+      REG_WGT_BASE:     read_value = {16'd0, wgt_base};
+      REG_WGT_STEP:     read_value = {16'd0, wgt_step};
+      REG_INFO:         read_value = info;
+      REG_MBIST_CTRL:   read_value = '0;
+      REG_MBIST_STATUS: read_value = mbist_status;
+      REG_MBIST_FAIL:   read_value = mbist_failure;
       default: begin
         read_value = '0;
         read_known = 1'b0;

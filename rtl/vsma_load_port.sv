@@ -9,6 +9,8 @@ module vsma_load_port
   input  logic [3:0]   ld_in_id,
   input  logic [11:0]  ld_in_addr,
   input  logic [255:0] ld_in_data,
+  input  logic         mbist_busy,
+  input  logic         mbist_take,
   output logic         ld_out_valid,
   output logic [3:0]   ld_out_id,
   output logic [11:0]  ld_out_addr,
@@ -20,7 +22,8 @@ module vsma_load_port
   output logic         write_cycle,
   output logic         chs_push,
   output logic [7:0]   write_entry,
-  output logic [255:0] write_data
+  output logic [255:0] write_data,
+  output logic [7:0]   mbist_drops
 );
 
   logic         west_valid;
@@ -29,6 +32,7 @@ module vsma_load_port
   logic [255:0] west_data;
 
   logic         local_beat;
+  logic         decode_beat;
   logic [3:0]   target;
 
   // Forward the beat east. The stages have no reset, so that a copy in reset still passes beats on.
@@ -48,6 +52,7 @@ module vsma_load_port
 
   // Decode a local beat
   assign local_beat = rst_n & west_valid & ((west_id == macro_id) | (west_id == BROADCAST_ID));
+  assign decode_beat = local_beat & !mbist_busy;
   assign target = west_addr[11:8];
 
   // Register the decode beside the first stage. The write then takes its cycle while the beat is in
@@ -61,14 +66,14 @@ module vsma_load_port
       write_cycle <= 1'b0;
       chs_push <= 1'b0;
     end else begin
-      write_act[0] <= local_beat & (target == TARGET_ACT_LOW);
-      write_act[1] <= local_beat & (target == TARGET_ACT_HIGH);
-      write_wgt[0] <= local_beat & (target == TARGET_WGT_LOW);
-      write_wgt[1] <= local_beat & (target == TARGET_WGT_HIGH);
-      write_act_scale <= local_beat & (target == TARGET_ACT_SCALE);
-      write_wgt_scale <= local_beat & (target == TARGET_WGT_SCALE);
-      write_cycle <= local_beat & (target <= TARGET_WGT_SCALE);
-      chs_push <= local_beat & (target == TARGET_CHANNEL_SCALE);
+      write_act[0] <= decode_beat & (target == TARGET_ACT_LOW);
+      write_act[1] <= decode_beat & (target == TARGET_ACT_HIGH);
+      write_wgt[0] <= decode_beat & (target == TARGET_WGT_LOW);
+      write_wgt[1] <= decode_beat & (target == TARGET_WGT_HIGH);
+      write_act_scale <= decode_beat & (target == TARGET_ACT_SCALE);
+      write_wgt_scale <= decode_beat & (target == TARGET_WGT_SCALE);
+      write_cycle <= decode_beat & (target <= TARGET_WGT_SCALE);
+      chs_push <= decode_beat & (target == TARGET_CHANNEL_SCALE);
     end
   end
 
@@ -77,5 +82,14 @@ module vsma_load_port
   end
 
   assign write_data = ld_out_data;
+
+  // Drop the local beats sampled while the memory test is busy, and count them up to 255
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || mbist_take) begin
+      mbist_drops <= 8'd0;
+    end else if (local_beat && mbist_busy && mbist_drops != 8'd255) begin
+      mbist_drops <= mbist_drops + 8'd1;
+    end
+  end
 
 endmodule

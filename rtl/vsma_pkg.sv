@@ -18,6 +18,9 @@ package vsma_pkg;
   localparam int CHS_INDEX_BITS = $clog2(CHS_DEPTH);
   localparam int CHS_FILL_BITS = $clog2(CHS_DEPTH + 1);
 
+  // memory self-test: the activation macros and their scale macro, then the weight macros and theirs
+  localparam int MBIST_SRAMS = TILES / 2 + 1 + WGT_MACROS + 1;
+
   // arithmetic widths
   localparam int DOT_BITS = 12;
   localparam int SCALE_PRODUCT_BITS = 8;
@@ -45,5 +48,8 @@ package vsma_pkg;
   localparam logic [11:0] REG_WGT_BASE = 12'h01C;
   localparam logic [11:0] REG_WGT_STEP = 12'h020;
   localparam logic [11:0] REG_INFO = 12'h024;
+  localparam logic [11:0] REG_MBIST_CTRL = 12'h028;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h02C;
+  localparam logic [11:0] REG_MBIST_FAIL = 12'h030;
 
 endpackage

@@ -14,12 +14,19 @@ module vsma_wgt_buffer
   input  logic [7:0]                             write_entry,
   input  logic [255:0]                           write_data,
   input  logic [CHS_BITS-1:0]                    pass_chs,
+  input  logic                                   mbist_drive,
+  input  logic                                   mbist_write,
+  input  logic [7:0]                             mbist_address,
+  input  logic [127:0]                           mbist_data,
+  input  logic                                   mbist_read_e0,
   output logic [TILES/2-1:0]                     column_valid,
   output logic [TILES/2-1:0]                     column_first,
   output logic [TILES/2-1:0]                     column_last,
   output logic [TILES/2-1:0][WGT_BITS-1:0]       column_wgt,
   output logic [TILES/2-1:0][WGT_SCALE_BITS-1:0] column_wgt_scale,
-  output logic [TILES/2-1:0][CHS_BITS-1:0]       column_chs
+  output logic [TILES/2-1:0][CHS_BITS-1:0]       column_chs,
+  output logic [WGT_MACROS-1:0][127:0]           wgt_e1,
+  output logic [31:0]                            wgt_scale_e1
 );
 
   localparam int COLUMNS = TILES / 2;
@@ -47,10 +54,8 @@ module vsma_wgt_buffer
   logic                           scale_request_write;
   logic [7:0]                     scale_request_address;
   logic [31:0]                    scale_request_data;
-  // verilator lint_off UNUSEDSIGNAL
   logic [31:0]                    scale_read_data;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [WGT_SCALE_BITS-1:0]      scale_e1;
+  logic [31:0]                    scale_e1;
 
   logic                           clk_scale_write;
   logic                           clk_scale_read;
@@ -90,38 +95,42 @@ module vsma_wgt_buffer
     // Write macros 0 and 1 from target 2, macro 2 from target 3
     assign write[m] = write_pair[m / 2];
 
-    // Register the request at E-1
+    // Register the request at E-1, from the memory test while it drives
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         request_enable[m] <= 1'b0;
         request_write[m] <= 1'b0;
       end else begin
-        request_enable[m] <= read | write[m];
-        request_write[m] <= write[m];
+        request_enable[m] <= mbist_drive | read | write[m];
+        request_write[m] <= mbist_drive ? mbist_write : write[m];
       end
     end
 
     always_ff @(posedge core_clk) begin
-      request_address[m] <= write[m] ? write_entry : read_entry;
+      if (mbist_drive) begin
+        request_address[m] <= mbist_address;
+      end else begin
+        request_address[m] <= write[m] ? write_entry : read_entry;
+      end
     end
 
     vsma_clock_gate u_gate_write (
       .clk         (core_clk),
-      .enable      (write[m]),
+      .enable      (write[m] | mbist_write),
       .test_enable (scan_en),
       .gated_clk   (clk_write)
     );
 
     always_ff @(posedge clk_write) begin
-      write_register <= write_data[128*(m%2) +: 128];
+      write_register <= mbist_drive ? mbist_data : write_data[128*(m%2) +: 128];
     end
 
     assign request_data[m] = write_register;
 
-    // Register the read data at E1
+    // Register the read data at E1, for a run or the memory test
     vsma_clock_gate u_gate_read (
       .clk         (core_clk),
-      .enable      (read_e0),
+      .enable      (read_e0 | mbist_read_e0),
       .test_enable (scan_en),
       .gated_clk   (clk_read)
     );
@@ -171,24 +180,28 @@ module vsma_wgt_buffer
       scale_request_enable <= 1'b0;
       scale_request_write <= 1'b0;
     end else begin
-      scale_request_enable <= read | write_scale;
-      scale_request_write <= write_scale;
+      scale_request_enable <= mbist_drive | read | write_scale;
+      scale_request_write <= mbist_drive ? mbist_write : write_scale;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    scale_request_address <= write_scale ? write_entry : read_entry;
+    if (mbist_drive) begin
+      scale_request_address <= mbist_address;
+    end else begin
+      scale_request_address <= write_scale ? write_entry : read_entry;
+    end
   end
 
   vsma_clock_gate u_gate_scale_write (
     .clk         (core_clk),
-    .enable      (write_scale),
+    .enable      (write_scale | mbist_write),
     .test_enable (scan_en),
     .gated_clk   (clk_scale_write)
   );
 
   always_ff @(posedge clk_scale_write) begin
-    scale_request_data <= write_data[31:0];
+    scale_request_data <= mbist_drive ? mbist_data[31:0] : write_data[31:0];
   end
 
   vsma_sram_256x32 u_wgt_scale_mem (
@@ -201,17 +214,22 @@ module vsma_wgt_buffer
     .read_data  (scale_read_data)
   );
 
-  // Register the scale read data
+  // Register the whole scale word, although the columns take only the lane
+  // scales, so that the memory test compares every bit of the macro
   vsma_clock_gate u_gate_scale_read (
     .clk         (core_clk),
-    .enable      (read_e0),
+    .enable      (read_e0 | mbist_read_e0),
     .test_enable (scan_en),
     .gated_clk   (clk_scale_read)
   );
 
   always_ff @(posedge clk_scale_read) begin
-    scale_e1 <= scale_read_data[WGT_SCALE_BITS-1:0];
+    scale_e1 <= scale_read_data;
   end
+
+  // Give the memory test every E1 word
+  assign wgt_e1 = data_e1;
+  assign wgt_scale_e1 = scale_e1;
 
   // Load the column registers at E2, each feeding one tile above and one below the band
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
@@ -242,7 +260,7 @@ module vsma_wgt_buffer
 
     always_ff @(posedge clk_column) begin
       wgt_register <= weights_e1[WGT_BITS-1:0];
-      wgt_scale_register <= scale_e1;
+      wgt_scale_register <= scale_e1[WGT_SCALE_BITS-1:0];
     end
 
     assign column_wgt[c] = wgt_register;
