@@ -50,7 +50,7 @@ module vsma_load_port
     ld_out_data <= west_data;
   end
 
-  // Decode a local beat
+  // Decode a local beat, and none while the memory test is busy
   assign local_beat = rst_n & west_valid & ((west_id == macro_id) | (west_id == BROADCAST_ID));
   assign decode_beat = local_beat & !mbist_busy;
   assign target = west_addr[11:8];
@@ -83,7 +83,7 @@ module vsma_load_port
 
   assign write_data = ld_out_data;
 
-  // Drop the local beats sampled while the memory test is busy, and count them up to 255
+  // Count the local beats dropped during the memory test, up to 255
   always_ff @(posedge core_clk) begin
     if (!rst_n || mbist_take) begin
       mbist_drops <= 8'd0;

@@ -86,7 +86,8 @@ module vsma_mbist
   logic                   clear;
   logic                   clk_record;
 
-  // Bit i of background k+1 is bit k of i, and background 0 is solid
+  // Form the word of a background. Bit i of background k+1 is bit k of i, and
+  // background 0 is all zeros.
   function automatic logic [127:0] background_word(input logic [2:0] number, input logic complement);
     logic [127:0] word;
     for (int i = 0; i < 128; i++) begin

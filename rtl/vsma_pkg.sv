@@ -18,7 +18,7 @@ package vsma_pkg;
   localparam int CHS_INDEX_BITS = $clog2(CHS_DEPTH);
   localparam int CHS_FILL_BITS = $clog2(CHS_DEPTH + 1);
 
-  // memory self-test: the activation macros and their scale macro, then the weight macros and theirs
+  // memory self-test, SRAMs in the order of the fail bits
   localparam int MBIST_SRAMS = TILES / 2 + 1 + WGT_MACROS + 1;
 
   // arithmetic widths
