@@ -12,7 +12,7 @@ TOP_SIGNOFF = signoff/vsma.toml
 GRADE_TILE = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma_tile_1250/config.mk
 GRADE_TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma_1250/config.mk
 
-.PHONY: all synth tile ci ci-sources ci-eco-sources ci-row ci-tile ci-top ci-cases clean
+.PHONY: all synth tile ci ci-sources ci-row ci-tile ci-top ci-cases clean
 
 all: tile
 
@@ -22,7 +22,6 @@ include flow/handoff.mk
 include flow/row.mk
 include flow/tile_bench.mk
 include flow/release.mk
-include flow/eco.mk
 include flow/grade.mk
 include flow/layers.mk
 include flow/test_views.mk
@@ -70,7 +69,7 @@ ci: tools-present
 	@echo "ci: the 1.25 GHz grade's part, log in build/logs/ci_grade.log"
 	$(MAKE) --no-print-directory ci-grade > build/logs/ci_grade.log 2>&1 & grade=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory ci-sources ci-eco-sources tile-bench ci-row ci-tile ci-top ci-cases || status=1; \
+	$(MAKE) --no-print-directory ci-sources tile-bench ci-row ci-tile ci-top ci-cases || status=1; \
 	wait $$grade || { tail -n 40 build/logs/ci_grade.log; echo "ci: the grade's part failed"; status=1; }; \
 	grep -h "^ci grade\|^SIGNOFF" build/logs/ci_grade.log; \
 	test $$status = 0
@@ -81,12 +80,6 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 ci-sources:
 	@echo "ci: sign-off of the sources ($(CI_SIGNOFF_CHECKS))"
 	$(SIGNOFF) $(TOP_SIGNOFF) -j 4 --only $(CI_SIGNOFF_CHECKS)
-
-# The same on the metal change's patched sources, with its own bench run
-ci-eco-sources:
-	@echo "ci: sign-off of the metal change's patched sources ($(CI_SIGNOFF_CHECKS))"
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) signoff/vsma_eco.toml -j 4 --only $(CI_SIGNOFF_CHECKS) --out build/signoff/vsma_eco
 
 # Four RTL copies in a row, and the row that chains its bus one cycle late
 ci-row:
@@ -151,8 +144,7 @@ ci-cases:
 	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 	$(MAKE) --no-print-directory integration-figures-case
-	$(MAKE) --no-print-directory base-check-case
-	$(MAKE) --no-print-directory eco-bench-case
+	$(MAKE) --no-print-directory tile-check-case
 	$(MAKE) --no-print-directory transition-cases views-cases pattern-cases
 
 clean:

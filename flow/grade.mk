@@ -1,51 +1,33 @@
-# The 1.25 GHz grade: release 1.3.1's function, outlines, pins and spare
-# cells, closed with core_clk at 800 ps and axi_clk at 1,600 ps
+# The 1.25 GHz grade: the 1.125 GHz product's function, outlines, pins and
+# spare cells, closed with core_clk at 800 ps and axi_clk at 1,600 ps
 
 .PHONY: grade-sources
 
 GRADE = build/grade
 GRADE_SOURCE = $(GRADE)/src
-# The grade's own changes, each a patch in a folder of its own with the
-# report that gives its reason, applied in the folders' order after the
-# metal change's patches
-GRADE_PATCHES = $(sort $(wildcard grade/*/*.patch))
 GRADE_CORE_NS = 0.8
 GRADE_AXI_NS = 1.6
 
-# A copy of the frozen sources, patched in folder $(1) by the patches $(2)
-# and logged in $(3). A patch that needs an offset or fuzz was made against
-# other files, so it fails too.
-define patched_sources
-echo "sources: copying rtl/, tb/, model/, the case files and design.json to $(1)"
-rm -rf $(1)
-mkdir -p $(1)/tests/cases $(dir $(3))
-cp -r rtl tb model design.json $(1)/
-cp tests/cases/*.hex $(1)/tests/cases/
-for patch in $(2); do \
-  echo "sources: applying $$patch"; \
-  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch > $(3) 2>&1 || \
-    { cat $(3); echo "sources: $$patch does not apply to $(1)"; exit 1; }; \
-  if grep -Eq "offset|fuzz" $(3); then \
-    cat $(3); echo "sources: $$patch does not apply cleanly"; exit 1; \
-  fi; \
-done
-endef
-
-# The grade's sources and their descriptions at its clocks: the macro's,
-# with the bench's runs, and the tile's
+# The grade's copy of the sources and their descriptions at its clocks: the
+# macro's, with the bench's runs, and the tile's. The copy keeps the paths
+# of release 1.5's grade, whose tile layout the grade keeps.
 grade-sources:
-	@$(call patched_sources,$(GRADE_SOURCE),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE)/patch.log)
-	python3 scripts/eco_design.py $(GRADE_SOURCE) $(GRADE)/design.json --runs $(GRADE)/bench_runs.txt \
+	@echo "sources: copying rtl/, tb/, model/, the case files and design.json to $(GRADE_SOURCE)"
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)/tests/cases
+	cp -r rtl tb model design.json $(GRADE_SOURCE)/
+	cp tests/cases/*.hex $(GRADE_SOURCE)/tests/cases/
+	python3 scripts/design_copy.py $(GRADE_SOURCE) $(GRADE)/design.json --runs $(GRADE)/bench_runs.txt \
 	  --clock core_clk=$(GRADE_CORE_NS) --clock axi_clk=$(GRADE_AXI_NS) \
 	  --flow-config flow/vsma_1250/config.mk --sdc constraints/1250/vsma_func.sdc
-	python3 scripts/eco_design.py $(GRADE_SOURCE) $(GRADE)/vsma_tile.json --design designs/vsma_tile.json \
+	python3 scripts/design_copy.py $(GRADE_SOURCE) $(GRADE)/vsma_tile.json --design designs/vsma_tile.json \
 	  --clock core_clk=$(GRADE_CORE_NS) --flow-config flow/vsma_tile_1250/config.mk \
 	  --sdc constraints/1250/vsma_tile_func.sdc
 
 # Layout, sign-off, hand-off views and own checks of the grade. Every part
 # runs even when an earlier one fails, and the target fails if any did.
 .PHONY: grade-signoff grade-signoff-build grade-signoff-runs grade-handoff grade-own-checks \
-  grade-handoff-compare
+  grade-handoff-compare grade-tile-check
 
 GRADE_TILE_SIGNOFF = signoff/vsma_tile_1250.toml
 GRADE_TOP_SIGNOFF = signoff/vsma_1250.toml
@@ -66,15 +48,18 @@ GRADE_HANDOFF_SETTINGS = HANDOFF=$(GRADE_HANDOFF) \
   HANDOFF_TILE_LAYOUT=build/signoff/vsma_tile_1250/layout \
   HANDOFF_TILE_PARASITICS=build/signoff/vsma_tile_1250/parasitics \
   HANDOFF_GDS=build/vsma_1250/final.gds HANDOFF_ABSTRACT=build/vsma_1250/abstract \
-  HANDOFF_FUNC_SDC=constraints/1250/vsma_func.sdc HANDOFF_TIME=$(GRADE_HANDOFF_TIME)
+  HANDOFF_FUNC_SDC=constraints/1250/vsma_func.sdc HANDOFF_TIME=$(MACRO_HANDOFF_TIME) \
+  HANDOFF_TILE_TIME=$(GRADE_TILE_HANDOFF_TIME)
 
-# The grade's views carry release 1.4's time in their SPEF headers (commit
-# 9500808), since its layouts are that release's
-GRADE_HANDOFF_TIME = 1798329050
+# The grade's macro views carry revision 2's time, as the 1.125 GHz
+# product's do, and its tile views keep release 1.4's time (commit 9500808),
+# with which release 1.5 handed off the same tile
+GRADE_TILE_HANDOFF_TIME = 1798329050
 
 grade-signoff:
 	$(MAKE) --no-print-directory grade-signoff-build
 	status=0; \
+	$(MAKE) --no-print-directory grade-tile-check || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-runs || status=1; \
 	$(MAKE) --no-print-directory grade-handoff RUN=$(GRADE_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory grade-handoff-compare || status=1; \
@@ -95,11 +80,17 @@ grade-signoff-runs:
 grade-handoff:
 	$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_SETTINGS)
 
-# The grade's hand-off must equal release 1.4's, file by file. Its macro
-# LEF is release 1.3.1's.
+grade-tile-check:
+	$(MAKE) --no-print-directory tile-check TILE_CHECK=vsma_tile_1250.gds=build/vsma_tile_1250/final.gds
+
+# The grade's tile views must equal release 1.5's, which are release 1.4's,
+# until release 2.0's grade manifest is committed and every file must equal
+# it
+GRADE_MANIFEST = releases/release_2_0_grade_manifest.txt
+GRADE_TILE_MANIFEST = releases/release_1_4_grade_manifest.txt
 grade-handoff-compare:
 	$(MAKE) --no-print-directory handoff-compare HANDOFF=$(GRADE_HANDOFF) \
-	  HANDOFF_REFERENCE=grade/release_1_4_manifest.txt
+	  $(call handoff_reference,$(GRADE_MANIFEST),$(GRADE_TILE_MANIFEST))
 
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_SETTINGS)
@@ -143,7 +134,7 @@ grade-integration-figures:
 	  --output doc/integration_figures_1250.rst
 
 # The grade's tile keeps release 1.3's pins, which this table holds, taken
-# from that tile's floorplan as make rebuilds it from the frozen sources
+# from the 1.125 GHz product's tile floorplan, which is still release 1.3's
 .PHONY: grade-tile-pin-table
 grade-tile-pin-table:
 	$(TILE) floorplan

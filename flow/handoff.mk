@@ -30,15 +30,17 @@ HANDOFF_FUNC_SDC ?= $(HANDOFF_CONSTRAINTS)/$(HANDOFF_TOP)_func.sdc
 HANDOFF_SDC_LEAVE_OUT ?= constraints/vsma_srams.sdc
 
 # Sign-off's extractor writes the time of extraction into each SPEF
-# header. The copies carry the commit's time there instead, so that one
-# extraction gives one file at one commit. The GDS has its time fields at
-# zero already.
+# header. The copies carry a time that make gives instead, the commit's by
+# default, so that one extraction gives one file. The tile's views may keep
+# an earlier release's time. The GDS has its time fields at zero already.
 HANDOFF_TIME ?= $(shell git log -1 --format=%ct HEAD)
+HANDOFF_TILE_TIME ?= $(HANDOFF_TIME)
 
 # Build the views, then their manifest. The netlist holds the macro and its
 # tile, and the tile's parasitics come beside the macro's.
 handoff:
 	@test -n "$(RUN)" || { echo "handoff: name the run that the views come from, for example RUN=top-09"; exit 1; }
+	@test -n "$(HANDOFF_TIME)" -a -n "$(HANDOFF_TILE_TIME)" || { echo "handoff: no time for the SPEF headers"; exit 1; }
 	@echo "handoff: views of run $(RUN) into $(HANDOFF)"
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -49,7 +51,7 @@ handoff:
 	  cp $(HANDOFF_ABSTRACT)/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF)/$(HANDOFF_TOP)_$$corner.lib; \
 	  python3 scripts/handoff_spef.py --spef $(HANDOFF_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
 	    --output $(HANDOFF)/$(HANDOFF_TOP)_$$corner.spef; \
-	  python3 scripts/handoff_spef.py --spef $(HANDOFF_TILE_PARASITICS)/$$corner.spef --time $(HANDOFF_TIME) \
+	  python3 scripts/handoff_spef.py --spef $(HANDOFF_TILE_PARASITICS)/$$corner.spef --time $(HANDOFF_TILE_TIME) \
 	    --output $(HANDOFF)/$(HANDOFF_TILE)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
@@ -66,7 +68,8 @@ handoff:
 	  echo "# $(HANDOFF_TOP) hand-off views"; \
 	  echo "commit $$commit"; \
 	  echo "run $(RUN)"; \
-	  echo "time $$(date -u -d @$(HANDOFF_TIME) +%Y-%m-%dT%H:%M:%SZ) in the SPEF headers, 0 in the GDS"; \
+	  echo "time $$(date -u -d @$(HANDOFF_TIME) +%Y-%m-%dT%H:%M:%SZ) in the macro's SPEF headers," \
+	    "$$(date -u -d @$(HANDOFF_TILE_TIME) +%Y-%m-%dT%H:%M:%SZ) in the tile's, 0 in the GDS"; \
 	  echo "# file corner sha256"; \
 	  for file in $$(ls | grep -v MANIFEST.txt); do \
 	    corner=$$(echo $$file | sed -n 's/.*_\(SS\|TT\|FF\)\.[a-z]*$$/\1/p'); \

@@ -6,9 +6,9 @@ endif
 
 .PHONY: gds-layers gds-layers-cases
 
-# The base macro and its metal change, as make signoff builds them
-GDS_LAYERS_BEFORE ?= build/vsma/final.gds
-GDS_LAYERS_AFTER ?= build/eco/vsma/final.gds
+# The two layouts, such as a released macro's GDS and a metal change's
+GDS_LAYERS_BEFORE ?=
+GDS_LAYERS_AFTER ?=
 GDS_LAYERS_TOP ?= vsma
 GDS_LAYERS_TABLE ?= build/gds_layers/$(GDS_LAYERS_TOP).txt
 GDS_LAYERS_THREADS ?= 4
@@ -19,6 +19,8 @@ gds_layers = $(KLAYOUT_PYTHON) scripts/gds_layers.py --tech $(KIT_TECH) --thread
 # Write the table. The target measures and does not judge, so it fails
 # only when a file cannot be read or lacks the top cell.
 gds-layers:
+	@test -n "$(GDS_LAYERS_BEFORE)" -a -n "$(GDS_LAYERS_AFTER)" || \
+	  { echo "gds-layers: name both files, GDS_LAYERS_BEFORE and GDS_LAYERS_AFTER"; exit 1; }
 	$(gds_layers) --before $(GDS_LAYERS_BEFORE) --after $(GDS_LAYERS_AFTER) --top $(GDS_LAYERS_TOP) \
 	  --output $(GDS_LAYERS_TABLE)
 

@@ -27,15 +27,30 @@ integration-figures-case:
 	  $(integration_figures) --run case --records $(FIGURES_CASE) --release $(FIGURES_CASE)/release \
 	    --checks $(FIGURES_CASE_CHECKS) --output build/tests/integration_figures_missing/figures.rst
 
-# A metal-only change is signed off on the base that make rebuilds from the
-# frozen sources. That base must be the released one: its macro GDS, which
-# holds the tiles, must give the digest of the base release's hand-off.
-.PHONY: base-check base-check-case
-BASE_MANIFEST ?= eco/base_manifest.txt
-BASE_GDS ?= build/vsma/final.gds
-base_check = python3 scripts/base_check.py --manifest $(1) --file vsma.gds=$(2)
-base-check:
-	$(call base_check,$(BASE_MANIFEST),$(BASE_GDS))
-base-check-case:
-	scripts/expect_failure.sh base_manifest_drifted "differs from the base release" \
-	  $(call base_check,tests/cases/base_manifest_drifted.txt,tests/cases/base_manifest_drifted.txt)
+# Revision 2 keeps each product's released tile, so the tile's GDS must
+# give the digest of release 1.5's. The grade names its own tile.
+.PHONY: tile-check tile-check-case tile-manifest
+TILE_MANIFEST ?= releases/release_1_5_tiles.txt
+TILE_CHECK ?= vsma_tile.gds=build/vsma_tile/final.gds
+tile_check = python3 scripts/base_check.py --manifest $(1) --file $(2)
+tile-check:
+	$(call tile_check,$(TILE_MANIFEST),$(TILE_CHECK))
+tile-check-case:
+	scripts/expect_failure.sh tile_manifest_drifted "differs from the base release" \
+	  $(call tile_check,tests/cases/base_manifest_drifted.txt,vsma.gds=tests/cases/base_manifest_drifted.txt)
+
+# Write the tiles' digests from a release's build, for the next revision to
+# hold its tiles to
+TILE_MANIFEST_BUILD ?= build
+TILE_MANIFEST_COMMIT ?= $(shell git rev-parse HEAD)
+tile-manifest:
+	{ \
+	  echo "# vsma_tile GDS of both products, written by make tile-manifest"; \
+	  echo "commit $(TILE_MANIFEST_COMMIT)"; \
+	  echo "time 0 in the GDS"; \
+	  echo "# file corner sha256"; \
+	  for level in vsma_tile vsma_tile_1250; do \
+	    echo "$$level.gds - $$(sha256sum $(TILE_MANIFEST_BUILD)/$$level/final.gds | cut -d' ' -f1)"; \
+	  done; \
+	} > $(TILE_MANIFEST)
+	cat $(TILE_MANIFEST)

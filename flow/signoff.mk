@@ -3,8 +3,8 @@
 include flow/common/asap7.mk
 include tools/own_checks.mk
 
-.PHONY: signoff product-signoff signoff-build signoff-runs own-checks own-checks-cases power-parts power-parts-case \
-  transition-cases
+.PHONY: signoff product-signoff signoff-build signoff-runs product-handoff-compare own-checks own-checks-cases \
+  power-parts power-parts-case transition-cases
 
 OWN ?= build/own_checks
 OWN_RESULTS = $(OWN)/results
@@ -13,26 +13,19 @@ OWN_THREADS = 4
 # End any check that runs over an hour
 OWN_LIMIT = timeout 3600
 
-# Release 1.3.1 changes release 1.3's macro in metal alone. Make rebuilds
-# both levels of the base from the frozen sources to GDS, holds the base to
-# the base release's hand-off digests, patches a copy of the sources, and
-# maps the change onto the base's spare cells. Then it signs off the tile
-# and the changed macro, builds the hand-off views of the changed macro and
-# runs the own checks on its layout and on the patched sources. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# Revision 2 builds both levels of the 1.125 GHz product from the sources in
+# place to GDS, holds the tile to release 1.5's layout, signs off the tile and
+# the macro, builds the macro's hand-off views, compares them with the
+# released ones and runs the own checks. Every part runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = build/signoff
 TILE_BUILD_TARGETS = finish gds abstract
-BASE_BUILD_TARGETS = finish gds
-ECO_BUILD_TARGETS = synth finish gds abstract
-ECO_TOP = $(MAKE) --no-print-directory -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk
-ECO_SIGNOFF = signoff/vsma_eco.toml
-ECO_LAYOUT = build/eco/vsma
+TOP_BUILD_TARGETS = finish gds abstract
 # The hand-off views come from the same layouts, named by the commit
 SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD)
 
-# Release 1.4 adds the 1.25 GHz grade (flow/grade.mk), which builds and
-# signs off beside the 1.125 GHz product, each on its own threads and with
-# its own log
+# The 1.25 GHz grade (flow/grade.mk) builds and signs off beside the
+# 1.125 GHz product, each on its own threads and with its own log
 SIGNOFF_LOGS = build/logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -43,34 +36,48 @@ signoff:
 	status=0; \
 	wait $$product || { echo "signoff: the 1.125 GHz product failed"; status=1; }; \
 	wait $$grade || { echo "signoff: the 1.25 GHz grade failed"; status=1; }; \
-	grep -h "^SIGNOFF\|^targets:\|^manifest_compare: [PF]A" $(SIGNOFF_LOGS)/product.log $(SIGNOFF_LOGS)/grade.log || true; \
+	grep -h "^SIGNOFF\|^targets:\|^manifest_compare: [PF]A\|^base_check: [PF]A" \
+	  $(SIGNOFF_LOGS)/product.log $(SIGNOFF_LOGS)/grade.log || true; \
 	exit $$status
 
-# The 1.125 GHz product's views carry release 1.3.1's time in their SPEF
-# headers (commit 0a5254e), since the product's layout is that release's
-PRODUCT_HANDOFF_TIME = 1798309802
+# The SPEF headers of the hand-off carry fixed times, so that a rebuild
+# repeats every digest. The macro's views carry the time of revision 2's
+# first commit (0650a88). The tile's views keep release 1.3.1's time (commit
+# 0a5254e), with which release 1.5 handed off the same tile.
+MACRO_HANDOFF_TIME = 1798367483
+PRODUCT_TILE_HANDOFF_TIME = 1798309802
 product-signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
+	$(MAKE) --no-print-directory tile-check || status=1; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) HANDOFF_GDS=$(ECO_LAYOUT)/final.gds \
-	  HANDOFF_ABSTRACT=$(ECO_LAYOUT)/abstract HANDOFF_TIME=$(PRODUCT_HANDOFF_TIME) || status=1; \
-	$(MAKE) --no-print-directory handoff-compare HANDOFF_REFERENCE=eco/release_1_3_1_manifest.txt || status=1; \
+	$(MAKE) --no-print-directory handoff RUN=$(SIGNOFF_RUN) HANDOFF_TIME=$(MACRO_HANDOFF_TIME) \
+	  HANDOFF_TILE_TIME=$(PRODUCT_TILE_HANDOFF_TIME) || status=1; \
+	$(MAKE) --no-print-directory product-handoff-compare || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-build:
 	$(TILE) $(TILE_BUILD_TARGETS)
-	$(TOP) $(BASE_BUILD_TARGETS)
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory eco-sources
-	$(ECO_TOP) $(ECO_BUILD_TARGETS)
+	$(TOP) $(TOP_BUILD_TARGETS)
 
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) $(TILE_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma_tile || status=1; \
-	$(SIGNOFF) $(ECO_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
+	$(SIGNOFF) $(TOP_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
 	exit $$status
+
+# The tile's views in the hand-off must equal release 1.5's, which are
+# release 1.3.1's. The macro's are new in revision 2, so the comparison
+# lists them without judging them, until release 2.0's manifest is
+# committed and every file must equal it.
+PRODUCT_MANIFEST = releases/release_2_0_manifest.txt
+PRODUCT_TILE_MANIFEST = releases/release_1_3_1_manifest.txt
+handoff_reference = $(if $(wildcard $(1)),HANDOFF_REFERENCE=$(1),HANDOFF_REFERENCE=$(2) \
+  HANDOFF_EQUAL="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)_$(corner).spef)")
+product-handoff-compare:
+	$(MAKE) --no-print-directory handoff-compare \
+	  $(call handoff_reference,$(PRODUCT_MANIFEST),$(PRODUCT_TILE_MANIFEST))
 
 # Final views of each level, as its sign-off run leaves them. The own checks
 # take the 1.125 GHz product's levels unless the grade's are named.
@@ -81,8 +88,8 @@ TOP_LIMITS ?= signoff/vsma.limits.toml
 FUNC_SDC ?= constraints/vsma_func.sdc
 # The grade keeps its at-speed file beside its func file
 ATSPEED_SDC ?= $(dir $(FUNC_SDC))vsma_atspeed.sdc
-OWN_SOURCE ?= build/eco/src
-OWN_MODEL_CONFIG ?= flow/vsma/eco.mk
+OWN_SOURCE ?= .
+OWN_MODEL_CONFIG ?= flow/vsma/config.mk
 OWN_TILE_ABSTRACT ?= build/vsma_tile/abstract
 TILE_FINAL = $(SIGNOFF_OUT)/$(TILE_LEVEL)
 TOP_FINAL = $(SIGNOFF_OUT)/$(TOP_LEVEL)
@@ -185,9 +192,10 @@ $(CELL_MODELS): scripts/cell_models.py
 # Control outputs after reset, on the RTL and on the final netlists
 RTL_FILES = rtl/vsma_pkg.sv $(filter-out rtl/vsma_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The own checks of the RTL read the patched copy
-ECO_RTL_FILES := $(addprefix $(OWN_SOURCE)/,$(RTL_FILES))
-own-reset_x_vsma_tile_rtl own-reset_x_vsma_rtl: RTL_FILES = $(ECO_RTL_FILES)
+# The own checks of the RTL read the product's sources, which are the
+# grade's copy for the grade
+OWN_RTL_FILES := $(addprefix $(OWN_SOURCE)/,$(RTL_FILES))
+own-reset_x_vsma_tile_rtl own-reset_x_vsma_rtl: RTL_FILES = $(OWN_RTL_FILES)
 own-row_function: ROW_SOURCES = $(OWN_SOURCE)
 SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 own-reset_x_vsma_tile_rtl: $(CELL_MODELS)

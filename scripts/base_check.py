@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import sys
 
 
@@ -41,6 +42,10 @@ def main():
         name, _, path = entry.partition('=')
         if name not in digests:
             say('error: %s lists no %s' % (arguments.manifest, name))
+            failed += 1
+            continue
+        if not os.path.isfile(path):
+            say('FAIL: %s (%s) is missing' % (path, name))
             failed += 1
             continue
         with open(path, 'rb') as rebuilt:
