@@ -4,7 +4,7 @@ include flow/common/asap7.mk
 include tools/own_checks.mk
 
 .PHONY: signoff product-signoff signoff-build signoff-runs product-handoff-compare own-checks own-checks-cases \
-  power-parts power-parts-case transition-cases
+  power-parts power-parts-case transition-cases lef-compare-cases
 
 OWN ?= build/own_checks
 OWN_RESULTS = $(OWN)/results
@@ -125,7 +125,7 @@ OWN_CHECKS = \
   own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
   own-fault_grade_vsma_tile own-fault_grade_vsma own-transition_grade_vsma_tile own-transition_grade_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
-  own-row_geometry own-row_timing own-row_function own-power_parts own-repair_buffers
+  own-row_geometry own-row_timing own-row_function own-power_parts own-repair_buffers own-lef_compare
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -138,7 +138,7 @@ own-checks:
 	rm -rf $(OWN_RESULTS)
 	-$(MAKE) --no-print-directory -k -j $(OWN_JOBS) --output-sync=target \
 	  $(OWN_FIRST) $(filter-out $(OWN_FIRST),$(OWN_CHECKS))
-	python3 scripts/targets.py --results $(OWN_RESULTS)
+	python3 scripts/targets.py --results $(OWN_RESULTS) --checks $(patsubst own-%,%,$(OWN_CHECKS))
 
 own-transition_grade_vsma_tile: | own-fault_grade_vsma_tile
 own-transition_grade_vsma: | own-fault_grade_vsma
@@ -364,6 +364,22 @@ own-tile_utilization:
 own-pin_report:
 	$(call own_check,pin_report,python3 scripts/pin_report.py $(TOP_DEF))
 
+# The macro's abstract in the hand-off against release 1.5's, which both
+# products share: the outline and every pin must be the same
+LEF_REFERENCE = releases/release_1_5_lef.txt
+lef_compare = python3 scripts/lef_compare.py --macro $(HANDOFF_TOP) --reference $(LEF_REFERENCE)
+own-lef_compare:
+	$(call own_check,lef_compare,$(lef_compare) $(HANDOFF)/$(HANDOFF_TOP).lef)
+
+# The released abstract written back as a LEF must pass, and with one pin
+# moved it must fail
+LEF_CASE = $(OWN_CASES)/lef_pin_moved
+lef-compare-cases:
+	python3 tests/cases/lef_pin_moved.py --summary $(LEF_REFERENCE) --output $(LEF_CASE)
+	$(lef_compare) $(LEF_CASE)/same.lef
+	scripts/expect_failure.sh lef_pin_moved "pin ld_out_data\[100\]: 1 of 1 shapes differ" \
+	  $(lef_compare) $(LEF_CASE)/moved.lef
+
 # Bad inputs that each own check must refuse, with the reason it must give
 OWN_CASES = build/tests
 FLAT_CASE = $(OWN_CASES)/flat_skewed
@@ -437,11 +453,13 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	    $(TILE_UTILIZATION_BAND)
 	scripts/expect_failure.sh targets_failed "failed or did not run" \
 	  python3 scripts/targets.py --results tests/cases/targets_failed
+	scripts/expect_failure.sh targets_orphan "ir_shares measure no target" \
+	  python3 scripts/targets.py --results tests/cases/targets_failed --checks ir_share ir_shares
 	scripts/expect_failure.sh repair_buffers_over "over the 100 target" $(repair_buffers) --limit 100
 	scripts/expect_failure.sh power_over "over the 1 mW target" \
 	  $(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
 	    --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit 1
-	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases
+	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases lef-compare-cases
 	@echo "own checks: every case failed as expected"
 
 # Power by part of the macro and by unit of the tile, from the power check

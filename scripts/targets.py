@@ -40,6 +40,7 @@ TARGETS = [
      ['row_geometry', 'row_timing', 'row_function']),
     ('Power at the TT workload, by part', ['power_parts']),
     ('Repair buffers at the top', ['repair_buffers']),
+    ('Outline and pins of the macro\'s abstract as released', ['lef_compare']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 
@@ -70,7 +71,15 @@ def main():
     parser = argparse.ArgumentParser(description='Lists every target that sign-off does not measure, with the '
                                      'verdict and summary of each check that measures it.')
     parser.add_argument('--results', required=True, help='folder of the checks\' NAME.status and NAME.log files')
+    parser.add_argument('--checks', nargs='+', help='the checks that were started, each of which must have a target')
     arguments = parser.parse_args()
+
+    # Every check that was started must be in the table
+    listed = {name for _, names in TARGETS for name in names}
+    orphans = sorted(set(arguments.checks or []) - listed)
+    if orphans:
+        print('targets: FAIL: %s measure no target of the table' % ', '.join(orphans))
+        return 1
 
     # Gather the checks of each target
     rows = []
