@@ -39,6 +39,7 @@ GRADE_SIGNOFF_RUN ?= signoff-1250-$(shell git rev-parse --short HEAD)
 GRADE_OWN_SETTINGS = OWN=build/own_checks_1250 TILE_LEVEL=vsma_tile_1250 TOP_LEVEL=vsma_1250 \
   TILE_LIMITS=signoff/vsma_tile_1250.limits.toml TOP_LIMITS=signoff/vsma_1250.limits.toml \
   FUNC_SDC=constraints/1250/vsma_func.sdc OWN_SOURCE=$(GRADE_SOURCE) OWN_MODEL_CONFIG=flow/vsma_1250/config.mk \
+  OWN_TILE_SIGNOFF=$(GRADE_TILE_SIGNOFF) OWN_TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF) \
   OWN_TILE_ABSTRACT=build/vsma_tile_1250/abstract POWER_LIMIT=139 \
   HANDOFF=$(GRADE_HANDOFF) ROW_BUILD=build/handoff_row_1250 ROW_PICTURE=doc/images/vsma_1250_row.png \
   VIEWS=build/test_views_1250 VIEWS_WORK=build/test_views_work_1250 VIEWS_PERIOD=800 \

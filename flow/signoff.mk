@@ -4,7 +4,7 @@ include flow/common/asap7.mk
 include tools/own_checks.mk
 
 .PHONY: signoff product-signoff signoff-build signoff-runs product-handoff-compare own-checks own-checks-cases \
-  power-parts power-parts-case transition-cases lef-compare-cases
+  power-parts power-parts-case transition-cases lef-compare-cases mbist-power-cases
 
 OWN ?= build/own_checks
 OWN_RESULTS = $(OWN)/results
@@ -85,6 +85,8 @@ TILE_LEVEL ?= vsma_tile
 TOP_LEVEL ?= vsma
 TILE_LIMITS ?= signoff/vsma_tile.limits.toml
 TOP_LIMITS ?= signoff/vsma.limits.toml
+OWN_TILE_SIGNOFF ?= $(TILE_SIGNOFF)
+OWN_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 FUNC_SDC ?= constraints/vsma_func.sdc
 # The grade keeps its at-speed file beside its func file
 ATSPEED_SDC ?= $(dir $(FUNC_SDC))vsma_atspeed.sdc
@@ -125,7 +127,8 @@ OWN_CHECKS = \
   own-scan_capture_vsma_tile own-scan_capture_vsma_axi0 own-scan_capture_vsma_axi1 \
   own-fault_grade_vsma_tile own-fault_grade_vsma own-transition_grade_vsma_tile own-transition_grade_vsma \
   own-ir_share own-slvt_share own-tile_utilization own-pin_report own-liberty_models \
-  own-row_geometry own-row_timing own-row_function own-power_parts own-repair_buffers own-lef_compare
+  own-row_geometry own-row_timing own-row_function own-power_parts own-repair_buffers own-lef_compare \
+  own-mbist_rtl own-mbist_netlist own-mbist_power
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
@@ -380,6 +383,37 @@ lef-compare-cases:
 	scripts/expect_failure.sh lef_pin_moved "pin ld_out_data\[100\]: 1 of 1 shapes differ" \
 	  $(lef_compare) $(LEF_CASE)/moved.lef
 
+# The memory self-test. flow/mbist.mk runs the bench's self-test on the RTL
+# and on the final netlists (own-mbist_rtl, own-mbist_netlist).
+-include flow/mbist.mk
+
+# The macro's power at TT in the bench's self-test run must not exceed its
+# power in the workload. Sign-off's power check measures both levels on that
+# run, as it measures them on the workload in the sign-off runs, and the
+# macro adds up as in own-power_parts.
+MBIST_RUN ?= test=mbist,seed=13
+MBIST_POWER = $(OWN)/mbist_power
+mbist_power_run = $(SIGNOFF) $(1) -j $(OWN_THREADS) --only power -D power_workload=$(MBIST_RUN) --out $(2)
+mbist_power = python3 scripts/mbist_power.py --run $(MBIST_RUN)
+own-mbist_power:
+	$(call own_check,mbist_power,rm -rf $(MBIST_POWER) && \
+	  $(call mbist_power_run,$(OWN_TILE_SIGNOFF),$(MBIST_POWER)/$(TILE_LEVEL)) && \
+	  $(call mbist_power_run,$(OWN_TOP_SIGNOFF),$(MBIST_POWER)/$(TOP_LEVEL)) && \
+	  $(mbist_power) --workload $(TOP_FINAL) $(TILE_FINAL) \
+	    --test $(MBIST_POWER)/$(TOP_LEVEL) $(MBIST_POWER)/$(TILE_LEVEL) --limits $(TOP_LIMITS))
+
+# A self-test over the workload's power must fail, and so must one measured
+# on another run
+MBIST_POWER_CASE = $(OWN_CASES)/mbist_power
+mbist_power_case = $(mbist_power) --workload $(MBIST_POWER_CASE)/$(1)/workload/vsma \
+  $(MBIST_POWER_CASE)/$(1)/workload/vsma_tile --test $(MBIST_POWER_CASE)/$(1)/test/vsma \
+  $(MBIST_POWER_CASE)/$(1)/test/vsma_tile --limits $(MBIST_POWER_CASE)/limits.toml
+mbist-power-cases:
+	python3 tests/cases/mbist_power_runs.py --run $(MBIST_RUN) --output $(MBIST_POWER_CASE)
+	$(call mbist_power_case,within)
+	scripts/expect_failure.sh mbist_power_over "over the workload's" $(call mbist_power_case,over)
+	scripts/expect_failure.sh mbist_power_wrong_run "not $(MBIST_RUN)" $(call mbist_power_case,wrong_run)
+
 # Bad inputs that each own check must refuse, with the reason it must give
 OWN_CASES = build/tests
 FLAT_CASE = $(OWN_CASES)/flat_skewed
@@ -459,7 +493,7 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	scripts/expect_failure.sh power_over "over the 1 mW target" \
 	  $(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
 	    --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit 1
-	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases lef-compare-cases
+	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases lef-compare-cases mbist-power-cases
 	@echo "own checks: every case failed as expected"
 
 # Power by part of the macro and by unit of the tile, from the power check

@@ -41,6 +41,8 @@ TARGETS = [
     ('Power at the TT workload, by part', ['power_parts']),
     ('Repair buffers at the top', ['repair_buffers']),
     ('Outline and pins of the macro\'s abstract as released', ['lef_compare']),
+    ('Memory self-test on the RTL and the final netlists, and its power within the workload\'s',
+     ['mbist_rtl', 'mbist_netlist', 'mbist_power']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 

@@ -3,6 +3,14 @@
 include = "signoff/vsma.limits.toml"
 design = "design.json"
 
+# the run whose activity gives power, which the self-test power check
+# sets to the bench's self-test run
+[vars]
+power_workload = "test=workload,seed=1"
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma/synth.v"
 def = "build/vsma/final.def"

@@ -6,6 +6,14 @@ include = "signoff/vsma_1250.limits.toml"
 # writes
 design = "build/grade/design.json"
 
+# the run whose activity gives power, which the self-test power check
+# sets to the bench's self-test run
+[vars]
+power_workload = "test=workload,seed=1"
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma_1250/synth.v"
 def = "build/vsma_1250/final.def"

@@ -2,6 +2,14 @@
 include = "signoff/vsma_tile.limits.toml"
 design = "designs/vsma_tile.json"
 
+# the run whose activity gives power, which the self-test power check
+# sets to the bench's self-test run
+[vars]
+power_workload = "test=workload,seed=1"
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma_tile/synth.v"
 def = "build/vsma_tile/final.def"
