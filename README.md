@@ -25,9 +25,10 @@ A chip can take either grade in the same floorplan and row.
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
 The pictures are the final layout of the release 1.3.1 run (the metal
-change on release 1.3's base), drawn by `flow/vsma/image.tcl` (`make -f
-flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk image IMAGE_STAGE=final
-IMAGE_CONGESTION=0 IMAGE_SIGNALS=0`, scaled down) and by
+change on release 1.3's base), drawn by `flow/vsma/image.tcl` (at that
+release's commit, `make -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk
+image IMAGE_STAGE=final IMAGE_CONGESTION=0 IMAGE_SIGNALS=0`, scaled down;
+`make top-image` with the same settings draws the current macro) and by
 `scripts/row_picture.py` (`make row-picture`) from that run's hand-off. The
 grade's picture is its final layout in the release 1.4 run, drawn in the
 same way (`make grade-top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
@@ -618,21 +619,39 @@ runs, and OpenROAD, KLayout, Verilator, Python 3, the fault grades' SAT
 solver kissat (a Debian package, which `.ci/run` installs) and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
+`make signoff` builds revision 2 of both products from the sources in
+place, as they stand at your checkout. The tile's RTL is the same as in
+release 1.5, so each product keeps its released tile layout. The build
+fails its tile check unless each tile's GDS gives release 1.5's digest
+(`releases/release_1_5_tiles.txt`), and the hand-off comparison holds the
+tile's views to release 1.5's manifests while it lists the macro's files,
+which are new in revision 2. The macro is laid out again with the released
+outline, pins, tile and SRAM placements and spare cells, and its LEF must
+keep release 1.5's outline and pins (own check `lef_compare`). Once release
+2.0's manifests are committed (`releases/release_2_0_manifest.txt` and
+`releases/release_2_0_grade_manifest.txt`), every file of each hand-off
+must equal them.
+
+To rebuild release 1.5, check out its commit `79d2422` in a clean clone and
+run `make signoff` there. That rebuilds release 1.3's base from the frozen
+sources, makes release 1.3.1's metal change on it and builds the grade, and
+its hand-offs give release 1.5's digests (runs/release_1_5.rst).
+
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the frozen sources and of the metal change's patched sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. From a clean clone with an empty HOME it took 1,243 s (20.7 minutes) at commit `04bd280`, 1,199 s at `ec2492e`, and 1,306 s at `4a46674` while another four-thread job ran beside it. Before the grade it took 1,173 s. |
-| `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: rebuilds the base of both levels to GDS, checks the base macro's GDS against release 1.3's digest, patches a copy of the sources and makes the metal change, signs off the tile and then the changed macro, builds the hand-off views, compares them with release 1.3.1's manifest file by file and runs the own checks. The 1.25 GHz grade: the same from the grade's sources to its own sign-off, hand-off in `build/handoff_1250`, LEF comparison and own checks. 84 minutes in the release 1.4 run. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. Revision 2's CI has not been timed yet. From a clean clone with an empty HOME, and with a sign-off run of the metal change's sources that revision 2 drops, it took 1,243 s (20.7 minutes) at commit `04bd280`, 1,199 s at `ec2492e`, 1,306 s at `4a46674` while another four-thread job ran beside it, and 1,385 s at `0336c4e`. |
+| `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: builds both levels to GDS from the sources, checks the tile's GDS against release 1.5's digest, signs off the tile and then the macro, builds the hand-off views in `build/handoff`, compares them with the released manifest and runs the own checks. The 1.25 GHz grade: the same from the grade's copy of the sources, with its hand-off in `build/handoff_1250`. |
 | `make product-signoff`, `make grade-signoff` | One product's part of `make signoff` alone. |
-| `make grade-sources` | The grade's copy of the sources in `build/grade/src` (frozen sources, the metal change's patches, then any in `grade/`), with its descriptions at 800 and 1,600 ps. |
+| `make grade-sources` | The grade's copy of the sources in `build/grade/src`, with its descriptions at 800 and 1,600 ps. |
 | `make grade-tile-STAGE`, `make grade-top-STAGE` | One level of the grade up to a stage, as `make tile-STAGE`. |
 | `make grade-trial` | A routed tile timed at 800 ps, failing endpoints counted by register group (`TRIAL_BUILD`, release 1.3's tile by default; runs/grade_01_trial.rst). |
-| `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with release 1.4's grade manifest (`grade/release_1_4_manifest.txt`), which fails on any file whose digest differs. |
+| `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with the released grade manifest, as `make product-handoff-compare` does for the 1.125 GHz product. |
+| `make product-handoff-compare` | Compares `build/handoff` with release 2.0's manifest once it is committed, and until then holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
+| `make tile-check`, `make grade-tile-check` | Fails unless the product's tile GDS gives release 1.5's digest (`releases/release_1_5_tiles.txt`, which `make tile-manifest TILE_MANIFEST_BUILD=FOLDER` writes from a release's build folder). |
 | `make test-views`, `make grade-test-views` | Each product's test views in `build/test_views` and `build/test_views_1250`: the chain description, the STIL files of both sets for each strap value, the atspeed constraints and a manifest, read back into vectors for the serial simulation. They need the fault grades' pattern files (`make own-fault_grade_vsma own-transition_grade_vsma`). |
 | `make transition-cases`, `make views-cases`, `make pattern-cases` | The bad inputs of the transition grade, the test views and STIL reader, and both pattern simulations, each of which must fail for its stated reason. CI runs them. |
 | `make grade-own-checks`, `make grade-integration-figures RUN=NAME` | The own checks on the grade's levels and targets, and its figures for the integration notes. |
 | `make gds-layers` | Compares two GDS files layer by layer (`GDS_LAYERS_BEFORE`, `GDS_LAYERS_AFTER`; runs/eco_02_layers.rst). |
-| `make eco-sources`, `make eco-bench`, `make eco-bench-case` | The patched copy of the sources in `build/eco/src` with its design description, every run of the patched bench on it, and the patched bench on the frozen RTL, which must fail. |
-| `make base-check` | Fails unless `build/vsma/final.gds` gives the digest of release 1.3's hand-off (`eco/base_manifest.txt`). |
 | `make integration-figures RUN=NAME` | Writes the integration notes' figures from a release run's records (runs/README.rst, Release runs). |
 | `make handoff RUN=NAME` | The macro's views for the chip in `build/handoff`, with a manifest (see the integration notes). |
 | `make handoff-compare HANDOFF_REFERENCE=FOLDER` | Compares the manifest in `build/handoff` with the one in FOLDER (or a manifest file), and fails on any file whose digest differs, or with `HANDOFF_EQUAL=FILES` only on those files. |
@@ -641,7 +660,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make tile-bench-cases` | The tile bench on a copy of the RTL with the reset taken off `valid_e5` (`tests/cases/tile_valid_reset.patch`), which must fail in both simulators. |
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
-| `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. |
+| `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. `own-mbist_power` runs sign-off's power check on both levels with the bench's self-test run (`MBIST_RUN`) and fails when the macro takes more than in the workload. |
+| `make lef-compare-cases`, `make mbist-power-cases` | The LEF comparison on release 1.5's abstract, as it is and with one pin moved, and the self-test power check on small runs over the workload and from another run. CI runs them. |
 | `make top-buffer-classes` | The top's repair buffers in its final layout, by the repair that placed them and by the class of net that they drive. |
 | `make power-parts` | Power at the TT workload by part of the macro and by unit of the tile, from each level's sign-off run, with the SRAMs' clock pins and enables (runs/power_01_parts.rst). |
 
@@ -657,8 +677,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts, hand-off and row targets; the grade's levels in `flow/vsma_tile_1250/` (with release 1.3's pin table) and `flow/vsma_1250/`, and its targets in `flow/grade.mk` |
 | `scripts/` | Floorplan, pin, timing, scan, IR, utilization, model, hand-off and row checks, GDS streaming |
 | `tools/` | Everything that names the tools: recipes, synthesis script, tool settings, tool notes and log excerpts |
-| `grade/` | Release 1.4's grade hand-off manifest, which the grade's hand-off must equal |
-| `eco/` | The metal change's patches to the frozen RTL, bench and model, release 1.3's hand-off manifest, the base it must start from, and release 1.3.1's, which the 1.125 GHz product's hand-off must equal |
+| `releases/` | The released files that revision 2 is held to: the hand-off manifests that release 1.5 gave (release 1.3.1's for the 1.125 GHz product and release 1.4's for the grade), both tiles' GDS digests and a summary of the macro LEF |
 | `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`, when there are any) and report excerpts |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table, run records and the recorded sign-off figures |
