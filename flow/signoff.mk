@@ -390,11 +390,13 @@ lef-compare-cases:
 # The macro's power at TT in the bench's self-test run must not exceed its
 # power in the workload. Sign-off's power check measures both levels on that
 # run, as it measures them on the workload in the sign-off runs, and the
-# macro adds up as in own-power_parts.
-MBIST_RUN ?= test=mbist,seed=13
+# macro adds up as in own-power_parts. The run is given by its plusargs, so
+# that it need not be one of the bench's listed runs at either level. The
+# name of a listed run, such as test=mbist,seed=13, also serves.
+MBIST_RUN ?= +test=mbist +seed=13
 MBIST_POWER = $(OWN)/mbist_power
-mbist_power_run = $(SIGNOFF) $(1) -j $(OWN_THREADS) --only power -D power_workload=$(MBIST_RUN) --out $(2)
-mbist_power = python3 scripts/mbist_power.py --run $(MBIST_RUN)
+mbist_power_run = $(SIGNOFF) $(1) -j $(OWN_THREADS) --only power -D 'power_workload=$(MBIST_RUN)' --out $(2)
+mbist_power = python3 scripts/mbist_power.py --run '$(MBIST_RUN)'
 own-mbist_power:
 	$(call own_check,mbist_power,rm -rf $(MBIST_POWER) && \
 	  $(call mbist_power_run,$(OWN_TILE_SIGNOFF),$(MBIST_POWER)/$(TILE_LEVEL)) && \
@@ -409,7 +411,7 @@ mbist_power_case = $(mbist_power) --workload $(MBIST_POWER_CASE)/$(1)/workload/v
   $(MBIST_POWER_CASE)/$(1)/workload/vsma_tile --test $(MBIST_POWER_CASE)/$(1)/test/vsma \
   $(MBIST_POWER_CASE)/$(1)/test/vsma_tile --limits $(MBIST_POWER_CASE)/limits.toml
 mbist-power-cases:
-	python3 tests/cases/mbist_power_runs.py --run $(MBIST_RUN) --output $(MBIST_POWER_CASE)
+	python3 tests/cases/mbist_power_runs.py --run '$(MBIST_RUN)' --output $(MBIST_POWER_CASE)
 	$(call mbist_power_case,within)
 	scripts/expect_failure.sh mbist_power_over "over the workload's" $(call mbist_power_case,over)
 	scripts/expect_failure.sh mbist_power_wrong_run "not $(MBIST_RUN)" $(call mbist_power_case,wrong_run)

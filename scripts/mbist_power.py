@@ -11,7 +11,7 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_parts import InputError, read_report, read_table, require  # noqa: E402
 
-RUN = re.compile(r' on the run (\S+), mode (\S+), corner (\S+)$')
+RUN = re.compile(r' on the run (.+), mode (\S+), corner (\S+)$')
 
 
 def say(text):
@@ -86,7 +86,9 @@ def main():
                         help="sign-off's output folders of the macro and the tile on the workload")
     parser.add_argument('--test', nargs=2, required=True, metavar=('MACRO', 'TILE'),
                         help='the same on the self-test run')
-    parser.add_argument('--run', required=True, help="the self-test run's name, such as test=mbist,seed=13")
+    parser.add_argument('--run', required=True,
+                        help="the self-test run as sign-off names it: a run's name or its plusargs, such as "
+                        "'+test=mbist +seed=13'")
     parser.add_argument('--limits', required=True, help="the macro's limits, for the SRAMs' stated power")
     parser.add_argument('--tile-cell', default='vsma_tile')
     parser.add_argument('--corner', default='TT')

@@ -7,7 +7,7 @@ import os
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--output', required=True)
-parser.add_argument('--run', default='test=mbist,seed=13')
+parser.add_argument('--run', default='+test=mbist +seed=13')
 arguments = parser.parse_args()
 
 HEADER = 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n'
