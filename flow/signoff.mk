@@ -395,7 +395,7 @@ lef-compare-cases:
 # name of a listed run, such as test=mbist,seed=13, also serves.
 MBIST_RUN ?= +test=mbist +seed=13
 MBIST_POWER = $(OWN)/mbist_power
-mbist_power_run = $(SIGNOFF) $(1) -j $(OWN_THREADS) --only power -D 'power_workload=$(MBIST_RUN)' --out $(2)
+mbist_power_run = $(OWN_LIMIT) $(SIGNOFF) $(1) -j $(OWN_THREADS) --only power -D 'power_workload=$(MBIST_RUN)' --out $(2)
 mbist_power = python3 scripts/mbist_power.py --run '$(MBIST_RUN)'
 own-mbist_power:
 	$(call own_check,mbist_power,rm -rf $(MBIST_POWER) && \
