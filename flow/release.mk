@@ -50,7 +50,8 @@ tile-manifest:
 	  echo "time 0 in the GDS"; \
 	  echo "# file corner sha256"; \
 	  for level in vsma_tile vsma_tile_1250; do \
-	    echo "$$level.gds - $$(sha256sum $(TILE_MANIFEST_BUILD)/$$level/final.gds | cut -d' ' -f1)"; \
+	    digest=$$(sha256sum $(TILE_MANIFEST_BUILD)/$$level/final.gds | cut -d' ' -f1); \
+	    echo "$$level.gds - $$digest"; \
 	  done; \
 	} > $(TILE_MANIFEST)
 	cat $(TILE_MANIFEST)
