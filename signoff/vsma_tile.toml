@@ -2,10 +2,10 @@
 include = "signoff/vsma_tile.limits.toml"
 design = "designs/vsma_tile.json"
 
-# the run whose activity gives power, which the self-test power check
-# sets to the bench's self-test run
+# the run whose activity gives power: left empty, the bench's workload run,
+# and the self-test power check sets it to the self-test run
 [vars]
-power_workload = "test=workload,seed=1"
+power_workload = ""
 
 [power]
 workload = "$power_workload"
