@@ -3,6 +3,14 @@
 include = "signoff/vsma.limits.toml"
 design = "design.json"
 
+# the run whose activity gives power: left empty, the bench's workload run,
+# and the self-test power check sets it to the self-test run
+[vars]
+power_workload = ""
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma/synth.v"
 def = "build/vsma/final.def"

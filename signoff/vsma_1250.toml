@@ -6,6 +6,14 @@ include = "signoff/vsma_1250.limits.toml"
 # writes
 design = "build/grade/design.json"
 
+# the run whose activity gives power: left empty, the bench's workload run,
+# and the self-test power check sets it to the self-test run
+[vars]
+power_workload = ""
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma_1250/synth.v"
 def = "build/vsma_1250/final.def"

@@ -2,6 +2,14 @@
 include = "signoff/vsma_tile.limits.toml"
 design = "designs/vsma_tile.json"
 
+# the run whose activity gives power: left empty, the bench's workload run,
+# and the self-test power check sets it to the self-test run
+[vars]
+power_workload = ""
+
+[power]
+workload = "$power_workload"
+
 [files]
 synth = "build/vsma_tile/synth.v"
 def = "build/vsma_tile/final.def"
