@@ -639,26 +639,23 @@ Release runs
 ------------
 
 A release is ``make signoff`` from a clean checkout of the release commit,
-followed by sign-off's release bars on that run's layouts, each level into a
-folder of its own::
+followed by sign-off's release bars on that run's layouts. From revision 2,
+``make signoff`` builds and signs off four levels from the sources in
+place, ``vsma_tile`` and ``vsma`` of the 1.125 GHz product and
+``vsma_tile_1250`` and ``vsma_1250`` of the 1.25 GHz grade. Run the release
+bars on each of the four, into a folder of its own::
 
   signoff run signoff/vsma_tile.toml -j 4 --release --out build/release/vsma_tile
   signoff run signoff/vsma.toml -j 4 --release --out build/release/vsma
-
-A release that changes the macro in metal (release 1.3.1) signs off the
-macro with the change's configuration instead::
-
-  signoff run signoff/vsma_eco.toml -j 4 --release --out build/release/vsma
-
-From release 1.4, ``make signoff`` also builds and signs off the 1.25 GHz
-grade, and its two levels get release runs of their own::
-
   signoff run signoff/vsma_tile_1250.toml -j 4 --release --out build/release/vsma_tile_1250
   signoff run signoff/vsma_1250.toml -j 4 --release --out build/release/vsma_1250
 
-From release 1.5 the own checks also write each product's test views
-(``build/test_views``, ``build/test_views_1250``), which a release keeps
-beside its hand-off.
+Releases 1.3.1 to 1.5 signed off the 1.125 GHz macro with the metal
+change's configuration, ``signoff/vsma_eco.toml``, which their commits
+keep. Releases before 1.4 had no grade.
+
+The own checks also write each product's test views (``build/test_views``,
+``build/test_views_1250``), which a release keeps beside its hand-off.
 
 End the run with ``make integration-figures RUN=release-X.Y``, and commit
 its output, ``doc/integration_figures.rst``, on its own. For the grade,
@@ -670,3 +667,9 @@ fails and leaves the file as it was when a record, a figure or one of its
 lines is missing or cannot be read, or when a report judged another layout
 than the hand-off holds, so that the notes cannot give an earlier run's
 figures.
+
+Release 2.0 also commits its two hand-off manifests on their own,
+``build/handoff/MANIFEST.txt`` as ``releases/release_2_0_manifest.txt``
+and ``build/handoff_1250/MANIFEST.txt`` as
+``releases/release_2_0_grade_manifest.txt``. Every file of a later
+revision 2 build must then equal them.
