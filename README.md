@@ -68,11 +68,13 @@ re-runs and their figures are in [runs/release_1_5.rst](runs/release_1_5.rst).
 | `vsma_1250` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
 
 Both hand-offs equal their reference manifests in all 15 files: the
-1.125 GHz product's equals release 1.3.1's (`eco/release_1_3_1_manifest.txt`)
-and the grade's equals release 1.4's (`grade/release_1_4_manifest.txt`,
-which a rebuild of release 1.4's commit gave again from a clean clone). The
-macro GDS in each hand-off, which holds the tiles, therefore has release
-1.4's digest.
+1.125 GHz product's equals release 1.3.1's
+(`releases/release_1_3_1_manifest.txt`) and the grade's equals release
+1.4's (`releases/release_1_4_grade_manifest.txt`, which a rebuild of
+release 1.4's commit gave again from a clean clone). The macro GDS in each
+hand-off, which holds the tiles, therefore has release 1.4's digest. At the
+release commit the two manifests were `eco/release_1_3_1_manifest.txt` and
+`grade/release_1_4_manifest.txt`.
 
 Atspeed mode in sign-off, WNS and hold in ps (TNS is 0 at every corner).
 No control register misses one core period at speed, so neither product
@@ -179,12 +181,14 @@ four levels on that run's layouts. The run and its figures are in
 | `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 37 of 37 pass (1.25 GHz) |
 | `vsma_1250` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | |
 
-The 1.125 GHz product still rebuilds to release 1.3.1: its base macro GDS
-gives release 1.3's digest (`make base-check`), and its hand-off equals
-release 1.3.1's manifest (`eco/release_1_3_1_manifest.txt`) in all 15
-files (`make handoff-compare`). The grade's hand-off in `build/handoff_1250`
-has release 1.3.1's `vsma.lef` (`000894074da0...`), and its other files
-differ, as they must (`make grade-handoff-compare`).
+The 1.125 GHz product still rebuilt to release 1.3.1: its base macro GDS
+gave release 1.3's digest (`make base-check`), and its hand-off equalled
+release 1.3.1's manifest in all 15 files (`make handoff-compare`). That
+manifest is now `releases/release_1_3_1_manifest.txt`. The base check and
+`signoff/vsma_eco.toml` were removed in revision 2 and stay in the release
+commit. The grade's hand-off in `build/handoff_1250` has release 1.3.1's
+`vsma.lef` (`000894074da0...`), and its other files differ, as they must
+(`make grade-handoff-compare`).
 
 Release 1.3.1 against the grade, from the release 1.4 run (WNS, TNS and
 hold in ps; TNS is 0 at every level, mode and corner of both):
@@ -229,19 +233,21 @@ Release 1.3.1 changes release 1.3's macro in metal alone: STATUS bit 3
 becomes STALLED, 1 while a pass's last entry waits because fewer than
 LANES result beats are free, and REV reads 1 (interface document, Control
 registers). The tile is release 1.3's. The frozen RTL, bench and scripts
-stay as released; the change is the patches in `eco/`, which make applies
-to a copy, and the layout stage `flow/vsma/eco_stalled.tcl`, which maps
-the new logic onto four spare cells beside the read register and moves
-REV bit 0 to its tie-high cell (runs/eco_01_stalled.rst, Smolyan-VSMA
-metal-only changes).
+stayed as released. The change was kept as patches in `eco/`, which make
+applied to a copy, and as the layout stage `flow/vsma/eco_stalled.tcl`,
+which mapped the new logic onto four spare cells beside the read register
+and moved REV bit 0 to its tie-high cell (runs/eco_01_stalled.rst,
+Smolyan-VSMA metal-only changes).
 
-`make signoff` rebuilds the base of both levels from the frozen sources,
-fails unless the rebuilt macro GDS gives release 1.3's digest
-(`eco/base_manifest.txt`, `make base-check`), applies the change, signs off
-the tile with `signoff/vsma_tile.toml` and the changed macro with
-`signoff/vsma_eco.toml`, a variant of the macro's configuration that is
-judged against its locked limits, names the patched RTL and bench, and
-holds a `[frozen]` table on the base's final layout.
+At the release commit, `make signoff` rebuilt the base of both levels from
+the frozen sources, failed unless the rebuilt macro GDS gave release 1.3's
+digest (`eco/base_manifest.txt`, `make base-check`), applied the change,
+and signed off the tile with `signoff/vsma_tile.toml` and the changed
+macro with `signoff/vsma_eco.toml`. That configuration is a variant of the
+macro's, judged against its locked limits, which names the patched RTL and
+bench and holds a `[frozen]` table on the base's final layout. Revision 2
+took the change into the sources in place and removed these files and
+targets, which the release commit keeps (and release 1.5's, `79d2422`).
 
 Release 1.3.1 is commit `0a5254e`. From a clean checkout of it, `make
 signoff` rebuilt the base, whose GDS gave release 1.3's digest, and gave
