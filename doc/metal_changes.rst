@@ -109,11 +109,12 @@ everything that the change adds is kept beside them.
    change's script on the base's ``final.odb``. Build the change with the
    targets ``synth finish gds abstract``. The patched RTL is synthesized as
    the base was, and its netlist is the reference of the changed layout.
-   Repeat the level's lines that give synthesis the SRAM views
-   (``MACRO_LEFS``, ``MACRO_LIBS``) for the change's build folder, because
-   they name the level's folder when it is read. Note that the decode
-   always runs, so ``METAL_ECO_DECODE`` must name a bus and value even for
-   a change that reads no decode.
+   Repeat the level's lines that set ``MACRO_LEFS`` and ``MACRO_LIBS``
+   for synthesis alone, with the change's build folder. They name the
+   level's own folder, and synthesis of the change would otherwise read
+   the tile's views as well. Note that the decode always runs, so
+   ``METAL_ECO_DECODE`` must name a bus and value even for a change that
+   reads no decode.
 6. Sign the change off with a configuration of its own, a variant of
    ``signoff/vsma.toml`` that includes the same limits and names the
    copy's design description, the change's netlist, DEF and GDS, and the
