@@ -326,6 +326,48 @@ A scan test writes the SRAMs wherever a loaded state enables a write, and
 the capture pulses read and write them too. Load the activation, weight and
 channel-scale buffers again after a test.
 
+Memory self-test
+----------------
+
+Revision 2 tests its nine SRAMs itself (Smolyan-VSMA interface, Memory
+self-test). To run the test on a copy:
+
+1. Hold ``scan_mode`` and ``scan_en`` at 0, with both clocks running and
+   both resets released.
+2. Wait until no run is busy or queued (STATUS.BUSY and QUEUED at 0).
+3. Write MBIST_CTRL with START = 1. OKAY means that the test is queued.
+   SLVERR means that it was refused, and MBIST_STATUS.REFUSED is then 1.
+4. Poll MBIST_STATUS until DONE is 1. The test takes 20,486 ``core_clk``
+   cycles from the edge that takes it, 18.21 us at 889 ps and 16.39 us at
+   800 ps.
+5. The SRAMs passed if FAIL is 0. Otherwise FAIL names each failing SRAM,
+   and MBIST_FAIL gives the SRAM, address, March element and background of
+   the first mismatch.
+6. Load the buffers again before the next run. The test leaves background
+   7 in every word, and keeps the channel-scale queue.
+
+The test does not use the result stream, and the tiles stay idle. While it
+runs, load beats addressed to the copy, by its ``macro_id`` or by
+broadcast, are dropped and counted in MBIST_STATUS.DROPS, and the copy
+passes every beat east unchanged. You can therefore keep loading the other
+copies of the row, or all four copies can run the test together. A
+broadcast beat sent while any copy is under test is lost in that copy, so
+send broadcasts only when no copy is testing, or check DROPS afterwards.
+A core reset aborts the test, and an AXI reset does not.
+
+The test enables all nine SRAMs in every cycle. Its power at TT, from the
+bench's self-test run, is given in `Release figures`_ beside the
+workload's, and is lower, because the tiles are idle. A row of four copies
+under test together therefore stays within the supply that you size for
+the workload.
+
+Revision 2 keeps revision 1's ports, outline and pins. Its ``vsma.lef``
+is compared with release 1.5's by script, in outline, every pin shape and
+layer, and the result is given in `Release figures`_. The Liberty models
+are written again from the new layout, so their arcs and latencies move by
+a few picoseconds. The register map gains MBIST_CTRL, MBIST_STATUS and
+MBIST_FAIL, and INFO.REV reads 2.
+
 Spare cells and revision
 ------------------------
 
@@ -409,13 +451,15 @@ Known limits
   every path into or out of them is an estimate at SS and FF.
 * The SRAMs have no layout in the kit, so the GDS holds empty SRAM cells,
   and the chip's DRC and LVS cannot see inside them.
-* The test views test the logic, not the SRAMs, and no memory test comes
-  with the macro. The SRAMs are black boxes to the fault grades, so the
-  read registers capture unknown data at the launch pulse, and the
-  read-to-broadcast stage gets no known transition at speed. The faults
-  that only the SRAMs' read data or inputs would show are the memory
-  shadow, which the fault grades count apart (specification, Fault
-  grade).
+* The scan views test the logic, and the memory self-test tests the
+  SRAMs (specification, Memory test). The SRAMs stay black boxes to the
+  fault grades, so the read registers capture unknown data at the launch
+  pulse, and the read-to-broadcast stage gets no known transition at
+  speed. The faults that only the SRAMs' read data or inputs would show
+  are the memory shadow, which the fault grades count apart
+  (specification, Fault grade). The self-test covers the SRAM cells, their
+  request registers and the read path into the first read registers, but
+  not the path from there to the tiles.
 * The at-speed pair tests the paths between registers. No port path
   carries a tested transition at speed, because the protocol holds every
   input and compares no output in the transition set.
