@@ -104,8 +104,8 @@ Units
      - Two-register reset synchronizer.
    * - ``vsma_revision``
      - top
-     - The four bits of ``INFO.REV``, each on a tie-low cell beside a spare
-       tie-high cell.
+     - The four bits of ``INFO.REV``, each taken from a tie-high or a
+       tie-low cell of a pair placed side by side.
    * - ``vsma_mbist``
      - top
      - Memory self-test: March C- over eight backgrounds on all nine
@@ -1248,21 +1248,23 @@ review finding 12.
 Metal revisions
 ---------------
 
-``INFO.REV`` gives the metal revision of the layout (interface document,
-Control registers), so you can tell the releases apart. Each of its four
-bits is driven by a tie-low cell (``u_axi_regs.u_revision.g_bit[b].u_tie_lo``)
-placed beside a spare tie-high cell (``u_tie_hi``). Synthesis and layout
-keep both cells, so a change in the metal layers alone can move a bit from
-one cell to the other. Release 1.3 drives every bit from its tie-low cell,
-and REV reads 0.
+``INFO.REV`` gives the revision of the layout (interface document, Control
+registers), so you can tell the releases apart. Each of its four bits has a
+tie-high cell (``u_axi_regs.u_revision.g_bit[b].u_tie_hi``) and a tie-low
+cell (``u_tie_lo``) placed side by side, and ``REVISION`` in
+``vsma_revision`` selects the cell that drives the bit. Synthesis and
+layout keep both cells, so a change in the metal layers alone can move a
+bit to the other cell. Revision 2 reads 2, with bit 1 on its tie-high cell.
+Release 1.3 read 0 and release 1.3.1 read 1.
 
-Release 1.3.1 is one functional change, made on release 1.3's routed layout
-in the metal layers alone. It rewires spare cells and the revision's tie
-cells, and adds, moves and removes no cell, so every register keeps its
-name and place. Bit 0 of REV is taken from its tie-high cell, and its
-tie-low cell stays in place with its output open, so REV reads 1. STATUS
-bit 3, which is reserved and reads 0 in release 1.3, becomes STALLED, which
-the interface document defines (Control registers, Stalled cycles).
+Release 1.3.1 was one functional change, made on release 1.3's routed
+layout in the metal layers alone. It turned STATUS bit 3, which is reserved
+and reads 0 in release 1.3, into STALLED, and moved REV bit 0 to its
+tie-high cell. The logic was built from four spare cells beside the STATUS
+read register (Smolyan-VSMA metal-only changes). Revision 2 takes the same
+change into the RTL, the testbench and the reference model, and synthesis
+builds STALLED with the rest of the logic. The interface document defines
+it (Control registers, Stalled cycles).
 
 STALLED is formed from three registers of the core, with no register of its
 own:
@@ -1288,31 +1290,16 @@ last entry only when ``credit_ok`` is 1, so STALLED is 1 in every cycle in
 which the last entry waits for result credits. A write, the spacing of last
 entries or a missing set may hold the same entry in that cycle, and STALLED
 is 1 all the same. Those terms are left out because the entry waits for the
-credits whatever they do, and because each would cost more spare cells.
-``credit_ok`` is the collector's register that is 1 exactly while LANES or
-more beats are free. The buffer's fill count cannot serve, because the
-buffer never fills. ``active`` is needed because ``issue_last`` keeps its
-value when a run ends, and STALLED would otherwise read 1 after the last
-pass of a run while its beats wait.
+credits whatever they do, and because each cost more spare cells in release
+1.3.1. ``credit_ok`` is the collector's register that is 1 exactly while
+LANES or more beats are free. The buffer's fill count cannot serve, because
+the buffer never fills. ``active`` is needed because ``issue_last`` keeps
+its value when a run ends, and STALLED would otherwise read 1 after the
+last pass of a run while its beats wait. STALLED reaches the ``axi_clk``
+read register of STATUS on the same single-cycle path as BUSY.
 
-The layout builds the term from four spare cells beside the STATUS read
-register: a NOR2 of the inverted ``active`` and ``issue_last``, a NAND2 of
-that with the inverted ``credit_ok``, a NOR2 that holds the result at 0
-during the AXI reset, and an AO21 that adds it to the read value of bit 3
-while STATUS is addressed. STALLED therefore reaches the ``axi_clk`` read
-register on the same single-cycle path as BUSY, and read data is 0 during
-the AXI reset as before.
-
-The frozen RTL and scripts stay as they are, so that make rebuilds release
-1.3's database. The change to the RTL, the testbench and the reference
-model is kept as patches in ``eco/``, which ``make eco-sources`` applies to
-a copy in ``build/eco/src``, refusing a patch that needs an offset or fuzz.
-It also writes the copy's design description, ``build/eco/design.json``,
-which ``signoff/vsma_eco.toml`` signs off with the macro's limits.
-
-The patched testbench keeps all eleven runs and adds a twelfth,
-``stalled``. Each run follows STALLED from the ports. It counts the free
-beats from the passes whose last entry has issued and the beats
+Every run of the testbench follows STALLED from the ports. It counts the
+free beats from the passes whose last entry has issued and the beats
 transferred, and it places the sequencer from the local writes, the pushes
 kept, the credit pulse of each pass that pops its set, and the runs
 started. Passes that share a set give no pulse, so the testbench steps
@@ -1323,41 +1310,41 @@ is on its way to the core, in the first four ``core_clk`` edges of a core
 reset, after an AXI reset until the macro is idle, and in a pass that
 shares its set when the last pulse lies more than 248 cycles back.
 
-The ``stalled`` run holds ``res_ready`` at 1 for passes of 6, 16 and 40
-entries, where STALLED must never rise, and for passes of 1 to 5 entries,
-which wait for the spacing and the credits together. It then holds the sink
-low and releases it, stalls the sink in bursts against passes of 1 to 5
-entries, starves the queue of sets with the sink held and then ready,
-writes in every cycle of a stall, lets a run end with its beats held, and
-stalls a pass of 40 entries before its last entry. ``make eco-bench`` runs
-the twelve runs in the simulator, and ``make eco-bench-case`` runs the
-patched testbench on the frozen RTL, where STALLED never rises and REV reads
-0, and must see it fail.
+The ``stalled`` run (``+test=stalled +seed=12``) holds ``res_ready`` at 1
+for passes of 6, 16 and 40 entries, where STALLED must never rise, and for
+passes of 1 to 5 entries, which wait for the spacing and the credits
+together. It then holds the sink low and releases it, stalls the sink in
+bursts against passes of 1 to 5 entries, starves the queue of sets with
+the sink held and then ready, writes in every cycle of a stall, lets a run
+end with its beats held, and stalls a pass of 40 entries before its last
+entry. It is one of the bench's twelve runs, which sign-off runs on the RTL
+and the netlists of both products. The testbench was seen to fail on
+release 1.3's RTL, where STALLED never rises and REV reads 0, at release
+1.3.1's commit (``0a5254e``).
 
 The 1.25 GHz grade
 ------------------
 
 The macro is also built as a faster grade, closed with ``core_clk`` at
-800 ps (1.25 GHz) and ``axi_clk`` at 1,600 ps. The grade has release
-1.3.1's function, outlines, pin positions and spare cells, so you can place
-either grade in the same floorplan and row and run the same software on it.
-The 1.125 GHz product stays exactly as released. The grade is signed off as
-``vsma_tile_1250`` and ``vsma_1250``, with the modules, clocks, modes and
-port names of the released levels. Its functional constraints differ from
-the released ones only in the two clock periods, and its shift and capture
-modes keep the 4 ns scan period. Uncertainty, OCV, the timing corners, the
+800 ps (1.25 GHz) and ``axi_clk`` at 1,600 ps. The grade has revision 2's
+function, outlines, pin positions and spare cells, so you can place either
+grade in the same floorplan and row and run the same software on it. The
+grade is signed off as ``vsma_tile_1250`` and ``vsma_1250``, with the
+modules, clocks, modes and port names of the 1.125 GHz product's levels.
+Its functional constraints differ from the product's only in the two clock
+periods, and its shift and capture modes keep the 4 ns scan period. Uncertainty, OCV, the timing corners, the
 595 ps insertion limit, the 100 ps skew limit (80 ps as the project's own
 target), and the limits on IR drop, SLVT and area are those of the
 1.125 GHz product.
 
-The grade is built from the copy of the frozen sources that the metal
-change's patches give (STALLED in STATUS, REV 1), with a design description
-of its own at the grade's clocks, and it is judged by the same patched
-testbench. Where the layout alone cannot close a tile path, a change to the
-tile's RTL is a further patch applied after the metal change's, and its
-commit names the report that gives its reason. The frozen sources, the
-patches of release 1.3.1 and everything that its build runs stay as they
-are, so that release 1.3.1 still rebuilds to its hand-off digests.
+The grade is built from a plain copy of the sources in
+``build/grade/src``, with a design description of its own at the grade's
+clocks (``make grade-sources``), so it has the same RTL and testbench as
+the 1.125 GHz product. Its tile must give the GDS digest of release 1.5's
+grade tile (``make grade-tile-check``), as the product's tile must give
+that of release 1.5's tile. A change to the tile's RTL that changes its
+layout therefore fails the tile check of both products. Releases 1.3.1 to
+1.5 rebuild only at their own commits (release 1.5 at ``79d2422``).
 
 The figures in this section are derived from the released derivations,
 recomputed at 800 and 1,600 ps. The grade's measured results are in the
@@ -1584,7 +1571,7 @@ count of 8 cycles from the cycle in which an entry is presented at the
 tile's inputs to its first result. The tile bench's latency of 7 counts
 from the edge that samples the entry there, one cycle later. One more tile cycle would need 22
 beats. With 21, the workload's passes of LANES entries would fall to
-about 729 MACs per cycle against 768, and with 22, the patched testbench's
+about 729 MACs per cycle against 768, and with 22, the testbench's
 STALLED model (21 beats) and the tile bench (a latency of 7) would fail.
 
 Where a tile stage does not close in the layout, its RTL may restructure
@@ -1595,15 +1582,16 @@ clear and the swap into the hold register stays in one cycle at E7.
 Outline and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps release 1.3.1's outlines (the tile at 43.200 x 63.720 um,
-the macro at 196.992 x 236.520 um), pin offsets and layers, keep-outs, edge
-strips, M8 and M9 straps, spare clusters, revision ties and scan chains.
-Its macro LEF must therefore be the same file as release 1.3.1's, with the
-same digest in the hand-off manifest, and you can take either grade in the
-same floorplan and row. The grade has a hand-off of its own, with Liberty
-models at SS, TT and FF within 10 ps of its own sign-off timing, and its
-netlist, parasitics and constraints by mode. Four copies in a row are
-checked at its clock.
+The grade keeps the 1.125 GHz product's outlines (the tile at
+43.200 x 63.720 um, the macro at 196.992 x 236.520 um), pin offsets and
+layers, keep-outs, edge strips, M8 and M9 straps, spare clusters, revision
+ties and scan chains. The macro LEF of each product must therefore have
+the outline and pins of release 1.5's, which both products share (own
+check ``lef_compare`` against ``releases/release_1_5_lef.txt``), and you
+can take either grade in the same floorplan and row. The grade has a
+hand-off of its own, with Liberty models at SS, TT and FF within 10 ps of
+its own sign-off timing, and its netlist, parasitics and constraints by
+mode. Four copies in a row are checked at its clock.
 
 The released floorplan sizes the tile from its synthesized area and lets
 the pin placer order each pin group by the netlist. The grade's netlist
