@@ -351,20 +351,24 @@ releases 1.3 and 1.3.1 did with them.
        and gatesim would fail and coverage and mutants would miss the new
        logic. The own checks read the frozen RTL and the base run.
      - high
-     - ``signoff/vsma_eco.toml`` is a variant judged against the macro's
-       locked limits whose design description names the patched RTL and
-       bench. The own checks, the Liberty model check and the hand-off
-       read the changed layout and the patched RTL.
-     - Release 1.3.1's whole and ``--release`` runs
+     - ``signoff/vsma_eco.toml`` (at commit ``0a5254e``) was a variant
+       judged against the macro's locked limits whose design description
+       named the patched RTL and bench. The own checks, the Liberty model
+       check and the hand-off read the changed layout and the patched RTL.
+     - Release 1.3.1's whole and ``--release`` runs at commit
+       ``0a5254e``. In revision 2 the STALLED logic is in ``rtl/`` and
+       ``tb/``, so ``signoff/vsma.toml`` and the own checks judge it in
+       ``make signoff``.
    * - J
      - STALLED worded as "result buffer full" never reads 1, since each
        pass reserves its beats before it issues.
      - high
      - STALLED is 1 while a pass's last entry waits and fewer than LANES
        beats are free (``active & issue_last & !credit_ok``).
-     - The patched bench's ``+test=stalled +seed=12`` run, which sees
-       STALLED rise and fall as ``res_ready`` is held and released, and
-       ``make eco-bench-case``, which must see it fail on the frozen RTL
+     - The bench's ``+test=stalled +seed=12`` run, which sees STALLED
+       rise and fall as ``res_ready`` is held and released and is in every
+       sign-off run of the bench in revision 2. ``make eco-bench-case`` saw
+       it fail on release 1.3's RTL at commit ``0a5254e``.
    * - K
      - The fault grade failed on a flop off the chains and would take
        every flop as scan-loaded, and the stitch stage deleted a tie cell
@@ -385,11 +389,13 @@ releases 1.3 and 1.3.1 did with them.
      - The frozen comparison starts from the base that release 1.3.1's
        run rebuilds, so a drifted rebuild would pass as metal-only.
      - medium
-     - Release 1.3's hand-off manifest is committed as
-       ``eco/base_manifest.txt``, and ``make signoff`` fails unless the
-       rebuilt macro GDS gives its digest.
-     - Release 1.3.1's clean ``make signoff`` (``base_check: PASS``), and
-       the case ``base_manifest_drifted`` in ``make ci``
+     - Release 1.3's hand-off manifest was committed as
+       ``eco/base_manifest.txt`` (at commit ``0a5254e``), and ``make
+       signoff`` failed unless the rebuilt macro GDS gave its digest.
+     - Release 1.3.1's clean ``make signoff`` (``base_check: PASS``) at
+       commit ``0a5254e``. Revision 2 replaces the base check with the
+       tile GDS check against release 1.5 (``make tile-check``), whose
+       case ``tile_manifest_drifted`` runs in ``make ci``.
 
 Release 1.3.1 was reviewed by reading its README, run records, metal-change
 guide, sign-off configurations and report excerpts, with one ``make
@@ -573,7 +579,11 @@ Test protocol, Pins in the row and Fault grade).
        the released constraint files unchanged.
      - ``make handoff-compare`` (15 files against release 1.3.1's
        manifest) and ``make grade-handoff-compare`` (15 files against
-       ``grade/release_1_4_manifest.txt``) in the release run
+       release 1.4's grade manifest, now
+       ``releases/release_1_4_grade_manifest.txt``) in release 1.5's run.
+       In revision 2, ``make signoff`` compares the tile's views with
+       release 1.5's manifests and the LEF with release 1.5's by own check
+       ``lef_compare``.
    * - Y
      - Random fill toggles about half the flops at the launch pulse, and
        the grade's top IR drop is already 1.95% against its 2%. A set's
