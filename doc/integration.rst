@@ -24,11 +24,16 @@ layout and the commit:
 - In ``vsma.gds`` every time field of the library and cell headers is zero.
   The file is the one that sign-off checked, byte for byte.
 - In each SPEF file the ``*DATE`` line holds a fixed time in UTC, which
-  the manifest's ``time`` line gives: release 1.3.1's commit time for the
-  1.125 GHz product, whose layout is that release's, and the commit's time
-  for the 1.25 GHz grade. Sign-off's extractor writes the time of
-  extraction there, so the hand-off writes its copy with that one line
-  replaced and the rest of the file unchanged.
+  the manifest's ``time`` line gives. The macro's files of both products
+  carry the time of revision 2's first commit, ``0650a88``
+  (2026-12-27T10:31:23Z). The tile's files keep the time of the release
+  whose tile they describe: release 1.3.1's (2026-12-26T18:30:02Z) for the
+  1.125 GHz product and release 1.4's (2026-12-26T23:50:50Z) for the
+  grade. Sign-off's extractor writes the time of extraction there, so the
+  hand-off writes its copy with that one line replaced and the rest of the
+  file unchanged. ``make handoff`` run on its own gives both levels the
+  commit's time unless you set ``HANDOFF_TIME`` and
+  ``HANDOFF_TILE_TIME``.
 - The netlist, LEF, Liberty and SDC files hold no time and no path of the
   build.
 
@@ -337,31 +342,35 @@ The spares count in the macro's area, leakage, power and IR drop, and
 their faults stay outside the test coverage, since no pattern can reach
 them.
 
-INFO bits 19:16 give REV, the metal revision of the macro. Each bit is
-driven by one of a pair of tie cells beside the control registers, so a
-revision changes in metal alone. Release 1.3 reads REV 0. Release 1.3.1, a
-metal-only change of release 1.3, reads REV 1 and adds STATUS.STALLED
+INFO bits 19:16 give REV, the revision of the macro. Each bit is driven by
+one of a pair of tie cells beside the control registers, so a later
+revision can change REV in metal alone. Revision 2 reads REV 2 and has
+STATUS.STALLED. Release 1.3 reads 0, and release 1.3.1, a
+metal-only change of release 1.3 that added STATUS.STALLED, reads 1
 (Smolyan-VSMA interface, Control registers). Software can read REV to tell
-the two apart on the same base masks.
+the three apart.
 
 The 1.25 GHz grade
 ------------------
 
 The macro also comes as a faster grade, which runs ``core_clk`` at 800 ps
-and ``axi_clk`` at 1,600 ps. It has release 1.3.1's function, outline,
-pins and spare cells, and its ``vsma.lef`` is the same file as release
-1.3.1's, so you can place either grade in the same floorplan and row and
-run the same software on it. REV reads 1 in both. Everything above holds
-for the grade, but for the clocks, the budgets that follow from them and
-the figures below.
+and ``axi_clk`` at 1,600 ps. It has revision 2's function, outline, pins
+and spare cells, and its ``vsma.lef`` has the outline and pins of release
+1.5's, as the 1.125 GHz product's does, so you can place either grade in
+the same floorplan and row and run the same software on it. REV reads 2 in
+both. Everything above holds for the grade, but for the clocks, the
+budgets that follow from them and the figures below.
 
 ``make grade-handoff RUN=NAME`` gathers the grade's views into
 ``build/handoff_1250``, with the same files and manifest as the 1.125 GHz
 product, and ``make signoff`` builds them with its release run. ``make
-grade-handoff-compare`` compares them with release 1.3.1's manifest, which
-is committed as ``eco/release_1_3_1_manifest.txt``, and fails unless
-``vsma.lef`` has the same checksum there. The SPEF files carry the time of
-the commit that built them.
+grade-handoff-compare`` holds the tile's views to release 1.4's grade
+manifest, ``releases/release_1_4_grade_manifest.txt``, and lists the
+macro's files without judging them, until release 2.0's grade manifest is
+committed and every file must equal it. The own check ``lef_compare``
+holds ``vsma.lef`` to release 1.5's outline and pins
+(``releases/release_1_5_lef.txt``). The SPEF files carry the times given
+in `Hand-off views`_.
 
 Drive ``core_clk`` (800 ps) and ``axi_clk`` (1,600 ps) from one source,
 aligned as for the 1.125 GHz product. Each interface keeps its share of the
