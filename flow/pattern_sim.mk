@@ -65,19 +65,27 @@ OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set
 # Bad inputs for both benches on the small tile netlist: its patterns come
 # from a model of its gates, and each bench must pass them, then refuse a
 # flipped bit, a missing or cut-short file and a netlist with one fault. The
-# slice runner's cases start with a first slice of two patterns, so that the
-# file is split as in a whole set.
+# serial bench must also refuse an input that changes at the launch pulse in
+# the STIL of the small netlist's views. The slice runner's cases start with a first slice of two
+# patterns, so that the file is split as in a whole set.
 PATTERN_CASES = $(OWN_CASES)/pattern_small
 PATTERN_SMALL = tests/cases/fault_grade_small.v
 pattern_small_parallel = $(call simulate_netlist,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \
   $(PATTERN_CELLS) $(1) tests/pattern_parallel_tb.sv,pattern_parallel_tb) +patterns=$(PATTERN_CASES)/$(2)
 pattern_small_serial = $(call simulate_netlist,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \
   $(CELL_MODELS) $(1) tests/pattern_serial_tb.sv,pattern_serial_tb) +vectors=$(PATTERN_CASES)/$(2)
+
+# The small netlist's views from the same patterns, and the transition
+# set's vectors read back from its STIL
+pattern_small_views = python3 scripts/test_views.py --top vsma_tile --netlist $(PATTERN_SMALL) \
+  --chains $(PATTERN_CASES)/chains.txt --stuck-at $(PATTERN_CASES)/stuck_at.patterns \
+  --transition $(PATTERN_CASES)/transition.patterns --level vsma_tile --period 889 --output $(PATTERN_CASES)/$(1) && \
+  $(views_case_stil) --stil $(PATTERN_CASES)/$(1)/vsma_tile_transition.stil --output $(PATTERN_CASES)/$(1).vectors
 own-checks-cases: pattern-cases
 pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	python3 tests/cases/pattern_small.py $(PATTERN_CASES)
 	python3 scripts/scan_chains.py --top vsma_tile --netlist $(PATTERN_SMALL) --liberty $(SS_LIBS) \
-	  --header $(PATTERN_CASES)/chains.svh --flops $(PATTERN_CASES)/flops.svh
+	  --header $(PATTERN_CASES)/chains.svh --flops $(PATTERN_CASES)/flops.svh --description $(PATTERN_CASES)/chains.txt
 	python3 scripts/pattern_fault.py --netlist $(PATTERN_SMALL) --output $(PATTERN_CASES)/wrong_cell.v \
 	  --instance b2_and --cell OR2x2_ASAP7_75t_L
 	python3 scripts/pattern_fault.py --netlist $(PATTERN_SMALL) --output $(PATTERN_CASES)/tied_pin.v \
@@ -86,6 +94,12 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	$(call pattern_small_parallel,$(PATTERN_SMALL),transition.patterns)
 	$(call pattern_small_serial,$(PATTERN_SMALL),stuck_at.vectors)
 	$(call pattern_small_serial,$(PATTERN_SMALL),transition.vectors)
+	$(call pattern_small_views,views)
+	$(call pattern_small_serial,$(PATTERN_SMALL),views.vectors)
+	python3 tests/cases/stil_launch_change.py --views $(PATTERN_CASES)/views --top vsma_tile \
+	  --output $(PATTERN_CASES)/launch_change
+	$(views_case_stil) --stil $(PATTERN_CASES)/launch_change/vsma_tile_transition.stil \
+	  --output $(PATTERN_CASES)/launch_change.vectors
 	scripts/expect_failure.sh pattern_parallel_flipped "1 of 204 bits compared differ from the patterns" \
 	  $(call pattern_small_parallel,$(PATTERN_SMALL),flipped.patterns)
 	scripts/expect_failure.sh pattern_parallel_missing "cannot open" \
@@ -112,6 +126,8 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	  $(call pattern_small_serial,$(PATTERN_CASES)/wrong_cell.v,stuck_at.vectors)
 	scripts/expect_failure.sh pattern_serial_tied_pin "differ from the vectors" \
 	  $(call pattern_small_serial,$(PATTERN_CASES)/tied_pin.v,transition.vectors)
+	scripts/expect_failure.sh pattern_serial_launch_change "an input changes between the vector before the launch" \
+	  $(call pattern_small_serial,$(PATTERN_SMALL),launch_change.vectors)
 	scripts/expect_failure.sh pattern_slices_flipped "slice from 2:" \
 	  $(pattern_slices) --first-slice 2 --patterns $(PATTERN_CASES)/flipped.patterns --logs $(PATTERN_CASES)/slices \
 	    --simulator '$(call simulate_netlist_cached,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \

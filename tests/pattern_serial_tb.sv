@@ -40,6 +40,14 @@ module pattern_serial_tb;
   int    end_count = -1;
   string faults;
 
+  // Inputs held through the at-speed pair: the vector before the launch
+  // pulse, and the inputs that change after it
+  localparam string LAUNCH_TABLE = "atspeed";
+  string before_launch;
+  string previous_table;
+  string previous_values;
+  int    changed;
+
   // Each signal: its bit in the packed inputs or outputs, and its name
   int    signal_bit [$];
   bit    signal_output [$];
@@ -147,6 +155,32 @@ module pattern_serial_tb;
     signal_clock.push_back(base inside {"core_clk", "axi_clk"});
     signal_name.push_back(name);
     signals++;
+  endtask
+
+  // Compare the inputs of an at-speed vector with the vector before the
+  // launch pulse. Only core_clk may move, because the atspeed mode leaves
+  // the setup of some input ports untimed.
+  task automatic check_held(string waveform, string values);
+    if (waveform != LAUNCH_TABLE) begin
+      return;
+    end
+    if (previous_table != LAUNCH_TABLE) begin
+      before_launch = previous_values;
+    end
+    if (before_launch.len() != signals) begin
+      fail($sformatf("%s: an at-speed vector with no vector before it", where()));
+    end
+    for (int signal = 0; signal < signals; signal++) begin
+      if (signal_output[signal] || signal_name[signal] == "core_clk" || values[signal] == before_launch[signal]) begin
+        continue;
+      end
+      changed++;
+      if (changed <= LISTED) begin
+        $display("pattern_serial: vector %0d (%s): input %s is %s, and %s in the vector before the launch pulse",
+                 vectors, where(), signal_name[signal], values.substr(signal, signal),
+                 before_launch.substr(signal, signal));
+      end
+    end
   endtask
 
   // Apply one vector: inputs at 0, scan_en at a quarter period, strobe
@@ -267,7 +301,10 @@ module pattern_serial_tb;
           $display("pattern_serial: %s: %0d signals, %0d waveform tables, %0d chains of up to %0d flops",
                    path, signals, table_name.size(), CHAINS, LENGTH.max()[0]);
         end
+        check_held(words[1], words[2]);
         apply(words[1], words[2]);
+        previous_table = words[1];
+        previous_values = words[2];
         vectors++;
         if (vectors % 1000 == 0) begin
           $display("pattern_serial: %0d vectors applied, %0d outputs compared, %0d wrong", vectors, compared, wrong);
@@ -293,6 +330,10 @@ module pattern_serial_tb;
     end
     if (wrong) begin
       faults = {faults, $sformatf(", %0d of %0d outputs compared differ from the vectors", wrong, compared)};
+    end
+    if (changed) begin
+      faults = {faults, $sformatf(
+          ", an input changes between the vector before the launch pulse and the capture pulse (%0d values)", changed)};
     end
     if (faults.len()) begin
       fail($sformatf("%s: %s", path, faults.substr(2, faults.len() - 1)));
