@@ -65,8 +65,9 @@ OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set
 # Bad inputs for both benches on the small tile netlist: its patterns come
 # from a model of its gates, and each bench must pass them, then refuse a
 # flipped bit, a missing or cut-short file and a netlist with one fault. The
-# serial bench must also refuse an input that changes at the launch pulse in
-# the STIL of the small netlist's views. The slice runner's cases start with a first slice of two
+# parallel bench must also refuse a wrong launch_input value, and the serial
+# bench an input that changes at the launch pulse in the STIL of the small
+# netlist's views. The slice runner's cases start with a first slice of two
 # patterns, so that the file is split as in a whole set.
 PATTERN_CASES = $(OWN_CASES)/pattern_small
 PATTERN_SMALL = tests/cases/fault_grade_small.v
@@ -92,6 +93,7 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	  --instance a1_and --pin B --tie 1
 	$(call pattern_small_parallel,$(PATTERN_SMALL),stuck_at.patterns)
 	$(call pattern_small_parallel,$(PATTERN_SMALL),transition.patterns)
+	$(call pattern_small_parallel,$(PATTERN_SMALL),launch.patterns)
 	$(call pattern_small_serial,$(PATTERN_SMALL),stuck_at.vectors)
 	$(call pattern_small_serial,$(PATTERN_SMALL),transition.vectors)
 	$(call pattern_small_views,views)
@@ -114,6 +116,10 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	  $(call pattern_small_parallel,$(PATTERN_CASES)/wrong_cell.v,stuck_at.patterns)
 	scripts/expect_failure.sh pattern_parallel_tied_pin "differ from the patterns" \
 	  $(call pattern_small_parallel,$(PATTERN_CASES)/tied_pin.v,transition.patterns)
+	scripts/expect_failure.sh pattern_parallel_launch_wrong "1 of 192 bits compared differ from the patterns" \
+	  $(call pattern_small_parallel,$(PATTERN_SMALL),launch_wrong.patterns)
+	scripts/expect_failure.sh pattern_parallel_launch_unreadable "is no value for in_first" \
+	  $(call pattern_small_parallel,$(PATTERN_SMALL),launch_unreadable.patterns)
 	scripts/expect_failure.sh pattern_serial_flipped "1 of 220 outputs compared differ from the vectors" \
 	  $(call pattern_small_serial,$(PATTERN_SMALL),flipped.vectors)
 	scripts/expect_failure.sh pattern_serial_missing "cannot open" \

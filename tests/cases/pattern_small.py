@@ -70,6 +70,39 @@ def write_patterns(path, kind, patterns):
         output.write('total %d\n' % len(patterns))
 
 
+def write_launch_patterns(path, patterns, changed):
+    """Transition patterns whose inputs change at the launch, as the tile's set gives them in launch_input lines."""
+    with open(path, 'w') as output:
+        output.write('patterns 1\nlevel vsma_tile\nset transition\nperiod_ps %d\nflops %d\nmasked 0\n' %
+                     (AT_SPEED, len(FLOPS)))
+        for number, ((value, load), later) in enumerate(zip(patterns, changed)):
+            output.write('pattern %d random\n' % number)
+            for name in HELD:
+                bits, launch_bits = (value[name], later[name]) if name != 'in_chs' else ([None] * 96, [None] * 96)
+                output.write('input %s %s\n' % (name, text(bits)))
+                output.write('launch_input %s %s\n' % (name, text(launch_bits)))
+            launch = step(load, value)
+            output.write('load %s\n' % text(load))
+            output.write('launch %s\n' % text(launch))
+            output.write('capture %s\n' % text(step(launch, later)))
+            output.write('switching 0 0 0\nend\n')
+        output.write('total %d\n' % len(patterns))
+
+
+def wrong_launch_input(patterns, changed):
+    """The first pattern, input and bit whose launch value, flipped, changes a captured flop."""
+    for number, ((value, load), later) in enumerate(zip(patterns, changed)):
+        launch = step(load, value)
+        for name in HELD:
+            for index in range(len(later[name])):
+                flipped = dict(later)
+                flipped[name] = list(later[name])
+                flipped[name][index] ^= 1
+                if step(launch, flipped) != step(launch, later):
+                    return number, name, flipped[name]
+    raise SystemExit('pattern_small: no launch input reaches a flop')
+
+
 def write_vectors(path, kind, patterns):
     signals = []
     for name, width in INPUTS:
@@ -181,6 +214,21 @@ def main():
         output.writelines(lines[:-20])
     with open(os.path.join(folder, 'miscounted.vectors'), 'w') as output:
         output.writelines(lines[:-1] + ['end %d\n' % (sum(line.startswith('v ') for line in lines) + 1)])
+
+    # Inputs that change at the launch, and a copy with one launch value wrong
+    changed = [{name: [generator.randint(0, 1) for _ in range(width)] for name, width in INPUTS if name in HELD}
+               for _ in range(PATTERNS)]
+    write_launch_patterns(os.path.join(folder, 'launch.patterns'), patterns, changed)
+    with open(os.path.join(folder, 'launch.patterns')) as source:
+        lines = source.read().splitlines(keepends=True)
+    number, name, bits = wrong_launch_input(patterns, changed)
+    start = lines.index('pattern %d random\n' % number)
+    target = lines.index('launch_input %s %s\n' % (name, text(changed[number][name])), start)
+    with open(os.path.join(folder, 'launch_wrong.patterns'), 'w') as output:
+        output.writelines(lines[:target] + ['launch_input %s %s\n' % (name, text(bits))] + lines[target + 1:])
+    with open(os.path.join(folder, 'launch_unreadable.patterns'), 'w') as output:
+        output.writelines(lines[:target] + ['launch_input %s 2%s\n' % (name, text(bits)[1:])] + lines[target + 1:])
+    print('pattern_small: pattern %d gets a wrong launch value of %s in launch_wrong.patterns' % (number, name))
     print('pattern_small: %d patterns of each set and their vectors written to %s, with the bad copies' %
           (PATTERNS, folder))
     return 0
