@@ -93,3 +93,35 @@ views-cases:
 	@echo "views cases: every case failed as expected"
 
 own-checks-cases: views-cases
+
+# The atspeed constraints of both products on the synthesized macro, read
+# from copies of constraints/ whose masks name one control register, a name
+# that matches no register and a pattern that matches several. Only the
+# first may be read, and the others must stop the constraints in the timing
+# tool.
+ATSPEED_MASK_CASE = $(OWN_CASES)/atspeed_mask
+ATSPEED_MASK_NETLISTS = build/vsma/synth.v build/vsma_tile/synth.v
+ATSPEED_MASK_FOLDER_product = constraints
+ATSPEED_MASK_FOLDER_grade = constraints/1250
+atspeed_mask_read = env -C $(ATSPEED_MASK_CASE)/$(1) MASK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
+  MASK_NETLISTS="$(abspath $(ATSPEED_MASK_NETLISTS))" MASK_SDC=$(ATSPEED_MASK_FOLDER_$(2))/vsma_atspeed.sdc \
+  $(call run_timing,$(CURDIR)/tests/cases/atspeed_mask.tcl)
+define atspeed_mask_cases
+	$(call atspeed_mask_read,named,$(1))
+	scripts/expect_failure.sh atspeed_mask_wrong_$(1) \
+	  "$(ATSPEED_MASK_FOLDER_$(1))/vsma_atspeed_masked.txt names u_axi_regs.missing_" \
+	  $(call atspeed_mask_read,wrong,$(1))
+	scripts/expect_failure.sh atspeed_mask_several_$(1) \
+	  "$(ATSPEED_MASK_FOLDER_$(1))/vsma_atspeed_masked.txt names u_axi_regs.\*, which is not one register" \
+	  $(call atspeed_mask_read,several,$(1))
+
+endef
+.PHONY: atspeed-mask-cases
+atspeed-mask-cases:
+	$(TILE) synth
+	$(TOP) synth
+	python3 tests/cases/atspeed_mask.py --netlist build/vsma/synth.v --output $(ATSPEED_MASK_CASE)
+	$(foreach product,product grade,$(call atspeed_mask_cases,$(product)))
+	@echo "atspeed mask cases: every bad mask stopped the constraints"
+
+views-cases: atspeed-mask-cases
