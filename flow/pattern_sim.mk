@@ -62,6 +62,27 @@ PATTERN_SETS = stuck_at transition
 OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set) own-pattern_parallel_vsma_$(set) \
   own-pattern_serial_vsma_$(set))
 
+# The macro's transition grade a second time, in a folder of its own and
+# from a copy of the same stuck-at grade's classes, by the same recipe as the
+# first. Its pattern file is then compared with the first run's, and the
+# check fails when they differ or either is missing or cut short.
+TRANSITION_REPEAT = $(OWN)/transition_repeat
+TRANSITION_FIRST = $(OWN)/fault/vsma
+.PHONY: transition-repeat
+transition-repeat:
+	@for file in faults.txt transition.patterns; do \
+	  test -f $(TRANSITION_FIRST)/$$file || { echo "transition-repeat: $(TRANSITION_FIRST)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(TRANSITION_REPEAT)
+	mkdir -p $(TRANSITION_REPEAT)/fault/vsma
+	cp $(TRANSITION_FIRST)/faults.txt $(TRANSITION_REPEAT)/fault/vsma/
+	$(MAKE) --no-print-directory -o own-fault_grade_vsma own-transition_grade_vsma OWN=$(TRANSITION_REPEAT)
+	python3 scripts/pattern_compare.py $(TRANSITION_FIRST)/transition.patterns \
+	  $(TRANSITION_REPEAT)/fault/vsma/transition.patterns
+own-transition_repeat_vsma:
+	$(call own_check,transition_repeat_vsma,$(MAKE) --no-print-directory transition-repeat)
+own-transition_repeat_vsma: | own-transition_grade_vsma
+
 # Bad inputs for both benches on the small tile netlist: its patterns come
 # from a model of its gates, and each bench must pass them, then refuse a
 # flipped bit, a missing or cut-short file and a netlist with one fault. The
@@ -142,4 +163,11 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	  $(pattern_slices) --first-slice 2 --patterns $(PATTERN_CASES)/short.patterns --logs $(PATTERN_CASES)/slices_short \
 	    --simulator '$(call simulate_netlist_cached,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \
 	    $(PATTERN_CELLS) $(PATTERN_SMALL) tests/pattern_parallel_tb.sv,pattern_parallel_tb,$(PATTERN_CASES)/cache)'
+	python3 scripts/pattern_compare.py $(PATTERN_CASES)/transition.patterns $(PATTERN_CASES)/transition.patterns
+	scripts/expect_failure.sh pattern_compare_flipped "first at line 66 (pattern 3, a capture line), 1 of 199 lines differ" \
+	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/stuck_at.patterns $(PATTERN_CASES)/flipped.patterns
+	scripts/expect_failure.sh pattern_compare_missing "missing.patterns is missing" \
+	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/transition.patterns $(PATTERN_CASES)/missing.patterns
+	scripts/expect_failure.sh pattern_compare_short "short.patterns ends without its total line" \
+	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/stuck_at.patterns $(PATTERN_CASES)/short.patterns
 	@echo "pattern cases: every bad input failed as expected"
