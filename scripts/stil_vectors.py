@@ -10,6 +10,7 @@ import time
 import zlib
 
 CLOCK = 'core_clk'
+AXI_CLOCK = 'axi_clk'
 SCAN_ENABLE = 'scan_en'
 FLUSH = 'chain_flush'
 
@@ -18,6 +19,10 @@ SHIFT_PERIOD = 4000.0
 SHIFT_CLOCK_RISE = 2000.0
 SCAN_ENABLE_CHANGE = 1000.0
 STROBE = 1900.0
+
+# A functional cycle strobes its outputs at this share of its period, as the
+# scan-rate cycle does
+STROBE_SHARE = 0.475
 
 VECTOR_FORMAT = 1
 
@@ -100,7 +105,7 @@ def picoseconds(token, tokens, inside):
     if not found:
         tokens.position -= 1
         raise StilError('%s: %s is not a time in ps or ns, in %s' % (tokens.where(), token, inside))
-    return float(found.group(1)) * (1000.0 if found.group(2) == 'ns' else 1.0)
+    return round(float(found.group(1)) * (1000.0 if found.group(2) == 'ns' else 1.0), 3)
 
 
 class Stil:
@@ -193,10 +198,10 @@ class Stil:
                 tokens.expect(';', 'Header')
             elif word == 'Ann':
                 note = tokens.next('Header')
-                found = re.fullmatch(r'\{\*\s*patterns (\d+)\s*\*\}', note)
-                if not found or 'patterns' in self.header:
+                found = re.fullmatch(r'\{\*\s*(patterns|vectors) (\d+)\s*\*\}', note)
+                if not found or 'patterns' in self.header or 'vectors' in self.header:
                     tokens.unknown(note, 'Header')
-                self.header['patterns'] = int(found.group(1))
+                self.header[found.group(1)] = int(found.group(2))
             else:
                 tokens.unknown(word, 'Header')
 
@@ -351,6 +356,14 @@ class Stil:
             return ('W', label, name)
         if word in ('V', 'C'):
             return (word, label, self.read_assignments(tokens, word, inside))
+        if word == 'Loop':
+            count = tokens.next(inside)
+            if not count.isdigit() or int(count) < 1:
+                tokens.unknown(count, 'Loop in %s' % inside)
+            body = self.read_body(tokens, 'Loop in %s' % inside)
+            if any(statement[0] not in ('V', 'C', 'W') for statement in body):
+                raise StilError('%s: a Loop here holds V, C and W statements only' % tokens.where())
+            return ('Loop', label, int(count), body)
         if word == 'Shift':
             body = self.read_body(tokens, 'Shift in %s' % inside)
             if not body or any(statement[0] != 'V' for statement in body):
@@ -392,26 +405,37 @@ class Stil:
 
 
 class Protocol:
-    """Vector characters of each waveform, held to the protocol's times."""
+    """Vector characters of each waveform, held to the protocol's times. A scan file has the scan-rate and
+    at-speed tables, and a functional file one table at the functional period, with axi_clk rising and falling
+    on every second core_clk edge."""
 
     def __init__(self, stil):
-        if set(stil.tables) != {'shift', 'atspeed'}:
-            raise StilError('the waveform tables are %s, not shift and atspeed' % ', '.join(sorted(stil.tables)))
-        if stil.tables['shift']['period'] != SHIFT_PERIOD:
-            raise StilError('the shift table has a period of %g ps, not %g' %
-                            (stil.tables['shift']['period'], SHIFT_PERIOD))
+        if set(stil.tables) == {'functional'}:
+            self.kind = 'functional'
+        elif set(stil.tables) == {'shift', 'atspeed'}:
+            self.kind = 'scan'
+            if stil.tables['shift']['period'] != SHIFT_PERIOD:
+                raise StilError('the shift table has a period of %g ps, not %g' %
+                                (stil.tables['shift']['period'], SHIFT_PERIOD))
+        else:
+            raise StilError('the waveform tables are %s, not shift and atspeed, or functional' %
+                            ', '.join(sorted(stil.tables)))
         self.characters = {}
         for name, table in stil.tables.items():
             period = table['period']
-            rise = SHIFT_CLOCK_RISE if name == 'shift' else period / 2
+            half = round(period / 2, 3)
+            rise = SHIFT_CLOCK_RISE if name == 'shift' else half
+            strobe = round(STROBE_SHARE * period, 3) if name == 'functional' else STROBE
             shapes = {
                 ((0.0, 'D'),): '0', ((0.0, 'U'),): '1', ((0.0, 'N'),): 'X', ((0.0, 'X'),): 'X',
-                ((0.0, 'X'), (STROBE, 'L')): 'L', ((0.0, 'X'), (STROBE, 'H')): 'H',
+                ((0.0, 'X'), (strobe, 'L')): 'L', ((0.0, 'X'), (strobe, 'H')): 'H',
             }
             if name == 'atspeed':
-                del shapes[((0.0, 'X'), (STROBE, 'L'))]
-                del shapes[((0.0, 'X'), (STROBE, 'H'))]
+                del shapes[((0.0, 'X'), (strobe, 'L'))]
+                del shapes[((0.0, 'X'), (strobe, 'H'))]
             clock_shapes = {((0.0, 'D'),): '0', ((0.0, 'D'), (rise, 'U')): 'P'}
+            axi_shapes = {((0.0, 'D'),): '0', ((0.0, 'D'), (half, 'U')): 'R', ((0.0, 'U'), (half, 'D')): 'F'} \
+                if name == 'functional' else shapes
             enable_shapes = {((SCAN_ENABLE_CHANGE, 'D'),): '0', ((SCAN_ENABLE_CHANGE, 'U'),): '1'} \
                 if name == 'shift' else {((0.0, 'D'),): '0'}
             table_characters = []
@@ -420,7 +444,7 @@ class Protocol:
                 waveforms = table['waveforms'].get(signal)
                 if waveforms is None:
                     raise StilError('%s has no waveforms in table %s' % (signal, name))
-                allowed = clock_shapes if signal == CLOCK else enable_shapes if signal == SCAN_ENABLE else shapes
+                allowed = {CLOCK: clock_shapes, AXI_CLOCK: axi_shapes, SCAN_ENABLE: enable_shapes}.get(signal, shapes)
                 mapping = {}
                 for character, events in waveforms.items():
                     vector = allowed.get(events)
@@ -488,6 +512,9 @@ class Runner:
                 self.vector(context)
             elif kind == 'Shift':
                 self.shift(statement[2], parameters, context)
+            elif kind == 'Loop':
+                for _ in range(statement[2]):
+                    self.run(statement[3], parameters, context)
             elif kind in ('Call', 'Macro'):
                 self.call(statement, context)
 
@@ -533,11 +560,85 @@ class Runner:
             shifts += 1
 
 
+def write_functional(stil, protocol, path):
+    """Every vector of a functional file's one pattern block, which its header counts."""
+    if 'vectors' not in stil.header:
+        raise StilError('%s gives no vector count in its header' % stil.files[0])
+    burst = stil.bursts[stil.execution]
+    if len(burst) != 1:
+        raise StilError('the burst is %s, not one functional pattern' % ', '.join(burst))
+    with open(path, 'w') as output:
+        output.write('vectors %d\n' % VECTOR_FORMAT)
+        for position, signal in enumerate(stil.order):
+            output.write('signal %d %s %s\n' % (position, signal, stil.signals[signal].lower()))
+        output.write('wft functional %g\n' % stil.tables['functional']['period'])
+        runner = Runner(stil, protocol, output)
+        runner.run(stil.patterns[burst[0]], {}, 'Pattern "%s"' % burst[0])
+        if runner.count != stil.header['vectors']:
+            raise StilError('%s expands to %d vectors, its header gives %d' %
+                            (burst[0], runner.count, stil.header['vectors']))
+        output.write('end %d\n' % runner.count)
+    print('stil_vectors: %d vectors of %s, as its header gives' % (runner.count, burst[0]))
+    return runner.count
+
+
+def write_scan(stil, protocol, path, patterns):
+    """The chain flush and the first patterns of a scan file's set."""
+    if 'patterns' not in stil.header:
+        raise StilError('%s gives no pattern count in its header' % stil.files[0])
+    burst = stil.bursts[stil.execution]
+    sets = [name for name in burst if name != FLUSH]
+    if burst[0] != FLUSH or len(sets) != 1:
+        raise StilError('the burst is %s, not the chain flush and one set' % ', '.join(burst))
+    if not stil.chains:
+        raise StilError('no scan chains')
+    for name, chain in stil.chains.items():
+        if stil.signals[chain['ScanIn']] != 'In' or stil.signals[chain['ScanOut']] != 'Out':
+            raise StilError('chain %s runs from %s to %s, not from an input to an output' %
+                            (name, chain['ScanIn'], chain['ScanOut']))
+
+    # Count the set's patterns and find the end of the requested ones
+    statements = stil.patterns[sets[0]]
+    labels = [statement[1] for statement in statements if statement[1] is not None]
+    numbered = [label for label in labels if label.startswith('pattern ')]
+    if numbered != ['pattern %d' % number for number in range(len(numbered))]:
+        raise StilError('the patterns of %s are not numbered from 0 in order' % sets[0])
+    if labels[-1:] != ['unload']:
+        raise StilError('%s does not end with the unload of its last pattern' % sets[0])
+    if len(numbered) != stil.header['patterns']:
+        raise StilError('%s holds %d patterns, its header gives %d' %
+                        (sets[0], len(numbered), stil.header['patterns']))
+    print('stil_vectors: %s holds %d patterns, as its header gives' % (sets[0], len(numbered)))
+    wanted = min(patterns, len(numbered))
+    stop = 'pattern %d' % wanted if wanted < len(numbered) else 'unload'
+    end = [position for position, statement in enumerate(statements) if statement[1] == stop][0] + 1
+    if wanted == 0:
+        end = 0
+
+    # Write the vectors: the flush, then the set up to the unload of its last wanted pattern
+    with open(path, 'w') as output:
+        output.write('vectors %d\n' % VECTOR_FORMAT)
+        for position, signal in enumerate(stil.order):
+            output.write('signal %d %s %s\n' % (position, signal, stil.signals[signal].lower()))
+        for name in ('shift', 'atspeed'):
+            output.write('wft %s %g\n' % (name, stil.tables[name]['period']))
+        runner = Runner(stil, protocol, output)
+        runner.run(stil.patterns[FLUSH], {}, 'Pattern "%s"' % FLUSH)
+        flushed = runner.count
+        print('stil_vectors: chain flush, %d vectors' % flushed)
+        runner.run(statements[:end], {}, 'Pattern "%s"' % sets[0])
+        output.write('end %d\n' % runner.count)
+    print('stil_vectors: %d vectors (%d of the flush, then %d patterns of %s)' %
+          (runner.count, flushed, wanted, sets[0]))
+    return runner.count
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Reads the test views\' STIL strictly and writes the serial '
-                                     'vectors of its chain flush and first patterns for the simulation bench.')
+    parser = argparse.ArgumentParser(description='Reads the test views\' STIL strictly and writes serial vectors '
+                                     'for the simulation bench: the chain flush and first patterns of a scan set, '
+                                     'or every vector of a functional pattern.')
     parser.add_argument('--stil', required=True, help='top-level STIL file of one set and strap value')
-    parser.add_argument('--patterns', type=int, default=2, help='patterns of the set to write after the flush')
+    parser.add_argument('--patterns', type=int, default=2, help='patterns of a scan set to write after the flush')
     parser.add_argument('--output', required=True, help='vector file')
     arguments = parser.parse_args()
 
@@ -546,64 +647,23 @@ def main():
         # Read every file, then check what the blocks refer to
         stil = Stil()
         stil.read(arguments.stil)
-        if 'patterns' not in stil.header:
-            raise StilError('%s gives no pattern count in its header' % arguments.stil)
         if stil.execution is None or stil.execution not in stil.bursts:
             raise StilError('no PatternExec with a known PatternBurst')
-        burst = stil.bursts[stil.execution]
-        for name in burst:
+        for name in stil.bursts[stil.execution]:
             if name not in stil.patterns:
                 raise StilError('pattern block %s of the burst is missing' % name)
-        sets = [name for name in burst if name != FLUSH]
-        if burst[0] != FLUSH or len(sets) != 1:
-            raise StilError('the burst is %s, not the chain flush and one set' % ', '.join(burst))
-        if not stil.chains:
-            raise StilError('no scan chains')
-        for name, chain in stil.chains.items():
-            if stil.signals[chain['ScanIn']] != 'In' or stil.signals[chain['ScanOut']] != 'Out':
-                raise StilError('chain %s runs from %s to %s, not from an input to an output' %
-                                (name, chain['ScanIn'], chain['ScanOut']))
         protocol = Protocol(stil)
-
-        # Count the set's patterns and find the end of the requested ones
-        statements = stil.patterns[sets[0]]
-        labels = [statement[1] for statement in statements if statement[1] is not None]
-        numbered = [label for label in labels if label.startswith('pattern ')]
-        if numbered != ['pattern %d' % number for number in range(len(numbered))]:
-            raise StilError('the patterns of %s are not numbered from 0 in order' % sets[0])
-        if labels[-1:] != ['unload']:
-            raise StilError('%s does not end with the unload of its last pattern' % sets[0])
-        if len(numbered) != stil.header['patterns']:
-            raise StilError('%s holds %d patterns, its header gives %d' %
-                            (sets[0], len(numbered), stil.header['patterns']))
-        print('stil_vectors: %s holds %d patterns, as its header gives' % (sets[0], len(numbered)))
-        wanted = min(arguments.patterns, len(numbered))
-        stop = 'pattern %d' % wanted if wanted < len(numbered) else 'unload'
-        end = [position for position, statement in enumerate(statements) if statement[1] == stop][0] + 1
-        if wanted == 0:
-            end = 0
-
-        # Write the vectors: the flush, then the set up to the unload of its last wanted pattern
-        with open(arguments.output, 'w') as output:
-            output.write('vectors %d\n' % VECTOR_FORMAT)
-            for position, signal in enumerate(stil.order):
-                output.write('signal %d %s %s\n' % (position, signal, stil.signals[signal].lower()))
-            for name in ('shift', 'atspeed'):
-                output.write('wft %s %g\n' % (name, stil.tables[name]['period']))
-            runner = Runner(stil, protocol, output)
-            runner.run(stil.patterns[FLUSH], {}, 'Pattern "%s"' % FLUSH)
-            flushed = runner.count
-            print('stil_vectors: chain flush, %d vectors' % flushed)
-            runner.run(statements[:end], {}, 'Pattern "%s"' % sets[0])
-            output.write('end %d\n' % runner.count)
+        if protocol.kind == 'functional':
+            count = write_functional(stil, protocol, arguments.output)
+        else:
+            count = write_scan(stil, protocol, arguments.output, arguments.patterns)
     except StilError as error:
         print('stil_vectors: FAIL: %s' % error)
         return 1
     except OSError as error:
         print('stil_vectors: FAIL: %s' % error)
         return 1
-    print('stil_vectors: %d vectors (%d of the flush, then %d patterns of %s) written to %s, %.0f s' %
-          (runner.count, flushed, wanted, sets[0], arguments.output, time.time() - started))
+    print('stil_vectors: %d vectors written to %s, %.0f s' % (count, arguments.output, time.time() - started))
     return 0
 
 

@@ -3,8 +3,11 @@
 
 module pattern_serial_tb;
 
+  // A functional pattern needs no chains, and runs on the RTL as well
+`ifndef PINS_ONLY
   `include "chains.svh"
   `include "flops.svh"
+`endif
   `include "pattern_pins.svh"
 
   localparam int LISTED = 10;
@@ -14,6 +17,7 @@ module pattern_serial_tb;
   // Refill the memories once the chains are loaded, as the parallel bench
   // does, because the shift writes unknown words wherever an enable is set
   event fill_memories;
+`ifndef PINS_ONLY
 `define SCAN_FLOP(index, path, pin, inverted)
 `define SCAN_MEMORY(path) \
   for (genvar address = 0; address < MEMORY_WORDS; address++) begin \
@@ -29,6 +33,7 @@ module pattern_serial_tb;
   `include "flops.svh"
 `undef SCAN_FLOP
 `undef SCAN_MEMORY
+`endif
 
   string path;
   int    file;
@@ -210,13 +215,13 @@ module pattern_serial_tb;
           fail($sformatf("%s: '%s' is no expected value of output %s", where(), values.substr(signal, signal),
                          signal_name[signal]));
         end
-      end else if (!(value inside {"0", "1", "X"}) && !(value == "P" && signal_clock[signal])) begin
+      end else if (!(value inside {"0", "1", "X"}) && !(value inside {"P", "R", "F"} && signal_clock[signal])) begin
         fail($sformatf("%s: '%s' is no value of input %s", where(), values.substr(signal, signal),
                        signal_name[signal]));
       end else if (signal == signal_scan_en) begin
         scan_enable = value == "1" ? 1'b1 : value == "0" ? 1'b0 : 1'bx;
       end else begin
-        pin_in[signal_bit[signal]] = value == "1" ? 1'b1 : value == "X" ? 1'bx : 1'b0;
+        pin_in[signal_bit[signal]] = value inside {"1", "F"} ? 1'b1 : value == "X" ? 1'bx : 1'b0;
       end
     end
 
@@ -243,10 +248,14 @@ module pattern_serial_tb;
         end
       end
     end
+    // Raise each pulse (P) and each rising clock (R) at half the period, and
+    // drop each falling clock (F)
     #(period / 2 - period * 0.475);
     for (int signal = 0; signal < signals; signal++) begin
-      if (values[signal] == "P") begin
+      if (values[signal] inside {"P", "R"}) begin
         pin_in[signal_bit[signal]] = 1'b1;
+      end else if (values[signal] == "F") begin
+        pin_in[signal_bit[signal]] = 1'b0;
       end
     end
     #(period / 2);
@@ -298,8 +307,12 @@ module pattern_serial_tb;
           if (signal_scan_en < 0) begin
             fail($sformatf("%s lists no scan_en", path));
           end
+`ifdef PINS_ONLY
+          $display("pattern_serial: %s: %0d signals, %0d waveform tables", path, signals, table_name.size());
+`else
           $display("pattern_serial: %s: %0d signals, %0d waveform tables, %0d chains of up to %0d flops",
                    path, signals, table_name.size(), CHAINS, LENGTH.max()[0]);
+`endif
         end
         check_held(words[1], words[2]);
         apply(words[1], words[2]);
