@@ -15,9 +15,11 @@ VIEWS_RUN ?= $(SIGNOFF_RUN)
 VIEWS_SETS = stuck_at transition
 # Patterns of each set that the read-back turns into serial vectors
 VIEWS_SERIAL ?= 2
+# The memory self-test pattern's macro_id, which the test does not read
+VIEWS_MBIST_STRAP ?= 0
 
 # Trace the chains, write the views and their manifest, then read every
-# top-level STIL file back and write the vectors of strap value 0
+# top-level STIL file back into serial vectors
 test-views:
 	@test -f $(VIEWS_SDC) || { echo "test-views: $(VIEWS_SDC) is missing, and the views carry the at-speed constraints"; exit 1; }
 	mkdir -p $(VIEWS_WORK)
@@ -26,11 +28,12 @@ test-views:
 	python3 scripts/test_views.py --top $(VIEWS_TOP) --netlist $(TOP_NETLIST) --chains $(VIEWS_WORK)/chains.txt \
 	  --stuck-at $(VIEWS_PATTERNS)/stuck_at.patterns --transition $(VIEWS_PATTERNS)/transition.patterns \
 	  --level $(VIEWS_LEVELS) --period $(VIEWS_PERIOD) --constraints $(VIEWS_SDC) --run $(VIEWS_RUN) --compress \
-	  --output $(VIEWS)
+	  --mbist-strap $(VIEWS_MBIST_STRAP) --output $(VIEWS)
 	for stil in $(VIEWS)/*_id[0-9].stil; do \
 	  name=$$(basename $$stil .stil); \
 	  python3 scripts/stil_vectors.py --stil $$stil --patterns $(VIEWS_SERIAL) --output $(VIEWS_WORK)/$$name.vectors; \
 	done
+	python3 scripts/stil_vectors.py --stil $(VIEWS)/$(VIEWS_TOP)_mbist.stil --output $(VIEWS_WORK)/$(VIEWS_TOP)_mbist.vectors
 	@echo "test-views: $$(ls $(VIEWS) | wc -l) files in $(VIEWS), $$(du -sh $(VIEWS) | cut -f1)"
 
 # The grade's views, from its own netlists, pattern files and constraints

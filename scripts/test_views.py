@@ -14,6 +14,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import NetlistError, read_netlists  # noqa: E402
+from pattern_mbist import PatternError, write_mbist  # noqa: E402
 
 # Ports with a fixed part in the protocol
 CLOCK = 'core_clk'
@@ -573,8 +574,8 @@ def write_manifest(folder, title, run):
 
 def main():
     parser = argparse.ArgumentParser(description='Writes the test views of a level: its chain description, STIL '
-                                     'of its scan protocol and pattern sets for each strap value, the at-speed '
-                                     'constraints and a manifest.')
+                                     'of its scan protocol and pattern sets for each strap value, the memory '
+                                     'self-test at the pins, the at-speed constraints and a manifest.')
     parser.add_argument('--top', required=True, help='module of the level')
     parser.add_argument('--netlist', required=True, help="the level's final netlist, for its ports")
     parser.add_argument('--chains', required=True, help='chain description from scan_chains.py --description')
@@ -587,6 +588,7 @@ def main():
     parser.add_argument('--output', required=True, help='views folder, written afresh')
     parser.add_argument('--run', default='-', help='run that the views come from, for the manifest')
     parser.add_argument('--compress', action='store_true', help='write the pattern sets gzip compressed')
+    parser.add_argument('--mbist-strap', type=int, help='write the memory self-test pattern, with this macro_id')
     arguments = parser.parse_args()
 
     started = time.time()
@@ -640,7 +642,15 @@ def main():
                 suffix = '_id%d' % strap if strap is not None else ''
                 write_top(os.path.join(arguments.output, '%s_%s%s.stil' % (top, name, suffix)), top, name,
                           strap or 0, ports, count, common, flush, data)
-    except (ViewError, NetlistError, OSError, EOFError, ValueError) as error:
+
+        # The memory self-test at the functional periods, in a file of its own
+        if arguments.mbist_strap is not None:
+            name = '%s_mbist.stil' % top
+            vectors = write_mbist(os.path.join(arguments.output, name), arguments.netlist, top, arguments.period,
+                                  arguments.mbist_strap)
+            print('test_views: memory self-test in %s, %d vectors, %s %d' % (name, vectors, STRAP,
+                                                                               arguments.mbist_strap))
+    except (ViewError, NetlistError, PatternError, OSError, EOFError, ValueError) as error:
         print('test_views: FAIL: %s' % error)
         return 1
 
