@@ -58,6 +58,40 @@ own-pattern_serial_vsma_%: $(CELL_MODELS)
 	    $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/pattern_serial_tb.sv, \
 	    pattern_serial_tb) +vectors=$(PATTERN_VECTORS)/vsma_$*_id$(SERIAL_STRAP_$*).vectors)
 
+# The memory self-test through its STIL at the pins, with both clocks at
+# their functional periods, on the final flat netlist and the bench's SRAM
+# models. The netlists and the models can be named, so that the same run
+# takes another netlist, the RTL or a faulty model.
+MBIST_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
+MBIST_MEMORIES ?= $(SRAM_MODELS)
+MBIST_VECTORS ?= $(PATTERN_VECTORS)/vsma_mbist.vectors
+pattern_mbist = $(call simulate_netlist,+define+PINS_ONLY $(PATTERN_INCLUDES) $(CELL_MODELS) $(1) $(2) \
+  tests/pattern_serial_tb.sv,pattern_serial_tb) +vectors=$(strip $(3))
+own-pattern_mbist_vsma: $(CELL_MODELS)
+	$(call own_check,pattern_mbist_vsma,$(OWN_LIMIT) \
+	  $(call pattern_mbist,$(MBIST_NETLISTS),$(MBIST_MEMORIES),$(MBIST_VECTORS)))
+own-pattern_mbist_vsma: | own-test_views
+
+# The same with one cell of every 256 x 128 SRAM stuck, which must fail
+# with FAIL bit 0 set in MBIST_STATUS (s_axi_rdata[4])
+MBIST_CASES = $(OWN_CASES)/pattern_mbist
+MBIST_STUCK_WIDE = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram_256x128.sv --address 200 \
+  --bit 77 --value 1 --output $(MBIST_CASES)/fakeram_256x128_stuck.sv
+MBIST_STUCK_NARROW = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram7_256x32.sv --address 3 \
+  --bit 30 --value 0 --output $(MBIST_CASES)/fakeram7_256x32_stuck.sv
+.PHONY: pattern-mbist-case
+pattern-mbist-case: $(CELL_MODELS)
+	mkdir -p $(MBIST_CASES)
+	$(MBIST_STUCK_WIDE)
+	scripts/expect_failure.sh pattern_mbist_netlist_stuck "s_axi_rdata\[4\] is 1, expected L" \
+	  $(call pattern_mbist,$(MBIST_NETLISTS),$(MBIST_CASES)/fakeram_256x128_stuck.sv tb/models/fakeram7_256x32.sv, \
+	    $(MBIST_VECTORS))
+own-checks-cases: pattern-mbist-case
+
+# The memory self-test's STIL of the macro's synthesized ports, on the RTL
+# with the SRAM models $(1)
+pattern_mbist_rtl = $(call pattern_mbist,$(RTL_FILES),$(1),$(MBIST_CASES)/mbist.vectors)
+
 PATTERN_SETS = stuck_at transition
 OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set) own-pattern_parallel_vsma_$(set) \
   own-pattern_serial_vsma_$(set))
@@ -89,7 +123,9 @@ own-transition_repeat_vsma: | own-transition_grade_vsma
 # parallel bench must also refuse a wrong launch_input value, and the serial
 # bench an input that changes at the launch pulse in the STIL of the small
 # netlist's views. The slice runner's cases start with a first slice of two
-# patterns, so that the file is split as in a whole set.
+# patterns, so that the file is split as in a whole set. The memory
+# self-test's STIL must pass on the RTL and fail with one stuck cell in
+# either SRAM model, and the reader must refuse it with a wrong vector count.
 PATTERN_CASES = $(OWN_CASES)/pattern_small
 PATTERN_SMALL = tests/cases/fault_grade_small.v
 pattern_small_parallel = $(call simulate_netlist,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \
@@ -170,4 +206,19 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/transition.patterns $(PATTERN_CASES)/missing.patterns
 	scripts/expect_failure.sh pattern_compare_short "short.patterns ends without its total line" \
 	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/stuck_at.patterns $(PATTERN_CASES)/short.patterns
+	$(TOP) synth
+	mkdir -p $(MBIST_CASES)
+	python3 scripts/pattern_mbist.py --netlist build/vsma/synth.v --period 889 --output $(MBIST_CASES)/mbist.stil
+	python3 scripts/stil_vectors.py --stil $(MBIST_CASES)/mbist.stil --output $(MBIST_CASES)/mbist.vectors
+	sed 's/vectors \([0-9]*\) \*}/vectors 1\1 *}/' $(MBIST_CASES)/mbist.stil > $(MBIST_CASES)/mbist_miscounted.stil
+	scripts/expect_failure.sh stil_mbist_miscounted "vectors, its header gives 1" \
+	  python3 scripts/stil_vectors.py --stil $(MBIST_CASES)/mbist_miscounted.stil \
+	    --output $(MBIST_CASES)/mbist_miscounted.vectors
+	$(MBIST_STUCK_WIDE)
+	$(MBIST_STUCK_NARROW)
+	$(call pattern_mbist_rtl,$(SRAM_MODELS))
+	scripts/expect_failure.sh pattern_mbist_stuck_wide "s_axi_rdata\[4\] is 1, expected L" \
+	  $(call pattern_mbist_rtl,$(MBIST_CASES)/fakeram_256x128_stuck.sv tb/models/fakeram7_256x32.sv)
+	scripts/expect_failure.sh pattern_mbist_stuck_narrow "s_axi_rdata\[12\] is 1, expected L" \
+	  $(call pattern_mbist_rtl,tb/models/fakeram_256x128.sv $(MBIST_CASES)/fakeram7_256x32_stuck.sv)
 	@echo "pattern cases: every bad input failed as expected"
