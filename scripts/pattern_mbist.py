@@ -120,6 +120,8 @@ def write_mbist(path, netlist, top, period, strap):
     pattern.cycle(drives=''.join(assign(name, '1') for name in RESETS), label='release')
     pattern.wait(SETTLE_CYCLES)
 
+    # Each request is held for several edges with its response not yet taken. The port accepts no second
+    # request while a response waits, so the request is taken once, whatever the latency of its ready.
     def write(address, data, label):
         pattern.cycle(drives=assign('s_axi_awvalid', '1') + assign('s_axi_awaddr', address) +
                       assign('s_axi_wvalid', '1') + assign('s_axi_wdata', data) +
