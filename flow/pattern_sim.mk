@@ -62,35 +62,35 @@ own-pattern_serial_vsma_%: $(CELL_MODELS)
 # their functional periods, on the final flat netlist and the bench's SRAM
 # models. The netlists and the models can be named, so that the same run
 # takes another netlist, the RTL or a faulty model.
-MBIST_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
-MBIST_MEMORIES ?= $(SRAM_MODELS)
-MBIST_VECTORS ?= $(PATTERN_VECTORS)/vsma_mbist.vectors
+PATTERN_MBIST_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
+PATTERN_MBIST_MEMORIES ?= $(SRAM_MODELS)
+PATTERN_MBIST_VECTORS ?= $(PATTERN_VECTORS)/vsma_mbist.vectors
 pattern_mbist = $(call simulate_netlist,+define+PINS_ONLY $(PATTERN_INCLUDES) $(CELL_MODELS) $(1) $(2) \
   tests/pattern_serial_tb.sv,pattern_serial_tb) +vectors=$(strip $(3))
 own-pattern_mbist_vsma: $(CELL_MODELS)
 	$(call own_check,pattern_mbist_vsma,$(OWN_LIMIT) \
-	  $(call pattern_mbist,$(MBIST_NETLISTS),$(MBIST_MEMORIES),$(MBIST_VECTORS)))
+	  $(call pattern_mbist,$(PATTERN_MBIST_NETLISTS),$(PATTERN_MBIST_MEMORIES),$(PATTERN_MBIST_VECTORS)))
 own-pattern_mbist_vsma: | own-test_views
 
 # The same with one cell of every 256 x 128 SRAM stuck, which must fail
 # with FAIL bit 0 set in MBIST_STATUS (s_axi_rdata[4])
-MBIST_CASES = $(OWN_CASES)/pattern_mbist
-MBIST_STUCK_WIDE = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram_256x128.sv --address 200 \
-  --bit 77 --value 1 --output $(MBIST_CASES)/fakeram_256x128_stuck.sv
-MBIST_STUCK_NARROW = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram7_256x32.sv --address 3 \
-  --bit 30 --value 0 --output $(MBIST_CASES)/fakeram7_256x32_stuck.sv
+PATTERN_MBIST_CASES = $(OWN_CASES)/pattern_mbist
+PATTERN_MBIST_STUCK_WIDE = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram_256x128.sv \
+  --address 200 --bit 77 --value 1 --output $(PATTERN_MBIST_CASES)/fakeram_256x128_stuck.sv
+PATTERN_MBIST_STUCK_NARROW = python3 scripts/pattern_faulty_memory.py --model tb/models/fakeram7_256x32.sv \
+  --address 3 --bit 30 --value 0 --output $(PATTERN_MBIST_CASES)/fakeram7_256x32_stuck.sv
 .PHONY: pattern-mbist-case
 pattern-mbist-case: $(CELL_MODELS)
-	mkdir -p $(MBIST_CASES)
-	$(MBIST_STUCK_WIDE)
+	mkdir -p $(PATTERN_MBIST_CASES)
+	$(PATTERN_MBIST_STUCK_WIDE)
 	scripts/expect_failure.sh pattern_mbist_netlist_stuck "s_axi_rdata\[4\] is 1, expected L" \
-	  $(call pattern_mbist,$(MBIST_NETLISTS),$(MBIST_CASES)/fakeram_256x128_stuck.sv tb/models/fakeram7_256x32.sv, \
-	    $(MBIST_VECTORS))
+	  $(call pattern_mbist,$(PATTERN_MBIST_NETLISTS),$(PATTERN_MBIST_CASES)/fakeram_256x128_stuck.sv \
+	    tb/models/fakeram7_256x32.sv,$(PATTERN_MBIST_VECTORS))
 own-checks-cases: pattern-mbist-case
 
 # The memory self-test's STIL of the macro's synthesized ports, on the RTL
 # with the SRAM models $(1)
-pattern_mbist_rtl = $(call pattern_mbist,$(RTL_FILES),$(1),$(MBIST_CASES)/mbist.vectors)
+pattern_mbist_rtl = $(call pattern_mbist,$(RTL_FILES),$(1),$(PATTERN_MBIST_CASES)/mbist.vectors)
 
 PATTERN_SETS = stuck_at transition
 OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set) own-pattern_parallel_vsma_$(set) \
@@ -105,7 +105,8 @@ TRANSITION_FIRST = $(OWN)/fault/vsma
 .PHONY: transition-repeat
 transition-repeat:
 	@for file in faults.txt transition.patterns; do \
-	  test -f $(TRANSITION_FIRST)/$$file || { echo "transition-repeat: $(TRANSITION_FIRST)/$$file is missing"; exit 1; }; \
+	  test -f $(TRANSITION_FIRST)/$$file || \
+	    { echo "transition-repeat: $(TRANSITION_FIRST)/$$file is missing"; exit 1; }; \
 	done
 	rm -rf $(TRANSITION_REPEAT)
 	mkdir -p $(TRANSITION_REPEAT)/fault/vsma
@@ -200,25 +201,29 @@ pattern-cases: $(CELL_MODELS) $(PATTERN_CELLS)
 	    --simulator '$(call simulate_netlist_cached,+define+BLOCK_LEVEL $(PATTERN_INCLUDES) +incdir+$(PATTERN_CASES) \
 	    $(PATTERN_CELLS) $(PATTERN_SMALL) tests/pattern_parallel_tb.sv,pattern_parallel_tb,$(PATTERN_CASES)/cache)'
 	python3 scripts/pattern_compare.py $(PATTERN_CASES)/transition.patterns $(PATTERN_CASES)/transition.patterns
-	scripts/expect_failure.sh pattern_compare_flipped "first at line 66 (pattern 3, a capture line), 1 of 199 lines differ" \
+	scripts/expect_failure.sh pattern_compare_flipped \
+	  "first at line 66 (pattern 3, a capture line), 1 of 199 lines differ" \
 	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/stuck_at.patterns $(PATTERN_CASES)/flipped.patterns
 	scripts/expect_failure.sh pattern_compare_missing "missing.patterns is missing" \
 	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/transition.patterns $(PATTERN_CASES)/missing.patterns
 	scripts/expect_failure.sh pattern_compare_short "short.patterns ends without its total line" \
 	  python3 scripts/pattern_compare.py $(PATTERN_CASES)/stuck_at.patterns $(PATTERN_CASES)/short.patterns
 	$(TOP) synth
-	mkdir -p $(MBIST_CASES)
-	python3 scripts/pattern_mbist.py --netlist build/vsma/synth.v --period 889 --output $(MBIST_CASES)/mbist.stil
-	python3 scripts/stil_vectors.py --stil $(MBIST_CASES)/mbist.stil --output $(MBIST_CASES)/mbist.vectors
-	sed 's/vectors \([0-9]*\) \*}/vectors 1\1 *}/' $(MBIST_CASES)/mbist.stil > $(MBIST_CASES)/mbist_miscounted.stil
+	mkdir -p $(PATTERN_MBIST_CASES)
+	python3 scripts/pattern_mbist.py --netlist build/vsma/synth.v --period 889 \
+	  --output $(PATTERN_MBIST_CASES)/mbist.stil
+	python3 scripts/stil_vectors.py --stil $(PATTERN_MBIST_CASES)/mbist.stil \
+	  --output $(PATTERN_MBIST_CASES)/mbist.vectors
+	sed 's/vectors \([0-9]*\) \*}/vectors 1\1 *}/' $(PATTERN_MBIST_CASES)/mbist.stil \
+	  > $(PATTERN_MBIST_CASES)/mbist_miscounted.stil
 	scripts/expect_failure.sh stil_mbist_miscounted "vectors, its header gives 1" \
-	  python3 scripts/stil_vectors.py --stil $(MBIST_CASES)/mbist_miscounted.stil \
-	    --output $(MBIST_CASES)/mbist_miscounted.vectors
-	$(MBIST_STUCK_WIDE)
-	$(MBIST_STUCK_NARROW)
+	  python3 scripts/stil_vectors.py --stil $(PATTERN_MBIST_CASES)/mbist_miscounted.stil \
+	    --output $(PATTERN_MBIST_CASES)/mbist_miscounted.vectors
+	$(PATTERN_MBIST_STUCK_WIDE)
+	$(PATTERN_MBIST_STUCK_NARROW)
 	$(call pattern_mbist_rtl,$(SRAM_MODELS))
 	scripts/expect_failure.sh pattern_mbist_stuck_wide "s_axi_rdata\[4\] is 1, expected L" \
-	  $(call pattern_mbist_rtl,$(MBIST_CASES)/fakeram_256x128_stuck.sv tb/models/fakeram7_256x32.sv)
+	  $(call pattern_mbist_rtl,$(PATTERN_MBIST_CASES)/fakeram_256x128_stuck.sv tb/models/fakeram7_256x32.sv)
 	scripts/expect_failure.sh pattern_mbist_stuck_narrow "s_axi_rdata\[12\] is 1, expected L" \
-	  $(call pattern_mbist_rtl,tb/models/fakeram_256x128.sv $(MBIST_CASES)/fakeram7_256x32_stuck.sv)
+	  $(call pattern_mbist_rtl,tb/models/fakeram_256x128.sv $(PATTERN_MBIST_CASES)/fakeram7_256x32_stuck.sv)
 	@echo "pattern cases: every bad input failed as expected"

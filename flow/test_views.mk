@@ -33,7 +33,8 @@ test-views:
 	  name=$$(basename $$stil .stil); \
 	  python3 scripts/stil_vectors.py --stil $$stil --patterns $(VIEWS_SERIAL) --output $(VIEWS_WORK)/$$name.vectors; \
 	done
-	python3 scripts/stil_vectors.py --stil $(VIEWS)/$(VIEWS_TOP)_mbist.stil --output $(VIEWS_WORK)/$(VIEWS_TOP)_mbist.vectors
+	python3 scripts/stil_vectors.py --stil $(VIEWS)/$(VIEWS_TOP)_mbist.stil \
+	  --output $(VIEWS_WORK)/$(VIEWS_TOP)_mbist.vectors
 	@echo "test-views: $$(ls $(VIEWS) | wc -l) files in $(VIEWS), $$(du -sh $(VIEWS) | cut -f1)"
 
 # The grade's views, from its own netlists, pattern files and constraints

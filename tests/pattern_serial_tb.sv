@@ -345,8 +345,8 @@ module pattern_serial_tb;
       faults = {faults, $sformatf(", %0d of %0d outputs compared differ from the vectors", wrong, compared)};
     end
     if (changed) begin
-      faults = {faults, $sformatf(
-          ", an input changes between the vector before the launch pulse and the capture pulse (%0d values)", changed)};
+      faults = {faults, ", an input changes between the vector before the launch pulse and the capture pulse",
+                $sformatf(" (%0d values)", changed)};
     end
     if (faults.len()) begin
       fail($sformatf("%s: %s", path, faults.substr(2, faults.len() - 1)));
