@@ -15,9 +15,11 @@ VIEWS_RUN ?= $(SIGNOFF_RUN)
 VIEWS_SETS = stuck_at transition
 # Patterns of each set that the read-back turns into serial vectors
 VIEWS_SERIAL ?= 2
+# The memory self-test pattern's macro_id, which the test does not read
+VIEWS_MBIST_STRAP ?= 0
 
 # Trace the chains, write the views and their manifest, then read every
-# top-level STIL file back and write the vectors of strap value 0
+# top-level STIL file back into serial vectors
 test-views:
 	@test -f $(VIEWS_SDC) || { echo "test-views: $(VIEWS_SDC) is missing, and the views carry the at-speed constraints"; exit 1; }
 	mkdir -p $(VIEWS_WORK)
@@ -26,11 +28,13 @@ test-views:
 	python3 scripts/test_views.py --top $(VIEWS_TOP) --netlist $(TOP_NETLIST) --chains $(VIEWS_WORK)/chains.txt \
 	  --stuck-at $(VIEWS_PATTERNS)/stuck_at.patterns --transition $(VIEWS_PATTERNS)/transition.patterns \
 	  --level $(VIEWS_LEVELS) --period $(VIEWS_PERIOD) --constraints $(VIEWS_SDC) --run $(VIEWS_RUN) --compress \
-	  --output $(VIEWS)
+	  --mbist-strap $(VIEWS_MBIST_STRAP) --output $(VIEWS)
 	for stil in $(VIEWS)/*_id[0-9].stil; do \
 	  name=$$(basename $$stil .stil); \
 	  python3 scripts/stil_vectors.py --stil $$stil --patterns $(VIEWS_SERIAL) --output $(VIEWS_WORK)/$$name.vectors; \
 	done
+	python3 scripts/stil_vectors.py --stil $(VIEWS)/$(VIEWS_TOP)_mbist.stil \
+	  --output $(VIEWS_WORK)/$(VIEWS_TOP)_mbist.vectors
 	@echo "test-views: $$(ls $(VIEWS) | wc -l) files in $(VIEWS), $$(du -sh $(VIEWS) | cut -f1)"
 
 # The grade's views, from its own netlists, pattern files and constraints
@@ -93,3 +97,35 @@ views-cases:
 	@echo "views cases: every case failed as expected"
 
 own-checks-cases: views-cases
+
+# The atspeed constraints of both products on the synthesized macro, read
+# from copies of constraints/ whose masks name one control register, a name
+# that matches no register and a pattern that matches several. Only the
+# first may be read, and the others must stop the constraints in the timing
+# tool.
+ATSPEED_MASK_CASE = $(OWN_CASES)/atspeed_mask
+ATSPEED_MASK_NETLISTS = build/vsma/synth.v build/vsma_tile/synth.v
+ATSPEED_MASK_FOLDER_product = constraints
+ATSPEED_MASK_FOLDER_grade = constraints/1250
+atspeed_mask_read = env -C $(ATSPEED_MASK_CASE)/$(1) MASK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
+  MASK_NETLISTS="$(abspath $(ATSPEED_MASK_NETLISTS))" MASK_SDC=$(ATSPEED_MASK_FOLDER_$(2))/vsma_atspeed.sdc \
+  $(call run_timing,$(CURDIR)/tests/cases/atspeed_mask.tcl)
+define atspeed_mask_cases
+	$(call atspeed_mask_read,named,$(1))
+	scripts/expect_failure.sh atspeed_mask_wrong_$(1) \
+	  "$(ATSPEED_MASK_FOLDER_$(1))/vsma_atspeed_masked.txt names u_axi_regs.missing_" \
+	  $(call atspeed_mask_read,wrong,$(1))
+	scripts/expect_failure.sh atspeed_mask_several_$(1) \
+	  "$(ATSPEED_MASK_FOLDER_$(1))/vsma_atspeed_masked.txt names u_axi_regs.\*, which is not one register" \
+	  $(call atspeed_mask_read,several,$(1))
+
+endef
+.PHONY: atspeed-mask-cases
+atspeed-mask-cases:
+	$(TILE) synth
+	$(TOP) synth
+	python3 tests/cases/atspeed_mask.py --netlist build/vsma/synth.v --output $(ATSPEED_MASK_CASE)
+	$(foreach product,product grade,$(call atspeed_mask_cases,$(product)))
+	@echo "atspeed mask cases: every bad mask stopped the constraints"
+
+views-cases: atspeed-mask-cases

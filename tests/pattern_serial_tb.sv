@@ -3,8 +3,11 @@
 
 module pattern_serial_tb;
 
+  // A functional pattern needs no chains, and runs on the RTL as well
+`ifndef PINS_ONLY
   `include "chains.svh"
   `include "flops.svh"
+`endif
   `include "pattern_pins.svh"
 
   localparam int LISTED = 10;
@@ -14,6 +17,7 @@ module pattern_serial_tb;
   // Refill the memories once the chains are loaded, as the parallel bench
   // does, because the shift writes unknown words wherever an enable is set
   event fill_memories;
+`ifndef PINS_ONLY
 `define SCAN_FLOP(index, path, pin, inverted)
 `define SCAN_MEMORY(path) \
   for (genvar address = 0; address < MEMORY_WORDS; address++) begin \
@@ -29,6 +33,7 @@ module pattern_serial_tb;
   `include "flops.svh"
 `undef SCAN_FLOP
 `undef SCAN_MEMORY
+`endif
 
   string path;
   int    file;
@@ -39,6 +44,14 @@ module pattern_serial_tb;
   int    wrong;
   int    end_count = -1;
   string faults;
+
+  // Inputs held through the at-speed pair: the vector before the launch
+  // pulse, and the inputs that change after it
+  localparam string LAUNCH_TABLE = "atspeed";
+  string before_launch;
+  string previous_table;
+  string previous_values;
+  int    changed;
 
   // Each signal: its bit in the packed inputs or outputs, and its name
   int    signal_bit [$];
@@ -149,6 +162,32 @@ module pattern_serial_tb;
     signals++;
   endtask
 
+  // Compare the inputs of an at-speed vector with the vector before the
+  // launch pulse. Only core_clk may move, because the atspeed mode leaves
+  // the setup of some input ports untimed.
+  task automatic check_held(string waveform, string values);
+    if (waveform != LAUNCH_TABLE) begin
+      return;
+    end
+    if (previous_table != LAUNCH_TABLE) begin
+      before_launch = previous_values;
+    end
+    if (before_launch.len() != signals) begin
+      fail($sformatf("%s: an at-speed vector with no vector before it", where()));
+    end
+    for (int signal = 0; signal < signals; signal++) begin
+      if (signal_output[signal] || signal_name[signal] == "core_clk" || values[signal] == before_launch[signal]) begin
+        continue;
+      end
+      changed++;
+      if (changed <= LISTED) begin
+        $display("pattern_serial: vector %0d (%s): input %s is %s, and %s in the vector before the launch pulse",
+                 vectors, where(), signal_name[signal], values.substr(signal, signal),
+                 before_launch.substr(signal, signal));
+      end
+    end
+  endtask
+
   // Apply one vector: inputs at 0, scan_en at a quarter period, strobe
   // just before the rising edge at half the period, fall at its end
   task automatic apply(string waveform, string values);
@@ -176,13 +215,13 @@ module pattern_serial_tb;
           fail($sformatf("%s: '%s' is no expected value of output %s", where(), values.substr(signal, signal),
                          signal_name[signal]));
         end
-      end else if (!(value inside {"0", "1", "X"}) && !(value == "P" && signal_clock[signal])) begin
+      end else if (!(value inside {"0", "1", "X"}) && !(value inside {"P", "R", "F"} && signal_clock[signal])) begin
         fail($sformatf("%s: '%s' is no value of input %s", where(), values.substr(signal, signal),
                        signal_name[signal]));
       end else if (signal == signal_scan_en) begin
         scan_enable = value == "1" ? 1'b1 : value == "0" ? 1'b0 : 1'bx;
       end else begin
-        pin_in[signal_bit[signal]] = value == "1" ? 1'b1 : value == "X" ? 1'bx : 1'b0;
+        pin_in[signal_bit[signal]] = value inside {"1", "F"} ? 1'b1 : value == "X" ? 1'bx : 1'b0;
       end
     end
 
@@ -209,10 +248,14 @@ module pattern_serial_tb;
         end
       end
     end
+    // Raise each pulse (P) and each rising clock (R) at half the period, and
+    // drop each falling clock (F)
     #(period / 2 - period * 0.475);
     for (int signal = 0; signal < signals; signal++) begin
-      if (values[signal] == "P") begin
+      if (values[signal] inside {"P", "R"}) begin
         pin_in[signal_bit[signal]] = 1'b1;
+      end else if (values[signal] == "F") begin
+        pin_in[signal_bit[signal]] = 1'b0;
       end
     end
     #(period / 2);
@@ -264,10 +307,17 @@ module pattern_serial_tb;
           if (signal_scan_en < 0) begin
             fail($sformatf("%s lists no scan_en", path));
           end
+`ifdef PINS_ONLY
+          $display("pattern_serial: %s: %0d signals, %0d waveform tables", path, signals, table_name.size());
+`else
           $display("pattern_serial: %s: %0d signals, %0d waveform tables, %0d chains of up to %0d flops",
                    path, signals, table_name.size(), CHAINS, LENGTH.max()[0]);
+`endif
         end
+        check_held(words[1], words[2]);
         apply(words[1], words[2]);
+        previous_table = words[1];
+        previous_values = words[2];
         vectors++;
         if (vectors % 1000 == 0) begin
           $display("pattern_serial: %0d vectors applied, %0d outputs compared, %0d wrong", vectors, compared, wrong);
@@ -293,6 +343,10 @@ module pattern_serial_tb;
     end
     if (wrong) begin
       faults = {faults, $sformatf(", %0d of %0d outputs compared differ from the vectors", wrong, compared)};
+    end
+    if (changed) begin
+      faults = {faults, ", an input changes between the vector before the launch pulse and the capture pulse",
+                $sformatf(" (%0d values)", changed)};
     end
     if (faults.len()) begin
       fail($sformatf("%s: %s", path, faults.substr(2, faults.len() - 1)));
