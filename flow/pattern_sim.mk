@@ -94,7 +94,7 @@ pattern_mbist_rtl = $(call pattern_mbist,$(RTL_FILES),$(1),$(PATTERN_MBIST_CASES
 
 PATTERN_SETS = stuck_at transition
 OWN_CHECKS += $(foreach set,$(PATTERN_SETS),own-pattern_parallel_vsma_tile_$(set) own-pattern_parallel_vsma_$(set) \
-  own-pattern_serial_vsma_$(set))
+  own-pattern_serial_vsma_$(set)) own-pattern_mbist_vsma own-transition_repeat_vsma
 
 # The macro's transition grade a second time, in a folder of its own and
 # from a copy of the same stuck-at grade's classes, by the same recipe as the

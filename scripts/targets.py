@@ -43,6 +43,8 @@ TARGETS = [
     ('Outline and pins of the macro\'s abstract as released', ['lef_compare']),
     ('Memory self-test on the RTL and the final netlists, and its power within the workload\'s',
      ['mbist_rtl', 'mbist_netlist', 'mbist_power']),
+    ('Memory self-test pattern of the test views at the pins of the final netlist', ['pattern_mbist_vsma']),
+    ('The macro\'s transition grade run twice gives equal pattern files', ['transition_repeat_vsma']),
 ]
 SUMMARY = re.compile(r'\b(PASS|FAIL): (.*)$')
 
