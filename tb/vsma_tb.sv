@@ -96,6 +96,11 @@ module vsma_tb;
   real period_ns = 0.889;
   int errors = 0;
 
+  // core_clk rising edges, counted at the falling edge before each, and
+  // the last one at which axi_clk rose too
+  int core_cycle = 0;
+  int axi_edge_seen = 0;
+
   // The macro clocks its registers through gates and muxes, so its state
   // moves a few deltas after each edge. Inputs therefore change 100 ps after
   // a rising edge and outputs are read at the falling edge, for the rising
@@ -135,10 +140,10 @@ module vsma_tb;
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "BENCH FAIL: %0d errors", errors);
     end
-    $finish;
   endfunction
 
   function automatic void fail(input string message);
@@ -355,6 +360,7 @@ module vsma_tb;
     seen_new = 1'b0;
     forget_issue();
     issue_known = 1'b1;
+    mbist_core_reset();
   endfunction
 
   // load bus driver
@@ -366,6 +372,7 @@ module vsma_tb;
   } beat_t;
 
   beat_t bus_queue [$];
+  beat_t scheduled_beats [int];
   int foreign_percent = 0;
 
   function automatic logic [3:0] local_id();
@@ -379,12 +386,18 @@ module vsma_tb;
     return id;
   endfunction
 
-  // a beat queued in cycle n is driven in cycle n+1 and sampled at edge n+2
+  // A beat queued in cycle n is driven in cycle n+1 and sampled at edge n+2.
+  // A beat scheduled for an edge goes ahead of the queue.
   always @(posedge core_clk) begin
     beat_t beat;
     #(DRIVE_NS);
-    if (bus_queue.size() != 0) begin
-      beat = bus_queue.pop_front();
+    if (scheduled_beats.exists(core_cycle + 1) || bus_queue.size() != 0) begin
+      if (scheduled_beats.exists(core_cycle + 1)) begin
+        beat = scheduled_beats[core_cycle + 1];
+        scheduled_beats.delete(core_cycle + 1);
+      end else begin
+        beat = bus_queue.pop_front();
+      end
       ld_in_valid = 1'b1;
       ld_in_id = beat.id;
       ld_in_addr = beat.addr;
@@ -403,6 +416,19 @@ module vsma_tb;
     beat.addr = addr;
     beat.data = data;
     bus_queue.push_back(beat);
+  endfunction
+
+  // a beat sampled at the given edge, which must lie two or more cycles ahead
+  function automatic void schedule_beat(input int sampled, input logic [3:0] id, input logic [11:0] addr, input logic [255:0] data);
+    beat_t beat;
+    if (sampled < core_cycle + 2 || scheduled_beats.exists(sampled)) begin
+      fail($sformatf("bench: a beat for edge %0d cannot be scheduled in cycle %0d", sampled, core_cycle));
+      return;
+    end
+    beat.id = id;
+    beat.addr = addr;
+    beat.data = data;
+    scheduled_beats[sampled] = beat;
   endfunction
 
   task automatic wait_bus_idle();
@@ -499,6 +525,22 @@ module vsma_tb;
 
   logic [31:0] reg_model [10];
 
+  // What a read of MBIST_STATUS or MBIST_FAIL must show. A field of -1 is
+  // left open by the ports, and a fail mode of 2 takes 0 or the test's result.
+  typedef struct {
+    int busy;
+    int done;
+    int queued;
+    int refused;
+    int fail_mode;
+    logic [8:0] fail;
+    int drops;
+    int record_mode;
+    logic [31:0] record;
+    int test;
+    int sampled;
+  } mbist_view_t;
+
   typedef struct {
     logic [31:0] data;
     logic [1:0] resp;
@@ -506,6 +548,8 @@ module vsma_tb;
     int cycle;
     int core_resets;
     int reset_state;
+    logic [11:0] addr;
+    mbist_view_t view;
   } read_expect_t;
 
   typedef struct {
@@ -517,6 +561,8 @@ module vsma_tb;
     bit core_in_reset;
     bit from_file;
     int accepted;
+    bit is_mbist_start;
+    logic [11:0] addr;
   } write_expect_t;
 
   read_expect_t read_expects [$];
@@ -526,9 +572,22 @@ module vsma_tb;
   int last_ar_cycle = -1;
   int last_aw_edge = -1;
   int last_ar_edge = -1;
+  int last_aw_core = -1;
+  int last_ar_core = -1;
+  int writes_accepted = 0;
+  int reads_accepted = 0;
+
+  // every write response, for the tests that drive the channel themselves
+  typedef struct {
+    logic [11:0] addr;
+    logic [1:0] resp;
+    int accepted;
+  } write_answer_t;
+
+  write_answer_t write_log [$];
 
   function automatic bit mapped(input logic [11:0] offset);
-    return offset[1:0] == 2'b00 && offset <= REG_INFO;
+    return offset[1:0] == 2'b00 && offset <= REG_MBIST_FAIL;
   endfunction
 
   function automatic logic [31:0] register_mask(input int index);
@@ -566,7 +625,6 @@ module vsma_tb;
   // checks at the falling edge
 
   // edge counts refer to the rising edge that follows the falling one
-  int core_cycle = 0;
   int axi_cycle = 0;
   int core_since_release = -1;
   int core_since_fall = 1;
@@ -578,6 +636,7 @@ module vsma_tb;
   int local_writes = 0;
   int write_waits = 0;
   int read_waits = 0;
+  bit scan_access = 1'b0;
 
   always @(negedge core_rst_n) begin
     core_fell = 1'b1;
@@ -623,48 +682,424 @@ module vsma_tb;
     history_data[0] = ld_in_data;
   endfunction
 
-  function automatic void observe_load();
+  // one local beat written to the buffers or the channel-scale queue
+  function automatic void apply_beat(input logic [11:0] addr, input logic [255:0] data);
     int target;
     int entry;
-    if (!ld_in_valid || (ld_in_id != macro_id && ld_in_id != BROADCAST_ID)) return;
-    target = int'(ld_in_addr[11:8]);
-    entry = int'(ld_in_addr[7:0]);
-    if (target <= 5) local_writes++;
+    target = int'(addr[11:8]);
+    entry = int'(addr[7:0]);
     if (target > 6) return;
-
-    // edges 2 and 3 after a release and the first three after a fall are order-free
-    if ((!core_rst_n && core_since_fall >= 4) || (core_rst_n && core_since_release <= 1)) return;
-    if (!core_rst_n || core_since_release < 4) begin
-      fail($sformatf("bench: a local beat to target %0d fell in an order-free cycle", target));
-      return;
-    end
-
     if (target < 6) written[entry][target] = 1'b1;
     case (target)
       0: begin
-        act_mem[0][entry] = ld_in_data[127:0];
-        act_mem[1][entry] = ld_in_data[255:128];
+        act_mem[0][entry] = data[127:0];
+        act_mem[1][entry] = data[255:128];
       end
       1: begin
-        act_mem[2][entry] = ld_in_data[127:0];
-        act_mem[3][entry] = ld_in_data[255:128];
+        act_mem[2][entry] = data[127:0];
+        act_mem[3][entry] = data[255:128];
       end
       2: begin
-        wgt_mem[0][entry] = ld_in_data[127:0];
-        wgt_mem[1][entry] = ld_in_data[255:128];
+        wgt_mem[0][entry] = data[127:0];
+        wgt_mem[1][entry] = data[255:128];
       end
-      3: wgt_mem[2][entry] = ld_in_data[127:0];
-      4: act_scale_mem[entry] = ld_in_data[31:0];
-      5: wgt_scale_mem[entry] = ld_in_data[31:0];
+      3: wgt_mem[2][entry] = data[127:0];
+      4: act_scale_mem[entry] = data[31:0];
+      5: wgt_scale_mem[entry] = data[31:0];
       default: begin
         if (drop_pushes > 0) begin
           drop_pushes--;
           if (drops_model < 255) drops_model++;
         end else begin
-          chs_history.push_back(ld_in_data[95:0]);
+          chs_history.push_back(data[95:0]);
         end
       end
     endcase
+  endfunction
+
+  // memory self-test model
+
+  // Words of SRAM s in the shadow buffers, numbered as MBIST_FAIL.SRAM
+  function automatic logic [127:0] shadow_word(input int sram, input int entry);
+    if (sram < 4) return act_mem[sram][entry];
+    if (sram == 4) return 128'(act_scale_mem[entry]);
+    if (sram < 8) return wgt_mem[sram - 5][entry];
+    return 128'(wgt_scale_mem[entry]);
+  endfunction
+
+  function automatic void set_shadow_word(input int sram, input int entry, input logic [127:0] value);
+    if (sram < 4) act_mem[sram][entry] = value;
+    else if (sram == 4) act_scale_mem[entry] = value[31:0];
+    else if (sram < 8) wgt_mem[sram - 5][entry] = value;
+    else wgt_scale_mem[entry] = value[31:0];
+  endfunction
+
+  // load-bus target that writes SRAM s
+  function automatic int target_of(input int sram);
+    int targets [MBIST_SRAMS] = '{0, 0, 1, 1, 4, 2, 2, 3, 5};
+    return targets[sram];
+  endfunction
+
+  function automatic logic [127:0] width_mask(input int sram);
+    return sram_faults::width_of(sram) == 32 ? 128'hFFFF_FFFF : '1;
+  endfunction
+
+  // The reference runs the test of the interface on the words of one SRAM,
+  // through the fault functions of the SRAM models, and gives the first
+  // failing read as MBIST_FAIL reads it. reference_mem holds the SRAM's
+  // words before the test and after it.
+  logic [127:0] reference_mem [MBIST_WORDS];
+  int reference_sram = -1;
+
+  function automatic logic [31:0] march_reference(input int sram);
+    logic [127:0] mask;
+    logic [127:0] data;
+    logic [31:0] record;
+    int address;
+    int word;
+    int victim;
+    sram_faults::access_t result;
+    mask = width_mask(sram);
+    record = '0;
+    for (int number = 0; number < MBIST_BACKGROUNDS; number++) begin
+      data = background(number) & mask;
+      for (int element = 0; element < MBIST_ELEMENTS; element++) begin
+        for (int step = 0; step < MBIST_WORDS; step++) begin
+          address = march_address(element, step);
+          word = sram_faults::word_of(sram, address);
+          victim = sram_faults::victim_of(sram);
+          if (element > 0) begin
+            result = sram_faults::access(sram, word, reference_mem[word], 1'b0, '0, reference_mem[victim]);
+            if (!record[23] && (result.read_data & mask) !== (march_read(element, data) & mask)) begin
+              record = {8'd0, 1'b1, 3'd0, 4'(sram), 1'b0, 3'(number), 1'b0, 3'(element), 8'(address)};
+            end
+          end
+          if (element < MBIST_ELEMENTS - 1) begin
+            result = sram_faults::access(sram, word, reference_mem[word], 1'b1, march_write(element, data) & mask,
+                                         reference_mem[victim]);
+            reference_mem[word] = result.stored & mask;
+            if (result.disturbs) reference_mem[victim] = result.victim & mask;
+          end
+        end
+      end
+    end
+    return record;
+  endfunction
+
+  typedef enum int {
+    FATE_WRITTEN,
+    FATE_DROPPED,
+    FATE_AFTER,
+    FATE_OPEN
+  } beat_fate_t;
+
+  typedef struct {
+    int sampled;
+    logic [11:0] addr;
+    logic [255:0] data;
+  } held_beat_t;
+
+  localparam int UNBOUNDED = 32'h3FFF_FFFF;
+  // DROPS is judged once no local beat came in the last cycles before a read
+  localparam int DROPS_SETTLE = 8;
+  // QUEUED may still read 1 for a few cycles after the take
+  localparam int QUEUED_SETTLE = 8;
+
+  // The test in flight, from the edge that accepts its START. T is known
+  // to lie between take_low and take_high, and each STATUS read narrows it.
+  bit mbist_active = 1'b0;
+  bit mbist_answered = 1'b0;
+  int mbist_accepted = 0;
+  int mbist_take_low = 0;
+  int mbist_take_high = UNBOUNDED;
+  int mbist_tests = 0;
+  int mbist_starts_open = 0;
+  bit mbist_refused = 1'b0;
+  logic [8:0] mbist_fail_expected = '0;
+  logic [31:0] mbist_record_expected = '0;
+  held_beat_t mbist_held [$];
+  int mbist_drop_edges [$];
+  int mbist_beats_dropped = 0;
+  int mbist_take_latency = -1;
+
+  // the result that the next START expects, set by the test
+  logic [8:0] mbist_next_fail = '0;
+  logic [31:0] mbist_next_record = '0;
+
+  // what reads show until the next test is taken
+  bit mbist_last_done = 1'b0;
+  logic [8:0] mbist_last_fail = '0;
+  int mbist_last_drops = 0;
+  logic [31:0] mbist_last_record = '0;
+
+  function automatic void forget_buffers();
+    foreach (written[i]) written[i] = '0;
+  endfunction
+
+  function automatic beat_fate_t mbist_fate(input int sampled);
+    if (!mbist_active || sampled <= mbist_accepted) return FATE_WRITTEN;
+    if (!mbist_answered) return FATE_OPEN;
+    if (sampled < mbist_take_low) return FATE_WRITTEN;
+    if (sampled >= mbist_take_high && sampled < mbist_take_low + MBIST_CYCLES) return FATE_DROPPED;
+    if (mbist_take_high < UNBOUNDED && sampled >= mbist_take_high + MBIST_CYCLES) return FATE_AFTER;
+    return FATE_OPEN;
+  endfunction
+
+  function automatic void mbist_drop(input int sampled);
+    mbist_drop_edges.push_back(sampled);
+    mbist_beats_dropped++;
+  endfunction
+
+  // settle the beats held while T was open, oldest first
+  function automatic void mbist_resolve();
+    held_beat_t beat;
+    beat_fate_t fate;
+    while (mbist_held.size() != 0) begin
+      beat = mbist_held[0];
+      fate = mbist_fate(beat.sampled);
+      if (fate == FATE_OPEN || fate == FATE_AFTER) return;
+      void'(mbist_held.pop_front());
+      if (fate == FATE_WRITTEN) apply_beat(beat.addr, beat.data);
+      else mbist_drop(beat.sampled);
+    end
+  endfunction
+
+  // DROPS as it stands after the edge, or -1 where a beat is too recent
+  function automatic int mbist_drops_at(input int sampled);
+    int count;
+    foreach (mbist_held[i]) begin
+      if (mbist_held[i].sampled <= sampled) return -1;
+    end
+    count = 0;
+    foreach (mbist_drop_edges[i]) begin
+      if (mbist_drop_edges[i] <= sampled && mbist_drop_edges[i] > sampled - DROPS_SETTLE) return -1;
+      if (mbist_drop_edges[i] <= sampled) count++;
+    end
+    return count > 255 ? 255 : count;
+  endfunction
+
+  // A START was accepted at this edge. Its test starts to count once the
+  // OKAY comes back.
+  function automatic void mbist_start_accepted(input int accepted);
+    mbist_starts_open++;
+    if (mbist_active) return;
+    mbist_active = 1'b1;
+    mbist_answered = 1'b0;
+    mbist_accepted = accepted;
+    mbist_take_low = accepted + 1;
+    mbist_take_high = UNBOUNDED;
+    mbist_tests++;
+    mbist_fail_expected = mbist_next_fail;
+    mbist_record_expected = mbist_next_record;
+    mbist_drop_edges.delete();
+  endfunction
+
+  function automatic void mbist_start_answered(input write_expect_t expect_value, input logic [1:0] resp);
+    if (mbist_starts_open > 0) mbist_starts_open--;
+    mbist_refused = resp !== RESP_OKAY;
+    if (!mbist_active || mbist_answered || mbist_accepted != expect_value.accepted) begin
+      if (resp === RESP_OKAY) fail("MBIST_CTRL.START got OKAY while a test was running");
+      return;
+    end
+    if (resp !== RESP_OKAY) begin
+      mbist_active = 1'b0;
+      foreach (mbist_held[i]) apply_beat(mbist_held[i].addr, mbist_held[i].data);
+      mbist_held.delete();
+      return;
+    end
+
+    // a core reset since the START withdrew the test or aborted it
+    if (expect_value.core_resets != core_resets || expect_value.core_in_reset) begin
+      mbist_active = 1'b0;
+      mbist_held.delete();
+      forget_buffers();
+      return;
+    end
+    mbist_answered = 1'b1;
+    mbist_resolve();
+  endfunction
+
+  function automatic void mbist_narrow(input int low, input int high, input string why);
+    if (low > mbist_take_low) mbist_take_low = low;
+    if (high < mbist_take_high) mbist_take_high = high;
+    if (mbist_take_low > mbist_take_high) begin
+      fail($sformatf("%s: the test was taken after edge %0d and by edge %0d, which a test of %0d cycles from the START at edge %0d cannot meet",
+                     why, mbist_take_low - 1, mbist_take_high, MBIST_CYCLES, mbist_accepted));
+      mbist_take_low = mbist_take_high;
+    end
+    mbist_resolve();
+  endfunction
+
+  // the test is over: the buffers hold background 7 and the scale SRAMs 0
+  function automatic void mbist_finish();
+    logic [127:0] fill;
+    mbist_resolve();
+    if (mbist_held.size() != 0) begin
+      fail($sformatf("bench: %0d load beats near the ends of the test could not be placed", mbist_held.size()));
+      mbist_held.delete();
+    end
+    for (int sram = 0; sram < MBIST_SRAMS; sram++) begin
+      fill = background(MBIST_BACKGROUNDS - 1) & width_mask(sram);
+      for (int entry = 0; entry < MBIST_WORDS; entry++) begin
+        set_shadow_word(sram, entry, sram == reference_sram ? reference_mem[entry] : fill);
+      end
+    end
+    foreach (written[i]) written[i] = '1;
+    mbist_active = 1'b0;
+    mbist_last_done = 1'b1;
+    mbist_last_fail = mbist_fail_expected;
+    mbist_last_record = mbist_record_expected;
+    mbist_last_drops = mbist_drop_edges.size() > 255 ? 255 : mbist_drop_edges.size();
+  endfunction
+
+  // A core reset aborts the test and clears its status
+  function automatic void mbist_core_reset();
+    if (mbist_active || mbist_starts_open > 0) forget_buffers();
+    mbist_active = 1'b0;
+    mbist_held.delete();
+    mbist_drop_edges.delete();
+    mbist_last_done = 1'b0;
+    mbist_last_fail = '0;
+    mbist_last_drops = 0;
+    mbist_last_record = '0;
+    mbist_tests++;
+  endfunction
+
+  // An AXI reset clears REFUSED and leaves a test that has been taken running
+  function automatic void mbist_axi_reset();
+    if (mbist_starts_open > 0 || mbist_active && (!mbist_answered || mbist_take_high > core_cycle)) begin
+      fail("bench: an AXI reset met a START whose test may not have been taken yet");
+    end
+    mbist_starts_open = 0;
+    mbist_refused = 1'b0;
+  endfunction
+
+  // the end of the test, once T is known
+  function automatic void mbist_step();
+    if (mbist_active && mbist_answered && mbist_take_high < UNBOUNDED && core_cycle >= mbist_take_high + MBIST_CYCLES) begin
+      mbist_finish();
+    end
+  endfunction
+
+  // what a read accepted at this edge must show
+  function automatic mbist_view_t mbist_view(input int accepted, input int reset_state);
+    mbist_view_t view;
+    int sampled;
+    sampled = accepted - 1;
+    view.test = mbist_tests;
+    view.sampled = sampled;
+    view.refused = mbist_starts_open > 0 ? -1 : int'(mbist_refused);
+    view.queued = mbist_starts_open > 0 || mbist_active && sampled < mbist_take_high + QUEUED_SETTLE || reset_state != 0 ? -1 : 0;
+    view.busy = -1;
+    view.done = -1;
+    view.drops = -1;
+    view.fail_mode = 0;
+    view.fail = '0;
+    view.record_mode = 0;
+    view.record = '0;
+    if (reset_state == 2 || mbist_active && !mbist_answered) return view;
+    if (reset_state == 1 || !mbist_active || sampled < mbist_take_low) begin
+      view.busy = 0;
+      view.done = reset_state == 1 ? 0 : int'(mbist_last_done);
+      view.drops = reset_state == 1 ? 0 : mbist_last_drops;
+      view.fail_mode = 1;
+      view.fail = reset_state == 1 ? '0 : mbist_last_fail;
+      view.record_mode = 1;
+      view.record = reset_state == 1 ? '0 : mbist_last_record;
+      return view;
+    end
+    view.fail = mbist_fail_expected;
+    view.record = mbist_record_expected;
+    if (sampled >= mbist_take_high && sampled < mbist_take_low + MBIST_CYCLES) begin
+      view.busy = 1;
+      view.done = 0;
+      view.drops = mbist_drops_at(sampled);
+      view.fail_mode = mbist_fail_expected == 0 ? 1 : 2;
+      view.record_mode = mbist_record_expected == 0 ? 1 : 2;
+    end else if (mbist_take_high < UNBOUNDED && sampled >= mbist_take_high + MBIST_CYCLES) begin
+      view.busy = 0;
+      view.done = 1;
+      view.drops = mbist_drops_at(sampled);
+      view.fail_mode = 1;
+      view.record_mode = 1;
+    end else begin
+      view.fail_mode = 2;
+      view.record_mode = 2;
+    end
+    return view;
+  endfunction
+
+  function automatic bit field_differs(input int expected, input logic [31:0] value);
+    return expected >= 0 && value !== 32'(expected);
+  endfunction
+
+  function automatic bit result_differs(input int mode, input logic [31:0] expected, input logic [31:0] value);
+    if (mode == 1) return value !== expected;
+    if (mode == 2) return value !== expected && value !== 0;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_mbist_status(input mbist_view_t view, input logic [31:0] status);
+    int sampled;
+    sampled = view.sampled;
+    if ((status & 32'hFF00_E000) != 0 || ^status === 1'bx) begin
+      fail($sformatf("MBIST_STATUS %h has reserved or unknown bits", status));
+      return;
+    end
+    if (field_differs(view.busy, 32'(status[0])) || field_differs(view.done, 32'(status[1]))
+        || field_differs(view.queued, 32'(status[2])) || field_differs(view.refused, 32'(status[3]))
+        || result_differs(view.fail_mode, 32'(view.fail), 32'(status[12:4])) || field_differs(view.drops, 32'(status[23:16]))) begin
+      fail($sformatf("MBIST_STATUS %h sampled after edge %0d: BUSY %0d DONE %0d QUEUED %0d REFUSED %0d FAIL %h DROPS %0d expected (-1 open)",
+                     status, sampled, view.busy, view.done, view.queued, view.refused, view.fail, view.drops));
+    end
+    if (status[0] && status[1]) fail($sformatf("MBIST_STATUS %h has BUSY and DONE both set", status));
+
+    // narrow T while the same test runs
+    if (view.test != mbist_tests || !mbist_active || !mbist_answered || sampled < mbist_accepted) return;
+    if (status[0]) mbist_narrow(0, sampled, "MBIST_STATUS.BUSY");
+    if (status[1]) mbist_narrow(0, sampled - MBIST_CYCLES, "MBIST_STATUS.DONE");
+    if (!status[0] && !status[1]) mbist_narrow(sampled + 1, UNBOUNDED, "MBIST_STATUS");
+    if (status[0] && !status[1]) mbist_narrow(sampled - MBIST_CYCLES + 1, UNBOUNDED, "MBIST_STATUS.DONE");
+  endfunction
+
+  function automatic void check_mbist_record(input mbist_view_t view, input logic [31:0] record);
+    if ((record & 32'hFF70_8800) != 0 || ^record === 1'bx) begin
+      fail($sformatf("MBIST_FAIL %h has reserved or unknown bits", record));
+    end else if (result_differs(view.record_mode, view.record, record)) begin
+      fail($sformatf("MBIST_FAIL %h sampled after edge %0d, expected %h%s", record, view.sampled, view.record,
+                     view.record_mode == 2 ? " or 0" : ""));
+    end
+  endfunction
+
+  // a local beat on ld_in, sampled at the coming edge
+  function automatic void observe_load();
+    int target;
+    beat_fate_t fate;
+    held_beat_t beat;
+    if (ld_in_valid !== 1'b1 || (ld_in_id != macro_id && ld_in_id != BROADCAST_ID)) return;
+    target = int'(ld_in_addr[11:8]);
+    if (target <= 5) local_writes++;
+
+    // edges 2 and 3 after a release and the first three after a fall are order-free
+    if ((!core_rst_n && core_since_fall >= 4) || (core_rst_n && core_since_release <= 1)) return;
+    if (!core_rst_n || core_since_release < 4) begin
+      if (target <= 6) fail($sformatf("bench: a local beat to target %0d fell in an order-free cycle", target));
+      return;
+    end
+
+    // a beat that the test may drop waits until T is known
+    fate = mbist_fate(core_cycle);
+    if (fate == FATE_AFTER) mbist_step();
+    if (fate == FATE_OPEN || mbist_held.size() != 0) begin
+      beat.sampled = core_cycle;
+      beat.addr = ld_in_addr;
+      beat.data = ld_in_data;
+      mbist_held.push_back(beat);
+    end else if (fate == FATE_DROPPED) begin
+      mbist_drop(core_cycle);
+    end else begin
+      apply_beat(ld_in_addr, ld_in_data);
+    end
   endfunction
 
   function automatic void finish_pass();
@@ -949,6 +1384,7 @@ module vsma_tb;
     end
     write_expects.delete();
     issue_known = 1'b0;
+    mbist_axi_reset();
 
     // a run that has shown no beat may still be queued, and the reset may withdraw it
     foreach (expected_runs[i]) begin
@@ -1017,10 +1453,16 @@ module vsma_tb;
       read_expect.cycle = core_cycle;
       read_expect.core_resets = core_resets;
       read_expect.reset_state = core_rst_n ? 0 : core_since_fall >= 5 ? 1 : 2;
-      if (s_axi_araddr == REG_STATUS) begin
+      read_expect.addr = s_axi_araddr;
+      last_ar_core = core_cycle;
+      reads_accepted++;
+      if (s_axi_araddr == REG_STATUS || s_axi_araddr == REG_MBIST_STATUS || s_axi_araddr == REG_MBIST_FAIL) begin
         read_expect.check_data = 1'b0;
+        read_expect.view = mbist_view(core_cycle, read_expect.reset_state);
       end else if (s_axi_araddr == REG_INFO) begin
         read_expect.data = {12'd0, REVISION, 4'd0, 4'(LANES), 4'd0, macro_id};
+      end else if (s_axi_araddr == REG_MBIST_CTRL) begin
+        read_expect.data = '0;
       end else if (mapped(s_axi_araddr)) begin
         read_expect.data = reg_model[index];
       end
@@ -1039,6 +1481,10 @@ module vsma_tb;
       write_expect.from_file = start_from_file;
       write_expect.accepted = core_cycle;
       write_expect.config_value = model_config();
+      write_expect.is_mbist_start = 1'b0;
+      write_expect.addr = s_axi_awaddr;
+      writes_accepted++;
+      last_aw_core = core_cycle;
       if (s_axi_awaddr == REG_CTRL && s_axi_wstrb[0] && s_axi_wdata[0]) begin
         write_expect.is_start = 1'b1;
         if (config_valid(write_expect.config_value)) begin
@@ -1047,6 +1493,16 @@ module vsma_tb;
           write_expect.resp = RESP_SLVERR;
         end
       end
+
+      // whether START is taken depends on the core, and the tests judge it
+      if (s_axi_awaddr == REG_MBIST_CTRL && s_axi_wstrb[0] && s_axi_wdata[0]) begin
+        write_expect.is_mbist_start = 1'b1;
+        write_expect.check = 1'b0;
+        mbist_start_accepted(core_cycle);
+      end
+
+      // the register map gives no response for a write of a self-test result
+      if (s_axi_awaddr == REG_MBIST_STATUS || s_axi_awaddr == REG_MBIST_FAIL) write_expect.check = 1'b0;
       if (mapped(s_axi_awaddr) && index >= 2 && index <= 8) begin
         apply_write(index, s_axi_wdata, s_axi_wstrb);
       end
@@ -1058,9 +1514,11 @@ module vsma_tb;
         fail("a write response with no write accepted");
       end else begin
         write_expect = write_expects.pop_front();
+        write_log.push_back('{write_expect.addr, s_axi_bresp, write_expect.accepted});
         if (write_expect.check && s_axi_bresp !== write_expect.resp) begin
           fail($sformatf("BRESP is %b, expected %b", s_axi_bresp, write_expect.resp));
         end
+        if (write_expect.is_mbist_start) mbist_start_answered(write_expect, s_axi_bresp);
         if (write_expect.is_start && s_axi_bresp == RESP_OKAY && write_expect.core_resets == core_resets && !write_expect.core_in_reset) begin
           register_run(write_expect.config_value, 1'b0, write_expect.from_file, write_expect.accepted);
         end
@@ -1075,7 +1533,11 @@ module vsma_tb;
         if (s_axi_rresp !== read_expect.resp) begin
           fail($sformatf("RRESP is %b, expected %b", s_axi_rresp, read_expect.resp));
         end
-        if (read_expect.check_data && s_axi_rdata !== read_expect.data) begin
+        if (read_expect.addr == REG_MBIST_STATUS) begin
+          check_mbist_status(read_expect.view, s_axi_rdata);
+        end else if (read_expect.addr == REG_MBIST_FAIL) begin
+          check_mbist_record(read_expect.view, s_axi_rdata);
+        end else if (read_expect.check_data && s_axi_rdata !== read_expect.data) begin
           if (read_expect.data[19:16] != 4'd0 && s_axi_rresp === RESP_OKAY) begin
             fail($sformatf("INFO is %h, expected %h: REV %0d, expected %0d", s_axi_rdata, read_expect.data,
                            s_axi_rdata[19:16], read_expect.data[19:16]));
@@ -1083,10 +1545,10 @@ module vsma_tb;
             fail($sformatf("RDATA is %h, expected %h", s_axi_rdata, read_expect.data));
           end
         end
-        if (!read_expect.check_data && (s_axi_rdata & 32'hFF00_0080) != 0) begin
+        if (read_expect.addr == REG_STATUS && (s_axi_rdata & 32'hFF00_0080) != 0) begin
           fail($sformatf("STATUS %h has reserved bits set", s_axi_rdata));
         end
-        if (!read_expect.check_data && s_axi_rresp === RESP_OKAY) check_stalled(read_expect, s_axi_rdata);
+        if (read_expect.addr == REG_STATUS && s_axi_rresp === RESP_OKAY) check_stalled(read_expect, s_axi_rdata);
       end
     end
 
@@ -1114,9 +1576,13 @@ module vsma_tb;
       core_since_release++;
     end
 
-    // axi_clk rises with the next core_clk edge when it is low now
-    if (!axi_clk) check_axi();
+    // axi_clk rises with the next core_clk edge when it is low now. In scan
+    // mode the control registers run on core_clk, and the test that drives
+    // them checks its own transfer.
+    if (!axi_clk) axi_edge_seen = core_cycle;
+    if (!axi_clk && !scan_access) check_axi();
     check_forwarding();
+    mbist_step();
     observe_load();
     check_results();
     observe_credit();
@@ -1620,14 +2086,14 @@ module vsma_tb;
   endtask
 
   // Requests held from the release on must be accepted by edge 4.
-  task automatic release_axi_reset_with_requests();
+  task automatic release_axi_reset_with_requests(input logic [11:0] read_addr);
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = REG_WGT_STEP;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = 32'(random_below(256));
     s_axi_wstrb = 4'hF;
     s_axi_arvalid = 1'b1;
-    s_axi_araddr = REG_INFO;
+    s_axi_araddr = read_addr;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     last_aw_edge = -1;
@@ -1654,7 +2120,7 @@ module vsma_tb;
   endtask
 
   // low for exactly 8 + extra rising axi_clk edges
-  task automatic axi_reset_pulse(input int extra = 0);
+  task automatic axi_reset_pulse(input int extra = 0, input logic [11:0] read_addr = REG_INFO);
     @(posedge core_clk);
     #(real'(random_range(20, 400)) / 1000.0);
     axi_rst_n = 1'b0;
@@ -1662,7 +2128,7 @@ module vsma_tb;
     repeat (8 + extra) @(posedge axi_clk);
     #(TEST_NS);
     axi_abort = 1'b0;
-    release_axi_reset_with_requests();
+    release_axi_reset_with_requests(read_addr);
   endtask
 
   task automatic stop_traffic();
@@ -1991,10 +2457,10 @@ module vsma_tb;
     int spacing;
     int first_write;
     int first_read;
-    logic [11:0] unmapped [10] = '{12'h028, 12'h02C, 12'h040, 12'h100, 12'h7FC, 12'hFFC, 12'h001, 12'h006, 12'h00B, 12'h026};
+    logic [11:0] unmapped [10] = '{12'h034, 12'h038, 12'h040, 12'h100, 12'h7FC, 12'hFFC, 12'h001, 12'h006, 12'h00B, 12'h02E};
 
     $display("axi: reset values");
-    for (int offset = 0; offset <= 'h24; offset += 4) begin
+    for (int offset = 0; offset <= int'(REG_MBIST_FAIL); offset += 4) begin
       axi_read(12'(offset), data, resp);
     end
     check_status("after the reset");
@@ -2002,7 +2468,7 @@ module vsma_tb;
     $display("axi: writes and reads with random strobes and channel timing");
     for (int count = 0; count < 60; count++) begin
       axi_write(12'(4 * random_range(2, 8)), random32(), 4'(random32()), resp, random_below(4), random_below(4), random_below(3));
-      axi_read(12'(4 * random_range(0, 9)), data, resp, random_below(2), random_below(3));
+      axi_read(12'(4 * random_range(0, 12)), data, resp, random_below(2), random_below(3));
     end
 
     $display("axi: unmapped offsets and read-only registers");
@@ -2011,13 +2477,15 @@ module vsma_tb;
       axi_read(unmapped[i], data, resp);
     end
     for (int count = 0; count < 10; count++) begin
-      addr = 12'(4 * random_range(10, 1023));
+      addr = 12'(4 * random_range(13, 1023));
       axi_write(addr, random32(), 4'hF, resp);
       axi_read(addr, data, resp);
     end
     axi_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, resp);
     axi_write(REG_INFO, 32'hFFFF_FFFF, 4'hF, resp);
-    for (int offset = 0; offset <= 'h24; offset += 4) begin
+    axi_write(REG_MBIST_STATUS, 32'hFFFF_FFFF, 4'hF, resp);
+    axi_write(REG_MBIST_FAIL, 32'hFFFF_FFFF, 4'hF, resp);
+    for (int offset = 0; offset <= int'(REG_MBIST_FAIL); offset += 4) begin
       axi_read(12'(offset), data, resp);
     end
     check_status("after writes to read-only registers");
@@ -2648,6 +3116,641 @@ module vsma_tb;
     check_status("after both resets");
   endtask
 
+  // memory self-test steps
+
+  // a self-test START that the core must take within this many cycles
+  localparam int MBIST_TAKE_LIMIT = 100;
+  localparam int MBIST_WINDOW = 48;
+
+  task automatic mbist_start(output logic [1:0] resp);
+    axi_write(REG_MBIST_CTRL, 32'h1 | (random32() & 32'hFFFF_FFFE), 4'h1 | 4'(random32()), resp);
+  endtask
+
+  task automatic read_mbist(output logic [31:0] status);
+    logic [1:0] resp;
+    axi_read(REG_MBIST_STATUS, status, resp);
+  endtask
+
+  task automatic read_mbist_record(output logic [31:0] record);
+    logic [1:0] resp;
+    axi_read(REG_MBIST_FAIL, record, resp);
+  endtask
+
+  // a START that must be refused, after which REFUSED reads 1
+  task automatic mbist_refused_start(input string when);
+    logic [1:0] resp;
+    logic [31:0] status;
+    mbist_start(resp);
+    if (resp !== RESP_SLVERR) fail($sformatf("MBIST_CTRL.START %s got %b, not SLVERR", when, resp));
+    read_mbist(status);
+    if (status[3] !== 1'b1) fail($sformatf("REFUSED reads %b after a START %s", status[3], when));
+  endtask
+
+  task automatic mbist_wait_busy();
+    logic [31:0] status;
+    int limit;
+    limit = mbist_accepted + MBIST_TAKE_LIMIT;
+    do begin
+      read_mbist(status);
+    end while (status[0] !== 1'b1 && core_cycle < limit);
+    if (status[0] !== 1'b1) fail($sformatf("the test of the START at edge %0d was not taken within %0d cycles", mbist_accepted, MBIST_TAKE_LIMIT));
+  endtask
+
+  // wait for DONE and read the result, which the model judges
+  task automatic mbist_wait_done(output logic [31:0] status, output logic [31:0] record);
+    int limit;
+    while (core_cycle < mbist_accepted + MBIST_CYCLES - 40) tick();
+    limit = mbist_accepted + MBIST_CYCLES + MBIST_TAKE_LIMIT;
+    do begin
+      read_mbist(status);
+    end while (status[1] !== 1'b1 && core_cycle < limit);
+    if (status[1] !== 1'b1) fail($sformatf("DONE did not rise within %0d cycles of the START at edge %0d", MBIST_CYCLES + MBIST_TAKE_LIMIT, mbist_accepted));
+    read_mbist_record(record);
+    while (mbist_active && core_cycle < limit + 20) tick();
+    if (mbist_active) fail("bench: the test never ended in the model");
+  endtask
+
+  // The loader counts its credits again from the queue after a test, since
+  // pushes that the test dropped return none.
+  task automatic resync_loader();
+    wait_bus_idle();
+    core_wait(4);
+    loader_credits = CHS_DEPTH - (chs_history.size() - credits_seen);
+  endtask
+
+  // Edges from the axi_clk edge after which a request's valid rises to the
+  // edge that accepts it: the second axi_clk edge by the register map, and
+  // as last measured
+  int write_accept_delay = 4;
+  int read_accept_delay = 4;
+  bit read_delay_measured = 1'b0;
+
+  // Drive one write, or two: the second's valids rise after the edge that
+  // accepts the first, or gap axi_clk edges later. With take_latency, a
+  // channel-scale push is placed at each edge from T-2 to T+1 of the T that
+  // it predicts.
+  task automatic drive_writes(input logic [11:0] first_addr, input logic [11:0] second_addr, input bit two, input int gap,
+                              input int take_latency, output logic [1:0] first_resp, output logic [1:0] second_resp,
+                              output int first_edge, output int second_edge);
+    int accepted;
+    int answered;
+    int edges;
+    int take;
+    int raised;
+    first_resp = RESP_NONE;
+    second_resp = RESP_NONE;
+    first_edge = -1;
+    second_edge = -1;
+    while (write_requests.size() != 0 || writes_done != writes_requested) tick();
+    accepted = writes_accepted;
+    answered = write_log.size();
+    // the valids rise after the next axi_clk edge
+    raised = (core_cycle + 1 - axi_edge_seen) % 2 == 0 ? core_cycle + 1 : core_cycle + 2;
+    if (take_latency >= 0) begin
+      take = raised + write_accept_delay + take_latency;
+      for (int offset = -2; offset <= 1; offset++) begin
+        loader_credits--;
+        pushes_sent++;
+        schedule_beat(take + offset, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      end
+    end
+    after_axi_edge();
+    if (core_cycle != raised) fail($sformatf("bench: the valids rise after edge %0d, not %0d", core_cycle, raised));
+    s_axi_bready = 1'b1;
+    s_axi_awaddr = first_addr;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (edges = 0; edges < 20 && writes_accepted == accepted; edges++) after_axi_edge();
+    if (two) begin
+      if (gap > 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        repeat (gap) after_axi_edge();
+      end
+      s_axi_awaddr = second_addr;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      for (edges = 0; edges < 20 && writes_accepted == accepted + 1; edges++) after_axi_edge();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    for (edges = 0; edges < 20 && write_log.size() < answered + 1 + int'(two); edges++) after_axi_edge();
+    s_axi_bready = 1'b0;
+    tick();
+    if (write_log.size() < answered + 1 + int'(two)) begin
+      fail("a write driven on the pins got no response");
+      return;
+    end
+    first_resp = write_log[answered].resp;
+    first_edge = write_log[answered].accepted;
+    write_accept_delay = first_edge - raised;
+    if (two) begin
+      second_resp = write_log[answered + 1].resp;
+      second_edge = write_log[answered + 1].accepted;
+    end
+  endtask
+
+  // Drive one read, with ARVALID raised after the axi_clk edge that lies the
+  // measured delay ahead of the edge that is to accept it (or the next one)
+  task automatic drive_read(input logic [11:0] addr, input int accepted_at, output logic [31:0] data);
+    int reads;
+    int raised;
+    int edges;
+    bit answered;
+    while (read_requests.size() != 0 || reads_done != reads_requested) tick();
+    reads = reads_accepted;
+    do after_axi_edge(); while (accepted_at >= 0 && core_cycle < accepted_at - read_accept_delay);
+    raised = core_cycle;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    for (edges = 0; edges < 20 && reads_accepted == reads; edges++) after_axi_edge();
+    s_axi_arvalid = 1'b0;
+    answered = 1'b0;
+    data = '0;
+    for (edges = 0; edges < 20 && !answered; edges++) begin
+      before_axi_edge();
+      if (s_axi_rvalid === 1'b1) begin
+        answered = 1'b1;
+        data = s_axi_rdata;
+      end
+      after_axi_edge();
+    end
+    s_axi_rready = 1'b0;
+    if (!answered) fail($sformatf("a read of %h driven on the pins got no response", addr));
+    read_accept_delay = last_ar_core - raised;
+    read_delay_measured = 1'b1;
+  endtask
+
+  // a read accepted at this axi_clk edge
+  task automatic read_at(input logic [11:0] addr, input int accepted_at, output logic [31:0] data);
+    logic [31:0] info;
+    if (!read_delay_measured) drive_read(REG_INFO, -1, info);
+    if (core_cycle + 2 > accepted_at - read_accept_delay || (accepted_at - axi_edge_seen) % 2 != 0) begin
+      fail($sformatf("bench: a read cannot be placed at edge %0d in cycle %0d", accepted_at, core_cycle));
+    end
+    drive_read(addr, accepted_at, data);
+    if (last_ar_core != accepted_at) fail($sformatf("bench: a read aimed at edge %0d was accepted at edge %0d", accepted_at, last_ar_core));
+  endtask
+
+  // T from the DROPS of the beats that the start window held
+  function automatic void mbist_pin_from_drops(input int sampled, input int drops);
+    int count;
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    for (int take = mbist_take_low; take <= mbist_take_high && take <= sampled; take++) begin
+      count = 0;
+      foreach (mbist_held[i]) begin
+        if (mbist_held[i].sampled >= take && mbist_held[i].sampled <= sampled) count++;
+      end
+      foreach (mbist_drop_edges[i]) begin
+        if (mbist_drop_edges[i] <= sampled) count++;
+      end
+      if (count == drops) begin
+        if (first < 0) first = take;
+        last = take;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("DROPS %0d after edge %0d fits no take edge from %0d to %0d", drops, sampled, mbist_take_low, mbist_take_high));
+    end else begin
+      if (first != last) fail($sformatf("bench: the start window leaves T open from edge %0d to %0d", first, last));
+      mbist_narrow(first, last, "MBIST_STATUS.DROPS");
+    end
+  endfunction
+
+  // A clean test with local beats on every cycle around its START, which
+  // DROPS places against T, and beats at edges T+20,484 to T+20,487, then
+  // read back through runs. With pushes, the channel-scale sets land at T-2
+  // to T+1 and at the last dropped and first written edges, and a CTRL.START
+  // follows the self-test's START on the next edge that the channel allows.
+  task automatic mbist_window_test(input bit pushes, input bit flood);
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [1:0] resp;
+    logic [1:0] second_resp;
+    int first_edge;
+    int second_edge;
+    int take;
+    int done;
+    int drops;
+    int kept;
+
+    mbist_next_fail = '0;
+    mbist_next_record = '0;
+    reference_sram = -1;
+
+    // room in the queue for the pushes that the test keeps
+    while (chs_history.size() > sets_consumed) run_and_wait(make_config(1, 1, 1, 0, 0, 0, 0));
+    resync_loader();
+    if (pushes) write_config(make_config(2, 6, 1, 0, 6, 0, 6));
+    kept = chs_history.size();
+    for (int count = 0; count < MBIST_WINDOW; count++) begin
+      queue_beat(local_id(), {4'(random_below(6)), 8'(random_below(4))}, random256());
+    end
+    drive_writes(REG_MBIST_CTRL, REG_CTRL, pushes, 0, pushes ? mbist_take_latency : -1, resp, second_resp, first_edge, second_edge);
+    if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START got %b", resp));
+    if (pushes) begin
+      $display("mbist: MBIST_CTRL.START accepted at edge %0d, CTRL.START at edge %0d", first_edge, second_edge);
+      if (second_resp !== RESP_SLVERR) fail($sformatf("CTRL.START right after an accepted MBIST_CTRL.START got %b", second_resp));
+    end
+    wait_bus_idle();
+    core_wait(DROPS_SETTLE + 2);
+    read_mbist(status);
+    if (status[0] !== 1'b1) fail($sformatf("MBIST_STATUS %h after the start window: BUSY is not 1", status));
+    mbist_pin_from_drops(last_ar_core - 1, int'(status[23:16]));
+    take = mbist_take_low;
+    done = take + MBIST_CYCLES;
+    $display("mbist: START accepted at edge %0d, T at edge %0d, %0d of the window's beats dropped", first_edge, take, int'(status[23:16]));
+    if (mbist_take_latency < 0) mbist_take_latency = take - first_edge;
+    if (take - first_edge != mbist_take_latency) $display("mbist: T came %0d edges after START, %0d before", take - first_edge, mbist_take_latency);
+    if (pushes && chs_history.size() != kept + 2) begin
+      fail($sformatf("bench: %0d of the four pushes around T were kept, so they missed edges T-1 and T", chs_history.size() - kept));
+    end
+
+    // no run starts during the test, and a START is refused
+    write_config(make_config(1, 6, 1, 0, 0, 0, 0));
+    write_start(resp);
+    if (resp !== RESP_SLVERR) fail($sformatf("CTRL.START during the test got %b", resp));
+    mbist_refused_start("while a test runs");
+    check_status("during the test");
+
+    // the flood saturates DROPS, and pushes among it add no set
+    if (flood) begin
+      core_wait(1000);
+      for (int count = 0; count < 300; count++) begin
+        queue_beat(local_id(), {4'(random_below(16)), 8'(random32())}, random256());
+        if (random_below(3) == 0) queue_beat(foreign_id(), {4'(random_below(7)), 8'(random32())}, random256());
+      end
+      wait_bus_idle();
+      core_wait(DROPS_SETTLE + 2);
+      read_mbist(status);
+      if (status[23:16] !== 8'd255) fail($sformatf("DROPS reads %0d after more than 255 dropped beats", status[23:16]));
+      check_status("after the dropped beats");
+    end
+
+    // beats at the end of the test, written from edge T+20,486
+    while (core_cycle < done - 40) tick();
+    if (pushes) begin
+      schedule_beat(done - 3, local_id(), {4'd0, 8'd252}, random256());
+      schedule_beat(done - 2, local_id(), {4'd0, 8'd253}, random256());
+      schedule_beat(done - 1, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      schedule_beat(done, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      schedule_beat(done + 1, local_id(), {4'd0, 8'd254}, random256());
+      schedule_beat(done + 2, local_id(), {4'd0, 8'd255}, random256());
+    end else begin
+      schedule_beat(done - 3, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      for (int offset = -2; offset <= 1; offset++) begin
+        schedule_beat(done + offset, local_id(), {4'd0, 8'(254 + offset)}, random256());
+      end
+      schedule_beat(done + 2, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+    end
+    loader_credits -= 2;
+    pushes_sent += 2;
+
+    // BUSY in the cycle before DONE rises, or DONE in the first cycle after
+    if (pushes) begin
+      read_at(REG_MBIST_STATUS, (done - axi_edge_seen) % 2 == 0 ? done + 2 : done + 1, status);
+      if (status[1:0] !== 2'b10) fail($sformatf("MBIST_STATUS %h sampled at edge %0d, DONE edge %0d", status, last_ar_core - 1, done));
+    end else begin
+      read_at(REG_MBIST_STATUS, (done - axi_edge_seen) % 2 == 0 ? done : done - 1, status);
+      if (status[1:0] !== 2'b01) fail($sformatf("MBIST_STATUS %h sampled at edge %0d, DONE edge %0d", status, last_ar_core - 1, done));
+    end
+    mbist_wait_done(status, record);
+    drops = mbist_last_drops;
+    $display("mbist: DONE %b, FAIL %h, DROPS %0d (%0d expected), MBIST_FAIL %h", status[1], status[12:4], status[23:16], drops, record);
+    if (status[12:4] !== '0 || record[23] !== 1'b0) fail("the clean test failed");
+    resync_loader();
+    check_status("after the test");
+  endtask
+
+  // Runs that read the buffers back after a test: entries 252 to 255 keep
+  // what the end of the test left in activation SRAMs 0 and 1, 0 to 15 keep
+  // background 7 in every 128-bit SRAM, and 16 to 47 keep the scale SRAMs
+  // at 0, one at a time
+  task automatic mbist_read_back();
+    for (int entry = 252; entry < 256; entry++) begin
+      for (int target = 1; target < 6; target++) queue_beat(local_id(), {4'(target), 8'(entry)}, random256());
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      queue_beat(local_id(), {4'd4, 8'(entry)}, random256());
+      queue_beat(local_id(), {4'd5, 8'(entry)}, random256());
+    end
+    for (int entry = 16; entry < 48; entry++) begin
+      for (int target = 0; target < 6; target++) begin
+        if (target != (entry < 32 ? 4 : 5)) queue_beat(local_id(), {4'(target), 8'(entry)}, random256());
+      end
+    end
+    wait_bus_idle();
+    pusher_on = 1'b1;
+    run_and_wait(make_config(4, 1, 1, 252, 1, 252, 1));
+    run_and_wait(make_config(2, 8, 1, 0, 8, 0, 8));
+    run_and_wait(make_config(2, 8, 2, 16, 8, 16, 8));
+    run_and_wait(make_config(2, 8, 1, 32, 8, 32, 8));
+    load_entries(64, 32);
+    run_and_wait(make_config(4, 8, 1, 64, 8, 64, 8));
+    pusher_on = 1'b0;
+    wait_idle();
+    check_status("after the runs that read the buffers back");
+  endtask
+
+  // MBIST_CTRL.START with scan_mode at 1. The control registers then run on
+  // core_clk, and scan_mode changes only while both clocks are low.
+  task automatic scan_mode_start(output logic [1:0] resp);
+    bit accepted;
+    int cycles;
+    while (write_requests.size() != 0 || writes_done != writes_requested || read_requests.size() != 0 || reads_done != reads_requested) begin
+      tick();
+    end
+    do @(negedge core_clk); while (axi_clk !== 1'b0);
+    #(DRIVE_NS);
+    scan_access = 1'b1;
+    scan_mode = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    s_axi_awaddr = REG_MBIST_CTRL;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    accepted = 1'b0;
+    for (cycles = 0; cycles < 20 && !accepted; cycles++) begin
+      @(negedge core_clk);
+      accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      @(posedge core_clk);
+      #(DRIVE_NS);
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    resp = RESP_NONE;
+    for (cycles = 0; cycles < 20 && resp == RESP_NONE; cycles++) begin
+      @(negedge core_clk);
+      if (s_axi_bvalid === 1'b1) resp = s_axi_bresp;
+      @(posedge core_clk);
+      #(DRIVE_NS);
+    end
+    s_axi_bready = 1'b0;
+    do @(negedge core_clk); while (axi_clk !== 1'b0);
+    #(DRIVE_NS);
+    scan_mode = 1'b0;
+    tick();
+    scan_access = 1'b0;
+    if (!accepted) fail("the write of MBIST_CTRL in scan mode was not accepted");
+    if (resp == RESP_NONE) fail("the write of MBIST_CTRL in scan mode got no response");
+    mbist_refused = resp !== RESP_OKAY;
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] second_resp;
+    int first_edge;
+    int second_edge;
+    int reset_cycle;
+    int release_edge;
+    int runs;
+
+    load_entries(0, 256);
+
+    $display("mbist: registers after reset, and writes with START at 0");
+    axi_read(REG_MBIST_CTRL, data, resp);
+    read_mbist(status);
+    read_mbist_record(record);
+    axi_write(REG_MBIST_CTRL, 32'h0, 4'hF, resp);
+    axi_write(REG_MBIST_CTRL, 32'h1, 4'hE, resp);
+    axi_write(REG_MBIST_CTRL, 32'hFFFF_FFFE, 4'hF, resp);
+    core_wait(40);
+    read_mbist(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS %h after writes without START", status));
+
+    $display("mbist: START refused with scan_mode at 1");
+    scan_mode_start(resp);
+    if (resp !== RESP_SLVERR) fail($sformatf("MBIST_CTRL.START with scan_mode at 1 got %b", resp));
+    read_mbist(status);
+    if (status[3] !== 1'b1) fail("REFUSED is not 1 after a START in scan mode");
+
+    $display("mbist: START refused while a run is queued, busy, or holds its results");
+    pusher_on = 1'b1;
+    start_run(make_config(6, 32, 1, 0, 32, 0, 32));
+    start_run(make_config(2, 16, 1, 100, 16, 100, 16));
+    read_status(status);
+    if (status[1:0] != 2'b11) fail($sformatf("STATUS %h with a run queued", status));
+    mbist_refused_start("while a run is queued");
+    do read_status(status); while (status[1]);
+    mbist_refused_start("while a run is busy");
+    wait_idle();
+    ready_percent = 0;
+    read_status(status);
+    runs = int'(status[23:16]);
+    start_run(make_config(2, 6, 1, 0, 6, 0, 6));
+    do read_status(status); while (int'(status[23:16]) == runs);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS %h while the run's results wait", status));
+    mbist_refused_start("while a run's results wait in the macro");
+    ready_percent = 100;
+    wait_idle();
+    pusher_on = 1'b0;
+    resync_loader();
+
+    $display("mbist: a clean test, with load beats around its start and its end");
+    mbist_window_test(1'b0, 1'b0);
+    mbist_read_back();
+
+    $display("mbist: MBIST_CTRL.START right after CTRL.START, and later");
+    pusher_on = 1'b1;
+    write_config(make_config(3, 16, 1, 0, 16, 0, 16));
+    for (int gap = 0; gap < 4; gap++) begin
+      drive_writes(REG_CTRL, REG_MBIST_CTRL, 1'b1, gap, -1, resp, second_resp, first_edge, second_edge);
+      $display("mbist: CTRL.START at edge %0d, MBIST_CTRL.START at edge %0d", first_edge, second_edge);
+      if (resp !== RESP_OKAY || second_resp !== RESP_SLVERR) begin
+        fail($sformatf("CTRL.START got %b and MBIST_CTRL.START %0d edges later %b", resp, second_edge - first_edge, second_resp));
+      end
+      wait_idle();
+    end
+    pusher_on = 1'b0;
+    resync_loader();
+
+    $display("mbist: CTRL.START right after MBIST_CTRL.START, in a test with pushes at T and DROPS saturated");
+    mbist_window_test(1'b1, 1'b1);
+    mbist_read_back();
+
+    $display("mbist: a second START right behind the first, then a core reset in mid-test");
+    drive_writes(REG_MBIST_CTRL, REG_MBIST_CTRL, 1'b1, 0, -1, resp, second_resp, first_edge, second_edge);
+    if (resp !== RESP_OKAY || second_resp !== RESP_SLVERR) fail($sformatf("two STARTs got %b and %b", resp, second_resp));
+    mbist_wait_busy();
+    core_wait(random_range(100, 5000));
+    stop_traffic();
+    reset_cycle = core_cycle;
+    assert_core_reset();
+    core_wait(6);
+    read_mbist(status);
+    if (status[1:0] !== 2'b00 || status[12:4] !== '0 || status[23:16] !== '0) fail($sformatf("MBIST_STATUS %h in a core reset", status));
+    read_mbist_record(record);
+    do read_status(status); while (!status[2]);
+    mbist_refused_start("in a core reset");
+    while (core_cycle < reset_cycle + 16) tick();
+    core_rst_n = 1'b1;
+    release_edge = core_cycle + 1;
+    schedule_beat(release_edge + 4, local_id(), {4'd0, 8'd200}, random256());
+    restart_after_core_reset();
+    read_mbist(status);
+    read_mbist_record(record);
+    if (status[3] !== 1'b1) fail("REFUSED did not stay 1 through a core reset");
+    for (int target = 1; target < 6; target++) queue_beat(local_id(), {4'(target), 8'd200}, random256());
+    wait_bus_idle();
+    pusher_on = 1'b1;
+    run_and_wait(make_config(1, 1, 1, 200, 0, 200, 0));
+    pusher_on = 1'b0;
+    resync_loader();
+
+    $display("mbist: an AXI reset in mid-test, with requests held through its end");
+    mbist_start(resp);
+    if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START after the core reset got %b", resp));
+    read_mbist(status);
+    mbist_wait_busy();
+    mbist_refused_start("while a test runs");
+    core_wait(random_range(100, 5000));
+    axi_reset_pulse(random_below(4), REG_MBIST_STATUS);
+    read_mbist(status);
+    if (status[0] !== 1'b1 || status[3] !== 1'b0) fail($sformatf("MBIST_STATUS %h after an AXI reset in mid-test", status));
+    mbist_wait_done(status, record);
+    if (status[1] !== 1'b1 || status[12:4] !== '0 || record !== '0) fail($sformatf("MBIST_STATUS %h and MBIST_FAIL %h after the AXI reset", status, record));
+    load_entries(0, 64);
+    pusher_on = 1'b1;
+    run_and_wait(make_config(4, 16, 2, 0, 16, 48, 0));
+    check_status("after the self-test tests");
+  endtask
+
+  // a fault in one SRAM, from this run's draws
+  function automatic int draw_word();
+    if (random_below(4) == 0) return random_below(2) == 0 ? 0 : MBIST_WORDS - 1;
+    return random_below(MBIST_WORDS);
+  endfunction
+
+  function automatic sram_faults::fault_t draw_fault(input int sram, input int kind);
+    sram_faults::fault_t fault;
+    int width;
+    width = sram_faults::width_of(sram);
+    fault.kind = sram_faults::fault_class_t'(kind);
+    fault.sram = sram;
+    fault.word = draw_word();
+    do fault.other_word = draw_word(); while (fault.other_word == fault.word);
+    fault.bit_index = random_below(width);
+    do fault.victim_bit = random_below(width); while (fault.victim_bit == fault.bit_index);
+    fault.rising = random_below(2) == 1;
+    fault.value = random_below(2) == 1;
+    return fault;
+  endfunction
+
+  // A test with one fault in one SRAM: FAIL has that SRAM's bit alone, and
+  // MBIST_FAIL gives the first failing read that the reference finds
+  task automatic mbist_fault_test(input int sram, input int kind);
+    sram_faults::fault_t fault;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [1:0] resp;
+    fault = draw_fault(sram, kind);
+    for (int entry = 0; entry < MBIST_WORDS; entry++) begin
+      if (written[entry][target_of(sram)] !== 1'b1) begin
+        fail($sformatf("bench: entry %0d of SRAM %0d is not known before its test", entry, sram));
+        return;
+      end
+      reference_mem[entry] = shadow_word(sram, entry) & width_mask(sram);
+    end
+    sram_faults::fault = fault;
+    expected = march_reference(sram);
+    $display("mbist faults: SRAM %0d (%s), %s: FAIL %03h, MBIST_FAIL %h (address %0d, element %0d, background %0d)",
+             sram, sram_faults::sram_name(sram), sram_faults::describe(fault), 9'(1 << sram), expected,
+             expected[7:0], expected[10:8], expected[14:12]);
+    if (expected[23] !== 1'b1) fail($sformatf("bench: the reference finds no failure for %s", sram_faults::describe(fault)));
+    reference_sram = sram;
+    mbist_next_fail = 9'(1 << sram);
+    mbist_next_record = expected;
+    mbist_start(resp);
+    if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START got %b", resp));
+    mbist_wait_busy();
+    mbist_wait_done(status, record);
+    if (status[12:4] !== 9'(1 << sram) || record !== expected) begin
+      fail($sformatf("the test of SRAM %0d with %s gave FAIL %03h and MBIST_FAIL %h, expected %03h and %h",
+                     sram, sram_faults::describe(fault), status[12:4], record, 9'(1 << sram), expected));
+    end
+    sram_faults::fault.kind = sram_faults::NO_FAULT;
+    reference_sram = -1;
+    mbist_next_fail = '0;
+    mbist_next_record = '0;
+  endtask
+
+  // Each SRAM in turn gets fault class (SRAM + seed) mod 5, after a clean
+  // test, so that seeds 1 to 5 cover every pair
+  task automatic test_mbist_faults();
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [1:0] resp;
+    $display("mbist faults: a clean test");
+    mbist_start(resp);
+    if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START got %b", resp));
+    mbist_wait_busy();
+    mbist_wait_done(status, record);
+    for (int sram = 0; sram < MBIST_SRAMS; sram++) begin
+      mbist_fault_test(sram, (sram + seed) % sram_faults::FAULT_CLASSES);
+    end
+    load_entries(0, 32);
+    pusher_on = 1'b1;
+    run_and_wait(make_config(4, 8, 1, 0, 8, 0, 8));
+    check_status("after the fault tests");
+  endtask
+
+  // main sequence
+
+  // one test of the run
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "passes": test_passes();
+      "scales": test_scales();
+      "load": test_load();
+      "sink": test_sink();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "both_resets": test_both_resets();
+      "credit": test_credit();
+      "overflow": test_overflow();
+      "stalled": test_stalled();
+      "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A run names one test or several joined by +, such as scales+overflow
+  string test_names [$];
+
+  function automatic void split_tests();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == "+") begin
+        test_names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real watchdog_of(input string name);
+    if (name == "workload") return 20.0;
+    if (name == "mbist") return 160.0;
+    if (name == "mbist_faults") return 250.0;
+    return 60.0;
+  endfunction
+
   // main sequence
 
   initial begin
@@ -2660,7 +3763,9 @@ module vsma_tb;
     macro_id = 4'(random_below(15));
     foreach (written[i]) written[i] = '0;
     foreach (reg_model[i]) reg_model[i] = '0;
-    watchdog_us = test_name == "workload" ? 20.0 : 60.0;
+    split_tests();
+    watchdog_us = 0.0;
+    foreach (test_names[i]) watchdog_us += watchdog_of(test_names[i]);
 
     fork
       run_clocks();
@@ -2683,29 +3788,17 @@ module vsma_tb;
     core_rst_n = 1'b1;
     wait_core_out_of_reset();
 
-    case (test_name)
-      "workload": test_workload();
-      "passes": test_passes();
-      "scales": test_scales();
-      "load": test_load();
-      "sink": test_sink();
-      "axi": test_axi();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "both_resets": test_both_resets();
-      "credit": test_credit();
-      "overflow": test_overflow();
-      "stalled": test_stalled();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) run_test(test_names[i]);
 
     core_wait(20);
     if (expected_runs.size() != 0) fail($sformatf("%0d runs never finished", expected_runs.size()));
     if (read_expects.size() != 0 || write_expects.size() != 0) fail("AXI responses never came");
+    if (mbist_active || mbist_held.size() != 0) fail("bench: a self-test never ended");
     $display("%0d passes and %0d beats checked, %0d runs withdrawn by AXI resets, %0d local writes, %0d core cycles",
              passes_done, beats_taken, optional_runs_dropped, local_writes, core_cycle);
     $display("STALLED judged on %0d STATUS reads at 1 and %0d at 0, %0d left open",
              stalled_reads[1], stalled_reads[0], stalled_reads[2]);
+    $display("%0d local beats dropped by self-tests", mbist_beats_dropped);
     finish_bench();
   end
 

@@ -20,8 +20,18 @@ package vsma_tb_pkg;
   localparam logic [11:0] REG_WGT_BASE = 12'h01C;
   localparam logic [11:0] REG_WGT_STEP = 12'h020;
   localparam logic [11:0] REG_INFO = 12'h024;
+  localparam logic [11:0] REG_MBIST_CTRL = 12'h028;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h02C;
+  localparam logic [11:0] REG_MBIST_FAIL = 12'h030;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // memory self-test: March C- over eight backgrounds
+  localparam int MBIST_SRAMS = 9;
+  localparam int MBIST_BACKGROUNDS = 8;
+  localparam int MBIST_ELEMENTS = 6;
+  localparam int MBIST_WORDS = 256;
+  localparam int MBIST_CYCLES = 20486;
 
   typedef struct packed {
     logic [15:0] passes;
@@ -159,6 +169,28 @@ package vsma_tb_pkg;
       scales[16*lane +: 16] = {state[31], 8'(110 + int'(state[19:16])), state[6:0]};
     end
     return scales;
+  endfunction
+
+  // Background 0 is solid, and background k+1 sets bit i to bit k of i
+  function automatic logic [127:0] background(input int number);
+    logic [127:0] data;
+    for (int i = 0; i < 128; i++) begin
+      data[i] = number == 0 ? 1'b0 : 1'((i >> (number - 1)) & 1);
+    end
+    return data;
+  endfunction
+
+  // data that each element of March C- writes and reads, and its address order
+  function automatic logic [127:0] march_write(input int element, input logic [127:0] data);
+    return element == 1 || element == 3 ? ~data : data;
+  endfunction
+
+  function automatic logic [127:0] march_read(input int element, input logic [127:0] data);
+    return element == 2 || element == 4 ? ~data : data;
+  endfunction
+
+  function automatic int march_address(input int element, input int step);
+    return element == 3 || element == 4 ? MBIST_WORDS - 1 - step : step;
   endfunction
 
 endpackage
