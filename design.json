@@ -61,16 +61,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=passes +seed=2",
-      "+test=scales +seed=3",
+      "+test=scales+overflow +seed=3",
       "+test=load +seed=4",
       "+test=sink +seed=5",
       "+test=axi +seed=6",
       "+test=core_reset +seed=7",
-      "+test=axi_reset +seed=8",
-      "+test=both_resets +seed=9",
+      "+test=axi_reset+both_resets +seed=8",
       "+test=credit +seed=10",
-      "+test=overflow +seed=11",
-      "+test=stalled +seed=12"
+      "+test=stalled +seed=12",
+      "+test=mbist +seed=13",
+      "+test=mbist_faults +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
