@@ -261,6 +261,11 @@ module vsma_row_tb;
   owed_write_t owed [COPIES*MACROS][$];
   int writes_checked = 0;
 
+  // A copy under a memory self-test drops its local beats, and its buffer
+  // writes are the test's own
+  bit testing [COPIES];
+  int dropped [COPIES];
+
   // Read a queue of owed writes out, change the copy and store it back.
   // One simulator was seen to run push_back and pop_front on an element of
   // this array (36 queues, not a power of two) on an emptied copy of it, and
@@ -287,6 +292,10 @@ module vsma_row_tb;
     int entry;
     logic [255:0] data;
     if (bus_valid[copy] !== 1'b1 || (int'(bus_id[copy]) != copy && bus_id[copy] != BROADCAST_ID)) return;
+    if (testing[copy]) begin
+      dropped[copy]++;
+      return;
+    end
     target = int'(bus_addr[copy][11:8]);
     entry = int'(bus_addr[copy][7:0]);
     data = bus_data[copy];
@@ -358,6 +367,7 @@ module vsma_row_tb;
         fail($sformatf("row: a buffer write at %s that the bench cannot place", write.path));
         continue;
       end
+      if (testing[copy]) continue;
       if (owed[copy * MACROS + macro].size() == 0) begin
         fail($sformatf("row: copy %0d wrote entry %0d of %s with no beat addressed to it", copy, write.entry, write.path));
         continue;
@@ -664,6 +674,46 @@ module vsma_row_tb;
     repeat (2 * COPIES + WRITE_LIMIT) tick();
   endtask
 
+  // A self-test in one copy while beats for every copy pass it: the copies
+  // east of it write theirs, and it counts the local ones that it drops
+  localparam int TESTED = 1;
+  localparam int TEST_LIMIT = 21000;
+
+  task automatic test_one_copy();
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [1:0] resp;
+    int limit;
+    logic [3:0] ids [5] = '{4'd0, 4'd1, 4'd2, 4'd3, BROADCAST_ID};
+    testing[TESTED] = 1'b1;
+    axi_write(TESTED, REG_MBIST_CTRL, 32'h1, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("row: MBIST_CTRL.START of copy %0d got %b", TESTED, resp));
+    limit = core_cycle + 100;
+    do axi_read(TESTED, REG_MBIST_STATUS, status); while (status[0] !== 1'b1 && core_cycle < limit);
+    if (status[0] !== 1'b1) fail($sformatf("row: copy %0d did not start its test", TESTED));
+    for (int count = 0; count < 150; count++) begin
+      queue_beat(ids[random_below(5)], {4'(random_below(6)), 8'(64 + random_below(64))}, spread256(random32()));
+    end
+    while (bus_queue.size() != 0) tick();
+    repeat (2 * COPIES + WRITE_LIMIT) tick();
+    $display("row: %0d buffer writes checked in the other copies while copy %0d ran its test", writes_checked, TESTED);
+    limit = core_cycle + TEST_LIMIT;
+    do axi_read(TESTED, REG_MBIST_STATUS, status); while (status[1] !== 1'b1 && core_cycle < limit);
+    axi_read(TESTED, REG_MBIST_FAIL, record);
+    testing[TESTED] = 1'b0;
+    $display("row: copy %0d MBIST_STATUS %h, MBIST_FAIL %h, %0d local beats dropped", TESTED, status, record, dropped[TESTED]);
+    if (status[1:0] !== 2'b10 || status[12:4] !== '0 || int'(status[23:16]) != dropped[TESTED] || record !== '0) begin
+      fail($sformatf("row: copy %0d ended its test with MBIST_STATUS %h and MBIST_FAIL %h, expected DONE, no FAIL and %0d dropped beats",
+                     TESTED, status, record, dropped[TESTED]));
+    end
+    for (int n = 0; n < COPIES; n++) begin
+      if (n != TESTED) begin
+        axi_read(n, REG_MBIST_STATUS, status);
+        if (status !== '0) fail($sformatf("row: copy %0d, which ran no test, reads MBIST_STATUS %h", n, status));
+      end
+    end
+  endtask
+
   initial begin
     run_config_t configs [COPIES];
     real watchdog_us;
@@ -676,8 +726,10 @@ module vsma_row_tb;
       running[n] = 1'b0;
       beats_taken[n] = 0;
       pushes[n] = 0;
+      testing[n] = 1'b0;
+      dropped[n] = 0;
     end
-    watchdog_us = 80.0;
+    watchdog_us = 110.0;
     fork
       run_clocks();
       begin
@@ -695,6 +747,9 @@ module vsma_row_tb;
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     repeat (20) tick();
+
+    $display("row: a memory self-test in copy %0d with load beats for every copy", TESTED);
+    test_one_copy();
 
     $display("row: loading each copy's activations, shared weights, own weights and beats to no copy");
     load_row();
