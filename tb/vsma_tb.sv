@@ -3666,9 +3666,9 @@ module vsma_tb;
     end
     sram_faults::fault = fault;
     expected = march_reference(sram);
-    $display("mbist faults: SRAM %0d (%s), %s: FAIL %03h, MBIST_FAIL %h (address %0d, element %0d, background %0d)",
-             sram, sram_faults::sram_name(sram), sram_faults::describe(fault), 9'(1 << sram), expected,
-             expected[7:0], expected[10:8], expected[14:12]);
+    $display("mbist faults: SRAM %0d (%s), %s: %s, FAIL %03h, MBIST_FAIL %h (address %0d, element %0d, background %0d)",
+             sram, sram_faults::sram_name(sram), sram_faults::class_name(fault.kind), sram_faults::describe(fault), 9'(1 << sram),
+             expected, expected[7:0], expected[10:8], expected[14:12]);
     if (expected[23] !== 1'b1) fail($sformatf("bench: the reference finds no failure for %s", sram_faults::describe(fault)));
     reference_sram = sram;
     mbist_next_fail = 9'(1 << sram);

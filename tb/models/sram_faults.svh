@@ -125,6 +125,17 @@ package sram_faults;
     return result;
   endfunction
 
+  function automatic string class_name(input fault_class_t kind);
+    case (kind)
+      STUCK_CELL: return "stuck cell";
+      TRANSITION: return "transition fault";
+      ADDRESS_ALIAS: return "address alias";
+      WORD_COUPLING: return "coupling between words";
+      BIT_COUPLING: return "coupling between bits";
+      default: return "no fault";
+    endcase
+  endfunction
+
   function automatic string describe(input fault_t value);
     case (value.kind)
       STUCK_CELL: return $sformatf("word %0d bit %0d stuck at %0d", value.word, value.bit_index, value.value);
