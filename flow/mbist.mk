@@ -10,7 +10,7 @@ endif
 MBIST = build/mbist
 MBIST_JOBS ?= 4
 MBIST_THREADS ?= 1
-MBIST_PERIOD_NS = 0.889
+MBIST_PERIOD_NS ?= 0.889
 
 # Seeds 1 to 5 give each SRAM each of the five fault classes once, and the
 # mbist run adds the clean tests with load traffic, refusals and resets
