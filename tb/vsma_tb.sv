@@ -3642,7 +3642,12 @@ module vsma_tb;
     fault.word = draw_word();
     do fault.other_word = draw_word(); while (fault.other_word == fault.word);
     fault.bit_index = random_below(width);
-    do fault.victim_bit = random_below(width); while (fault.victim_bit == fault.bit_index);
+
+    // Draw the two bits of a coupling within a word with equal parity, so
+    // that the solid and checkerboard backgrounds alone would miss it
+    do begin
+      fault.victim_bit = random_below(width);
+    end while (fault.victim_bit == fault.bit_index || kind == sram_faults::BIT_COUPLING && (fault.victim_bit - fault.bit_index) % 2 != 0);
     fault.rising = random_below(2) == 1;
     fault.value = random_below(2) == 1;
     return fault;
@@ -3670,6 +3675,7 @@ module vsma_tb;
              sram, sram_faults::sram_name(sram), sram_faults::class_name(fault.kind), sram_faults::describe(fault), 9'(1 << sram),
              expected, expected[7:0], expected[10:8], expected[14:12]);
     if (expected[23] !== 1'b1) fail($sformatf("bench: the reference finds no failure for %s", sram_faults::describe(fault)));
+    if (kind == sram_faults::BIT_COUPLING && expected[14:12] < 2) fail("bench: the backgrounds before 2 found a coupling of bits of one parity");
     reference_sram = sram;
     mbist_next_fail = 9'(1 << sram);
     mbist_next_record = expected;
