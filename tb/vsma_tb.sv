@@ -3339,6 +3339,7 @@ module vsma_tb;
     int done;
     int drops;
     int kept;
+    int target;
 
     mbist_next_fail = '0;
     mbist_next_record = '0;
@@ -3349,8 +3350,10 @@ module vsma_tb;
     resync_loader();
     if (pushes) write_config(make_config(2, 6, 1, 0, 6, 0, 6));
     kept = chs_history.size();
+    // writes to the first entries and beats to the unused targets, but no pushes
     for (int count = 0; count < MBIST_WINDOW; count++) begin
-      queue_beat(local_id(), {4'(random_below(6)), 8'(random_below(4))}, random256());
+      target = random_below(15);
+      queue_beat(local_id(), {4'(target < 6 ? target : target + 1), 8'(random_below(4))}, random256());
     end
     drive_writes(REG_MBIST_CTRL, REG_CTRL, pushes, 0, pushes ? mbist_take_latency : -1, resp, second_resp, first_edge, second_edge);
     if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START got %b", resp));
