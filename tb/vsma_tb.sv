@@ -2315,6 +2315,24 @@ module vsma_tb;
       wait_idle();
     end
 
+    // Sums of a few units keep their results below saturation up to the
+    // exponent where every nonzero sum saturates
+    $display("scales: sums of a few units against exponents 128 to 141");
+    pusher_on = 1'b0;
+    while (chs_history.size() - sets_consumed > 0) run_and_wait(make_config(1, 2, 1, 0, 0, 0, 0));
+    for (int entry = 200; entry < 232; entry++) begin
+      queue_beat(local_id(), {4'd0, 8'(entry)}, small_vectors(1'b0));
+      queue_beat(local_id(), {4'd1, 8'(entry)}, small_vectors(1'b0));
+      queue_beat(local_id(), {4'd2, 8'(entry)}, small_vectors(1'b1));
+      queue_beat(local_id(), {4'd3, 8'(entry)}, small_vectors(1'b1));
+      queue_beat(local_id(), {4'd4, 8'(entry)}, {random256()[255:32], 32'h1111_1111});
+      queue_beat(local_id(), {4'd5, 8'(entry)}, {random256()[255:32], 32'h1111_1111});
+    end
+    wait_bus_idle();
+    start_run(make_config(8, 4, 1, 200, 4, 200, 4));
+    repeat (8) push_set(large_set());
+    wait_idle();
+
     $display("scales: DROPS stops at 255");
     fill_queue();
     for (int count = 0; count < 260; count++) begin
@@ -2326,6 +2344,25 @@ module vsma_tb;
     run_and_wait(make_config(3, 6, 2, 44, 0, 44, 0));
     check_status("after the scales tests");
   endtask
+
+  // vectors with element 0 alone set, to 0 to 3 for activations and -2 to 2 for weights
+  function automatic logic [255:0] small_vectors(input bit signed_weights);
+    logic [255:0] data;
+    data = '0;
+    for (int vector = 0; vector < 4; vector++) begin
+      data[64*vector +: 4] = signed_weights ? 4'(random_range(-2, 2)) : 4'(random_below(4));
+    end
+    return data;
+  endfunction
+
+  // scales of either sign with exponents from 128 to 141
+  function automatic logic [95:0] large_set();
+    logic [95:0] scales;
+    for (int lane = 0; lane < LANES; lane++) begin
+      scales[16*lane +: 16] = {random32()[0], 8'(128 + random_below(14)), 7'(random32())};
+    end
+    return scales;
+  endfunction
 
   task automatic test_load();
     $display("load: foreign IDs and unused targets change nothing");
