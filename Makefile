@@ -145,7 +145,7 @@ ci-cases:
 	  python3 scripts/handoff_spef.py --spef tests/cases/handoff_spef_undated.spef --time 0 \
 	    --output $(CASES)/handoff_spef_undated/vsma_case.spef
 	$(MAKE) --no-print-directory integration-figures-case
-	$(MAKE) --no-print-directory tile-check-case lef-compare-cases mbist-power-cases
+	$(MAKE) --no-print-directory tile-check-case lef-compare-cases mbist-power-cases mbist-cases
 	$(MAKE) --no-print-directory transition-cases views-cases pattern-cases
 
 clean:

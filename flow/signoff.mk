@@ -132,10 +132,10 @@ OWN_CHECKS = \
 
 # Run them all, then gather the targets. The table fails for any check that
 # failed or did not run.
-# Two checks run at a time. The macro's fault grades, the views and the
+# Three checks run at a time. The macro's fault grades, the views and the
 # pattern simulations that read them form the longest chain, so it starts
 # first, and each check waits for the ones whose files it reads.
-OWN_JOBS = 2
+OWN_JOBS = 3
 OWN_FIRST = own-fault_grade_vsma own-transition_grade_vsma
 own-checks:
 	rm -rf $(OWN_RESULTS)
@@ -495,7 +495,8 @@ own-checks-cases: $(CELL_MODELS) $(FAULT_ENGINE)
 	scripts/expect_failure.sh power_over "over the 1 mW target" \
 	  $(power_parts) --tile $(POWER_TILE) --macro $(POWER_TOP) \
 	    --liberty $(POWER_LIBS) $(OWN_TILE_ABSTRACT)/vsma_tile_TT.lib --limit 1
-	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases lef-compare-cases mbist-power-cases
+	$(MAKE) --no-print-directory row-cases handoff-cases transition-cases lef-compare-cases mbist-power-cases \
+	  mbist-cases
 	@echo "own checks: every case failed as expected"
 
 # Power by part of the macro and by unit of the tile, from the power check
