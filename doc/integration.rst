@@ -295,6 +295,10 @@ keep their 15 files.
        ``macro_id`` in its test setup and includes the others
    * - ``vsma_atspeed.sdc``
      - The atspeed constraints that time the launch and capture pulses
+   * - ``vsma_mbist.stil``
+     - The memory self-test at the pins: both resets, a write of
+       MBIST_CTRL.START, the wait, and reads of MBIST_STATUS and
+       MBIST_FAIL compared, with both clocks at their functional periods
    * - ``MANIFEST.txt``
      - The sha256 digest of every file
 
@@ -326,6 +330,13 @@ copies' ``scan_in`` pins from the same source and compare each copy's
 compare ``ld_out_*``, so the row's load-bus wiring may stay in place during
 the test. The other functional inputs take each pattern's values from the
 end of its load to the end of its capture.
+
+Apply ``vsma_mbist.stil`` in functional mode, with ``scan_mode`` and
+``scan_en`` at 0 and both clocks running at their functional periods,
+``axi_clk`` rising with every second ``core_clk`` edge. The control port's
+inputs change half a core period after each ``axi_clk`` edge, and its
+outputs are strobed late in the vector, after they are valid. Every copy
+in the row can take the pattern at once. It takes about 20,800 vectors.
 
 A scan test writes the SRAMs wherever a loaded state enables a write, and
 the capture pulses read and write them too. Load the activation, weight and
