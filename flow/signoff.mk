@@ -383,9 +383,9 @@ lef-compare-cases:
 	scripts/expect_failure.sh lef_pin_moved "pin ld_out_data\[100\]: 1 of 1 shapes differ" \
 	  $(lef_compare) $(LEF_CASE)/moved.lef
 
-# The memory self-test. flow/mbist.mk runs the bench's self-test on the RTL
-# and on the final netlists (own-mbist_rtl, own-mbist_netlist).
--include flow/mbist.mk
+# The memory self-test's runs on the RTL and on the final netlists
+# (own-mbist_rtl, own-mbist_netlist) are in flow/mbist.mk, which the
+# Makefile includes.
 
 # The macro's power at TT in the bench's self-test run must not exceed its
 # power in the workload. Sign-off's power check measures both levels on that
