@@ -43,7 +43,7 @@ GRADE_OWN_SETTINGS = OWN=build/own_checks_1250 TILE_LEVEL=vsma_tile_1250 TOP_LEV
   OWN_TILE_ABSTRACT=build/vsma_tile_1250/abstract POWER_LIMIT=139 \
   HANDOFF=$(GRADE_HANDOFF) ROW_BUILD=build/handoff_row_1250 ROW_PICTURE=doc/images/vsma_1250_row.png \
   VIEWS=build/test_views_1250 VIEWS_WORK=build/test_views_work_1250 VIEWS_PERIOD=800 \
-  VIEWS_SDC=$(GRADE_VIEWS_SDC) VIEWS_RUN=$(GRADE_SIGNOFF_RUN)
+  VIEWS_SDC=$(GRADE_VIEWS_SDC) VIEWS_RUN=$(GRADE_SIGNOFF_RUN) MBIST_PERIOD_NS=0.8
 GRADE_HANDOFF_SETTINGS = HANDOFF=$(GRADE_HANDOFF) \
   HANDOFF_LAYOUT=build/signoff/vsma_1250/layout HANDOFF_PARASITICS=build/signoff/vsma_1250/parasitics \
   HANDOFF_TILE_LAYOUT=build/signoff/vsma_tile_1250/layout \

@@ -383,9 +383,13 @@ lef-compare-cases:
 	scripts/expect_failure.sh lef_pin_moved "pin ld_out_data\[100\]: 1 of 1 shapes differ" \
 	  $(lef_compare) $(LEF_CASE)/moved.lef
 
-# The memory self-test's runs on the RTL and on the final netlists
-# (own-mbist_rtl, own-mbist_netlist) are in flow/mbist.mk, which the
-# Makefile includes.
+# The memory self-test's fault and clean runs on the RTL and on the final
+# flat netlists, by flow/mbist.mk
+own-mbist_rtl:
+	$(call own_check,mbist_rtl,$(OWN_LIMIT) $(MAKE) --no-print-directory mbist-rtl MBIST=$(OWN)/mbist)
+own-mbist_netlist: $(CELL_MODELS)
+	$(call own_check,mbist_netlist,$(OWN_LIMIT) $(MAKE) --no-print-directory mbist-netlist MBIST=$(OWN)/mbist \
+	  MBIST_NETLIST=$(TOP_NETLIST) MBIST_TILE_NETLIST=$(TILE_NETLIST))
 
 # The macro's power at TT in the bench's self-test run must not exceed its
 # power in the workload. Sign-off's power check measures both levels on that
