@@ -16,7 +16,8 @@ metal alone.
 
 The macro also comes as a 1.25 GHz grade (release 1.4), with the same
 function, outlines, pins and spare cells, closed with `core_clk` at 800 ps.
-A chip can take either grade in the same floorplan and row.
+A chip can take either grade in the same floorplan and row. Revision 2
+(release 2.0) adds a memory self-test of the nine SRAMs to both grades.
 
 ![Routed macro: tile rows above and below, the SRAM band between them](doc/images/vsma_layout.png)
 
@@ -24,15 +25,11 @@ A chip can take either grade in the same floorplan and row.
 
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
-The pictures are the final layout of the release 1.3.1 run (the metal
-change on release 1.3's base), drawn by `flow/vsma/image.tcl` (at that
-release's commit, `make -f flow/common/flow.mk DESIGN_CONFIG=flow/vsma/eco.mk
-image IMAGE_STAGE=final IMAGE_CONGESTION=0 IMAGE_SIGNALS=0`, scaled down;
-`make top-image` with the same settings draws the current macro) and by
-`scripts/row_picture.py` (`make row-picture`) from that run's hand-off. The
-grade's picture is its final layout in the release 1.4 run, drawn in the
-same way (`make grade-top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
-IMAGE_SIGNALS=0`).
+The pictures are the final layouts of the release 2.0 run, drawn by
+`flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
+IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
+down), and the row of four, drawn by `scripts/row_picture.py` (`make
+row-picture`) from that run's hand-off.
 
 ## Release 1.5
 
@@ -493,16 +490,18 @@ macro, runs/release_1_4.rst):
 ## Status
 
 All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
-two, sign off with the `signoff` command in the release 1.5 run, both
-macros with the atspeed mode, and the project's own checks, 51 a product
-now, are given in that release's record. The RTL and both outlines are
-frozen (specification, RTL freeze); the outline and the channel-scale
-credit changed after the first freeze, each for a stated finding. Release
-1.3.1 changes the function in metal alone, as patches to a copy of the
-frozen sources, and the grade is built from the same patched copy.
-Nothing stands in `signoff/pending`.
+two, sign off with the `signoff` command in the release 2.0 run, both
+macros in four modes, and the project's own checks are given in that
+release's record. The tile RTL and both outlines are frozen (specification,
+RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
+carries release 1.3.1's change in the sources in place, and both products
+keep release 1.5's tile layouts, outlines and pins. Nothing stands in `signoff/pending`.
 
 Closed since the first sign-off:
+
+- A memory self-test of the nine SRAMs in both products (release 2.0):
+  March C- over eight backgrounds, started and read over AXI, found every
+  injected fault class in every SRAM on the RTL and on both final netlists.
 
 - Test views for both products (chain description, STIL of the protocol
   with a stuck-at and a transition set for each strap value, atspeed
@@ -561,10 +560,12 @@ Closed since the first sign-off:
 
 Open:
 
-- The test views test the logic only. The SRAMs are black boxes to the
-  grades and no memory test comes with the macro, so the memory shadow
-  (6,144 stuck-at faults, and over 21,000 transition faults at each macro)
-  is not detected, and the read-to-broadcast stage gets no known
+- The SRAMs stay black boxes to the scan grades, so their memory shadow
+  (about 6,000 stuck-at and 21,000 transition faults at each macro) is not
+  detected by scan and no graded figure is claimed for it. The memory
+  self-test covers the SRAM cells, their request registers and the read
+  path into the first read registers at speed, but not the
+  read-to-broadcast stage from there to the tiles, which gets no known
   transition at speed. No port path carries a tested transition at speed.
 - The quiet fill that holds each pattern under the workload's switching
   makes the sets long: about 10,000 stuck-at and 21,000 or more transition
@@ -573,8 +574,7 @@ Open:
   2,894 s in release 1.5), most of it in proofs of untestable faults, one
   solver call a fault, and has 90 minutes where the other checks have one
   hour.
-- Whether the macro's transition grades give byte-identical pattern files
-  from run to run was not checked; the stuck-at grades did on a re-run. The causes of untestable transition faults are
+- The causes of untestable transition faults are
   labels from random patterns with each rule opened; those that no random
   pattern shows are "other".
 - A release run counts the macro bench alone for mutants. Sign-off's draw
@@ -656,6 +656,8 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make tile-check`, `make grade-tile-check` | Fails unless the product's tile GDS gives release 1.5's digest (`releases/release_1_5_tiles.txt`, which `make tile-manifest TILE_MANIFEST_BUILD=FOLDER` writes from a release's build folder). |
 | `make test-views`, `make grade-test-views` | Each product's test views in `build/test_views` and `build/test_views_1250`: the chain description, the STIL files of both sets for each strap value, the atspeed constraints and a manifest, read back into vectors for the serial simulation. They need the fault grades' pattern files (`make own-fault_grade_vsma own-transition_grade_vsma`). |
 | `make transition-cases`, `make views-cases`, `make pattern-cases` | The bad inputs of the transition grade, the test views and STIL reader, and both pattern simulations, each of which must fail for its stated reason. CI runs them. |
+| `make mbist-rtl`, `make mbist-netlist` | The memory self-test's runs on the RTL and on a product's final flat netlists (`MBIST_NETLIST`, `MBIST_TILE_NETLIST`, `MBIST_PERIOD_NS`): a clean test with load traffic, refusals and resets, and five fault runs that give each of the nine SRAMs each of the five fault classes once. `make mbist-cases` runs the fault run on an SRAM model that injects nothing, which must fail; CI runs it. |
+| `make transition-repeat` | The macro's transition grade a second time, into a folder of its own, with its pattern file compared with the first grade's. |
 | `make grade-own-checks`, `make grade-integration-figures RUN=NAME` | The own checks on the grade's levels and targets, and its figures for the integration notes. |
 | `make gds-layers` | Compares two GDS files layer by layer (`GDS_LAYERS_BEFORE`, `GDS_LAYERS_AFTER`; runs/eco_02_layers.rst). |
 | `make integration-figures RUN=NAME` | Writes the integration notes' figures from a release run's records (runs/README.rst, Release runs). |
