@@ -26,7 +26,7 @@ source constraints/vsma_ports.sdc
 # every port.
 
 # Outputs that miss, the chain ends and the channel readies
-set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[15] s_axi_arready s_axi_awready s_axi_wready}]
+set_false_path -setup -to [get_ports {scan_out[*] s_axi_arready s_axi_awready s_axi_wready}]
 
 # Inputs that miss, the read and write address bits, whose decode covers
 # the memory test's registers too

@@ -3,13 +3,13 @@ vsma,bench_macs_per_cycle,768
 vsma,cell_area_um2,4610.2
 vsma,core_area_um2,20843
 vsma,die_area_um2,46593
-vsma,excepted_endpoints,90
+vsma,excepted_endpoints,91
 vsma,exceptions,16
 vsma,hold_slack_ns,0.003325
 vsma,max_delays_ns,2.4445
 vsma,period_ns,0.889
 vsma,power_mw,122.82
-vsma,setup_slack_ns,0.027502
+vsma,setup_slack_ns,0.033266
 vsma,synth_cells,18140
 vsma,timed_endpoints,88010
 vsma,wire_length_um,7.3779e+05
