@@ -733,9 +733,9 @@ The read and write channels are independent. When a read and a write to the
 same register are accepted in the same cycle, the read returns the value
 before the write. A write is accepted when ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are both 1 and no write response is waiting; a read when
-``s_axi_arvalid`` is 1 and no read response is waiting. The ready rises at
-the ``axi_clk`` edge after the valid is first sampled, so each request waits
-one edge.
+``s_axi_arvalid`` is 1 and no read response is waiting. The ready follows
+the valids in the same cycle, so a request is accepted at the first
+``axi_clk`` edge that samples it, unless a response is still waiting.
 
 Resets
 ------
