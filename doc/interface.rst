@@ -407,7 +407,7 @@ Entries issue one per cycle in order. A cycle is lost only for:
   queue. A loader that keeps to the round trip in Channel scales avoids
   this for passes of LANES entries or more.
 
-In release 1.3.1, STATUS.STALLED is 1 in every cycle in which the third
+From release 1.3.1 on, STATUS.STALLED is 1 in every cycle in which the third
 cause holds, whether or not another cause holds the same entry (see Stalled
 cycles).
 

@@ -31,6 +31,126 @@ IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
 down), and the row of four, drawn by `scripts/row_picture.py` (`make
 row-picture`) from that run's hand-off.
 
+## Release 2.0
+
+Release 2.0 is revision 2 of both products. It adds a memory built-in
+self-test of the nine SRAMs (specification, Memory test; interface
+document, Memory self-test), and takes release 1.3.1's metal change into
+the RTL, bench and model in place, so `make signoff` now builds both
+products from the sources as they stand. INFO.REV reads 2. `vsma_mbist`
+runs March C- over eight data backgrounds on all nine SRAMs in parallel,
+through muxes in front of each SRAM's request registers, and compares
+every bit of each word that the first read registers take. It takes
+20,486 `core_clk` cycles, 18.21 us at 889 ps and 16.39 us at 800 ps, and
+is started and read through MBIST_CTRL, MBIST_STATUS and MBIST_FAIL. The
+tile's RTL is unchanged, so both products keep release 1.5's tile layouts,
+and the macro keeps its outline, pins, tile and SRAM placements and spare
+clusters. Only the top is laid out again.
+
+Release 1.5 and the releases before it are rebuilt from their own commits
+(`git checkout 79d2422 && make signoff` for release 1.5), since their
+metal-change patches and base check left the tree with revision 2.
+
+Release 2.0 is commit `bd71cc4`. Its layouts, hand-off views and own
+checks come from `make signoff` in a clean checkout of `451183a`, which
+differs from the release commit only in revision 2's sign-off record
+(`runs/signoff.csv`), the atspeed mode's scan outputs (below) and the
+pictures. That run's macro sign-offs passed every check but the record,
+which still held revision 1's figures. The record was written from them,
+the checkout was moved to the release commit while its own checks ran,
+and the sign-off runs of all four levels, whole and `--release`, ran again
+there on the same layouts. The run and its figures are in
+[runs/release_2_0.rst](runs/release_2_0.rst).
+
+VERDICT_TABLE
+
+- **Tiles:** both products' tile GDS files give release 1.5's digests
+  (`make tile-check`, `releases/release_1_5_tiles.txt`): `e4d4ac13...` for
+  the 1.125 GHz product and `75107fdf...` for the grade, and the tiles'
+  SPEF views equal release 1.5's manifests.
+- **LEF:** each product's `vsma.lef` is byte for byte release 1.5's file
+  (`000894...`), and own check `lef_compare` finds the outline and all 764
+  pins, with their layers and shapes, equal to the reference.
+- **Hand-offs:** the macro's GDS, netlist, Liberty and SPEF files are new,
+  and the SDC files are release 1.5's. Release 2.0's manifests are
+  `releases/release_2_0_manifest.txt` and
+  `releases/release_2_0_grade_manifest.txt`, which `make signoff` now
+  compares in full.
+
+Sign-off timing of both macros by mode and corner, WNS / TNS / hold in ps:
+
+| Product, mode | SS | TT | FF |
+| --- | --- | --- | --- |
+| 1.125 GHz, func | +96.4 / 0 / +27.0 | +197.8 / 0 / +11.3 | +253.8 / 0 / +3.3 |
+| 1.125 GHz, shift | +1650.6 / 0 / +27.0 | +1774.2 / 0 / +11.3 | +1814.1 / 0 / +3.3 |
+| 1.125 GHz, capture | +1650.6 / 0 / +27.0 | +1774.2 / 0 / +11.3 | +1814.1 / 0 / +3.3 |
+| 1.125 GHz, atspeed | +33.3 / 0 / +27.0 | +169.0 / 0 / +11.3 | +244.6 / 0 / +3.3 |
+| 1.25 GHz, func | +63.6 / 0 / +20.3 | +157.5 / 0 / +9.7 | +211.3 / 0 / +1.4 |
+| 1.25 GHz, shift | +1658.6 / 0 / +20.0 | +1771.2 / 0 / +9.9 | +1821.0 / 0 / +1.8 |
+| 1.25 GHz, capture | +1658.6 / 0 / +20.0 | +1771.0 / 0 / +9.9 | +1820.9 / 0 / +1.8 |
+| 1.25 GHz, atspeed | +64.1 / 0 / +20.0 | +158.4 / 0 / +9.9 | +212.3 / 0 / +1.8 |
+
+Two layout changes were needed on the way:
+
+- **Atspeed ports.** The self-test's registers lengthen the control
+  port's address decode and START check, so the first layout missed one
+  core period from `s_axi_araddr[0]` by 181 ps and from `s_axi_awaddr[5]`
+  by 116 ps at SS in atspeed, the grade from `s_axi_awvalid` by 2.9 ps, and
+  the flat timing of both levels reached `scan_out[11]` 10.0 ps late. The
+  protocol holds every input from the load through the capture and
+  compares no output in the transition set, so the atspeed constraints now
+  leave the setup of all address bits, the grade's write valids and every
+  scan output untimed, with a static crossing for the inputs, and the
+  serial pattern bench fails on any input that changes in that window
+  (review finding Z).
+- **Grade input hold.** The grade's ECO tunes the tile clocks, which moves
+  the column registers' clock, the load-bus inputs' reference, and the
+  routed result read up to 19 ps worse than the ECO's estimate, so 13
+  `ld_in_data` inputs missed hold at FF by up to 3.9 ps. The grade's ECO
+  now pads each load-bus input under 20 ps of hold at FF on its own wires
+  with a delay cell (98 of 273, `flow/vsma_1250/eco_tune.tcl`), and the
+  worst hold is +1.4 ps.
+
+The memory self-test:
+
+- **Cycles:** 20,486 `core_clk` cycles from the take, 18.21 us at 889 ps
+  and 16.39 us at 800 ps, measured by the bench on the RTL.
+- **Power at TT** in the bench's self-test run (own check `mbist_power`):
+  66.46 mW against the workload's 122.82 mW in the 1.125 GHz product, and
+  74.00 mW against 135.39 mW in the grade. The tiles are idle (0.41 and
+  0.47 mW each against 6.48 and 7.03 mW).
+- **Fault injection:** five fault runs give each of the nine SRAMs each of
+  the five fault classes once (a stuck cell, a transition fault, two
+  addresses that alias, coupling between two words and between two bits of
+  one word), with addresses and bits drawn per seed. Every run sets that
+  SRAM's FAIL bit alone, with the first failure that March C- gives for the
+  fault, on the RTL and on both products' final flat netlists: 45 of 45
+  pairs each (own checks `mbist_rtl` and `mbist_netlist`). The coupling
+  between two bits of one word is drawn so that only the backgrounds after
+  the checkerboard find it (review finding AB).
+- **Bench:** the self-test runs check every refusal rule, both STARTs in
+  consecutive accesses in both orders, a core reset and an AXI reset in
+  mid-test with an access at the first allowed edge after each, dropped and
+  counted load beats at the boundary edges, and a run after the test with
+  the buffers loaded again. The row of four runs a test in copy 1 while
+  the bus carries 150 beats for every copy. Coverage is 100% of lines and
+  branches; mutants 30 of 30 and 20 of 20.
+- **Test views:** `vsma_mbist.stil` runs the self-test at the pins, 20,773
+  vectors with both clocks at their functional periods. PATTERN_MBIST
+
+Fault grades of the final netlists, as in release 1.5 (collapsed faults;
+the memory shadow is counted apart and no graded figure is claimed for it;
+the specification's Memory test says what the self-test covers instead):
+
+GRADE_TABLE
+
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,360 s (22.7
+minutes) at the release commit `bd71cc4`, while the release run's sign-off
+runs and own checks were running beside it. At `802496d`, with less beside
+it, it passed in 924 s (15.4 minutes). Release 1.5's took 1,385 s. The
+metal change's sources run left CI with revision 2, and the self-test's
+bench runs and bad cases joined it.
+
 ## Release 1.5
 
 Release 1.5 gives both products test views and an at-speed test, with their
@@ -415,77 +535,70 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-The first table is the 1.125 GHz product. Its figures come from the
-release 1.3.1 run: `make signoff` from a clean checkout of the release
-commit, whose layouts are tile-12 and eco-01, the metal change on top-35
-(records in [runs/](runs/README.rst)). The release 1.4 run rebuilt the same
-layouts and gave the same figures. The own checks ran on that run's
-netlists, parasitics, hand-off views and patched RTL. Slacks are
-sign-off's. The second table is the 1.25 GHz grade in the release 1.4 run.
-Rows marked release 1.5 come from the release 1.5 run on the same layouts.
+Both tables come from the release 2.0 run: `make signoff` from a clean
+checkout of `451183a` for the layouts, hand-off views and own checks, and
+the sign-off runs of the release commit `bd71cc4` on those layouts
+([runs/release_2_0.rst](runs/release_2_0.rst)). Slacks are sign-off's. The
+tiles are release 1.5's layouts, so their figures are those of release 1.5.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (31 checks, with the frozen comparison and its goals) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +122.9 ps; flat over both levels +37.6 ps |
-| Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.3 ps; flat +5.3 ps |
-| Shift and capture, 250 MHz | 4 ns | +861.1 ps, hold +5.5 ps | +614.3 ps, hold +5.3 ps |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | MACRO_VERDICT |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +96.4 ps; flat over both levels +37.7 ps |
+| Hold at FF, 8 ps | 0 ps | +5.5 ps | +3.3 ps; flat +3.4 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +1,323.8 ps, hold +5.5 ps | setup +1,650.6 ps, hold +3.3 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +33.3, +169.0, +244.6 ps and hold +27.0, +11.3, +3.3 ps at SS, TT, FF; flat +28.2 ps at SS, hold +3.4 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 378.7 ps, axi_clk 357.7 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 74.9 ps, axi_clk 12.7 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | -11.8 to +19.6 ps at SS, -12.4 to +18.6 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.61%, 1.94% together |
-| SLVT share | at most 25% of cells | 6.3% | 4.4% at the top, 5.9% over the macro, spares apart |
-| Tile utilization | 62% | 63.09% without taps, spares 0.68 points of it (own check, 61 to 64%) | |
-| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 83.1 um2 (2.03%); every register within 9.8 um of a cluster |
-| Macro outline | height 1.2 x width | 43.200 x 63.720 um (2,753 um2) | 196.992 x 236.520 um (1.2007), 46,593 um2 |
-| Channels between tiles | at most 10 um | | 6.912 um |
-| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops, spare flops on none |
-| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.58%, spare-cell faults apart |
-| Stuck-at coverage under the pins in the row (release 1.5) | 98% (own target) | 100.00%, 796 patterns | 98.30%, 9,944 patterns |
-| Transition coverage, launch on capture at 889 ps (release 1.5) | 90% (own target) | 98.24%, 1,443 patterns | 92.04%, 20,855 patterns |
-| Atspeed mode, sign-off (release 1.5) | setup and hold met | | setup +15.3, +89.3, +117.6 ps and hold +20.1, +11.5, +5.3 ps at SS, TT, FF; flat +4.4 ps at SS, hold +5.3 ps at FF; no register masked |
-| Launch switching, worst pattern (release 1.5) | the workload's activity a cycle | 403 of 403.1 flop toggles, 19 of 19.3 gates | top 1,451 of 1,451.3 toggles, 20 of 20.9 gates, 5 SRAM enables of 6.36 |
-| Pattern simulation (release 1.5) | every pattern, and the STIL at the pins | 796 and 1,443 patterns, none wrong | every pattern of both sets, none wrong; flush and two patterns a set through the STIL, none wrong |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | -0.6, +1.3, +2.9 ps |
+| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 415.4 ps, axi_clk 376.4 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 71.2 ps, axi_clk 13.6 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | at most +11.4 ps at SS and +15.6 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.49%, 1.82% together |
+| SLVT share | at most 25% of cells | 6.3% | 0.9% at the top, 5.1% over the macro |
+| Tile utilization | 62% | 63.09% (own check, 61 to 64%) | |
+| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.80% of the top's 4,610 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
+| Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; `vsma.lef` byte for byte release 1.5's, outline and 764 pins equal (`lef_compare`) |
+| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
+| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 15,087 patterns |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | PRODUCT_TR |
+| Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
+| Memory self-test power at TT | at most the workload's | | 66.46 mW against 122.82 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +1.7, +2.5 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +442.7 ps at SS, hold +68.0 ps at FF across each abutment; four RTL copies PASS |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +350.2 ps at SS, hold +69.2 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 15,151 synthesized, 22,736 placed; 113,464 placed in all |
-| Repair buffers at the top | 6,000 (own target) | | 4,125 with 700 port buffers apart, and 1,114 repair inverters |
-| Power, workload run at TT | 125 mW (own target) | 6.48 mW | 121.1 mW: tiles 51.9, SRAMs 43.6, top clock tree 3.8, top logic 21.7, spares 0.1 |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 18,140 synthesized, 27,756 placed at the top; 118,467 placed in all |
+| Repair buffers at the top | 6,000 (own target) | | 4,225 and 699 port buffers, 4,924 together |
+| Power, workload run at TT | 125 mW (own target) | 6.48 mW | 122.8 mW: tiles 51.9, SRAMs 43.2, top clock tree 4.0, top logic 23.7, spares 0.1 |
 
-The 1.25 GHz grade, from the release 1.4 run (layouts grade-02 and their
-macro, runs/release_1_4.rst):
+The 1.25 GHz grade:
 
 | Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks) |
-| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +71.8 ps; flat over both levels +36.8 ps |
-| Hold at FF, 8 ps | 0 ps | +6.4 ps | +10.4 ps; flat +6.4 ps |
-| Shift and capture, 250 MHz | 4 ns | +869.9 ps, hold +6.4 ps | +624.7 ps, hold +10.4 ps |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | GRADE_VERDICT |
+| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +63.6 ps; flat over both levels +36.8 ps |
+| Hold at FF, 8 ps | 0 ps | +6.4 ps | +1.4 ps; flat +5.6 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +1,341.6 ps, hold +6.4 ps | setup +1,658.6 ps, hold +1.8 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +64.1, +158.4, +212.3 ps and hold +20.0, +9.9, +1.8 ps at SS, TT, FF; flat +36.8 ps at SS, hold +5.6 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 398.9 ps, axi_clk 366.6 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 6.5 ps | core_clk 76.4 ps, axi_clk 11.9 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps | | -8.0 to +18.0 ps at SS, -2.6 to +18.7 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.95%, 2.30% together |
-| SLVT share | at most 25% of cells | 2.9% | 1.0% at the top, 2.5% over the macro |
+| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 436.2 ps, axi_clk 399.5 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 6.5 ps | core_clk 74.8 ps, axi_clk 18.9 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps | | at most +13.2 ps at SS and +14.2 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.90%, 2.25% together |
+| SLVT share | at most 25% of cells | 2.9% | 3.3% at the top, 3.0% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
-| Outlines, pins, spare clusters | release 1.3.1's | tile LEF release 1.3's file; 192 spare cells in release 1.3's places, every register within 9.5 um of a cluster | macro LEF release 1.3.1's file; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.7 um of a cluster |
-| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,306 to 1,308 flops |
-| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 20,905 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at test coverage of the capture cycle | 98% (own target) | 100.00% | 98.46%, spare-cell faults apart |
-| Stuck-at coverage under the pins in the row (release 1.5) | 98% (own target) | 99.89%, 1,062 patterns | 98.16%, 10,399 patterns |
-| Transition coverage, launch on capture at 800 ps (release 1.5) | 90% (own target) | 96.27%, 1,936 patterns | 92.34%, 21,095 patterns |
-| Atspeed mode, sign-off (release 1.5) | setup and hold met | | setup +14.6, +142.3, +216.1 ps and hold +28.5, +16.8, +10.4 ps at SS, TT, FF; flat +8.0 ps at SS, hold +6.4 ps at FF; no register masked |
-| Launch switching, worst pattern (release 1.5) | the workload's activity a cycle | 403 of 403.1 flop toggles, 19 of 19.3 gates | top 1,451 of 1,451.3 toggles, 20 of 20.9 gates, 6 of 6.36 SRAM enables |
-| Pattern simulation (release 1.5) | every pattern, and the STIL at the pins | 1,062 and 1,936 patterns, none wrong | every pattern of both sets, none wrong; flush and two patterns a set through the STIL, none wrong |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, -0.6, +0.6 ps |
+| Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.7 um of a cluster |
+| Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
+| Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 99.89%, 1,062 patterns | 97.13%, 16,647 patterns: missed, listed in `signoff/pending` |
+| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | GRADE_TR |
+| Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists at 800 ps; 20,486 cycles, 16.39 us |
+| Memory self-test power at TT | at most the workload's | | 74.00 mW against 135.39 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.6 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +307.5 ps at SS, hold +93.3 ps at FF across each abutment; four RTL copies PASS |
-| Repair buffers at the top | 6,000 (own target) | | 4,838 and 701 port buffers, 5,539 together, and 1,759 repair inverters |
-| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 133.0 mW: tiles 56.3, SRAMs 48.3, top clock tree 4.3, top logic 24.1, spares 0.1 |
+| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +339.3 ps at SS, hold +70.1 ps at FF across each abutment; four RTL copies PASS |
+| Repair buffers at the top | 6,000 (own target) | | 5,207 and 700 port buffers, 5,907 together |
+| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.4 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.6, top logic 26.4, spares 0.1 |
 
 ## Status
 
