@@ -62,7 +62,18 @@ and the sign-off runs of all four levels, whole and `--release`, ran again
 there on the same layouts. The run and its figures are in
 [runs/release_2_0.rst](runs/release_2_0.rst).
 
-VERDICT_TABLE
+| Level | Whole run at `bd71cc4` | `--release` at `bd71cc4` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 50 of 57 pass (1.125 GHz) |
+| `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 50 of 57 pass (1.25 GHz) |
+| `vsma_1250` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+
+The own checks are 57 a product: the LEF comparison, the self-test's RTL,
+netlist, power and pin-pattern checks and the second transition grade
+joined release 1.5's 51. The misses are listed under Status and in the run
+record. Both macro sign-offs of the run at `451183a` failed only the record
+check, as described above.
 
 - **Tiles:** both products' tile GDS files give release 1.5's digests
   (`make tile-check`, `releases/release_1_5_tiles.txt`): `e4d4ac13...` for
@@ -136,13 +147,54 @@ The memory self-test:
   the bus carries 150 beats for every copy. Coverage is 100% of lines and
   branches; mutants 30 of 30 and 20 of 20.
 - **Test views:** `vsma_mbist.stil` runs the self-test at the pins, 20,773
-  vectors with both clocks at their functional periods. PATTERN_MBIST
+  vectors with both clocks at their functional periods. Simulated at the
+  pins on each product's final flat netlist it passes, 148 outputs
+  compared and none wrong, and a stuck cell in a 256 x 128 SRAM model
+  fails it. The own checks' make did not reach it, because it waits for
+  the test views, so it ran by hand on a pattern written by the same
+  script outside the views (runs/release_2_0.rst).
 
 Fault grades of the final netlists, as in release 1.5 (collapsed faults;
 the memory shadow is counted apart and no graded figure is claimed for it;
 the specification's Memory test says what the self-test covers instead):
 
-GRADE_TABLE
+| Product, level | Set | Coverage (uncollapsed) | Faults | Detected | Redundant | Untestable by cause | Memory shadow | Over the launch bound | Patterns (before compaction) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.125 GHz, `vsma_tile` | stuck-at | 100.00% (100.00%) | 48,682 | 47,179 | 1,503 | 0 | 0 | 0 | 796 (1,457) |
+| 1.125 GHz, `vsma_tile` | transition | 98.24% (98.64%) | 59,028 | 56,505 | 1,513 | 977 no launch transition, 18 other | 0 | 15 | 1,443 (2,632) |
+| 1.125 GHz, `vsma` | stuck-at | 98.37% (97.66%) | 467,944 | 443,681 | 16,908 | 1,178 held input or unknown pin | 6,174 | 3 | 15,087 (29,431) |
+| 1.125 GHz, `vsma` | transition | 88.68% (89.33%) | 580,790 | 499,876 | 17,089 | 7,080 held input or unknown pin, 10,302 no launch transition, 15,916 other | 22,185 | 8,342 | 26,177 (45,855) |
+| 1.25 GHz, `vsma_tile` | stuck-at | 99.89% (99.68%) | 44,240 | 43,071 | 1,121 | 0 | 0 | 48 | 1,062 (2,213) |
+| 1.25 GHz, `vsma_tile` | transition | 96.27% (96.50%) | 55,836 | 52,673 | 1,121 | 976 no launch transition, 21 other | 0 | 1,045 | 1,936 (2,795) |
+| 1.25 GHz, `vsma` | stuck-at | 97.13% (95.88%) | 431,876 | 406,541 | 13,319 | 1,178 held input or unknown pin | 6,172 | 4,666 | 16,647 (28,182) |
+| 1.25 GHz, `vsma` | transition | not finished in its 90-minute limit |  |  |  |  |  |  |  |
+
+| Product, level | Set | Flop toggles, worst / mean of workload | Open clock gates | SRAM enables | Tiles at the macro |
+| --- | --- | --- | --- | --- | --- |
+| 1.125 GHz, `vsma_tile` | stuck-at | 401 / 177.1 of 403.1 | 19 / 9.1 of 19.3 | 0 / 0.0 of 0.00 | |
+| 1.125 GHz, `vsma_tile` | transition | 403 / 201.2 of 403.1 | 19 / 9.7 of 19.3 | 0 / 0.0 of 0.00 | |
+| 1.125 GHz, `vsma` | stuck-at | 1454 / 399.4 of 1454.1 | 20 / 3.0 of 20.9 | 3 / 0.3 of 6.36 | busiest tile 403 / 33.9 of 403.1 toggles, 19 / 1.5 of 19.3 gates |
+| 1.125 GHz, `vsma` | transition | 1454 / 426.2 of 1454.1 | 20 / 3.0 of 20.9 | 4 / 0.3 of 6.36 | busiest tile 403 / 54.1 of 403.1 toggles, 19 / 1.5 of 19.3 gates |
+| 1.25 GHz, `vsma_tile` | stuck-at | 403 / 138.7 of 403.1 | 19 / 7.5 of 19.3 | 0 / 0.0 of 0.00 | |
+| 1.25 GHz, `vsma_tile` | transition | 403 / 182.7 of 403.1 | 19 / 7.7 of 19.3 | 0 / 0.0 of 0.00 | |
+| 1.25 GHz, `vsma` | stuck-at | 1435 / 355.1 of 1454.1 | 20 / 1.7 of 20.9 | 3 / 0.1 of 6.36 | busiest tile 403 / 14.8 of 403.1 toggles, 19 / 0.9 of 19.3 gates |
+
+Launch switching is given for the sets above as in release 1.5: every kept
+pattern is within every bound. The grade's macro misses the stuck-at
+target. 4,666 of its faults, on the column registers, their broadcast
+inverters and the tiles' input cones, have tests only above the
+launch-switching bound, where the 1.125 GHz macro's random patterns catch
+all but 3 of them under it. Two further attempts, a longer random phase by
+either of its two stopping rules, gave at most 97.19%, so the target
+stands in `signoff/pending`. The 1.125 GHz macro's transition grade gives 88.68% against 90%. The
+self-test's counters and state add transition faults that a
+launch-on-capture pair under the row's pin rules cannot launch or that no
+pattern shows (15,916 "other" against 1,262 in release 1.5), and 8,342
+faults whose tests are over the launch bound. Its engine took 4,656 s of
+its 90-minute limit on the loaded machine. The grade's transition grade
+was stopped at 2,400 s with 226,537 faults still open, since it could not
+finish within that limit. The solver starts with 172,231 and 289,069 open
+faults after the random patterns, against about 100,000 in release 1.5.
 
 CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,360 s (22.7
 minutes) at the release commit `bd71cc4`, while the release run's sign-off
@@ -543,7 +595,7 @@ tiles are release 1.5's layouts, so their figures are those of release 1.5.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | MACRO_VERDICT |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks, four modes; `--release` the same) |
 | core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +96.4 ps; flat over both levels +37.7 ps |
 | Hold at FF, 8 ps | 0 ps | +5.5 ps | +3.3 ps; flat +3.4 ps |
 | Shift and capture, 250 MHz | 4 ns | setup +1,323.8 ps, hold +5.5 ps | setup +1,650.6 ps, hold +3.3 ps |
@@ -560,7 +612,7 @@ tiles are release 1.5's layouts, so their figures are those of release 1.5.
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 15,087 patterns |
-| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | PRODUCT_TR |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 88.68%, 26,177 patterns: missed |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
 | Memory self-test power at TT | at most the workload's | | 66.46 mW against 122.82 mW |
 | Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +1.7, +2.5 ps |
@@ -575,7 +627,7 @@ The 1.25 GHz grade:
 
 | Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | GRADE_VERDICT |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks, four modes; `--release` the same) |
 | core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +63.6 ps; flat over both levels +36.8 ps |
 | Hold at FF, 8 ps | 0 ps | +6.4 ps | +1.4 ps; flat +5.6 ps |
 | Shift and capture, 250 MHz | 4 ns | setup +1,341.6 ps, hold +6.4 ps | setup +1,658.6 ps, hold +1.8 ps |
@@ -591,7 +643,7 @@ The 1.25 GHz grade:
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at coverage under the pins in the row | 98% (own target) | 99.89%, 1,062 patterns | 97.13%, 16,647 patterns: missed, listed in `signoff/pending` |
-| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | GRADE_TR |
+| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | not finished in its 90-minute limit |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists at 800 ps; 20,486 cycles, 16.39 us |
 | Memory self-test power at TT | at most the workload's | | 74.00 mW against 135.39 mW |
 | Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.6 ps |
@@ -673,6 +725,28 @@ Closed since the first sign-off:
 
 Open:
 
+- Release 2.0's own checks miss in both products, each listed in the run
+  record with its cause: the grade macro's stuck-at coverage (97.13%
+  against 98%, in `signoff/pending` after three attempts), the 1.125 GHz
+  macro's transition coverage (88.68% against 90%), the grade macro's
+  transition grade (stopped unfinished at its 90-minute limit), and the
+  checks that wait for those grades (test views, pattern simulations,
+  second transition grade) where they did not run. The self-test's logic
+  adds transition faults that the launch-on-capture protocol under the
+  row's pin rules cannot reach, and more than doubles the faults left to
+  the solver, so the macro transition grade no longer fits its limit.
+- The second transition grade was not run in release 2.0. On release
+  1.5's netlist it gave a pattern file byte for byte equal to the first
+  (20,855 patterns, 3,498 s at four threads).
+- Margins are thin at the grade's top: hold +1.4 ps at FF after the ECO's
+  input padding, 5,907 repair and port buffers against 6,000, and 1.90%
+  of IR drop against 2%.
+- The bench cannot see the self-test's QUEUED state or its withdrawal at
+  the ports, because the core takes a request one edge after it is
+  accepted, and two STARTs are accepted at the earliest two `axi_clk`
+  edges apart, since a write response must be taken between them. A run
+  and a test pending together cannot be reached. The row's DROPS check has
+  no bad case of its own.
 - The SRAMs stay black boxes to the scan grades, so their memory shadow
   (about 6,000 stuck-at and 21,000 transition faults at each macro) is not
   detected by scan and no graded figure is claimed for it. The memory
