@@ -634,6 +634,16 @@ final layout.
      - 0
      - 4096, 4154
      - ``release_1_5.rst``
+   * - release-2.0
+     - vsma, vsma_1250
+     - final (revision 2: the top laid out again with the memory self-test)
+     - 33.3, 63.6
+     - 0
+     - 3.3, 1.4
+     -
+     - 0
+     - 4610, 4627
+     - ``release_2_0.rst``
 
 Release runs
 ------------
