@@ -19,6 +19,13 @@ class RecordError(Exception):
     pass
 
 
+def spef_time(match):
+    """The SPEF time of a manifest, the macro's and the tile's where they differ."""
+    if match.group(1):
+        return match.group(1)
+    return "%s (macro), %s (tile)" % (match.group(2), match.group(3))
+
+
 def require(path):
     if not os.path.isfile(path):
         raise RecordError('%s is missing' % path)
@@ -140,8 +147,10 @@ class Records:
             return {
                 'commit': commit[0],
                 'run': one_line(path, lines, r'run\b', r'run (\S+)', 'run').group(1),
-                'time': one_line(path, lines, r'time\b', r'time (\S+) in the SPEF headers, 0 in the GDS',
-                                 'time').group(1),
+                'time': spef_time(one_line(path, lines, r'time\b',
+                                           r'time (\S+) in the SPEF headers, 0 in the GDS|'
+                                           r"time (\S+) in the macro's SPEF headers, (\S+) in the tile's, 0 in the GDS",
+                                           'time')),
                 'files': files,
             }
         return self.once(path, read)
