@@ -156,7 +156,29 @@ solver starts with 172,231 open faults at the 1.125 GHz macro and 289,069
 at the grade's, against about 100,000 in release 1.5. Since both
 transition grades failed, the own checks' make skipped the test views and
 the simulations that read them in both products. The 1.125 GHz product's
-were started by hand after the run (below).
+test views, its parallel transition simulation, both serial simulations
+and its self-test pattern were started by hand after the run, in the same
+checkout at ``bd71cc4``, with the grades' checks left as they stood
+(``make -o own-fault_grade_vsma -o own-transition_grade_vsma``). Its
+second transition grade was not started, since it would not have ended in
+time. The views' manifest is committed as
+``releases/release_2_0_test_views_manifest.txt``. The grade has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (1.125 GHz, by hand)
+     - Result
+   * - ``test_views``
+     - PASS, 16 files
+   * - ``pattern_serial_vsma_stuck_at``
+     - PASS, 8,002 vectors, 84,640 outputs, none wrong
+   * - ``pattern_serial_vsma_transition``
+     - PASS, 8,004 vectors, 82,062 outputs, none wrong
+   * - ``pattern_mbist_vsma``
+     - PASS, 20,773 vectors, 148 outputs, none wrong
+   * - ``pattern_parallel_vsma_transition``
+     - PARALLEL_TR
 
 Misses
 ------
@@ -180,12 +202,15 @@ Misses
      - The 1.125 GHz macro's gives 88.68% against 90% (above). The grade's was
        stopped unfinished at 2,400 s, 226,537 faults open.
    * - ``test_views``, ``pattern_parallel_vsma_transition``,
-       ``pattern_serial_vsma_stuck_at``, ``pattern_serial_vsma_transition``,
-       ``transition_repeat_vsma``
-     - both
+       ``pattern_serial_vsma_stuck_at``, ``pattern_serial_vsma_transition``
+     - 1.25 GHz
      - Not run, since each waits for the transition grade.
-   * - ``pattern_mbist_vsma``
+   * - ``transition_repeat_vsma``
      - both
+     - Not run, since it waits for the transition grade, and by hand it
+       would not have ended in time.
+   * - ``pattern_mbist_vsma``
+     - 1.25 GHz
      - Not run by the own checks' make for the same reason. Run by hand on
        a pattern written outside the views, and passed (above).
 

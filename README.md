@@ -151,8 +151,9 @@ The memory self-test:
   pins on each product's final flat netlist it passes, 148 outputs
   compared and none wrong, and a stuck cell in a 256 x 128 SRAM model
   fails it. The own checks' make did not reach it, because it waits for
-  the test views, so it ran by hand on a pattern written by the same
-  script outside the views (runs/release_2_0.rst).
+  the transition grade and the test views. For the 1.125 GHz product it
+  ran by hand on its views after the run, and for the grade on a pattern
+  written by the same script outside the views (runs/release_2_0.rst).
 
 Fault grades of the final netlists, as in release 1.5 (collapsed faults;
 the memory shadow is counted apart and no graded figure is claimed for it;
@@ -184,9 +185,12 @@ pattern is within every bound. The grade's macro misses the stuck-at
 target. 4,666 of its faults, on the column registers, their broadcast
 inverters and the tiles' input cones, have tests only above the
 launch-switching bound, where the 1.125 GHz macro's random patterns catch
-all but 3 of them under it. Two further attempts, a longer random phase by
-either of its two stopping rules, gave at most 97.19%, so the target
-stands in `signoff/pending`. The 1.125 GHz macro's transition grade gives 88.68% against 90%. The
+all but 3 of them under it. Two further attempts lengthened the random
+phase by its two stopping rules. The first stopped at the same random word
+and was ended, and the second gave 97.19%, so the target stands in
+`signoff/pending`.
+
+The 1.125 GHz macro's transition grade gives 88.68% against 90%. The
 self-test's counters and state add transition faults that a
 launch-on-capture pair under the row's pin rules cannot launch or that no
 pattern shows (15,916 "other" against 1,262 in release 1.5), and 8,342
@@ -660,7 +664,7 @@ macros in four modes, and the project's own checks are given in that
 release's record. The tile RTL and both outlines are frozen (specification,
 RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
 carries release 1.3.1's change in the sources in place, and both products
-keep release 1.5's tile layouts, outlines and pins. Nothing stands in `signoff/pending`.
+keep release 1.5's tile layouts, outlines and pins. `signoff/pending` lists the grade macro's stuck-at coverage, which three attempts missed.
 
 Closed since the first sign-off:
 
