@@ -372,16 +372,18 @@ send broadcasts only when no copy is testing, or check DROPS afterwards.
 A core reset aborts the test, and an AXI reset does not.
 
 The test enables all nine SRAMs in every cycle. Its power at TT, from the
-bench's self-test run, is given in `Release figures`_ beside the
-workload's, and is lower, because the tiles are idle. A row of four copies
+bench's self-test run, is 66.5 mW against the workload's 122.8 mW at
+1.125 GHz, and 74.0 against 135.4 mW at 1.25 GHz (release 2.0 run), lower
+because the tiles are idle. A row of four copies
 under test together therefore stays within the supply that you size for
 the workload.
 
 Revision 2 keeps revision 1's ports, outline and pins. Its ``vsma.lef``
-is compared with release 1.5's by script, in outline, every pin shape and
-layer, and the result is given in `Release figures`_. The Liberty models
-are written again from the new layout, so their arcs and latencies move by
-a few picoseconds. The register map gains MBIST_CTRL, MBIST_STATUS and
+is byte for byte release 1.5's file, and the comparison by script finds the
+outline, all 764 pins with their shapes and layers, and the obstructions
+equal. The Liberty models are written again from the new layout, so their
+arcs and the clock latencies differ from revision 1's by a few picoseconds,
+and the SDC files are unchanged. The register map gains MBIST_CTRL, MBIST_STATUS and
 MBIST_FAIL, and INFO.REV reads 2.
 
 Spare cells and revision

@@ -1104,8 +1104,10 @@ rules, so a run and the test never reach the request registers together.
 
 During the test all nine SRAMs are enabled every cycle, and the tiles and
 the result path are idle. The IR analysis already takes every SRAM at its
-stated figure in every cycle, and the test's power at TT, from the bench's
-activity, stays below the workload's (see Sizes and margins).
+stated figure in every cycle. The test's power at TT, from the bench's
+self-test run, is 66.5 mW against the workload's 122.8 mW, and 74.0 against
+135.4 mW in the 1.25 GHz grade (release 2.0 run), because the tiles are
+idle.
 
 What the test covers:
 
