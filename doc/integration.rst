@@ -381,9 +381,9 @@ the workload.
 Revision 2 keeps revision 1's ports, outline and pins. Its ``vsma.lef``
 is byte for byte release 1.5's file, and the comparison by script finds the
 outline, all 764 pins with their shapes and layers, and the obstructions
-equal. The Liberty models are written again from the new layout, so their
-arcs and the clock latencies differ from revision 1's by a few picoseconds,
-and the SDC files are unchanged. The register map gains MBIST_CTRL, MBIST_STATUS and
+equal. The Liberty models are written again from the new layout, so take
+revision 2's files with its arcs and clock latencies. The SDC files are
+unchanged. The register map gains MBIST_CTRL, MBIST_STATUS and
 MBIST_FAIL, and INFO.REV reads 2.
 
 Spare cells and revision
