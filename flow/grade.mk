@@ -130,7 +130,8 @@ grade-trial:
 grade-integration-figures:
 	@test -n "$(RUN)" || { echo "grade-integration-figures: name the release run, for example RUN=release-1.4"; exit 1; }
 	python3 scripts/integration_figures.py --limits signoff/vsma_1250.limits.toml --offset-limit $(FLAT_OFFSET_LIMIT) \
-	  --run $(RUN) --records $(RECORDS) --release $(RELEASE_RECORDS) --checks $(patsubst own-%,%,$(OWN_CHECKS)) \
+	  --run $(RUN) --records $(RECORDS) --release $(RELEASE_RECORDS) \
+	  --checks $(filter-out $(NOT_RUN),$(patsubst own-%,%,$(OWN_CHECKS))) --not-run $(NOT_RUN) \
 	  --top vsma_1250 --tile vsma_tile_1250 --own-checks own_checks_1250 --handoff handoff_1250 \
 	  --output doc/integration_figures_1250.rst
 

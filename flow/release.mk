@@ -6,6 +6,8 @@
 # signoff run --release on its layouts, one folder for each level
 RECORDS ?= build
 RELEASE_RECORDS ?= $(RECORDS)/release
+# Own checks that the run did not run or finish, which the figures name
+NOT_RUN ?=
 INTEGRATION_FIGURES ?= doc/integration_figures.rst
 
 integration_figures = python3 scripts/integration_figures.py --limits signoff/vsma.limits.toml \
@@ -14,7 +16,7 @@ integration_figures = python3 scripts/integration_figures.py --limits signoff/vs
 integration-figures:
 	@test -n "$(RUN)" || { echo "integration-figures: name the release run, for example RUN=release-1.2"; exit 1; }
 	$(integration_figures) --run $(RUN) --records $(RECORDS) --release $(RELEASE_RECORDS) \
-	  --checks $(patsubst own-%,%,$(OWN_CHECKS)) --output $(INTEGRATION_FIGURES)
+	  --checks $(filter-out $(NOT_RUN),$(patsubst own-%,%,$(OWN_CHECKS))) --not-run $(NOT_RUN) --output $(INTEGRATION_FIGURES)
 
 # Records of a run whose core_clk insertion at TT is missing. The case
 # holds only the checks that give figures.

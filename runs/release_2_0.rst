@@ -62,7 +62,7 @@ Verdicts
    * - ``vsma_tile``
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
-     - 50 of 57 pass
+     - 55 of 57 pass
    * - ``vsma``
      - SIGNOFF PASS, 30 checks, four modes
      - SIGNOFF PASS, 30 checks
@@ -178,7 +178,7 @@ time. The views' manifest is committed as
    * - ``pattern_mbist_vsma``
      - PASS, 20,773 vectors, 148 outputs, none wrong
    * - ``pattern_parallel_vsma_transition``
-     - PARALLEL_TR
+     - PASS, 26,177 patterns, 1,087.9 million bits, none wrong
 
 Misses
 ------
@@ -214,6 +214,19 @@ Misses
      - Not run by the own checks' make for the same reason. Run by hand on
        a pattern written outside the views, and passed (above).
 
+
+Integration figures
+-------------------
+
+Both figure files were written by ``scripts/integration_figures.py`` from
+a view of the records that takes the whole and ``--release`` sign-off runs
+and the hand-off views of ``bd71cc4`` and the own checks of the run, with
+the checks that did not run or finish named by ``NOT_RUN``
+(``transition_repeat_vsma`` for the 1.125 GHz product, and for the grade
+also its transition grade, test views and the pattern simulations that
+read them). Its hand-off manifests give two SPEF times, the macro's and
+the tile's, which the script now reads, and it now counts the grade's own
+checks from the grade's folder, where it had read the 1.125 GHz product's.
 
 CI
 --

@@ -239,7 +239,7 @@ def signoff_verdicts(records):
 def own_checks(records):
     failed = []
     for name in records.arguments.checks:
-        path = os.path.join(records.arguments.records, 'own_checks', 'results', name + '.status')
+        path = os.path.join(records.arguments.records, records.arguments.own_checks, 'results', name + '.status')
         if not os.path.isfile(path):
             raise RecordError('own check %s did not run: %s is missing' % (name, path))
         with open(path) as status:
@@ -248,9 +248,12 @@ def own_checks(records):
             raise RecordError('%s cannot be read: %r' % (path, code[:20]))
         if code != '0':
             failed.append('``%s``' % name)
-    text = '%d of %d pass' % (len(records.arguments.checks) - len(failed), len(records.arguments.checks))
+    total = len(records.arguments.checks) + len(records.arguments.not_run)
+    text = '%d of %d pass' % (len(records.arguments.checks) - len(failed), total)
     if failed:
         text += ', failed: %s' % ', '.join(failed)
+    if records.arguments.not_run:
+        text += ', did not run: %s' % ', '.join('``%s``' % name for name in records.arguments.not_run)
     return [('Own checks', text, 'own checks')]
 
 
@@ -425,6 +428,10 @@ def coverage(records):
         grades.append('%.2f%% at ``%s``' % (float(found.group(1)), level))
     transitions = []
     for level in (records.tile_cell, records.top_cell):
+        # A grade that the run did not finish is named in --not-run
+        if 'transition_grade_%s' % level in records.arguments.not_run:
+            transitions.append('not measured at ``%s``, the grade did not finish' % level)
+            continue
         path, lines = records.log('transition_grade_%s' % level)
         found = one_line(path, lines, r'fault_grade: test coverage',
                          r'fault_grade: test coverage (%s)%% collapsed, %s%% uncollapsed, target %s%%; engine .*' %
@@ -447,6 +454,8 @@ def main():
     parser.add_argument('--records', required=True, help='the build folder of the run')
     parser.add_argument('--release', required=True, help='folder of the runs of signoff --release, one for each level')
     parser.add_argument('--checks', nargs='+', required=True, help='every own check that the run must have run')
+    parser.add_argument('--not-run', nargs='*', default=[], help='own checks that the run did not run or finish, '
+                        'which the figures name as such')
     parser.add_argument('--limits', required=True, help="the macro's limits, for the SRAMs' stated power")
     parser.add_argument('--offset-limit', type=float, required=True,
                         help='how far tile registers may clock from the band registers that launch into them, ps')

@@ -64,7 +64,7 @@ there on the same layouts. The run and its figures are in
 
 | Level | Whole run at `bd71cc4` | `--release` at `bd71cc4` | Own checks |
 | --- | --- | --- | --- |
-| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 50 of 57 pass (1.125 GHz) |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 55 of 57 pass (1.125 GHz) |
 | `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
 | `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 50 of 57 pass (1.25 GHz) |
 | `vsma_1250` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
@@ -199,6 +199,14 @@ its 90-minute limit on the loaded machine. The grade's transition grade
 was stopped at 2,400 s with 226,537 faults still open, since it could not
 finish within that limit. The solver starts with 172,231 and 289,069 open
 faults after the random patterns, against about 100,000 in release 1.5.
+Both failed grades stopped the own checks that wait for them. The
+1.125 GHz product's test views and the simulations that read them then ran
+by hand and pass: the parallel transition simulation compares 1,087.9
+million bits of 26,177 patterns and the serial ones 84,640 and 82,062
+outputs, none wrong, and its views' manifest is
+`releases/release_2_0_test_views_manifest.txt`. The grade has no test
+views in this release, and neither product ran its second transition
+grade.
 
 CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,360 s (22.7
 minutes) at the release commit `bd71cc4`, while the release run's sign-off
