@@ -233,4 +233,5 @@ CI
 
 ``bash .ci/run`` passed from a clean clone of ``bd71cc4`` with an empty
 HOME in 1,360 s, beside the release run's sign-off runs and own checks,
-and from a clean clone of ``802496d`` in 924 s.
+and from a clean clone of ``44bc9de``, which adds only records, in 776 s
+with nothing beside it.

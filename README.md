@@ -210,8 +210,9 @@ grade.
 
 CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,360 s (22.7
 minutes) at the release commit `bd71cc4`, while the release run's sign-off
-runs and own checks were running beside it. At `802496d`, with less beside
-it, it passed in 924 s (15.4 minutes). Release 1.5's took 1,385 s. The
+runs and own checks were running beside it, and in 776 s (12.9 minutes)
+at `44bc9de`, after the release run, with nothing beside it. Release 1.5's
+took 1,385 s. The
 metal change's sources run left CI with revision 2, and the self-test's
 bench runs and bad cases joined it.
 
