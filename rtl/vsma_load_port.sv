@@ -32,7 +32,7 @@ module vsma_load_port
   logic [255:0] west_data;
 
   logic         local_beat;
-  logic         decode_beat;
+  logic         write_beat;
   logic [3:0]   target;
 
   // Forward the beat east. The stages have no reset, so that a copy in reset still passes beats on.
@@ -50,10 +50,11 @@ module vsma_load_port
     ld_out_data <= west_data;
   end
 
-  // Decode a local beat, and none while the memory test is busy
+  // Decode a local beat. While the memory test is busy it writes no buffer, but a channel-scale push
+  // still enters the queue, so that a loader that counts its credits loses no set.
   assign local_beat = rst_n & west_valid & ((west_id == macro_id) | (west_id == BROADCAST_ID));
-  assign decode_beat = local_beat & !mbist_busy;
   assign target = west_addr[11:8];
+  assign write_beat = local_beat & !mbist_busy;
 
   // Register the decode beside the first stage. The write then takes its cycle while the beat is in
   // the second stage, which supplies the data, so the first stage's wires across the band carry no logic.
@@ -66,14 +67,14 @@ module vsma_load_port
       write_cycle <= 1'b0;
       chs_push <= 1'b0;
     end else begin
-      write_act[0] <= decode_beat & (target == TARGET_ACT_LOW);
-      write_act[1] <= decode_beat & (target == TARGET_ACT_HIGH);
-      write_wgt[0] <= decode_beat & (target == TARGET_WGT_LOW);
-      write_wgt[1] <= decode_beat & (target == TARGET_WGT_HIGH);
-      write_act_scale <= decode_beat & (target == TARGET_ACT_SCALE);
-      write_wgt_scale <= decode_beat & (target == TARGET_WGT_SCALE);
-      write_cycle <= decode_beat & (target <= TARGET_WGT_SCALE);
-      chs_push <= decode_beat & (target == TARGET_CHANNEL_SCALE);
+      write_act[0] <= write_beat & (target == TARGET_ACT_LOW);
+      write_act[1] <= write_beat & (target == TARGET_ACT_HIGH);
+      write_wgt[0] <= write_beat & (target == TARGET_WGT_LOW);
+      write_wgt[1] <= write_beat & (target == TARGET_WGT_HIGH);
+      write_act_scale <= write_beat & (target == TARGET_ACT_SCALE);
+      write_wgt_scale <= write_beat & (target == TARGET_WGT_SCALE);
+      write_cycle <= write_beat & (target <= TARGET_WGT_SCALE);
+      chs_push <= local_beat & (target == TARGET_CHANNEL_SCALE);
     end
   end
 
@@ -83,11 +84,11 @@ module vsma_load_port
 
   assign write_data = ld_out_data;
 
-  // Count the local beats dropped during the memory test, up to 255
+  // Count the local beats that the memory test drops, every one but a channel-scale push, up to 255
   always_ff @(posedge core_clk) begin
     if (!rst_n || mbist_take) begin
       mbist_drops <= 8'd0;
-    end else if (local_beat && mbist_busy && mbist_drops != 8'd255) begin
+    end else if (local_beat && mbist_busy && target != TARGET_CHANNEL_SCALE && mbist_drops != 8'd255) begin
       mbist_drops <= mbist_drops + 8'd1;
     end
   end
