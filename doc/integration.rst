@@ -363,12 +363,15 @@ self-test). To run the test on a copy:
    7 in every word, and keeps the channel-scale queue.
 
 The test does not use the result stream, and the tiles stay idle. While it
-runs, load beats addressed to the copy, by its ``macro_id`` or by
+runs, buffer writes addressed to the copy, by its ``macro_id`` or by
 broadcast, are dropped and counted in MBIST_STATUS.DROPS, and the copy
 passes every beat east unchanged. You can therefore keep loading the other
 copies of the row, or all four copies can run the test together. A
-broadcast beat sent while any copy is under test is lost in that copy, so
-send broadcasts only when no copy is testing, or check DROPS afterwards.
+broadcast buffer write sent while any copy is under test is lost in that
+copy, so send such broadcasts only when no copy is testing, or check DROPS
+afterwards. Channel-scale pushes are not affected by the test: they enter
+the copy's queue as at any other time, so the loader keeps to the loader
+rule while a test runs and loses no set.
 A core reset aborts the test, and an AXI reset does not.
 
 The test enables all nine SRAMs in every cycle. Its power at TT, from the

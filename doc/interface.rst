@@ -212,8 +212,8 @@ acts on the target that ``ld_in_addr[11:8]`` names, at the entry that
      - none
      -
 
-A write to targets 0 to 5 takes one read cycle from the array: the pass in
-progress loses one cycle and continues. A channel-scale push takes no cycle.
+A write to targets 0 to 5 takes the read cycle in which its beat leaves on
+``ld_out_*``: the pass in progress loses that cycle and continues. A channel-scale push takes no cycle.
 Unused data bits are ignored.
 
 Buffer layout
@@ -240,11 +240,16 @@ Writes against reads
 
 A write and the reads of a running pass share each macro's single port. The
 write always wins its cycle. A pass that reads an entry while the loader
-rewrites it may see the old or the new data, entry by entry: the order
-between a write and the reads near it is free, and the loader must not
-rewrite entries that a queued or running pass reads. A write is complete in
-the cycle in which its beat leaves on ``ld_out_*``, so a run started after
-that cycle reads the new data.
+rewrites it may see the old or the new data, entry by entry, because the
+order between a write and the reads near it is free. The loader must not
+rewrite an entry that a running pass reads, from the cycle in which the
+pass's first entry issues until its last entry issues.
+
+A write is complete in the cycle in which its beat leaves on ``ld_out_*``,
+so a run whose START is accepted at the ``axi_clk`` edge that ends that
+cycle, or later, reads the new data. A pass that has not begun, of the
+running or the queued run, reads the new data of a write that is complete
+before its first entry issues.
 
 Computation
 -----------
@@ -388,8 +393,10 @@ Pushes into a full queue
 
 A push that finds the queue full, which only a loader that breaks the rule
 can send, is dropped and counted in ``STATUS.DROPS``, and returns no credit.
-A push that meets the pop of a full queue in the same cycle is kept, and the
-pop still returns its credit. After a drop each pass uses a set meant for a
+A push from a beat on ``ld_in_*`` two cycles before a popping last entry
+issues, whose set is therefore in the queue from the cycle after that issue,
+is kept even when the queue is full, and the pop still returns its credit.
+A push one cycle earlier finds the queue full. After a drop each pass uses a set meant for a
 later pass until a core reset clears the queue, so you should treat a DROPS
 count that has changed as an error in the runs in flight.
 
@@ -415,10 +422,12 @@ Control registers
 -----------------
 
 The registers are on ``axi_clk``. Offsets are bytes. Every access is one
-32-bit word. An access whose address bits 1:0 are not 0 gets SLVERR. A write applies the bytes whose ``s_axi_wstrb`` bits are 1. An
-access to an offset not listed gets SLVERR, and a read of one returns 0.
-Reserved bits read 0 and ignore writes. A write to STATUS or INFO gets OKAY
-and changes nothing.
+32-bit word. A write applies the bytes whose ``s_axi_wstrb`` bits are 1.
+An access whose address bits 1:0 are not 0 gets SLVERR and has no effect,
+and a read of one returns 0. An access to an offset not listed gets SLVERR,
+and a read of one returns 0. Reserved bits read 0 and ignore writes. A
+write to STATUS, INFO, MBIST_STATUS or MBIST_FAIL gets OKAY and changes
+nothing.
 
 The map is that of revision 2. Releases 1.3 and 1.3.1 (revision 1)
 differ in these fields, and ``INFO.REV`` tells the three apart:
@@ -539,12 +548,14 @@ STATUS fields:
 * BUSY is 1 while a run is issuing entries or its results are still inside
   the macro.
 * QUEUED is 1 while a started run waits for the one ahead of it.
-* CORE_RESET is 1 while the core domain is in reset.
+* CORE_RESET is 1 from the third ``core_clk`` edge after ``core_rst_n``
+  falls until edge 2 of the release (see Resets).
 * STALLED is 1 while the last entry of a pass waits and fewer than LANES
   result beats are free (see below). It reads 0 in release 1.3.
 * CHS_FILL is the number of sets in the channel-scale queue (0 to 4).
 * DROPS counts channel-scale pushes dropped on a full queue, and stops
-  at 255.
+  at 255. It counts a push at the edge at which a kept push would enter the
+  queue, ``m + 3`` for a beat on ``ld_in_*`` in cycle ``m``.
 * RUNS counts runs whose last entry has issued, modulo 256.
 
 BUSY, QUEUED, CORE_RESET, STALLED, CHS_FILL, DROPS and RUNS are core-domain
@@ -609,8 +620,13 @@ nothing is started, when:
 * a memory self-test is queued or running (MBIST_STATUS.QUEUED or BUSY is 1);
 * N = 0, P = 0, P > 256 or G = 0.
 
-Otherwise it gets OKAY. One run can be queued behind the running one, and it
-starts with no lost cycle after the last entry of the running run. G larger
+The fields are judged as a STATUS or MBIST_STATUS read accepted at the same
+edge returns them. Otherwise the write gets OKAY. With no run active, the
+core takes the START at the ``core_clk`` edge after the ``axi_clk`` edge
+that accepts it, and the run's first entry can issue in the cycle that
+starts at that edge. One run can be queued behind the running one. The core
+takes it when the last entry of the running run issues, and it starts with
+no lost cycle. G larger
 than N is allowed and means one set for the whole run.
 
 Memory self-test
@@ -624,7 +640,9 @@ START = 1 gets SLVERR, starts nothing and sets REFUSED when:
 * a self-test is busy or queued (MBIST_STATUS.BUSY or QUEUED is 1);
 * ``scan_mode`` is 1.
 
-Otherwise it gets OKAY, clears REFUSED and queues the test, and QUEUED is 1
+The fields are judged as a STATUS or MBIST_STATUS read accepted at the same
+edge returns them. Otherwise the write gets OKAY, clears REFUSED and queues
+the test, and QUEUED is 1
 until the core takes it. A write with START = 0 gets OKAY and does nothing.
 A START of either kind that was accepted and not yet taken by the core
 counts as queued for both rules, so a CTRL.START and an MBIST_CTRL.START
@@ -695,14 +713,19 @@ the lowest SRAM number is kept. Later mismatches do not change it. A test
 passes when DONE is 1 and FAIL is 0.
 
 While BUSY is 1 the load port keeps passing every beat east through its two
-stages, unchanged. A local beat (see Load bus) sampled at a ``core_clk``
-edge from T to T + 20,485 is dropped: it writes no buffer and pushes no
-channel-scale set, and DROPS counts it, stopping at 255. A beat sampled at
-edge T - 1 or earlier is written, and one at T + 20,486 or later is written.
+stages, unchanged. A local beat (see Load bus) to targets 0 to 5 or 7 to 15
+sampled at a ``core_clk`` edge from T to T + 20,485 is dropped: it writes no
+buffer, and DROPS counts it at the next edge, stopping at 255. A beat
+sampled at edge T - 1 or earlier is written, and one at T + 20,486 or later
+is written. A channel-scale push (target 6) is never dropped by the test.
+It enters the queue, or finds it full, exactly as at any other time (see
+Channel scales), so a loader that keeps to the loader rule may go on
+pushing while the test runs.
 
 The test leaves every word of each 128-bit SRAM holding background 7 (bits
 63:0 at 0 and 127:64 at 1), and every word of each 32-bit SRAM at 0. The
-channel-scale queue and the column registers are not changed. The buffers
+test itself neither pops the channel-scale queue nor changes the column
+registers. The buffers
 must be loaded again before a run. The test does not use the result stream,
 so the tiles stay idle and ``res_valid`` stays 0.
 
@@ -715,8 +738,9 @@ MBIST_STATUS fields:
 * REFUSED is 1 from a refused MBIST_CTRL.START until the next accepted one
   or an AXI reset.
 * FAIL has one bit for each SRAM.
-* DROPS counts the local load beats dropped during the test, and stops at
-  255.
+* DROPS counts the local load beats that the test drops (targets 0 to 5
+  and 7 to 15, not channel-scale pushes), each at the edge after the one
+  that samples it, and stops at 255.
 
 BUSY, DONE, FAIL, DROPS and MBIST_FAIL are core-domain state and lag the
 core as STATUS does. A core reset aborts a test at once. From the fifth
@@ -765,7 +789,10 @@ A core reset alone:
 * stops the run at once; beats not yet transferred are lost, and
   ``res_valid`` is 0 from the fifth ``core_clk`` edge after
   ``core_rst_n`` falls until the reset ends;
-* keeps forwarding load beats to ``ld_out_*`` but writes nothing;
+* keeps forwarding load beats to ``ld_out_*`` but writes nothing. A beat
+  sampled at the first ``core_clk`` edge after ``core_rst_n`` falls, or
+  earlier, is still written, and one sampled at the second edge or later is
+  not;
 * withdraws a queued run, and a START gets SLVERR while CORE_RESET is 1.
 
 An AXI reset alone:
@@ -773,11 +800,12 @@ An AXI reset alone:
 * holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 and
   drops any response in progress, from the fifth ``axi_clk`` edge after
   ``axi_rst_n`` falls until the reset ends;
-* clears the configuration and withdraws a queued run that the core has not
-  yet taken; a run already running continues to its end.
+* clears the configuration and withdraws the queued run (STATUS.QUEUED = 1)
+  and a START still on its way to the core. The running run continues to
+  its end.
 
 After the reset, counting from the first ``core_clk`` edge that samples
-``core_rst_n`` high as edge 0, a load beat sampled at edge 4 or later is
+``core_rst_n`` high as edge 0, a load beat sampled at edge 2 or later is
 written, and one sampled at edge 1 or earlier is not. The first
 ``axi_clk`` edge that samples ``axi_rst_n`` high is edge 0 of the control
 domain; an AXI request held from then on is accepted by edge 4.

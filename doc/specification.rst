@@ -806,7 +806,8 @@ the falling edge, so its bit is stable from the start of the cycle.
      - ``scan_en``
      - ``core_clk``
    * - Load and unload
-     - one a chain flop (at most 1,308), 4 ns each
+     - one a flop of the longest chain, 4 ns each (1,332 in revision 2;
+       ``vsma_chains.txt`` of the test views gives every chain's length)
      - 1
      - one pulse a cycle
    * - Open the capture
