@@ -28,12 +28,22 @@ if {$tune_stage eq "8_eco"} {
       -endpoint_path_count 1 -format end
   }
   set short {}
+  set estimates {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(u_load_port\.west_\S+)/D\s+(?:\(\S+\)\s+)?\S+\s+\S+\s+(-?[0-9.]+)} $line -> register slack]} {
+      if {![dict exists $estimates $register] || $slack < [dict get $estimates $register]} {
+        dict set estimates $register $slack
+      }
       if {$slack < $::env(INPUT_HOLD_MARGIN) && [dict exists $by_name $register] && [lsearch -exact $short $register] < 0} {
         lappend short $register
       }
     }
+  }
+
+  # List each input's estimate, for comparison with the routed result
+  dict for {register slack} $estimates {
+    puts [format "ECO input hold estimate: %s %.1f ps%s" $register $slack \
+      [expr {[lsearch -exact $short $register] >= 0 ? ", padded" : ""}]]
   }
 
   # Pad them
