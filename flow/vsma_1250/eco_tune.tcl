@@ -55,4 +55,53 @@ if {$tune_stage eq "8_eco"} {
   puts [format "ECO: %d of %d load-bus inputs padded for hold under %s ps at FF" $padded [llength $pins] \
     $::env(INPUT_HOLD_MARGIN)]
   incr tuned $padded
+  # Size the scan-enable and scan-mode trees for slew. Every mode holds
+  # both inputs constant, so the timer gives their nets no slew at all,
+  # while sign-off reads each net's slew all the same: one BUFx2 in the
+  # scan-enable tree gave its loads 335 ps against the 320 ps limit.
+  # Free both inputs here, raise the buffer that drives the worst pin one
+  # size at a time until every slew is under the limit less the margin,
+  # and hold them again.
+  set held {}
+  foreach mode [lsort -unique [lmap scene [sta::scenes] { lindex [split [$scene name] _] 0 }]] {
+    set_mode $mode
+    foreach port {scan_en scan_mode} {
+      set value [sta::pin_sim_logic_value [lindex [get_pins -of_objects [get_nets $port]] 0]]
+      if {$value in {0 1}} {
+        dict set held $mode $port $value
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  set upsized 0
+  while {$upsized < 40} {
+    with_output_to_variable text {
+      report_check_types -max_slew
+    }
+    if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $text -> pin limit slew slack]} {
+      error "no slew line in the limit report"
+    }
+    if {$slew < $limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)} {
+      break
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\S+)$} $master -> size suffix] || [lsearch -exact [lrange $sizes 0 end-1] $size] < 0} {
+      puts [format "ECO: slew %.1f ps at %s, driven by %s (%s), left as it is" $slew $pin [get_full_name $driver] $master]
+      break
+    }
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]$suffix
+    puts [format "ECO: slew %.1f ps at %s, %s from %s to %s" $slew $pin [get_full_name $driver] $master $next]
+    replace_cell $driver $next
+    incr upsized
+  }
+  dict for {mode values} $held {
+    set_mode $mode
+    dict for {port value} $values {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  puts "ECO: $upsized buffers raised for slew on the test inputs' trees"
+  incr tuned $upsized
 }
