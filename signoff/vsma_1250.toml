@@ -229,6 +229,6 @@ reason = "axi_rst_n may assert at any time and is retimed by its two-flop synchr
 # protocol holds from the load to the capture
 [[crossing]]
 scheme = "static"
-from = ["s_axi_araddr", "s_axi_awaddr", "s_axi_awvalid", "s_axi_wvalid"]
+from = ["s_axi_araddr", "s_axi_awaddr", "s_axi_awvalid", "s_axi_wvalid", "s_axi_wdata[0]"]
 modes = ["atspeed"]
-reason = "in at-speed test every input is held at the pattern's value from the end of the load through the capture, so these read and write address bits and write valids, whose setup the atspeed constraints leave untimed, never change between the launch and the capture"
+reason = "in at-speed test every input is held at the pattern's value from the end of the load through the capture, so these read and write address bits, write valids and the START bit of the write data, whose setup the atspeed constraints leave untimed, never change between the launch and the capture"
