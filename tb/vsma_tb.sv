@@ -1087,6 +1087,13 @@ module vsma_tb;
       return;
     end
 
+    // Push a channel-scale set as at any other time, because the test
+    // drops buffer writes alone and DROPS does not count the push.
+    if (target == int'(TARGET_CHANNEL_SCALE)) begin
+      apply_beat(ld_in_addr, ld_in_data);
+      return;
+    end
+
     // a beat that the test may drop waits until T is known
     fate = mbist_fate(core_cycle);
     if (fate == FATE_AFTER) mbist_step();
@@ -3208,7 +3215,7 @@ module vsma_tb;
   endtask
 
   // The loader counts its credits again from the queue after a test, since
-  // pushes that the test dropped return none.
+  // pushes that found the queue full return none.
   task automatic resync_loader();
     wait_bus_idle();
     core_wait(4);
@@ -3222,35 +3229,45 @@ module vsma_tb;
   int read_accept_delay = 4;
   bit read_delay_measured = 1'b0;
 
+  task automatic wait_writes_idle();
+    while (write_requests.size() != 0 || writes_done != writes_requested) tick();
+  endtask
+
+  // the edge after which the valids of a write driven now rise
+  function automatic int write_raise_edge();
+    return (core_cycle + 1 - axi_edge_seen) % 2 == 0 ? core_cycle + 1 : core_cycle + 2;
+  endfunction
+
+  // T of a self-test START driven now on an idle write channel, by the
+  // delays last measured
+  function automatic int predicted_take();
+    return write_raise_edge() + write_accept_delay + mbist_take_latency;
+  endfunction
+
+  // a channel-scale push that the loader counts, sampled at this edge
+  function automatic void schedule_push(input int sampled);
+    loader_credits--;
+    pushes_sent++;
+    schedule_beat(sampled, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+  endfunction
+
   // Drive one write, or two: the second's valids rise after the edge that
-  // accepts the first, or gap axi_clk edges later. With take_latency, a
-  // channel-scale push is placed at each edge from T-2 to T+1 of the T that
-  // it predicts.
+  // accepts the first, or gap axi_clk edges later.
   task automatic drive_writes(input logic [11:0] first_addr, input logic [11:0] second_addr, input bit two, input int gap,
-                              input int take_latency, output logic [1:0] first_resp, output logic [1:0] second_resp,
+                              output logic [1:0] first_resp, output logic [1:0] second_resp,
                               output int first_edge, output int second_edge);
     int accepted;
     int answered;
     int edges;
-    int take;
     int raised;
     first_resp = RESP_NONE;
     second_resp = RESP_NONE;
     first_edge = -1;
     second_edge = -1;
-    while (write_requests.size() != 0 || writes_done != writes_requested) tick();
+    wait_writes_idle();
     accepted = writes_accepted;
     answered = write_log.size();
-    // the valids rise after the next axi_clk edge
-    raised = (core_cycle + 1 - axi_edge_seen) % 2 == 0 ? core_cycle + 1 : core_cycle + 2;
-    if (take_latency >= 0) begin
-      take = raised + write_accept_delay + take_latency;
-      for (int offset = -2; offset <= 1; offset++) begin
-        loader_credits--;
-        pushes_sent++;
-        schedule_beat(take + offset, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
-      end
-    end
+    raised = write_raise_edge();
     after_axi_edge();
     if (core_cycle != raised) fail($sformatf("bench: the valids rise after edge %0d, not %0d", core_cycle, raised));
     s_axi_bready = 1'b1;
@@ -3362,9 +3379,11 @@ module vsma_tb;
 
   // A clean test with local beats on every cycle around its START, which
   // DROPS places against T, and beats at edges T+20,484 to T+20,487, then
-  // read back through runs. With pushes, the channel-scale sets land at T-2
-  // to T+1 and at the last dropped and first written edges, and a CTRL.START
-  // follows the self-test's START on the next edge that the channel allows.
+  // read back through runs. With pushes, four channel-scale sets land at T-3,
+  // T-2, T+1 and T+2 and fill the queue, beats to unused targets at T-1 and T
+  // keep T in reach of DROPS, pushes among the flood and at the last dropped
+  // and first written edges find it full, and a CTRL.START follows the
+  // self-test's START on the next edge that the channel allows.
   task automatic mbist_window_test(input bit pushes, input bit flood);
     logic [31:0] status;
     logic [31:0] record;
@@ -3377,12 +3396,13 @@ module vsma_tb;
     int drops;
     int kept;
     int target;
+    int planned;
 
     mbist_next_fail = '0;
     mbist_next_record = '0;
     reference_sram = -1;
 
-    // room in the queue for the pushes that the test keeps
+    // room in the queue for the pushes around T
     while (chs_history.size() > sets_consumed) run_and_wait(make_config(1, 1, 1, 0, 0, 0, 0));
     resync_loader();
     if (pushes) write_config(make_config(2, 6, 1, 0, 6, 0, 6));
@@ -3392,7 +3412,18 @@ module vsma_tb;
       target = random_below(15);
       queue_beat(local_id(), {4'(target < 6 ? target : target + 1), 8'(random_below(4))}, random256());
     end
-    drive_writes(REG_MBIST_CTRL, REG_CTRL, pushes, 0, pushes ? mbist_take_latency : -1, resp, second_resp, first_edge, second_edge);
+    planned = -1;
+    if (pushes) begin
+      wait_writes_idle();
+      planned = predicted_take();
+      schedule_push(planned - 3);
+      schedule_push(planned - 2);
+      schedule_beat(planned - 1, local_id(), {4'(7 + random_below(9)), 8'(random32())}, random256());
+      schedule_beat(planned, local_id(), {4'(7 + random_below(9)), 8'(random32())}, random256());
+      schedule_push(planned + 1);
+      schedule_push(planned + 2);
+    end
+    drive_writes(REG_MBIST_CTRL, REG_CTRL, pushes, 0, resp, second_resp, first_edge, second_edge);
     if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START got %b", resp));
     if (pushes) begin
       $display("mbist: MBIST_CTRL.START accepted at edge %0d, CTRL.START at edge %0d", first_edge, second_edge);
@@ -3408,8 +3439,9 @@ module vsma_tb;
     $display("mbist: START accepted at edge %0d, T at edge %0d, %0d of the window's beats dropped", first_edge, take, int'(status[23:16]));
     if (mbist_take_latency < 0) mbist_take_latency = take - first_edge;
     if (take - first_edge != mbist_take_latency) $display("mbist: T came %0d edges after START, %0d before", take - first_edge, mbist_take_latency);
-    if (pushes && chs_history.size() != kept + 2) begin
-      fail($sformatf("bench: %0d of the four pushes around T were kept, so they missed edges T-1 and T", chs_history.size() - kept));
+    if (pushes && take != planned) fail($sformatf("bench: T at edge %0d, where the pushes were placed around edge %0d", take, planned));
+    if (pushes && chs_history.size() != kept + 4) begin
+      fail($sformatf("%0d of the four pushes at edges T-3, T-2, T+1 and T+2 entered the queue", chs_history.size() - kept));
     end
 
     // no run starts during the test, and a START is refused
@@ -3419,11 +3451,14 @@ module vsma_tb;
     mbist_refused_start("while a test runs");
     check_status("during the test");
 
-    // the flood saturates DROPS, and pushes among it add no set
+    // The flood saturates DROPS. Its pushes find the queue full, so
+    // STATUS.DROPS counts them instead.
     if (flood) begin
       core_wait(1000);
       for (int count = 0; count < 300; count++) begin
-        queue_beat(local_id(), {4'(random_below(16)), 8'(random32())}, random256());
+        target = random_below(16);
+        if (target == int'(TARGET_CHANNEL_SCALE)) drop_pushes++;
+        queue_beat(local_id(), {4'(target), 8'(random32())}, random256());
         if (random_below(3) == 0) queue_beat(foreign_id(), {4'(random_below(7)), 8'(random32())}, random256());
       end
       wait_bus_idle();
@@ -3438,19 +3473,20 @@ module vsma_tb;
     if (pushes) begin
       schedule_beat(done - 3, local_id(), {4'd0, 8'd252}, random256());
       schedule_beat(done - 2, local_id(), {4'd0, 8'd253}, random256());
-      schedule_beat(done - 1, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
-      schedule_beat(done, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      schedule_beat(done - 1, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, random256());
+      schedule_beat(done, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, random256());
       schedule_beat(done + 1, local_id(), {4'd0, 8'd254}, random256());
       schedule_beat(done + 2, local_id(), {4'd0, 8'd255}, random256());
+      drop_pushes += 2;
     end else begin
       schedule_beat(done - 3, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
       for (int offset = -2; offset <= 1; offset++) begin
         schedule_beat(done + offset, local_id(), {4'd0, 8'(254 + offset)}, random256());
       end
       schedule_beat(done + 2, local_id(), {TARGET_CHANNEL_SCALE, 8'(random32())}, {random256()[255:96], random_set()});
+      loader_credits -= 2;
+      pushes_sent += 2;
     end
-    loader_credits -= 2;
-    pushes_sent += 2;
 
     // BUSY in the cycle before DONE rises, or DONE in the first cycle after
     if (pushes) begin
@@ -3606,7 +3642,7 @@ module vsma_tb;
     pusher_on = 1'b1;
     write_config(make_config(3, 16, 1, 0, 16, 0, 16));
     for (int gap = 0; gap < 4; gap++) begin
-      drive_writes(REG_CTRL, REG_MBIST_CTRL, 1'b1, gap, -1, resp, second_resp, first_edge, second_edge);
+      drive_writes(REG_CTRL, REG_MBIST_CTRL, 1'b1, gap, resp, second_resp, first_edge, second_edge);
       $display("mbist: CTRL.START at edge %0d, MBIST_CTRL.START at edge %0d", first_edge, second_edge);
       if (resp !== RESP_OKAY || second_resp !== RESP_SLVERR) begin
         fail($sformatf("CTRL.START got %b and MBIST_CTRL.START %0d edges later %b", resp, second_edge - first_edge, second_resp));
@@ -3621,7 +3657,7 @@ module vsma_tb;
     mbist_read_back();
 
     $display("mbist: a second START right behind the first, then a core reset in mid-test");
-    drive_writes(REG_MBIST_CTRL, REG_MBIST_CTRL, 1'b1, 0, -1, resp, second_resp, first_edge, second_edge);
+    drive_writes(REG_MBIST_CTRL, REG_MBIST_CTRL, 1'b1, 0, resp, second_resp, first_edge, second_edge);
     if (resp !== RESP_OKAY || second_resp !== RESP_SLVERR) fail($sformatf("two STARTs got %b and %b", resp, second_resp));
     mbist_wait_busy();
     core_wait(random_range(100, 5000));
