@@ -821,6 +821,7 @@ module vsma_tb;
   int mbist_drop_edges [$];
   int mbist_beats_dropped = 0;
   int mbist_take_latency = -1;
+  int last_push_edge = -1;
 
   // the result that the next START expects, set by the test
   logic [8:0] mbist_next_fail = '0;
@@ -1091,6 +1092,7 @@ module vsma_tb;
     // drops buffer writes alone and DROPS does not count the push.
     if (target == int'(TARGET_CHANNEL_SCALE)) begin
       apply_beat(ld_in_addr, ld_in_data);
+      last_push_edge = core_cycle;
       return;
     end
 
@@ -3581,6 +3583,111 @@ module vsma_tb;
     mbist_refused = resp !== RESP_OKAY;
   endtask
 
+  // A run that must finish, because the queue holds its sets. One that
+  // waits for a set stops the bench here with the queue's state.
+  localparam int SET_WAIT_LIMIT = 400;
+
+  task automatic run_within_limit(input run_config_t config_value, input string what);
+    logic [31:0] status;
+    int limit;
+    start_run(config_value);
+    limit = core_cycle + SET_WAIT_LIMIT;
+    while (expected_runs.size() != 0 && core_cycle < limit) tick();
+    if (expected_runs.size() != 0) begin
+      read_status(status);
+      fail($sformatf("%s did not finish within %0d cycles: STATUS %h, CHS_FILL %0d, %0d of the bench's %0d sets popped, loader count %0d",
+                     what, SET_WAIT_LIMIT, status, status[6:4], sets_consumed, chs_history.size(), loader_credits));
+      finish_bench();
+    end
+    wait_idle();
+  endtask
+
+  // After both resets the loader fills the queue by its rule, and a run of
+  // four passes empties it, so that the loader holds its four credits but
+  // no sets when the test is taken. Its four pushes at edges T to T+3 must
+  // enter the queue, or the runs after the test wait for sets forever.
+  task automatic mbist_pushes_test();
+    logic [31:0] status;
+    logic [31:0] record;
+    logic [1:0] resp;
+    logic [1:0] second_resp;
+    int first_edge;
+    int second_edge;
+    int pushed;
+    int take;
+    int done;
+    int read_edge;
+
+    // Take T at the edge after the START unless a test measured it, and
+    // check that by BUSY or DONE at the end of the test.
+    if (mbist_take_latency < 0) mbist_take_latency = 1;
+    stop_traffic();
+    fork
+      core_reset_pulse();
+      axi_reset_pulse();
+    join
+    restart_after_core_reset();
+
+    // fill the queue by the rule, and let STATUS show the last push
+    fill_queue();
+    core_wait(DROPS_SETTLE);
+    read_status(status);
+    $display("mbist: queue filled, STATUS %h, loader count %0d", status, loader_credits);
+    if (int'(status[6:4]) != CHS_DEPTH || loader_credits != 0) begin
+      fail($sformatf("CHS_FILL %0d and a loader count of %0d after four pushes, expected %0d and 0", status[6:4], loader_credits, CHS_DEPTH));
+    end
+
+    // empty it with four passes of one entry
+    load_entries(0, 4);
+    run_and_wait(make_config(4, 1, 1, 0, 1, 0, 1));
+    if (loader_credits != CHS_DEPTH) fail($sformatf("the loader counts %0d credits after four pops, expected %0d", loader_credits, CHS_DEPTH));
+    check_status("after the run that emptied the queue");
+
+    // measure the write channel's delay, then take the test with a push at
+    // each edge from T to T+3
+    drive_writes(REG_WGT_STEP, REG_WGT_STEP, 1'b0, 0, resp, second_resp, first_edge, second_edge);
+    pushed = chs_history.size();
+    wait_writes_idle();
+    take = predicted_take();
+    for (int offset = 0; offset < CHS_DEPTH; offset++) schedule_push(take + offset);
+    drive_writes(REG_MBIST_CTRL, REG_MBIST_CTRL, 1'b0, 0, resp, second_resp, first_edge, second_edge);
+    if (resp !== RESP_OKAY) fail($sformatf("MBIST_CTRL.START after the queue ran empty got %b", resp));
+    if (first_edge + mbist_take_latency != take) fail($sformatf("bench: START accepted at edge %0d, not %0d", first_edge, take - mbist_take_latency));
+    mbist_wait_busy();
+    done = take + MBIST_CYCLES;
+    $display("mbist: START accepted at edge %0d, T expected at edge %0d, last push sampled at edge %0d, loader count %0d",
+             first_edge, take, last_push_edge, loader_credits);
+    if (chs_history.size() != pushed + CHS_DEPTH || last_push_edge != take + CHS_DEPTH - 1) begin
+      fail($sformatf("bench: %0d pushes, the last at edge %0d, where four were placed at edges %0d to %0d",
+                     chs_history.size() - pushed, last_push_edge, take, take + CHS_DEPTH - 1));
+    end
+
+    // BUSY in the cycle before DONE rises, or DONE in the first cycle after
+    read_edge = (done - axi_edge_seen) % 2 == 0 ? done : done + 1;
+    read_at(REG_MBIST_STATUS, read_edge, status);
+    if (status[1:0] !== (read_edge == done ? 2'b01 : 2'b10)) begin
+      fail($sformatf("MBIST_STATUS %h sampled after edge %0d, with T expected at edge %0d", status, read_edge - 1, take));
+    end
+    mbist_wait_done(status, record);
+    $display("mbist: DONE %b, FAIL %h, DROPS %0d after four pushes during the test", status[1], status[12:4], status[23:16]);
+    if (status[1] !== 1'b1 || status[12:4] !== '0 || record[23] !== 1'b0) fail("the clean test with pushes failed");
+    if (status[23:16] !== 8'd0) fail($sformatf("MBIST_STATUS.DROPS reads %0d after a test that only pushes met, expected 0", status[23:16]));
+    read_status(status);
+    if (int'(status[6:4]) != CHS_DEPTH) begin
+      fail($sformatf("CHS_FILL reads %0d after the test, expected the %0d sets pushed during it", status[6:4], CHS_DEPTH));
+    end
+    check_status("after the test with pushes");
+
+    // the runs after the test use the four sets, and each pop returns a credit
+    $display("mbist: runs of one pass and of three after the test, from the sets pushed during it");
+    load_entries(0, 16);
+    run_within_limit(make_config(1, 4, 1, 0, 4, 0, 4), "the run of one pass after the test");
+    if (loader_credits != 1) fail($sformatf("the loader counts %0d credits after the first pop, expected 1", loader_credits));
+    run_within_limit(make_config(3, 4, 1, 4, 4, 4, 4), "the run of three passes after the test");
+    if (loader_credits != CHS_DEPTH) fail($sformatf("the loader counts %0d credits after four pops, expected %0d", loader_credits, CHS_DEPTH));
+    check_status("after the runs that used the pushes of the test");
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] record;
@@ -3701,6 +3808,9 @@ module vsma_tb;
     pusher_on = 1'b1;
     run_and_wait(make_config(4, 16, 2, 0, 16, 48, 0));
     check_status("after the self-test tests");
+
+    $display("mbist: pushes from edge T on, sent by the loader rule after both resets");
+    mbist_pushes_test();
   endtask
 
   // a fault in one SRAM, from this run's draws
@@ -3808,6 +3918,7 @@ module vsma_tb;
       "stalled": test_stalled();
       "mbist": test_mbist();
       "mbist_faults": test_mbist_faults();
+      "mbist_pushes": mbist_pushes_test();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3830,6 +3941,7 @@ module vsma_tb;
     if (name == "workload") return 20.0;
     if (name == "mbist") return 160.0;
     if (name == "mbist_faults") return 250.0;
+    if (name == "mbist_pushes") return 40.0;
     return 60.0;
   endfunction
 
