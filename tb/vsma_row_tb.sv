@@ -261,8 +261,8 @@ module vsma_row_tb;
   owed_write_t owed [COPIES*MACROS][$];
   int writes_checked = 0;
 
-  // A copy under a memory self-test drops its local beats, and its buffer
-  // writes are the test's own
+  // A copy under a memory self-test drops its local beats but channel-scale
+  // pushes, and its buffer writes are the test's own
   bit testing [COPIES];
   int dropped [COPIES];
 
@@ -292,13 +292,13 @@ module vsma_row_tb;
     int entry;
     logic [255:0] data;
     if (bus_valid[copy] !== 1'b1 || (int'(bus_id[copy]) != copy && bus_id[copy] != BROADCAST_ID)) return;
-    if (testing[copy]) begin
-      dropped[copy]++;
-      return;
-    end
     target = int'(bus_addr[copy][11:8]);
     entry = int'(bus_addr[copy][7:0]);
     data = bus_data[copy];
+    if (testing[copy] && target != int'(TARGET_CHANNEL_SCALE)) begin
+      dropped[copy]++;
+      return;
+    end
     case (target)
       0, 1: begin
         act_mem[copy][2 * target][entry] = data[127:0];
@@ -675,7 +675,8 @@ module vsma_row_tb;
   endtask
 
   // A self-test in one copy while beats for every copy pass it: the copies
-  // east of it write theirs, and it counts the local ones that it drops
+  // east of it write theirs, and it counts the local ones that it drops.
+  // Two pushes to it during the test enter its queue and serve its run.
   localparam int TESTED = 1;
   localparam int TEST_LIMIT = 21000;
 
@@ -693,6 +694,7 @@ module vsma_row_tb;
     if (status[0] !== 1'b1) fail($sformatf("row: copy %0d did not start its test", TESTED));
     for (int count = 0; count < 150; count++) begin
       queue_beat(ids[random_below(5)], {4'(random_below(6)), 8'(64 + random_below(64))}, spread256(random32()));
+      if (count == 50 || count == 100) push_set(4'(TESTED));
     end
     while (bus_queue.size() != 0) tick();
     repeat (2 * COPIES + WRITE_LIMIT) tick();
@@ -705,6 +707,11 @@ module vsma_row_tb;
     if (status[1:0] !== 2'b10 || status[12:4] !== '0 || int'(status[23:16]) != dropped[TESTED] || record !== '0) begin
       fail($sformatf("row: copy %0d ended its test with MBIST_STATUS %h and MBIST_FAIL %h, expected DONE, no FAIL and %0d dropped beats",
                      TESTED, status, record, dropped[TESTED]));
+    end
+    axi_read(TESTED, REG_STATUS, status);
+    if (int'(status[6:4]) != chs_history[TESTED].size()) begin
+      fail($sformatf("row: copy %0d holds %0d sets after the test, expected the %0d pushed during it",
+                     TESTED, status[6:4], chs_history[TESTED].size()));
     end
     for (int n = 0; n < COPIES; n++) begin
       if (n != TESTED) begin
