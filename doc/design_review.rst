@@ -650,3 +650,15 @@ Test protocol, Pins in the row and Fault grade).
        cycle more than the tile bench. The sum and the rule that no stage
        is added stand.
      - The workload run at 768 MACs per cycle with a ready sink
+   * - AE
+     - Revision 2's plan drops every local load beat during the memory
+       test. A loader that keeps the loader rule and pushes while a test
+       runs then loses its sets, gets no credit back for them, and the
+       next pass that needs a set waits for ever.
+     - high
+     - Only buffer writes and unused targets are dropped and counted in
+       MBIST_STATUS.DROPS. A channel-scale push enters the queue during
+       the test as at any other time.
+     - ``+test=mbist`` (a loader with its four credits pushes at T to
+       T + 3, and the runs after the test use those sets), and the bench
+       of four copies in a row
