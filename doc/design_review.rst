@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across levels and corners, the clock and power
 plans, and the design's hazards. Each finding below was fixed in the plan
-unless its row says otherwise. Bench runs are named by their plusargs.
+unless its row says otherwise. Finding AE was made after release 2.0,
+against the released design. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
