@@ -68,10 +68,10 @@ signoff-runs:
 	exit $$status
 
 # The tile's views in the hand-off must equal release 1.5's, which are
-# release 1.3.1's. The macro's are new in revision 2, so the comparison
-# lists them without judging them, until release 2.0's manifest is
+# release 1.3.1's. The macro's are new in release 2.1, so the comparison
+# lists them without judging them, until release 2.1's manifest is
 # committed and every file must equal it.
-PRODUCT_MANIFEST = releases/release_2_0_manifest.txt
+PRODUCT_MANIFEST = releases/release_2_1_manifest.txt
 PRODUCT_TILE_MANIFEST = releases/release_1_3_1_manifest.txt
 handoff_reference = $(if $(wildcard $(1)),HANDOFF_REFERENCE=$(1),HANDOFF_REFERENCE=$(2) \
   HANDOFF_EQUAL="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)_$(corner).spef)")
