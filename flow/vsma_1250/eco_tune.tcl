@@ -4,8 +4,10 @@ source flow/vsma/tile_clock_sizes.tcl
 
 # Pad the load-bus inputs whose hold is short on the ECO's wires. The tuning
 # above moves the column registers' clock, which is the inputs' reference,
-# and at 800 ps the routed result read up to 12 ps worse than the estimate
-# here, below zero at FF. Each such input gets a delay cell in front of its
+# so the routed result can read worse than the estimate here: by up to
+# 19 ps at FF in the layout that first needed the padding, and by up to
+# 4.9 ps in release 2.1's, where the inputs left unpadded keep 17.4 ps.
+# Each input under INPUT_HOLD_MARGIN gets a delay cell in front of its
 # first-stage register.
 if {$tune_stage eq "8_eco"} {
   set pins {}
