@@ -626,8 +626,8 @@ core takes the START at the ``core_clk`` edge after the ``axi_clk`` edge
 that accepts it, and the run's first entry can issue in the cycle that
 starts at that edge. One run can be queued behind the running one. The core
 takes it when the last entry of the running run issues, and it starts with
-no lost cycle. G larger
-than N is allowed and means one set for the whole run.
+no lost cycle. G larger than N is allowed and means one set for the whole
+run.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -642,8 +642,8 @@ START = 1 gets SLVERR, starts nothing and sets REFUSED when:
 
 The fields are judged as a STATUS or MBIST_STATUS read accepted at the same
 edge returns them. Otherwise the write gets OKAY, clears REFUSED and queues
-the test, and QUEUED is 1
-until the core takes it. A write with START = 0 gets OKAY and does nothing.
+the test, and QUEUED is 1 until the core takes it. A write with START = 0
+gets OKAY and does nothing.
 A START of either kind that was accepted and not yet taken by the core
 counts as queued for both rules, so a CTRL.START and an MBIST_CTRL.START
 written in consecutive ``axi_clk`` cycles, in either order, give one OKAY
