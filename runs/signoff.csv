@@ -1,30 +1,30 @@
 name,figure,value
 vsma,bench_macs_per_cycle,768
-vsma,cell_area_um2,4610.2
+vsma,cell_area_um2,4588.03
 vsma,core_area_um2,20843
 vsma,die_area_um2,46593
 vsma,excepted_endpoints,91
 vsma,exceptions,16
-vsma,hold_slack_ns,0.003325
+vsma,hold_slack_ns,0.005135
 vsma,max_delays_ns,2.4445
 vsma,period_ns,0.889
-vsma,power_mw,122.82
-vsma,setup_slack_ns,0.033266
-vsma,synth_cells,18140
-vsma,timed_endpoints,88010
-vsma,wire_length_um,7.3779e+05
+vsma,power_mw,122.913
+vsma,setup_slack_ns,0.061326
+vsma,synth_cells,17923
+vsma,timed_endpoints,88009
+vsma,wire_length_um,7.4576e+05
 vsma_1250,bench_macs_per_cycle,768
-vsma_1250,cell_area_um2,4627.3
+vsma_1250,cell_area_um2,4642.45
 vsma_1250,core_area_um2,20843
 vsma_1250,die_area_um2,46593
-vsma_1250,excepted_endpoints,95
+vsma_1250,excepted_endpoints,102
 vsma_1250,exceptions,16
-vsma_1250,hold_slack_ns,0.001367
+vsma_1250,hold_slack_ns,0.00803
 vsma_1250,max_delays_ns,2.4
 vsma_1250,period_ns,0.8
-vsma_1250,power_mw,135.39
-vsma_1250,setup_slack_ns,0.063631
-vsma_1250,synth_cells,17911
+vsma_1250,power_mw,135.585
+vsma_1250,setup_slack_ns,0.023516
+vsma_1250,synth_cells,17956
 vsma_1250,timed_endpoints,88009
 vsma_1250,wire_length_um,7.5341e+05
 vsma_tile,bench_macs_per_cycle,768
