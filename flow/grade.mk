@@ -84,9 +84,9 @@ grade-handoff:
 grade-tile-check:
 	$(MAKE) --no-print-directory tile-check TILE_CHECK=vsma_tile_1250.gds=build/vsma_tile_1250/final.gds
 
-# The grade's tile views must equal release 1.5's, which are release 1.4's,
-# until release 2.1's grade manifest is committed and every file must equal
-# it
+# Every file of the grade's hand-off must equal release 2.1's grade
+# manifest. Without it, the tile's views are held to release 1.5's, which
+# are release 1.4's
 GRADE_MANIFEST = releases/release_2_1_grade_manifest.txt
 GRADE_TILE_MANIFEST = releases/release_1_4_grade_manifest.txt
 grade-handoff-compare:
