@@ -644,6 +644,17 @@ final layout.
      - 0
      - 4610, 4627
      - ``release_2_0.rst``
+   * - release-2.1
+     - vsma, vsma_1250
+     - final (both tops laid out again with the self-test's mended load
+       port)
+     - 61.3, 23.5
+     - 0
+     - 5.1, 8.0
+     -
+     - 0
+     - 4588, 4642
+     - ``release_2_1.rst``
 
 Release runs
 ------------
@@ -678,8 +689,9 @@ lines is missing or cannot be read, or when a report judged another layout
 than the hand-off holds, so that the notes cannot give an earlier run's
 figures.
 
-Release 2.0 also commits its two hand-off manifests on their own,
-``build/handoff/MANIFEST.txt`` as ``releases/release_2_0_manifest.txt``
-and ``build/handoff_1250/MANIFEST.txt`` as
-``releases/release_2_0_grade_manifest.txt``. Every file of a later
-revision 2 build must then equal them.
+A release that lays out a macro again commits its two hand-off manifests
+on their own, ``build/handoff/MANIFEST.txt`` as
+``releases/release_X_Y_manifest.txt`` and ``build/handoff_1250/MANIFEST.txt``
+as ``releases/release_X_Y_grade_manifest.txt``, and names them in
+``PRODUCT_MANIFEST`` and ``GRADE_MANIFEST``. Every file of a later build
+must then equal them. Release 2.1's are the current ones.
