@@ -17,7 +17,8 @@ metal alone.
 The macro also comes as a 1.25 GHz grade (release 1.4), with the same
 function, outlines, pins and spare cells, closed with `core_clk` at 800 ps.
 A chip can take either grade in the same floorplan and row. Revision 2
-(release 2.0) adds a memory self-test of the nine SRAMs to both grades.
+(release 2.0) adds a memory self-test of the nine SRAMs to both grades, and
+release 2.1 lets channel-scale pushes through while that test runs.
 
 ![Routed macro: tile rows above and below, the SRAM band between them](doc/images/vsma_layout.png)
 
@@ -25,11 +26,113 @@ A chip can take either grade in the same floorplan and row. Revision 2
 
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
-The pictures are the final layouts of the release 2.0 run, drawn by
+The pictures are the final layouts of the release 2.1 run, drawn by
 `flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
 IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
 down), and the row of four, drawn by `scripts/row_picture.py` (`make
 row-picture`) from that run's hand-off.
+
+## Release 2.1
+
+Release 2.1 mends the memory self-test of revision 2 in both products. A
+channel-scale push that a copy samples while its self-test runs now enters
+the queue as at any other time, and MBIST_STATUS.DROPS counts only the
+buffer writes and unused targets that the test drops. Release 2.0 dropped
+the push too and returned no credit for it, so a loader that kept the
+loader rule and pushed during a test lost those sets, and the copy's next
+pass that needed one waited until a core reset. The bench now holds a
+loader to its credits through a test and runs the passes that need the
+sets pushed during it (review finding AE). INFO.REV still reads 2, so
+software cannot tell release 2.1 from release 2.0 by that register.
+
+The change is in the top's load port, so both tops are laid out again from
+the sources by `make signoff`. Both products keep release 1.5's tile
+layouts and the macro's outline and pins. The grade's ECO now also sizes
+the scan-enable and scan-mode trees for slew, because every timed mode
+holds both inputs constant and the flow saw no slew on their nets, while
+sign-off read 335 ps against 320 ps at the loads of one scan-enable
+buffer in the first layout. The grade's atspeed constraints leave the
+setup of the START bit of the write data untimed, as they do for the
+address bits and write valids, since it missed the core period by 0.3 ps
+at SS and the protocol holds every input from the load through the
+capture. No ECO or metal-change script was written for this release.
+
+The interface document now gives the edges of both resets' load writes
+and of CORE_RESET, when each DROPS count moves, when START refusals are
+judged and when the core takes a START, the read cycle that a buffer
+write takes, the writes that a pass reads, and which push meets a full
+queue's pop. The specification's test protocol gives the load length of
+revision 2's chains.
+
+Release 2.1 is commit `9e1e905`. Its layouts, hand-off views, whole
+sign-off runs and own checks come from `make signoff` in a clean checkout
+of `9e7b244`, which differs from the release commit only in the sign-off
+record (`runs/signoff.csv`), the documents and a comment in the grade's ECO
+script, whose stage gave a byte-identical database when run again with it.
+The whole runs of both macros passed every check but the record, which
+still held release 2.0's figures. The record was written from them, and
+`signoff run --release` of all four levels ran at the release commit on
+the run's layouts. The run and its figures are in
+[runs/release_2_1.rst](runs/release_2_1.rst).
+
+| Level | Whole run at `9e7b244` | `--release` at `9e1e905` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | @OWN_1125@ (1.125 GHz) |
+| `vsma` | SIGNOFF FAIL on the record alone, 29 of 30 | SIGNOFF PASS, 30 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 48 of 57 pass (1.25 GHz) |
+| `vsma_1250` | SIGNOFF FAIL on the record alone, 29 of 30 | SIGNOFF PASS, 30 checks | |
+
+- **Tiles:** both tile GDS files give release 1.5's digests (`make
+  tile-check`), `e4d4ac13...` and `75107fdf...`, and the tiles' SPEF views
+  equal release 1.3.1's and 1.4's manifests.
+- **LEF:** each product's `vsma.lef` is byte for byte release 1.5's file
+  (`000894...`), and `lef_compare` finds the outline and all 764 pins
+  equal.
+- **Hand-offs:** the macro's GDS, netlist, Liberty and SPEF files are new.
+  Release 2.1's manifests are `releases/release_2_1_manifest.txt` and
+  `releases/release_2_1_grade_manifest.txt`, which `make signoff` now
+  compares in full.
+
+Sign-off timing of both macros by mode and corner, WNS / TNS / hold in ps
+(shift and capture share their worst paths, which are the AXI handshake's
+port-to-port paths at 40% of the shift period each way):
+
+| Product, mode | SS | TT | FF |
+| --- | --- | --- | --- |
+| 1.125 GHz, func | +128.9 / 0 / +13.6 | +219.9 / 0 / +8.8 | +241.9 / 0 / +5.1 |
+| 1.125 GHz, shift and capture | +624.4 / 0 / +13.6 | +664.6 / 0 / +8.8 | +686.3 / 0 / +5.1 |
+| 1.125 GHz, atspeed | +61.3 / 0 / +13.6 | +191.4 / 0 / +8.8 | +262.5 / 0 / +5.1 |
+| 1.25 GHz, func | +77.5 / 0 / +26.3 | +167.5 / 0 / +15.2 | +205.4 / 0 / +8.0 |
+| 1.25 GHz, shift and capture | +623.6 / 0 / +26.3 | +663.6 / 0 / +15.2 | +685.4 / 0 / +8.0 |
+| 1.25 GHz, atspeed | +23.5 / 0 / +26.3 | +164.1 / 0 / +15.2 | +218.9 / 0 / +8.0 |
+
+The grade's ECO pads 13 of the 273 load-bus inputs for hold (98 in
+release 2.0). The routed layout reads the unpadded inputs' hold at most
+4.9 ps worse than the ECO's estimate, with 17.4 ps left at the worst input.
+
+Own-check misses of this run (details in the run record):
+
+- **1.125 GHz, band-to-tile offset:** the tile registers of `u_tile_3`
+  clock up to +29.1 ps after the band registers that launch into them at
+  SS, against the plan's 25 ps (own checks `flat_timing_*_SS`, four
+  modes). The ECO's tile-clock sizing left that tile's registers +12.7 ps
+  after the middle of their band registers, and its pairs spread over
+  19 ps. Flat setup (+37.7 ps) and hold (+5.1 ps) are met.
+- **1.125 GHz, transition coverage:** @TR_MISS@
+- **1.25 GHz, stuck-at coverage:** 96.99% against 98% (97.13% in release
+  2.0), listed in `signoff/pending`. The tests of 5,234 faults were dropped
+  over the launch-switching bound.
+- **1.25 GHz, repair buffers:** 5,311 repair and 698 port buffers, 6,009
+  against the 6,000 target.
+- **1.25 GHz, checks that did not run:** the macro's transition grade and
+  what waits for it (test views, the macro's parallel transition and serial
+  pattern simulations, the self-test's STIL at the pins, the second
+  transition grade), since the stuck-at grade failed. Its parallel stuck-at
+  simulation, which waits for that grade too, ran by hand after the run
+  and passes: 16,290 patterns, 343.8 million bits, none wrong.
+- **1.25 GHz, core_clk skew:** 91.9 ps at SS over both levels, within the
+  requirements' 100 ps but over the project's 80 ps (74.8 ps in release
+  2.0). The own check judges the 100 ps limit and passes.
 
 ## Release 2.0
 
@@ -85,8 +188,8 @@ check, as described above.
 - **Hand-offs:** the macro's GDS, netlist, Liberty and SPEF files are new,
   and the SDC files are release 1.5's. Release 2.0's manifests are
   `releases/release_2_0_manifest.txt` and
-  `releases/release_2_0_grade_manifest.txt`, which `make signoff` now
-  compares in full.
+  `releases/release_2_0_grade_manifest.txt`, which `make signoff`
+  compared in full until release 2.1 laid out the tops again.
 
 Sign-off timing of both macros by mode and corner, WNS / TNS / hold in ps:
 
@@ -600,83 +703,91 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Both tables come from the release 2.0 run: `make signoff` from a clean
-checkout of `451183a` for the layouts, hand-off views and own checks, and
-the sign-off runs of the release commit `bd71cc4` on those layouts
-([runs/release_2_0.rst](runs/release_2_0.rst)). Slacks are sign-off's. The
-tiles are release 1.5's layouts, so their figures are those of release 1.5.
+Both tables come from the release 2.1 run: `make signoff` from a clean
+checkout of `9e7b244` for the layouts, hand-off views, whole sign-off runs
+and own checks, and `signoff run --release` at the release commit
+`9e1e905` on those layouts ([runs/release_2_1.rst](runs/release_2_1.rst)).
+Slacks are sign-off's. The tiles are release 1.5's layouts. Their figures
+are this run's, which this machine's sign-off gives slightly apart from
+release 2.0's records on the same GDS (shift setup, cell area).
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks, four modes; `--release` the same) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +96.4 ps; flat over both levels +37.7 ps |
-| Hold at FF, 8 ps | 0 ps | +5.5 ps | +3.3 ps; flat +3.4 ps |
-| Shift and capture, 250 MHz | 4 ns | setup +1,323.8 ps, hold +5.5 ps | setup +1,650.6 ps, hold +3.3 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +33.3, +169.0, +244.6 ps and hold +27.0, +11.3, +3.3 ps at SS, TT, FF; flat +28.2 ps at SS, hold +3.4 ps at FF; no register masked |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS with `--release` (30 checks, four modes); the whole run passed all but the record, then release 2.0's |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +128.9 ps; flat over both levels +37.7 ps |
+| Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.1 ps; flat +5.1 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +861.1 ps, hold +5.5 ps | setup +624.4 ps, hold +5.1 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +61.3, +191.4, +262.5 ps and hold +13.6, +8.8, +5.1 ps at SS, TT, FF; flat +37.7 ps at SS, hold +5.1 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 415.4 ps, axi_clk 376.4 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 71.2 ps, axi_clk 13.6 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | at most +11.4 ps at SS and +15.6 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.49%, 1.82% together |
-| SLVT share | at most 25% of cells | 6.3% | 0.9% at the top, 5.1% over the macro |
+| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 424.7 ps, axi_clk 406.0 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 75.9 ps, axi_clk 17.4 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | **at most +29.1 ps at SS: missed** (tile 3), +19.0 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.70%, 2.03% together |
+| SLVT share | at most 25% of cells | 6.3% | 1.5% at the top, 5.2% over the macro |
 | Tile utilization | 62% | 63.09% (own check, 61 to 64%) | |
-| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.80% of the top's 4,610 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
+| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.81% of the top's 4,588 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
 | Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; `vsma.lef` byte for byte release 1.5's, outline and 764 pins equal (`lef_compare`) |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 15,087 patterns |
-| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 88.68%, 26,177 patterns: missed |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.34%, 15,098 patterns |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | @TR_1125@ |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
-| Memory self-test power at TT | at most the workload's | | 66.46 mW against 122.82 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +1.7, +2.5 ps |
+| Memory self-test power at TT | at most the workload's | | 67.01 mW against 122.91 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +3.6, +5.4, +5.8 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +350.2 ps at SS, hold +69.2 ps at FF across each abutment; four RTL copies PASS |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +392.7 ps at SS, hold +72.6 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 18,140 synthesized, 27,756 placed at the top; 118,467 placed in all |
-| Repair buffers at the top | 6,000 (own target) | | 4,225 and 699 port buffers, 4,924 together |
-| Power, workload run at TT | 125 mW (own target) | 6.48 mW | 122.8 mW: tiles 51.9, SRAMs 43.2, top clock tree 4.0, top logic 23.7, spares 0.1 |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 17,923 synthesized, 27,582 placed at the top; 118,327 in all |
+| Repair buffers at the top | 6,000 (own target) | | 4,154 and 699 port buffers, 4,853 together |
+| Power, workload run at TT | 125 mW (own target) | 6.48 mW | 122.9 mW: tiles 51.9, SRAMs 43.3, top clock tree 4.0, top logic 23.7, spares 0.1 |
 
 The 1.25 GHz grade:
 
 | Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks) | PASS (30 checks, four modes; `--release` the same) |
-| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +63.6 ps; flat over both levels +36.8 ps |
-| Hold at FF, 8 ps | 0 ps | +6.4 ps | +1.4 ps; flat +5.6 ps |
-| Shift and capture, 250 MHz | 4 ns | setup +1,341.6 ps, hold +6.4 ps | setup +1,658.6 ps, hold +1.8 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +64.1, +158.4, +212.3 ps and hold +20.0, +9.9, +1.8 ps at SS, TT, FF; flat +36.8 ps at SS, hold +5.6 ps at FF; no register masked |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS with `--release` (30 checks, four modes); the whole run passed all but the record, then release 2.0's |
+| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +77.5 ps; flat over both levels +36.8 ps |
+| Hold at FF, 8 ps | 0 ps | +6.4 ps | +8.0 ps; flat +6.4 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +869.9 ps, hold +6.4 ps | setup +623.6 ps, hold +8.0 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +23.5, +164.1, +218.9 ps and hold +26.3, +15.2, +8.0 ps at SS, TT, FF; flat +9.2 ps at SS, hold +6.4 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 436.2 ps, axi_clk 399.5 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 6.5 ps | core_clk 74.8 ps, axi_clk 18.9 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps | | at most +13.2 ps at SS and +14.2 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.90%, 2.25% together |
-| SLVT share | at most 25% of cells | 2.9% | 3.3% at the top, 3.0% over the macro |
+| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 439.1 ps, axi_clk 386.1 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 6.5 ps | core_clk **91.9 ps: over the own target of 80 ps**, axi_clk 17.9 ps at SS over both levels |
+| Tile registers against the band registers that feed them | within 25 ps | | at most +14.2 ps at SS and +18.1 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.73%, 2.07% together |
+| SLVT share | at most 25% of cells | 2.9% | 3.5% at the top, 3.0% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
-| Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.7 um of a cluster |
+| Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.8 um of a cluster |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 99.89%, 1,062 patterns | 97.13%, 16,647 patterns: missed, listed in `signoff/pending` |
-| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | not finished in its 90-minute limit |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 99.89%, 1,062 patterns | 96.99%, 16,290 patterns: missed, listed in `signoff/pending` |
+| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | not run, since the stuck-at grade failed |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists at 800 ps; 20,486 cycles, 16.39 us |
-| Memory self-test power at TT | at most the workload's | | 74.00 mW against 135.39 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.6, +0.6 ps |
+| Memory self-test power at TT | at most the workload's | | 74.40 mW against 135.59 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +1.0, +0.6, +0.6 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +339.3 ps at SS, hold +70.1 ps at FF across each abutment; four RTL copies PASS |
-| Repair buffers at the top | 6,000 (own target) | | 5,207 and 700 port buffers, 5,907 together |
-| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.4 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.6, top logic 26.4, spares 0.1 |
+| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +279.7 ps at SS, hold +72.8 ps at FF across each abutment; four RTL copies PASS |
+| Repair buffers at the top | 6,000 (own target) | | 5,311 and 698 port buffers, **6,009 together: missed by 9** |
+| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.6 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.5, top logic 26.7, spares 0.1 |
 
 ## Status
 
 All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
-two, sign off with the `signoff` command in the release 2.0 run, both
+two, sign off with the `signoff` command in the release 2.1 run, both
 macros in four modes, and the project's own checks are given in that
 release's record. The tile RTL and both outlines are frozen (specification,
 RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
-carries release 1.3.1's change in the sources in place, and both products
-keep release 1.5's tile layouts, outlines and pins. `signoff/pending` lists the grade macro's stuck-at coverage, which three attempts missed.
+carries release 1.3.1's change in the sources in place, release 2.1 mends
+the test's handling of channel-scale pushes, and both products keep
+release 1.5's tile layouts, outlines and pins. `signoff/pending` lists the
+grade macro's stuck-at coverage, which three attempts missed in release
+2.0.
 
 Closed since the first sign-off:
 
+- A channel-scale push sampled during the memory self-test enters the
+  queue, so a loader that keeps the loader rule loses no set while a test
+  runs (release 2.1, review finding AE).
 - A memory self-test of the nine SRAMs in both products (release 2.0):
   March C- over eight backgrounds, started and read over AXI, found every
   injected fault class in every SRAM on the RTL and on both final netlists.
@@ -738,22 +849,30 @@ Closed since the first sign-off:
 
 Open:
 
-- Release 2.0's own checks miss in both products, each listed in the run
-  record with its cause: the grade macro's stuck-at coverage (97.13%
-  against 98%, in `signoff/pending` after three attempts), the 1.125 GHz
-  macro's transition coverage (88.68% against 90%), the grade macro's
-  transition grade (stopped unfinished at its 90-minute limit), and the
-  checks that wait for those grades (test views, pattern simulations,
-  second transition grade) where they did not run. The self-test's logic
-  adds transition faults that the launch-on-capture protocol under the
-  row's pin rules cannot reach, and more than doubles the faults left to
-  the solver, so the macro transition grade no longer fits its limit.
-- The second transition grade was not run in release 2.0. On release
+- Release 2.1's own checks miss in both products, each listed under
+  Release 2.1 and in the run record with its cause: the 1.125 GHz macro's
+  band-to-tile offset (+29.1 ps against the plan's 25 ps) @TR_OPEN@, and
+  the grade macro's stuck-at coverage (96.99% against 98%, in
+  `signoff/pending`), its repair buffers (6,009 against 6,000), and the
+  checks that wait for its stuck-at grade, which did not run. The
+  self-test's logic adds transition faults that the launch-on-capture
+  protocol under the row's pin rules cannot reach, and more than doubles
+  the faults left to the solver, so the macro transition grades take most
+  of their limit or more.
+- The second transition grade was not run in release 2.0 or 2.1. On release
   1.5's netlist it gave a pattern file byte for byte equal to the first
   (20,855 patterns, 3,498 s at four threads).
-- Margins are thin at the grade's top: hold +1.4 ps at FF after the ECO's
-  input padding, 5,907 repair and port buffers against 6,000, and 1.90%
-  of IR drop against 2%.
+- Margins are thin at the grade's top: flat atspeed setup +9.2 ps at SS,
+  core_clk skew 91.9 ps at SS against the project's 80 ps, 6,009 repair and
+  port buffers against 6,000, and 1.73% of IR drop against 2%.
+- The flow's timer gives no slew to a net that every mode holds constant,
+  such as the scan-enable and scan-mode trees, so only the grade's ECO
+  sizes those trees for slew (release 2.1). Sign-off judges every net: the
+  1.125 GHz macro's worst slew is 0.241 ns against 0.32 ns.
+- INFO.REV reads 2 in releases 2.0 and 2.1, so software cannot tell by the
+  register whether channel-scale pushes survive a self-test.
+- Sign-off's mutant draw put no mutant on the load-port lines that release
+  2.1 changed. Each half of the change, reverted by hand, fails the bench.
 - The bench cannot see the self-test's QUEUED state or its withdrawal at
   the ports, because the core takes a request one edge after it is
   accepted, and two STARTs are accepted at the earliest two `axi_clk`
@@ -782,11 +901,11 @@ Open:
   default draw or in four more (`--seed` 2 to 5); six wrong forms of the
   term, tried by hand on the patched RTL, each failed the stalled run
   (runs/eco_01_stalled.rst).
-- The grade's margins are thinner than the 1.125 GHz product's where its
-  clock does not scale them: the top's IR drop is 1.95% against 2%, with
-  the SRAMs' power scaled by the clock, its core_clk skew at SS is 76.4 ps
-  against the project's 80 ps, and the top carries 5,539 repair and port
-  buffers against 6,000. Its tile's worst paths launch from registers that
+- In release 1.4 the grade's margins were thinner than the 1.125 GHz
+  product's where its clock does not scale them: the top's IR drop was
+  1.95% against 2%, with the SRAMs' power scaled by the clock, its core_clk
+  skew at SS was 76.4 ps against the project's 80 ps, and the top carried
+  5,539 repair and port buffers against 6,000. Its tile's worst paths launch from registers that
   clock about 28 ps after the capturing ones, through ungated and gated
   branches, which is margin that balancing the branches would give back.
 - The rtl check of both tiles proves most compare points, and leaves a few
@@ -833,9 +952,9 @@ fails its tile check unless each tile's GDS gives release 1.5's digest
 tile's views to release 1.5's manifests while it lists the macro's files,
 which are new in revision 2. The macro is laid out again with the released
 outline, pins, tile and SRAM placements and spare cells, and its LEF must
-keep release 1.5's outline and pins (own check `lef_compare`). Once release
-2.0's manifests are committed (`releases/release_2_0_manifest.txt` and
-`releases/release_2_0_grade_manifest.txt`), every file of each hand-off
+keep release 1.5's outline and pins (own check `lef_compare`). With release
+2.1's manifests committed (`releases/release_2_1_manifest.txt` and
+`releases/release_2_1_grade_manifest.txt`), every file of each hand-off
 must equal them.
 
 To rebuild release 1.5, check out its commit `79d2422` in a clean clone and
@@ -852,7 +971,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make grade-tile-STAGE`, `make grade-top-STAGE` | One level of the grade up to a stage, as `make tile-STAGE`. |
 | `make grade-trial` | A routed tile timed at 800 ps, failing endpoints counted by register group (`TRIAL_BUILD`, release 1.3's tile by default; runs/grade_01_trial.rst). |
 | `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with the released grade manifest, as `make product-handoff-compare` does for the 1.125 GHz product. |
-| `make product-handoff-compare` | Compares `build/handoff` with release 2.0's manifest once it is committed, and until then holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
+| `make product-handoff-compare` | Compares `build/handoff` with release 2.1's manifest (`releases/release_2_1_manifest.txt`), file by file. Without that manifest it holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
 | `make tile-check`, `make grade-tile-check` | Fails unless the product's tile GDS gives release 1.5's digest (`releases/release_1_5_tiles.txt`, which `make tile-manifest TILE_MANIFEST_BUILD=FOLDER` writes from a release's build folder). |
 | `make test-views`, `make grade-test-views` | Each product's test views in `build/test_views` and `build/test_views_1250`: the chain description, the STIL files of both sets for each strap value, the atspeed constraints and a manifest, read back into vectors for the serial simulation. They need the fault grades' pattern files (`make own-fault_grade_vsma own-transition_grade_vsma`). |
 | `make transition-cases`, `make views-cases`, `make pattern-cases` | The bad inputs of the transition grade, the test views and STIL reader, and both pattern simulations, each of which must fail for its stated reason. CI runs them. |
