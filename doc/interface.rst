@@ -715,9 +715,8 @@ passes when DONE is 1 and FAIL is 0.
 While BUSY is 1 the load port keeps passing every beat east through its two
 stages, unchanged. A local beat (see Load bus) to targets 0 to 5 or 7 to 15
 sampled at a ``core_clk`` edge from T to T + 20,485 is dropped: it writes no
-buffer, and DROPS counts it at the next edge, stopping at 255. A beat
-sampled at edge T - 1 or earlier is written, and one at T + 20,486 or later
-is written. A channel-scale push (target 6) is never dropped by the test.
+buffer, and DROPS counts it. A beat sampled at edge T - 1 or earlier is
+written, and one at T + 20,486 or later is written. A channel-scale push (target 6) is never dropped by the test.
 It enters the queue, or finds it full, exactly as at any other time (see
 Channel scales), so a loader that keeps to the loader rule may go on
 pushing while the test runs.
