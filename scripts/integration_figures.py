@@ -363,10 +363,11 @@ def offsets(records):
         ranges[corner] = (min(float(match.group(2)) for match in found), max(float(match.group(3)) for match in found))
     widest = max(abs(value) for bounds in ranges.values() for value in bounds)
     limit = records.arguments.offset_limit
+    margin = '%.1f ps inside' % (limit - widest) if widest <= limit else '%.1f ps over' % (widest - limit)
     return [('Tile registers from the band registers that launch into them (ps)',
-             '%s, %.1f ps inside the plan\'s %g ps' %
+             '%s, %s the plan\'s %g ps' %
              (', '.join('%s to %s at %s' % (ps(low), ps(high), corner) for corner, (low, high) in ranges.items()),
-              limit - widest, limit),
+              margin, limit),
              'own checks ``flat_timing_func_SS``, ``_FF``')]
 
 
