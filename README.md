@@ -77,9 +77,9 @@ the run's layouts. The run and its figures are in
 
 | Level | Whole run at `9e7b244` | `--release` at `9e1e905` | Own checks |
 | --- | --- | --- | --- |
-| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | @OWN_1125@ (1.125 GHz) |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 51 of 57 pass, five of them by hand (1.125 GHz) |
 | `vsma` | SIGNOFF FAIL on the record alone, 29 of 30 | SIGNOFF PASS, 30 checks | |
-| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 48 of 57 pass (1.25 GHz) |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 48 of 57 pass, one of them by hand (1.25 GHz) |
 | `vsma_1250` | SIGNOFF FAIL on the record alone, 29 of 30 | SIGNOFF PASS, 30 checks | |
 
 - **Tiles:** both tile GDS files give release 1.5's digests (`make
@@ -118,7 +118,14 @@ Own-check misses of this run (details in the run record):
   modes). The ECO's tile-clock sizing left that tile's registers +12.7 ps
   after the middle of their band registers, and its pairs spread over
   19 ps. Flat setup (+37.7 ps) and hold (+5.1 ps) are met.
-- **1.125 GHz, transition coverage:** @TR_MISS@
+- **1.125 GHz, transition coverage:** 82.75% against 90% (88.68% in release
+  2.0), with 23,517 patterns in 4,874 s of its 90-minute limit. The tests
+  of 42,285 faults were dropped over the launch-switching bound, against
+  8,342 in release 2.0, on the same workload bound (1,454.1 flop toggles).
+  Why the new netlist's tests exceed the bound five times as often is not
+  known. Since the grade failed, the test views and the simulations that
+  read them ran by hand after the run (run record). The second transition
+  grade did not run.
 - **1.25 GHz, stuck-at coverage:** 96.99% against 98% (97.13% in release
   2.0), listed in `signoff/pending`. The tests of 5,234 faults were dropped
   over the launch-switching bound.
@@ -133,6 +140,12 @@ Own-check misses of this run (details in the run record):
 - **1.25 GHz, core_clk skew:** 91.9 ps at SS over both levels, within the
   requirements' 100 ps but over the project's 80 ps (74.8 ps in release
   2.0). The own check judges the 100 ps limit and passes.
+
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,071 s (17.9
+minutes) at `3227b36` and in 1,570 s at `fdc5b4d`, each while parts of the
+release run were running beside it. The commits after `3227b36` are
+records and documents, and one change of `scripts/integration_figures.py`,
+whose bad case still fails as it must.
 
 ## Release 2.0
 
@@ -730,7 +743,7 @@ release 2.0's records on the same GDS (shift setup, cell area).
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.34%, 15,098 patterns |
-| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | @TR_1125@ |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 82.75%, 23,517 patterns: missed |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
 | Memory self-test power at TT | at most the workload's | | 67.01 mW against 122.91 mW |
 | Liberty models at SS, TT, FF against the layout | within 10 ps | | +3.6, +5.4, +5.8 ps |
@@ -851,7 +864,7 @@ Open:
 
 - Release 2.1's own checks miss in both products, each listed under
   Release 2.1 and in the run record with its cause: the 1.125 GHz macro's
-  band-to-tile offset (+29.1 ps against the plan's 25 ps) @TR_OPEN@, and
+  band-to-tile offset (+29.1 ps against the plan's 25 ps) , its transition coverage (82.75% against 90%), and
   the grade macro's stuck-at coverage (96.99% against 98%, in
   `signoff/pending`), its repair buffers (6,009 against 6,000), and the
   checks that wait for its stuck-at grade, which did not run. The
@@ -964,7 +977,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. Revision 2's CI has not been timed yet. From a clean clone with an empty HOME, and with a sign-off run of the metal change's sources that revision 2 drops, it took 1,243 s (20.7 minutes) at commit `04bd280`, 1,199 s at `ec2492e`, 1,306 s at `4a46674` while another four-thread job ran beside it, and 1,385 s at `0336c4e`. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the tile bench in both simulators, the bench of four copies in a row, the tile through placement with its checks and equivalence, the top through scan stitching, early sign-off of both layouts, the floorplan targets of both levels, and each own check on its bad case. The 1.25 GHz grade's part runs beside the rest on its own threads, with its log in `build/logs/ci_grade.log`: the grade's lock and design checks, its tile through placement and its top through scan stitching, each with an early sign-off. From a clean clone with an empty HOME it took 1,071 s (17.9 minutes) at `3227b36` and 1,570 s at `fdc5b4d` in release 2.1, each beside parts of the release run, and 738 s at `349d659` in release 2.0. |
 | `make signoff` | Builds and signs off both products side by side, four threads each, with their logs in `build/logs/product.log` and `build/logs/grade.log`. The 1.125 GHz product: builds both levels to GDS from the sources, checks the tile's GDS against release 1.5's digest, signs off the tile and then the macro, builds the hand-off views in `build/handoff`, compares them with the released manifest and runs the own checks. The 1.25 GHz grade: the same from the grade's copy of the sources, with its hand-off in `build/handoff_1250`. |
 | `make product-signoff`, `make grade-signoff` | One product's part of `make signoff` alone. |
 | `make grade-sources` | The grade's copy of the sources in `build/grade/src`, with its descriptions at 800 and 1,600 ps. |
