@@ -864,14 +864,16 @@ Open:
 
 - Release 2.1's own checks miss in both products, each listed under
   Release 2.1 and in the run record with its cause: the 1.125 GHz macro's
-  band-to-tile offset (+29.1 ps against the plan's 25 ps) , its transition coverage (82.75% against 90%), and
-  the grade macro's stuck-at coverage (96.99% against 98%, in
-  `signoff/pending`), its repair buffers (6,009 against 6,000), and the
-  checks that wait for its stuck-at grade, which did not run. The
-  self-test's logic adds transition faults that the launch-on-capture
-  protocol under the row's pin rules cannot reach, and more than doubles
-  the faults left to the solver, so the macro transition grades take most
-  of their limit or more.
+  band-to-tile offset (+29.1 ps against the plan's 25 ps) and transition
+  coverage (82.75% against 90%, with five times release 2.0's tests over
+  the launch-switching bound, for a reason not yet found), and the grade
+  macro's stuck-at coverage (96.99% against 98%, in `signoff/pending`),
+  its repair buffers (6,009 against 6,000), and the checks that wait for
+  its stuck-at grade, which did not run. The self-test's logic adds
+  transition faults that the launch-on-capture protocol under the row's
+  pin rules cannot reach, and more than doubles the faults left to the
+  solver, so the macro transition grades take most of their limit or
+  more.
 - The second transition grade was not run in release 2.0 or 2.1. On release
   1.5's netlist it gave a pattern file byte for byte equal to the first
   (20,855 patterns, 3,498 s at four threads).
