@@ -720,9 +720,10 @@ Both tables come from the release 2.1 run: `make signoff` from a clean
 checkout of `9e7b244` for the layouts, hand-off views, whole sign-off runs
 and own checks, and `signoff run --release` at the release commit
 `9e1e905` on those layouts ([runs/release_2_1.rst](runs/release_2_1.rst)).
-Slacks are sign-off's. The tiles are release 1.5's layouts. Their figures
-are this run's, which this machine's sign-off gives slightly apart from
-release 2.0's records on the same GDS (shift setup, cell area).
+Slacks are sign-off's. The tiles are release 1.5's layouts, and their
+figures are this run's. On the same GDS, this machine's sign-off gives the
+tile's shift setup as +861 ps, where release 2.0's table gave +1,324 ps,
+and its cell area 0.2% higher.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
