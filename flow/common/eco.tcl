@@ -90,7 +90,8 @@ foreach inst $unchanged {
 }
 puts "ECO: [llength $changed] cells new or resized"
 
-# Remove the wires of every net on a changed cell, and route them again
+# Remove the wires of every net on a changed cell, and of every net that the
+# level joined where it took a buffer out, and route them again
 set nets {}
 foreach inst $changed {
   foreach pin [$inst getITerms] {
@@ -98,6 +99,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
+  }
+}
+foreach name [lsort -unique [expr {[info exists ::reroute_nets] ? $::reroute_nets : {}}]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+    lappend nets $net
   }
 }
 foreach net $nets {

@@ -17,10 +17,10 @@ incr tuned [tune_macro_clocks $reports/${tune_stage}_macro_clocks.rpt $estimate]
 
 set report [open $reports/${tune_stage}_tile_clocks.rpt w]
 puts $report [format "%-12s %9s %12s %12s %s" tile registers "before (ps)" "after (ps)" buffers]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "vsma_tile"} {
-    continue
-  }
+set tiles [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq "vsma_tile" ? $inst : [continue]}
+}]
+foreach inst $tiles {
   set name [$inst getName]
   set registers [macro_registers $name in_* 0]
   set register_arrival [middle [lmap pin $registers { arrival $pin }]]
@@ -40,6 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     set load [get_pins -of_objects $driver -filter "direction == input"]
   }
 
+  if {[held $offset_before $::env(TILE_CLOCK_TOLERANCE)]} {
+    puts $report [format "%-12s %9d %+12.1f %+12.1f %s" $name [llength $registers] $offset_before $offset_before held]
+    continue
+  }
+
   # Size them. Where the tile still clocks early by more than the
   # tolerance, put one more buffer in front and size it with the pin's own.
   foreach buffer $buffers {
@@ -55,6 +60,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lappend buffers $pad
     set best [best_sizes [list $pad [lindex $buffers 0]] $clock_pin $register_arrival tile_registers]
+  }
+
+  # In the ECO, take out the pin's own buffer where the tile still clocks
+  # late by more than the tolerance behind a delay, and let the delay drive
+  # the pin. The fastest sizes of both left a tile 12.7 ps late.
+  set late [expr {[tile_registers $clock_pin] - $register_arrival}]
+  if {$tune_stage eq "8_eco" && [llength $buffers] == 2 && $late > $::env(TILE_CLOCK_TOLERANCE)} {
+    set pad [lindex $buffers 1]
+    set gain [expr {[arrival $clock_pin] - [arrival [get_pins -of_objects $pad -filter "direction == output"]]}]
+    if {abs($late - $gain) < $late} {
+      remove_delay [lindex $buffers 0]
+      set buffers [list $pad]
+      set best [best_sizes $buffers $clock_pin $register_arrival tile_registers]
+      puts [format "Tile clocks: %s pin buffer taken out, the delay in front drives the pin" $name]
+    }
   }
   foreach buffer $buffers {
     set_dont_touch $buffer

@@ -268,10 +268,19 @@ proc remove_delay {buffer} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 
-  # Route the joined net again, where it was routed
+  # Route the joined net again, where it was routed. The ECO replaces its
+  # wires once its incremental routing has started, or the router would
+  # leave the net open.
   if {[$input_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$input_net getWire]
+    lappend ::reroute_nets [$input_net getName]
   }
+}
+
+# In the ECO a pin already within its tolerance is left as it is. Resizing
+# a buffer reroutes the net that feeds it, and on a shared trunk that moved
+# the other branches by up to 30 ps, more than any gain inside the tolerance.
+proc held {distance tolerance} {
+  expr {[info exists ::tune_stage] && $::tune_stage eq "8_eco" && abs($distance) <= $tolerance}
 }
 
 # Bring every branch to the latest, with delay buffers in front of it and
@@ -297,6 +306,12 @@ proc balance_gates {report_file estimate} {
   puts $report [format "%-48s %9s %12s %12s %s" branch registers "before (ps)" "after (ps)" "cells"]
   foreach pin $pins {
     set buffers [gate_delays $pin]
+    if {[held [expr {$target - [branch_arrival $pin]}] $::env(GATE_CLOCK_TOLERANCE)]
+        && [branch_latest $pin] - $target <= $::env(GATE_CLOCK_LATE)} {
+      puts $report [format "%-48s %9d %12.1f %12.1f %s" [get_full_name [get_cells -of_objects $pin]] \
+        [llength [dict get $::gate_sinks $pin]] [dict get $before $pin] [dict get $before $pin] held]
+      continue
+    }
     foreach buffer $buffers {
       unset_dont_touch $buffer
     }
@@ -387,6 +402,11 @@ proc tune_macro_clocks {report_file estimate} {
     set target [sram_target $register_arrival]
     set clock_pin [sta::db_to_sta_pin [$inst findITerm clk]]
     set before [arrival $clock_pin]
+    if {[held [expr {$target - $before}] $::env(SRAM_CLOCK_TOLERANCE)]} {
+      puts $report [format "%-40s %9d %10.1f %10.1f %10.1f %s" $name [llength $registers] \
+        $register_arrival [expr {$before - $register_arrival}] [expr {$before - $register_arrival}] held]
+      continue
+    }
     set buffers {}
     set load $clock_pin
     while {[llength $buffers] < 2} {

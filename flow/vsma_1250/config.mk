@@ -18,10 +18,11 @@ export SDC_MODES = constraints/1250/vsma_func.sdc constraints/vsma_shift.sdc con
 BLOCK_GDS = build/vsma_tile_1250/final.gds
 
 # The ECO pads the load-bus inputs whose hold is short after the tile
-# clocks are tuned, and sizes the scan-enable and scan-mode trees for slew
-# (see the script)
+# clocks are tuned, sizes the scan-enable and scan-mode trees for slew, and
+# takes out hold buffers with ample hold left (see the script)
 export ECO_TUNE_TCL = flow/vsma_1250/eco_tune.tcl
 export INPUT_HOLD_MARGIN = 20
 export INPUT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export ECO_SLEW_MARGIN = 10
+export HOLD_RECOVER_SLACK = 60
 ECO_FILES = $(ECO_TUNE_TCL) flow/vsma/tile_clock_sizes.tcl $(CTS_FILES)

@@ -106,4 +106,32 @@ if {$tune_stage eq "8_eco"} {
   }
   puts "ECO: $upsized buffers raised for slew on the test inputs' trees"
   incr tuned $upsized
+
+  # Take out the hold buffers that the routed layout no longer needs. Hold
+  # is repaired on the global routes, before the clocks are tuned again on
+  # the extracted wires, and release 2.1's layout kept 139 hold buffers with
+  # 60 ps or more of hold through them at every corner. Each buffer whose
+  # paths keep HOLD_RECOVER_SLACK goes, the one with the most first, and
+  # the rest are timed again after each. A buffer that drives a port stays.
+  set candidates {}
+  foreach cell [get_cells -quiet hold*] {
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+    if {$slack >= $::env(HOLD_RECOVER_SLACK)} {
+      lappend candidates [list $slack $cell]
+    }
+  }
+  set recovered 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set cell [lindex $candidate 1]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [[sta::sta_to_db_pin $output] getNet]
+    if {[llength [$net getBTerms]] || [get_property $output slack_min] < $::env(HOLD_RECOVER_SLACK)} {
+      continue
+    }
+    remove_delay $cell
+    incr recovered
+  }
+  puts [format "ECO: %d of %d hold buffers with %s ps of hold or more taken out" $recovered [llength $candidates] \
+    $::env(HOLD_RECOVER_SLACK)]
+  incr tuned $recovered
 }
