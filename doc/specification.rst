@@ -704,6 +704,14 @@ tile pins are tuned three times: on the tree's estimates, on the global
 routes, and in the ECO on the extracted wires, so that a rebuild balances
 them again on its own wires.
 
+In the ECO, a branch, SRAM pin or tile pin that is already within its
+tolerance (2, 4 and 5 ps) is left as it is. A resized buffer has the net
+that feeds it routed again, and where that net is a shared trunk, the new
+route can move every branch below it by more than the tolerance. A tile
+that still clocks late by more than its tolerance behind a delay buffer
+loses its own pin buffer, and the delay then drives the pin, because the
+fastest sizes of both buffers can leave a tile over 10 ps late.
+
 Each SRAM is clocked through its own clock gate, opened by the SRAM's
 enable (``scan_en`` opens it in test), because the macro's clock pin draws
 2.7 pJ on every edge whether or not the SRAM is enabled. The gate is sized
