@@ -1033,10 +1033,17 @@ the solver finds once: every clock gate and SRAM enable closed, and every
 flop with a known capture holding its value. Random patterns set a share of
 the flops at random and take the rest from the quiet state, and the share
 falls whenever a word of patterns goes over a bound. A pattern over a bound
-is filled again closer to the quiet state, a solver test is relaxed toward
-it as far as its own fault allows, and a test that still breaks the bound is
-dropped and its fault counted in its own class. The worst and mean pattern
-of each set are reported against the workload.
+is filled again closer to the quiet state. The quiet state leaves the
+registers behind a closed clock gate at whatever values the solver chose,
+often unlike their sources, so a solver test that opens the gate would
+switch them all. A solver test over a bound therefore loads each flop that
+it leaves free with the value that the flop captures, for up to eight rounds
+down the pipelines, and keeps the round that switches least under every
+bound while its fault is still detected. A test that no round brings under
+is relaxed toward the quiet state as far as its own fault allows, and a
+test that still breaks the bound is dropped and its fault counted in its
+own class. The worst and mean pattern of each set are reported against the
+workload.
 
 Pattern simulation
 ~~~~~~~~~~~~~~~~~~

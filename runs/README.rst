@@ -655,6 +655,16 @@ final layout.
      - 0
      - 4588, 4642
      - ``release_2_1.rst``
+   * - test-04
+     - vsma, vsma_1250
+     - final netlists of releases 2.0 and 2.1, fault grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``test_04_capture_fill.rst``
 
 Release runs
 ------------

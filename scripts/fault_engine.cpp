@@ -1163,10 +1163,19 @@ int main(int argc, char **argv) {
     pending.swap(rest);
     return found;
   };
+  // Loaded flops and their captures, for the capture fill
+  std::vector<std::pair<int, int>> loadedFlops;
+  {
+    std::vector<int> where(circuit.nets, -1);
+    for (size_t i = 0; i < circuit.inputs.size(); i++) where[circuit.inputs[i]] = i;
+    for (const PowerItem &item : circuit.power)
+      if (item.kind == 0 && where[item.first] >= 0) loadedFlops.push_back({where[item.first], item.second});
+  }
+
   // Fill the flops quietly and refill each pattern over a power bound more
   // quietly, down to all zeros; one still over is dropped
   int fillLevel = settings.fill;
-  long refilled = 0, dropped = 0;
+  long refilled = 0, dropped = 0, captureFilled = 0;
   std::vector<int> counts;
   auto fillWord = [&](std::vector<Word> &inputWords, int level) {
     for (size_t i = 0; i < inputWords.size(); i++)
@@ -1350,6 +1359,55 @@ int main(int argc, char **argv) {
         countSwitching(circuit, good, counts);
         over = overBound(circuit, counts) & mask;
       }
+      // Load each flop that the solver left free with the value that it captures, so that it holds at the
+      // pulse, and repeat down the pipelines. A quiet state can leave a closed gate's registers unlike their
+      // sources, and they all switch when a test opens the gate. Each test keeps the fill of the round that
+      // switched least under every bound, where it still detects its fault. A fill still over a bound is
+      // not kept, because it can open gates that the relaxation below would have closed.
+      if (over) {
+        auto laneTotal = [&](int bit) {
+          long total = 0;
+          for (size_t group = 0; group < circuit.groups.size(); group++)
+            for (int kind = 0; kind < 3; kind++) total += counts[(group * 64 + bit) * 3 + kind];
+          return total;
+        };
+        std::vector<Word> best = inputWords;
+        std::vector<long> least(64, 0);
+        Word lanes = over, kept = 0;
+        for (int round = 0; round < 8; round++) {
+          Word changed = 0;
+          for (auto &flop : loadedFlops) {
+            Word one = good.one[flop.second] & ~good.zero[flop.second];
+            Word zero = good.zero[flop.second] & ~good.one[flop.second];
+            Word free = lanes & ~assigned[flop.first];
+            Word load = (inputWords[flop.first] & ~(free & zero)) | (free & one);
+            changed |= load ^ inputWords[flop.first];
+            inputWords[flop.first] = load;
+          }
+          if (!changed) break;
+          simulateGood(circuit, inputWords, good);
+          countSwitching(circuit, good, counts);
+          Word under = changed & ~overBound(circuit, counts);
+          for (int bit = 0; bit < 64; bit++) {
+            if (!(under >> bit & 1)) continue;
+            long total = laneTotal(bit);
+            if (((kept >> bit & 1) && total >= least[bit]) ||
+                !propagators[0].run(circuit.faults[solved[bit]], good, false, Word(1) << bit))
+              continue;
+            least[bit] = total;
+            kept |= Word(1) << bit;
+            for (size_t i = 0; i < inputWords.size(); i++)
+              best[i] = (best[i] & ~(Word(1) << bit)) | (inputWords[i] & (Word(1) << bit));
+          }
+          lanes &= changed;
+        }
+        inputWords.swap(best);
+        simulateGood(circuit, inputWords, good);
+        countSwitching(circuit, good, counts);
+        over = overBound(circuit, counts) & mask;
+        captureFilled += __builtin_popcountll(kept & ~over);
+      }
+
       // Return the solver's bits to the quiet state in halves where each test
       // still detects its fault without them, every test of the word at once
       // and four halvings deep at most, since each step simulates the word
@@ -1565,8 +1623,10 @@ int main(int argc, char **argv) {
   FILE *results = std::fopen(settings.results.c_str(), "w");
   if (!results) fail("cannot write " + settings.results);
   std::fprintf(results, "random_words %zu\nrandom_patterns %ld\nrandom_kept %ld\nsat_calls %ld\nsat_patterns %ld\n"
-               "masked_in_cell %ld\nbefore_compaction %ld\npower_refilled %ld\npower_dropped %ld\nfill_level %d\nseconds %.1f\n",
-               words.size(), randomPatterns, randomKept, satCalls, satPatterns, masked, keptBefore, refilled, dropped, fillLevel,
+               "masked_in_cell %ld\nbefore_compaction %ld\npower_refilled %ld\npower_dropped %ld\npower_capture_filled %ld\n"
+               "fill_level %d\nseconds %.1f\n",
+               words.size(), randomPatterns, randomKept, satCalls, satPatterns, masked, keptBefore, refilled, dropped,
+               captureFilled, fillLevel,
                now() - start);
   for (auto &fault : circuit.faults) std::fprintf(results, "fault %s\n", STATUS_NAMES[fault.status]);
   std::fclose(results);

@@ -1510,8 +1510,10 @@ def main():
         return 1
     pulse = 'launch' if transition else 'capture'
     say('%s pulse switching per pattern, worst and mean against the workload a cycle (%d patterns refilled, '
-        '%d dropped, flops filled at level %d at the end):' %
-        (pulse, figures['power_refilled'], figures['power_dropped'], figures['fill_level']))
+        '%d dropped, %d solver tests brought under by loading their free flops with their captures, flops filled '
+        'at level %d at the end):' %
+        (pulse, figures['power_refilled'], figures['power_dropped'], figures.get('power_capture_filled', 0),
+         figures['fill_level']))
     say('%-10s %22s %22s %22s' % ('group', 'flop toggles', 'open clock gates', 'memory enables'))
     report['switching'] = {}
     for (name, worst, mean, over), group in zip(groups_figures, groups):
