@@ -1512,7 +1512,7 @@ def main():
     say('%s pulse switching per pattern, worst and mean against the workload a cycle (%d patterns refilled, '
         '%d dropped, %d solver tests brought under by loading their free flops with their captures, flops filled '
         'at level %d at the end):' %
-        (pulse, figures['power_refilled'], figures['power_dropped'], figures.get('power_capture_filled', 0),
+        (pulse, figures['power_refilled'], figures['power_dropped'], figures['power_capture_filled'],
          figures['fill_level']))
     say('%-10s %22s %22s %22s' % ('group', 'flop toggles', 'open clock gates', 'memory enables'))
     report['switching'] = {}
