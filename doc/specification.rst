@@ -1122,7 +1122,7 @@ During the test all nine SRAMs are enabled every cycle, and the tiles and
 the result path are idle. The IR analysis already takes every SRAM at its
 stated figure in every cycle. The test's power at TT, from the bench's
 self-test run, is 67.0 mW against the workload's 122.9 mW, and 74.4 against
-135.6 mW in the 1.25 GHz grade (release 2.1 run), because the tiles are
+135.6 mW in the 1.25 GHz grade (release 2.2 run), because the tiles are
 idle.
 
 What the test covers:
