@@ -665,6 +665,17 @@ final layout.
      -
      -
      - ``test_04_capture_fill.rst``
+   * - release-2.2
+     - vsma, vsma_1250
+     - final (both tops laid out again with the ECO's clock tuning and the
+       grade's hold-buffer recovery mended)
+     - 60.2, 23.6
+     - 0
+     - 5.1, 8.5
+     -
+     - 0
+     - 4588, 4638
+     - ``release_2_2.rst``
 
 Release runs
 ------------
@@ -704,4 +715,4 @@ on their own, ``build/handoff/MANIFEST.txt`` as
 ``releases/release_X_Y_manifest.txt`` and ``build/handoff_1250/MANIFEST.txt``
 as ``releases/release_X_Y_grade_manifest.txt``, and names them in
 ``PRODUCT_MANIFEST`` and ``GRADE_MANIFEST``. Every file of a later build
-must then equal them. Release 2.1's are the current ones.
+must then equal them. Release 2.2's are the current ones.

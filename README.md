@@ -26,11 +26,98 @@ release 2.1 lets channel-scale pushes through while that test runs.
 
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
-The pictures are the final layouts of the release 2.1 run, drawn by
+The pictures are the final layouts of the release 2.2 run, drawn by
 `flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
 IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
 down), and the row of four, drawn by `scripts/row_picture.py` (`make
 row-picture`) from that run's hand-off.
+
+## Release 2.2
+
+Release 2.2 mends the own checks that release 2.1's new top layouts missed,
+in both products, and changes no RTL, constraint, bound or target. Its run
+record is [runs/release_2_2.rst](runs/release_2_2.rst).
+
+- **Clock tuning in the ECO:** a resized buffer has the net that feeds it
+  routed again. In release 2.1's grade, four SRAM delays on one trunk were
+  resized for 1 to 3 ps of lead, and the rerouted trunk clocked its whole
+  subtree up to 30 ps later, which set 91.9 ps of core_clk skew. The ECO
+  now leaves a branch, SRAM pin or tile pin that is already within its
+  tolerance as it is.
+- **Late tiles:** the ECO could only resize a late tile's two clock
+  buffers, and their fastest sizes left the 1.125 GHz macro's `u_tile_3`
+  12.7 ps late, with band-to-tile pairs up to +29.1 ps. A tile that is
+  still late behind a delay now loses its pin buffer, and the delay drives
+  the pin.
+- **Hold buffers:** the grade's ECO takes out the hold buffers whose paths
+  keep 60 ps of hold at every corner (61 of 139), since hold is repaired on
+  the global routes, before the clocks are tuned again.
+- **Fault grades:** the engine's quiet state leaves the registers behind a
+  closed gate at arbitrary values, and release 2.1's netlist gave the
+  solver a model in which a test that opens the column gates switched
+  1,730 flops against the 1,454.1 bound, where release 2.0's had switched
+  about 1,458. A solver test over a bound now loads its free flops with
+  their captures before it is relaxed or dropped (run test-04).
+
+Release 2.2 is commit `d61dd32`. Its layouts, hand-off views and whole
+sign-off runs come from `make signoff` in a clean checkout of `9f61919`.
+The fault engine's new fill came after that run had started, so both
+products' grades and every check that reads their patterns ran again on the
+run's build at `5f6ea39`. The release commit adds only the sign-off record
+to `5f6ea39`, and `signoff run --release` ran at it on the run's layouts.
+
+| Level | Whole run at `9f61919` | `--release` at `d61dd32` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 56 of 57 pass (1.125 GHz) |
+| `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 55 of 57 pass, five of them by hand (1.25 GHz) |
+| `vsma_1250` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+
+| Own check | Release 2.0 | Release 2.1 | Release 2.2 | Target |
+| --- | --- | --- | --- | --- |
+| 1.125 GHz band-to-tile offset, SS / FF | +11.4 ps at most | +29.1 / +19.0 ps | +20.3 / +19.0 ps | 25 ps |
+| 1.125 GHz macro transition coverage | 88.68% | 82.75% | 90.17% | 90% |
+| 1.25 GHz macro stuck-at coverage | 97.13% | 96.99% | 98.24% | 98% |
+| 1.25 GHz repair and port buffers | 5,907 | 6,009 | 5,948 | 6,000 |
+| 1.25 GHz core_clk skew at SS | 74.8 ps | 91.9 ps | 73.7 ps | 80 ps |
+
+Both tiles keep release 1.5's GDS, and each product's `vsma.lef` is byte
+for byte release 1.5's, with the outline and all 764 pins equal. The
+macros' GDS, netlist, Liberty and SPEF files are new, and release 2.2's
+manifests are `releases/release_2_2_manifest.txt` and
+`releases/release_2_2_grade_manifest.txt`. Sign-off timing:
+
+| Product, mode | SS | TT | FF |
+| --- | --- | --- | --- |
+| 1.125 GHz, func | +128.9 / 0 / +13.5 | +220.2 / 0 / +8.6 | +241.9 / 0 / +5.1 |
+| 1.125 GHz, shift and capture | +624.4 / 0 / +13.5 | +664.6 / 0 / +8.6 | +686.3 / 0 / +5.1 |
+| 1.125 GHz, atspeed | +60.2 / 0 / +13.5 | +191.6 / 0 / +8.6 | +262.8 / 0 / +5.1 |
+| 1.25 GHz, func | +79.4 / 0 / +26.0 | +168.5 / 0 / +15.2 | +205.4 / 0 / +8.5 |
+| 1.25 GHz, shift and capture | +623.6 / 0 / +26.0 | +663.6 / 0 / +15.2 | +685.4 / 0 / +8.5 |
+| 1.25 GHz, atspeed | +23.6 / 0 / +26.0 | +166.3 / 0 / +15.2 | +221.2 / 0 / +8.5 |
+
+The table gives WNS / TNS / hold in ps. Shift and capture share their
+worst paths, which are the AXI handshake's port-to-port paths at 40% of
+the shift period each way.
+
+Own-check misses and checks that did not run (details in the run record):
+
+- **1.25 GHz, transition coverage:** 88.34% against 90%, in
+  `signoff/pending`. The grade macro's transition grade finished within
+  its limit for the first time (3,971 s). Of its faults, 32,851 are
+  untestable under the protocol and the row's pin rules, and the tests of
+  7,392 are over the launch-switching bound even with the capture fill.
+  Since the grade failed, the grade's test views and the four simulations
+  that read them ran by hand after it, on the same build.
+- **Both products:** the second transition grade (`transition_repeat_vsma`)
+  did not run, since it waits for the first, which ran again after the
+  release run.
+- **1.125 GHz, transition coverage:** 90.17% meets the 90% target by 0.17
+  points.
+
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 1,137 s (19.0
+minutes) at `ea8ca82`, while the grade's release bars and a pattern
+simulation ran beside it. The commits after it are records and documents.
 
 ## Release 2.1
 
@@ -110,7 +197,8 @@ The grade's ECO pads 13 of the 273 load-bus inputs for hold (98 in
 release 2.0). The routed layout reads the unpadded inputs' hold at most
 4.9 ps worse than the ECO's estimate, with 17.4 ps left at the worst input.
 
-Own-check misses of this run (details in the run record):
+Own-check misses of this run, which release 2.2 mends (details in the run
+record):
 
 - **1.125 GHz, band-to-tile offset:** the tile registers of `u_tile_3`
   clock up to +29.1 ps after the band registers that launch into them at
@@ -716,26 +804,27 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Both tables come from the release 2.1 run: `make signoff` from a clean
-checkout of `9e7b244` for the layouts, hand-off views, whole sign-off runs
-and own checks, and `signoff run --release` at the release commit
-`9e1e905` on those layouts ([runs/release_2_1.rst](runs/release_2_1.rst)).
-Slacks are sign-off's. The tiles are release 1.5's layouts, and their
-figures are this run's. On the same GDS, this machine's sign-off gives the
-tile's shift setup as +861 ps, where release 2.0's table gave +1,324 ps,
-and its cell area 0.2% higher.
+Both tables come from the release 2.2 run: `make signoff` from a clean
+checkout of `9f61919` for the layouts, hand-off views, whole sign-off runs
+and own checks, the fault grades and the checks that read their patterns
+again at `5f6ea39` on the same build, and `signoff run --release` at the
+release commit `d61dd32` on those layouts
+([runs/release_2_2.rst](runs/release_2_2.rst)). Slacks are sign-off's. The
+tiles are release 1.5's layouts, and their figures are this run's. On the
+same GDS, this machine's sign-off gives the tile's shift setup as +861 ps,
+where release 2.0's table gave +1,324 ps, and its cell area 0.2% higher.
 
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS with `--release` (30 checks, four modes); the whole run passed all but the record, then release 2.0's |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS (30 checks, four modes; `--release` the same) |
 | core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +128.9 ps; flat over both levels +37.7 ps |
 | Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.1 ps; flat +5.1 ps |
 | Shift and capture, 250 MHz | 4 ns | setup +861.1 ps, hold +5.5 ps | setup +624.4 ps, hold +5.1 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +61.3, +191.4, +262.5 ps and hold +13.6, +8.8, +5.1 ps at SS, TT, FF; flat +37.7 ps at SS, hold +5.1 ps at FF; no register masked |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +60.2, +191.6, +262.8 ps and hold +13.5, +8.6, +5.1 ps at SS, TT, FF; flat +37.7 ps at SS, hold +5.1 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 424.7 ps, axi_clk 406.0 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 75.9 ps, axi_clk 17.4 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | **at most +29.1 ps at SS: missed** (tile 3), +19.0 ps at FF |
+| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 416.9 ps, axi_clk 406.0 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 68.0 ps, axi_clk 17.4 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | at most +20.3 ps at SS and +19.0 ps at FF |
 | Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.70%, 2.03% together |
 | SLVT share | at most 25% of cells | 6.3% | 1.5% at the top, 5.2% over the macro |
 | Tile utilization | 62% | 63.09% (own check, 61 to 64%) | |
@@ -743,15 +832,15 @@ and its cell area 0.2% higher.
 | Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; `vsma.lef` byte for byte release 1.5's, outline and 764 pins equal (`lef_compare`) |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.34%, 15,098 patterns |
-| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 82.75%, 23,517 patterns: missed |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 14,769 patterns |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 90.17%, 27,074 patterns |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
 | Memory self-test power at TT | at most the workload's | | 67.01 mW against 122.91 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +3.6, +5.4, +5.8 ps |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.5, +0.4 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
 | Four copies in a row | abut, time and work | | geometry PASS; setup +392.7 ps at SS, hold +72.6 ps at FF across each abutment; four RTL copies PASS |
 | DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 17,923 synthesized, 27,582 placed at the top; 118,327 in all |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 17,923 synthesized, 27,580 placed at the top; 118,308 in all |
 | Repair buffers at the top | 6,000 (own target) | | 4,154 and 699 port buffers, 4,853 together |
 | Power, workload run at TT | 125 mW (own target) | 6.48 mW | 122.9 mW: tiles 51.9, SRAMs 43.3, top clock tree 4.0, top logic 23.7, spares 0.1 |
 
@@ -759,46 +848,55 @@ The 1.25 GHz grade:
 
 | Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
 | --- | --- | --- | --- |
-| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS with `--release` (30 checks, four modes); the whole run passed all but the record, then release 2.0's |
-| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +77.5 ps; flat over both levels +36.8 ps |
-| Hold at FF, 8 ps | 0 ps | +6.4 ps | +8.0 ps; flat +6.4 ps |
-| Shift and capture, 250 MHz | 4 ns | setup +869.9 ps, hold +6.4 ps | setup +623.6 ps, hold +8.0 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +23.5, +164.1, +218.9 ps and hold +26.3, +15.2, +8.0 ps at SS, TT, FF; flat +9.2 ps at SS, hold +6.4 ps at FF; no register masked |
+| Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS (30 checks, four modes; `--release` the same) |
+| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +79.4 ps; flat over both levels +36.8 ps |
+| Hold at FF, 8 ps | 0 ps | +6.4 ps | +8.5 ps; flat +6.4 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +869.9 ps, hold +6.4 ps | setup +623.6 ps, hold +8.5 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +23.6, +166.3, +221.2 ps and hold +26.0, +15.2, +8.5 ps at SS, TT, FF; flat +9.3 ps at SS, hold +6.4 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 439.1 ps, axi_clk 386.1 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 6.5 ps | core_clk **91.9 ps: over the own target of 80 ps**, axi_clk 17.9 ps at SS over both levels |
-| Tile registers against the band registers that feed them | within 25 ps | | at most +14.2 ps at SS and +18.1 ps at FF |
+| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 420.3 ps, axi_clk 386.1 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 6.5 ps | core_clk 73.7 ps, axi_clk 17.9 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps | | at most +17.4 ps at SS and +18.1 ps at FF |
 | Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.73%, 2.07% together |
 | SLVT share | at most 25% of cells | 2.9% | 3.5% at the top, 3.0% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
 | Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.8 um of a cluster |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 99.89%, 1,062 patterns | 96.99%, 16,290 patterns: missed, listed in `signoff/pending` |
-| Transition coverage, launch on capture at 800 ps | 90% (own target) | 96.27%, 1,936 patterns | not run, since the stuck-at grade failed |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 1,107 patterns | 98.24%, 16,830 patterns |
+| Transition coverage, launch on capture at 800 ps | 90% (own target) | 97.43%, 2,008 patterns | **88.34%, 28,659 patterns: missed**, listed in `signoff/pending` |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists at 800 ps; 20,486 cycles, 16.39 us |
-| Memory self-test power at TT | at most the workload's | | 74.40 mW against 135.59 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +1.0, +0.6, +0.6 ps |
+| Memory self-test power at TT | at most the workload's | | 74.38 mW against 135.56 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +2.6, +3.1, +2.7 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +279.7 ps at SS, hold +72.8 ps at FF across each abutment; four RTL copies PASS |
-| Repair buffers at the top | 6,000 (own target) | | 5,311 and 698 port buffers, **6,009 together: missed by 9** |
+| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +298.6 ps at SS, hold +72.1 ps at FF across each abutment; four RTL copies PASS |
+| Repair buffers at the top | 6,000 (own target) | | 5,250 and 698 port buffers, 5,948 together |
 | Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.6 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.5, top logic 26.7, spares 0.1 |
 
 ## Status
 
 All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
-two, sign off with the `signoff` command in the release 2.1 run, both
+two, sign off with the `signoff` command in the release 2.2 run, both
 macros in four modes, and the project's own checks are given in that
 release's record. The tile RTL and both outlines are frozen (specification,
 RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
 carries release 1.3.1's change in the sources in place, release 2.1 mends
 the test's handling of channel-scale pushes, and both products keep
-release 1.5's tile layouts, outlines and pins. `signoff/pending` lists the
-grade macro's stuck-at coverage, which three attempts missed in release
-2.0.
+release 1.5's tile layouts, outlines and pins. Release 2.2 mends the own
+checks that release 2.1's new top layouts missed. `signoff/pending` lists
+the grade macro's transition coverage, whose grade finished within its
+limit for the first time in release 2.2.
 
 Closed since the first sign-off:
 
+- The ECO leaves clock pins within their tolerance as they are, takes a
+  late tile's pin buffer out, and the grade's ECO takes out hold buffers
+  with 60 ps of hold to spare, so both tops meet the band-to-tile offset,
+  skew and repair-buffer targets again (release 2.2).
+- A solver test over the launch-switching bound loads its free flops with
+  their captures, which brings the grade macro's stuck-at coverage to
+  98.24%, over the 98% that three attempts had missed in release 2.0
+  (release 2.2, run test-04).
 - A channel-scale push sampled during the memory self-test enters the
   queue, so a loader that keeps the loader rule loses no set while a test
   runs (release 2.1, review finding AE).
@@ -863,29 +961,24 @@ Closed since the first sign-off:
 
 Open:
 
-- Release 2.1's own checks miss in both products, each listed under
-  Release 2.1 and in the run record with its cause: the 1.125 GHz macro's
-  band-to-tile offset (+29.1 ps against the plan's 25 ps) and transition
-  coverage (82.75% against 90%, with five times release 2.0's tests over
-  the launch-switching bound, for a reason not yet found), and the grade
-  macro's stuck-at coverage (96.99% against 98%, in `signoff/pending`),
-  its repair buffers (6,009 against 6,000), and the checks that wait for
-  its stuck-at grade, which did not run. The self-test's logic adds
-  transition faults that the launch-on-capture protocol under the row's
-  pin rules cannot reach, and more than doubles the faults left to the
-  solver, so the macro transition grades take most of their limit or
-  more.
-- The second transition grade was not run in release 2.0 or 2.1. On release
-  1.5's netlist it gave a pattern file byte for byte equal to the first
-  (20,855 patterns, 3,498 s at four threads).
-- Margins are thin at the grade's top: flat atspeed setup +9.2 ps at SS,
-  core_clk skew 91.9 ps at SS against the project's 80 ps, 6,009 repair and
-  port buffers against 6,000, and 1.73% of IR drop against 2%.
+- The 1.25 GHz macro's transition coverage is 88.34% against the
+  project's 90% (`signoff/pending`), and the 1.125 GHz macro's 90.17% is
+  only just over it. The self-test's logic adds transition faults that the
+  launch-on-capture protocol under the row's pin rules cannot reach, and
+  more than doubles the faults left to the solver, so the macro transition
+  grades take most of their 90-minute limit (3,589 and 3,971 s in release
+  2.2).
+- The second transition grade was not run in releases 2.0 to 2.2. On
+  release 1.5's netlist it gave a pattern file byte for byte equal to the
+  first (20,855 patterns, 3,498 s at four threads).
+- Margins are thin at the grade's top: flat atspeed setup +9.3 ps at SS,
+  5,948 repair and port buffers against 6,000, and 1.73% of IR drop
+  against 2%.
 - The flow's timer gives no slew to a net that every mode holds constant,
   such as the scan-enable and scan-mode trees, so only the grade's ECO
   sizes those trees for slew (release 2.1). Sign-off judges every net: the
   1.125 GHz macro's worst slew is 0.241 ns against 0.32 ns.
-- INFO.REV reads 2 in releases 2.0 and 2.1, so software cannot tell by the
+- INFO.REV reads 2 in releases 2.0 to 2.2, so software cannot tell by the
   register whether channel-scale pushes survive a self-test.
 - Sign-off's mutant draw put no mutant on the load-port lines that release
   2.1 changed. Each half of the change, reverted by hand, fails the bench.
