@@ -73,6 +73,44 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 
+# Parts of the special wires and their vias that lie beyond the die, by
+# layer, in microns
+proc outside_shapes {block dbu} {
+  set die [$block getDieArea]
+  set west [$die xMin]
+  set south [$die yMin]
+  set east [$die xMax]
+  set north [$die yMax]
+  set outside {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach shape $shapes {
+          set layer [[$shape getTechLayer] getName]
+          set x0 [$shape xMin]
+          set y0 [$shape yMin]
+          set x1 [$shape xMax]
+          set y1 [$shape yMax]
+          set parts {}
+          if {$y0 < $south} { lappend parts [list $x0 $y0 $x1 [expr {min($y1, $south)}]] }
+          if {$y1 > $north} { lappend parts [list $x0 [expr {max($y0, $north)}] $x1 $y1] }
+          if {$x0 < $west} { lappend parts [list $x0 $y0 [expr {min($x1, $west)}] $y1] }
+          if {$x1 > $east} { lappend parts [list [expr {max($x0, $east)}] $y0 $x1 $y1] }
+          foreach part $parts {
+            dict set outside $layer [lmap value $part { expr {double($value) / $dbu} }] 1
+          }
+        }
+      }
+    }
+  }
+  set result {}
+  foreach layer [lsort [dict keys $outside]] {
+    dict set result $layer [lsort [dict keys [dict get $outside $layer]]]
+  }
+  return $result
+}
+
 # Clip the obstructions to the die. The writer blocks each layer a little
 # beyond the die's edge, which shuts in the pins that end on the edge, so
 # that a level above cannot reach them. A level that abuts its neighbours
@@ -103,6 +141,27 @@ if {$corner eq "SS"} {
     }
     lappend clipped $line
   }
+
+  # Block the grid's metal and cuts that the level draws beyond its die, on
+  # their own shapes. The clipping above leaves them out, and a level above
+  # would otherwise route closer to them than the kit's spacing allows.
+  if {[info exists ::env(ABSTRACT_OUTSIDE_SHAPES)] && $::env(ABSTRACT_OUTSIDE_SHAPES)} {
+    set outside [outside_shapes [ord::get_db_block] $dbu]
+    set index [lsearch -regexp $clipped {^\s*OBS\s*$}]
+    if {$index < 0} {
+      error "the abstract of $design has no obstructions to add to"
+    }
+    set added {}
+    dict for {layer rectangles} $outside {
+      lappend added "    LAYER $layer ;"
+      foreach rectangle $rectangles {
+        lappend added [format "     RECT  %g %g %g %g ;" {*}$rectangle]
+      }
+    }
+    set clipped [linsert $clipped [expr {$index + 1}] {*}$added]
+    puts "abstract: [llength $added] lines of obstructions beyond the die on [join [dict keys $outside]]"
+  }
+
   set channel [open $folder/$design.lef w]
   puts -nonewline $channel [join $clipped \n]
   close $channel
