@@ -27,6 +27,7 @@ include flow/layers.mk
 include flow/test_views.mk
 include flow/pattern_sim.mk
 include flow/mbist.mk
+include flow/spacing.mk
 
 # Synthesis of both levels
 synth:
