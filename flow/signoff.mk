@@ -67,10 +67,10 @@ signoff-runs:
 	$(SIGNOFF) $(TOP_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
 	exit $$status
 
-# Every file of the hand-off must equal release 2.2's manifest. Without
+# Every file of the hand-off must equal release 2.3's manifest. Without
 # that manifest, the tile's views are held to release 1.5's, which are
 # release 1.3.1's, and the macro's files are listed without being judged.
-PRODUCT_MANIFEST = releases/release_2_2_manifest.txt
+PRODUCT_MANIFEST = releases/release_2_3_manifest.txt
 PRODUCT_TILE_MANIFEST = releases/release_1_3_1_manifest.txt
 handoff_reference = $(if $(wildcard $(1)),HANDOFF_REFERENCE=$(1),HANDOFF_REFERENCE=$(2) \
   HANDOFF_EQUAL="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)_$(corner).spef)")
