@@ -96,6 +96,18 @@ load-bus pins, which connect directly, and at the M8 straps, which continue
 across the edge at the same offsets. The M9 straps are spaced evenly over
 the width, so their pitch runs on unchanged across the row.
 
+The tile rows reach the north and south edges, and the tiles' grid metal
+runs a little beyond them: the edge rails by 9 nm on M1 and M2, and the
+via stacks under the tiles' M5 straps by 17 nm on M3, 12 nm on M4 and
+23 nm on M5, every 5.4 um along each tile. The cells of the edge rows
+reach up to 22 nm beyond on their base layers, as at any row's edge.
+``vsma.lef`` keeps release 1.5's obstructions, which end at the outline,
+so it does not show these shapes. Keep the chip's own wires on M1 to M5 at
+least 50 nm from the north and south edges, which covers the overhang and
+each layer's least spacing. Inside the macro, the top's router sees them
+through the tile's abstract, and own check ``metal_spacing_vsma`` measures
+every gap of ``vsma.gds``.
+
 Power
 -----
 

@@ -741,6 +741,12 @@ The M8 straps sit at the same offsets in each copy, so that they line up
 across abutted copies. The tile grid joins the top grid through M7. The
 SRAMs' M4 rails are crossed by M5 straps.
 
+The tile's M5 straps land on its edge rails, whose via stacks reach up to
+23 nm beyond the tile's outline on M3 to M5. The tile's abstract carries
+those shapes as obstructions, so that the top routes at least each
+layer's least spacing from them. Every metal gap of both levels' GDS is
+measured against that spacing over the whole die.
+
 Static IR drop is limited to 3% per rail, divided between the levels because
 their drops add. The tile is allowed 1% from its pins to its cells, and the
 top 2% from the macro pins to the tile pins and the band's cells.

@@ -961,6 +961,21 @@ Closed since the first sign-off:
 
 Open:
 
+- Sign-off's drc reads 36 windows or a fifth of a large die, and on ASAP7
+  it runs the flow's deck, which leaves out M1 to M3 spacing for any shape
+  with an edge of 36 nm or less, and every line end is such an edge. It
+  passed both macros of release 2.2 with M3 line ends 14 nm from the
+  tiles' grid vias. The sign-off command can't serve that part of the
+  check, and no `tool:` row can stand in `signoff/pending`, because sign-off
+  passes the item. The own checks `metal_spacing_vsma_tile` and
+  `metal_spacing_vsma` stand in: they measure every gap on M1 to M9 over
+  the whole die, line ends and corners included, against each layer's
+  least spacing (18 nm on M1 to M3). The kit's larger spacings between
+  short edges (25 to 31 nm on M1 to M3) are not measured.
+- The tiles' grid metal reaches up to 23 nm beyond the macro's north and
+  south edges on M3 to M5, and 9 nm on M1 and M2, and `vsma.lef`, held to
+  release 1.5's, does not show it. The integration notes ask the chip to
+  keep its wires on M1 to M5 at least 50 nm from those edges.
 - The 1.25 GHz macro's transition coverage is 88.34% against the
   project's 90% (`signoff/pending`), and the 1.125 GHz macro's 90.17% is
   only just over it. The self-test's logic adds transition faults that the
@@ -1097,6 +1112,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. `own-mbist_power` runs sign-off's power check on both levels with the bench's self-test run (`MBIST_RUN`) and fails when the macro takes more than in the workload. |
+| `make metal-spacing-cases` | The metal spacing check on a top M3 line end 14 nm from a mirrored block's pad, which must fail, on one 18 nm away, which must pass, and on a missing file. CI runs it. |
 | `make lef-compare-cases`, `make mbist-power-cases` | The LEF comparison on release 1.5's abstract, as it is and with one pin moved, and the self-test power check on small runs over the workload and from another run. CI runs them. |
 | `make top-buffer-classes` | The top's repair buffers in its final layout, by the repair that placed them and by the class of net that they drive. |
 | `make power-parts` | Power at the TT workload by part of the macro and by unit of the tile, from each level's sign-off run, with the SRAMs' clock pins and enables (runs/power_01_parts.rst). |
