@@ -2,6 +2,20 @@
 
 set ::clock_tree_built 1
 source flow/common/scenes.tcl
+
+# Time the modes that only the ECO reads at the slow corner alone, for
+# setup. Their hold is that of the modes above.
+if {[info exists ::env(ECO_SETUP_MODES)]} {
+  set slow [lindex $corners 0]
+  foreach sdc $::env(ECO_SETUP_MODES) {
+    set mode [regsub "^${design}_" [file rootname [file tail $sdc]] ""]
+    set_mode $mode
+    define_scene ${mode}_$slow -mode $mode -liberty [corner_libraries $slow]
+    estimate_parasitics -placement
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+  }
+}
 set block [ord::get_db_block]
 
 # Time the routed layout on extracted wires: sign-off's parasitics of each
@@ -62,11 +76,16 @@ puts "ECO: mending [join [concat $found [expr {$tuned ? [list "$tuned tuned by t
 # Free the rows
 remove_fillers
 
-# Repair on the extracted wires, where anything misses
+# Repair on the extracted wires what misses, and only that, since a hold
+# repair at the margins can add dozens of buffers where sign-off passes
 global_route -start_incremental
-if {[llength $found]} {
+if {[lsearch -glob $found "* violations"] >= 0} {
   repair_design
+}
+if {[lsearch -glob $found "* setup *"] >= 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+if {[lsearch -glob $found "* hold *"] >= 0} {
   repair_hold
 }
 

@@ -21,8 +21,13 @@ BLOCK_GDS = build/vsma_tile_1250/final.gds
 # clocks are tuned, sizes the scan-enable and scan-mode trees for slew, and
 # takes out hold buffers with ample hold left (see the script)
 export ECO_TUNE_TCL = flow/vsma_1250/eco_tune.tcl
+# The ECO also times the atspeed mode's setup at SS, which the earlier
+# stages leave out. Its AXI register paths run on core_clk there, and one
+# came within 15 ps of the period at sign-off, and 0.3 ps over in flat
+# timing.
+export ECO_SETUP_MODES = constraints/1250/vsma_atspeed.sdc
 export INPUT_HOLD_MARGIN = 20
 export INPUT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 export ECO_SLEW_MARGIN = 10
 export HOLD_RECOVER_SLACK = 60
-ECO_FILES = $(ECO_TUNE_TCL) flow/vsma/tile_clock_sizes.tcl $(CTS_FILES)
+ECO_FILES = $(ECO_TUNE_TCL) flow/vsma/tile_clock_sizes.tcl $(CTS_FILES) constraints/1250/vsma_atspeed.sdc
