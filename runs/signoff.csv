@@ -14,19 +14,19 @@ vsma,synth_cells,17923
 vsma,timed_endpoints,88009
 vsma,wire_length_um,746261
 vsma_1250,bench_macs_per_cycle,768
-vsma_1250,cell_area_um2,4637.13
+vsma_1250,cell_area_um2,4637.14
 vsma_1250,core_area_um2,20843
 vsma_1250,die_area_um2,46593
 vsma_1250,excepted_endpoints,102
 vsma_1250,exceptions,16
-vsma_1250,hold_slack_ns,0.007651
+vsma_1250,hold_slack_ns,0.007667
 vsma_1250,max_delays_ns,2.4
 vsma_1250,period_ns,0.8
 vsma_1250,power_mw,135.536
-vsma_1250,setup_slack_ns,0.014298
+vsma_1250,setup_slack_ns,0.024990
 vsma_1250,synth_cells,17956
 vsma_1250,timed_endpoints,88009
-vsma_1250,wire_length_um,753263
+vsma_1250,wire_length_um,753258
 vsma_tile,bench_macs_per_cycle,768
 vsma_tile,cell_area_um2,1732.83
 vsma_tile,core_area_um2,2752.7
