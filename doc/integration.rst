@@ -388,7 +388,7 @@ A core reset aborts the test, and an AXI reset does not.
 
 The test enables all nine SRAMs in every cycle. Its power at TT, from the
 bench's self-test run, is 67.0 mW against the workload's 122.9 mW at
-1.125 GHz, and 74.4 against 135.6 mW at 1.25 GHz (release 2.2 run), lower
+1.125 GHz, and 74.4 against 135.5 mW at 1.25 GHz (release 2.3 run), lower
 because the tiles are idle. A row of four copies
 under test together therefore stays within the supply that you size for
 the workload.
@@ -434,8 +434,8 @@ budgets that follow from them and the figures below.
 ``make grade-handoff RUN=NAME`` gathers the grade's views into
 ``build/handoff_1250``, with the same files and manifest as the 1.125 GHz
 product, and ``make signoff`` builds them with its release run. ``make
-grade-handoff-compare`` holds every file to release 2.2's grade
-manifest, ``releases/release_2_2_grade_manifest.txt``. Without it, the
+grade-handoff-compare`` holds every file to release 2.3's grade
+manifest, ``releases/release_2_3_grade_manifest.txt``. Without it, the
 tile's views are held to release 1.4's grade manifest,
 ``releases/release_1_4_grade_manifest.txt``, and the macro's files are
 listed without being judged. The own check ``lef_compare``

@@ -676,6 +676,18 @@ final layout.
      - 0
      - 4588, 4638
      - ``release_2_2.rst``
+   * - release-2.3
+     - vsma, vsma_1250
+     - final (both tops laid out again on the tile abstract that blocks the
+       grid metal beyond the tile's outline; the grade's ECO times its
+       atspeed setup)
+     - 62.4, 25.0
+     - 0
+     - 5.3, 7.7
+     -
+     - 0
+     - 4581, 4637
+     - ``release_2_3.rst``
 
 Release runs
 ------------
@@ -715,4 +727,4 @@ on their own, ``build/handoff/MANIFEST.txt`` as
 ``releases/release_X_Y_manifest.txt`` and ``build/handoff_1250/MANIFEST.txt``
 as ``releases/release_X_Y_grade_manifest.txt``, and names them in
 ``PRODUCT_MANIFEST`` and ``GRADE_MANIFEST``. Every file of a later build
-must then equal them. Release 2.2's are the current ones.
+must then equal them. Release 2.3's are the current ones.

@@ -26,11 +26,72 @@ release 2.1 lets channel-scale pushes through while that test runs.
 
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
-The pictures are the final layouts of the release 2.2 run, drawn by
+The pictures are the final layouts of the release 2.3 run, drawn by
 `flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
 IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
 down), and the row of four, drawn by `scripts/row_picture.py` (`make
 row-picture`) from that run's hand-off.
+
+## Release 2.3
+
+Release 2.3 mends M3 spacing at the tiles' pin edges in both products. The
+tile's power grid lands its M5 straps on the edge rails with via stacks that
+reach up to 23 nm past the tile's outline (17 nm on M3). The tile's abstract
+clipped them away, so the top's router ran M3 line ends up to 14 nm from
+them, against the kit's 18 nm, at three places in the 1.125 GHz macro and
+two in the grade. Sign-off's drc passed both, since it reads 96 of the
+macro's 480 windows and its deck skips M1 to M3 spacing beside short edges.
+Its run record is [runs/release_2_3.rst](runs/release_2_3.rst).
+
+- **Tile abstract:** the tile's LEF now carries the grid's shapes beyond
+  its outline as obstructions, and both tops are laid out again on it. Both
+  tiles keep release 1.5's GDS, and both `vsma.lef` files stay byte for
+  byte release 1.5's.
+- **Metal spacing:** own checks `metal_spacing_vsma_tile` and
+  `metal_spacing_vsma` measure every gap on M1 to M9 of each level's GDS
+  over the whole die, line ends and corners included. They found the five
+  places on release 2.2's layouts, rebuilt here with release 2.2's digests,
+  and none on release 2.3's.
+- **Grade ECO:** the grade's new layout met sign-off's atspeed setup by
+  14.3 ps and missed the flat check by 0.3 ps on an AXI register path that
+  no stage of the flow timed. The grade's ECO now times the atspeed mode's
+  setup at SS, and each ECO repair runs only for what misses. Sign-off's
+  atspeed setup at SS is now +25.0 ps.
+
+The release commit is `f3b9e33`. The layouts, hand-offs and whole
+sign-off runs come from `make signoff` in a clean checkout of `a86d145`,
+and the grade's top from its ECO onward at `a38651b`.
+
+| Level | Whole run | `--release` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 59 of 59 pass (1.125 GHz) |
+| `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 52 of 59 pass, five more by hand (1.25 GHz) |
+| `vsma_1250` | SIGNOFF PASS, 30 checks, four modes (`a38651b`) | SIGNOFF PASS, 30 checks (`f3b9e33`) | |
+
+| Product, mode | SS | TT | FF |
+| --- | --- | --- | --- |
+| 1.125 GHz, func | +124.5 / 0 / +11.0 | +219.1 / 0 / +11.6 | +241.1 / 0 / +5.3 |
+| 1.125 GHz, shift and capture | +622.6 / 0 / +10.7 | +663.5 / 0 / +11.9 | +685.5 / 0 / +5.3 |
+| 1.125 GHz, atspeed | +62.4 / 0 / +10.7 | +191.8 / 0 / +11.9 | +262.4 / 0 / +5.3 |
+| 1.25 GHz, func | +79.1 / 0 / +25.6 | +169.2 / 0 / +14.1 | +205.7 / 0 / +7.7 |
+| 1.25 GHz, shift and capture | +624.0 / 0 / +25.6 | +663.9 / 0 / +14.1 | +685.7 / 0 / +7.7 |
+| 1.25 GHz, atspeed | +25.0 / 0 / +25.6 | +167.1 / 0 / +14.1 | +221.7 / 0 / +7.7 |
+
+The table gives sign-off's WNS / TNS / hold in ps.
+
+Own-check misses and checks that did not run (details in the run record):
+
+- **1.25 GHz, transition coverage:** 88.34% against 90%, as in release
+  2.2, in `signoff/pending`. Of its faults, 32,851 are untestable under
+  the protocol and the row's pin rules, and the tests of 7,396 are over the
+  launch-switching bound. The grade's test views and the four simulations
+  that read them wait for that grade, so they ran by hand after it on the
+  same build.
+- **1.25 GHz:** the second transition grade (`transition_repeat_vsma`)
+  did not run, since it waits for the first, which failed.
+- **1.125 GHz:** every own check passed, the second transition grade among
+  them, with 90.17% transition coverage against 90%.
 
 ## Release 2.2
 
@@ -804,12 +865,11 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Both tables come from the release 2.2 run: `make signoff` from a clean
-checkout of `9f61919` for the layouts, hand-off views, whole sign-off runs
-and own checks, the fault grades and the checks that read their patterns
-again at `5f6ea39` on the same build, and `signoff run --release` at the
-release commit `d61dd32` on those layouts
-([runs/release_2_2.rst](runs/release_2_2.rst)). Slacks are sign-off's. The
+Both tables come from the release 2.3 run: `make signoff` from a clean
+checkout of `a86d145` for the layouts, hand-off views, whole sign-off runs
+and own checks, the grade's top from its ECO onward at `a38651b`, and
+`signoff run --release` on those layouts
+([runs/release_2_3.rst](runs/release_2_3.rst)). Slacks are sign-off's. The
 tiles are release 1.5's layouts, and their figures are this run's. On the
 same GDS, this machine's sign-off gives the tile's shift setup as +861 ps,
 where release 2.0's table gave +1,324 ps, and its cell area 0.2% higher.
@@ -817,31 +877,31 @@ where release 2.0's table gave +1,324 ps, and its cell area 0.2% higher.
 | Target (requirements) | Limit | Tile | Macro |
 | --- | --- | --- | --- |
 | Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS (30 checks, four modes; `--release` the same) |
-| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +128.9 ps; flat over both levels +37.7 ps |
-| Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.1 ps; flat +5.1 ps |
-| Shift and capture, 250 MHz | 4 ns | setup +861.1 ps, hold +5.5 ps | setup +624.4 ps, hold +5.1 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +60.2, +191.6, +262.8 ps and hold +13.5, +8.6, +5.1 ps at SS, TT, FF; flat +37.7 ps at SS, hold +5.1 ps at FF; no register masked |
+| core_clk setup at SS, 5% OCV, 27 ps | 889 ps | +37.7 ps | +124.5 ps; flat over both levels +37.7 ps |
+| Hold at FF, 8 ps | 0 ps | +5.5 ps | +5.3 ps; flat +5.3 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +861.1 ps, hold +5.5 ps | setup +622.6 ps, hold +5.3 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +62.4, +191.8, +262.4 ps and hold +10.7, +11.9, +5.3 ps at SS, TT, FF; flat +37.7 ps at SS, hold +5.3 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 416.9 ps, axi_clk 406.0 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 9.0 ps | core_clk 68.0 ps, axi_clk 17.4 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps (plan) | | at most +20.3 ps at SS and +19.0 ps at FF |
-| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.70%, 2.03% together |
-| SLVT share | at most 25% of cells | 6.3% | 1.5% at the top, 5.2% over the macro |
+| Clock insertion from each pin | at most 595 ps | 179.2 ps at SS | core_clk 416.3 ps, axi_clk 406.4 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 9.0 ps | core_clk 67.3 ps, axi_clk 17.3 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps (plan) | | at most +22.4 ps at SS and +17.2 ps at FF |
+| Static IR drop | 1% tile, 2% top, 3% together | 0.33% | 1.71%, 2.04% together |
+| SLVT share | at most 25% of cells | 6.3% | 1.0% at the top, 5.1% over the macro |
 | Tile utilization | 62% | 63.09% (own check, 61 to 64%) | |
-| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.81% of the top's 4,588 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
+| Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.81% of the top's 4,581 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
 | Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; `vsma.lef` byte for byte release 1.5's, outline and 764 pins equal (`lef_compare`) |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 14,769 patterns |
-| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 90.17%, 27,074 patterns |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 14,824 patterns |
+| Transition coverage, launch on capture at 889 ps | 90% (own target) | 98.24%, 1,443 patterns | 90.17%, 27,020 patterns; the second grade gives the same patterns |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists; 20,486 cycles, 18.21 us |
-| Memory self-test power at TT | at most the workload's | | 67.01 mW against 122.91 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +0.9, +0.5, +0.4 ps |
+| Memory self-test power at TT | at most the workload's | | 66.97 mW against 122.93 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +1.0, -0.6, +0.4 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row | abut, time and work | | geometry PASS; setup +392.7 ps at SS, hold +72.6 ps at FF across each abutment; four RTL copies PASS |
-| DRC, LVS, router | no fault beyond a stock block's | 0 | 0 |
-| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 17,923 synthesized, 27,580 placed at the top; 118,308 in all |
-| Repair buffers at the top | 6,000 (own target) | | 4,154 and 699 port buffers, 4,853 together |
+| Four copies in a row | abut, time and work | | geometry PASS; setup +387.6 ps at SS, hold +70.1 ps at FF across each abutment; four RTL copies PASS |
+| DRC, LVS, router | no fault beyond a stock block's | 0; own metal spacing over the whole die: no gap under each layer's least spacing | 0; own metal spacing: the same |
+| Cells | about 26,000 a tile, 223,000 in all | 9,634 synthesized, 11,341 placed | 17,923 synthesized, 27,539 placed at the top; 118,267 in all |
+| Repair buffers at the top | 6,000 (own target) | | 4,118 and 699 port buffers, 4,817 together |
 | Power, workload run at TT | 125 mW (own target) | 6.48 mW | 122.9 mW: tiles 51.9, SRAMs 43.3, top clock tree 4.0, top logic 23.7, spares 0.1 |
 
 The 1.25 GHz grade:
@@ -849,46 +909,52 @@ The 1.25 GHz grade:
 | Target | Limit | Tile (`vsma_tile_1250`) | Macro (`vsma_1250`) |
 | --- | --- | --- | --- |
 | Sign-off command | `SIGNOFF PASS` | PASS (28 checks; `--release` the same) | PASS (30 checks, four modes; `--release` the same) |
-| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +79.4 ps; flat over both levels +36.8 ps |
-| Hold at FF, 8 ps | 0 ps | +6.4 ps | +8.5 ps; flat +6.4 ps |
-| Shift and capture, 250 MHz | 4 ns | setup +869.9 ps, hold +6.4 ps | setup +623.6 ps, hold +8.5 ps |
-| Atspeed, launch and capture one core period apart | setup and hold met | | setup +23.6, +166.3, +221.2 ps and hold +26.0, +15.2, +8.5 ps at SS, TT, FF; flat +9.3 ps at SS, hold +6.4 ps at FF; no register masked |
+| core_clk setup at SS, 5% OCV, 27 ps | 800 ps | +37.1 ps | +79.1 ps; flat over both levels +36.8 ps |
+| Hold at FF, 8 ps | 0 ps | +6.4 ps | +7.7 ps; flat +6.4 ps |
+| Shift and capture, 250 MHz | 4 ns | setup +869.9 ps, hold +6.4 ps | setup +624.0 ps, hold +7.7 ps |
+| Atspeed, launch and capture one core period apart | setup and hold met | | setup +25.0, +167.1, +221.7 ps and hold +25.6, +14.1, +7.7 ps at SS, TT, FF; flat +25.0 ps at SS, hold +6.4 ps at FF; no register masked |
 | Throughput, workload run | 768 MACs per cycle | 768 | 768 |
-| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 420.3 ps, axi_clk 386.1 ps at SS over both levels |
-| Skew per domain | at most 100 ps | 6.5 ps | core_clk 73.7 ps, axi_clk 17.9 ps at SS over both levels (own target 80 ps) |
-| Tile registers against the band registers that feed them | within 25 ps | | at most +17.4 ps at SS and +18.1 ps at FF |
+| Clock insertion from each pin | at most 595 ps | 180.5 ps | core_clk 420.7 ps, axi_clk 386.1 ps at SS over both levels |
+| Skew per domain | at most 100 ps | 6.5 ps | core_clk 74.1 ps, axi_clk 17.8 ps at SS over both levels (own target 80 ps) |
+| Tile registers against the band registers that feed them | within 25 ps | | at most +17.8 ps at SS and +19.1 ps at FF |
 | Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.73%, 2.07% together |
 | SLVT share | at most 25% of cells | 2.9% | 3.5% at the top, 3.0% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
 | Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.8 um of a cluster |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
-| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 1,107 patterns | 98.24%, 16,830 patterns |
-| Transition coverage, launch on capture at 800 ps | 90% (own target) | 97.43%, 2,008 patterns | **88.34%, 28,659 patterns: missed**, listed in `signoff/pending` |
+| Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 1,107 patterns | 98.24%, 16,831 patterns |
+| Transition coverage, launch on capture at 800 ps | 90% (own target) | 97.43%, 2,008 patterns | **88.34%, 28,632 patterns: missed**, listed in `signoff/pending` |
 | Memory self-test | every fault class in every SRAM | | 45 of 45 pairs on the RTL and on the final netlists at 800 ps; 20,486 cycles, 16.39 us |
-| Memory self-test power at TT | at most the workload's | | 74.38 mW against 135.56 mW |
-| Liberty models at SS, TT, FF against the layout | within 10 ps | | +2.6, +3.1, +2.7 ps |
+| Memory self-test power at TT | at most the workload's | | 74.37 mW against 135.54 mW |
+| Liberty models at SS, TT, FF against the layout | within 10 ps | | +3.5, +4.5, +3.2 ps |
 | East load-bus pins against west | same offset and layer | | 273 of 273 pairs |
-| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +298.6 ps at SS, hold +72.1 ps at FF across each abutment; four RTL copies PASS |
-| Repair buffers at the top | 6,000 (own target) | | 5,250 and 698 port buffers, 5,948 together |
-| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.6 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.5, top logic 26.7, spares 0.1 |
+| Four copies in a row at 800 ps | abut, time and work | | geometry PASS; setup +303.2 ps at SS, hold +72.6 ps at FF across each abutment; four RTL copies PASS |
+| Repair buffers at the top | 6,000 (own target) | | 5,252 and 698 port buffers, 5,950 together |
+| Power, workload run at TT | 139 mW (own target, 125 mW scaled by the clock) | 7.03 mW | 135.5 mW: tiles 56.3, SRAMs 48.0, top clock tree 4.5, top logic 26.7, spares 0.1 |
+| DRC, LVS, router | no fault beyond a stock block's | 0; own metal spacing over the whole die: no gap under each layer's least spacing | 0; own metal spacing: the same |
 
 ## Status
 
 All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
-two, sign off with the `signoff` command in the release 2.2 run, both
+two, sign off with the `signoff` command in the release 2.3 run, both
 macros in four modes, and the project's own checks are given in that
 release's record. The tile RTL and both outlines are frozen (specification,
 RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
 carries release 1.3.1's change in the sources in place, release 2.1 mends
 the test's handling of channel-scale pushes, and both products keep
 release 1.5's tile layouts, outlines and pins. Release 2.2 mends the own
-checks that release 2.1's new top layouts missed. `signoff/pending` lists
+checks that release 2.1's new top layouts missed, and release 2.3 mends M3
+spacing at the tiles' pin edges. `signoff/pending` lists
 the grade macro's transition coverage, whose grade finished within its
 limit for the first time in release 2.2.
 
 Closed since the first sign-off:
 
+- The tile's abstract shows the grid metal that the tile draws beyond its
+  outline, so the tops keep each layer's spacing from it, and own checks
+  measure every metal gap of both levels' GDS over the whole die (release
+  2.3). The grade's ECO times its atspeed setup.
 - The ECO leaves clock pins within their tolerance as they are, takes a
   late tile's pin buffer out, and the grade's ECO takes out hold buffers
   with 60 ps of hold to spare, so both tops meet the band-to-tile offset,
@@ -981,19 +1047,20 @@ Open:
   only just over it. The self-test's logic adds transition faults that the
   launch-on-capture protocol under the row's pin rules cannot reach, and
   more than doubles the faults left to the solver, so the macro transition
-  grades take most of their 90-minute limit (3,589 and 3,971 s in release
-  2.2).
-- The second transition grade was not run in releases 2.0 to 2.2. On
-  release 1.5's netlist it gave a pattern file byte for byte equal to the
-  first (20,855 patterns, 3,498 s at four threads).
-- Margins are thin at the grade's top: flat atspeed setup +9.3 ps at SS,
-  5,948 repair and port buffers against 6,000, and 1.73% of IR drop
-  against 2%.
+  grades take up to 66 minutes of their 90-minute limit (3,589 and 3,971 s
+  in release 2.2, and 2,512 and 2,555 s in release 2.3).
+- The grade's second transition grade waits for its first, which misses,
+  and has not run in releases 2.0 to 2.3. The 1.125 GHz product's ran in
+  release 2.3 and gave a pattern file equal to the first (27,020
+  patterns), as it did on release 1.5's netlist.
+- Margins are thin at the grade's top: 5,950 repair and port buffers
+  against 6,000, and 1.73% of IR drop against 2%. Only its ECO times the
+  atspeed mode, at SS and for setup alone.
 - The flow's timer gives no slew to a net that every mode holds constant,
   such as the scan-enable and scan-mode trees, so only the grade's ECO
   sizes those trees for slew (release 2.1). Sign-off judges every net: the
   1.125 GHz macro's worst slew is 0.241 ns against 0.32 ns.
-- INFO.REV reads 2 in releases 2.0 to 2.2, so software cannot tell by the
+- INFO.REV reads 2 in releases 2.0 to 2.3, so software cannot tell by the
   register whether channel-scale pushes survive a self-test.
 - Sign-off's mutant draw put no mutant on the load-port lines that release
   2.1 changed. Each half of the change, reverted by hand, fails the bench.
@@ -1077,8 +1144,8 @@ tile's views to release 1.5's manifests while it lists the macro's files,
 which are new in revision 2. The macro is laid out again with the released
 outline, pins, tile and SRAM placements and spare cells, and its LEF must
 keep release 1.5's outline and pins (own check `lef_compare`). With release
-2.1's manifests committed (`releases/release_2_1_manifest.txt` and
-`releases/release_2_1_grade_manifest.txt`), every file of each hand-off
+2.3's manifests committed (`releases/release_2_3_manifest.txt` and
+`releases/release_2_3_grade_manifest.txt`), every file of each hand-off
 must equal them.
 
 To rebuild release 1.5, check out its commit `79d2422` in a clean clone and
@@ -1095,7 +1162,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make grade-tile-STAGE`, `make grade-top-STAGE` | One level of the grade up to a stage, as `make tile-STAGE`. |
 | `make grade-trial` | A routed tile timed at 800 ps, failing endpoints counted by register group (`TRIAL_BUILD`, release 1.3's tile by default; runs/grade_01_trial.rst). |
 | `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with the released grade manifest, as `make product-handoff-compare` does for the 1.125 GHz product. |
-| `make product-handoff-compare` | Compares `build/handoff` with release 2.1's manifest (`releases/release_2_1_manifest.txt`), file by file. Without that manifest it holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
+| `make product-handoff-compare` | Compares `build/handoff` with release 2.3's manifest (`releases/release_2_3_manifest.txt`), file by file. Without that manifest it holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
 | `make tile-check`, `make grade-tile-check` | Fails unless the product's tile GDS gives release 1.5's digest (`releases/release_1_5_tiles.txt`, which `make tile-manifest TILE_MANIFEST_BUILD=FOLDER` writes from a release's build folder). |
 | `make test-views`, `make grade-test-views` | Each product's test views in `build/test_views` and `build/test_views_1250`: the chain description, the STIL files of both sets for each strap value, the atspeed constraints and a manifest, read back into vectors for the serial simulation. They need the fault grades' pattern files (`make own-fault_grade_vsma own-transition_grade_vsma`). |
 | `make transition-cases`, `make views-cases`, `make pattern-cases` | The bad inputs of the transition grade, the test views and STIL reader, and both pattern simulations, each of which must fail for its stated reason. CI runs them. |
