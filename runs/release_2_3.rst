@@ -233,7 +233,11 @@ The grade's macro transition grade misses its target again::
 Its test views and the four simulations that read them wait for it, so
 they ran by hand after it on the same build (``make -o
 own-fault_grade_vsma -o own-transition_grade_vsma`` with the grade's
-settings): BYHAND. The second transition grade did not run. The row of
+settings), and pass: the test views (16 files), the serial stuck-at and
+transition sets (8,002 and 8,004 vectors), the self-test's 20,773 vectors
+at the pins and the parallel transition set (28,632 patterns, 1,193.8
+million bits), none wrong. With them the grade passes 57 of its 59 own
+checks. The second transition grade did not run. The row of
 four at 800 ps: setup +303.2 ps at SS and hold +72.6 ps at FF across each
 abutment. Liberty models within +4.5 ps.
 
@@ -283,7 +287,10 @@ across each abutment. Liberty models within +1.0 ps.
 CI
 --
 
-CI_LINE
+``bash .ci/run`` passed from a clean clone of ``0a05b0f`` with an empty
+HOME in 797 s, while the grade's pattern simulations ran beside it, and in
+885 s at ``e349d1f``, beside the release run's layouts. The commits after
+``0a05b0f`` are records and documents.
 
 Not checked
 -----------
@@ -294,3 +301,11 @@ Not checked
 - The tiles' grid metal reaches beyond the macro's north and south edges,
   and ``vsma.lef``, held to release 1.5's, does not show it. The
   integration notes ask the chip to keep its wires 50 nm from those edges.
+
+Integration figures
+-------------------
+
+``make integration-figures`` and ``make grade-integration-figures``
+(``RUN=release-2.3``, the grade's with ``NOT_RUN=transition_repeat_vsma``)
+wrote both figure pages from this run's records. The grade's page names
+``a38651b`` as the commit of its run, from its hand-off manifest.

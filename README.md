@@ -60,13 +60,15 @@ Its run record is [runs/release_2_3.rst](runs/release_2_3.rst).
 
 The release commit is `f3b9e33`. The layouts, hand-offs and whole
 sign-off runs come from `make signoff` in a clean checkout of `a86d145`,
-and the grade's top from its ECO onward at `a38651b`.
+and the grade's top from its ECO onward at `a38651b`. The release bars
+ran at `60273ba` for the first three levels, whose configurations and
+records are the same at `f3b9e33`, and at `f3b9e33` for `vsma_1250`.
 
 | Level | Whole run | `--release` | Own checks |
 | --- | --- | --- | --- |
 | `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 59 of 59 pass (1.125 GHz) |
 | `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
-| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 52 of 59 pass, five more by hand (1.25 GHz) |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 57 of 59 pass, five of them by hand (1.25 GHz) |
 | `vsma_1250` | SIGNOFF PASS, 30 checks, four modes (`a38651b`) | SIGNOFF PASS, 30 checks (`f3b9e33`) | |
 
 | Product, mode | SS | TT | FF |
@@ -92,6 +94,10 @@ Own-check misses and checks that did not run (details in the run record):
   did not run, since it waits for the first, which failed.
 - **1.125 GHz:** every own check passed, the second transition grade among
   them, with 90.17% transition coverage against 90%.
+
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 797 s (13.3
+minutes) at `0a05b0f`, while the grade's pattern simulations ran beside it.
+The commits after it are records and documents.
 
 ## Release 2.2
 
