@@ -159,12 +159,13 @@ On the release layouts::
 
   vsma (1.125 GHz)   M1 2809892  M2 1538196  M3 1120513  M4 484170  M5 355712  M6 185510  M7 75938  M8 2448  M9 414 shapes
   metal_spacing: PASS: no gap under the least spacing on M1 M2 M3 M4 M5 M6 M7 M8 M9
-  vsma (1.25 GHz)    M3 1056221 shapes, and every other layer
+  vsma (1.25 GHz)    M3 1056152 shapes, and every other layer
   metal_spacing: PASS: no gap under the least spacing on M1 M2 M3 M4 M5 M6 M7 M8 M9
   vsma_tile, vsma_tile_1250
   metal_spacing: PASS: no gap under the least spacing on M1 M2 M3 M4 M5 M6
 
-Each macro takes about 75 s at four threads.
+The measurement takes about 100 s a macro at four threads, most of it on
+M1 to M3.
 
 Timing
 ------
