@@ -73,40 +73,122 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 
-# Parts of the special wires and their vias that lie beyond the die, by
-# layer, in microns
+# Metal and cut shapes that the level draws beyond its die, by layer, in
+# microns: the parts of its special wires and their vias, and of its
+# instances' pins and obstructions, that lie beyond the die. An instance's
+# master counts with its own shapes beyond its outline, such as a hardened
+# block's grid, which that block's abstract carries, or a cell's rails. A
+# part within one of the level's pins is left out, and so is an instance's
+# part within one already taken.
+proc outside_parts {box die} {
+  lassign $die west south east north
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set parts {}
+  if {$y0 < $south} { lappend parts [list $x0 $y0 $x1 [expr {min($y1, $south)}]] }
+  if {$y1 > $north} { lappend parts [list $x0 [expr {max($y0, $north)}] $x1 $y1] }
+  if {$x0 < $west} { lappend parts [list $x0 $y0 [expr {min($x1, $west)}] $y1] }
+  if {$x1 > $east} { lappend parts [list [expr {max($x0, $east)}] $y0 $x1 $y1] }
+  return $parts
+}
+proc shape_boxes {box} {
+  return [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+}
+proc master_boxes {master} {
+  set boxes {}
+  foreach box [$master getObstructions] {
+    lappend boxes {*}[shape_boxes $box]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes {*}[shape_boxes $box]
+      }
+    }
+  }
+  return $boxes
+}
+proc within {shapes layer part} {
+  if {[dict exists $shapes $layer]} {
+    lassign $part x0 y0 x1 y1
+    foreach shape [dict keys [dict get $shapes $layer]] {
+      lassign $shape a0 b0 a1 b1
+      if {$a0 <= $x0 && $b0 <= $y0 && $x1 <= $a1 && $y1 <= $b1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc outside_shapes {block dbu} {
-  set die [$block getDieArea]
-  set west [$die xMin]
-  set south [$die yMin]
-  set east [$die xMax]
-  set north [$die yMax]
+  set area [$block getDieArea]
+  set die [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  # The level's own pins show their shapes already
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      }
+    }
+  }
   set outside {}
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
-        foreach shape $shapes {
+        foreach shape [shape_boxes $box] {
           set layer [[$shape getTechLayer] getName]
-          set x0 [$shape xMin]
-          set y0 [$shape yMin]
-          set x1 [$shape xMax]
-          set y1 [$shape yMax]
-          set parts {}
-          if {$y0 < $south} { lappend parts [list $x0 $y0 $x1 [expr {min($y1, $south)}]] }
-          if {$y1 > $north} { lappend parts [list $x0 [expr {max($y0, $north)}] $x1 $y1] }
-          if {$x0 < $west} { lappend parts [list $x0 $y0 [expr {min($x1, $west)}] $y1] }
-          if {$x1 > $east} { lappend parts [list [expr {max($x0, $east)}] $y0 $x1 $y1] }
-          foreach part $parts {
-            dict set outside $layer [lmap value $part { expr {double($value) / $dbu} }] 1
+          foreach part [outside_parts $shape $die] {
+            if {![within $pins $layer $part]} {
+              dict set outside $layer $part 1
+            }
           }
         }
       }
     }
   }
+
+  # Each master's shapes and how far they reach beyond its outline, so that
+  # only the instances within that reach of the die's edge are looked at
+  set masters {}
+  foreach master [$block getMasters] {
+    set boxes [master_boxes $master]
+    set reach 0
+    foreach box $boxes {
+      set reach [expr {max($reach, -[$box xMin], -[$box yMin], [$box xMax] - [$master getWidth],
+        [$box yMax] - [$master getHeight])}]
+    }
+    dict set masters [$master getName] [list $reach $boxes]
+  }
+  lassign $die west south east north
+  foreach inst [$block getInsts] {
+    lassign [dict get $masters [[$inst getMaster] getName]] reach boxes
+    set bounds [$inst getBBox]
+    if {[$bounds xMin] - $reach >= $west && [$bounds yMin] - $reach >= $south &&
+        [$bounds xMax] + $reach <= $east && [$bounds yMax] + $reach <= $north} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach box $boxes {
+      set rect [$box getBox]
+      $transform apply $rect
+      set layer [[$box getTechLayer] getName]
+      foreach part [outside_parts $rect $die] {
+        if {![within $pins $layer $part] && ![within $outside $layer $part]} {
+          dict set outside $layer $part 1
+        }
+      }
+    }
+  }
+
   set result {}
   foreach layer [lsort [dict keys $outside]] {
-    dict set result $layer [lsort [dict keys [dict get $outside $layer]]]
+    set rectangles [lmap part [dict keys [dict get $outside $layer]] {
+      lmap value $part { expr {double($value) / $dbu} }
+    }]
+    dict set result $layer [lsort -unique $rectangles]
   }
   return $result
 }
@@ -142,11 +224,11 @@ if {$corner eq "SS"} {
     lappend clipped $line
   }
 
-  # Block the grid's metal and cuts that the level draws beyond its die, on
-  # their own shapes. The clipping above leaves them out, and a level above
-  # would otherwise route closer to them than the kit's spacing allows.
-  if {[info exists ::env(ABSTRACT_OUTSIDE_SHAPES)] && $::env(ABSTRACT_OUTSIDE_SHAPES)} {
-    set outside [outside_shapes [ord::get_db_block] $dbu]
+  # Block the metal and cuts that the level draws beyond its die, on their
+  # own shapes. The clipping above leaves them out, and a level above would
+  # otherwise route closer to them than the kit's spacing allows.
+  set outside [outside_shapes [ord::get_db_block] $dbu]
+  if {[dict size $outside]} {
     set index [lsearch -regexp $clipped {^\s*OBS\s*$}]
     if {$index < 0} {
       error "the abstract of $design has no obstructions to add to"
@@ -159,8 +241,8 @@ if {$corner eq "SS"} {
       }
     }
     set clipped [linsert $clipped [expr {$index + 1}] {*}$added]
-    puts "abstract: [llength $added] lines of obstructions beyond the die on [join [dict keys $outside]]"
   }
+  puts "abstract: [llength [concat {*}[dict values $outside]]] obstructions beyond the die[expr {[dict size $outside] ? " on [join [dict keys $outside]]" : ""}]"
 
   set channel [open $folder/$design.lef w]
   puts -nonewline $channel [join $clipped \n]

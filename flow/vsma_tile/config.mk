@@ -88,6 +88,3 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # reach, by which the top clocks the tile against its column registers
 export ABSTRACT_CORNERS = SS TT FF
 export ABSTRACT_INPUT_LATENCY = in_*
-# The grid's via stacks on the edge rails reach up to 23 nm beyond the die
-# on M3 to M5, where the top routes up to the pins
-export ABSTRACT_OUTSIDE_SHAPES = 1
