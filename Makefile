@@ -28,6 +28,7 @@ include flow/test_views.mk
 include flow/pattern_sim.mk
 include flow/mbist.mk
 include flow/spacing.mk
+include flow/abstract.mk
 
 # Synthesis of both levels
 synth:

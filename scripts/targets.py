@@ -43,6 +43,8 @@ TARGETS = [
     ('Outline and pins of the macro\'s abstract as released', ['lef_compare']),
     ('Metal spacing over the whole die, line ends and corners included',
      ['metal_spacing_vsma_tile', 'metal_spacing_vsma']),
+    ('Metal and cuts beyond each level\'s outline under obstructions or pins of its abstract',
+     ['abstract_outside_vsma_tile', 'abstract_outside_vsma']),
     ('Memory self-test on the RTL and the final netlists, and its power within the workload\'s',
      ['mbist_rtl', 'mbist_netlist', 'mbist_power']),
     ('Memory self-test pattern of the test views at the pins of the final netlist', ['pattern_mbist_vsma']),
