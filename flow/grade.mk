@@ -84,14 +84,14 @@ grade-handoff:
 grade-tile-check:
 	$(MAKE) --no-print-directory tile-check TILE_CHECK=vsma_tile_1250.gds=build/vsma_tile_1250/final.gds
 
-# Every file of the grade's hand-off must equal release 2.3's grade
-# manifest. Without it, the tile's views are held to release 1.5's, which
-# are release 1.4's
-GRADE_MANIFEST = releases/release_2_3_grade_manifest.txt
-GRADE_TILE_MANIFEST = releases/release_1_4_grade_manifest.txt
+# Every file of the grade's hand-off must equal release 2.4's grade
+# manifest. Without it, every file but the abstract must equal release
+# 2.3's grade manifest.
+GRADE_MANIFEST = releases/release_2_4_grade_manifest.txt
+GRADE_BASE_MANIFEST = releases/release_2_3_grade_manifest.txt
 grade-handoff-compare:
 	$(MAKE) --no-print-directory handoff-compare HANDOFF=$(GRADE_HANDOFF) \
-	  $(call handoff_reference,$(GRADE_MANIFEST),$(GRADE_TILE_MANIFEST))
+	  $(call handoff_reference,$(GRADE_MANIFEST),$(GRADE_BASE_MANIFEST))
 
 grade-own-checks:
 	$(MAKE) --no-print-directory own-checks $(GRADE_OWN_SETTINGS)

@@ -67,16 +67,18 @@ signoff-runs:
 	$(SIGNOFF) $(TOP_SIGNOFF) -j $(OWN_THREADS) --out $(SIGNOFF_OUT)/vsma || status=1; \
 	exit $$status
 
-# Every file of the hand-off must equal release 2.3's manifest. Without
-# that manifest, the tile's views are held to release 1.5's, which are
-# release 1.3.1's, and the macro's files are listed without being judged.
-PRODUCT_MANIFEST = releases/release_2_3_manifest.txt
-PRODUCT_TILE_MANIFEST = releases/release_1_3_1_manifest.txt
+# Every file of the hand-off must equal release 2.4's manifest. Without
+# that manifest, every file but the abstract must equal release 2.3's, whose
+# layouts release 2.4 keeps, and the abstract is listed without being judged.
+PRODUCT_MANIFEST = releases/release_2_4_manifest.txt
+PRODUCT_BASE_MANIFEST = releases/release_2_3_manifest.txt
+HANDOFF_NEW_FILES = $(HANDOFF_TOP).lef
+manifest_files = $(shell sed -n '/^\# file corner sha256$$/,$$p' $(1) | sed 1d | cut -d' ' -f1)
 handoff_reference = $(if $(wildcard $(1)),HANDOFF_REFERENCE=$(1),HANDOFF_REFERENCE=$(2) \
-  HANDOFF_EQUAL="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)_$(corner).spef)")
+  HANDOFF_EQUAL="$(filter-out $(HANDOFF_NEW_FILES),$(call manifest_files,$(2)))")
 product-handoff-compare:
 	$(MAKE) --no-print-directory handoff-compare \
-	  $(call handoff_reference,$(PRODUCT_MANIFEST),$(PRODUCT_TILE_MANIFEST))
+	  $(call handoff_reference,$(PRODUCT_MANIFEST),$(PRODUCT_BASE_MANIFEST))
 
 # Final views of each level, as its sign-off run leaves them. The own checks
 # take the 1.125 GHz product's levels unless the grade's are named.
