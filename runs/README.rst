@@ -727,4 +727,4 @@ on their own, ``build/handoff/MANIFEST.txt`` as
 ``releases/release_X_Y_manifest.txt`` and ``build/handoff_1250/MANIFEST.txt``
 as ``releases/release_X_Y_grade_manifest.txt``, and names them in
 ``PRODUCT_MANIFEST`` and ``GRADE_MANIFEST``. Every file of a later build
-must then equal them. Release 2.3's are the current ones.
+must then equal them. Release 2.4's are the current ones.
