@@ -101,12 +101,15 @@ runs a little beyond them: the edge rails by 9 nm on M1 and M2, and the
 via stacks under the tiles' M5 straps by 17 nm on M3, 12 nm on M4 and
 23 nm on M5, every 5.4 um along each tile. The cells of the edge rows
 reach up to 22 nm beyond on their base layers, as at any row's edge.
-``vsma.lef`` keeps release 1.5's obstructions, which end at the outline,
-so it does not show these shapes. Keep the chip's own wires on M1 to M5 at
-least 50 nm from the north and south edges, which covers the overhang and
-each layer's least spacing. Inside the macro, the top's router sees them
-through the tile's abstract, and own check ``metal_spacing_vsma`` measures
-every gap of ``vsma.gds``.
+``vsma.lef`` shows these metal and cut shapes as obstructions beyond the
+outline, on M1 to M5 and V1 to V4, so your router keeps each layer's least
+spacing from them. The cells' base layers are not in the abstract: keep
+the chip's cells out of the edge rows' reach with a placement halo, as at
+any block's edge. Inside the macro, the top's router sees the shapes
+through the tile's abstract, own check ``metal_spacing_vsma`` measures
+every gap of ``vsma.gds``, and own check ``abstract_outside_vsma`` finds
+every metal and cut shape of ``vsma.gds`` beyond the outline under an
+obstruction of ``vsma.lef`` on its layer.
 
 Power
 -----
@@ -388,15 +391,15 @@ A core reset aborts the test, and an AXI reset does not.
 
 The test enables all nine SRAMs in every cycle. Its power at TT, from the
 bench's self-test run, is 67.0 mW against the workload's 122.9 mW at
-1.125 GHz, and 74.4 against 135.5 mW at 1.25 GHz (release 2.3 run), lower
+1.125 GHz, and 74.4 against 135.5 mW at 1.25 GHz (release 2.4 run), lower
 because the tiles are idle. A row of four copies
 under test together therefore stays within the supply that you size for
 the workload.
 
 Revision 2 keeps revision 1's ports, outline and pins. Its ``vsma.lef``
-is byte for byte release 1.5's file, and the comparison by script finds the
-outline, all 764 pins with their shapes and layers, and the obstructions
-equal. The Liberty models are written again from the new layout, so take
+keeps release 1.5's outline and all 764 pins with their shapes and layers,
+and its obstructions also cover the tiles' metal beyond the north and south
+edges. The Liberty models are written again from the new layout, so take
 revision 2's files with its arcs and clock latencies. The SDC files are
 unchanged. The register map gains MBIST_CTRL, MBIST_STATUS and
 MBIST_FAIL, and INFO.REV reads 2.
@@ -434,11 +437,11 @@ budgets that follow from them and the figures below.
 ``make grade-handoff RUN=NAME`` gathers the grade's views into
 ``build/handoff_1250``, with the same files and manifest as the 1.125 GHz
 product, and ``make signoff`` builds them with its release run. ``make
-grade-handoff-compare`` holds every file to release 2.3's grade
-manifest, ``releases/release_2_3_grade_manifest.txt``. Without it, the
-tile's views are held to release 1.4's grade manifest,
-``releases/release_1_4_grade_manifest.txt``, and the macro's files are
-listed without being judged. The own check ``lef_compare``
+grade-handoff-compare`` holds every file to release 2.4's grade
+manifest, ``releases/release_2_4_grade_manifest.txt``. Without it, every
+file but ``vsma.lef`` is held to release 2.3's grade manifest,
+``releases/release_2_3_grade_manifest.txt``, and ``vsma.lef`` is listed
+without being judged. The own check ``lef_compare``
 holds ``vsma.lef`` to release 1.5's outline and pins
 (``releases/release_1_5_lef.txt``). The SPEF files carry the times given
 in `Hand-off views`_.

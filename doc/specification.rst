@@ -742,10 +742,14 @@ across abutted copies. The tile grid joins the top grid through M7. The
 SRAMs' M4 rails are crossed by M5 straps.
 
 The tile's M5 straps land on its edge rails, whose via stacks reach up to
-23 nm beyond the tile's outline on M3 to M5. The tile's abstract carries
-those shapes as obstructions, so that the top routes at least each
-layer's least spacing from them. Every metal gap of both levels' GDS is
-measured against that spacing over the whole die.
+23 nm beyond the tile's outline on M3 to M5. Each level's abstract carries
+the metal and cut shapes that it draws beyond its outline as obstructions,
+its instances' shapes included: the tile's abstract those of its grid, so
+that the top routes at least each layer's least spacing from them, and the
+macro's abstract those of the tiles in its north and south rows, so that
+the chip does the same. Every metal gap of both levels' GDS is measured
+against that spacing over the whole die, and every metal and cut shape
+beyond each level's outline is checked to lie under its abstract.
 
 Static IR drop is limited to 3% per rail, divided between the levels because
 their drops add. The tile is allowed 1% from its pins to its cells, and the
