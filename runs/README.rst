@@ -688,6 +688,17 @@ final layout.
      - 0
      - 4581, 4637
      - ``release_2_3.rst``
+   * - release-2.4
+     - vsma, vsma_1250
+     - final layouts of release 2.3, built again with the same GDS; the
+       abstracts written again to show the metal beyond the outline
+     - 62.4, 25.0
+     - 0
+     - 5.3, 7.7
+     -
+     - 0
+     - 4581, 4637
+     - ``release_2_4.rst``
 
 Release runs
 ------------

@@ -26,11 +26,73 @@ release 2.1 lets channel-scale pushes through while that test runs.
 
 ![Routed macro of the 1.25 GHz grade](doc/images/vsma_1250_layout.png)
 
-The pictures are the final layouts of the release 2.3 run, drawn by
+The pictures are the final layouts of the release 2.3 run, which release
+2.4 keeps, drawn by
 `flow/vsma/image.tcl` (`make top-image IMAGE_STAGE=final IMAGE_CONGESTION=0
 IMAGE_SIGNALS=0` and `make grade-top-image` with the same settings, scaled
 down), and the row of four, drawn by `scripts/row_picture.py` (`make
 row-picture`) from that run's hand-off.
+
+## Release 2.4
+
+Release 2.4 makes the macro's abstract show the tiles' metal beyond its
+north and south edges, in both products. The tiles' grid reaches past
+those edges by 9 nm on M1 and M2 and by up to 23 nm on M3 to M5, and
+release 2.3's `vsma.lef` ended its obstructions at the outline, so a chip
+router that kept each layer's least spacing from the abstract could run
+its wires into that metal. Its run record is
+[runs/release_2_4.rst](runs/release_2_4.rst).
+
+- **Abstract:** each level's abstract adds, as obstructions, the parts of
+  its metal and cuts beyond its outline, its instances' included. Both
+  `vsma.lef` files gain 10,320 rectangles on M1 to M5 and V1 to V4 beyond
+  the north and south edges, and keep release 1.5's outline and 764 pins
+  (`lef_compare`). The tiles' abstracts do not change, and no layout is
+  run again: every GDS, netlist, Liberty and SPEF file of both hand-offs
+  is release 2.3's.
+- **Own checks:** `abstract_outside_vsma_tile` and `abstract_outside_vsma`
+  find every metal and cut shape of each level's GDS beyond its outline
+  under an obstruction or pin of its abstract on the same layer. On
+  release 2.3's `vsma.lef` the macro check fails, with 10,256 of 10,292
+  parts uncovered.
+- **Hand-off:** `make signoff` holds every file of each product's
+  hand-off to release 2.4's manifests, `vsma.lef` included.
+
+The release commit is `16fc6d7`. The layouts, hand-offs, whole sign-off
+runs and own checks come from `make signoff` in a clean checkout of
+`9688fec`, which built every level again with release 2.3's GDS digests.
+`signoff run --release` ran at `9688fec` on those layouts, whose
+configurations and records are the same at the release commit. The
+fault grades and the checks that read their patterns ran again by hand on
+the same build, since the machine had no SAT solver when the run began.
+
+| Level | Whole run | `--release` | Own checks |
+| --- | --- | --- | --- |
+| `vsma_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 61 of 61 pass, the 13 that grade faults or read their patterns by hand (1.125 GHz) |
+| `vsma` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+| `vsma_tile_1250` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | 59 of 61 pass, the 13 that grade faults or read their patterns by hand (1.25 GHz) |
+| `vsma_1250` | SIGNOFF PASS, 30 checks, four modes | SIGNOFF PASS, 30 checks | |
+
+Sign-off's timing is release 2.3's, given in its table below, in every
+mode and corner.
+
+Own-check misses and checks run by hand (details in the run record):
+
+- **1.25 GHz, transition coverage:** 88.34% against 90%, as in releases
+  2.2 and 2.3, in `signoff/pending`. The grade's test views and the four
+  simulations that read them wait for that grade, so they ran by hand
+  after it on the same build, and pass.
+- **1.25 GHz, second transition grade:** `transition_repeat_vsma` fails,
+  since it grades again and misses 90% as the first does. Its pattern file
+  equals the first's, by hand.
+- **1.25 GHz, parallel stuck-at simulation:** it timed out at its one-hour
+  limit in its first run and passed in 588 s when run again.
+- **1.125 GHz:** every own check passed, the second transition grade among
+  them, with 90.17% transition coverage against 90%.
+
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 946 s (15.8
+minutes) at `16fc6d7`, while the fault grades ran beside it. The commits
+after it are records and documents.
 
 ## Release 2.3
 
@@ -871,11 +933,11 @@ the timing tool reads them, the same models agree with their layout within
 
 ## Targets and results
 
-Both tables come from the release 2.3 run: `make signoff` from a clean
-checkout of `a86d145` for the layouts, hand-off views, whole sign-off runs
-and own checks, the grade's top from its ECO onward at `a38651b`, and
-`signoff run --release` on those layouts
-([runs/release_2_3.rst](runs/release_2_3.rst)). Slacks are sign-off's. The
+Both tables come from the release 2.4 run: `make signoff` from a clean
+checkout of `9688fec` for the layouts, hand-off views, whole sign-off runs
+and own checks, and `signoff run --release` on those layouts
+([runs/release_2_4.rst](runs/release_2_4.rst)). The layouts are release
+2.3's: every GDS gave release 2.3's digest. Slacks are sign-off's. The
 tiles are release 1.5's layouts, and their figures are this run's. On the
 same GDS, this machine's sign-off gives the tile's shift setup as +861 ps,
 where release 2.0's table gave +1,324 ps, and its cell area 0.2% higher.
@@ -895,7 +957,8 @@ where release 2.0's table gave +1,324 ps, and its cell area 0.2% higher.
 | SLVT share | at most 25% of cells | 6.3% | 1.0% at the top, 5.1% over the macro |
 | Tile utilization | 62% | 63.09% (own check, 61 to 64%) | |
 | Spare cells | about 1% of the tile's and 2% of the top's cell area | 16 clusters, 18.7 um2 (1.07%) | 70 clusters, 845 cells, 83.1 um2 (1.81% of the top's 4,581 um2) in release 1.3's places, and 8 revision ties; every register within 9.7 um of a cluster |
-| Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; `vsma.lef` byte for byte release 1.5's, outline and 764 pins equal (`lef_compare`) |
+| Macro outline and pins | release 1.5's | 43.200 x 63.720 um | 196.992 x 236.520 um; outline and 764 pins of `vsma.lef` equal to release 1.5's (`lef_compare`) |
+| Metal beyond the outline | under the abstract (own target) | 2,564 parts, all under `vsma_tile.lef` (`abstract_outside_vsma_tile`) | 10,292 parts on M1 to M5, V1 to V4 and M9, all under `vsma.lef` (`abstract_outside_vsma`) |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 796 patterns | 98.37%, 14,824 patterns |
@@ -926,7 +989,8 @@ The 1.25 GHz grade:
 | Static IR drop | 1% tile, 2% top, 3% together | 0.35% | 1.73%, 2.07% together |
 | SLVT share | at most 25% of cells | 2.9% | 3.5% at the top, 3.0% over the macro |
 | Tile utilization | 61 to 64% | 63.10% | |
-| Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | `vsma.lef` byte for byte release 1.5's; tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.8 um of a cluster |
+| Outlines, pins, spare clusters | release 1.5's | release 1.5's tile layout (GDS digest `75107fdf...`) | outline and 764 pins of `vsma.lef` equal to release 1.5's (`lef_compare`); tiles, SRAMs, 845 spare cells and 8 revision ties in release 1.3's places, every register within 9.8 um of a cluster |
+| Metal beyond the outline | under the abstract (own target) | 2,564 parts, all under `vsma_tile.lef` | 10,292 parts, all under `vsma.lef` |
 | Scan chains at the macro pins | 16, lengths within 10% | 2 of 836 flops | 16 of 1,330 to 1,332 flops |
 | Scan shift and capture, simulated on the final netlists | every flop | 1,672 flops | 21,301 flops, `axi_clk` held at 0 and at 1 |
 | Stuck-at coverage under the pins in the row | 98% (own target) | 100.00%, 1,107 patterns | 98.24%, 16,831 patterns |
@@ -943,20 +1007,25 @@ The 1.25 GHz grade:
 ## Status
 
 All four levels, the 1.125 GHz product's two and the 1.25 GHz grade's
-two, sign off with the `signoff` command in the release 2.3 run, both
+two, sign off with the `signoff` command in the release 2.4 run, both
 macros in four modes, and the project's own checks are given in that
 release's record. The tile RTL and both outlines are frozen (specification,
 RTL freeze). Revision 2 changes the top's RTL for the memory self-test and
 carries release 1.3.1's change in the sources in place, release 2.1 mends
 the test's handling of channel-scale pushes, and both products keep
 release 1.5's tile layouts, outlines and pins. Release 2.2 mends the own
-checks that release 2.1's new top layouts missed, and release 2.3 mends M3
-spacing at the tiles' pin edges. `signoff/pending` lists
+checks that release 2.1's new top layouts missed, release 2.3 mends M3
+spacing at the tiles' pin edges, and release 2.4 shows the tiles' metal
+beyond the macro's north and south edges in `vsma.lef`. `signoff/pending` lists
 the grade macro's transition coverage, whose grade finished within its
 limit for the first time in release 2.2.
 
 Closed since the first sign-off:
 
+- The macro's abstract shows the tiles' metal and cuts beyond its north
+  and south edges as obstructions, so a chip router keeps each layer's
+  spacing from them, and own checks find every metal and cut shape beyond
+  each level's outline under its abstract (release 2.4).
 - The tile's abstract shows the grid metal that the tile draws beyond its
   outline, so the tops keep each layer's spacing from it, and own checks
   measure every metal gap of both levels' GDS over the whole die (release
@@ -1044,21 +1113,25 @@ Open:
   the whole die, line ends and corners included, against each layer's
   least spacing (18 nm on M1 to M3). The kit's larger spacings between
   short edges (25 to 31 nm on M1 to M3) are not measured.
-- The tiles' grid metal reaches up to 23 nm beyond the macro's north and
-  south edges on M3 to M5, and 9 nm on M1 and M2, and `vsma.lef`, held to
-  release 1.5's, does not show it. The integration notes ask the chip to
-  keep its wires on M1 to M5 at least 50 nm from those edges.
+- The cells of the macro's north and south rows reach up to 22 nm beyond
+  the outline on their base layers, below M1. `vsma.lef` shows no layer
+  below M1, as no abstract does, and `abstract_outside_vsma` lists those
+  shapes without judging them. The integration notes ask the chip to keep
+  its cells off that strip with a placement halo.
 - The 1.25 GHz macro's transition coverage is 88.34% against the
   project's 90% (`signoff/pending`), and the 1.125 GHz macro's 90.17% is
   only just over it. The self-test's logic adds transition faults that the
   launch-on-capture protocol under the row's pin rules cannot reach, and
   more than doubles the faults left to the solver, so the macro transition
   grades take up to 66 minutes of their 90-minute limit (3,589 and 3,971 s
-  in release 2.2, and 2,512 and 2,555 s in release 2.3).
-- The grade's second transition grade waits for its first, which misses,
-  and has not run in releases 2.0 to 2.3. The 1.125 GHz product's ran in
-  release 2.3 and gave a pattern file equal to the first (27,020
-  patterns), as it did on release 1.5's netlist.
+  in release 2.2, 2,512 and 2,555 s in release 2.3, and 2,031 and 2,321 s
+  in release 2.4 on another machine).
+- The grade's second transition grade (`transition_repeat_vsma`) fails,
+  because it grades again and misses 90% as the first does. It ran by hand
+  in release 2.4, for the first time in revision 2, and its pattern
+  file, compared by hand with `scripts/pattern_compare.py`, equals the
+  first (28,632 patterns). The 1.125 GHz product's passes in releases 2.3
+  and 2.4 with a pattern file equal to the first (27,020 patterns).
 - Margins are thin at the grade's top: 5,950 repair and port buffers
   against 6,000, and 1.73% of IR drop against 2%. Only its ECO times the
   atspeed mode, at SS and for setup alone.
@@ -1066,7 +1139,7 @@ Open:
   such as the scan-enable and scan-mode trees, so only the grade's ECO
   sizes those trees for slew (release 2.1). Sign-off judges every net: the
   1.125 GHz macro's worst slew is 0.241 ns against 0.32 ns.
-- INFO.REV reads 2 in releases 2.0 to 2.3, so software cannot tell by the
+- INFO.REV reads 2 in releases 2.0 to 2.4, so software cannot tell by the
   register whether channel-scale pushes survive a self-test.
 - Sign-off's mutant draw put no mutant on the load-port lines that release
   2.1 changed. Each half of the change, reverted by hand, fails the bench.
@@ -1145,14 +1218,16 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 place, as they stand at your checkout. The tile's RTL is the same as in
 release 1.5, so each product keeps its released tile layout. The build
 fails its tile check unless each tile's GDS gives release 1.5's digest
-(`releases/release_1_5_tiles.txt`), and the hand-off comparison holds the
-tile's views to release 1.5's manifests while it lists the macro's files,
-which are new in revision 2. The macro is laid out again with the released
-outline, pins, tile and SRAM placements and spare cells, and its LEF must
-keep release 1.5's outline and pins (own check `lef_compare`). With release
-2.3's manifests committed (`releases/release_2_3_manifest.txt` and
-`releases/release_2_3_grade_manifest.txt`), every file of each hand-off
-must equal them.
+(`releases/release_1_5_tiles.txt`). The macro is laid out again with the
+released outline, pins, tile and SRAM placements and spare cells, and its
+LEF must keep release 1.5's outline and pins (own check `lef_compare`) and
+show every metal and cut shape of its GDS beyond the outline (own check
+`abstract_outside_vsma`). The hand-off comparison holds every file of each
+product's hand-off to release 2.4's manifests
+(`releases/release_2_4_manifest.txt` and
+`releases/release_2_4_grade_manifest.txt`). Without them, it holds every
+file but `vsma.lef` to release 2.3's manifests and lists `vsma.lef`
+without judging it.
 
 To rebuild release 1.5, check out its commit `79d2422` in a clean clone and
 run `make signoff` there. That rebuilds release 1.3's base from the frozen
@@ -1168,7 +1243,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make grade-tile-STAGE`, `make grade-top-STAGE` | One level of the grade up to a stage, as `make tile-STAGE`. |
 | `make grade-trial` | A routed tile timed at 800 ps, failing endpoints counted by register group (`TRIAL_BUILD`, release 1.3's tile by default; runs/grade_01_trial.rst). |
 | `make grade-handoff RUN=NAME`, `make grade-handoff-compare` | The grade's views in `build/handoff_1250`, and their comparison with the released grade manifest, as `make product-handoff-compare` does for the 1.125 GHz product. |
-| `make product-handoff-compare` | Compares `build/handoff` with release 2.3's manifest (`releases/release_2_3_manifest.txt`), file by file. Without that manifest it holds the tile's views to release 1.5's (`releases/release_1_3_1_manifest.txt`) and lists the macro's files that differ. |
+| `make product-handoff-compare` | Compares `build/handoff` with release 2.4's manifest (`releases/release_2_4_manifest.txt`), file by file. Without that manifest it holds every file but `vsma.lef` to release 2.3's (`releases/release_2_3_manifest.txt`) and lists `vsma.lef` without judging it. |
 | `make tile-check`, `make grade-tile-check` | Fails unless the product's tile GDS gives release 1.5's digest (`releases/release_1_5_tiles.txt`, which `make tile-manifest TILE_MANIFEST_BUILD=FOLDER` writes from a release's build folder). |
 | `make test-views`, `make grade-test-views` | Each product's test views in `build/test_views` and `build/test_views_1250`: the chain description, the STIL files of both sets for each strap value, the atspeed constraints and a manifest, read back into vectors for the serial simulation. They need the fault grades' pattern files (`make own-fault_grade_vsma own-transition_grade_vsma`). |
 | `make transition-cases`, `make views-cases`, `make pattern-cases` | The bad inputs of the transition grade, the test views and STIL reader, and both pattern simulations, each of which must fail for its stated reason. CI runs them. |
@@ -1185,6 +1260,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `make row-function` | Four RTL copies in a row with a credit-counting loader, checked against the reference arithmetic. |
 | `make tile`, `make tile-STAGE`, `make top-STAGE` | One level up to a stage: `synth`, `floorplan`, `scan`, `power`, `place`, `stitch`, `cts`, `route`, `eco`, `finish`, `gds`, `abstract`. A stage is redone only when its inputs' content changes. |
 | `make own-checks`, `make own-checks-cases` | The checks that `signoff` does not make, and their bad cases. `own-mbist_power` runs sign-off's power check on both levels with the bench's self-test run (`MBIST_RUN`) and fails when the macro takes more than in the workload. |
+| `make abstract-outside-cases` | The check of the metal beyond a level's outline on a block whose grid and pins reach beyond it: with an abstract that shows each part, which must pass, with one whose obstructions end at the outline, which must fail on 6 of 7 parts, with an obstruction that the check cannot read, and with a missing GDS. CI runs it. |
 | `make metal-spacing-cases` | The metal spacing check on a top M3 line end 14 nm from a mirrored block's pad, which must fail, on one 18 nm away, which must pass, and on a missing file. CI runs it. |
 | `make lef-compare-cases`, `make mbist-power-cases` | The LEF comparison on release 1.5's abstract, as it is and with one pin moved, and the self-test power check on small runs over the workload and from another run. CI runs them. |
 | `make top-buffer-classes` | The top's repair buffers in its final layout, by the repair that placed them and by the class of net that they drive. |
@@ -1202,7 +1278,7 @@ its hand-offs give release 1.5's digests (runs/release_1_5.rst).
 | `flow/` | Layout stages (`flow/common/`), each level's settings and floorplan, power grid and clock scripts, hand-off and row targets; the grade's levels in `flow/vsma_tile_1250/` (with release 1.3's pin table) and `flow/vsma_1250/`, and its targets in `flow/grade.mk` |
 | `scripts/` | Floorplan, pin, timing, scan, IR, utilization, model, hand-off and row checks, GDS streaming |
 | `tools/` | Everything that names the tools: recipes, synthesis script, tool settings, tool notes and log excerpts |
-| `releases/` | The released files that revision 2 is held to: the hand-off manifests that release 1.5 gave (release 1.3.1's for the 1.125 GHz product and release 1.4's for the grade), both tiles' GDS digests and a summary of the macro LEF |
+| `releases/` | The released files that the build is held to: each release's hand-off manifests, both tiles' GDS digests and a summary of release 1.5's macro LEF, whose outline and pins every later `vsma.lef` keeps |
 | `signoff/` | Sign-off configurations, the locked limits, the open items (`pending`, when there are any) and report excerpts |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table, run records and the recorded sign-off figures |
