@@ -124,7 +124,11 @@ Layouts and hand-off::
 Release 2.4's manifests are ``releases/release_2_4_manifest.txt`` (``make
 handoff`` at ``9688fec``) and ``releases/release_2_4_grade_manifest.txt``
 (``make grade-handoff`` at ``9688fec``). They differ from release 2.3's in
-``vsma.lef`` alone, besides the commit and run they name.
+``vsma.lef`` alone, besides the commit and run they name. With them
+committed, ``make product-handoff-compare`` and ``make
+grade-handoff-compare`` on the run's hand-offs give::
+
+  manifest_compare: PASS: all 15 files have equal digests      (both products)
 
 Metal beyond the outlines
 -------------------------
