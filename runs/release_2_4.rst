@@ -210,9 +210,10 @@ Why the cache slowed it is not known. Its link file was 3.5 GB against
 CI
 --
 
-``bash .ci/run`` passed from a clean clone of ``16fc6d7`` with an empty
-HOME in 946 s, while the fault grades and pattern simulations ran beside
-it. The commits after it are records and documents.
+``bash .ci/run`` passed from a clean clone with an empty HOME in 612 s at
+``f07db54``, with nothing beside it, and in 946 s at ``16fc6d7``, while the
+fault grades and pattern simulations ran beside it. The commit after
+``f07db54`` changes only the records of this figure.
 
 Not checked
 -----------

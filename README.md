@@ -90,9 +90,10 @@ Own-check misses and checks run by hand (details in the run record):
 - **1.125 GHz:** every own check passed, the second transition grade among
   them, with 90.17% transition coverage against 90%.
 
-CI (`bash .ci/run`, empty HOME, clean clone) passed in 946 s (15.8
-minutes) at `16fc6d7`, while the fault grades ran beside it. The commits
-after it are records and documents.
+CI (`bash .ci/run`, empty HOME, clean clone) passed in 612 s (10.2
+minutes) at `f07db54`, with nothing beside it, and in 946 s at `16fc6d7`
+while the fault grades ran beside it. The commit after `f07db54` changes
+only the records of this figure.
 
 ## Release 2.3
 
